@@ -14,7 +14,7 @@ export TERM ?= dumb
 KIT_FILES := flow/$(KIT).tcl flow/open.tcl constraints/$(KIT)_func.sdc $(wildcard flow/$(KIT)_rc.tcl)
 OPENROAD := timeout 7200 openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place check image picture clean ci
+.PHONY: synth floorplan pdn place check image picture clean ci signoff feed-points
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -67,6 +67,9 @@ $(BUILD)/4_place.stamp: $(BUILD)/4_1_global.odb FORCE
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	$(OPENROAD) -log $(BUILD)/4_place.log flow/4_place.tcl
 
+# CLOCK TREE, ROUTING, FILL, GDS AND HAND-OFF VIEWS
+include flow/backend.mk
+
 # CHECKS AND PICTURE
 check: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -83,6 +86,16 @@ picture: $(BUILD)/4_place.odb scripts/layout_picture.tcl scripts/layout_picture.
 
 clean:
 	rm -rf $(BUILD)
+
+# FEED POINTS
+# Sign-off's power sources, generated from the power grid (plan, Power grid) and committed.
+feed-points: $(BUILD)/3_pdn.odb
+	KIT=$(KIT) DESIGN=$< OUT=signoff/prml_$(KIT).power.toml $(OPENROAD) scripts/feed_points.tcl
+
+# SIGN-OFF
+# Both levels to GDS and views, the project's own checks on the final databases, and a whole signoff run.
+signoff:
+	scripts/signoff.sh
 
 # LANDING TEST
 ci:

@@ -105,7 +105,14 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # TIMING REPAIR
-repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+# Setup is repaired with scan_en held at 0, as in functional mode: the shift mode times scan_en at its own period,
+# and freed here it put 3,000 scan_en endpoints among the setup misses. Hold is repaired with scan_en free, so that
+# shift paths get their hold buffers too. The reports below are in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -41,7 +41,12 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+# As after the tree: setup with scan_en held at 0, hold with it free.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set checkpoint $::env(BUILD)/6_route.odb
+set checkpoint $::env(BUILD)/6_eco.odb
 source flow/open.tcl
 source flow/backend.tcl
 

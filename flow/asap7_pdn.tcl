@@ -13,7 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 28.8 -offset 7.2
 add_pdn_connect -grid core -layers {M1 M2}
 # Vias above M6 get a wider cut pitch, because pdngen's default arrays break the deck's V6 to V8 spacing.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# Each stack is two cuts wide. Spanning the full strap width, its pads on M3 to M8 closed every M3 track under
+# the strap column, and detailed routing ended with 820 M3 shorts there; two cuts leave 0.14 um pads.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 pdngen
 
 # M8 STRAPS

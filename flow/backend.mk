@@ -1,10 +1,11 @@
 BACKEND_FILES := flow/backend.tcl flow/sg13g2_rc.tcl $(KIT_FILES)
 VIEWS := $(addprefix $(BUILD)/views/prml_channel,.gds .lef .v _pg.v .sdc _slow.spef _fast.spef _slow.lib _fast.lib)
 
-.PHONY: cts route finish gds views clock-report
+.PHONY: cts route eco finish gds views clock-report
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)
@@ -23,8 +24,15 @@ $(BUILD)/6_route.stamp: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
 	$(OPENROAD) -log $(BUILD)/6_route.log flow/6_route.tcl
 
+# ECO ON EXTRACTED PARASITICS
+$(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$< flow/6_eco.tcl $(BACKEND_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp
+	$(OPENROAD) -log $(BUILD)/6_eco.log flow/6_eco.tcl
+
 # FILL AND GDS
-$(BUILD)/final.stamp: $(BUILD)/6_route.odb FORCE
+$(BUILD)/final.stamp: $(BUILD)/6_eco.odb FORCE
 	$(call stamp,$< flow/7_finish.tcl flow/stream_gds.py $(BACKEND_FILES),$(shell klayout -v))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp

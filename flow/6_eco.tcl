@@ -1,0 +1,137 @@
+set ::clock_tree_built 1
+set checkpoint $::env(BUILD)/6_route.odb
+source flow/open.tcl
+source flow/backend.tcl
+
+# ECO ON THE ROUTED DATABASE
+# The estimate at global route cannot see every slew, load and hold miss of the extracted layout. This stage
+# extracts the routed database, repairs on those parasitics, and routes only what changed.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+switch $::env(KIT) {
+  asap7 {
+    set antenna_diode {}
+    set hold_margin 5
+    # Setup is repaired here too: the target is within reach of small changes.
+    set repair_setup 1
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  }
+  sg13g2 {
+    source flow/sg13g2_rc.tcl
+    set antenna_diode sg13g2_antennanp
+    set hold_margin 0.03
+    # The IHP setup gap (about 2 ns) is not an ECO's to close: a setup repair here would rebuild most of the
+    # failing cones. This stage repairs slew, load and hold.
+    set repair_setup 0
+    unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  }
+}
+
+# Counts of slew, load and fanout misses, and both slacks, to the log
+proc report_misses {label} {
+  global time_unit_ps
+  set scale [expr {$time_unit_ps / 1000.0}]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set setup [expr {[worst_slack -max] * $scale}]
+  set hold [expr {[worst_slack -min] * $scale}]
+  puts [format "ECO %s: slew %d cap %d fanout %d setup %.3f ns hold %.3f ns" $label $slew $cap $fanout $setup $hold]
+  return [list $slew $cap $fanout $setup $hold]
+}
+
+# Each net with its pins and their instances' places, to find the nets that the repair touched
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# EXTRACTED PARASITICS
+read_extracted 6_eco_before
+set before [report_misses before]
+lassign $before slew cap fanout setup hold
+
+# REPAIR
+set signatures [net_signatures]
+set instances [llength [[ord::get_db_block] getInsts]]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+if {$repair_setup && $setup < 0} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0
+  unset_case_analysis [get_ports scan_en]
+}
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# ROUTING OF WHAT CHANGED
+set changed {}
+dict for {name pins} [net_signatures] {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+    lappend changed $name
+  }
+}
+puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $instances}] instances added, [llength $changed] nets changed"
+if {[llength $changed]} {
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+  # Legalisation can move neighbours, so the signatures are taken again after it.
+  set changed {}
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name $changed {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $changed] nets rerouted"
+  global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
+  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+  # Rerouted nets can break the antenna rules again.
+  if {$antenna_diode ne ""} {
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+      repair_antennas $antenna_diode -ratio_margin 10
+      detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $build/6_eco_antennas.rpt
+  }
+}
+
+# REPORTS
+set drc_count 0
+if {[file exists $build/6_eco_drc.rpt]} {
+  set file [open $build/6_eco_drc.rpt]
+  set drc_count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "FIGURE 6_eco drc $drc_count"
+read_extracted 6_eco_after
+report_misses after
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/6_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_eco_electrical.rpt
+write_figures 6_eco
+
+# CHECKPOINT
+if {![design_is_routed] || $drc_count} {
+  write_db $build/6_eco_failed.odb
+  error "$drc_count routing violations (in $build/6_eco_drc.rpt), or nets left unrouted"
+}
+write_db $build/6_eco.odb
