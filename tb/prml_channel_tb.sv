@@ -2201,6 +2201,200 @@ module prml_channel_tb;
     end
   endtask
 
+  // NEAR TIES
+  // With the front-end loops and LMS still, NCO_RECIP at 0 and NCO_FREQ at half a channel bit per
+  // sample, noise-free PR(1,2,2,2,1) levels sent twice each reach the detector unchanged, and the
+  // runs, all 3T or longer outside the syncs, leave the timing and frequency errors at 0. Each
+  // frame then holds runs of 16T in which six strobes sit halfway between the level of the run
+  // and that of a 2T dip inside it, one of them moved by TIE_TILTS. The path through the dip and
+  // the flat path into state 0000 (in a run of ones, 1111) then differ by 0, 2 or 4 in metric,
+  // and the frame is written with the path that the compare picks, a tie keeping b1 = 0.
+  localparam int          TIE_FRAMES = 16;
+  localparam int          TIE_BITS = TIE_FRAMES * FRAME_BITS;
+  localparam int          TIE_BUMPS = 8;               // per frame, every fourth in a run of ones
+  localparam int          TIE_SPACING = 200;           // channel bits between bumps
+  localparam int          TIE_IDS = 5;                 // FS5 and FS6 end the second 9T with a 2T
+  localparam int          NO_OVERRIDE = 1000;
+  localparam logic [23:0] SYNC_BODY = 24'h40_2014;     // channel bit n in bit n, bit 0 sent as 0
+  localparam logic [5:0]  SYNC_CODES [TIE_IDS] = '{6'b000101, 6'b001001, 6'b001010, 6'b010001, 6'b010010};
+  localparam int          TIE_MIDDLES [6] = '{49, 35, 28, 28, 35, 49};
+  localparam int          TIE_DIP [6] = '{42, 14, 0, 0, 14, 42};
+  localparam int          TIE_TILTS [5] = '{0, -1, 1, -2, 2};
+  localparam logic [31:0] TIE_NCO_FREQ = 32'h0080_0000;
+  localparam logic [31:0] TIE_LOOP_GAINS = 32'h000F_FFFF;   // every loop shift 15
+  localparam logic [31:0] TIE_FRONT_END = 32'h005F_1CFF;    // DC, asymmetry and AGC shifts 15
+
+  bit tie_channel [TIE_BITS];
+  int tie_override [TIE_BITS];                         // level sent in place of the PR level
+  int tie_count [2][2];                                // bumps by run level and by path written
+
+  // Places a transition and returns the NRZ level after it.
+  function automatic bit tie_transition(input int position, input bit level);
+    tie_channel[position] = 1'b1;
+    return !level;
+  endfunction
+
+  task automatic make_tie_stream();
+    logic [15:0] random;
+    bit          level;                                // NRZ level after the last transition
+    bit          nrz [5];
+    int          origin;
+    int          last;
+    int          remaining;
+    int          length;
+    int          bumps;
+    int          bump_index;
+    int          start;
+    int          sign;
+    int          value;
+    int          flat_metric;
+    int          dip_metric;
+    bit          dip_wins;
+    int          sum;
+    logic [31:0] word;
+
+    for (int i = 0; i < TIE_BITS; i++) begin
+      tie_channel[i] = 1'b0;
+      tie_override[i] = NO_OVERRIDE;
+    end
+    foreach (tie_count[i, j]) begin
+      tie_count[i][j] = 0;
+    end
+    random = 16'hACE1;
+    level = 1'b0;
+    bump_index = 0;
+
+    for (int frame = 0; frame < TIE_FRAMES; frame++) begin
+      origin = frame * FRAME_BITS;
+
+      // sync
+      for (int i = 0; i < 24; i++) begin
+        if (SYNC_BODY[i]) begin
+          level = tie_transition(origin + i, level);
+          last = origin + i;
+        end
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (SYNC_CODES[frame % TIE_IDS][5 - i]) begin
+          level = tie_transition(origin + 24 + i, level);
+          last = origin + 24 + i;
+        end
+      end
+      id_memory[frame] = 5'(frame % TIE_IDS);
+
+      // data, up to the first transition of the next sync
+      bumps = 0;
+      forever begin
+        remaining = origin + FRAME_BITS + 2 - last;
+        if (remaining <= 8) begin
+          break;
+        end
+        if (bumps < TIE_BUMPS && last - origin > 60 + bumps * TIE_SPACING && remaining > 40
+            && level == ((bumps % 4 == 3) ? 1'b0 : 1'b1)) begin
+          start = last + 3 + int'(random[1:0]);
+          random = {random[14:0], random[15] ^ random[13] ^ random[12] ^ random[10]};
+          level = tie_transition(start, level);
+          sign = level ? 1 : -1;
+          flat_metric = 0;
+          dip_metric = 0;
+          for (int j = 0; j < 6; j++) begin
+            value = sign * ((j == 2) ? TIE_MIDDLES[j] - TIE_TILTS[bump_index % 5] : TIE_MIDDLES[j]);
+            tie_override[start + 5 + j] = value;
+            flat_metric += (value > sign * 56) ? value - sign * 56 : sign * 56 - value;
+            dip_metric += (value > sign * TIE_DIP[j]) ? value - sign * TIE_DIP[j] : sign * TIE_DIP[j] - value;
+          end
+          // the dip is the high candidate into 0000 and the low one into 1111
+          dip_wins = level ? dip_metric <= flat_metric : dip_metric < flat_metric;
+          if (dip_wins) begin
+            tie_channel[start + 5] = 1'b1;
+            tie_channel[start + 7] = 1'b1;
+          end
+          tie_count[level][dip_wins]++;
+          last = start + 16;
+          level = tie_transition(last, level);
+          bumps++;
+          bump_index++;
+          continue;
+        end
+        length = 3 + int'(random[15:0] % 6);
+        random = {random[14:0], random[15] ^ random[13] ^ random[12] ^ random[10]};
+        if (remaining - length < 3) begin
+          length = remaining - 3;
+        end
+        last += length;
+        level = tie_transition(last, level);
+      end
+      for (int i = 0; i < FRAME_BEATS; i++) begin
+        word = '0;
+        for (int j = 0; j < 32 && 32 * i + j < FRAME_BITS; j++) begin
+          word[j] = tie_channel[origin + 32 * i + j];
+        end
+        frame_memory[frame * FRAME_BEATS + i] = {1'b0, word};
+      end
+    end
+
+    // PR levels, each sent twice
+    foreach (nrz[i]) begin
+      nrz[i] = 1'b0;
+    end
+    for (int i = 0; i < TIE_BITS; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        nrz[j] = nrz[j + 1];
+      end
+      nrz[4] = nrz[3] ^ tie_channel[i];
+      sum = 0;
+      for (int j = 0; j < 5; j++) begin
+        sum += ((j == 0 || j == 4) ? 7 : 14) * (nrz[j] ? 1 : -1);
+      end
+      if (tie_override[i] != NO_OVERRIDE) begin
+        sum = tie_override[i];
+      end
+      adc_memory[2 * i] = {1'b0, 8'(sum)};
+      adc_memory[2 * i + 1] = {1'b0, 8'(sum)};
+    end
+
+    adc_count = 2 * TIE_BITS;
+    frame_count = TIE_FRAMES;
+    case_nco_freq = TIE_NCO_FREQ;
+    case_nco_recip = 32'h0;
+    case_loop_gains = TIE_LOOP_GAINS;
+    case_front_end = TIE_FRONT_END;
+    case_seq_timeout = 32'h0;
+    case_seq_phase_time = 32'h1;
+    bits_per_sample = 0.5;
+    frame_cycles = 2 * FRAME_BITS;
+    watchdog_cycles = longint'(adc_count) + 40 * longint'(frame_cycles);
+    note($sformatf("near-tie stream: %0d frames, bumps in runs of zeros %0d flat and %0d with the dip, in runs of ones %0d and %0d",
+                   TIE_FRAMES, tie_count[0][0], tie_count[0][1], tie_count[1][0], tie_count[1][1]));
+  endtask
+
+  // The AGC gain is still 1.0 from power-up, and the shift of 15 keeps it there.
+  task automatic test_near_ties();
+    int matched;
+
+    make_tie_stream();
+    program_case();
+    start_adc();
+
+    // every window that ends in FREQ_ACQ must hold whole syncs
+    core_cycles(2 * frame_cycles);
+    reg_write(REG_CTRL, CTRL_START | CTRL_STREAM_EN);
+    acquire("near ties: acquisition");
+    matched = frames_matched;
+    wait_case_end("near ties");
+    if (frames_matched - matched < 3) begin
+      fail($sformatf("near ties: %0d frames matched after lock, at least 3 expected", frames_matched - matched));
+    end
+
+    // stop
+    reg_write(REG_CTRL, 32'h0);
+    arm_closing(fabric_in_core(3) + 8, 1'b0);
+    wait_closing(fabric_in_core(4) + 64, "near ties: START cleared");
+    reg_wait(REG_STATUS, STATUS_SEQ_STATE, SEQ_IDLE, 4, "near ties: START cleared");
+    adc_running = 1'b0;
+    reg_write(REG_LOOP_GAINS, RESET_LOOP_GAINS);
+  endtask
+
   // RUNS
   // Each run is its own process, which keeps the generated code of each one small.
   bit test_started;
@@ -2291,6 +2485,7 @@ module prml_channel_tb;
   initial begin : square_wave_run
     wait (test_started);
     if (test_name == "square_wave") begin
+      test_near_ties();
       test_square_wave();
       test_done = 1'b1;
     end
