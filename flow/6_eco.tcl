@@ -26,17 +26,16 @@ switch $::env(KIT) {
   }
 }
 
-# Counts of slew, load and fanout misses, and both slacks, to the log
+# Counts of slew and load misses, and both slacks, to the log
 proc report_misses {label} {
   global time_unit_ps
   set scale [expr {$time_unit_ps / 1000.0}]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
   set setup [expr {[worst_slack -max] * $scale}]
   set hold [expr {[worst_slack -min] * $scale}]
-  puts [format "ECO %s: slew %d cap %d fanout %d setup %.3f ns hold %.3f ns" $label $slew $cap $fanout $setup $hold]
-  return [list $slew $cap $fanout $setup $hold]
+  puts [format "ECO %s: slew %d cap %d setup %.3f ns hold %.3f ns" $label $slew $cap $setup $hold]
+  return [list $slew $cap $setup $hold]
 }
 
 # Each net with its pins and their instances' places, to find the nets that the repair touched
@@ -55,9 +54,12 @@ proc net_signatures {} {
 }
 
 # EXTRACTED PARASITICS
-read_extracted 6_eco_before
+# Written by flow/extract.tcl from the routed database, in a session of its own.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_before_$corner.spef
+}
 set before [report_misses before]
-lassign $before slew cap fanout setup hold
+lassign $before slew cap setup hold
 
 # REPAIR
 set signatures [net_signatures]
@@ -122,16 +124,19 @@ if {[file exists $build/6_eco_drc.rpt]} {
   close $file
 }
 puts "FIGURE 6_eco drc $drc_count"
+
+# CHECKPOINT
+# Written before the extraction below, which changes the router's patches.
+if {![design_is_routed] || $drc_count} {
+  write_db $build/6_eco_failed.odb
+  error "$drc_count routing violations (in $build/6_eco_drc.rpt), or nets left unrouted"
+}
+write_db $build/6_eco.odb
+
+# REPORTS
 read_extracted 6_eco_after
 report_misses after
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/6_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_eco_electrical.rpt
 write_figures 6_eco
-
-# CHECKPOINT
-if {![design_is_routed] || $drc_count} {
-  write_db $build/6_eco_failed.odb
-  error "$drc_count routing violations (in $build/6_eco_drc.rpt), or nets left unrouted"
-}
-write_db $build/6_eco.odb
