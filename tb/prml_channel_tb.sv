@@ -2209,7 +2209,7 @@ module prml_channel_tb;
   // and that of a 2T dip inside it, one of them moved by TIE_TILTS. The path through the dip and
   // the flat path into state 0000 (in a run of ones, 1111) then differ by 0, 2 or 4 in metric,
   // and the frame is written with the path that the compare picks, a tie keeping b1 = 0.
-  localparam int          TIE_FRAMES = 16;
+  localparam int          TIE_FRAMES = 18;
   localparam int          TIE_BITS = TIE_FRAMES * FRAME_BITS;
   localparam int          TIE_BUMPS = 8;               // per frame, every fourth in a run of ones
   localparam int          TIE_SPACING = 200;           // channel bits between bumps
@@ -2368,10 +2368,16 @@ module prml_channel_tb;
                    TIE_FRAMES, tie_count[0][0], tie_count[0][1], tie_count[1][0], tie_count[1][1]));
   endtask
 
-  // The AGC gain is still 1.0 from power-up, and the shift of 15 keeps it there.
+  // A core reset brings the AGC gain back to 1.0, and the shift of 15 then keeps it there.
   task automatic test_near_ties();
     int matched;
 
+    square_amplitude = 0;
+    core_reset_assert();
+    core_cycles(12);
+    core_reset_release();
+    wait_closing(64, "near ties: core reset");
+    wait_reload("near ties: reload after the core reset");
     make_tie_stream();
     program_case();
     start_adc();
@@ -2385,14 +2391,6 @@ module prml_channel_tb;
     if (frames_matched - matched < 3) begin
       fail($sformatf("near ties: %0d frames matched after lock, at least 3 expected", frames_matched - matched));
     end
-
-    // stop
-    reg_write(REG_CTRL, 32'h0);
-    arm_closing(fabric_in_core(3) + 8, 1'b0);
-    wait_closing(fabric_in_core(4) + 64, "near ties: START cleared");
-    reg_wait(REG_STATUS, STATUS_SEQ_STATE, SEQ_IDLE, 4, "near ties: START cleared");
-    adc_running = 1'b0;
-    reg_write(REG_LOOP_GAINS, RESET_LOOP_GAINS);
   endtask
 
   // RUNS
@@ -2485,8 +2483,8 @@ module prml_channel_tb;
   initial begin : square_wave_run
     wait (test_started);
     if (test_name == "square_wave") begin
-      test_near_ties();
       test_square_wave();
+      test_near_ties();
       test_done = 1'b1;
     end
   end
