@@ -981,7 +981,11 @@ ASAP7
 
 The rails run east to west, and M8 runs parallel to them, so the M9 straps feed
 the rails through stacks from M9 to M2 of about 98 ohm with single cuts (V1 to
-V3 at 17.2, V4 and V5 at 11.8, V6 and V7 at 8.2, V8 at 6.3 ohm). The grid is
+V3 at 17.2, V4 and V5 at 11.8, V6 and V7 at 8.2, V8 at 6.3 ohm). The stacks
+are drawn two cuts wide, about 49 ohm from V2 up. A stack as wide as the strap
+leaves a 1.6 um pad on every layer from M3 to M8 at every rail under the strap,
+which closes every M3 track through the strap's column; two cuts leave pads of
+0.14 um. The derivation below keeps the single-cut figure as margin. The grid is
 sized for about 20 mW, 28.6 mA at 0.7 V. A rail of each net lies every 0.54 um,
 so with a current density ``J`` one rail carries ``i = 0.54 J`` per um of its
 length. With straps ``p`` apart, each stack carries ``i p`` and a rail fed at

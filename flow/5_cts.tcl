@@ -110,6 +110,7 @@ set_case_analysis 0 [get_ports test_mode]
 # shift paths get their hold buffers too. The reports below are in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
+remove_rebuffer_chains
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -71,6 +71,7 @@ set_case_analysis 0 [get_ports test_mode]
 if {$repair_setup && $setup < 0} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0
+  remove_rebuffer_chains
   unset_case_analysis [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -44,6 +44,7 @@ set_case_analysis 0 [get_ports test_mode]
 # As after the tree: setup with scan_en held at 0, hold with it free.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
+remove_rebuffer_chains
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

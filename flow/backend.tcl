@@ -60,3 +60,20 @@ proc read_extracted {name} {
     read_spef -corner $corner $build/${name}_$corner.spef
   }
 }
+
+# Setup repair can string dozens of rebuffer cells on a side path, which its own figures do not show (a chain of
+# 60 after the tree put 9 ns on an IHP DC path at global route), so every rebuffer cell whose only load is
+# another is removed after each setup repair.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach buffer [get_cells -quiet rebuffer*] {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+      lappend chained [get_full_name $buffer]
+    }
+  }
+  puts "REBUFFER CHAINS [llength $chained] cells removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
