@@ -897,6 +897,24 @@ of them repair buffers          5,475              9,256
 
 The rounding to rows brings the core to 6,491 um^2 and 820,552 um^2.
 
+The outline at RTL freeze (commit e2dc808) comes from the same rule, with the
+allowance set from the placed runs to 1% on ASAP7 (synthesis already buffers
+and sizes the logic) and 20% on IHP (the fanout limit of 8 and setup repair):
+
+=============================== ================== ======================
+figure                          ASAP7              IHP SG13G2
+=============================== ================== ======================
+synthesized cells               28,567             31,208
+``A_syn``                       3,586.9 um^2       423,455.6 um^2
+``A_scan``                      218.0 um^2         43,429.5 um^2
+allowance                       35.9 um^2          84,691.1 um^2
+``A_core`` at 58% / 60%         6,622.0 um^2       919,293.6 um^2
+core, rounded to rows           116.64 x 57.24 um  1,360.32 x 676.62 um
+core area                       6,676.5 um^2       920,419.7 um^2
+die                             118.80 x 59.40 um  1,368.36 x 684.18 um
+die area                        7,056.7 um^2       936,204.5 um^2
+=============================== ================== ======================
+
 Regions
 -------
 
@@ -1117,3 +1135,12 @@ window. Partial frames at either end therefore do not count against it.
 The input rate is 950 / 1,062.5 = 0.8941 channel bits per sample on ASAP7 and
 160 / 175 = 0.9143 on IHP, 894.1 and 914.3 per 1,000 cycles. The limit is 99%
 of that, rounded up: 885.2 gives 886 on ASAP7, and 905.1 gives 906 on IHP.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e2dc808, the RTL of every layout and sign-off run
+since. The first full pass through the clock tree, routing and sign-off called
+for no RTL change. A later RTL change needs a reason from a report, a review
+or a failing test, which its commit message names. The open design weaknesses
+(design review DR-17, the IHP timing gap) are listed in the README.
