@@ -39,7 +39,9 @@ if {[catch {global_route -congestion_report_file $build/6_congestion.rpt -verbos
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
-repair_design
+# The estimate on global routes missed 11 slew and load limits of the extracted IHP block by up to 8%. The margins
+# keep such nets in, so that the ECO stage seldom has to reroute.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 # As after the tree: setup with scan_en held at 0, hold with it free.
 set_case_analysis 0 [get_ports scan_en]
