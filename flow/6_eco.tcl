@@ -66,7 +66,9 @@ set signatures [net_signatures]
 set instances [llength [[ord::get_db_block] getInsts]]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+# repair_design estimates the nets that it works on, which put a 2.9 ns slew of the extracted IHP block at about
+# 2.4 ns, under the limit of 2.51 ns, so it repairs with the same margins as on global routes.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 if {$repair_setup && $setup < 0} {
   set_case_analysis 0 [get_ports scan_en]
