@@ -10,6 +10,14 @@ foreach lib [lsort -unique [concat $synth_libs $slow_libs]] {
 read_slang --top $top -G EQ_TAPS=$::env(EQ_TAPS) --blackboxed-module prml_clock_gate {*}$::env(RTL)
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Arrays become flops here, word by word, so that the flops keep the RTL's indices. Left to synth, the memory
+# pass first merged pairs of words into wider ones, and the flops of u_acs.path_metric[0:9] came out as
+# path_metric[0:4][0:19], which the netlist-to-RTL comparison cannot match.
+yosys proc
+memory -nowiden
+opt_clean
+
 # GENERIC SYNTHESIS
 # Multipliers become Booth rows and adders Han-Carlson prefix trees. Yosys warns of latches for the loop variable
 # of its own han-carlson.v, and none of them reaches the netlist.
