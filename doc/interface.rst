@@ -597,9 +597,11 @@ Every crossing survives a reset of either domain alone (DR-2):
   acknowledge follows every request it sees, absorbed or not, so no crossing
   is left busy, and a held word never changes while it may be loaded.
 * A receiver loads its last-seen copy from the synchronized toggle, with no
-  load and no event, while its own reset is applied, and in the core also while
-  it sees the fabric in reset and for one cycle after. Its acknowledge is that
-  copy, so an absorbed request is acknowledged.
+  load and no event, while its own reset is applied. In the core it does so
+  also in the first cycle after its own reset (R5 below), and while it sees
+  the fabric in reset and for one cycle after. Its acknowledge is that copy, so
+  an absorbed request is acknowledged. A configuration or command word
+  absorbed at R5 is sent again by the reload that follows every core reset.
 * The fabric's receivers of core toggles also realign while they see that the
   core's toggles are being cleared (both resets met) and for one cycle after.
   A core reset alone leaves the core's event and snapshot toggles as they are,

@@ -46,13 +46,14 @@ done
 if [ "$(cat $out/flow_asap7.rc)" = 0 ]; then
   step constraints_selftest tests/checks/constraints_selftest build/asap7/4_place.odb
   step floorplan_selftest tests/checks/floorplan_selftest build/asap7
+  step checks_selftest tests/checks/selftest build/asap7
 fi
 
 # VERDICT
 failed=""
 for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_detector unit_control model_selftest \
     function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \
-    constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest; do
+    constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest; do
   [ "$(cat $out/$name.rc 2>/dev/null)" = 0 ] || failed="$failed $name"
 done
 if [ -n "$failed" ]; then
