@@ -897,22 +897,23 @@ of them repair buffers          5,475              9,256
 
 The rounding to rows brings the core to 6,491 um^2 and 820,552 um^2.
 
-The outline at RTL freeze (commit e2dc808) comes from the same rule, with the
-allowance set from the placed runs to 1% on ASAP7 (synthesis already buffers
-and sizes the logic) and 20% on IHP (the fanout limit of 8 and setup repair):
+The outline at RTL freeze (commit e2dc808, synthesized with the flow of
+commit b1d629e) comes from the same rule, with the allowance set from the
+placed runs to 1% on ASAP7 (synthesis already buffers and sizes the logic) and
+20% on IHP (the fanout limit of 8 and setup repair):
 
 =============================== ================== ======================
 figure                          ASAP7              IHP SG13G2
 =============================== ================== ======================
-synthesized cells               28,567             31,208
-``A_syn``                       3,586.9 um^2       423,455.6 um^2
-``A_scan``                      218.0 um^2         43,429.5 um^2
-allowance                       35.9 um^2          84,691.1 um^2
-``A_core`` at 58% / 60%         6,622.0 um^2       919,293.6 um^2
-core, rounded to rows           116.64 x 57.24 um  1,360.32 x 676.62 um
-core area                       6,676.5 um^2       920,419.7 um^2
-die                             118.80 x 59.40 um  1,368.36 x 684.18 um
-die area                        7,056.7 um^2       936,204.5 um^2
+synthesized cells               28,542             30,817
+``A_syn``                       3,577.1 um^2       419,168.1 um^2
+``A_scan``                      217.3 um^2         43,298.8 um^2
+allowance                       35.8 um^2          83,833.6 um^2
+``A_core`` at 58% / 60%         6,603.7 um^2       910,501.0 um^2
+core, rounded to rows           116.10 x 56.97 um  1,353.12 x 672.84 um
+core area                       6,614.2 um^2       910,433.3 um^2
+die                             118.26 x 59.13 um  1,360.80 x 680.40 um
+die area                        6,992.7 um^2       925,888.3 um^2
 =============================== ================== ======================
 
 Regions
