@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: scripts/signoff.sh [asap7|sg13g2 ...]
+# usage: [SIGNOFF_ARGS=--record] scripts/signoff.sh [asap7|sg13g2 ...]
 # Builds each level to GDS and its hand-off views, then runs the project's own checks on the final database and
 # a whole `signoff run`. Logs and exit codes go to build/signoff-make. The verdict of `signoff` is its own last
 # line (in the step's log); this script fails if a step could not run or an own check failed.
@@ -9,8 +9,10 @@ set -u
 unset KIT BUILD RTL EQ_TAPS SETUP_REPAIR
 kits=${*:-asap7 sg13g2}
 out=build/signoff-make
-rm -rf "$out"
 mkdir -p "$out"
+for kit in $kits; do
+  rm -f $out/*_$kit.log $out/*_$kit.rc $out/prml_$kit.power.toml
+done
 openroad_run="timeout 3600 openroad -exit -no_init -no_splash"
 
 # Each step leaves its log and exit code in build/signoff-make.
@@ -48,7 +50,7 @@ level() {
   if [ $kit = asap7 ]; then
     step vt_share_$kit env DESIGN=build/$kit/final.odb $openroad_run scripts/vt_share.tcl
   fi
-  step signoff_$kit signoff run signoff/prml_$kit.toml --out build/signoff/prml_$kit
+  step signoff_$kit signoff run signoff/prml_$kit.toml --out build/signoff/prml_$kit ${SIGNOFF_ARGS:-}
 }
 
 for kit in $kits; do
@@ -58,8 +60,10 @@ wait
 
 # VERDICT
 failed=""
-for rc in $out/*.rc; do
-  [ "$(cat $rc)" = 0 ] || failed="$failed $(basename $rc .rc)"
+for kit in $kits; do
+  for rc in $out/*_$kit.rc; do
+    [ "$(cat $rc)" = 0 ] || failed="$failed $(basename $rc .rc)"
+  done
 done
 for kit in $kits; do
   echo "prml_$kit: $(tail -n 1 $out/signoff_$kit.log 2>/dev/null)"
