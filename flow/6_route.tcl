@@ -52,7 +52,15 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
+# Routing only the repaired nets again can end in congestion where the new buffers gather (IHP, 666 setup
+# buffers and 337 hold buffers); every net is then routed again, as at the start of this stage.
+if {[catch {global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt} message]} {
+  puts "INCREMENTAL GLOBAL ROUTE FAILED: $message; every net is routed again"
+  if {[catch {global_route -congestion_report_file $build/6_congestion_repair.rpt -verbose} message]} {
+    write_db $build/6_global_route_failed.odb
+    error "global route after repair: $message"
+  }
+}
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/6_global_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/6_global_route_hold.rpt
@@ -83,22 +91,31 @@ if {$antenna_diode ne ""} {
   check_antennas -report_file $build/6_route_antennas.rpt
 }
 
-# REPORTS
+# CHECKPOINT
+# The routed database is written first, so that a failure in the checks below loses no routing. One ASAP7 run
+# stopped after detailed routing on a Tcl channel error that could not be traced, before anything was saved.
+write_db $build/6_route_unchecked.odb
+puts "ROUTE checkpoint written"
+
+# CHECKS
 set drc_count 0
 if {[file exists $build/6_route_drc.rpt]} {
-  set file [open $build/6_route_drc.rpt]
-  set drc_count [regexp -all -line {^violation type:} [read $file]]
-  close $file
+  set drc_count [regexp -all -line {^violation type:} [exec cat $build/6_route_drc.rpt]]
 }
+set routed [design_is_routed]
 puts "FIGURE 6_route drc $drc_count"
+puts "FIGURE 6_route routed $routed"
+if {!$routed || $drc_count} {
+  file rename -force $build/6_route_unchecked.odb $build/6_route_failed.odb
+  error "$drc_count routing violations (in $build/6_route_drc.rpt), or nets left unrouted"
+}
+file rename -force $build/6_route_unchecked.odb $build/6_route.odb
+
+# REPORTS
 estimate_parasitics -global_routing
 write_figures 6_route
 report_design_area
 
-# CHECKPOINT
-# A database with open nets or routing violations is kept under another name, and the flow stops.
-if {![design_is_routed] || $drc_count} {
-  write_db $build/6_route_failed.odb
-  error "$drc_count routing violations (in $build/6_route_drc.rpt), or nets left unrouted"
-}
-write_db $build/6_route.odb
+# The session ends here explicitly. Left to end on its own after detailed routing, it failed at exit with a
+# Tcl error that named a closed channel, after every result had been written.
+exit

@@ -18,11 +18,14 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
 	$(OPENROAD) -log $(BUILD)/5_cts.log flow/5_cts.tcl
 
 # ROUTING
+# IHP detailed routing is the longest stage of either kit, so it gets eight threads.
+ROUTE_THREADS ?= $(if $(filter sg13g2,$(KIT)),8,$(THREADS))
+
 $(BUILD)/6_route.stamp: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< flow/6_route.tcl $(BACKEND_FILES),THREADS=$(THREADS))
+	$(call stamp,$< flow/6_route.tcl $(BACKEND_FILES),THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
-	$(OPENROAD) -log $(BUILD)/6_route.log flow/6_route.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/6_route.log flow/6_route.tcl
 
 # ECO ON EXTRACTED PARASITICS
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
