@@ -33,3 +33,10 @@ asap7-place-10,asap7,4_place,9842744,0.014,0.00,0.011,0.0984,,3785,28508,five AB
 sg13g2-place-13,sg13g2,4_place,9842744,-2.64,-401.15,0.08,0.0998,,560372,41376,five ABC delay rounds in place of three; not taken
 sg13g2-backend-7,sg13g2,views,6a83904,-13.164,-4368.348,0.065,0,0,545034.9,40025,tree on platform values and repair on fitted ones; insertion 2.167 ns skew 0.314 ns; 11 slew and cap misses
 asap7-backend-4,asap7,route,2a76e4e,-0.562,-142.353,0.010,0,833,4022.1,30914,detailed route does not converge: M3 shorts with the M2-to-M9 via stacks under the M9 straps
+asap7-backend-5,asap7,route,c347894,-0.000,-0.000,0.010,0,6852,3866.4,27997,strap stacks two cuts wide; first detailed-route pass 6852 markers (12434 before) with 84 M3 shorts; stopped to take the back-end changes
+sg13g2-backend-8,sg13g2,global_route,3dd1cc3,-5.753,-1298.338,0.092,0,,604686.9,42576,60 rebuffer cells in one chain after repair put 9 ns on a DC path; stopped; chains now removed after every setup repair
+eco-1,sg13g2,eco,773576e,-13.173,,0.063,,0,,,ECO stage on the routed database of sg13g2-backend-7; router converged in 12 min but 9 slew misses stayed; repair now with 20% margins
+asap7-place-11,asap7,4_place,b1d629e,0.010,0.00,0.011,,,3774,28440,register arrays mapped word by word in synthesis (netlist-to-RTL comparison passes); repair 24 s
+sg13g2-place-14,sg13g2,4_place,b1d629e,-2.50,-572.96,0.07,,,547776,39987,register arrays mapped word by word in synthesis
+asap7-backend-6,asap7,route,24ccb92,-0.003,-0.007,0.010,0,0,3922.2,28699,routed clean in 4 passes (66 min) but lost: the stage script was edited while it ran and the session failed at its end
+sg13g2-backend-9,sg13g2,route,24ccb92,-3.948,-1486.286,0.084,0,0,597295.0,41709,incremental global route after repair congested; full reroute fallback passed; routed clean in 4 passes (58 min) but lost as asap7-backend-6
