@@ -62,22 +62,26 @@ set before [report_misses before]
 lassign $before slew cap setup hold
 
 # REPAIR
+# Only a miss of the extracted layout starts a repair, since any change costs a detailed route of the block
+# (12 minutes on IHP at 4 threads, and more on ASAP7). With no miss, the margins below would still resize nets.
 set signatures [net_signatures]
 set instances [llength [[ord::get_db_block] getInsts]]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-# repair_design estimates the nets that it works on, which put a 2.9 ns slew of the extracted IHP block at about
-# 2.4 ns, under the limit of 2.51 ns, so it repairs with the same margins as on global routes.
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-if {$repair_setup && $setup < 0} {
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0
-  remove_rebuffer_chains
+if {$slew || $cap || $hold < 0 || ($repair_setup && $setup < 0)} {
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  # repair_design estimates the nets that it works on, which put a 2.9 ns slew of the extracted IHP block at
+  # about 2.4 ns, under the limit of 2.51 ns, so it repairs with the same margins as on global routes.
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  if {$repair_setup && $setup < 0} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0
+    remove_rebuffer_chains
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
 }
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 
 # ROUTING OF WHAT CHANGED
 set changed {}
