@@ -7,8 +7,8 @@ source flow/backend.tcl
 switch $::env(KIT) {
   asap7 {
     # The half-site filler closes every gap, so each row is filled from end to end around the taps. Decap cells
-    # stay out because their M1 shapes would meet the finished routing.
-    set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    # stay out because their M1 shapes would meet the finished routing. Rows that hold SLVT cells take SLVT fill.
+    set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   }
   sg13g2 {
     set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
