@@ -31,6 +31,9 @@ set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+# rst_core_n is held high by the tester through every shift, and its release to the reset synchronizer's
+# asynchronous clears is not timed to the shift clock.
+set_false_path -hold -from [get_ports rst_core_n]
 
 # FABRIC PORTS
 set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[7]}]
