@@ -92,8 +92,7 @@ if {$antenna_diode ne ""} {
 }
 
 # CHECKPOINT
-# The routed database is written first, so that a failure in the checks below loses no routing. One ASAP7 run
-# stopped after detailed routing on a Tcl channel error that could not be traced, before anything was saved.
+# The routed database is written first, so that a failure in the checks below loses no routing.
 write_db $build/6_route_unchecked.odb
 puts "ROUTE checkpoint written"
 
@@ -116,6 +115,4 @@ estimate_parasitics -global_routing
 write_figures 6_route
 report_design_area
 
-# The session ends here explicitly. Left to end on its own after detailed routing, it failed at exit with a
-# Tcl error that named a closed channel, after every result had been written.
 exit
