@@ -40,3 +40,7 @@ asap7-place-11,asap7,4_place,b1d629e,0.010,0.00,0.011,,,3774,28440,register arra
 sg13g2-place-14,sg13g2,4_place,b1d629e,-2.50,-572.96,0.07,,,547776,39987,register arrays mapped word by word in synthesis
 asap7-backend-6,asap7,route,24ccb92,-0.003,-0.007,0.010,0,0,3922.2,28699,routed clean in 4 passes (66 min) but lost: the stage script was edited while it ran and the session failed at its end
 sg13g2-backend-9,sg13g2,route,24ccb92,-3.948,-1486.286,0.084,0,0,597295.0,41709,incremental global route after repair congested; full reroute fallback passed; routed clean in 4 passes (58 min) but lost as asap7-backend-6
+asap7-backend-7,asap7,views,b12226c,0.000,0.000,-0.001,0,0,3922.2,28699,routed clean in 4 passes (66 min); ECO stopped after 2 passes that did not converge and final made from the routed database; insertion 338 ps skew 29 ps
+sg13g2-backend-10,sg13g2,views,b12226c,-2.950,-670.899,0.077,0,0,597295.0,41709,routed clean on 8 threads (about 40 min); ECO found no miss; insertion 2.211 ns skew 0.495 ns
+signoff-1-asap7,asap7,signoff,b12226c,0.0127,,-0.0441,,0,3922.2,28699,whole run: setup +12.7 ps; hold -1.4 ps (FF) and shift removal; IR 3.29/3.88%; DR-17 runs; power 13.5 mW; DRC and LVS pass
+signoff-1-sg13g2,sg13g2,signoff,b12226c,-1.503,-63.41,0.084,,0,597327.7,41715,whole run: all pass but setup at slow (162 endpoints); power 61.0 mW; IR 0.14%; DRC and LVS pass
