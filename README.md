@@ -9,43 +9,56 @@ ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD 
 
 ![ASAP7 placement](runs/asap7-place.png)
 
-ASAP7 placement of run asap7-place-9, 118.8 x 59.4 um: flip-flops coloured by unit (ACS blue, survivors light
-blue, equalizer green, interpolator red, frame sync yellow, stream output orange, registers and crossings
-purple, front end cyan); grey cells are logic whose unit name flat synthesis does not keep. Drawn by
-`scripts/layout_picture.py`.
+ASAP7 placement of run asap7-place-11, 118.26 x 59.13 um: flip-flops coloured by unit (ACS blue,
+survivors light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector magenta,
+frequency detector brown, frame sync yellow, stream output orange, registers and crossings purple, front end
+cyan); grey cells are logic whose unit name flat synthesis does not keep. Drawn by `make picture`
+(`scripts/layout_picture.py`).
 
-The block is **not signed off**. Both levels are placed at the required clocks; clock tree, routing and
-the whole sign-off run are in bring-up (see "Open").
+The block is **not signed off**. The RTL is frozen at commit e2dc808 (the plan, RTL freeze). Both levels
+have been through the clock tree, routing, GDS, hand-off views and a whole `signoff run` (run signoff-1,
+`runs/signoff-1.rst`). IHP passes every check but setup at the slow corner. ASAP7 misses one hold endpoint
+by 1.4 ps, static IR drop by up to 0.9 points, and the two front-end bench runs of design review DR-17 (with
+the coverage and mutant checks that need them). Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.csv`, on the RTL of commit e2dc808 with the flow of commit a96fc6b. Placement timing is at the slow corner
-with scan flops, clock gates, 5% OCV and uncertainty in, and ideal clocks.
+Figures are from the runs named in `runs/runs.csv` and `runs/signoff.csv`, on the RTL of commit e2dc808
+with the flow of commit b12226c (runs/signoff-1.rst says what was done by hand). Placement timing is at
+the slow corner with scan flops, clock gates, 5% OCV and uncertainty in, and ideal clocks. Sign-off timing
+is extracted, with propagated clocks.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
-| core clock | 941 ps | placed at 941 ps | 5.714 ns | placed at 5.714 ns |
-| placed WNS within about 5% of the period | -47 ps | +13 ps, TNS 0 (asap7-place-9) | -286 ps | -2.19 ns, TNS -299 ns (sg13g2-place-9): missed |
-| placed cells (plan) | about 46,000 | 27,926 (-39%) | about 29,000 | 40,414 (+39%) |
-| starting utilization | 58% | 56% placed | 60% | 60% placed |
-| SLVT share | at most 25% | 0% (asap7-place-9) | | |
+| core clock | 941 ps | routed at 941 ps | 5.714 ns | routed at 5.714 ns |
+| placed WNS within about 5% of the period | -47 ps | +10 ps, TNS 0 (asap7-place-11) | -286 ps | -2.50 ns (sg13g2-place-14): missed |
+| sign-off setup slack, slow corner, extracted | 0 | +12.7 ps (signoff-1) | 0 | -1.503 ns, 162 endpoints (signoff-1): missed |
+| sign-off hold slack, fast corner | 0 | -1.4 ps on one scan input (signoff-1): missed | 0 | +0.084 ns (signoff-1) |
+| placed cells (plan) | about 46,000 | 27,577 placed, 28,684 routed (-38%) | about 29,000 | 39,987 placed, 41,715 routed (+38%) |
+| starting utilization | 58% | 56.7% placed, 59.3% routed | 60% | 60.2% placed, 65.6% routed |
+| SLVT share | at most 25% | 1.1% (final database) | | |
 | throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | at least 906 | 914 (bench, workload) |
 | timing loop, port to interpolator fraction | at most 18 cycles | 18 (tests/unit/run_timing_loop.sh) | same RTL | |
-| ACS loop, one register per state | one cycle | holds (scripts/acs_report.tcl on placed databases) | | |
-| core insertion delay / skew | 350 / 80 ps | 327 ps tree only, before repair (asap7-backend-2); final tree not built | 2.7 / 0.6 ns | 2.18 ns / 0.33 ns extracted, on the netlist of 2a76e4e (sg13g2-backend-4); final tree not built |
-| static IR drop per rail | 3% | not run | 2% | not run |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | not run | SIGNOFF PASS | not run |
+| ACS loop, one register per state | one cycle | 10 loops of one register, slack +69.8 ps, 20 cells (final) | one cycle | 10 loops of one register, slack -394 ps, 22 cells (final): missed |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 338 / 29 ps (final, `make clock-report`) | 2.7 / 0.6 ns | 2.211 / 0.495 ns (final) |
+| static IR drop per rail | 3% | VDD 3.29%, VSS 3.88% (signoff-1): missed | 2% | 0.14% (signoff-1) |
+| power at the workload | | 13.5 mW (signoff-1) | | 61.0 mW (signoff-1) |
+| DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) (signoff-1) | clean | DRC pass, LVS pass (signoff-1) |
+| scan shift through every chain, final netlist | 8 chains | pass (`scripts/scan_shift`) | 8 chains | pass |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | FAIL on hold, IR drop and the DR-17 runs (signoff-1) | SIGNOFF PASS | FAIL on slack only (signoff-1) |
 
-The bench runs through `signoff run signoff/NAME.toml --only lock,design,bench`: IHP passes all 12 runs,
-ASAP7 passes 10 of 12 (the two front-end runs miss, listed in `signoff/pending`). Coverage passes on the
-IHP level; mutants catch 25 of 30 against a bar of 26 (listed).
+The bench passes all 12 runs on the IHP level, on the RTL and on both netlists; ASAP7 passes 10 of 12 (the
+two front-end runs miss, listed in `signoff/pending`). Coverage passes on the IHP level (lines 97.8%,
+branches 93.4%); mutants catch 26 of 30 (bar 26) and 16 of 20 in control logic (bar 14). The own checks of
+`make signoff` (scan shift, four-state reset simulation, ACS report, utilization, SLVT share, clock report,
+feed points) pass on the final databases of both kits.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), Yosys
-with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 and
-IHP SG13G2 platforms of OpenROAD-flow-scripts under `$FLOW_HOME` (default `/opt/orfs/flow`). No kit file is
-copied into the repository.
+with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7
+and IHP SG13G2 platforms of OpenROAD-flow-scripts under `$FLOW_HOME` (default `/opt/orfs/flow`) with the IHP
+kit under `$PDK_ROOT`. No kit file is copied into the repository.
 
 ## Use
 
@@ -54,17 +67,26 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs the bench of both levels (with coverage and mutants on the IHP level), the unit tests, the reference
-model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a constraint check on each placed database
-(unconstrained endpoints, constraints that match nothing, legal placement, connected supplies), the
-floorplan and scan check, `signoff run --early` on each placed database, and self-tests that show the
-constraint and floorplan checks failing on broken inputs.
+model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
+constraint check on each placed database (unconstrained endpoints, constraints that match nothing, legal
+placement, connected supplies), the floorplan and scan check, `signoff run --early` on each placed database,
+and self-tests that show the constraint, floorplan, reset, ACS, SLVT, utilization, scan and feed-point
+checks failing on broken inputs.
 
 Flow stages, each with a checkpoint under `build/KIT/` and redone when the content of its inputs changes:
 
     make synth|floorplan|pdn|place KIT=asap7      # or KIT=sg13g2
+    make cts|route|eco|finish|views KIT=asap7     # tree, routing, ECO on extracted parasitics, GDS, hand-off views
+    make clock-report KIT=asap7                   # insertion delay and skew at every corner
     make check KIT=asap7                          # floorplan and scan targets
+    make feed-points KIT=asap7                    # sign-off's power sources from the grid
     make picture KIT=asap7                        # the layout picture above
-    make cts|route|gds|views KIT=asap7            # back end, in bring-up
+    make signoff                                  # both levels to GDS and views, own checks, signoff run
+
+`make signoff` (`scripts/signoff.sh`) builds both levels from the RTL to GDS and the hand-off views, runs
+the project's own checks on the final databases (scan shift through every chain, four-state reset
+simulation, ACS loop report, utilization, SLVT share, clock report, feed points against the grid) and then
+a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
 
 ## Layout of the repository
 
@@ -77,45 +99,57 @@ Flow stages, each with a checkpoint under `build/KIT/` and redone when the conte
 | `model/` | bit-accurate reference model, channel model, arithmetic note and derivations |
 | `constraints/` | SDC per kit and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and kit settings |
-| `scripts/` | own checks: reset simulation, ACS report, SLVT share, utilization, scan shift, clock report, constraint and floorplan checks |
-| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7` and `prml_sg13g2`, locked limits, pending list |
+| `scripts/` | own checks: reset simulation, ACS report, SLVT share, utilization, scan shift, clock report, feed points, constraint and floorplan checks; `signoff.sh` and `ci.sh` |
+| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7` and `prml_sg13g2`, locked limits, generated power sources, pending list |
 | `doc/` | the plan (specification), the interface specification, the design review |
-| `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
+| `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Closed
 
-- Specification (`doc/plan.rst`), interface specification (`doc/interface.rst`) and design review table
-  (`doc/design_review.rst`).
+- Specification (`doc/plan.rst`) with the outline at RTL freeze, interface specification
+  (`doc/interface.rst`) and design review table (`doc/design_review.rst`).
 - Reference model and channel model; generated test inputs for both kits.
-- The whole RTL at full size, with `EQ_TAPS` = 11 (decision in runs/eq-taps-1.rst).
+- The whole RTL at full size, with `EQ_TAPS` = 11 (decision in runs/eq-taps-1.rst); RTL freeze at e2dc808.
 - Self-checking top-level bench with 12 runs per level; timing loop latency test (18 cycles, cap 18).
-- Constraints per kit and mode; the flow through placement for both kits; scan insertion in eight chains.
-- Landing test (`make ci`).
+- Constraints per kit and mode; the whole flow for both kits from RTL to GDS and hand-off views (GDS, LEF,
+  Liberty at the slow and the fast corner each written with one corner loaded, netlists, SPEF, SDC); scan
+  in eight chains stitched after global placement; an ECO stage on extracted parasitics.
+- Clock-domain crossings listed for sign-off; power feed points stated in the plan and given to sign-off.
+- Mutant bars met on the IHP level.
+- Landing test (`make ci`) and `make signoff`.
 
 ## Open
 
-- IHP placed timing misses its target: -2.19 ns against -286 ps (sg13g2-place-9, extracted-fitted wire
-  values; -0.76 ns with the platform's wire values in sg13g2-place-6). Three attempts have been made: RTL
-  restructuring of the loop units (dd5a441 to e2dc808), timing-driven synthesis (a96fc6b) and placement
-  repair. The worst paths are the interpolator output and the equalizer's Booth digit selects, 24 to 26
-  cells at the slow corner, and the timing loop has no cycle left (18 of 18).
+- IHP timing misses its target. Placed WNS is -2.50 ns against -286 ps (sg13g2-place-14), and sign-off
+  reads -1.503 ns on 162 endpoints (signoff-1), the only check that the IHP level fails. Three attempts
+  have been made: RTL restructuring of the loop units (dd5a441 to e2dc808), timing-driven synthesis (a96fc6b) and placement repair. The worst paths are the interpolator's
+  output stage (35 cells from a digit select to `interp_sample`, 9 ns of logic at the slow corner) and the
+  equalizer's Booth digit selects; the timing loop has no cycle left (18 of 18), so a further pipeline
+  stage needs a change of the loop's budget in the plan.
 - The timing loop measures 18 cycles from the port to the fraction register, the cap. Over all strobe
   alignments the unit test sees 18 to 19: a step just before a strobe with fraction 0 that is followed by a
   missing strobe takes 19. The test holds the minimum to the cap.
-- Placed cell counts are off the plan in opposite directions (ASAP7 -39%, IHP +39%); `EQ_TAPS` moves both
+- Placed cell counts are off the plan in opposite directions (ASAP7 -38%, IHP +38%); `EQ_TAPS` moves both
   the same way, so 11 taps are kept (runs/eq-taps-1.rst).
 - Equalizer adaptation (design review DR-17): the LMS error is taken against slicer levels that mislabel 2T
   samples, so the equalizer misadapts. On ASAP7 the front_end_steps and front_end_ramps runs each show a
-  bit error (listed in `signoff/pending`), and the drift test (`tests/unit/run_drift.sh`, runs/drift-1.rst)
-  loses frame lock 2 to 6 times in 5.3 million bits. The drift that DR-14 describes is fixed.
-- Mutants: 25 of 30 caught on the IHP level against a bar of 26 (listed). Mutants are not run on the ASAP7
-  level while two of its runs fail.
-- Clock trees, routing, GDS and the hand-off views: the scripts exist (`flow/5_cts.tcl` onwards) and have
-  run on earlier netlists only (runs/*-backend-*.rst). No whole `signoff run` has been made on either level,
-  so equivalence, crossings (no `[[crossing]]` entries yet), gate-level simulation, slack, clocks, power,
-  IR drop, DRC and LVS are all unjudged. The power feed points are stated in the plan but not yet given to
-  sign-off.
+  bit error (listed in `signoff/pending`, on the RTL and the netlists), and the drift test
+  (`tests/unit/run_drift.sh`, runs/drift-1.rst) loses frame lock 2 to 6 times in 5.3 million bits.
+- Mutants still surviving (4 of 30, listed by the mutants check): an interpolator scale bit, the reset
+  value of the asymmetry counter, `decision_valid` reset to 1, and `fabric_in_reset_before` stuck at 0; the
+  interface specification states nothing that a port could show for the first three.
 - The floorplan regions of the plan (west to east) are not enforced; the placer puts the units where the
   picture shows.
-- The interface specification says the core ignores configuration and command requests only while its own
-  reset is applied; the RTL also ignores one in the first cycle after the core reset.
+- Mutants are not run on the ASAP7 level while two of its runs fail.
+- ASAP7 static IR drop: 3.29% (VDD) and 3.88% (VSS) against 3% (signoff-1). The M9 straps lie 7.2 to 10.4 um
+  from the core's west edge but 19.3 to 22.5 um from its east edge, where the worst drop sits; the strap grid
+  needs centring or a fifth pair, which means a new grid and a new placement.
+- ASAP7 hold: -1.4 ps at the fast corner on one scan input (signoff-1). The ECO stage that repairs it moved
+  unchanged cells in legalisation, and its detailed route did not converge in two passes, so the final
+  database was made without it (runs/signoff-1.rst). The ECO should lock unchanged cells around
+  `detailed_placement`; not done yet.
+- The ACS loop misses its slow-corner timing on IHP (-394 ps, one register a loop, 22 cells); on ASAP7 it
+  has +69.8 ps.
+- The databases of signoff-1 were not made in one uninterrupted `make signoff`: the ASAP7 ECO was skipped by
+  hand and three scripts changed after their stages had run (runs/signoff-1.rst). A clean `make signoff`
+  has not been run through; with the ECO as it stands it would spend a long time in the ASAP7 ECO route.
