@@ -1141,7 +1141,11 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit e2dc808, the RTL of every layout and sign-off run
-since. The first full pass through the clock tree, routing and sign-off called
-for no RTL change. A later RTL change needs a reason from a report, a review
-or a failing test, which its commit message names. The open design weaknesses
-(design review DR-17, the IHP timing gap) are listed in the README.
+since. The first whole sign-off of both levels (run signoff-1) found no
+functional fault in it: equivalence with the RTL, gate-level simulation and
+the bench pass wherever the bench passes on the RTL. Two known weaknesses stay
+open and would each need an RTL change with its own reason: the IHP setup gap,
+which needs a further pipeline stage where the timing loop has no cycle left,
+and the equalizer's adaptation of design review DR-17. A later RTL change needs
+a reason from a report, a review or a failing test, which its commit message
+names.
