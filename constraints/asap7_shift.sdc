@@ -34,6 +34,8 @@ set_output_delay {*}$core -min 0 $core_outputs
 # rst_core_n is held high by the tester through every shift, and its release to the reset synchronizer's
 # asynchronous clears is not timed to the shift clock.
 set_false_path -hold -from [get_ports rst_core_n]
+# Its release is bounded like an asynchronous input instead, within one shift period as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
 
 # FABRIC PORTS
 set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[7]}]
