@@ -48,8 +48,10 @@ What was done by hand
 - The ASAP7 shift mode timed the release of ``rst_core_n`` to the synchronizer's asynchronous clears
   (removal -44 ps at SS). The tester holds ``rst_core_n`` high through a shift, so the shift SDC now has a
   false path for hold from that port. The exceptions check of this run read the SDC while it was being
-  edited and reported a line without its reason. Both were checked again in a timing run
-  (``--only timing``) on the same database.
+  edited and reported a line without its reason. A timing run (``--only timing --record``) on the same
+  database with the final shift SDC, which also bounds that release by a maximum delay as the
+  constrained check asks, leaves only the hold item open: removal, exceptions, constrained, sdc and
+  clocks pass.
 
 Open after this run
 -------------------

@@ -3,8 +3,8 @@ prml_asap7,bench_channel_bits_per_kcycle,894
 prml_asap7,cell_area_um2,3922.19
 prml_asap7,core_area_um2,6614.22
 prml_asap7,die_area_um2,6992.71
-prml_asap7,excepted_endpoints,3522
-prml_asap7,exceptions,15
+prml_asap7,excepted_endpoints,6030
+prml_asap7,exceptions,16
 prml_asap7,hold_slack_ns,-0.001352
 prml_asap7,max_delays_ns,10.941
 prml_asap7,period_ns,0.941
