@@ -45,7 +45,7 @@ is extracted, with propagated clocks.
 | power at the workload | | 13.5 mW (signoff-1) | | 61.0 mW (signoff-1) |
 | DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) (signoff-1) | clean | DRC pass, LVS pass (signoff-1) |
 | scan shift through every chain, final netlist | 8 chains | pass (`scripts/scan_shift`) | 8 chains | pass |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | FAIL on hold, IR drop and the DR-17 runs (signoff-1) | SIGNOFF PASS | FAIL on slack only (signoff-1) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | FAIL on hold, IR drop and the DR-17 runs (signoff-1); each now listed, and open in the later runs of those checks | SIGNOFF PASS | FAIL on slack only (signoff-1); listed, and open in a later slack run |
 
 The bench passes all 12 runs on the IHP level, on the RTL and on both netlists; ASAP7 passes 10 of 12 (the
 two front-end runs miss, listed in `signoff/pending`). Coverage passes on the IHP level (lines 97.8%,
