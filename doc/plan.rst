@@ -974,9 +974,10 @@ Power grid
 kit          rails       straps                            feed points                  signals
 ============ =========== ================================= ============================ ============
 ASAP7        M1 and M2   M9 vertical, 1.6 um, 28.8 um      on every M9 strap, at most   M1 to M7
-                         pitch (at most 35 um). M8,        20 um apart, first at half
-                         0.288 um, on rails of its own     the spacing from the edge
-                         net every 21.6 um
+                         pitch (at most 35 um), centred    20 um apart, first at half
+                         on the core. M8, 0.288 um, on     the spacing from the edge
+                         rails of its own net every
+                         21.6 um
 IHP SG13G2   Metal1      TopMetal1 vertical, 2.2 um,       on every TopMetal1 strap,    Metal1 to
                          60.48 um pitch. Metal5, 1.8 um,   at most 150 um apart, first  Metal5
                          on rails of its own net every     at half the spacing from
@@ -1025,7 +1026,17 @@ strap carries ``J p`` = 127 uA per um of its length. Between feed points ``f``
 apart it drops ``J p R' f^2 / 8``, and the first point at ``f/2`` from the edge
 gives the end segment the same drop. At ``f`` = 20 um this is 1.4 mV, so the
 total stays near 15 mV against 21 mV. The M8 straps tie the M9 straps
-together, and the derivation gives them no share. The strap width stays below
+together, and the derivation gives them no share.
+
+The derivation feeds each span from both ends, which holds only between
+straps. Rails beyond the outermost strap hang from one stack and drop
+``i r L^2 / 2`` over their length ``L``. The four strap pairs are therefore
+centred on the core: a pair spans 4.8 um, the four span 91.2 um, and at the
+frozen outline (core 116.1 um wide) the first pair lies 12.42 um from the west
+edge and the last ends 12.48 um from the east edge, so ``L^2 / 2`` (78 um^2)
+stays under the ``p^2 / 8`` of a span (104 um^2). The first grid put the first
+pair 7.2 um from the west edge and left 19 to 22.5 um east of the last, where
+sign-off read the worst static drop, 27 mV on VSS (3.88%, run signoff-1). The strap width stays below
 1.805 um, where M9 would need double cuts.
 
 IHP SG13G2

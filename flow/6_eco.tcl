@@ -66,6 +66,10 @@ lassign $before slew cap setup hold
 # (12 minutes on IHP at 4 threads, and more on ASAP7). With no miss, the margins below would still resize nets.
 set signatures [net_signatures]
 set instances [llength [[ord::get_db_block] getInsts]]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 if {$slew || $cap || $hold < 0 || ($repair_setup && $setup < 0)} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
@@ -93,7 +97,21 @@ dict for {name pins} [net_signatures] {
 puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $instances}] instances added, [llength $changed] nets changed"
 if {[llength $changed]} {
   global_route -start_incremental
+  # Only new and resized cells may move. Left free, legalisation moved their neighbours too, and the detailed
+  # route of the ASAP7 ECO in run signoff-1 ended with 216 and 207 spacing markers on M1 and M2 around them.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "ECO: [llength $locked] unchanged cells locked for legalisation"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
   # Legalisation can move neighbours, so the signatures are taken again after it.
   set changed {}
