@@ -44,3 +44,7 @@ asap7-backend-7,asap7,views,b12226c,0.000,0.000,-0.001,0,0,3922.2,28699,routed c
 sg13g2-backend-10,sg13g2,views,b12226c,-2.950,-670.899,0.077,0,0,597295.0,41709,routed clean on 8 threads (about 40 min); ECO found no miss; insertion 2.211 ns skew 0.495 ns
 signoff-1-asap7,asap7,signoff,b12226c,0.0127,,-0.0441,,0,3922.2,28699,whole run: setup +12.7 ps; hold -1.4 ps (FF) and shift removal; IR 3.29/3.88%; DR-17 runs; power 13.5 mW; DRC and LVS pass
 signoff-1-sg13g2,sg13g2,signoff,b12226c,-1.503,-63.41,0.084,,0,597327.7,41715,whole run: all pass but setup at slow (162 endpoints); power 61.0 mW; IR 0.14%; DRC and LVS pass
+asap7-backend-8,asap7,views,b2cb178,0.000,0.000,0.002,0,0,3922.4,28700,make signoff on an empty build; M9 pairs centred; routed clean in 4 passes; ECO found no miss (extracted hold +2 ps); insertion 339 ps skew 25 ps
+sg13g2-backend-11,sg13g2,views,b2cb178,-2.950,-670.899,0.077,0,0,597295.0,41709,make signoff on an empty build; routed clean in 8 passes on 8 threads; ECO found no miss; insertion 2.211 ns skew 0.495 ns
+signoff-2-asap7,asap7,signoff,b2cb178,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: FAIL only on 4 stale pending rows (hold and IR now pass); rows removed and a second whole run reads OPEN; IR VDD 2.86% VSS 2.71%; power 13.5 mW
+signoff-2-sg13g2,sg13g2,signoff,b2cb178,-1.503,-63.41,0.084,,0,597327.7,41715,whole run in make signoff: OPEN (setup at slow pending); same figures as signoff-1; IR 0.14%
