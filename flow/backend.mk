@@ -1,4 +1,4 @@
-BACKEND_FILES := flow/backend.tcl flow/sg13g2_rc.tcl $(KIT_FILES)
+BACKEND_FILES := flow/backend.tcl $(KIT_FILES)
 VIEWS := $(addprefix $(BUILD)/views/prml_channel,.gds .lef .v _pg.v .sdc _slow.spef _fast.spef _slow.lib _fast.lib)
 
 .PHONY: cts route eco finish gds views clock-report

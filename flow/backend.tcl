@@ -36,27 +36,45 @@ proc write_figures {stage} {
   close $file
 }
 
-# Extraction at one corner: IHP's rules come in a minimum and a maximum set, ASAP7 has one.
-proc extract_corner {corner} {
+# Extraction of one corner, written to a SPEF file. ASAP7 has one set of rules for both corners. IHP is extracted
+# with the kit's OpenRCX rules (IHP_rcx_patterns.rules), which are nominal; the slow and the fast corner take their
+# capacitance times 1.12 and 0.88, as sign-off's corner model states, written as the SPEF's capacitance unit. The
+# kit's rule sets derived from Magic (ihp-sg13g2.max.magic.rules and .min), which the flow read before, extract
+# 2.5 times the wire capacitance of these on the routed block of run signoff-2 (464 against 186 pF at the slow
+# corner), and the flow's slack read 1.45 ns below sign-off's.
+proc write_extracted {corner file} {
   global platform
   switch $::env(KIT) {
     asap7 {
       set rules $platform/rcx_patterns.rules
+      set capacitance_unit 1
     }
     sg13g2 {
-      set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.[dict get {slow max fast min} $corner].magic.rules
+      set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+      set capacitance_unit [dict get {slow 1.12 fast 0.88} $corner]
     }
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
+  write_spef $file
+  if {$capacitance_unit != 1} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_unit PF" text]} {
+      error "no capacitance unit of 1 PF in $file"
+    }
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+  }
 }
 
 # Extracted parasitics of both corners, for timing in this session. The SPEF files are kept as BUILD/NAME_CORNER.spef.
 proc read_extracted {name} {
   global build
   foreach corner {slow fast} {
-    extract_corner $corner
-    write_spef $build/${name}_$corner.spef
+    write_extracted $corner $build/${name}_$corner.spef
     read_spef -corner $corner $build/${name}_$corner.spef
   }
 }

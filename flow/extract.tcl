@@ -7,6 +7,5 @@ source flow/backend.tcl
 # Extraction changes the router's patches in the database, so it runs in a session of its own that saves nothing
 # but the SPEF files.
 foreach corner {slow fast} {
-  extract_corner $corner
-  write_spef $build/$::env(SPEF_NAME)_$corner.spef
+  write_extracted $corner $build/$::env(SPEF_NAME)_$corner.spef
 }

@@ -7,6 +7,5 @@ file mkdir $views
 
 # EXTRACTION
 foreach corner {slow fast} {
-  extract_corner $corner
-  write_spef $views/prml_channel_$corner.spef
+  write_extracted $corner $views/prml_channel_$corner.spef
 }

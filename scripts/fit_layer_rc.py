@@ -37,8 +37,14 @@ def extracted(spef_path):
     resistance = {}
     net = None
     section = None
+    unit = None
     for line in open(spef_path):
-        if line.startswith("*NAME_MAP"):
+        if line.startswith("*C_UNIT"):
+            _, scale, name = line.split()
+            if name != "PF":
+                raise SystemExit(f"{spef_path}: capacitance unit {name}, not PF")
+            unit = float(scale)
+        elif line.startswith("*NAME_MAP"):
             section = "names"
         elif section == "names" and re.match(r"\*\d+\s", line):
             index, name = line.split(None, 1)
@@ -46,7 +52,9 @@ def extracted(spef_path):
         elif line.startswith("*D_NET"):
             _, index, total = line.split()
             net = names.get(index, index)
-            capacitance[net] = float(total)
+            if unit is None:
+                raise SystemExit(f"{spef_path}: no *C_UNIT before the first net")
+            capacitance[net] = float(total) * unit
             resistance[net] = 0.0
             section = "net"
         elif line.startswith("*RES"):
@@ -75,7 +83,7 @@ matrix = numpy.array([[lengths[name][layer] for layer in layers] for name in net
 capacitance_fit = numpy.linalg.lstsq(matrix, numpy.array([capacitance[name] for name in nets]), rcond=None)[0]
 resistance_fit = numpy.linalg.lstsq(matrix, numpy.array([resistance[name] for name in nets]), rcond=None)[0]
 
-# SPEF units are taken as pF and ohm; set_layer_rc wants kohm per um on IHP.
+# Capacitance is scaled by the SPEF's *C_UNIT to pF, resistance is taken as ohm; set_layer_rc wants kohm per um on IHP.
 print(f"# {len(nets)} nets, routed um per layer: "
       + " ".join(f"{layer} {length:.0f}" for layer, length in zip(layers, matrix.sum(axis=0))))
 for layer, wire_resistance, wire_capacitance in zip(layers, resistance_fit, capacitance_fit):
