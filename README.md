@@ -9,47 +9,54 @@ ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD 
 
 ![ASAP7 placement](runs/asap7-place.png)
 
-ASAP7 placement of run asap7-place-11, 118.26 x 59.13 um: flip-flops coloured by unit (ACS blue,
+ASAP7 placement of run asap7-backend-8 (`make signoff` at commit b2cb178; the same placement as
+asap7-place-11), 118.26 x 59.13 um: flip-flops coloured by unit (ACS blue,
 survivors light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector magenta,
 frequency detector brown, frame sync yellow, stream output orange, registers and crossings purple, front end
 cyan); grey cells are logic whose unit name flat synthesis does not keep. Drawn by `make picture`
 (`scripts/layout_picture.py`).
 
-The block is **not signed off**. The RTL is frozen at commit e2dc808 (the plan, RTL freeze). Both levels
-have been through the clock tree, routing, GDS, hand-off views and a whole `signoff run` (run signoff-1,
-`runs/signoff-1.rst`). IHP passes every check but setup at the slow corner. ASAP7 misses one hold endpoint
-by 1.4 ps, static IR drop by up to 0.9 points, and the two front-end bench runs of design review DR-17 (with
-the coverage and mutant checks that need them). Every miss is listed in `signoff/pending` with its figure.
+![IHP SG13G2 placement](runs/sg13g2-place.png)
+
+IHP SG13G2 placement of run sg13g2-backend-11 (`make signoff` at commit b2cb178), 1,360.80 x 680.40 um,
+in the same colours.
+
+The block is **not signed off**. The RTL is frozen at commit e2dc808 (the plan, RTL freeze). `make signoff`
+built both levels from an empty build folder to GDS and hand-off views in one uninterrupted run, ran the own
+checks and a whole `signoff run` of each (run signoff-2, `runs/signoff-2.rst`, commit b2cb178). Both
+verdicts are SIGNOFF OPEN: IHP misses only setup at the slow corner; ASAP7 passes timing, IR drop, DRC and
+LVS and misses only the two front-end bench runs of design review DR-17 (with the gatesim, coverage and
+mutant checks that need them). Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.csv` and `runs/signoff.csv`, on the RTL of commit e2dc808
-with the flow of commit b12226c (runs/signoff-1.rst says what was done by hand). Placement timing is at
+with the flow of commit b2cb178 (run signoff-2, nothing done by hand), unless a row names an earlier run. Placement timing is at
 the slow corner with scan flops, clock gates, 5% OCV and uncertainty in, and ideal clocks. Sign-off timing
 is extracted, with propagated clocks.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
 | core clock | 941 ps | routed at 941 ps | 5.714 ns | routed at 5.714 ns |
-| placed WNS within about 5% of the period | -47 ps | +10 ps, TNS 0 (asap7-place-11) | -286 ps | -2.50 ns (sg13g2-place-14): missed |
-| sign-off setup slack, slow corner, extracted | 0 | +12.7 ps (signoff-1) | 0 | -1.503 ns, 162 endpoints (signoff-1): missed |
-| sign-off hold slack, fast corner | 0 | -1.4 ps on one scan input (signoff-1): missed | 0 | +0.084 ns (signoff-1) |
-| placed cells (plan) | about 46,000 | 27,577 placed, 28,684 routed (-38%) | about 29,000 | 39,987 placed, 41,715 routed (+38%) |
+| placed WNS within about 5% of the period | -47 ps | +10 ps, TNS 0 (asap7-backend-8, as asap7-place-11) | -286 ps | -2.50 ns (sg13g2-backend-11, as sg13g2-place-14): missed |
+| sign-off setup slack, slow corner, extracted | 0 | +17.4 ps (signoff-2) | 0 | -1.503 ns, 162 endpoints (signoff-2): missed |
+| sign-off hold slack, fast corner | 0 | +1.9 ps on one scan input (signoff-2; -1.4 ps in signoff-1) | 0 | +0.084 ns (signoff-2) |
+| placed cells (plan) | about 46,000 | 27,592 placed, 28,700 routed (-38%) (signoff-2) | about 29,000 | 39,987 placed, 41,715 routed (+38%) (signoff-2) |
 | starting utilization | 58% | 56.7% placed, 59.3% routed | 60% | 60.2% placed, 65.6% routed |
-| SLVT share | at most 25% | 1.1% (final database) | | |
+| SLVT share | at most 25% | 1.1% (signoff-2 final) | | |
 | throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | at least 906 | 914 (bench, workload) |
 | timing loop, port to interpolator fraction | at most 18 cycles | 18 (tests/unit/run_timing_loop.sh) | same RTL | |
-| ACS loop, one register per state | one cycle | 10 loops of one register, slack +69.8 ps, 20 cells (final) | one cycle | 10 loops of one register, slack -394 ps, 22 cells (final): missed |
-| core insertion delay / skew, slow corner | 350 / 80 ps | 338 / 29 ps (final, `make clock-report`) | 2.7 / 0.6 ns | 2.211 / 0.495 ns (final) |
-| static IR drop per rail | 3% | VDD 3.29%, VSS 3.88% (signoff-1): missed | 2% | 0.14% (signoff-1) |
-| power at the workload | | 13.5 mW (signoff-1) | | 61.0 mW (signoff-1) |
-| DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) (signoff-1) | clean | DRC pass, LVS pass (signoff-1) |
-| scan shift through every chain, final netlist | 8 chains | pass (`scripts/scan_shift`) | 8 chains | pass |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | FAIL on hold, IR drop and the DR-17 runs (signoff-1); each now listed, and open in the later runs of those checks | SIGNOFF PASS | FAIL on slack only (signoff-1); listed, and open in a later slack run |
+| ACS loop, one register per state | one cycle | 10 loops of one register, slack +68.3 ps, 20 cells (signoff-2 final) | one cycle | 10 loops of one register, slack -394 ps, 22 cells (signoff-2 final): missed |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 339 / 25 ps (signoff-2 final, `make clock-report`) | 2.7 / 0.6 ns | 2.211 / 0.495 ns (signoff-2 final) |
+| static IR drop per rail | 3% | VDD 2.86%, VSS 2.71% (signoff-2, strap pairs centred; 3.29% / 3.88% in signoff-1) | 2% | VDD 0.14%, VSS 0.12% (signoff-2) |
+| power at the workload | | 13.5 mW (signoff-2) | | 61.0 mW (signoff-2) |
+| DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) (signoff-2) | clean | DRC pass, LVS pass (signoff-2) |
+| scan shift through every chain, final netlist | 8 chains | pass (`scripts/scan_shift`, signoff-2) | 8 chains | pass (signoff-2) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | OPEN: only the DR-17 runs and the checks that need them (signoff-2) | SIGNOFF PASS | OPEN: only setup at the slow corner (signoff-2) |
 
 The bench passes all 12 runs on the IHP level, on the RTL and on both netlists; ASAP7 passes 10 of 12 (the
 two front-end runs miss, listed in `signoff/pending`). Coverage passes on the IHP level (lines 97.8%,
-branches 93.4%); mutants catch 26 of 30 (bar 26) and 16 of 20 in control logic (bar 14). The own checks of
+branches 93.4%, signoff-2); mutants catch 26 of 30 (bar 26) and 16 of 20 in control logic (bar 14). The own checks of
 `make signoff` (scan shift, four-state reset simulation, ACS report, utilization, SLVT share, clock report,
 feed points) pass on the final databases of both kits.
 
@@ -116,12 +123,16 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   in eight chains stitched after global placement; an ECO stage on extracted parasitics.
 - Clock-domain crossings listed for sign-off; power feed points stated in the plan and given to sign-off.
 - Mutant bars met on the IHP level.
-- Landing test (`make ci`) and `make signoff`.
+- Landing test (`make ci`) and `make signoff`, which has built both levels from an empty build folder to
+  GDS, views, own checks and a whole sign-off run without a hand step (signoff-2, 1 h 49 min).
+- ASAP7 static IR drop within 3% per rail (2.86% / 2.71%, signoff-2) with the strap pairs centred on the
+  core (plan, Power grid).
+- ASAP7 timing at sign-off: setup +17.4 ps, hold +1.9 ps (signoff-2).
 
 ## Open
 
 - IHP timing misses its target. Placed WNS is -2.50 ns against -286 ps (sg13g2-place-14), and sign-off
-  reads -1.503 ns on 162 endpoints (signoff-1), the only check that the IHP level fails. Three attempts
+  reads -1.503 ns on 162 endpoints (signoff-1 and signoff-2), the only check that the IHP level fails. Three attempts
   have been made: RTL restructuring of the loop units (dd5a441 to e2dc808), timing-driven synthesis (a96fc6b) and placement repair. The worst paths are the interpolator's
   output stage (35 cells from a digit select to `interp_sample`, 9 ns of logic at the slow corner) and the
   equalizer's Booth digit selects; the timing loop has no cycle left (18 of 18), so a further pipeline
@@ -141,15 +152,12 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
 - The floorplan regions of the plan (west to east) are not enforced; the placer puts the units where the
   picture shows.
 - Mutants are not run on the ASAP7 level while two of its runs fail.
-- ASAP7 static IR drop: 3.29% (VDD) and 3.88% (VSS) against 3% (signoff-1). The M9 straps lie 7.2 to 10.4 um
-  from the core's west edge but 19.3 to 22.5 um from its east edge, where the worst drop sits; the strap grid
-  needs centring or a fifth pair, which means a new grid and a new placement.
-- ASAP7 hold: -1.4 ps at the fast corner on one scan input (signoff-1). The ECO stage that repairs it moved
-  unchanged cells in legalisation, and its detailed route did not converge in two passes, so the final
-  database was made without it (runs/signoff-1.rst). The ECO should lock unchanged cells around
-  `detailed_placement`; not done yet.
+- ASAP7 margins are thin: hold +1.9 ps at the fast corner on one scan input, setup +17.4 ps, VDD drop 0.14
+  points under the bar (signoff-2). The ECO stage repairs only a miss of the flow's own extraction, which read
+  hold at +2 ps, so it changed nothing in signoff-2.
+- The ECO stage now locks unchanged cells around `detailed_placement`. In signoff-2 neither level had a miss,
+  so the stage did not run its repair; the trial on the ASAP7 routed database is in runs/eco-2.rst.
 - The ACS loop misses its slow-corner timing on IHP (-394 ps, one register a loop, 22 cells); on ASAP7 it
   has +69.8 ps.
-- The databases of signoff-1 were not made in one uninterrupted `make signoff`: the ASAP7 ECO was skipped by
-  hand and three scripts changed after their stages had run (runs/signoff-1.rst). A clean `make signoff`
-  has not been run through; with the ECO as it stands it would spend a long time in the ASAP7 ECO route.
+- The DRC check of sign-off runs the ASAP7 deck on 36 of the die's 72 windows (its own note); other windows
+  are drawn with `--seed` and have not been run.
