@@ -70,7 +70,13 @@ set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set repaired 0
 if {$slew || $cap || $hold < 0 || ($repair_setup && $setup < 0)} {
+  # The incremental global router follows the edits from here. Started after them, as before, it knew nothing of
+  # the nets that the repair had made: a trial on the ASAP7 routed block (runs/eco-2.rst) routed clean but left
+  # the 83 new nets of its hold buffers without a wire.
+  global_route -start_incremental
+  set repaired 1
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   # repair_design estimates the nets that it works on, which put a 2.9 ns slew of the extracted IHP block at
@@ -96,7 +102,6 @@ dict for {name pins} [net_signatures] {
 }
 puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $instances}] instances added, [llength $changed] nets changed"
 if {[llength $changed]} {
-  global_route -start_incremental
   # Only new and resized cells may move. Left free, legalisation moved their neighbours too, and the detailed
   # route of the ASAP7 ECO in run signoff-1 ended with 216 and 207 spacing markers on M1 and M2 around them.
   set locked {}
@@ -139,6 +144,8 @@ if {[llength $changed]} {
     }
     check_antennas -report_file $build/6_eco_antennas.rpt
   }
+} elseif {$repaired} {
+  global_route -end_incremental
 }
 
 # REPORTS
