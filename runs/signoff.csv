@@ -14,16 +14,16 @@ prml_asap7,synth_cells,28542
 prml_asap7,timed_endpoints,12141
 prml_asap7,wire_length_um,95186.4
 prml_sg13g2,bench_channel_bits_per_kcycle,914
-prml_sg13g2,cell_area_um2,597328
+prml_sg13g2,cell_area_um2,559427
 prml_sg13g2,core_area_um2,910433
 prml_sg13g2,die_area_um2,925888
-prml_sg13g2,excepted_endpoints,1014
+prml_sg13g2,excepted_endpoints,1016
 prml_sg13g2,exceptions,14
-prml_sg13g2,hold_slack_ns,0.083663
+prml_sg13g2,hold_slack_ns,0.075904
 prml_sg13g2,max_delays_ns,45.714
 prml_sg13g2,period_ns,5.714
-prml_sg13g2,power_mw,60.9571
-prml_sg13g2,setup_slack_ns,-1.50284
+prml_sg13g2,power_mw,58.5839
+prml_sg13g2,setup_slack_ns,-1.27128
 prml_sg13g2,synth_cells,30817
-prml_sg13g2,timed_endpoints,12141
-prml_sg13g2,wire_length_um,1.14405e+06
+prml_sg13g2,timed_endpoints,12142
+prml_sg13g2,wire_length_um,1.1109e+06
