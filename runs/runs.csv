@@ -48,3 +48,7 @@ asap7-backend-8,asap7,views,b2cb178,0.000,0.000,0.002,0,0,3922.4,28700,make sign
 sg13g2-backend-11,sg13g2,views,b2cb178,-2.950,-670.899,0.077,0,0,597295.0,41709,make signoff on an empty build; routed clean in 8 passes on 8 threads; ECO found no miss; insertion 2.211 ns skew 0.495 ns
 signoff-2-asap7,asap7,signoff,b2cb178,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: FAIL only on 4 stale pending rows (hold and IR now pass); rows removed and a second whole run reads OPEN; IR VDD 2.86% VSS 2.71%; power 13.5 mW
 signoff-2-sg13g2,sg13g2,signoff,b2cb178,-1.503,-63.41,0.084,,0,597327.7,41715,whole run in make signoff: OPEN (setup at slow pending); same figures as signoff-1; IR 0.14%
+sg13g2-backend-12,sg13g2,views,a2760f7,-1.271,,0.076,0,0,559377.7,38434,flow extracts with the kit's OpenRCX rules scaled as sign-off and wire values refitted (2.4x lighter); placed WNS -1.07 ns; flow's extracted slack equals sign-off's; placed utilization 55.8% (own check fails); insertion 1.915 ns skew 0.397 ns
+asap7-backend-9,asap7,views,a2760f7,0.000,0.000,0.002,0,0,3922.4,28700,stages from the tree run again after the shared back-end script changed; identical to asap7-backend-8
+signoff-3-asap7,asap7,signoff,a2760f7,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: OPEN (DR-17 runs only); every figure equal to signoff-2
+signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)

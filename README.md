@@ -18,47 +18,52 @@ cyan); grey cells are logic whose unit name flat synthesis does not keep. Drawn 
 
 ![IHP SG13G2 placement](runs/sg13g2-place.png)
 
-IHP SG13G2 placement of run sg13g2-backend-11 (`make signoff` at commit b2cb178), 1,360.80 x 680.40 um,
-in the same colours.
+IHP SG13G2 placement of run sg13g2-backend-12 (`make signoff` at commit a2760f7, parasitics matching
+sign-off's), 1,360.80 x 680.40 um, in the same colours.
 
 The block is **not signed off**. The RTL is frozen at commit e2dc808 (the plan, RTL freeze). `make signoff`
 built both levels from an empty build folder to GDS and hand-off views in one uninterrupted run, ran the own
-checks and a whole `signoff run` of each (run signoff-2, `runs/signoff-2.rst`, commit b2cb178). Both
-verdicts are SIGNOFF OPEN: IHP misses only setup at the slow corner; ASAP7 passes timing, IR drop, DRC and
-LVS and misses only the two front-end bench runs of design review DR-17 (with the gatesim, coverage and
-mutant checks that need them). Every miss is listed in `signoff/pending` with its figure.
+checks and a whole `signoff run` of each (run signoff-2, `runs/signoff-2.rst`, commit b2cb178). A second
+`make signoff` (run signoff-3, `runs/signoff-3.rst`, commit a2760f7) followed a change that makes the IHP
+flow's parasitics equal sign-off's. Both verdicts are SIGNOFF OPEN: IHP misses only setup at the slow corner
+(-1.271 ns); ASAP7 passes timing, IR drop, DRC and LVS and misses only the two front-end bench runs of
+design review DR-17 (with the gatesim, coverage and mutant checks that need them). Every miss is listed in
+`signoff/pending` with its figure. In signoff-3 the own utilization check fails on IHP (placed 55.8%
+against 60% +- 3), so that `make signoff` ended with a failure; see Open.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.csv` and `runs/signoff.csv`, on the RTL of commit e2dc808
-with the flow of commit b2cb178 (run signoff-2, nothing done by hand), unless a row names an earlier run. Placement timing is at
+Figures are from the runs named in `runs/runs.csv` and `runs/signoff.csv`, on the RTL of commit e2dc808:
+ASAP7 from signoff-2 (flow b2cb178), which signoff-3 (flow a2760f7) repeated in every figure, and IHP from
+signoff-3 (flow a2760f7). Nothing was done by hand in either run. Placement timing is at
 the slow corner with scan flops, clock gates, 5% OCV and uncertainty in, and ideal clocks. Sign-off timing
 is extracted, with propagated clocks.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
 | core clock | 941 ps | routed at 941 ps | 5.714 ns | routed at 5.714 ns |
-| placed WNS within about 5% of the period | -47 ps | +10 ps, TNS 0 (asap7-backend-8, as asap7-place-11) | -286 ps | -2.50 ns (sg13g2-backend-11, as sg13g2-place-14): missed |
-| sign-off setup slack, slow corner, extracted | 0 | +17.4 ps (signoff-2) | 0 | -1.503 ns, 162 endpoints (signoff-2): missed |
-| sign-off hold slack, fast corner | 0 | +1.9 ps on one scan input (signoff-2; -1.4 ps in signoff-1) | 0 | +0.084 ns (signoff-2) |
-| placed cells (plan) | about 46,000 | 27,592 placed, 28,700 routed (-38%) (signoff-2) | about 29,000 | 39,987 placed, 41,715 routed (+38%) (signoff-2) |
-| starting utilization | 58% | 56.7% placed, 59.3% routed | 60% | 60.2% placed, 65.6% routed |
+| placed WNS within about 5% of the period | -47 ps | +10 ps, TNS 0 (asap7-backend-8, as asap7-place-11) | -286 ps | -1.07 ns (sg13g2-backend-12; -2.50 ns before the parasitics change): missed |
+| sign-off setup slack, slow corner, extracted | 0 | +17.4 ps (signoff-2) | 0 | -1.271 ns, 81 endpoints (signoff-3; -1.503 ns in signoff-2): missed |
+| sign-off hold slack, fast corner | 0 | +1.9 ps on one scan input (signoff-2; -1.4 ps in signoff-1) | 0 | +0.076 ns (signoff-3) |
+| placed cells (plan) | about 46,000 | 27,592 placed, 28,700 routed (-38%) (signoff-2) | about 29,000 | 36,325 placed, 38,443 routed (+25%) (signoff-3) |
+| starting utilization | 58% | 56.7% placed, 59.3% routed (signoff-2) | 60% | 55.8% placed, 61.4% routed (signoff-3): missed by the own check (60.2% in signoff-2) |
 | SLVT share | at most 25% | 1.1% (signoff-2 final) | | |
 | throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | at least 906 | 914 (bench, workload) |
 | timing loop, port to interpolator fraction | at most 18 cycles | 18 (tests/unit/run_timing_loop.sh) | same RTL | |
-| ACS loop, one register per state | one cycle | 10 loops of one register, slack +68.3 ps, 20 cells (signoff-2 final) | one cycle | 10 loops of one register, slack -394 ps, 22 cells (signoff-2 final): missed |
-| core insertion delay / skew, slow corner | 350 / 80 ps | 339 / 25 ps (signoff-2 final, `make clock-report`) | 2.7 / 0.6 ns | 2.211 / 0.495 ns (signoff-2 final) |
-| static IR drop per rail | 3% | VDD 2.86%, VSS 2.71% (signoff-2, strap pairs centred; 3.29% / 3.88% in signoff-1) | 2% | VDD 0.14%, VSS 0.12% (signoff-2) |
-| power at the workload | | 13.5 mW (signoff-2) | | 61.0 mW (signoff-2) |
-| DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) (signoff-2) | clean | DRC pass, LVS pass (signoff-2) |
-| scan shift through every chain, final netlist | 8 chains | pass (`scripts/scan_shift`, signoff-2) | 8 chains | pass (signoff-2) |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | OPEN: only the DR-17 runs and the checks that need them (signoff-2) | SIGNOFF PASS | OPEN: only setup at the slow corner (signoff-2) |
+| ACS loop, one register per state | one cycle | 10 loops of one register, slack +68.3 ps, 20 cells (signoff-2 final) | one cycle | 10 loops of one register, slack +381 ps, 23 cells (signoff-3 final; -394 ps in signoff-2) |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 339 / 25 ps (signoff-2 final, `make clock-report`) | 2.7 / 0.6 ns | 1.915 / 0.397 ns (signoff-3 final) |
+| static IR drop per rail | 3% | VDD 2.86%, VSS 2.71% (signoff-2, strap pairs centred; 3.29% / 3.88% in signoff-1) | 2% | VDD 0.14%, VSS 0.13% (signoff-3) |
+| power at the workload | | 13.5 mW (signoff-2) | | 58.6 mW (signoff-3) |
+| DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) (signoff-2) | clean | DRC pass, LVS pass (signoff-3) |
+| scan shift through every chain, final netlist | 8 chains | pass (`scripts/scan_shift`, signoff-2) | 8 chains | pass (signoff-3) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | OPEN: only the DR-17 runs and the checks that need them (signoff-2) | SIGNOFF PASS | OPEN: only setup at the slow corner (signoff-3) |
 
 The bench passes all 12 runs on the IHP level, on the RTL and on both netlists; ASAP7 passes 10 of 12 (the
 two front-end runs miss, listed in `signoff/pending`). Coverage passes on the IHP level (lines 97.8%,
-branches 93.4%, signoff-2); mutants catch 26 of 30 (bar 26) and 16 of 20 in control logic (bar 14). The own checks of
+branches 93.4%, signoff-2 and signoff-3); mutants catch 26 of 30 (bar 26) and 16 of 20 in control logic (bar 14). The own checks of
 `make signoff` (scan shift, four-state reset simulation, ACS report, utilization, SLVT share, clock report,
-feed points) pass on the final databases of both kits.
+feed points) pass on the final databases of both kits in signoff-2; in signoff-3 all pass but IHP
+utilization (55.8% placed, see Open).
 
 ## Tools
 
@@ -128,19 +133,28 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
 - ASAP7 static IR drop within 3% per rail (2.86% / 2.71%, signoff-2) with the strap pairs centred on the
   core (plan, Power grid).
 - ASAP7 timing at sign-off: setup +17.4 ps, hold +1.9 ps (signoff-2).
+- The IHP flow extracts with the kit's OpenRCX rules scaled as sign-off does, and its wire values are fitted
+  to that extraction: the flow's extracted slack equals sign-off's (-1.271 ns in both, signoff-3). The IHP
+  ACS loop now meets at the slow corner (+381 ps, signoff-3).
 
 ## Open
 
-- IHP timing misses its target. Placed WNS is -2.50 ns against -286 ps (sg13g2-place-14), and sign-off
-  reads -1.503 ns on 162 endpoints (signoff-1 and signoff-2), the only check that the IHP level fails. Three attempts
-  have been made: RTL restructuring of the loop units (dd5a441 to e2dc808), timing-driven synthesis (a96fc6b) and placement repair. The worst paths are the interpolator's
+- IHP timing misses its target. Placed WNS is -1.07 ns against -286 ps (sg13g2-backend-12), and sign-off
+  reads -1.271 ns on 81 endpoints (signoff-3), the only sign-off check that the IHP level fails. Four
+  attempts have been made: RTL restructuring of the loop units (dd5a441 to e2dc808), timing-driven synthesis
+  (a96fc6b), placement repair, and parasitics in the flow equal to sign-off's (cb5d0ef: -1.503 to -1.271 ns,
+  162 to 81 endpoints, runs/signoff-3.rst). The worst paths are the interpolator's
   output stage (35 cells from a digit select to `interp_sample`, 9 ns of logic at the slow corner) and the
   equalizer's Booth digit selects; the timing loop has no cycle left (18 of 18), so a further pipeline
   stage needs a change of the loop's budget in the plan.
 - The timing loop measures 18 cycles from the port to the fraction register, the cap. Over all strobe
   alignments the unit test sees 18 to 19: a step just before a strobe with fraction 0 that is followed by a
   missing strobe takes 19. The test holds the minimum to the cap.
-- Placed cell counts are off the plan in opposite directions (ASAP7 -38%, IHP +38%); `EQ_TAPS` moves both
+- IHP utilization: with the lighter (correct) wires placement adds 10.8% of the synthesized area in buffers,
+  not the 20% that the floorplan allows (`repair_share` in `flow/sg13g2.tcl`), so the placed design sits at
+  55.8% against 60% +- 3 (own check, signoff-3). The fix is an allowance near 0.11, an IHP outline about 8%
+  smaller than the one written at RTL freeze, and a new IHP run from the floorplan; not run yet.
+- Placed cell counts are off the plan in opposite directions (ASAP7 -38%, IHP +25%); `EQ_TAPS` moves both
   the same way, so 11 taps are kept (runs/eq-taps-1.rst).
 - Equalizer adaptation (design review DR-17): the LMS error is taken against slicer levels that mislabel 2T
   samples, so the equalizer misadapts. On ASAP7 the front_end_steps and front_end_ramps runs each show a
@@ -154,10 +168,11 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
 - Mutants are not run on the ASAP7 level while two of its runs fail.
 - ASAP7 margins are thin: hold +1.9 ps at the fast corner on one scan input, setup +17.4 ps, VDD drop 0.14
   points under the bar (signoff-2). The ECO stage repairs only a miss of the flow's own extraction, which read
-  hold at +2 ps, so it changed nothing in signoff-2.
-- The ECO stage now locks unchanged cells around `detailed_placement`. In signoff-2 neither level had a miss,
-  so the stage did not run its repair; the trial on the ASAP7 routed database is in runs/eco-2.rst.
-- The ACS loop misses its slow-corner timing on IHP (-394 ps, one register a loop, 22 cells); on ASAP7 it
-  has +69.8 ps.
-- The DRC check of sign-off runs the ASAP7 deck on 36 of the die's 72 windows (its own note); other windows
-  are drawn with `--seed` and have not been run.
+  hold at +2 ps, so it changed nothing in signoff-2 or signoff-3.
+- The ECO stage now locks unchanged cells around `detailed_placement` and starts the incremental global route
+  before its repair. In signoff-2 and signoff-3 neither level had a miss, so the stage did not repair; its
+  repair path has run only in trials on a copy of the ASAP7 routed database with a forced repair
+  (runs/eco-2.rst).
+- The DRC check of sign-off runs the ASAP7 deck on 36 of the die's 72 windows (its own note). Draws with
+  `--seed 2` and `--seed 3` are recorded in runs/signoff-3.rst; which windows the draws covered together
+  is not reported, so some windows may be unchecked.
