@@ -75,8 +75,15 @@ for the synthesized cells, the scan growth and a repair allowance of 20% of the 
 (``repair_share`` in ``flow/sg13g2.tcl``), which was measured with the heavy wires. Placement now adds 45,400
 um2, 10.8% of the synthesized area. The fix is an allowance near 0.11, which shrinks the IHP outline by
 about 8% from the one written at RTL freeze in the plan, and a new IHP run from the floorplan (about 75
-minutes of flow and 25 of sign-off). It has not been run. ``make signoff`` ended with SIGNOFF MAKE FAIL on
-this check alone; both sign-off verdicts are OPEN.
+minutes of flow and 25 of sign-off). ``make signoff`` ended with SIGNOFF MAKE FAIL on this check alone;
+both sign-off verdicts are OPEN.
+
+A placement trial (run sg13g2-place-15) checked the fix up to placement only: a clone of commit b24a0ac
+with ``repair_share`` 0.11 in ``flow/sg13g2.tcl``, ``make place KIT=sg13g2`` in a scratch build folder.
+The floorplan sized the core at 847,626 um2 (die 1,315.44 x 657.72 um, against 1,360.80 x 680.40 um at
+RTL freeze); placement ended with 36,290 cells, placed utilization 59.8% (the own check passes) and
+placed WNS -1.13 ns (-1.07 ns in signoff-3). The change is not committed: the tree, routing and sign-off
+of that outline have not been run, and the outline in the plan changes with it.
 
 ASAP7 in this run equals signoff-2 in every figure (setup +17.4 ps, hold +1.9 ps, IR 2.86% / 2.71%,
 13.5 mW, 28,700 cells).

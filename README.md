@@ -152,8 +152,10 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   missing strobe takes 19. The test holds the minimum to the cap.
 - IHP utilization: with the lighter (correct) wires placement adds 10.8% of the synthesized area in buffers,
   not the 20% that the floorplan allows (`repair_share` in `flow/sg13g2.tcl`), so the placed design sits at
-  55.8% against 60% +- 3 (own check, signoff-3). The fix is an allowance near 0.11, an IHP outline about 8%
-  smaller than the one written at RTL freeze, and a new IHP run from the floorplan; not run yet.
+  55.8% against 60% +- 3 (own check, signoff-3). The fix is an allowance of 0.11 and an IHP outline about
+  8% smaller than the one written at RTL freeze: a placement trial with it (sg13g2-place-15, die 1,315.44 x
+  657.72 um) placed at 59.8% with WNS -1.13 ns. Not committed: the tree, routing and sign-off of that
+  outline have not been run (runs/signoff-3.rst).
 - Placed cell counts are off the plan in opposite directions (ASAP7 -38%, IHP +25%); `EQ_TAPS` moves both
   the same way, so 11 taps are kept (runs/eq-taps-1.rst).
 - Equalizer adaptation (design review DR-17): the LMS error is taken against slicer levels that mislabel 2T
