@@ -67,3 +67,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_channel_bits_per_kcycle"
 min = 886
+
+# OUTLINE
+# The die at RTL freeze, 118.26 x 59.13 um, sized for 58% starting utilization.
+# It may shrink; it may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 6993

@@ -67,3 +67,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_channel_bits_per_kcycle"
 min = 906
+
+# OUTLINE
+# The die at RTL freeze, 1,360.80 x 680.40 um, sized for 60% starting utilization.
+# It may shrink; it may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 925889
