@@ -11,9 +11,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan shift: every scan flop takes its scan input and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift: rst_core_n drives the core reset directly.
+# Scan shift: rst_core_n drives the core reset directly. scan_en is left free, so that its own tree to every scan
+# flop and clock gate is timed and the functional paths are timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVE AND LOAD
@@ -25,7 +24,7 @@ set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]
 
 # CORE PORTS
-set core_inputs [get_ports {rst_core_n adc_data* m_axis_tready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {rst_core_n adc_data* m_axis_tready test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast m_axis_tvalid sts_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -36,6 +35,14 @@ set_output_delay {*}$core -min 0 $core_outputs
 set_false_path -hold -from [get_ports rst_core_n]
 # Its release is bounded like an asynchronous input instead, within one shift period as in functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
+
+# SCAN ENABLE
+# scan_en reaches the scan flops and clock gates of both domains, so it is timed against both clocks. It must
+# settle within half a shift period before and after each capture.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # FABRIC PORTS
 set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[7]}]
