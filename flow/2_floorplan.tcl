@@ -33,6 +33,16 @@ set rows [expr {int(ceil(($die_height - 2.0 * $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set die_width [expr {2.0 * $die_height}]
+
+# OUTLINE LIMIT
+# The outline at RTL freeze may shrink but never grow (plan, Outline), so a larger netlist takes fewer rows and
+# a higher utilization instead.
+while {$die_width * $die_height > $die_area_limit} {
+  incr rows -1
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $core_margin}]
+  set die_width [expr {2.0 * $die_height}]
+}
 set core_width [expr {floor(($die_width - 2.0 * $core_margin) / $site_width) * $site_width}]
 set margin_x [expr {($die_width - $core_width) / 2.0}]
 initialize_floorplan -site $site \

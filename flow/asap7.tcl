@@ -40,6 +40,7 @@ set site asap7sc7p5t
 set core_utilization 0.58
 # Synthesis buffers and sizes the logic, so taps and the port, repair and placement buffers add about 1% to it.
 set repair_share 0.01
+set die_area_limit 6993.0
 set place_density 0.70
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -60,6 +61,7 @@ set scan_enable_pin SE
 set scan_out_pin QN
 
 # PLACEMENT
+set place_regions {}
 # Repair may move the cells of paths that still fail after sizing to SLVT.
 set fast_vt_cells {*_ASAP7_75t_SL}
 set place_setup_margin 10
@@ -69,6 +71,11 @@ set place_hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# ECO
+# Margins over sign-off in ps, the library's unit (plan, Margins).
+set eco_setup_margin 10
+set eco_hold_margin 5
 
 # EXTRACTION
 # The platform gives M8 and M9 no resistance, which stops the drop analysis, so they get the extraction rules' values.

@@ -24,8 +24,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_
 # FLOORPLAN
 set site CoreSite
 set core_utilization 0.60
-# The fanout limit of 8 and setup repair with the fitted wire values add about a fifth to the synthesized area.
-set repair_share 0.20
+# The fanout limit of 8 and setup repair add about a ninth to the synthesized area, measured with wire values that
+# match sign-off's extraction (plan, Outline).
+set repair_share 0.11
+set die_area_limit 925889.0
 set place_density 0.72
 set core_margin 3.78
 set tap_cell {}
@@ -45,6 +47,7 @@ set scan_enable_pin SCE
 set scan_out_pin Q
 
 # PLACEMENT
+set place_regions {}
 set fast_vt_cells {}
 set place_setup_margin 0
 set place_hold_margin 0.03
@@ -53,6 +56,11 @@ set place_hold_margin 0.03
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set port_buffer {sg13g2_buf_2 A X}
+
+# ECO
+# Margins over sign-off in ns, the library's unit (plan, Margins).
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
 
 # EXTRACTION
 set extra_layer_rc {}
