@@ -10,21 +10,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 switch $::env(KIT) {
   asap7 {
     set antenna_diode {}
-    set hold_margin 5
-    # Setup is repaired here too: the target is within reach of small changes.
-    set repair_setup 1
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   }
   sg13g2 {
     source flow/sg13g2_rc.tcl
     set antenna_diode sg13g2_antennanp
-    set hold_margin 0.03
-    # The IHP setup gap (about 2 ns) is not an ECO's to close: a setup repair here would rebuild most of the
-    # failing cones. This stage repairs slew, load and hold.
-    set repair_setup 0
     unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
   }
 }
+
+# MARGINS OVER SIGN-OFF
+# The stage repairs to the kit's margins (plan, Margins), so that a small shift between this extraction and
+# sign-off's cannot reopen a slack. Setup is repaired only where the miss is within an ECO's reach, a twentieth of
+# the core period; a larger gap would rebuild whole cones and belongs to the RTL or to placement.
+set setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
+set scale [expr {$time_unit_ps / 1000.0}]
+set setup_reach [expr {-0.05 * [get_property [get_clocks clk_core] period] * $scale}]
 
 # Counts of slew and load misses, and both slacks, to the log
 proc report_misses {label} {
@@ -62,8 +64,8 @@ set before [report_misses before]
 lassign $before slew cap setup hold
 
 # REPAIR
-# Only a miss of the extracted layout starts a repair, since any change costs a detailed route of the block
-# (12 minutes on IHP at 4 threads, and more on ASAP7). With no miss, the margins below would still resize nets.
+# Only a slew or load miss, or a slack under its margin, starts a repair, since any change costs a detailed route
+# of the block (12 minutes on IHP at 4 threads, and more on ASAP7).
 set signatures [net_signatures]
 set instances [llength [[ord::get_db_block] getInsts]]
 set masters [dict create]
@@ -71,7 +73,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set repaired 0
-if {$slew || $cap || $hold < 0 || ($repair_setup && $setup < 0)} {
+set repair_setup [expr {$setup < $setup_margin * $scale && $setup > $setup_reach}]
+if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
   # The incremental global router follows the edits from here. Started after them, as before, it knew nothing of
   # the nets that the repair had made: a trial on the ASAP7 routed block (runs/eco-2.rst) routed clean but left
   # the 83 new nets of its hold buffers without a wire.
@@ -83,9 +86,9 @@ if {$slew || $cap || $hold < 0 || ($repair_setup && $setup < 0)} {
   # about 2.4 ns, under the limit of 2.51 ns, so it repairs with the same margins as on global routes.
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
-  if {$repair_setup && $setup < 0} {
+  if {$repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     remove_rebuffer_chains
     unset_case_analysis [get_ports scan_en]
   }

@@ -11,7 +11,9 @@ switch $::env(KIT) {
   asap7 {
     set_global_routing_layer_adjustment M2-M7 0.25
     set antenna_diode {}
-    set hold_margin 10
+    # The ECO's margin of 5 ps and the 8 ps that extracted hold lost against the global-route estimate in run
+    # signoff-2, with 2 ps to spare, so that the ECO seldom needs a detailed route.
+    set hold_margin 15
     # Hold repair may use the delay cells, which the platform's *xp* pattern bars.
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   }
