@@ -1062,6 +1062,12 @@ stitching. ASAP7's scan flop has only QN, so its chains invert. The clock gates
 are the kit's integrated gate with a test enable, driven by ``scan_en``. A
 script shifts a pattern through every chain in simulation.
 
+The shift mode holds only ``test_mode`` by case analysis. ``scan_en`` is an
+input of both clocks with half the shift period on either side, because it must
+settle within a shift period before and after each capture, so its own tree to
+every scan flop and clock gate is timed and hold-repaired, and the functional
+paths are timed at the shift clock as well.
+
 Sizes and margins
 =================
 
@@ -1133,6 +1139,40 @@ therefore needs no further cycle, which the loop could no longer give.
 On ASAP7 the flops and the clock buffers are LVT, LVT is the base flavour, and
 SLVT is used on critical paths up to 25% of the cells, measured by our own
 script. IHP has one flavour.
+
+Margins over sign-off
+---------------------
+
+The flow extracts the routed block itself and repairs on those parasitics in its
+ECO stage, and sign-off extracts again. On the databases of run signoff-2 the
+two readings differed by at most a few picoseconds:
+
+============================ ================ ================
+figure                       flow             sign-off
+============================ ================ ================
+ASAP7 setup, slow            14.0 ps          17.4 ps
+ASAP7 hold, fast             2.0 ps           1.9 ps
+IHP setup, slow (signoff-3)  -1.271 ns        -1.271 ns
+IHP hold, fast (signoff-3)   0.076 ns         0.076 ns
+============================ ================ ================
+
+The ECO stage repairs to a margin of about three times the largest difference,
+so that a small shift between the two extractions cannot reopen a slack:
+
+============ ============ ============
+kit          setup        hold
+============ ============ ============
+ASAP7        10 ps        5 ps
+IHP SG13G2   50 ps        30 ps
+============ ============ ============
+
+Setup is repaired there only while the miss is within a twentieth of the core
+period, because a larger gap would rebuild whole cones on the routed block and
+belongs to the RTL or to placement. Any repair costs a detailed route, so the
+hold margin of the global-route stage covers the loss between its estimate and
+the extraction: ASAP7 lost 8 ps in run signoff-2, and the margin there is
+15 ps (5 ps for the ECO, 8 ps of loss, 2 ps spare). IHP lost 24 ps against its
+margin of 100 ps.
 
 Throughput
 ==========
