@@ -16,11 +16,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # PORT BUFFERS
 buffer_ports
 
-# REGIONS
-if {[llength $place_regions]} {
-  source flow/regions.tcl
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
