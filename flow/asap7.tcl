@@ -61,7 +61,6 @@ set scan_enable_pin SE
 set scan_out_pin QN
 
 # PLACEMENT
-set place_regions {}
 # Repair may move the cells of paths that still fail after sizing to SLVT.
 set fast_vt_cells {*_ASAP7_75t_SL}
 set place_setup_margin 10

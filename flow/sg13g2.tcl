@@ -47,7 +47,6 @@ set scan_enable_pin SCE
 set scan_out_pin Q
 
 # PLACEMENT
-set place_regions {}
 set fast_vt_cells {}
 set place_setup_margin 0
 set place_hold_margin 0.03
