@@ -919,6 +919,10 @@ die area                        6,992.7 um^2       925,888.3 um^2
 Regions
 -------
 
+The units follow the west-to-east data flow by timing-driven global placement
+alone, and the flow sets no regions. The table gives the order that the pins
+and the clock root assume:
+
 ======================= ============== =========================================================
 region, west to east    share of width contents
 ======================= ============== =========================================================
@@ -931,11 +935,13 @@ north strip             30 to 75%,     AHB registers, sequencer, fabric side of 
                         top fifth
 ======================= ============== =========================================================
 
-At the first outline of 117.18 x 58.59 um the regions start at 0, 11.7, 29.3,
-64.4 and 93.7 um, and the north strip covers x = 35.2 to 87.9 um and
-y = 46.9 to 58.6 um. On IHP the same shares give 0, 129, 323, 711 and
-1,034 um, and a strip at x = 388 to 970 um and y = 517 to 646 um. The core side of every crossing lies at the south edge of
-the strip. The ten ACS units are placed as one cluster.
+We placed the registers of the timing loop's units in fences that follow
+regions 1 to 3 on IHP (run records regions-1), to shorten the loop's paths
+across the die. It gained nothing measurable, because wires carry less than 1%
+of the delay of the worst stages (6 to 47 ps of 5.5 to 6.9 ns in run
+sg13g2-place-15), and detailed placement with the fences did not finish. The
+floorplan check holds the outline, the utilization, the pin sides and layers,
+and the scan chains, not the regions.
 
 Pins
 ----
