@@ -1,0 +1,466 @@
+====================================
+PRML read channel: integration notes
+====================================
+
+The read channel ``prml_channel`` is one flat, logic-only hard block with two
+asynchronous clocks. The datapath runs on ``clk_core`` from the ADC port on
+the west edge to the AXI4-Stream port on the east edge. The AHB-Lite
+registers and the acquisition sequencer run on ``clk_fabric`` in a strip
+along the north edge. There are no macros or memories, and all storage
+elements are flip-flops.
+
+Neither level is signed off. Both sign-off verdicts are SIGNOFF OPEN, and the
+items that matter in a chip are listed under `Open items`_. Each figure names
+the run it comes from. IHP figures are from run signoff-3. ASAP7 figures are
+from signoff-2, which signoff-3 repeated in every figure, and the ASAP7 views
+are those of signoff-3. We keep the figures in tables so that they can be
+replaced from the release run.
+
+================================ ==================== =====================
+figure (signoff-3)               ASAP7                IHP SG13G2
+================================ ==================== =====================
+die                              118.26 x 59.13 um    1,360.80 x 680.40 um
+core                             116.10 x 56.97 um    1,353.12 x 672.84 um
+``clk_core`` period              941 ps (1.0625 GHz)  5.714 ns (175 MHz)
+``clk_fabric`` period            2.5 ns (400 MHz)     20 ns (50 MHz)
+cells after routing              28,700               38,443
+flip-flops                       2,983                2,983
+power at the workload, typical   13.5 mW              58.6 mW
+================================ ==================== =====================
+
+Views
+=====
+
+``make views KIT=asap7`` (or ``KIT=sg13g2``) writes the hand-off views of one
+kit to ``build/KIT/views/`` from the final database, and first redoes any
+stage whose inputs have changed. ``make signoff`` builds both kits from the
+RTL to the views, runs the project's checks on the final databases and then a
+whole ``signoff run`` of each level.
+
+========================================== ====================================================
+file                                       contents
+========================================== ====================================================
+``prml_channel.gds``                       layout with fill, as signed off
+``prml_channel.lef``                       abstract with the signal pins, the supply straps as
+                                           pins, and all layers obstructed over the outline
+``prml_channel.v``                         netlist without fill, tap, end-cap and decap cells
+``prml_channel_pg.v``                      netlist with supply connections and all cells
+``prml_channel_slow.lib``, ``_fast.lib``   timing model of the functional mode, one per corner
+``prml_channel_slow.spef``, ``_fast.spef`` extracted parasitics, one per corner
+``prml_channel.sdc``                       functional constraints as read on the final database
+========================================== ====================================================
+
+============ ========================= ==========================
+view corner  ASAP7                     IHP SG13G2
+============ ========================= ==========================
+slow         SS, 0.63 V, 100 C         1.08 V, 125 C
+fast         FF, 0.77 V, 0 C           1.32 V, -40 C
+============ ========================= ==========================
+
+The timing models are written by ``write_timing_model``, each in a session
+that holds only its corner, because with both corners loaded the fast model
+would get the slow clock-to-output. The constraints used for them leave out
+``set_driving_cell``, so no arc contains our port driver, and the drivers of
+the SoC are timed against the models as they are. The models cover the
+functional mode only. Scan shift is timed on the netlist and SPEF with
+``constraints/asap7_shift.sdc`` or ``constraints/sg13g2_shift.sdc``. No
+typical-corner views are written.
+
+ASAP7 has one set of extraction rules, so both SPEF files hold the same
+values. The IHP files are extracted with the kit's OpenRCX rules and scaled
+by their ``*C_UNIT`` line, 1.12 pF at the slow and 0.88 pF at the fast
+corner, as sign-off scales them. A reader that ignores that line will take the
+slow IHP capacitance 12% low.
+
+Pins
+====
+
+Pins are placed by a script from the port table in PRML read channel: the
+plan (Pins). Positions are measured from
+the south end of the west and east edges and from the west end of the north
+and south edges, from the LEF of the views of signoff-3.
+
+====== ================================================ ==== ====================== ============================
+edge   ports                                            pins ASAP7                  IHP SG13G2
+====== ================================================ ==== ====================== ============================
+west   ``adc_data[7:0]``, ``clk_core``, ``rst_core_n``  10   M4, 13.84 to 14.70 um  Metal3, 160.80 to 169.44 um
+east   ``m_axis_*``                                     43   M4, 28.14 to 32.17 um  Metal3, 320.16 to 360.48 um
+north  ``clk_fabric``, ``hresetn``, AHB-Lite            88   M5, 55.40 to 88.62 um  Metal2, 618.66 to 1,020.18 um
+north  ``scan_en``, ``test_mode``, ``scan_in``,         18   M5, 92.27 to 113.48 um Metal2, 1,062.18 to 1,305.78 um
+       ``scan_out``
+south  ``sts_*``, ``irq``                               5    M5, 59.15 to 59.53 um  Metal2, 680.82 to 684.18 um
+====== ================================================ ==== ====================== ============================
+
+The LEF obstructs all layers over the whole outline, up to M9 on ASAP7 and up
+to TopMetal1 on IHP. Signals inside are routed from M2 to M7 and from Metal2 to
+Metal5. The top level may route over the block only on Pad (ASAP7) and
+TopMetal2 (IHP).
+
+Clocks
+======
+
+``clk_core`` enters on the west edge beside ``adc_data``, 13.93 um (ASAP7) and
+161.76 um (IHP) from the southwest corner. Its tree runs as a trunk along the
+datapath, with the ACS cluster on one balanced branch. ``clk_fabric`` enters on
+the north edge, 62.89 um and 618.66 um from the northwest corner, and its tree
+stays in the register strip. The two clocks are asynchronous. Each crossing
+inside the block goes through a two-flop synchronizer or a held word with a
+request and an acknowledge, so the SoC needs no phase or frequency relation
+between them.
+
+===================================== ================ ================ ===================== =====================
+figure                                ASAP7 slow       ASAP7 fast       IHP slow              IHP fast
+===================================== ================ ================ ===================== =====================
+``clk_core`` insertion, min/mean/max  314 / 329 / 339  185 / 200 / 208  1.517 / 1.682 / 1.915 0.661 / 0.735 / 0.831
+``clk_core`` skew                     25               23               0.397                 0.170
+``clk_core`` mean arrival, budgets    322.9            196.9            1.682                 0.735
+``clk_fabric`` mean arrival, budgets  107.0            65.5             0.680                 0.298
+Liberty ``clk_core`` tree, min/max    275 / 313        167 / 197        1.281 / 1.683         0.590 / 0.761
+Liberty ``clk_fabric`` tree, min/max  87 / 98          55 / 64          0.574 / 0.607         0.258 / 0.282
+===================================== ================ ================ ===================== =====================
+
+ASAP7 figures are in ps and IHP figures in ns. Insertion and skew come from
+``make clock-report`` on the final database of signoff-3 (ASAP7 equal to
+signoff-2), against caps of 350 ps and 80 ps on ASAP7 and 2.7 ns and 0.6 ns
+on IHP. That report is nominal (OCV derates off) and includes the port driver
+of the kit on the clock pin. The mean arrivals are the reference that the SDC helper
+of sign-off measured for the port budgets in signoff-3. The Liberty rows are the
+rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views,
+which count from an ideal edge at the pin, and these are the figures a
+SoC tree should balance to.
+
+ADC handoff
+-----------
+
+The ADC register sits beside the block on the undelayed core clock, and
+``adc_data`` goes into our port register with no FIFO. Its budget therefore
+counts from the ``clk_core`` pin. The SoC must guarantee that, measured from
+the rising edge of ``clk_core`` at our ``clk_core`` pin, every bit of
+``adc_data`` changes no earlier than 0 ps and settles no later than 376 ps
+(ASAP7) or 2.29 ns (IHP), at both corners. That window has to hold the ADC's
+clock-to-output, the wires to the west edge and the skew between the ADC
+register's clock pin and our ``clk_core`` pin. A late ADC clock uses up the
+376 ps side and an early one the 0 ps side.
+
+Our insertion delay is already inside the setup and hold of ``adc_data`` in
+the Liberty, which count from the pin. The path from the pins to the port
+register is padded so that it holds while the data change at the clock edge.
+The ADC register must therefore be clocked from the point that drives our
+``clk_core`` pin and must not be balanced to our registers. A tree that
+treated it as an ordinary sink would delay it by about our mean arrival (323
+ps at the slow ASAP7 corner) and leave about 50 ps of the 376 ps for the
+clock-to-output of the ADC and the wires (0.61 ns of 2.29 ns on IHP). The
+plan caps our insertion delay at 350 ps and 2.7 ns for this handoff, because
+both the hold pad and the setup it costs grow with the tree.
+
+Port budgets
+============
+
+The other budgets count from the mean clock arrival at our registers (table
+above), because their partners sit on the SoC's balanced trees. The SoC must
+clock the stream, status and AHB-Lite partners at that mean arrival, within
+the uncertainty that sign-off assumed (28 ps setup and 8 ps hold on ASAP7,
+170 ps and 50 ps on IHP). Our port registers lie within 14 ps (ASAP7) and
+41 ps (IHP) of the mean at the slow corner (signoff-3).
+
+The budget is the external delay the SoC may use, from the locked limits and
+the SDC. The minimum side of each budget is 0. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` or ``sg13g2_buf_4`` and outputs loaded with 4 fF or
+10 fF, and the Liberty figures are read at those loads. They give the worst
+bit of the group, counted from the clock pin. The slow column holds the setup
+or the latest clock-to-output, and the fast column the hold or the earliest
+clock-to-output. The slack is sign-off's worst endpoint slack on a path
+from or to the group, setup at the slow and hold at the fast corner.
+
+ASAP7, in ps, views and sign-off of signoff-3:
+
+============================ ========== ======= ========= =============== =============== ==============
+ports                        clock      counted budget    slow, setup or  fast, hold or   slack, setup /
+                                        from              clock-to-output clock-to-output hold
+============================ ========== ======= ========= =============== =============== ==============
+``adc_data[7:0]``            clk_core   pin     in 376    408             -86             100.0 / 44.6
+``m_axis_tready``            clk_core   mean    in 470    65              141             19.9 / 14.4
+``m_axis_t*`` outputs        clk_core   mean    out 470   472             247             256.4 / 44.5
+``sts_*``                    clk_core   mean    out 470   476             250             257.5 / 47.5
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 1,375  590             32              363.7 / 11.6
+``hrdata``, ``hreadyout``    clk_fabric mean    out 1,375 277             112             899.8 / 39.5
+``irq``                      clk_fabric mean    out 1,375 242             135             935.9 / 64.0
+============================ ========== ======= ========= =============== =============== ==============
+
+IHP SG13G2, in ns, views and sign-off of signoff-3:
+
+============================ ========== ======= ======== =============== =============== =================
+ports                        clock      counted budget   slow, setup or  fast, hold or   slack, setup /
+                                        from             clock-to-output clock-to-output hold
+============================ ========== ======= ======== =============== =============== =================
+``adc_data[7:0]``            clk_core   pin     in 2.29  1.87            -0.57           see below / 0.365
+``m_axis_tready``            clk_core   mean    in 2.86  0.77            0.37            0.168 / 0.173
+``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.04            0.86            1.964 / 0.138
+``sts_*``                    clk_core   mean    out 2.86 2.13            0.86            1.759 / 0.176
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    5.50            0.04            2.356 / 0.150
+``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.38            0.46            7.932 / 0.140
+``irq``                      clk_fabric mean    out 11   1.56            0.60            7.803 / 0.264
+============================ ========== ======= ======== =============== =============== =================
+
+At the IHP ADC registers the synchronous reset path (0.947 ns) is worse than
+the path from the pins, so sign-off lists no port figure there. The Liberty
+setup leaves 1.38 ns of the 5.714 ns period.
+
+The thinnest port margins are on ASAP7, where ``m_axis_tready`` has 19.9 ps
+of setup and the AHB-Lite inputs 11.6 ps of hold. ``hresp`` is tied low and
+has no arc.
+
+``rst_core_n`` has no budget. It reaches only the two asynchronous-clear flops
+of the reset synchronizer and is bounded by a maximum delay of one core period
+(941 ps or 5.714 ns) to them. The Liberty shows that bound as a setup arc
+against ``clk_core`` (-265 ps and -0.85 ns at the slow corner), which the top
+should not use. The top should constrain ``rst_core_n`` as an asynchronous
+input.
+
+Resets
+======
+
+Both resets are active low. ``rst_core_n`` may be asserted and released at any
+time. It clears the first two flops of ``prml_reset_sync``, and the core reset
+that two plain flops later drives the core is asserted and released on
+``clk_core`` edges. ``hresetn`` is the AHB-Lite reset. It must be asserted and
+released synchronously to ``clk_fabric``, because it is used directly as the
+synchronous reset of the fabric logic and is timed with the AHB-Lite inputs.
+
+At power-up both resets must be low together, with both clocks running, for at
+least 8 cycles of each clock (7.5 ns of ``clk_core`` and 20 ns of
+``clk_fabric`` on ASAP7, 45.7 ns and 160 ns on IHP). Only this overlap clears
+``m_axis_tvalid`` and the toggles of the crossings. After the release the first
+beat on the stream is a closing beat with ID 7, and the fabric sends one reload
+of the configuration to the core.
+
+Either reset can later be applied alone, and each crossing survives it. The
+exact cycles are given in the Interface of the PRML read channel (Resets).
+
+======================= ================================================ ================================================
+ports                   ``rst_core_n`` alone                             ``hresetn`` alone
+======================= ================================================ ================================================
+``m_axis_*``            a beat already presented is held until accepted, ``m_axis_tvalid`` and a presented beat are not
+                        and the first beat after the reset is a closing  changed. The core is commanded to idle two core
+                        beat with ID 7                                   cycles later, and a frame in progress ends with
+                                                                         a closing beat that carries its ID
+``sts_*``               0 from the third ``clk_core`` edge after         follow the core as it goes idle
+                        ``rst_core_n`` falls
+``hrdata``,             not changed                                      ``hreadyout`` 1, ``hrdata`` 0 and ``irq`` 0 from
+``hreadyout``, ``irq``                                                   the first edge at which ``hresetn`` is low
+AHB-Lite transfers      served, see `While the core is in reset`_        none taken while low. The first transfer may
+                                                                         start at the first edge with ``hresetn`` high
+registers               kept. STATUS.CORE_IN_RESET is 1 and the          all registers and the sequencer take their
+                        configuration is reloaded after the release      reset values. The core stays idle until the
+                                                                         sequencer is started again
+======================= ================================================ ================================================
+
+A core reset alone raises no interrupt, and a fabric reset alone drops the
+events that the core raised before or during it.
+
+Stream receiver
+===============
+
+The stream is AXI4-Stream on ``clk_core`` with a 32-bit ``m_axis_tdata``, a
+4-bit ``m_axis_tkeep`` and ``m_axis_tuser``, and ``m_axis_tlast``. A frame of
+1,932 channel bits leaves in 61 beats, bit ``j`` of the frame in
+``m_axis_tdata[j mod 32]`` of beat ``j div 32``.
+
+============ ============================ ============ ======= ==================
+beat         ``m_axis_tdata``             ``tkeep``    tlast   ``tuser``
+============ ============================ ============ ======= ==================
+0 to 59      32 frame bits                4'b1111      0       {ID, 1'b0}
+60           bits 1,920 to 1,931 in       4'b0011      1       {ID, 1'b0}
+             [11:0], the rest 0
+closing      0                            4'b0001      1       {ID or 7, 1'b1}
+============ ============================ ============ ======= ==================
+
+ID is the sync ID (0 to 6), or 7 when the flywheel supplied the sync. A
+closing beat ends a frame that was cut short, and the receiver must accept one
+at any point of a frame. It follows each core reset, a FIFO overflow, and a
+stop of the frame sync by the sequencer or by ``hresetn``. Frames are sent only
+while the frame sync is locked and the sequencer enables streaming. The first
+frame sent is the one that starts at the third sync hit.
+
+At the top rate a beat is written every 32 / r cycles (36 on ASAP7 at
+r = 0.894, 35 on IHP at r = 0.914), and a frame takes 2,161 and 2,113 cycles,
+of which 61 must see ``m_axis_tready`` high. The output FIFO has four entries.
+Data beats use at most three, and the fourth is kept for a closing beat.
+
+* A data beat that finds three data beats waiting ends the frame with a
+  closing beat, and the rest of that frame is dropped.
+* A frame whose first beat finds no free data entry is dropped whole.
+* Each such frame counts once in FRAMES[31:16] and pulses ``sts_overflow``.
+
+A receiver that holds ``m_axis_tready`` low therefore sees, after the release,
+at most three data beats, then a closing beat, then the next frame that starts.
+
+AHB-Lite master
+===============
+
+The slave decodes ``haddr[11:2]`` and answers all transfers with OKAY. A
+transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high, so IDLE
+and BUSY are answered without effect. Reads return the whole word, and
+unmapped addresses read 0. Narrow writes change only the lanes that ``hsize``
+and ``haddr[1:0]`` select.
+
+Reads never wait. Writes do not wait either, except a write to one of the four
+configuration registers (NCO_FREQ, NCO_RECIP, LOOP_GAINS, FRONT_END) while the
+previous configuration word is still crossing to the core. The wait states of
+the second of two back-to-back configuration writes are:
+
+=========== ======================== ===================== ==================
+kit         core / fabric period     RTL simulation        on silicon
+=========== ======================== ===================== ==================
+ASAP7       941 ps / 2.5 ns          3 or 4, by phase      3 to 5
+IHP         5.714 ns / 20 ns         3                     3 to 5
+=========== ======================== ===================== ==================
+
+The bus master should poll STATUS.CFG_BUSY if it must not stall.
+
+While the core is in reset
+--------------------------
+
+The fabric sees the core in reset while STATUS.CORE_IN_RESET or STATUS.RELOAD
+is 1. Until the reload after the core reset is launched, the bus does not wait
+on the core:
+
+* A configuration write completes with no wait state into the fabric register
+  and launches nothing. The reload delivers the final values.
+* A configuration write already waiting is released at the next edge.
+* Counter reads return the last snapshot, and a write to SNAPSHOT is ignored.
+* The sequencer goes to FREQ_ACQ, unless it is IDLE, and waits there.
+
+Configuration writes after the reload launch wait for it like any other. A
+core reset of any length, even one shorter than a fabric cycle, is followed by
+a reload.
+
+Interrupt and status outputs
+============================
+
+``irq`` is a ``clk_fabric`` flop loaded with the OR of the IRQ_STATUS bits
+that IRQ_ENABLE enables. An IRQ_STATUS bit is set by its event and cleared by
+writing 1 to it, and the event wins when both meet at one edge. A core event reaches
+IRQ_STATUS two or three fabric edges after the core edge that raised it, and
+two events of one kind closer than about two fabric cycles may set the bit
+once.
+
+=== ============= ==========================================
+bit name          set when
+=== ============= ==========================================
+0   SYNC_LOST     the frame sync loses lock
+1   FIFO_OVERFLOW a frame is cut or dropped
+2   FRAME_LOCKED  the synchronized frame lock rises
+3   SEQ_TIMEOUT   the sequencer's frame-lock timeout expires
+=== ============= ==========================================
+
+The four ``sts_*`` outputs are ``clk_core`` flops and are 0 in core reset.
+``sts_frame_lock`` and ``sts_timing_lock`` are levels. ``sts_sync_hit`` and
+``sts_overflow`` are pulses of one core cycle (941 ps or 5.714 ns), so a
+consumer on another clock must catch them in the ``clk_core`` domain.
+Overflows are also counted in FRAMES[31:16], which software reads through
+SNAPSHOT.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, and its supply pins are the top
+straps of its grid. The SoC grid lands on those straps at the feed points that
+sign-off uses as ideal sources (``signoff/prml_asap7.power.toml`` and
+``signoff/prml_sg13g2.power.toml``). The SoC's drop up to the feed points is
+the SoC's share, and our limit counts from them.
+
+=================================== ================================ =================================
+figure                              ASAP7                            IHP SG13G2
+=================================== ================================ =================================
+supply                              0.7 V                            1.2 V
+rails                               M1 and M2, 0.54 um pitch         Metal1, 7.56 um pitch
+straps that are the supply pins     M9, 1.6 um, four pairs at        TopMetal1, 2.2 um, 23 per net at
+                                    28.8 um pitch, full core height  60.48 um pitch, full core height
+other straps                        M8, 0.288 um, every 21.6 um      Metal5, 1.8 um, every 60.48 um
+feed points per net                 12, three per strap, 19.0 um     115, five per strap, 134.7 um
+                                    apart                            apart
+drop limit from the feed points     3%, 21 mV                        2%, 24 mV
+static drop, VDD / VSS              2.86% (20.0 mV) / 2.71% (19 mV), 0.14% (1.65 mV) / 0.13%
+                                    signoff-2                        (1.55 mV), signoff-3
+power at the workload, typical      13.5 mW, signoff-2               58.6 mW, signoff-3
+layers left to the top level        Pad                              TopMetal2
+=================================== ================================ =================================
+
+On ASAP7 the worst drop lies at a clock buffer near the south edge (VDD at
+90.6, 3.5 um) and in the interior (VSS at 56.0, 24.3 um). The ASAP7 VDD drop
+is 0.14 points under its limit with all 24 feed points as ideal sources, so
+the SoC grid must reach all of them.
+
+Scan
+====
+
+Every flip-flop except the two asynchronous-clear flops of the reset
+synchronizer is a scan flop, in eight chains stitched after global placement.
+No chain mixes the two clocks. ``scan_en`` selects the scan inputs and opens
+all clock gates. ``test_mode`` makes the core reset follow ``rst_core_n``
+directly, and ``rst_core_n`` must be held high through the shift. In the
+functional mode the SoC must hold ``scan_en`` and ``test_mode`` at 0.
+
+In shift mode both clocks run at 10 ns (100 MHz) on ASAP7 and 40 ns (25 MHz)
+on IHP, and each scan port may use 50% of that period outside the block.
+``scan_en`` is timed against both clocks and must settle within half a shift
+period of each capture. Sign-off of signoff-3 reads a shift setup slack of
+3.930 ns and hold of 1.9 ps on ASAP7, and 13.356 ns and 0.076 ns on IHP. With
+``test_mode`` at 1 the block is timed at the shift period only, so capture
+cycles in test mode should run at that period too.
+
+======= ============== ============ ================= ============
+chain   clock          ASAP7 flops  ASAP7 inversion   IHP flops
+======= ============== ============ ================= ============
+0       ``clk_core``   357          1                 357
+1       ``clk_core``   358          0                 358
+2       ``clk_core``   357          1                 357
+3       ``clk_core``   358          0                 358
+4       ``clk_core``   357          1                 357
+5       ``clk_core``   358          0                 358
+6       ``clk_core``   358          0                 358
+7       ``clk_fabric`` 478          0                 478
+total                  2,981                          2,981
+======= ============== ============ ================= ============
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flop has
+only an inverted output, so a chain with inversion 1 delivers the complement
+of the bits shifted in. The IHP chains do not invert. The lengths and
+inversions were read by ``scripts/scan_trace.tcl``, which walks each chain back
+from its ``scan_out`` port on the final database of signoff-3 and stops with a
+failure on a broken or missing chain. The scan shift check of the same run
+(``scripts/scan_shift``) shifted 40 bits through each chain of both final
+databases without an error.
+
+Open items
+==========
+
+============================================== ====== ============================================== ==============
+item                                           kit    figure                                         run
+============================================== ====== ============================================== ==============
+setup at the slow corner                       IHP    -1.271 ns on 81 of 5,982 endpoints, TNS        signoff-3
+                                                      -25.1 ns. The period that would close there is
+                                                      about 6.99 ns (143 MHz). Typical and fast pass
+                                                      (+1.117 ns, +1.674 ns)
+outline                                        IHP    placed utilization 55.8% against 60% +- 3. The signoff-3,
+                                                      planned fix shrinks the die to about 1,315.44  sg13g2-place-15
+                                                      x 657.72 um, which moves pins and straps
+equalizer adaptation (design review DR-17)     ASAP7  one bit error each in front_end_steps and      bench-1,
+                                                      front_end_ramps. The drift test loses frame    drift-1
+                                                      lock 2 to 6 times in 5.3 million bits
+gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-2
+                                                      coverage and mutants cannot run
+thin timing margins                            ASAP7  setup +17.4 ps, hold +1.9 ps on one scan input signoff-2
+static drop                                    ASAP7  VDD 2.86% against 3%                           signoff-2
+core insertion delay                           ASAP7  339 ps against the cap of 350 ps               signoff-2
+DRC                                            ASAP7  each draw checks 36 of 72 windows. Three draws signoff-2,
+                                                      passed, and their union is not reported        signoff-3
+LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-2
+                                                      deck
+DRC density                                    IHP    not checked by sign-off                        signoff-3
+timing loop latency                            both   18 cycles at the cap, 19 for a step just       unit test
+                                                      before a strobe with fraction 0 that a missing
+                                                      strobe follows
+mutants surviving                              both   4 of 30, on the IHP level                      signoff-3
+============================================== ====== ============================================== ==============
