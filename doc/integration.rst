@@ -459,8 +459,8 @@ DRC                                            ASAP7  each draw checks 36 of 72 
 LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-2
                                                       deck
 DRC density                                    IHP    not checked by sign-off                        signoff-3
-timing loop latency                            both   18 cycles at the cap, 19 for a step just       unit test
+timing loop latency                            RTL    18 cycles at the cap, 19 for a step just       unit test
                                                       before a strobe with fraction 0 that a missing
                                                       strobe follows
-mutants surviving                              both   4 of 30, on the IHP level                      signoff-3
+mutants surviving                              RTL    4 of 30, on the IHP level                      signoff-3
 ============================================== ====== ============================================== ==============
