@@ -1,5 +1,5 @@
 BACKEND_FILES := flow/backend.tcl $(KIT_FILES)
-VIEWS := $(addprefix $(BUILD)/views/prml_channel,.gds .lef .v _pg.v .sdc _slow.spef _fast.spef _slow.lib _fast.lib)
+VIEWS := $(addprefix $(BUILD)/views/prml_channel,.gds .lef .v _pg.v _func.sdc _shift.sdc _slow.spef _fast.spef _slow.lib _fast.lib)
 
 .PHONY: cts route eco finish gds views clock-report
 
@@ -56,8 +56,7 @@ $(BUILD)/views/prml_channel.stamp: $(BUILD)/final.odb FORCE
 $(BUILD)/views/prml_channel.lef: $(BUILD)/views/prml_channel.stamp
 	$(OPENROAD) -log $(BUILD)/views_abstract.log flow/views_abstract.tcl
 
-$(BUILD)/views/prml_channel.v $(BUILD)/views/prml_channel_pg.v $(BUILD)/views/prml_channel.sdc: \
-    $(BUILD)/views/prml_channel.lef
+$(BUILD)/views/prml_channel.v $(BUILD)/views/prml_channel_pg.v: $(BUILD)/views/prml_channel.lef
 	test -s $@
 
 $(BUILD)/views/parasitics.stamp: $(BUILD)/final.odb FORCE
@@ -68,6 +67,15 @@ $(BUILD)/views/prml_channel_slow.spef: $(BUILD)/views/parasitics.stamp
 
 $(BUILD)/views/prml_channel_fast.spef: $(BUILD)/views/prml_channel_slow.spef
 	test -s $@
+
+# Each mode's constraints are read on the final design in a session of their own.
+.SECONDARY: $(BUILD)/views/sdc_func.stamp $(BUILD)/views/sdc_shift.stamp
+
+$(BUILD)/views/sdc_%.stamp: $(BUILD)/views/prml_channel_slow.spef $(BUILD)/views/prml_channel_fast.spef FORCE
+	$(call stamp,$(filter %.spef,$^) flow/views_sdc.tcl flow/$(KIT).tcl constraints/$(KIT)_$*.sdc,)
+
+$(BUILD)/views/prml_channel_%.sdc: $(BUILD)/views/sdc_%.stamp
+	MODE=$* $(OPENROAD) -log $(BUILD)/views_sdc_$*.log flow/views_sdc.tcl
 
 # Each timing model is written in a session that holds only its own corner.
 .SECONDARY: $(BUILD)/views/liberty_slow.stamp $(BUILD)/views/liberty_fast.stamp
