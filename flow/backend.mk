@@ -81,10 +81,11 @@ $(BUILD)/views/prml_channel_%.sdc: $(BUILD)/views/sdc_%.stamp
 .SECONDARY: $(BUILD)/views/liberty_slow.stamp $(BUILD)/views/liberty_fast.stamp
 
 $(BUILD)/views/liberty_%.stamp: $(BUILD)/views/prml_channel_%.spef FORCE
-	$(call stamp,$< flow/views_liberty.tcl flow/$(KIT).tcl constraints/$(KIT)_func.sdc,)
+	$(call stamp,$< flow/views_liberty.tcl flow/views_power.py flow/$(KIT).tcl constraints/$(KIT)_func.sdc,)
 
 $(BUILD)/views/prml_channel_%.lib: $(BUILD)/views/liberty_%.stamp
 	CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views_liberty.tcl
+	python3 flow/views_power.py $(BUILD)/views_model_$*.lib $(BUILD)/views_power_$*.txt $@
 
 # CLOCK TREE MEASUREMENT
 clock-report: $(BUILD)/final.odb

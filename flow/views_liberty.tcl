@@ -35,5 +35,50 @@ read_sdc $model_sdc
 read_spef $views/prml_channel_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name prml_channel_$corner -cell_name prml_channel $views/prml_channel_$corner.lib
+# The power groups are added by flow/views_power.py, which writes the library under its view name.
+write_timing_model -library_name prml_channel_$corner -cell_name prml_channel $build/views_model_$corner.lib
 report_checks -path_delay min_max -format end > $build/views_$corner.rpt
+
+# POWER
+# The model carries OpenSTA's default activity (0.1 transitions per clock period at every input, propagated
+# through the logic), not the workload's, so its dynamic power is well above the sign-off figure.
+set_power_activity -input -activity 0.1
+report_power > $build/views_power_$corner.rpt
+
+# POWER BY CLOCK
+# A cell belongs to the fabric clock if it is on that clock's tree or in the fan-in of a fabric register.
+# Everything else, including the core side of the crossings, is booked to the core clock.
+set core_tree [get_cells -of_objects [get_fanout -from [get_ports clk_core] -flat -trace_arcs all]]
+set fabric_tree [get_cells -of_objects [get_fanout -from [get_ports clk_fabric] -flat -trace_arcs all]]
+set fabric_cone [get_fanin -to [all_registers -clock clk_fabric -data_pins] -flat -only_cells]
+set fabric {}
+foreach cell $fabric_cone {
+  dict set fabric [get_full_name $cell] 1
+}
+foreach cell $core_tree {
+  dict unset fabric [get_full_name $cell]
+}
+foreach cell $fabric_tree {
+  dict set fabric [get_full_name $cell] 1
+}
+
+set scene [sta::cmd_scene]
+set leakage 0.0
+set dynamic [dict create clk_core 0.0 clk_fabric 0.0]
+foreach cell [get_cells *] {
+  lassign [sta::instance_power $cell $scene] internal switching leakage_cell
+  set leakage [expr {$leakage + $leakage_cell}]
+  set clock [expr {[dict exists $fabric [get_full_name $cell]] ? "clk_fabric" : "clk_core"}]
+  dict set dynamic $clock [expr {[dict get $dynamic $clock] + $internal + $switching}]
+}
+
+# Figures in watts and seconds, one clock a line
+set file [open $build/views_power_$corner.txt w]
+puts $file "leakage_w $leakage"
+dict for {clock power} $dynamic {
+  set period [expr {[get_property [get_clocks $clock] period] * $time_unit_ps * 1e-12}]
+  puts $file "clock $clock $period $power"
+  puts "POWER $corner $clock [format %.3f [expr {$power * 1e3}]] mW"
+}
+close $file
+puts "POWER $corner leakage [format %.4f [expr {$leakage * 1e3}]] mW"
