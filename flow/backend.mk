@@ -8,7 +8,7 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(VIEWS)
+views: $(VIEWS) $(BUILD)/views_check.rpt
 
 # CLOCK TREE
 $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
@@ -86,6 +86,21 @@ $(BUILD)/views/liberty_%.stamp: $(BUILD)/views/prml_channel_%.spef FORCE
 $(BUILD)/views/prml_channel_%.lib: $(BUILD)/views/liberty_%.stamp
 	CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views_liberty.tcl
 	python3 flow/views_power.py $(BUILD)/views_model_$*.lib $(BUILD)/views_power_$*.txt $@
+
+# READ-BACK CHECK
+# OpenROAD reads the LEF and both timing models into a test top and reads back each model's power on its own.
+# KLayout reads the GDS.
+PYTHON_EXE ?= python3
+VIEWS_CHECK := $(addprefix scripts/views_check/,read_views.tcl read_power.tcl read_gds.py)
+
+$(BUILD)/views_check.stamp: $(VIEWS) FORCE
+	$(call stamp,$(VIEWS) $(VIEWS_CHECK) flow/$(KIT).tcl,$(shell klayout -v))
+
+$(BUILD)/views_check.rpt: $(BUILD)/views_check.stamp
+	VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check.log scripts/views_check/read_views.tcl
+	CORNER=slow VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check_slow.log scripts/views_check/read_power.tcl
+	CORNER=fast VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check_fast.log scripts/views_check/read_power.tcl
+	$(PYTHON_EXE) scripts/views_check/read_gds.py $(KIT) $(BUILD)/views/prml_channel.gds $(BUILD)/views/prml_channel.lef $@
 
 # CLOCK TREE MEASUREMENT
 clock-report: $(BUILD)/final.odb
