@@ -72,8 +72,12 @@ foreach cell [get_cells *] {
   dict set dynamic $clock [expr {[dict get $dynamic $clock] + $internal + $switching}]
 }
 
-# Figures in watts and seconds, one clock a line
+# Figures in watts, seconds and um2, one clock a line
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set file [open $build/views_power_$corner.txt w]
+puts $file "area_um2 [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]"
 puts $file "leakage_w $leakage"
 dict for {clock power} $dynamic {
   set period [expr {[get_property [get_clocks $clock] period] * $time_unit_ps * 1e-12}]

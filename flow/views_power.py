@@ -17,6 +17,7 @@ class Group:
         self.start = start  # offset just after the opening brace
         self.end = None  # offset of the closing brace
         self.attributes = {}
+        self.spans = {}  # offsets of each simple attribute's value
         self.groups = []
 
 
@@ -72,6 +73,7 @@ def parse(text):
             else:
                 missing.append(value[2])
             parent.attributes[name] = value[0]
+            parent.spans[name] = (value[1], value[2])
             return
         if separator[0] != "(":
             raise LibertyError(f"expected ':' or '(' after {name} at offset {start}")
@@ -121,17 +123,19 @@ def main(model_path, figures_path, out_path):
     library, missing = parse(text)
 
     # FIGURES
-    leakage = None
+    leakage = area = None
     clocks = {}
     with open(figures_path) as file:
         for line in file:
             fields = line.split()
             if fields and fields[0] == "leakage_w":
                 leakage = float(fields[1])
+            elif fields and fields[0] == "area_um2":
+                area = float(fields[1])
             elif fields and fields[0] == "clock":
                 clocks[fields[1]] = (float(fields[2]), float(fields[3]))
-    if leakage is None or not clocks:
-        raise LibertyError(f"{figures_path} holds no leakage or no clock")
+    if leakage is None or area is None or not clocks:
+        raise LibertyError(f"{figures_path} lacks the leakage, the area or the clocks")
 
     # UNITS
     attributes = library.attributes
@@ -152,26 +156,33 @@ def main(model_path, figures_path, out_path):
         if clock not in clock_pins:
             raise LibertyError(f"clock pin {clock} is not in the model")
 
-    # INSERTIONS
-    inserts = [(offset, ";") for offset in missing]
-    inserts.append((cell_start(text, cell), f"  voltage_map (VDD, {voltage:g});\n  voltage_map (VSS, 0);\n\n"))
-    inserts.append((cell.start, "\n"
+    if "area" not in cell.spans:
+        raise LibertyError("the cell has no area")
+
+    # EDITS
+    # write_timing_model gives the area of the cells that have a Liberty model, which on IHP includes the fill.
+    # The block's outline is what a top level places, so it replaces that.
+    edits = [(offset, offset, ";") for offset in missing]
+    edits.append((*cell.spans["area"], f"{area:.3f}"))
+    edits.append((cell_start(text, cell), cell_start(text, cell), f"  voltage_map (VDD, {voltage:g});\n  voltage_map (VSS, 0);\n\n"))
+    edits.append((cell.start, cell.start, "\n"
                     f"    cell_leakage_power : {leakage / leakage_unit:.6g};\n"
                     "    pg_pin (VDD) {\n      pg_type : primary_power;\n      voltage_name : VDD;\n    }\n"
                     "    pg_pin (VSS) {\n      pg_type : primary_ground;\n      voltage_name : VSS;\n    }"))
     for group in ports:
-        inserts.append((group.start, "\n      related_power_pin : VDD;\n      related_ground_pin : VSS;"))
+        edits.append((group.start, group.start, "\n      related_power_pin : VDD;\n      related_ground_pin : VSS;"))
     # A clock pin takes its domain's dynamic power as energy per edge, half a cycle's each, so that a reader
     # that toggles it twice a period gets the power back.
     for clock, (period, power) in clocks.items():
         energy = power * period / 2 / energy_unit
-        inserts.append((clock_pins[clock].end, "  internal_power () {\n"
+        end = clock_pins[clock].end
+        edits.append((end, end, "  internal_power () {\n"
                         "        related_pg_pin : VDD;\n"
                         f'        rise_power (scalar) {{\n          values ("{energy:.6g}");\n        }}\n'
                         f'        fall_power (scalar) {{\n          values ("{energy:.6g}");\n        }}\n'
                         "      }\n    "))
-    for offset, insert in sorted(inserts, key=lambda item: item[0], reverse=True):
-        text = text[:offset] + insert + text[offset:]
+    for start, end, insert in sorted(edits, key=lambda item: item[0], reverse=True):
+        text = text[:start] + insert + text[end:]
     parse(text)
 
     with open(out_path, "w") as file:

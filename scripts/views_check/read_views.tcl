@@ -112,6 +112,10 @@ puts $report "LEF: [format %g [expr {double($width) / $dbu}]] x [format %g [expr
 define_corners slow fast
 foreach corner {slow fast} {
   read_liberty -corner $corner $views/prml_channel_$corner.lib
+  set area [get_property [get_lib_cells prml_channel_$corner/prml_channel] area]
+  if {abs($area - double($width) * $height / $dbu / $dbu) > 0.01} {
+    fail "the $corner model gives an area of $area um2, not the LEF outline"
+  }
 }
 
 # TEST TOP
