@@ -41,13 +41,13 @@ report_checks -path_delay min_max -format end > $build/views_$corner.rpt
 
 # POWER
 # The model carries OpenSTA's default activity (0.1 transitions per clock period at every input, propagated
-# through the logic), not the workload's, so its dynamic power is well above the sign-off figure.
+# through the logic), not the workload's, so its dynamic power is above the sign-off figure.
 set_power_activity -input -activity 0.1
 report_power > $build/views_power_$corner.rpt
 
 # POWER BY CLOCK
-# A cell belongs to the fabric clock if it is on that clock's tree or in the fan-in of a fabric register.
-# Everything else, including the core side of the crossings, is booked to the core clock.
+# A cell belongs to the fabric clock if it is on that clock's tree, or in the fan-in of a fabric register and
+# off the core clock's tree. Everything else, the core side of the crossings included, is booked to the core.
 set core_tree [get_cells -of_objects [get_fanout -from [get_ports clk_core] -flat -trace_arcs all]]
 set fabric_tree [get_cells -of_objects [get_fanout -from [get_ports clk_fabric] -flat -trace_arcs all]]
 set fabric_cone [get_fanin -to [all_registers -clock clk_fabric -data_pins] -flat -only_cells]
