@@ -96,23 +96,32 @@ The first ``make views`` failed in the check on both kits::
 
     ERROR: power at the fast corner reads 0 W against 0.119 W written
 
-With both models loaded, OpenSTA gives the block no power at all at the second corner, leakage included.
-Its timing there does come from the fast model: in a scratch top with the ports connected, the path from
-``clk_core`` to ``m_axis_tvalid`` takes 274.60 ps at the fast corner and 466.44 ps at the slow one. The
-fast model read alone returns 119.251 mW. The power is therefore read back per model in
-a session of its own. A top level that needs the block's power at the fast corner must do the same.
+With both models loaded, OpenSTA gives the block no power at all at the second corner, leakage included. Its
+timing there does come from the fast model: in a scratch top with the ports connected, the path from
+``clk_core`` to ``m_axis_tvalid`` takes 274.60 ps at the fast corner and 466.44 ps at the slow one. The fast
+model read alone returns 119.251 mW. The power is therefore read back per model in a session of its own. A top
+level that needs the block's power at the fast corner must do the same.
 
 The check was run on broken copies of the views, with the commands of its make rule. Each run stopped with
 exit code 1:
 
-==================================  =========================================================================
-broken view                         message
-==================================  =========================================================================
-ASAP7 LEF cut to half its size      ``LEF data from .../prml_channel.lef is discarded due to errors``
-IHP slow model cut to half its size ``prml_channel_slow.lib line 2061, syntax error``
-ASAP7 GDS, top cell renamed         ``the GDS top cell is prml_channel_top, not prml_channel alone``
-ASAP7 slow model before power       ``the slow model gives an area of 3922.321045 um2, not the LEF outline``
-==================================  =========================================================================
+===================================  ========================================================================
+broken view                          message
+===================================  ========================================================================
+ASAP7 LEF cut to half its size       ``LEF data from .../prml_channel.lef is discarded due to errors``
+ASAP7 LEF as the tool writes it      ``LEF supply pin VDD is on M9, expected M8 M9`` (and VSS),
+                                     ``LEF blocks M8, above the top signal layer`` (and M9)
+ASAP7 LEF, ``adc_data[0]`` on M6     ``LEF pin adc_data[0] lies on the west edge on M6, expected the west
+                                     edge on M4``
+ASAP7 slow model before power        ``the slow model gives an area of 3922.321045 um2, not the LEF outline``
+ASAP7 GDS, top cell renamed          ``the GDS top cell is prml_channel_top, not prml_channel alone``
+IHP slow model cut to half its size  ``prml_channel_slow.lib line 2061, syntax error``
+IHP fast model, one arc removed      ``adc_data[0] has 2 arcs at the slow corner and 1 at the fast corner``
+IHP GDS with a TopMetal2 shape       ``1 shapes on TopMetal2, which belongs to the top level``
+===================================  ========================================================================
+
+The KLayout step alone, given the ASAP7 GDS with the tool's LEF, reports ``M8 metal and the LEF supply pins
+differ in 830 shapes``.
 
 ``flow/views_power.py`` given the IHP slow model cut at 70,000 characters stops with ``group timing at
 offset 69837 is not closed``.
@@ -122,7 +131,7 @@ Not checked
 
 - No top level has placed or routed the abstract. The blockage covers the signal pins' own layers, as the
   tool's abstract did, and pin access from outside the block has not been tried.
-- The SDC files, the netlists and the SPEF files are written as before and are not read back.
+- The SDC files, the netlists and the SPEF files are not read back.
 - The shift mode has no timing model. Both models are written in the functional mode.
 - The split of dynamic power between the clocks follows the rule above and was not compared with a
   simulation of either domain.
