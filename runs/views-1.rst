@@ -1,7 +1,7 @@
 Hand-off views completed and read back (run views-1)
 ====================================================
 
-The views of both kits were rebuilt with ``make views`` from the last final databases (``final.odb`` and
+We rebuilt the views of both kits with ``make views`` from the last final databases (``final.odb`` and
 ``final.gds`` of each kit, copied into a scratch build folder). Make was given ``-o final.odb -o final.gds``
 so that no stage before the views ran. Every view rule ran on 2 threads, the two kits side by side.
 
@@ -64,14 +64,14 @@ SDC                             functional mode only        functional and shift
 
 Power written into the models and read back from them, in mW:
 
-=========  ======  =======  ========  ======  =====================
-kit        corner  leakage  clk_core  fabric  total read / written
-=========  ======  =======  ========  ======  =====================
-ASAP7      slow    0.3176   71.405    0.976   72.699 / 72.699
-ASAP7      fast    0.0186   117.646   1.587   119.251 / 119.251
-IHP        slow    0.0328   75.762    2.995   78.789 / 78.789
-IHP        fast    0.0171   118.794   4.609   123.420 / 123.420
-=========  ======  =======  ========  ======  =====================
+=========  ======  =======  ========  ==========  =====================
+kit        corner  leakage  clk_core  clk_fabric  total read / written
+=========  ======  =======  ========  ==========  =====================
+ASAP7      slow    0.3176   71.405    0.976       72.699 / 72.699
+ASAP7      fast    0.0186   117.646   1.587       119.251 / 119.251
+IHP        slow    0.0328   75.762    2.995       78.789 / 78.789
+IHP        fast    0.0171   118.794   4.609       123.420 / 123.420
+=========  ======  =======  ========  ==========  =====================
 
 The read-back check passes on both kits. From ``build/asap7/views_check.rpt``::
 
@@ -102,7 +102,7 @@ timing there does come from the fast model: in a scratch top with the ports conn
 model read alone returns 119.251 mW. The power is therefore read back per model in a session of its own. A top
 level that needs the block's power at the fast corner must do the same.
 
-The check was run on broken copies of the views, with the commands of its make rule. Each run stopped with
+We ran the check on broken copies of the views, with the commands of its make rule. Each run stopped with
 exit code 1:
 
 ===================================  ========================================================================
