@@ -88,16 +88,17 @@ $(BUILD)/views/prml_channel_%.lib: $(BUILD)/views/liberty_%.stamp
 	python3 flow/views_power.py $(BUILD)/views_model_$*.lib $(BUILD)/views_power_$*.txt $@
 
 # READ-BACK CHECK
-# OpenROAD reads the LEF and both timing models into a test top and reads back each model's power on its own.
-# KLayout reads the GDS.
+# OpenROAD reads the LEF and both timing models into a test top, finds an access point on every pin of the
+# placed block and reads back each model's power on its own. KLayout reads the GDS.
 PYTHON_EXE ?= python3
-VIEWS_CHECK := $(addprefix scripts/views_check/,read_views.tcl read_power.tcl read_gds.py)
+VIEWS_CHECK := $(addprefix scripts/views_check/,read_views.tcl pin_access.tcl read_power.tcl read_gds.py)
 
 $(BUILD)/views_check.stamp: $(VIEWS) FORCE
 	$(call stamp,$(VIEWS) $(VIEWS_CHECK) flow/$(KIT).tcl,$(shell klayout -v))
 
 $(BUILD)/views_check.rpt: $(BUILD)/views_check.stamp
 	VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check.log scripts/views_check/read_views.tcl
+	VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check_access.log scripts/views_check/pin_access.tcl
 	CORNER=slow VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check_slow.log scripts/views_check/read_power.tcl
 	CORNER=fast VIEWS=$(BUILD)/views REPORT=$@ $(OPENROAD) -log $(BUILD)/views_check_fast.log scripts/views_check/read_power.tcl
 	$(PYTHON_EXE) scripts/views_check/read_gds.py $(KIT) $(BUILD)/views/prml_channel.gds $(BUILD)/views/prml_channel.lef $@
