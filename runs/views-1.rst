@@ -36,12 +36,13 @@ Change
   clock pin. The energy per edge is the domain's dynamic power times half its period. The area is set to the
   outline. The script stops on a model it cannot parse and parses its own output again.
 - ``scripts/views_check/`` holds the read-back, the last step of ``make views``. OpenROAD reads the tech and
-  cell LEFs, the block LEF and both models into a generated top (``views_top``, one instance ``block``),
-  links it and counts the arcs of every port per model. It also checks the pins by edge and layer as the
-  plan places them, the supply pins, the blockage, and the area against the LEF. Each model's power is then
-  read back in a session of its own. KLayout checks that ``prml_channel`` is the only top cell, that the pin
-  layers hold shapes and a label for each LEF pin, and that the metal of each grid layer equals the LEF supply
-  pins on it. On IHP it also checks that TopMetal2 is empty.
+  cell LEFs, the block LEF and both models into a generated top (``views_top``, one instance ``block``), links
+  it and counts the arcs of every port per model. It also checks the pins by edge and layer as the plan places
+  them, the supply pins, the blockage, and the area against the LEF. A second top gives every pin a net and
+  places the block on the site and track grid, and ``pin_access`` must find an access point on every pin. Each
+  model's power is then read back in a session of its own. KLayout checks that ``prml_channel`` is the only
+  top cell, that the pin layers hold shapes and a label for each LEF pin, and that the metal of each grid
+  layer equals the LEF supply pins on it. On IHP it also checks that TopMetal2 is empty.
 
 The model's power uses OpenSTA's default activity (0.1 transitions per clock period at the inputs,
 propagated), so it is not the block's power at the workload.
@@ -80,14 +81,15 @@ The read-back check passes on both kits. From ``build/asap7/views_check.rpt``::
     clk_core             input          88     88
     clk_fabric           input         127    127
     Ports without arcs: hresp htrans[0] hwdata[24] hwdata[25] hwdata[26] hwdata[27] hwdata[28] hwdata[29] hwdata[30] hwdata[31] scan_en test_mode
+    Pin access: each of the 164 signal pins of block has an access point in views_nets
     GDS top cells: prml_channel
     pin labels: 166, LEF pins: 166
     M8 grid shapes: 830 merged, 830 LEF supply pins, 0 differ
 
-IHP gives the same counts on Metal2 and Metal3, with 46 TopMetal1 shapes that equal the LEF supply pins and no
-shape on TopMetal2. On both kits every other data port has 1 or 2 arcs in each model. The ports without arcs
-are constant or unread (``hresp``, ``htrans[0]``, ``hwdata[31:24]``), or held by the functional mode
-(``scan_en``, ``test_mode``).
+The router found 502 planar access points on ASAP7 and 656 on IHP. IHP gives the same counts on Metal2 and
+Metal3, with 46 TopMetal1 shapes that equal the LEF supply pins and no shape on TopMetal2. On both kits every
+other data port has 1 or 2 arcs in each model. The ports without arcs are constant or unread (``hresp``,
+``htrans[0]``, ``hwdata[31:24]``), or held by the functional mode (``scan_en``, ``test_mode``).
 
 Failures
 --------
@@ -120,6 +122,11 @@ IHP fast model, one arc removed      ``adc_data[0] has 2 arcs at the slow corner
 IHP GDS with a TopMetal2 shape       ``1 shapes on TopMetal2, which belongs to the top level``
 ===================================  ========================================================================
 
+We also tried a blockage cut back by one track pitch around every signal pin, as an abstract is often
+drawn. The pin-access step alone then stops on ASAP7 with ``No access point for block/adc_data[0]
+(prml_channel)`` (DRT-0073), while the blockage over the whole die passes. The abstract keeps the whole
+die, and on the cut LEF the first step reports ``LEF leaves M4 open``.
+
 The KLayout step alone, given the ASAP7 GDS with the tool's LEF, reports ``M8 metal and the LEF supply pins
 differ in 830 shapes``.
 
@@ -129,8 +136,8 @@ offset 69837 is not closed``.
 Not checked
 -----------
 
-- No top level has placed or routed the abstract. The blockage covers the signal pins' own layers, as the
-  tool's abstract did, and pin access from outside the block has not been tried.
+- No top level has routed to the block. Only the access points were found, on a block placed in an empty
+  top.
 - The SDC files, the netlists and the SPEF files are not read back.
 - The shift mode has no timing model. Both models are written in the functional mode.
 - The split of dynamic power between the clocks follows the rule above and was not compared with a
