@@ -53,5 +53,5 @@ asap7-backend-9,asap7,views,a2760f7,0.000,0.000,0.002,0,0,3922.4,28700,stages fr
 signoff-3-asap7,asap7,signoff,a2760f7,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: OPEN (DR-17 runs only); every figure equal to signoff-2
 signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
-views-1-asap7,asap7,views,7ca58e2,,,,,,,,views of the last final database; LEF supply pins on M8 and M9 and blockage M1 to M7; Liberty power at default activity 72.7 mW slow and 119.3 mW fast read back equal; func and shift SDC; read-back check passes and fails on a cut LEF and a renamed GDS top cell
-views-1-sg13g2,sg13g2,views,7ca58e2,,,,,,,,views of the last final database; LEF supply pins on TopMetal1 and blockage Metal1 to Metal5; Liberty power at default activity 78.8 mW slow and 123.4 mW fast read back equal; func and shift SDC; read-back check passes and fails on a cut Liberty model
+views-1-asap7,asap7,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on M8 and M9 and blockage M1 to M7; Liberty power at default activity 72.7 mW slow and 119.3 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut LEF and a renamed GDS top cell
+views-1-sg13g2,sg13g2,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on TopMetal1 and blockage Metal1 to Metal5; Liberty power at default activity 78.8 mW slow and 123.4 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut Liberty model
