@@ -43,7 +43,7 @@ def lef_pins(path):
     return names, supplies
 
 
-def main(kit, gds, lef, report):
+def main(kit, gds, lef):
     layers = LAYERS[kit]
     errors = []
     lines = [f"\nGDS, read back by KLayout {db.__version__}"]
@@ -101,7 +101,7 @@ if __name__ == "__main__":
         sys.exit("usage: read_gds.py KIT GDS LEF REPORT")
     kit, gds, lef, report = sys.argv[1:]
     try:
-        lines, errors = main(kit, gds, lef, report)
+        lines, errors = main(kit, gds, lef)
     except (RuntimeError, OSError) as error:
         lines, errors = [], [f"{gds}: {error}"]
     lines += [f"ERROR: {error}" for error in errors]
