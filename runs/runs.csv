@@ -55,3 +55,5 @@ signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,wh
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
 sg13g2-regions-1,sg13g2,4_place,c53a950 (trial),-1.13,-12.53,0.07,,,507817.9,36290,register regions without groups: ignored by the global placer; placement equal to sg13g2-place-15 (runs/regions-1.rst)
 sg13g2-regions-2,sg13g2,4_place,c53a950 (trial),,,,,,,,register regions with groups: fences honoured by global placement; detailed placement did not finish in 15 min and was stopped (runs/regions-1.rst)
+views-1-asap7,asap7,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on M8 and M9 and blockage M1 to M7; Liberty power at default activity 72.7 mW slow and 119.3 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut LEF and a renamed GDS top cell
+views-1-sg13g2,sg13g2,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on TopMetal1 and blockage Metal1 to Metal5; Liberty power at default activity 78.8 mW slow and 123.4 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut Liberty model
