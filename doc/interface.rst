@@ -652,6 +652,20 @@ On silicon each F(x) may be one fabric edge later, since the synchronizers
 can go metastable, and E2 may be E3 when ``rst_core_n`` falls within a setup
 time of E1.
 
+Datapath after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset returns the DC and asymmetry estimates, the AGC gain (1.0), the
+equalizer taps and the loop filter to their reset values, and they keep them
+while the core's mode is idle. The front end then passes every sample
+unchanged, and the equalizer passes the interpolated samples saturated to 7
+bits. LONGEST of each window of 3,864 strobes is the longest pair of runs that
+the frequency detector of the plan (Frequency detector) finds in these
+samples, as the interpolator of the plan (Interpolator) forms them. With
+NCO_FREQ at 0xFFFFFF every cycle has a strobe. The fraction is then 0 with
+NCO_RECIP at 0, and 63 with NCO_RECIP at 0x00FFFF while the NCO phase is at
+least 127 x 2^12, which holds in all but 520,192 of every 2^24 cycles.
+
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 

@@ -362,6 +362,9 @@ module prml_channel_tb;
   longint adc_start_cycle;
   int square_amplitude;                    // square wave instead of the case when not 0
   int square_position;
+  int pattern_samples [256];               // repeated instead of the case when pattern_length is not 0
+  int pattern_length;
+  int pattern_shift;                       // sample pattern_shift is taken at R1
   int core_rises;                          // rising edges of clk_core since rst_core_n rose
   int adc_start_rise;                      // the case starts after this rising edge when not 0
 
@@ -647,6 +650,8 @@ module prml_channel_tb;
     if (square_amplitude != 0) begin
       adc_data = (square_position < SQUARE_HALF) ? 8'(square_amplitude) : 8'(-square_amplitude);
       square_position = (square_position + 1) % (2 * SQUARE_HALF);
+    end else if (pattern_length != 0) begin
+      adc_data = 8'(pattern_samples[(core_rises + pattern_shift) % pattern_length]);
     end else if (adc_running) begin
       if (adc_index < adc_count) begin
         adc_data = adc_memory[adc_index][7:0];
@@ -1495,6 +1500,7 @@ module prml_channel_tb;
     wait_reload("reload after the second core reset");
     acquire("reacquisition after the reset with tready high");
     wait_matched(2, "frames after the reset with tready high");
+
   endtask
 
   // FABRIC RESET
@@ -2201,6 +2207,138 @@ module prml_channel_tb;
     end
   endtask
 
+  // PATTERNS IN IDLE
+  // With NCO_FREQ at its top every cycle is a strobe. A reciprocal of 0 holds the fraction at 0,
+  // and one that saturates the aligned reciprocal holds it at 63 while the phase stays above
+  // 127 x 2^12, which misses about 3% of the NCO phases at which the word can arrive. With the
+  // reset taps the equalizer passes the interpolated samples, so a repeated pattern gives a
+  // longest run that follows from the formulas of the plan alone, at any window phase.
+  localparam logic [31:0] PATTERN_NCO_FREQ = 32'h00FF_FFFF;
+  localparam logic [31:0] PATTERN_RECIP_TOP = 32'h0000_FFFF;   // shift 0
+  localparam int          INTERP_PATTERN [20] = '{3, 36, 40, 40, 40, 40, 40, 40, 8, -37,
+                                                  -9, -40, -40, -40, -40, -40, -40, -40, -40, 58};
+
+  function automatic int saturate(input int value, input int bits);
+    int high;
+
+    high = (1 << (bits - 1)) - 1;
+    return (value > high) ? high : (value < -high - 1) ? -high - 1 : value;
+  endfunction
+
+  function automatic int round_half_away(input longint value, input int shift);
+    longint magnitude;
+
+    magnitude = ((value < 0 ? -value : value) + (longint'(1) << (shift - 1))) >> shift;
+    return int'(value < 0 ? -magnitude : magnitude);
+  endfunction
+
+  function automatic int interpolate(input int p0, input int p1, input int p2, input int p3, input int fraction);
+    int c1;
+    int c2;
+    int c3;
+    int h1;
+    int h2;
+
+    c1 = -2 * p3 - 3 * p2 + 6 * p1 - p0;
+    c2 = 3 * p3 - 6 * p2 + 3 * p1;
+    c3 = -p3 + 3 * p2 - 3 * p1 + p0;
+    h1 = c2 + ((c3 * fraction) >>> 6);
+    h2 = c1 + ((h1 * fraction) >>> 6);
+    return saturate(p2 + round_half_away(longint'(h2) * fraction * 683, 18), 8);
+  endfunction
+
+  function automatic int asymmetry_output(input int sample, input int coefficient);
+    return saturate(sample - ((coefficient * sample * sample) >>> 12), 8);
+  endfunction
+
+  // Longest pair of runs in the repeated pattern, leaving out the first two periods.
+  function automatic int pattern_longest(input int coefficient, input int fraction);
+    int history [4];
+    int y;
+    int previous_y;
+    int strobes;
+    int crossing;
+    int previous_crossing;
+    int run;
+    int previous_run;
+    int pair;
+    int longest;
+    bit level;
+    bit previous_level;
+    bit have_crossing;
+
+    history = '{0, 0, 0, 0};
+    previous_y = 0;
+    previous_level = 1'b1;
+    strobes = 0;
+    previous_crossing = 0;
+    previous_run = 0;
+    longest = 0;
+    have_crossing = 1'b0;
+    for (int i = 0; i < 8 * pattern_length; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        history[j] = history[j + 1];
+      end
+      history[3] = asymmetry_output(pattern_samples[i % pattern_length], coefficient);
+      y = saturate(interpolate(history[0], history[1], history[2], history[3], fraction), 7);
+      level = y >= 0;
+      strobes++;
+      if (level != previous_level) begin
+        crossing = 64 * (previous_y < 0 ? -previous_y : previous_y)
+                   / ((previous_y < 0 ? -previous_y : previous_y) + (y < 0 ? -y : y));
+        if (have_crossing) begin
+          run = 64 * (strobes - 1) + crossing - previous_crossing;
+          run = (run > 2047) ? 2047 : run;
+          pair = (run < previous_run) ? run : previous_run;
+          if (i >= 2 * pattern_length && pair > longest) begin
+            longest = pair;
+          end
+          previous_run = run;
+        end
+        have_crossing = 1'b1;
+        previous_crossing = crossing;
+        strobes = 1;
+      end
+      strobes = (strobes > 33) ? 33 : strobes;
+      previous_y = y;
+      previous_level = level;
+    end
+    return longest;
+  endfunction
+
+  // INTERPOLATOR
+  // At fraction 63 the samples next to the crossings of this pattern round within 2^-15 of half an
+  // LSB, so a scale (fraction x 683) that is off by 8 moves one of them.
+  task automatic test_interpolator_pattern();
+    logic [31:0] frames;
+    logic [31:0] misses;
+    logic [31:0] integrator;
+    logic [31:0] gain_run;
+    int          expected;
+
+    square_amplitude = 0;
+    core_reset_assert();
+    core_cycles(12);
+    core_reset_release();
+    wait_closing(64, "interpolator: core reset");
+    wait_reload("interpolator: reload after the core reset");
+
+    reg_write(REG_NCO_FREQ, PATTERN_NCO_FREQ);
+    reg_write(REG_NCO_RECIP, PATTERN_RECIP_TOP);
+    reg_wait(REG_STATUS, STATUS_CFG_BUSY, 32'h0, 32, "interpolator");
+    foreach (INTERP_PATTERN[i]) begin
+      pattern_samples[i] = INTERP_PATTERN[i];
+    end
+    pattern_length = $size(INTERP_PATTERN);
+    core_cycles(2 * WINDOW_STROBES + 256);
+    read_snapshot(frames, misses, integrator, gain_run);
+    expected = pattern_longest(0, 63);
+    note($sformatf("interpolator at fraction 63: longest run %0d, the formula gives %0d", gain_run[26:16], expected));
+    if (int'(gain_run[26:16]) != expected) begin
+      fail("interpolator at fraction 63: longest run differs from the formula");
+    end
+  endtask
+
   // NEAR TIES
   // With the front-end loops and LMS still, NCO_RECIP at 0 and NCO_FREQ at half a channel bit per
   // sample, noise-free PR(1,2,2,2,1) levels sent twice each reach the detector unchanged, and the
@@ -2484,6 +2622,7 @@ module prml_channel_tb;
     wait (test_started);
     if (test_name == "square_wave") begin
       test_square_wave();
+      test_interpolator_pattern();
       test_near_ties();
       test_done = 1'b1;
     end
@@ -2519,6 +2658,8 @@ module prml_channel_tb;
     adc_start_cycle = 0;
     square_amplitude = 0;
     square_position = 0;
+    pattern_length = 0;
+    pattern_shift = 0;
     core_rises = 0;
     adc_start_rise = 0;
     ready_mode = READY_HIGH;
