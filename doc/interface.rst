@@ -666,6 +666,13 @@ NCO_FREQ at 0xFFFFFF every cycle has a strobe. The fraction is then 0 with
 NCO_RECIP at 0, and 63 with NCO_RECIP at 0x00FFFF while the NCO phase is at
 least 127 x 2^12, which holds in all but 520,192 of every 2^24 cycles.
 
+The asymmetry counter starts from 0 at R4. The asymmetry loop therefore steps
+at the core edges R4 + 256k (k = 1, 2, ...), and only while the core's mode
+is not idle. The step at R4 + 256k takes the sign of the peak trackers after
+the samples that ``adc_data`` presented at the edges up to R4 + 256k - 6, and
+it moves the asymmetry accumulator by 256 >> ASYM_SHIFT, which is one unit of
+``asym_coef`` at ASYM_SHIFT 0.
+
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 

@@ -2339,6 +2339,72 @@ module prml_channel_tb;
     end
   endtask
 
+  // ASYMMETRY LOOP SCHEDULE
+  // Spikes of +48 and -48 half a period apart repeat every 256 samples. The positive one is the
+  // last sample that the step at R4 + 256k takes, so that step always sees positive peaks and
+  // raises the coefficient, while a step taken two cycles earlier would see negative ones. The
+  // DC and AGC loops stay still at a shift of 15 while the output stays within +-63. Back in
+  // idle the coefficient is read from a square wave with shorter positive runs, whose
+  // crossings it moves.
+  localparam logic [31:0] ASYM_FRONT_END = 32'h005F_1C0F;      // ASYM_SHIFT 0, DC and AGC shifts 15
+  localparam logic [31:0] ASYM_LOOP_GAINS = 32'h000F_FFFF;
+  localparam int          ASYM_SPIKE = 48;
+  localparam int          ASYM_LAST_SAMPLE = 250;             // taken at R4 + 256k - 6
+  localparam int          ASYM_STEPS = 32;
+  localparam int          ASYM_LOW = 8;                       // coefficient after ASYM_STEPS
+  localparam int          ASYM_HIGH = 30;
+
+  task automatic test_asymmetry_schedule();
+    logic [31:0] frames;
+    logic [31:0] misses;
+    logic [31:0] integrator;
+    logic [31:0] gain_run;
+    int          first;
+    int          last;
+
+    reg_write(REG_NCO_RECIP, 32'h0);
+    reg_write(REG_LOOP_GAINS, ASYM_LOOP_GAINS);
+    reg_write(REG_FRONT_END, ASYM_FRONT_END);
+    reg_wait(REG_STATUS, STATUS_CFG_BUSY, 32'h0, 32, "asymmetry loop");
+
+    // spikes with the loops running
+    foreach (pattern_samples[i]) begin
+      pattern_samples[i] = 0;
+    end
+    pattern_samples[ASYM_LAST_SAMPLE] = ASYM_SPIKE;
+    pattern_samples[ASYM_LAST_SAMPLE - 128] = -ASYM_SPIKE;
+    pattern_shift = 256 - 3;                               // sample k at R4 + k
+    pattern_length = 256;
+    reg_write(REG_CTRL, CTRL_START);
+    reg_wait(REG_STATUS, STATUS_SEQ_STATE | STATUS_CMD_BUSY, SEQ_FREQ_ACQ, 16, "asymmetry loop: FREQ_ACQ");
+    core_cycles(ASYM_STEPS * 256);
+    reg_write(REG_CTRL, 32'h0);
+    reg_wait(REG_STATUS, STATUS_SEQ_STATE | STATUS_CMD_BUSY, SEQ_IDLE, 16, "asymmetry loop: START cleared");
+
+    // square wave in idle
+    for (int i = 0; i < 17; i++) begin
+      pattern_samples[i] = (i < 7) ? ASYM_SPIKE : -ASYM_SPIKE;
+    end
+    pattern_shift = 0;
+    pattern_length = 17;
+    core_cycles(2 * WINDOW_STROBES + 256);
+    read_snapshot(frames, misses, integrator, gain_run);
+    first = 1000;
+    last = -1000;
+    for (int c = -64; c < 64; c++) begin
+      if (pattern_longest(c, 0) == int'(gain_run[26:16])) begin
+        first = (c < first) ? c : first;
+        last = (c > last) ? c : last;
+      end
+    end
+    pattern_length = 0;
+    note($sformatf("asymmetry loop: longest run %0d, coefficient %0d to %0d", gain_run[26:16], first, last));
+    if (first > last || first < ASYM_LOW || last > ASYM_HIGH) begin
+      fail($sformatf("asymmetry loop: longest run %0d gives a coefficient of %0d to %0d after %0d steps, expected %0d to %0d",
+                     gain_run[26:16], first, last, ASYM_STEPS, ASYM_LOW, ASYM_HIGH));
+    end
+  endtask
+
   // NEAR TIES
   // With the front-end loops and LMS still, NCO_RECIP at 0 and NCO_FREQ at half a channel bit per
   // sample, noise-free PR(1,2,2,2,1) levels sent twice each reach the detector unchanged, and the
@@ -2623,6 +2689,7 @@ module prml_channel_tb;
     if (test_name == "square_wave") begin
       test_square_wave();
       test_interpolator_pattern();
+      test_asymmetry_schedule();
       test_near_ties();
       test_done = 1'b1;
     end
