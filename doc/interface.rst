@@ -513,6 +513,12 @@ registers therefore come from one core cycle.
   snapshot in flight is cancelled (SNAP_BUSY clears at the first edge at which
   the fabric sees the core in reset). If the core had already taken it, its
   word still arrives and is loaded.
+* The request toggle flips at the edge L that ends the SNAPSHOT write, its
+  synchronized copy in the core changes at the second ``clk_core`` edge after
+  L, and the core takes the request at the next edge. A request whose
+  synchronized copy changes at R4 of a core reset (see `Core reset alone`_) is
+  absorbed at R5 like one that arrives during the reset. No word is sent, and
+  the snapshot registers keep the last snapshot.
 * Snapshot registers clear on ``hresetn`` and keep their value through a core
   reset.
 

@@ -1501,6 +1501,59 @@ module prml_channel_tb;
     acquire("reacquisition after the reset with tready high");
     wait_matched(2, "frames after the reset with tready high");
 
+    // stream stopped, then a snapshot request that meets the end of a short reset
+    wait_mark(30, "stop before the short reset");
+    reg_write(REG_CTRL, 32'h0);
+    arm_closing(fabric_in_core(3) + 8, 1'b0);
+    wait_closing(fabric_in_core(4) + 64, "START cleared");
+    reg_wait(REG_STATUS, STATUS_SEQ_STATE | STATUS_CMD_BUSY, SEQ_IDLE, 16, "START cleared");
+    snapshot_at_release("snapshot request at the end of a short core reset");
+  endtask
+
+  // The SNAPSHOT write is placed at a known fabric edge, and rst_core_n is low for two core
+  // cycles timed so that the request toggle reaches the core at R4. The reset starts after the
+  // fabric edge two before the launch, so the write still sends the request.
+  task automatic snapshot_at_release(input string what);
+    logic [31:0] frames;
+    logic [31:0] misses;
+    logic [31:0] integrator;
+    logic [31:0] gain_run;
+    realtime     launch;
+    realtime     fourth_rise;
+    realtime     fall;
+
+    read_snapshot(frames, misses, integrator, gain_run);
+    if (frames[15:0] == 0) begin
+      fail({what, ": FRAMES counts no frame, so the check cannot tell a new snapshot"});
+    end
+
+    @(negedge clk_fabric);
+    launch = next_fabric_rise($realtime + fabric_period) + fabric_period;
+    fourth_rise = next_core_rise(launch) + core_period;
+    fall = fourth_rise - 5.0 * core_period - core_low;
+    fork
+      begin
+        while ($realtime < fall - 0.001) begin
+          @(negedge clk_core);
+        end
+        rst_core_n = 1'b0;
+        arm_closing(2, 1'b1);
+        core_cycles(2);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    reg_write(REG_SNAPSHOT, 32'h1);
+    note($sformatf("%s: SNAPSHOT write ends at %0.3f ns, R4 at %0.3f ns", what, transfer_end[0], fourth_rise));
+    if (transfer_end[0] - launch > 0.001 || launch - transfer_end[0] > 0.001) begin
+      fail($sformatf("%s: the SNAPSHOT write ended at %0.3f ns, the reset was timed for %0.3f ns",
+                     what, transfer_end[0], launch));
+    end
+
+    wait_closing(64, what);
+    wait_reload(what);
+    reg_expect(REG_STATUS, STATUS_SNAP_BUSY, 32'h0, what);
+    reg_expect(REG_FRAMES, '1, frames, {what, ": FRAMES after the request was absorbed"});
+    reg_expect(REG_GAIN_RUN, '1, gain_run, {what, ": GAIN_RUN after the request was absorbed"});
   endtask
 
   // FABRIC RESET
