@@ -53,4 +53,9 @@ if compile stream_tb rtl/prml_stream_out.sv; then
   run FAIL stream_tb +bad_input=0
 fi
 
+if compile interp_tb rtl/prml_interp.sv; then
+  run PASS interp_tb
+  run FAIL interp_tb +bad_input=8
+fi
+
 exit $status
