@@ -515,7 +515,8 @@ registers therefore come from one core cycle.
   word still arrives and is loaded.
 * The request toggle flips at the edge L that ends the SNAPSHOT write, its
   synchronized copy in the core changes at the second ``clk_core`` edge after
-  L, and the core takes the request at the next edge. A request whose
+  L in RTL simulation (on silicon it may be the third), and the core takes
+  the request at the next edge. A request whose
   synchronized copy changes at R4 of a core reset (see `Core reset alone`_) is
   absorbed at R5 like one that arrives during the reset. No word is sent, and
   the snapshot registers keep the last snapshot.

@@ -53,3 +53,5 @@ asap7-backend-9,asap7,views,a2760f7,0.000,0.000,0.002,0,0,3922.4,28700,stages fr
 signoff-3-asap7,asap7,signoff,a2760f7,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: OPEN (DR-17 runs only); every figure equal to signoff-2
 signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
+mutants-1-before,sg13g2,mutants,9cde6b7,,,,,,,,signoff mutant check on the unchanged bench (build/so-mut-0): 26 of 30 and 16 of 20 caught; survivors 0 15 25 27 and control 97 100 101 109 as in signoff-3
+mutants-1,sg13g2,mutants,0ae83e7,,,,,,,,new bench steps in square_wave (interpolator pattern at fraction 63; asymmetry step schedule) and core_reset (snapshot request at R4) (build/so-mut-1): 29 of 30 and 16 of 20 caught; 27 survives; control 101 and 109 proved equivalent by tests/formal (67d289a); 97 and 100 survive
