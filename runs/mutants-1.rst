@@ -172,6 +172,12 @@ Unchecked
   every reset has acted and count cycles only from the ports, so they should
   pass on a zero-delay netlist as well.
 - The mutant check was run on the IHP level only, as before.
+- The asymmetry test depends on the latency from ``adc_data`` to the peak
+  trackers. A register added on that path (for example by the pipeline work
+  on the timing loop) moves the last sample of each step, and then both the
+  interface specification and ``ASYM_LAST_SAMPLE`` in the bench must move
+  with it. The test fails on the RTL until they do, as it did with the spike
+  one sample late.
 
 Interface specification
 -----------------------
