@@ -513,6 +513,13 @@ registers therefore come from one core cycle.
   snapshot in flight is cancelled (SNAP_BUSY clears at the first edge at which
   the fabric sees the core in reset). If the core had already taken it, its
   word still arrives and is loaded.
+* The request toggle flips at the edge L that ends the SNAPSHOT write, its
+  synchronized copy in the core changes at the second ``clk_core`` edge after
+  L in RTL simulation (on silicon it may be the third), and the core takes
+  the request at the next edge. A request whose
+  synchronized copy changes at R4 of a core reset (see `Core reset alone`_) is
+  absorbed at R5 like one that arrives during the reset. No word is sent, and
+  the snapshot registers keep the last snapshot.
 * Snapshot registers clear on ``hresetn`` and keep their value through a core
   reset.
 
@@ -651,6 +658,27 @@ as a short frame ended by the closing beat with ``tuser[0]`` = 1 (DR-4).
 On silicon each F(x) may be one fabric edge later, since the synchronizers
 can go metastable, and E2 may be E3 when ``rst_core_n`` falls within a setup
 time of E1.
+
+Datapath after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset returns the DC and asymmetry estimates, the AGC gain (1.0), the
+equalizer taps and the loop filter to their reset values, and they keep them
+while the core's mode is idle. The front end then passes every sample
+unchanged, and the equalizer passes the interpolated samples saturated to 7
+bits. LONGEST of each window of 3,864 strobes is the longest pair of runs that
+the frequency detector of the plan (Frequency detector) finds in these
+samples, as the interpolator of the plan (Interpolator) forms them. With
+NCO_FREQ at 0xFFFFFF every cycle has a strobe. The fraction is then 0 with
+NCO_RECIP at 0, and 63 with NCO_RECIP at 0x00FFFF while the NCO phase is at
+least 127 x 2^12, which holds in all but 520,192 of every 2^24 cycles.
+
+The asymmetry counter starts from 0 at R4. The asymmetry loop therefore steps
+at the core edges R4 + 256k (k = 1, 2, ...), and only while the core's mode
+is not idle. The step at R4 + 256k takes the sign of the peak trackers after
+the samples that ``adc_data`` presented at the edges up to R4 + 256k - 6, and
+it moves the asymmetry accumulator by 256 >> ASYM_SHIFT, which is one unit of
+``asym_coef`` at ASYM_SHIFT 0.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

@@ -57,3 +57,5 @@ sg13g2-regions-1,sg13g2,4_place,c53a950 (trial),-1.13,-12.53,0.07,,,507817.9,362
 sg13g2-regions-2,sg13g2,4_place,c53a950 (trial),,,,,,,,register regions with groups: fences honoured by global placement; detailed placement did not finish in 15 min and was stopped (runs/regions-1.rst)
 views-1-asap7,asap7,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on M8 and M9 and blockage M1 to M7; Liberty power at default activity 72.7 mW slow and 119.3 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut LEF and a renamed GDS top cell
 views-1-sg13g2,sg13g2,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on TopMetal1 and blockage Metal1 to Metal5; Liberty power at default activity 78.8 mW slow and 123.4 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut Liberty model
+mutants-1-before,sg13g2,mutants,9cde6b7,,,,,,,,signoff mutant check on the unchanged bench (build/so-mut-0): 26 of 30 and 16 of 20 caught; survivors 0 15 25 27 and control 97 100 101 109 as in signoff-3
+mutants-1,sg13g2,mutants,0ae83e7,,,,,,,,new bench steps in square_wave (interpolator pattern at fraction 63; asymmetry step schedule) and core_reset (snapshot request at R4) (build/so-mut-1): 29 of 30 and 16 of 20 caught; 27 survives; control 101 and 109 proved equivalent by tests/formal (67d289a); 97 and 100 survive
