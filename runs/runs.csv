@@ -59,3 +59,7 @@ views-1-asap7,asap7,views,89e85ae,,,,,,,,views of the last final database; LEF s
 views-1-sg13g2,sg13g2,views,89e85ae,,,,,,,,views of the last final database; LEF supply pins on TopMetal1 and blockage Metal1 to Metal5; Liberty power at default activity 78.8 mW slow and 123.4 mW fast read back equal; func and shift SDC; read-back check passes (pin access on all 164 pins) and fails on a cut Liberty model
 mutants-1-before,sg13g2,mutants,9cde6b7,,,,,,,,signoff mutant check on the unchanged bench (build/so-mut-0): 26 of 30 and 16 of 20 caught; survivors 0 15 25 27 and control 97 100 101 109 as in signoff-3
 mutants-1,sg13g2,mutants,0ae83e7,,,,,,,,new bench steps in square_wave (interpolator pattern at fraction 63; asymmetry step schedule) and core_reset (snapshot request at R4) (build/so-mut-1): 29 of 30 and 16 of 20 caught; 27 survives; control 101 and 109 proved equivalent by tests/formal (67d289a); 97 and 100 survive
+drift-2-model,asap7,model,59f4931 (not merged),,,,,,,,LMS leak every 16th strobe: front-end cases of both kits 0 bit errors (18 and 2 before); margin lock to first step 38 and 42 (24 before); drift samples hold lock; 24 longer runs: 6 of 24 step runs with errors (18 before) but 2 slips and one run without steps with 188 bit errors (0 before); not adopted (runs/drift-2.rst)
+drift-2-asap7,asap7,bench,8d85f71 (not merged),,,,,,,,RTL bench with the leak: front_end_ramps passes; front_end_steps one bit error (frame 14 beat 12); 11 of 12 runs; 894 bits per kcycle
+drift-2-sg13g2,sg13g2,bench,8d85f71 (not merged),,,,,,,,RTL bench with the leak: 12 of 12 runs; 914 bits per kcycle; coverage passes; mutants 25 of 30 (bar 26)
+drift-2-rtl,asap7,drift,8d85f71 (not merged),,,,,,,,drift test with the leak passes: no lock loss over 5.27 million bits at +0.1 and -0.1
