@@ -241,11 +241,14 @@ Found in the reference model
        gain steps together, 18 of 24 model runs have bit errors, and no
        register setting removes them.
      - serious
-     - Open. The likely fix is an LMS error against the levels of the
-       Viterbi detector's decisions, with the tap data delayed to match, and
-       a constraint that holds the equalizer's delay against the timing
-       loop. A trial in the model raised the margin to about 52 but still
-       left bit errors and lock losses, so it is not adopted.
+     - Open after three measured attempts (runs drift-2). Labels from the
+       Viterbi decisions, also with fixed or common taps, raise the margin
+       to 44 to 56, but the PR(1,2,2,2,1) shape leaves the Mueller-Muller
+       detector too little gain and the timing slips. A leak toward the
+       reset taps on every sixteenth strobe passes the drift test and
+       front_end_ramps, but front_end_steps still loses a bit and a longer
+       model run without steps lost 188 bits, so it is not adopted. The
+       next step is a phase detector that keeps its gain on the PR shape.
      - front_end_steps (fails on ASAP7, the known miss), the dc_asym_gain
        cases (18 model bit errors on ASAP7, 2 on IHP) and the drift test. The
        model figures are in Timing recovery and detector figures, section
