@@ -250,9 +250,8 @@ module prml_channel #(
     .clk         (clk_core),
     .rst         (rst),
     .test_enable (scan_en),
-    .y           (decision_y),
-    .level       (decision_level),
-    .valid       (decision_valid),
+    .y           (eq_y),
+    .valid       (eq_y_valid),
     .frame_lock  (frame_lock),
     .phase_error (phase_error),
     .error_valid (phase_valid)

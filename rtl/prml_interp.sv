@@ -10,11 +10,11 @@ module prml_interp (
 );
 
     // MULTIPLY-ADD
-    // Radix-4 Booth rows of the unsigned multiplier and 3:2 compression leave
-    // one carry chain per Horner step, so the generic multiplier mapping with
-    // its own final adder is avoided.
+    // The fraction enters as radix-4 Booth digits, and the rows with the
+    // addend are compressed 3:2 to one carry chain per Horner step, so the
+    // generic multiplier mapping with its own final adder is avoided.
     localparam int WIDTH = 32;
-    localparam int DIGITS = 9;
+    localparam int DIGITS = 4;
     localparam int ROWS = DIGITS + 2;
 
     // CARRY-SELECT ADDER
@@ -38,32 +38,46 @@ module prml_interp (
         return {middle[11] ? high_one : high_zero, middle[10:0], low[10:0]};
     endfunction
 
+    // one, two and negative selects of each digit of an unsigned fraction
+    function automatic logic [3*DIGITS-1:0] recode(input logic [5:0] fraction);
+        logic [8:0] padded;
+        logic [2:0] digit;
+        logic [DIGITS-1:0] one;
+        logic [DIGITS-1:0] two;
+        logic [DIGITS-1:0] negative;
+
+        padded = {2'b00, fraction, 1'b0};
+        for (int j = 0; j < DIGITS; j++) begin
+            digit       = padded[2*j+:3];
+            one[j]      = digit[1] ^ digit[0];
+            two[j]      = (digit == 3'b011) || (digit == 3'b100);
+            negative[j] = digit[2] && (digit[1:0] != 2'b11);
+        end
+        return {negative, two, one};
+    endfunction
+
     function automatic logic signed [WIDTH-1:0] multiply_add(input logic signed [15:0] multiplicand,
-                                                            input logic        [15:0] multiplier,
+                                                            input logic [3*DIGITS-1:0] digits,
                                                             input logic signed [WIDTH-1:0] addend);
         logic [WIDTH-1:0] rows [ROWS];
         logic [WIDTH-1:0] negate_bits;
-        logic      [18:0] padded;
         logic [WIDTH-1:0] single;
         logic [WIDTH-1:0] multiple;
-        logic       [2:0] digit;
         logic [WIDTH-1:0] sum_bits;
         logic [WIDTH-1:0] carry_bits;
         int               count;
 
-        padded      = {2'b00, multiplier, 1'b0};
         single      = WIDTH'(multiplicand);
         negate_bits = '0;
         for (int j = 0; j < DIGITS; j++) begin
-            digit = padded[2*j+:3];
-            if (digit == 3'b001 || digit == 3'b010 || digit == 3'b101 || digit == 3'b110) begin
+            if (digits[j]) begin
                 multiple = single;
-            end else if (digit == 3'b011 || digit == 3'b100) begin
+            end else if (digits[DIGITS+j]) begin
                 multiple = single << 1;
             end else begin
                 multiple = '0;
             end
-            if (digit[2] && digit[1:0] != 2'b11) begin
+            if (digits[2*DIGITS+j]) begin
                 multiple = ~multiple;
                 negate_bits[2*j] = 1'b1;
             end
@@ -147,10 +161,11 @@ module prml_interp (
     logic signed [11:0] c1_stage2;
     logic signed  [7:0] p2_stage2;
     logic         [5:0] fraction_stage2;
+    logic [3*DIGITS-1:0] digits_stage2;       // Booth digits of the fraction for stage 3
     logic        [15:0] scale_stage2;         // fraction * 683 for stage 4
     logic               strobe_stage2;
 
-    assign h1_full = 19'(multiply_add(16'(c3_stage1), 16'(fraction_in), WIDTH'(c2_stage1) <<< 6));
+    assign h1_full = 19'(multiply_add(16'(c3_stage1), recode(fraction_in), WIDTH'(c2_stage1) <<< 6));
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -158,6 +173,7 @@ module prml_interp (
             c1_stage2       <= '0;
             p2_stage2       <= '0;
             fraction_stage2 <= '0;
+            digits_stage2   <= '0;
             scale_stage2    <= '0;
             strobe_stage2   <= 1'b0;
         end else begin
@@ -165,104 +181,99 @@ module prml_interp (
             c1_stage2       <= c1_stage1;
             p2_stage2       <= p2_stage1;
             fraction_stage2 <= fraction_in;
+            digits_stage2   <= recode(fraction_in);
             scale_stage2    <= 16'(fraction_in) * 16'd683;
             strobe_stage2   <= strobe_stage1;
         end
     end
 
-    // STAGE 3, SECOND HORNER STEP AND BOOTH DIGITS OF h2
-    // h2 is recoded here, where the stage has room, so that the last step
-    // starts from the digit selects with seven Booth rows instead of nine.
-    localparam int H2_DIGITS = 7;
-
+    // STAGE 3, SECOND HORNER STEP
     logic signed [19:0] h2_full;
     logic signed [13:0] h2;
-    logic        [14:0] h2_padded;
-    logic [H2_DIGITS-1:0] one_next;
-    logic [H2_DIGITS-1:0] two_next;
-    logic [H2_DIGITS-1:0] negative_next;
 
-    assign h2_full   = 20'(multiply_add(16'(h1_stage2), 16'(fraction_stage2), WIDTH'(c1_stage2) <<< 6));
-    assign h2        = 14'(h2_full >>> 6);
-    assign h2_padded = {h2, 1'b0};
+    assign h2_full = 20'(multiply_add(16'(h1_stage2), digits_stage2, WIDTH'(c1_stage2) <<< 6));
+    assign h2      = 14'(h2_full >>> 6);
 
-    for (genvar j = 0; j < H2_DIGITS; j++) begin : gen_recode
-        logic [2:0] digit;
-
-        assign digit            = h2_padded[2*j+2:2*j];
-        assign one_next[j]      = digit[1] ^ digit[0];
-        assign two_next[j]      = (digit == 3'b011) || (digit == 3'b100);
-        assign negative_next[j] = digit[2] && (digit[1:0] != 2'b11);
-    end
-
-    logic [H2_DIGITS-1:0] one_stage3;
-    logic [H2_DIGITS-1:0] two_stage3;
-    logic [H2_DIGITS-1:0] negative_stage3;
-    logic                 h2_negative_stage3;
-    logic signed    [7:0] p2_stage3;
-    logic          [15:0] scale_stage3;
-    logic                 strobe_stage3;
+    logic signed [13:0] h2_stage3;
+    logic signed [13:0] h2_high_stage3;    // copy for the upper half of the rows
+    logic signed  [7:0] p2_stage3;
+    logic        [15:0] scale_stage3;
+    logic               strobe_stage3;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            one_stage3         <= '0;
-            two_stage3         <= '0;
-            negative_stage3    <= '0;
-            h2_negative_stage3 <= 1'b0;
-            p2_stage3          <= '0;
-            scale_stage3       <= '0;
-            strobe_stage3      <= 1'b0;
+            h2_stage3     <= '0;
+            p2_stage3     <= '0;
+            scale_stage3  <= '0;
+            strobe_stage3 <= 1'b0;
         end else begin
-            one_stage3         <= one_next;
-            two_stage3         <= two_next;
-            negative_stage3    <= negative_next;
-            h2_negative_stage3 <= h2[13];
-            p2_stage3          <= p2_stage2;
-            scale_stage3       <= scale_stage2;
-            strobe_stage3      <= strobe_stage2;
+            h2_stage3     <= h2;
+            p2_stage3     <= p2_stage2;
+            scale_stage3  <= scale_stage2;
+            strobe_stage3 <= strobe_stage2;
         end
     end
 
-    // STAGE 4, LAST STEP, ROUND AND SATURATE
-    // The digits of h2 select multiples of the scale. The product has the
+    // kept apart in synthesis, so that each copy of h2 and its digits load
+    // only half of every row
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            h2_high_stage3 <= '0;
+        end else begin
+            h2_high_stage3 <= h2;
+        end
+    end
+
+    // STAGE 4, LAST STEP
+    // Booth digits of h2 select multiples of the scale. The product has the
     // sign of h2, so the tie rounding constant is known before the product,
     // and p2 joins it in the addend row.
+    localparam int H2_DIGITS = 7;
+
     logic [WIDTH-1:0] rows [H2_DIGITS+2];
     logic [WIDTH-1:0] negate_bits;
+    logic      [14:0] h2_padded;
+    logic      [14:0] h2_high_padded;
+
+    assign h2_padded      = {h2_stage3, 1'b0};
+    assign h2_high_padded = {h2_high_stage3, 1'b0};
 
     for (genvar j = 0; j < H2_DIGITS; j++) begin : gen_select
-        logic [WIDTH-1:0] multiple;
-
+        logic       [2:0] digit;
         logic       [2:0] digit_high;
+        logic             one;
+        logic             two;
+        logic             negative;
+        logic             one_high;
+        logic             two_high;
+        logic             negative_high;
+        logic [WIDTH-1:0] multiple;
         logic [WIDTH-1:0] multiple_high;
         logic [WIDTH-1:0] row;
         logic [WIDTH-1:0] row_high;
 
-        // a second copy of the digit, kept apart in synthesis, drives the
-        // upper half of the row
-        (* keep *)
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                digit_high <= '0;
-            end else begin
-                digit_high <= {negative_next[j], two_next[j], one_next[j]};
-            end
-        end
+        assign digit         = h2_padded[2*j+2:2*j];
+        assign one           = digit[1] ^ digit[0];
+        assign two           = (digit == 3'b011) || (digit == 3'b100);
+        assign negative      = digit[2] && (digit[1:0] != 2'b11);
+        assign digit_high    = h2_high_padded[2*j+2:2*j];
+        assign one_high      = digit_high[1] ^ digit_high[0];
+        assign two_high      = (digit_high == 3'b011) || (digit_high == 3'b100);
+        assign negative_high = digit_high[2] && (digit_high[1:0] != 2'b11);
 
-        assign multiple      = one_stage3[j] ? WIDTH'(scale_stage3)
-                             : two_stage3[j] ? WIDTH'({scale_stage3, 1'b0}) : '0;
-        assign multiple_high = digit_high[0] ? WIDTH'(scale_stage3)
-                             : digit_high[1] ? WIDTH'({scale_stage3, 1'b0}) : '0;
-        assign row           = negative_stage3[j] ? ~multiple : multiple;
-        assign row_high      = digit_high[2] ? ~multiple_high : multiple_high;
+        assign multiple      = one ? WIDTH'(scale_stage3) : two ? WIDTH'({scale_stage3, 1'b0}) : '0;
+        assign multiple_high = one_high ? WIDTH'(scale_stage3) : two_high ? WIDTH'({scale_stage3, 1'b0}) : '0;
+        assign row           = negative ? ~multiple : multiple;
+        assign row_high      = negative_high ? ~multiple_high : multiple_high;
         assign rows[j]       = {row_high[WIDTH-1:10], row[9:0]} << (2 * j);
-        assign negate_bits[2*j]   = negative_stage3[j];
+        assign negate_bits[2*j]   = negative;
         assign negate_bits[2*j+1] = 1'b0;
     end
 
     assign negate_bits[WIDTH-1:2*H2_DIGITS] = '0;
     assign rows[H2_DIGITS]   = negate_bits;
-    assign rows[H2_DIGITS+1] = {14'(p2_stage3), h2_negative_stage3 ? 18'h1FFFF : 18'h20000};
+    assign rows[H2_DIGITS+1] = {14'(p2_stage3), h2_stage3[13] ? 18'h1FFFF : 18'h20000};
 
     // CARRY-SAVE REDUCTION, 9 ROWS TO 2
     function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a,
@@ -291,6 +302,26 @@ module prml_interp (
         {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
     end
 
+    // STAGE 4 REGISTER
+    // The product leaves stage 4 in carry-save form. Bits below 18 only
+    // matter through their carry, which stage 5 resolves.
+    logic [WIDTH-1:0] sum_stage4;
+    logic [WIDTH-1:0] carry_stage4;
+    logic             strobe_stage4;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sum_stage4    <= '0;
+            carry_stage4  <= '0;
+            strobe_stage4 <= 1'b0;
+        end else begin
+            sum_stage4    <= level4[0];
+            carry_stage4  <= level4[1];
+            strobe_stage4 <= strobe_stage3;
+        end
+    end
+
+    // STAGE 5, ROUND AND SATURATE
     // Only bits 31 to 18 are kept. They are formed for both carries of the
     // low part, each with its saturation test, and the carry selects.
     function automatic logic [7:0] saturate8(input logic [13:0] value);
@@ -309,14 +340,14 @@ module prml_interp (
     logic  [7:0] output_zero;
     logic  [7:0] output_one;
 
-    assign output_low         = {1'b0, level4[0][8:0]} + {1'b0, level4[1][8:0]};
-    assign output_middle_zero = {1'b0, level4[0][17:9]} + {1'b0, level4[1][17:9]};
-    assign output_middle_one  = {1'b0, level4[0][17:9]} + {1'b0, level4[1][17:9]} + 10'd1;
+    assign output_low         = {1'b0, sum_stage4[8:0]} + {1'b0, carry_stage4[8:0]};
+    assign output_middle_zero = {1'b0, sum_stage4[17:9]} + {1'b0, carry_stage4[17:9]};
+    assign output_middle_one  = {1'b0, sum_stage4[17:9]} + {1'b0, carry_stage4[17:9]} + 10'd1;
     assign output_carry       = output_low[9] ? output_middle_one[9] : output_middle_zero[9];
-    assign output_high_zero = level4[0][31:18] + level4[1][31:18];
-    assign output_high_one  = level4[0][31:18] + level4[1][31:18] + 14'd1;
-    assign output_zero      = saturate8(output_high_zero);
-    assign output_one       = saturate8(output_high_one);
+    assign output_high_zero   = sum_stage4[31:18] + carry_stage4[31:18];
+    assign output_high_one    = sum_stage4[31:18] + carry_stage4[31:18] + 14'd1;
+    assign output_zero        = saturate8(output_high_zero);
+    assign output_one         = saturate8(output_high_one);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -324,7 +355,7 @@ module prml_interp (
             valid_out  <= 1'b0;
         end else begin
             sample_out <= output_carry ? output_one : output_zero;
-            valid_out  <= strobe_stage3;
+            valid_out  <= strobe_stage4;
         end
     end
 

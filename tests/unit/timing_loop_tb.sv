@@ -122,9 +122,8 @@ module timing_loop_chain #(
         .clk        (clk),
         .rst        (rst),
         .test_enable(1'b0),
-        .y          (decision_y),
-        .level      (decision_level),
-        .valid      (decision_valid),
+        .y          (eq_y),
+        .valid      (eq_y_valid),
         .frame_lock (frame_lock),
         .phase_error(phase_error),
         .error_valid(phase_valid)

@@ -133,13 +133,13 @@ def check(directory, corrupt=None, taps=TAPS):
         if strobe:
             result.expect("nco", c, t["fraction"][c + 3], fraction, "fraction")
 
-    # interpolator, four cycles, with the fraction of a strobe one cycle after it
-    for c in range(3, cycles - 4):
-        result.expect("interp", c, t["interp_valid"][c + 4], t["strobe"][c], "valid")
+    # interpolator, five cycles, with the fraction of a strobe one cycle after it
+    for c in range(3, cycles - 5):
+        result.expect("interp", c, t["interp_valid"][c + 5], t["strobe"][c], "valid")
         if t["strobe"][c]:
             want = model.interpolate(int(t["agc"][c - 3]), int(t["agc"][c - 2]),
                                      int(t["agc"][c - 1]), int(t["agc"][c]), int(t["fraction"][c + 1]))
-            result.expect("interp", c, t["interp"][c + 4], want)
+            result.expect("interp", c, t["interp"][c + 5], want)
 
     # equalizer and slicer, in strobe order
     for c in range(cycles - 4):
@@ -164,13 +164,15 @@ def check(directory, corrupt=None, taps=TAPS):
         result.expect("slicer", c_dec, t["decision_level"][c_dec], 14 * index, "level")
         result.expect("slicer", c_dec, t["slicer_error"][c_dec], error, "error")
 
-    # phase detector, one cycle after each decision
+    # phase detector, slicing the equalizer output itself, one cycle after each output
     phase_detector = model.PhaseDetector()
-    for c in decisions:
+    for c in outputs:
         if c + 1 >= cycles:
             break
-        want = phase_detector.step(int(t["decision_y"][c]), int(t["decision_level"][c]) // 14,
-                                   not t["frame_lock"][c])
+        y = int(t["y"][c])
+        index = sum(1 for u in model.Equalizer.THRESHOLDS if y >= u) \
+            - sum(1 for u in model.Equalizer.THRESHOLDS if y <= -u)
+        want = phase_detector.step(y, index, not t["frame_lock"][c])
         result.expect("phase_det", c, t["phase_valid"][c + 1], 1, "valid")
         result.expect("phase_det", c, t["phase_error"][c + 1], want)
 
