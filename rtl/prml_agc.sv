@@ -75,42 +75,68 @@ module prml_agc (
         {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
     end
 
-    logic signed [WIDTH-1:0] product;
-    logic signed      [12:0] rounded;
+    // FINAL ADD, SELECT AND SATURATE
+    // Bits 20 to 8 are formed for both carries of the low byte, each with its
+    // saturation test, and the carry selects.
+    function automatic logic [7:0] saturate8(input logic [12:0] value);
+        if (value[12:7] == 6'b000000 || value[12:7] == 6'b111111) begin
+            return value[7:0];
+        end
+        return value[12] ? 8'h80 : 8'h7F;
+    endfunction
 
-    assign product = level3[0] + level3[1];
-    assign rounded = 13'(product >>> 8);
+    logic  [8:0] low_sum;
+    logic [12:0] high_zero;
+    logic [12:0] high_one;
+    logic  [7:0] out_zero;
+    logic  [7:0] out_one;
+
+    assign low_sum   = {1'b0, level3[0][7:0]} + {1'b0, level3[1][7:0]};
+    assign high_zero = level3[0][20:8] + level3[1][20:8];
+    assign high_one  = level3[0][20:8] + level3[1][20:8] + 13'd1;
+    assign out_zero  = saturate8(high_zero);
+    assign out_one   = saturate8(high_one);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             sample_out <= '0;
-        end else if (rounded > 13'sd127) begin
-            sample_out <= 8'sd127;
-        end else if (rounded < -13'sd128) begin
-            sample_out <= -8'sd128;
         end else begin
-            sample_out <= rounded[7:0];
+            sample_out <= low_sum[8] ? out_one : out_zero;
         end
     end
 
     // GAIN STEP
     // The step is registered, so the accumulator takes the output one cycle
     // after it leaves and its add and clamp start from a register.
-    logic         [7:0] magnitude;
-    logic signed [16:0] level_error;
-    logic signed [16:0] rounding;
+    // rha(e << 8, k) with e = target - |o| is e << (8 - k) for k up to 8. For
+    // larger k it is e + 2^(k-9) - (e < 0) shifted by k - 8, and both
+    // candidates of that sum are formed next to e, whose sign selects.
+    logic  [9:0] inverted;
+    logic        carry_in;
+    logic  [3:0] fine_shift;
+    logic  [9:0] half;
+    logic signed [9:0] level_error;
+    logic signed [9:0] rounded_up;
+    logic signed [9:0] rounded_down;
+    logic signed [9:0] rounded;
     logic signed [16:0] gain_step;
 
-    assign magnitude   = sample_out[7] ? 8'(-sample_out) : 8'(sample_out);
-    assign level_error = (17'(target) - 17'(magnitude)) <<< 8;
-    assign rounding    = (gain_shift == 4'd0) ? 17'sd0
-                       : (17'sd1 <<< (gain_shift - 4'd1)) - (level_error < 0 ? 17'sd1 : 17'sd0);
+    assign inverted     = sample_out[7] ? 10'(sample_out) : ~10'(sample_out);
+    assign carry_in     = !sample_out[7];
+    assign fine_shift   = gain_shift - 4'd8;
+    assign half         = 10'd1 << (fine_shift - 4'd1);
+    assign level_error  = 10'(target) + inverted + 10'(carry_in);
+    assign rounded_up   = 10'(target) + half + inverted + 10'(carry_in);
+    assign rounded_down = 10'(target) + half - 10'd1 + inverted + 10'(carry_in);
+    assign rounded      = level_error[9] ? rounded_down : rounded_up;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             gain_step <= '0;
+        end else if (gain_shift <= 4'd8) begin
+            gain_step <= (17'(level_error) <<< 8) >>> gain_shift;
         end else begin
-            gain_step <= (level_error + rounding) >>> gain_shift;
+            gain_step <= 17'(rounded >>> fine_shift);
         end
     end
 

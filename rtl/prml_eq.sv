@@ -82,6 +82,48 @@ module prml_eq #(
         end
     end
 
+    // LINE DIGITS
+    // Each line entry after the first also holds the radix-4 digits of its
+    // data, recoded as it shifts in, so that no tap recodes before its
+    // product. The newest sample is recoded in place.
+    function automatic logic [11:0] recode(input logic signed [7:0] data);
+        logic [8:0] padded;
+        logic [2:0] digit;
+        logic [3:0] one;
+        logic [3:0] two;
+        logic [3:0] negative;
+
+        padded = {data, 1'b0};
+        for (int j = 0; j < 4; j++) begin
+            digit       = padded[2*j+:3];
+            one[j]      = digit[1] ^ digit[0];
+            two[j]      = (digit == 3'b011) || (digit == 3'b100);
+            negative[j] = digit[2] && (digit[1:0] != 2'b11);
+        end
+        return {negative, two, one};
+    endfunction
+
+    logic [11:0] line_digits [EQ_TAPS];
+    logic [11:0] digits_register [1:EQ_TAPS-1];
+
+    assign line_digits[0] = recode(line[0]);
+
+    for (genvar i = 1; i < EQ_TAPS; i++) begin : gen_digits
+        assign line_digits[i] = digits_register[i];
+    end
+
+    always_ff @(posedge line_clock) begin
+        if (rst) begin
+            for (int i = 1; i < EQ_TAPS; i++) begin
+                digits_register[i] <= '0;
+            end
+        end else begin
+            for (int i = 1; i < EQ_TAPS; i++) begin
+                digits_register[i] <= recode(line[i-1]);
+            end
+        end
+    end
+
     // ERROR COPIES AND UPDATE QUEUES
     // The slicer output is the centre register. Each group of taps keeps its
     // own copy and a queue in strobe order, because strobes do not come in
@@ -173,28 +215,24 @@ module prml_eq #(
 
     // coefficient times data as Booth rows of the data digits
     function automatic logic signed [17:0] multiply(input logic signed [9:0] coef,
-                                                    input logic signed [7:0] data);
+                                                    input logic       [11:0] digits);
         logic [SUM_WIDTH-1:0] rows [5];
         logic [SUM_WIDTH-1:0] multiple;
-        logic           [8:0] padded;
-        logic           [2:0] digit;
         logic [SUM_WIDTH-1:0] level [4];
         logic           [9:0] low;
         logic           [8:0] high_zero;
         logic           [8:0] high_one;
 
-        padded  = {data, 1'b0};
         rows[4] = '0;
         for (int j = 0; j < 4; j++) begin
-            digit = padded[2*j+:3];
-            if (digit == 3'b001 || digit == 3'b010 || digit == 3'b101 || digit == 3'b110) begin
+            if (digits[j]) begin
                 multiple = SUM_WIDTH'(coef);
-            end else if (digit == 3'b011 || digit == 3'b100) begin
+            end else if (digits[4+j]) begin
                 multiple = SUM_WIDTH'(coef) << 1;
             end else begin
                 multiple = '0;
             end
-            if (digit[2] && digit[1:0] != 2'b11) begin
+            if (digits[8+j]) begin
                 multiple = ~multiple;
                 rows[4][2*j] = 1'b1;
             end
@@ -216,7 +254,7 @@ module prml_eq #(
                 if (rst) begin
                     product[i] <= '0;
                 end else begin
-                    product[i] <= multiply(coefficient[CENTRE-1], line[i]);
+                    product[i] <= multiply(coefficient[CENTRE-1], line_digits[i]);
                 end
             end
             assign coefficient[i] = coefficient[CENTRE-1];
@@ -227,7 +265,7 @@ module prml_eq #(
                 .clk               (clk),
                 .rst               (rst),
                 .test_enable       (test_enable),
-                .data              (line[i]),
+                .data_digits       (line_digits[i]),
                 .gradient_magnitude(step_magnitude[i]),
                 .gradient_negative (step_negative[i]),
                 .update            (group_update[i/GROUP_SIZE]),

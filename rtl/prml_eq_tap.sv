@@ -5,7 +5,7 @@ module prml_eq_tap #(
     input  logic               clk,
     input  logic               rst,
     input  logic               test_enable,
-    input  logic signed  [7:0] data,
+    input  logic        [11:0] data_digits,   // Booth digits of the data, {negative, two, one}
     input  logic         [8:0] gradient_magnitude,  // |gradient| >> shift, truncated toward zero
     input  logic               gradient_negative,
     input  logic               update,
@@ -61,27 +61,23 @@ module prml_eq_tap #(
 
     // PRODUCT AS BOOTH ROWS
     // Radix-4 digits of the data select multiples of the coefficient, and
-    // the rows end in a carry-select adder.
+    // the rows end in a carry-select adder. The digits come recoded from
+    // the delay line.
     localparam int WIDTH = 18;
     localparam int DIGITS = 4;
 
-    logic       [8:0] data_padded;
     logic [WIDTH-1:0] rows [DIGITS+1];
     logic [WIDTH-1:0] negate_bits;
 
-    assign data_padded = {data, 1'b0};
-
     for (genvar j = 0; j < DIGITS; j++) begin : gen_booth
-        logic       [2:0] digit;
         logic             one;
         logic             two;
         logic             negative;
         logic [WIDTH-1:0] multiple;
 
-        assign digit    = data_padded[2*j+2:2*j];
-        assign one      = digit[1] ^ digit[0];
-        assign two      = (digit == 3'b011) || (digit == 3'b100);
-        assign negative = digit[2] && (digit[1:0] != 2'b11);
+        assign one      = data_digits[j];
+        assign two      = data_digits[DIGITS+j];
+        assign negative = data_digits[2*DIGITS+j];
         assign multiple = one ? WIDTH'(coefficient) : two ? WIDTH'(coefficient) << 1 : '0;
         assign rows[j]  = (negative ? ~multiple : multiple) << (2 * j);
         assign negate_bits[2*j]   = negative;

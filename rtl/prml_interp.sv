@@ -102,21 +102,29 @@ module prml_interp (
         return add_select(rows[0], rows[1]);
     endfunction
 
-    // SAMPLE HISTORY
-    // sample_in is p3, the newest of the four samples.
-    logic signed [7:0] p0;
-    logic signed [7:0] p1;
-    logic signed [7:0] p2;
+    // SAMPLE HISTORY AND PARTIAL SUMS
+    // sample_in is p3, the newest of the four samples. The terms of p0 to p2
+    // are summed one cycle ahead, while those samples are p1 to p3, so stage
+    // 1 adds only the term of p3.
+    logic signed  [7:0] p1;
+    logic signed  [7:0] p2;
+    logic signed [11:0] partial1;
+    logic signed [11:0] partial2;
+    logic signed [11:0] partial3;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            p0 <= '0;
-            p1 <= '0;
-            p2 <= '0;
+            p1       <= '0;
+            p2       <= '0;
+            partial1 <= '0;
+            partial2 <= '0;
+            partial3 <= '0;
         end else begin
-            p0 <= p1;
-            p1 <= p2;
-            p2 <= sample_in;
+            p1       <= p2;
+            p2       <= sample_in;
+            partial1 <= -12'sd3 * 12'(sample_in) + 12'sd6 * 12'(p2) - 12'(p1);
+            partial2 <= -12'sd6 * 12'(sample_in) + 12'sd3 * 12'(p2);
+            partial3 <= 12'sd3 * 12'(sample_in) - 12'sd3 * 12'(p2) + 12'(p1);
         end
     end
 
@@ -127,9 +135,9 @@ module prml_interp (
     logic signed [11:0] c2_next;
     logic signed [11:0] c3_next;
 
-    assign c1_next = -12'sd2 * 12'(sample_in) - 12'sd3 * 12'(p2) + 12'sd6 * 12'(p1) - 12'(p0);
-    assign c2_next = 12'sd3 * 12'(sample_in) - 12'sd6 * 12'(p2) + 12'sd3 * 12'(p1);
-    assign c3_next = -12'(sample_in) + 12'sd3 * 12'(p2) - 12'sd3 * 12'(p1) + 12'(p0);
+    assign c1_next = partial1 - (12'(sample_in) <<< 1);
+    assign c2_next = partial2 + 12'(sample_in) + (12'(sample_in) <<< 1);
+    assign c3_next = partial3 - 12'(sample_in);
 
     logic signed [11:0] c1_stage1;
     logic signed [11:0] c2_stage1;

@@ -38,12 +38,13 @@ module prml_phase_det (
     assign index_positive = above[1];
 
     // PREVIOUS STROBE
-    // The previous output is kept with its triple, and the previous index
-    // as a one-hot magnitude and a sign.
+    // The previous output is kept with its triple and both negations, and
+    // the previous index as a one-hot magnitude and a sign.
     logic signed [6:0] previous_y;
+    logic signed [7:0] previous_negated;
     logic signed [8:0] previous_triple;
+    logic signed [8:0] previous_triple_negated;
     logic        [4:0] previous_magnitude;
-    logic              previous_negative;
     logic              previous_positive;
     logic              previous_enable;
     logic              previous_clock;
@@ -59,60 +60,72 @@ module prml_phase_det (
 
     always_ff @(posedge previous_clock) begin
         if (rst) begin
-            previous_y         <= '0;
-            previous_triple    <= '0;
-            previous_magnitude <= 5'b00001;
-            previous_negative  <= 1'b0;
-            previous_positive  <= 1'b0;
+            previous_y              <= '0;
+            previous_negated        <= '0;
+            previous_triple         <= '0;
+            previous_triple_negated <= '0;
+            previous_magnitude      <= 5'b00001;
+            previous_positive       <= 1'b0;
         end else begin
-            previous_y         <= y;
-            previous_triple    <= 9'(y) + (9'(y) <<< 1);
-            previous_magnitude <= magnitude;
-            previous_negative  <= index_negative;
-            previous_positive  <= index_positive;
+            previous_y              <= y;
+            previous_negated        <= -8'(y);
+            previous_triple         <= 9'(y) + (9'(y) <<< 1);
+            previous_triple_negated <= -(9'(y) + (9'(y) <<< 1));
+            previous_magnitude      <= magnitude;
+            previous_positive       <= index_positive;
         end
     end
 
     // MUELLER-MULLER ERROR
-    // previous_y * index is one selected multiple. y * previous_index is
-    // split into y and 2y or 4y, so that no adder comes before the sum.
-    // Subtracted rows are inverted, and their ones go into the last row.
-    logic [11:0] late_multiple;
-    logic [11:0] early_single;
-    logic [11:0] early_double;
+    // previous_y * index is one selected multiple with its sign already
+    // applied. y * previous_index is taken as y and 2y, or as 4y less y for
+    // a magnitude of 3, so that at most one row is subtracted. Its +1 goes
+    // into the free low bit of the carry row.
     logic [11:0] late_row;
-    logic [11:0] early_single_row;
-    logic [11:0] early_double_row;
-    logic [11:0] correction_row;
+    logic [11:0] single;
+    logic [11:0] multiple;
+    logic        single_subtract;
+    logic        multiple_subtract;
+    logic [11:0] single_row;
+    logic [11:0] multiple_row;
     logic [11:0] sum_bits;
     logic [11:0] carry_bits;
     logic [11:0] mueller_muller;
 
     always_comb begin
-        late_multiple = '0;
-        if (magnitude[1]) late_multiple = 12'(previous_y);
-        if (magnitude[2]) late_multiple = 12'(previous_y) <<< 1;
-        if (magnitude[3]) late_multiple = 12'(previous_triple);
-        if (magnitude[4]) late_multiple = 12'(previous_y) <<< 2;
+        late_row = '0;
+        if (index_negative) begin
+            if (magnitude[1]) late_row = 12'(previous_negated);
+            if (magnitude[2]) late_row = 12'(previous_negated) <<< 1;
+            if (magnitude[3]) late_row = 12'(previous_triple_negated);
+            if (magnitude[4]) late_row = 12'(previous_negated) <<< 2;
+        end else begin
+            if (magnitude[1]) late_row = 12'(previous_y);
+            if (magnitude[2]) late_row = 12'(previous_y) <<< 1;
+            if (magnitude[3]) late_row = 12'(previous_triple);
+            if (magnitude[4]) late_row = 12'(previous_y) <<< 2;
+        end
 
-        early_single = (previous_magnitude[1] || previous_magnitude[3]) ? 12'(y) : '0;
-        early_double = '0;
-        if (previous_magnitude[2] || previous_magnitude[3]) early_double = 12'(y) <<< 1;
-        if (previous_magnitude[4]) early_double = 12'(y) <<< 2;
+        single   = (previous_magnitude[1] || previous_magnitude[3]) ? 12'(y) : '0;
+        multiple = '0;
+        if (previous_magnitude[2]) multiple = 12'(y) <<< 1;
+        if (previous_magnitude[3] || previous_magnitude[4]) multiple = 12'(y) <<< 2;
     end
 
-    assign late_row         = index_negative ? ~late_multiple : late_multiple;
-    assign early_single_row = previous_positive ? ~early_single : early_single;
-    assign early_double_row = previous_positive ? ~early_double : early_double;
-    assign correction_row   = 12'(index_negative) + (12'(previous_positive) <<< 1);
+    // - y * previous_index, with 3y as 4y - y
+    assign single_subtract   = previous_magnitude[1] ? previous_positive
+                             : previous_magnitude[3] && !previous_positive;
+    assign multiple_subtract = !previous_magnitude[0] && !previous_magnitude[1] && previous_positive;
+    assign single_row        = single_subtract ? ~single : single;
+    assign multiple_row      = multiple_subtract ? ~multiple : multiple;
 
     always_comb begin
-        sum_bits   = late_row ^ early_single_row ^ early_double_row;
-        carry_bits = ((late_row & early_single_row) | (late_row & early_double_row)
-                     | (early_single_row & early_double_row)) << 1;
+        sum_bits      = late_row ^ single_row ^ multiple_row;
+        carry_bits    = ((late_row & single_row) | (late_row & multiple_row) | (single_row & multiple_row)) << 1;
+        carry_bits[0] = single_subtract || multiple_subtract;
     end
 
-    assign mueller_muller = sum_bits + carry_bits + correction_row;
+    assign mueller_muller = sum_bits + carry_bits;
 
     // ZERO CROSSINGS
     // Until frame lock the zero crossings alone give the error, because the
