@@ -137,6 +137,7 @@ module prml_channel #(
   // DATAPATH
   logic signed [7:0]       adc_sample;
   logic signed [7:0]       dc_sample;
+  logic signed [7:0]       dc_sample_copy;
   logic signed [15:0]      dc_estimate;
   logic signed [7:0]       agc_sample;
   logic        [11:0]      agc_gain;
@@ -190,6 +191,7 @@ module prml_channel #(
     .asym_shift  (asym_shift),
     .loop_enable (loop_enable),
     .sample_out  (dc_sample),
+    .sample_copy (dc_sample_copy),
     .dc_estimate (dc_estimate)
   );
 
@@ -198,6 +200,7 @@ module prml_channel #(
     .rst         (rst),
     .test_enable (scan_en),
     .sample_in   (dc_sample),
+    .sample_copy (dc_sample_copy),
     .target      (agc_target),
     .gain_shift  (agc_shift),
     .loop_enable (loop_enable),

@@ -8,6 +8,7 @@ module prml_dc_remove (
     input  logic         [3:0] asym_shift,
     input  logic               loop_enable,
     output logic signed  [7:0] sample_out,
+    output logic signed  [7:0] sample_copy,     // same value, for the upper AGC rows
     output logic signed [15:0] dc_estimate
 );
 
@@ -223,6 +224,17 @@ module prml_dc_remove (
             sample_out <= '0;
         end else begin
             sample_out <= low_sum[12] ? out_one : out_zero;
+        end
+    end
+
+    // kept apart in synthesis, so that each copy drives the digits of half
+    // of the AGC rows
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sample_copy <= '0;
+        end else begin
+            sample_copy <= low_sum[12] ? out_one : out_zero;
         end
     end
 

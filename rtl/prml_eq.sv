@@ -200,7 +200,8 @@ module prml_eq #(
     // TAPS
     localparam int SUM_WIDTH = 22;
 
-    logic signed [17:0] product [EQ_TAPS];
+    logic [SUM_WIDTH-1:0] product_sum [EQ_TAPS];
+    logic [SUM_WIDTH-1:0] product_carry [EQ_TAPS];
     logic signed  [9:0] coefficient [EQ_TAPS];
 
     function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a,
@@ -213,15 +214,12 @@ module prml_eq #(
         return {carry_bits, sum_bits};
     endfunction
 
-    // coefficient times data as Booth rows of the data digits
-    function automatic logic signed [17:0] multiply(input logic signed [9:0] coef,
-                                                    input logic       [11:0] digits);
+    // coefficient times data as Booth rows of the data digits, in carry-save form
+    function automatic logic [2*SUM_WIDTH-1:0] multiply(input logic signed [9:0] coef,
+                                                        input logic       [11:0] digits);
         logic [SUM_WIDTH-1:0] rows [5];
         logic [SUM_WIDTH-1:0] multiple;
         logic [SUM_WIDTH-1:0] level [4];
-        logic           [9:0] low;
-        logic           [8:0] high_zero;
-        logic           [8:0] high_one;
 
         rows[4] = '0;
         for (int j = 0; j < 4; j++) begin
@@ -241,10 +239,7 @@ module prml_eq #(
         {level[1], level[0]} = compress(rows[0], rows[1], rows[2]);
         {level[3], level[2]} = compress(level[0], level[1], rows[3]);
         {level[1], level[0]} = compress(level[2], level[3], rows[4]);
-        low       = {1'b0, level[0][8:0]} + {1'b0, level[1][8:0]};
-        high_zero = level[0][17:9] + level[1][17:9];
-        high_one  = level[0][17:9] + level[1][17:9] + 9'd1;
-        return {low[9] ? high_one : high_zero, low[8:0]};
+        return {level[1], level[0]};
     endfunction
 
     for (genvar i = 0; i < EQ_TAPS; i++) begin : gen_tap
@@ -252,9 +247,10 @@ module prml_eq #(
             // takes the coefficient of the tap on the other side of the centre
             always_ff @(posedge clk) begin
                 if (rst) begin
-                    product[i] <= '0;
+                    product_sum[i]   <= '0;
+                    product_carry[i] <= '0;
                 end else begin
-                    product[i] <= multiply(coefficient[CENTRE-1], line_digits[i]);
+                    {product_carry[i], product_sum[i]} <= multiply(coefficient[CENTRE-1], line_digits[i]);
                 end
             end
             assign coefficient[i] = coefficient[CENTRE-1];
@@ -270,16 +266,17 @@ module prml_eq #(
                 .gradient_negative (step_negative[i]),
                 .update            (group_update[i/GROUP_SIZE]),
                 .error_negative    (group_negative[i/GROUP_SIZE]),
-                .product           (product[i]),
+                .product_sum       (product_sum[i]),
+                .product_carry     (product_carry[i]),
                 .coefficient       (coefficient[i])
             );
         end
     end
 
     // SUM IN CARRY-SAVE FORM
-    // The products and the rounding constant 127 are compressed to two rows,
-    // and the round stage adds them.
-    logic [SUM_WIDTH-1:0] sum_rows [EQ_TAPS+1];
+    // The two rows of every product and the rounding constant 127 are
+    // compressed to two rows, and the round stage adds them.
+    logic [SUM_WIDTH-1:0] sum_rows [2*EQ_TAPS+1];
     logic [SUM_WIDTH-1:0] sum_pair [2];
     logic [SUM_WIDTH-1:0] sum_a;
     logic [SUM_WIDTH-1:0] sum_b;
@@ -290,10 +287,11 @@ module prml_eq #(
         int count;
 
         for (int i = 0; i < EQ_TAPS; i++) begin
-            sum_rows[i] = SUM_WIDTH'(product[i]);
+            sum_rows[2*i]   = product_sum[i];
+            sum_rows[2*i+1] = product_carry[i];
         end
-        sum_rows[EQ_TAPS] = SUM_WIDTH'(127);
-        count = EQ_TAPS + 1;
+        sum_rows[2*EQ_TAPS] = SUM_WIDTH'(127);
+        count = 2 * EQ_TAPS + 1;
         while (count > 2) begin
             for (int k = 0; k + 2 < count; k += 3) begin
                 {sum_rows[2*(k/3)+1], sum_rows[2*(k/3)]} = compress(sum_rows[k], sum_rows[k+1], sum_rows[k+2]);

@@ -10,7 +10,8 @@ module prml_eq_tap #(
     input  logic               gradient_negative,
     input  logic               update,
     input  logic               error_negative,
-    output logic signed [17:0] product,
+    output logic        [21:0] product_sum,     // product in carry-save form, modulo 2^22
+    output logic        [21:0] product_carry,
     output logic signed  [9:0] coefficient
 );
 
@@ -60,10 +61,11 @@ module prml_eq_tap #(
     assign coefficient = accumulator[15:6];
 
     // PRODUCT AS BOOTH ROWS
-    // Radix-4 digits of the data select multiples of the coefficient, and
-    // the rows end in a carry-select adder. The digits come recoded from
-    // the delay line.
-    localparam int WIDTH = 18;
+    // Radix-4 digits of the data select multiples of the coefficient. The
+    // digits come recoded from the delay line. The rows are compressed at
+    // the width of the equalizer sum and leave in carry-save form, so the
+    // sum stage adds them without sign extension.
+    localparam int WIDTH = 22;
     localparam int DIGITS = 4;
 
     logic [WIDTH-1:0] rows [DIGITS+1];
@@ -100,9 +102,6 @@ module prml_eq_tap #(
     logic [WIDTH-1:0] level1 [4];
     logic [WIDTH-1:0] level2 [3];
     logic [WIDTH-1:0] level3 [2];
-    logic       [9:0] low;
-    logic       [8:0] high_zero;
-    logic       [8:0] high_one;
 
     always_comb begin
         {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
@@ -111,16 +110,15 @@ module prml_eq_tap #(
         {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
         level2[2] = level1[3];
         {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-        low       = {1'b0, level3[0][8:0]} + {1'b0, level3[1][8:0]};
-        high_zero = level3[0][17:9] + level3[1][17:9];
-        high_one  = level3[0][17:9] + level3[1][17:9] + 9'd1;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            product <= '0;
+            product_sum   <= '0;
+            product_carry <= '0;
         end else begin
-            product <= {low[9] ? high_one : high_zero, low[8:0]};
+            product_sum   <= level3[0];
+            product_carry <= level3[1];
         end
     end
 

@@ -18,24 +18,25 @@ module prml_interp (
     localparam int ROWS = DIGITS + 2;
 
     // CARRY-SELECT ADDER
-    // Three blocks of 11, 11 and 10 bits, the upper two formed for both
-    // carries, so that one 11-bit carry chain and two selects set the depth.
-    function automatic logic [WIDTH-1:0] add_select(input logic [WIDTH-1:0] a,
-                                                    input logic [WIDTH-1:0] b);
-        logic [11:0] low;
-        logic [11:0] middle_zero;
-        logic [11:0] middle_one;
-        logic  [9:0] high_zero;
-        logic  [9:0] high_one;
-        logic [11:0] middle;
+    // Only the low 20 bits of a Horner sum are kept. Three blocks of 7, 7 and
+    // 6 bits, the upper two formed for both carries, so that one 7-bit carry
+    // chain and two selects set the depth.
+    function automatic logic [19:0] add_select(input logic [WIDTH-1:0] a,
+                                               input logic [WIDTH-1:0] b);
+        logic [7:0] low;
+        logic [7:0] middle_zero;
+        logic [7:0] middle_one;
+        logic [5:0] high_zero;
+        logic [5:0] high_one;
+        logic [7:0] middle;
 
-        low         = {1'b0, a[10:0]} + {1'b0, b[10:0]};
-        middle_zero = {1'b0, a[21:11]} + {1'b0, b[21:11]};
-        middle_one  = {1'b0, a[21:11]} + {1'b0, b[21:11]} + 12'd1;
-        high_zero   = a[31:22] + b[31:22];
-        high_one    = a[31:22] + b[31:22] + 10'd1;
-        middle      = low[11] ? middle_one : middle_zero;
-        return {middle[11] ? high_one : high_zero, middle[10:0], low[10:0]};
+        low         = {1'b0, a[6:0]} + {1'b0, b[6:0]};
+        middle_zero = {1'b0, a[13:7]} + {1'b0, b[13:7]};
+        middle_one  = {1'b0, a[13:7]} + {1'b0, b[13:7]} + 8'd1;
+        high_zero   = a[19:14] + b[19:14];
+        high_one    = a[19:14] + b[19:14] + 6'd1;
+        middle      = low[7] ? middle_one : middle_zero;
+        return {middle[7] ? high_one : high_zero, middle[6:0], low[6:0]};
     endfunction
 
     // one, two and negative selects of each digit of an unsigned fraction
@@ -56,7 +57,7 @@ module prml_interp (
         return {negative, two, one};
     endfunction
 
-    function automatic logic signed [WIDTH-1:0] multiply_add(input logic signed [15:0] multiplicand,
+    function automatic logic signed [19:0] multiply_add(input logic signed [15:0] multiplicand,
                                                             input logic [3*DIGITS-1:0] digits,
                                                             input logic signed [WIDTH-1:0] addend);
         logic [WIDTH-1:0] rows [ROWS];

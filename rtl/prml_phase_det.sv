@@ -125,7 +125,15 @@ module prml_phase_det (
         carry_bits[0] = single_subtract || multiple_subtract;
     end
 
-    assign mueller_muller = sum_bits + carry_bits;
+    // carry-select add in two blocks of six bits
+    logic [6:0] error_low;
+    logic [5:0] error_high_zero;
+    logic [5:0] error_high_one;
+
+    assign error_low       = {1'b0, sum_bits[5:0]} + {1'b0, carry_bits[5:0]};
+    assign error_high_zero = sum_bits[11:6] + carry_bits[11:6];
+    assign error_high_one  = sum_bits[11:6] + carry_bits[11:6] + 6'd1;
+    assign mueller_muller  = {error_low[6] ? error_high_one : error_high_zero, error_low[5:0]};
 
     // ZERO CROSSINGS
     // Until frame lock the zero crossings alone give the error, because the

@@ -19,6 +19,7 @@ module timing_loop_chain #(
 
     logic signed  [7:0] adc_sample;
     logic signed  [7:0] dc_sample;
+    logic signed  [7:0] dc_sample_copy;
     logic signed [15:0] dc_estimate;
     logic signed  [7:0] agc_sample;
     logic        [11:0] agc_gain;
@@ -62,6 +63,7 @@ module timing_loop_chain #(
         .asym_shift (front_end[7:4]),
         .loop_enable(loop_enable),
         .sample_out (dc_sample),
+        .sample_copy(dc_sample_copy),
         .dc_estimate(dc_estimate)
     );
 
@@ -70,6 +72,7 @@ module timing_loop_chain #(
         .rst        (rst),
         .test_enable(1'b0),
         .sample_in  (dc_sample),
+        .sample_copy(dc_sample_copy),
         .target     (front_end[14:8]),
         .gain_shift (front_end[19:16]),
         .loop_enable(loop_enable),
@@ -219,17 +222,30 @@ module timing_loop_tb #(
 
     // LATENCY
     // Both chains see the same input until one takes a step. The baseline is
-    // not zero because a Mueller-Muller detector is blind to a step from zero. The count starts
-    // at the edge where the port register takes the step (cycle 1) and ends
-    // at the first edge where the interpolator's fraction register (the last
-    // NCO register, one cycle after the strobe) or its strobe register differs.
+    // not zero because a Mueller-Muller detector is blind to a step from zero.
+    // Cycles count from the edge where the port register takes the step
+    // (cycle 1). Three first differences are taken: the AGC register (the
+    // interpolator's newest sample), the interpolator output of a strobe,
+    // and the fraction register (the last NCO register, one cycle after the
+    // strobe) or its strobe register.
     function automatic logic fraction_differs();
         return reference.nco_fraction != stepped.nco_fraction
             || reference.interp.strobe_stage1 != stepped.interp.strobe_stage1;
     endfunction
 
-    task automatic measure_latency(input int tap, input int offset, output int latency);
-        latency = 0;
+    localparam int INTERP_CYCLES = 5;
+
+    task automatic measure_latency(input int tap, input int offset, output int arrival,
+                                   output int output_cycle, output int fraction_cycle,
+                                   output int wait_error, output string pattern);
+        logic strobes [1:60];
+        logic outputs_equal [1:60];
+
+        arrival = 0;
+        output_cycle = 0;
+        fraction_cycle = 0;
+        wait_error = 0;
+        pattern = "";
         rst = 1'b1;
         adc_data = 8'd30;
         adc_step = 8'd30;
@@ -252,8 +268,30 @@ module timing_loop_tb #(
         for (int cycle = 1; cycle <= 60; cycle++) begin
             @(posedge clk);
             #0.1;
-            if (latency == 0 && fraction_differs()) begin
-                latency = cycle;
+            // strobe taken by the interpolator at the next edge, and its output
+            strobes[cycle] = reference.nco_strobe;
+            if (arrival == 0 && reference.agc_sample != stepped.agc_sample) begin
+                arrival = cycle;
+            end
+            if (output_cycle == 0 && reference.interp_valid
+                    && reference.interp_sample != stepped.interp_sample) begin
+                output_cycle = cycle;
+            end
+            if (fraction_cycle == 0 && fraction_differs()) begin
+                fraction_cycle = cycle;
+            end
+        end
+
+        // The strobes between the arrival and the strobe that first changes
+        // the output are waiting, not latency. The first may be a strobe that
+        // leaves the output unchanged (a fraction of 0 weights the newest
+        // sample by zero), every later one must be a cycle without a strobe.
+        if (arrival != 0 && output_cycle != 0) begin
+            for (int cycle = arrival; cycle < output_cycle - INTERP_CYCLES; cycle++) begin
+                if (strobes[cycle] && cycle > arrival) begin
+                    wait_error = cycle;
+                end
+                pattern = {pattern, (pattern == "") ? "" : ", ", strobes[cycle] ? "strobe unchanged" : "no strobe"};
             end
         end
     endtask
@@ -268,6 +306,14 @@ module timing_loop_tb #(
     int latency;
     int latency_minimum;
     int latency_maximum;
+    int first_difference_minimum;
+    int first_difference_maximum;
+    int arrival;
+    int output_cycle;
+    int fraction_cycle;
+    int wait_error;
+    int waiting;
+    string pattern;
     int latency_centre;
     int mode_one_end;
     int mode_two_end;
@@ -300,24 +346,40 @@ module timing_loop_tb #(
         front_end[7:4]  = 4'd9;
         latency_minimum = 1000;
         latency_maximum = 0;
+        first_difference_minimum = 1000;
+        first_difference_maximum = 0;
         for (int offset = 0; offset < 16; offset++) begin
-            measure_latency(0, offset, latency);
-            if (latency == 0) begin
+            measure_latency(0, offset, arrival, output_cycle, fraction_cycle, wait_error, pattern);
+            if (arrival == 0 || output_cycle == 0 || fraction_cycle == 0) begin
                 $display("ERROR the step at offset %0d never reached the fraction register", offset);
                 failed = 1'b1;
             end else begin
+                waiting = output_cycle - INTERP_CYCLES - arrival;
+                latency = fraction_cycle - waiting;
+                $display("INFO offset %0d: sample at the interpolator %0d, output %0d, fraction %0d, waiting %0d [%s], latency %0d",
+                         offset, arrival, output_cycle, fraction_cycle, waiting, pattern, latency);
+                if (wait_error != 0) begin
+                    $display("ERROR offset %0d: a strobe at cycle %0d used the sample and changed nothing", offset, wait_error);
+                    failed = 1'b1;
+                end
+                if (latency > max_latency) begin
+                    $display("ERROR offset %0d: latency %0d cycles is above %0d", offset, latency, max_latency);
+                    failed = 1'b1;
+                end
                 latency_minimum = (latency < latency_minimum) ? latency : latency_minimum;
                 latency_maximum = (latency > latency_maximum) ? latency : latency_maximum;
+                first_difference_minimum = (fraction_cycle < first_difference_minimum) ? fraction_cycle
+                                         : first_difference_minimum;
+                first_difference_maximum = (fraction_cycle > first_difference_maximum) ? fraction_cycle
+                                         : first_difference_maximum;
             end
         end
-        measure_latency(CENTRE, 0, latency_centre);
-        $display("FIGURE timing_loop_latency_cycles %0d", latency_minimum);
-        $display("INFO latency over 16 step offsets %0d to %0d cycles", latency_minimum, latency_maximum);
+        measure_latency(CENTRE, 0, arrival, output_cycle, fraction_cycle, wait_error, pattern);
+        latency_centre = fraction_cycle;
+        $display("FIGURE timing_loop_latency_cycles %0d", latency_maximum);
+        $display("INFO latency over 16 step offsets %0d to %0d cycles, first fraction change %0d to %0d cycles",
+                 latency_minimum, latency_maximum, first_difference_minimum, first_difference_maximum);
         $display("INFO through the centre tap instead of the newest tap %0d cycles", latency_centre);
-        if (latency_minimum > max_latency) begin
-            $display("ERROR latency %0d cycles is above %0d", latency_minimum, max_latency);
-            failed = 1'b1;
-        end
 
         // trace for the reference model comparison
         if ($value$plusargs("vectors=%s", vectors)) begin
