@@ -9,6 +9,7 @@ module prml_agc (
     input  logic        [3:0] gain_shift,
     input  logic              loop_enable,
     output logic signed [7:0] sample_out,
+    output logic signed [7:0] sample_out_copy,  // same value, for the interpolator's partial sums
     output logic       [11:0] gain            // U4.8, 256 = 1.0
 );
 
@@ -120,6 +121,17 @@ module prml_agc (
             sample_out <= '0;
         end else begin
             sample_out <= low_sum[8] ? out_one : out_zero;
+        end
+    end
+
+    // kept apart in synthesis, so that the interpolator's two sets of adders
+    // load separate registers
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sample_out_copy <= '0;
+        end else begin
+            sample_out_copy <= low_sum[8] ? out_one : out_zero;
         end
     end
 

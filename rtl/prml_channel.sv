@@ -140,9 +140,11 @@ module prml_channel #(
   logic signed [7:0]       dc_sample_copy;
   logic signed [15:0]      dc_estimate;
   logic signed [7:0]       agc_sample;
+  logic signed [7:0]       agc_sample_copy;
   logic        [11:0]      agc_gain;
   logic                    nco_strobe;
   logic        [5:0]       nco_fraction;
+  logic        [11:0]      nco_fraction_digits;
   logic        [23:0]      nco_phase;
   logic signed [7:0]       interp_sample;
   logic                    interp_valid;
@@ -205,6 +207,7 @@ module prml_channel #(
     .gain_shift  (agc_shift),
     .loop_enable (loop_enable),
     .sample_out  (agc_sample),
+    .sample_out_copy (agc_sample_copy),
     .gain        (agc_gain)
   );
 
@@ -218,6 +221,7 @@ module prml_channel #(
     .recip_shift (nco_recip_shift),
     .strobe      (nco_strobe),
     .fraction    (nco_fraction),
+    .fraction_digits (nco_fraction_digits),
     .phase       (nco_phase)
   );
 
@@ -225,8 +229,10 @@ module prml_channel #(
     .clk         (clk_core),
     .rst         (rst),
     .sample_in   (agc_sample),
+    .sample_copy (agc_sample_copy),
     .strobe_in   (nco_strobe),
     .fraction_in (nco_fraction),
+    .fraction_digits (nco_fraction_digits),
     .sample_out  (interp_sample),
     .valid_out   (interp_valid)
   );

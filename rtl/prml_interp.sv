@@ -3,8 +3,10 @@ module prml_interp (
     input  logic              clk,
     input  logic              rst,
     input  logic signed [7:0] sample_in,
+    input  logic signed [7:0] sample_copy,       // same value, for the partial sums
     input  logic              strobe_in,
     input  logic        [5:0] fraction_in,
+    input  logic       [11:0] fraction_digits,   // radix-4 digits of fraction_in, {negative, two, one}
     output logic signed [7:0] sample_out,
     output logic              valid_out
 );
@@ -37,24 +39,6 @@ module prml_interp (
         high_one    = a[19:14] + b[19:14] + 6'd1;
         middle      = low[7] ? middle_one : middle_zero;
         return {middle[7] ? high_one : high_zero, middle[6:0], low[6:0]};
-    endfunction
-
-    // one, two and negative selects of each digit of an unsigned fraction
-    function automatic logic [3*DIGITS-1:0] recode(input logic [5:0] fraction);
-        logic [8:0] padded;
-        logic [2:0] digit;
-        logic [DIGITS-1:0] one;
-        logic [DIGITS-1:0] two;
-        logic [DIGITS-1:0] negative;
-
-        padded = {2'b00, fraction, 1'b0};
-        for (int j = 0; j < DIGITS; j++) begin
-            digit       = padded[2*j+:3];
-            one[j]      = digit[1] ^ digit[0];
-            two[j]      = (digit == 3'b011) || (digit == 3'b100);
-            negative[j] = digit[2] && (digit[1:0] != 2'b11);
-        end
-        return {negative, two, one};
     endfunction
 
     function automatic logic signed [19:0] multiply_add(input logic signed [15:0] multiplicand,
@@ -123,9 +107,9 @@ module prml_interp (
         end else begin
             p1       <= p2;
             p2       <= sample_in;
-            partial1 <= -12'sd3 * 12'(sample_in) + 12'sd6 * 12'(p2) - 12'(p1);
-            partial2 <= -12'sd6 * 12'(sample_in) + 12'sd3 * 12'(p2);
-            partial3 <= 12'sd3 * 12'(sample_in) - 12'sd3 * 12'(p2) + 12'(p1);
+            partial1 <= -12'sd3 * 12'(sample_copy) + 12'sd6 * 12'(p2) - 12'(p1);
+            partial2 <= -12'sd6 * 12'(sample_copy) + 12'sd3 * 12'(p2);
+            partial3 <= 12'sd3 * 12'(sample_copy) - 12'sd3 * 12'(p2) + 12'(p1);
         end
     end
 
@@ -174,7 +158,7 @@ module prml_interp (
     logic        [15:0] scale_stage2;         // fraction * 683 for stage 4
     logic               strobe_stage2;
 
-    assign h1_full = 19'(multiply_add(16'(c3_stage1), recode(fraction_in), WIDTH'(c2_stage1) <<< 6));
+    assign h1_full = 19'(multiply_add(16'(c3_stage1), fraction_digits, WIDTH'(c2_stage1) <<< 6));
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -190,7 +174,7 @@ module prml_interp (
             c1_stage2       <= c1_stage1;
             p2_stage2       <= p2_stage1;
             fraction_stage2 <= fraction_in;
-            digits_stage2   <= recode(fraction_in);
+            digits_stage2   <= fraction_digits;
             scale_stage2    <= 16'(fraction_in) * 16'd683;
             strobe_stage2   <= strobe_stage1;
         end

@@ -9,6 +9,7 @@ module prml_nco (
     input  logic         [4:0] recip_shift,
     output logic               strobe,
     output logic         [5:0] fraction,
+    output logic        [11:0] fraction_digits,   // radix-4 digits of the fraction, {negative, two, one}
     output logic        [23:0] phase
 );
 
@@ -190,18 +191,41 @@ module prml_nco (
 
     // STAGE 3, FRACTION
     // The fraction register is the one at the interpolator, which takes it
-    // one cycle after the strobe.
-    logic [WIDTH-1:0] product;
+    // one cycle after the strobe. Its radix-4 digits are registered with it,
+    // recoded from both candidates while the saturation test settles.
+    function automatic logic [11:0] recode(input logic [5:0] value);
+        logic [8:0] padded;
+        logic [2:0] digit;
+        logic [3:0] one;
+        logic [3:0] two;
+        logic [3:0] negative;
 
-    assign product = add_select(partial[0], partial[1]);
+        padded = {2'b00, value, 1'b0};
+        for (int j = 0; j < 4; j++) begin
+            digit       = padded[2*j+:3];
+            one[j]      = digit[1] ^ digit[0];
+            two[j]      = (digit == 3'b011) || (digit == 3'b100);
+            negative[j] = digit[2] && (digit[1:0] != 2'b11);
+        end
+        return {negative, two, one};
+    endfunction
+
+    logic [WIDTH-1:0] product;
+    logic             saturated;
+
+    assign product   = add_select(partial[0], partial[1]);
+    assign saturated = product[WIDTH-1:25] != '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            fraction <= '0;
-        end else if (product[WIDTH-1:25] != '0) begin
-            fraction <= 6'd63;
+            fraction        <= '0;
+            fraction_digits <= '0;
+        end else if (saturated) begin
+            fraction        <= 6'd63;
+            fraction_digits <= recode(6'd63);
         end else begin
-            fraction <= product[24:19];
+            fraction        <= product[24:19];
+            fraction_digits <= recode(product[24:19]);
         end
     end
 
