@@ -95,32 +95,34 @@ module prml_agc (
     end
 
     // FINAL ADD, SELECT AND SATURATE
-    // Bits 20 to 8 are formed for both carries of the low byte, each with its
-    // saturation test, and the carry selects.
-    function automatic logic [7:0] saturate8(input logic [12:0] value);
-        if (value[12:7] == 6'b000000 || value[12:7] == 6'b111111) begin
-            return value[7:0];
-        end
-        return value[12] ? 8'h80 : 8'h7F;
-    endfunction
+    // The sum is cut into bits 7 to 0, 14 to 8 and 20 to 15, and the upper
+    // two blocks are formed for both carries. The output is bits 15 to 8, and
+    // it fits when bits 20 to 15 are equal, so the saturation test reads the
+    // top block alone.
+    logic [8:0] low_sum;
+    logic [7:0] middle_zero;
+    logic [7:0] middle_one;
+    logic [5:0] high_zero;
+    logic [5:0] high_one;
+    logic [7:0] middle;
+    logic [5:0] high;
+    logic [7:0] out_next;
 
-    logic  [8:0] low_sum;
-    logic [12:0] high_zero;
-    logic [12:0] high_one;
-    logic  [7:0] out_zero;
-    logic  [7:0] out_one;
-
-    assign low_sum   = {1'b0, level3[0][7:0]} + {1'b0, level3[1][7:0]};
-    assign high_zero = level3[0][20:8] + level3[1][20:8];
-    assign high_one  = level3[0][20:8] + level3[1][20:8] + 13'd1;
-    assign out_zero  = saturate8(high_zero);
-    assign out_one   = saturate8(high_one);
+    assign low_sum     = {1'b0, level3[0][7:0]} + {1'b0, level3[1][7:0]};
+    assign middle_zero = {1'b0, level3[0][14:8]} + {1'b0, level3[1][14:8]};
+    assign middle_one  = {1'b0, level3[0][14:8]} + {1'b0, level3[1][14:8]} + 8'd1;
+    assign high_zero   = level3[0][20:15] + level3[1][20:15];
+    assign high_one    = level3[0][20:15] + level3[1][20:15] + 6'd1;
+    assign middle      = low_sum[8] ? middle_one : middle_zero;
+    assign high        = middle[7] ? high_one : high_zero;
+    assign out_next    = (high == 6'b000000 || high == 6'b111111) ? {high[0], middle[6:0]}
+                       : high[5] ? 8'h80 : 8'h7F;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             sample_out <= '0;
         end else begin
-            sample_out <= low_sum[8] ? out_one : out_zero;
+            sample_out <= out_next;
         end
     end
 
@@ -131,7 +133,7 @@ module prml_agc (
         if (rst) begin
             sample_out_copy <= '0;
         end else begin
-            sample_out_copy <= low_sum[8] ? out_one : out_zero;
+            sample_out_copy <= out_next;
         end
     end
 

@@ -198,32 +198,40 @@ module prml_dc_remove (
     end
 
     // FINAL ADD, SELECT AND SATURATE
-    // Only bits 23 to 12 are kept. They are formed for both carries of the
-    // low half, each with its saturation test, and the carry selects.
-    logic [12:0] low_sum;
-    logic [11:0] high_zero;
-    logic [11:0] high_one;
-    logic  [7:0] out_zero;
-    logic  [7:0] out_one;
+    // Only bits 23 to 12 are kept. The sum is cut into bits 5 to 0, 11 to 6,
+    // 18 to 12 and 23 to 19, the upper three formed for both carries. The
+    // output is bits 19 to 12, and it fits when bits 23 to 19 are equal, so
+    // the saturation test reads the top block alone.
+    logic [6:0] low_sum;
+    logic [6:0] upper_zero;
+    logic [6:0] upper_one;
+    logic [7:0] middle_zero;
+    logic [7:0] middle_one;
+    logic [4:0] high_zero;
+    logic [4:0] high_one;
+    logic [6:0] upper;
+    logic [7:0] middle;
+    logic [4:0] high;
+    logic [7:0] out_next;
 
-    function automatic logic [7:0] saturate8(input logic [11:0] value);
-        if (value[11:7] == 5'b00000 || value[11:7] == 5'b11111) begin
-            return value[7:0];
-        end
-        return value[11] ? 8'h80 : 8'h7F;
-    endfunction
-
-    assign low_sum   = {1'b0, level3[0][11:0]} + {1'b0, level3[1][11:0]};
-    assign high_zero = level3[0][23:12] + level3[1][23:12];
-    assign high_one  = level3[0][23:12] + level3[1][23:12] + 12'd1;
-    assign out_zero  = saturate8(high_zero);
-    assign out_one   = saturate8(high_one);
+    assign low_sum     = {1'b0, level3[0][5:0]} + {1'b0, level3[1][5:0]};
+    assign upper_zero  = {1'b0, level3[0][11:6]} + {1'b0, level3[1][11:6]};
+    assign upper_one   = {1'b0, level3[0][11:6]} + {1'b0, level3[1][11:6]} + 7'd1;
+    assign middle_zero = {1'b0, level3[0][18:12]} + {1'b0, level3[1][18:12]};
+    assign middle_one  = {1'b0, level3[0][18:12]} + {1'b0, level3[1][18:12]} + 8'd1;
+    assign high_zero   = level3[0][23:19] + level3[1][23:19];
+    assign high_one    = level3[0][23:19] + level3[1][23:19] + 5'd1;
+    assign upper       = low_sum[6] ? upper_one : upper_zero;
+    assign middle      = upper[6] ? middle_one : middle_zero;
+    assign high        = middle[7] ? high_one : high_zero;
+    assign out_next    = (high == 5'b00000 || high == 5'b11111) ? {high[0], middle[6:0]}
+                       : high[4] ? 8'h80 : 8'h7F;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             sample_out <= '0;
         end else begin
-            sample_out <= low_sum[12] ? out_one : out_zero;
+            sample_out <= out_next;
         end
     end
 
@@ -234,7 +242,7 @@ module prml_dc_remove (
         if (rst) begin
             sample_copy <= '0;
         end else begin
-            sample_copy <= low_sum[12] ? out_one : out_zero;
+            sample_copy <= out_next;
         end
     end
 

@@ -24,24 +24,30 @@ module prml_nco (
     endfunction
 
     // CARRY-SELECT ADDER
-    // Three blocks of ten bits. The upper two are formed for both carries,
-    // so one ten-bit carry chain and two selects set the depth.
+    // Blocks of 8, 8, 7 and 7 bits. The upper three are formed for both
+    // carries, so one 8-bit carry chain and three selects set the depth.
     function automatic logic [29:0] add_select(input logic [29:0] a,
                                               input logic [29:0] b);
-        logic [10:0] low;
-        logic [10:0] middle_zero;
-        logic [10:0] middle_one;
-        logic  [9:0] high_zero;
-        logic  [9:0] high_one;
-        logic [10:0] middle;
+        logic [8:0] low;
+        logic [8:0] second_zero;
+        logic [8:0] second_one;
+        logic [7:0] third_zero;
+        logic [7:0] third_one;
+        logic [6:0] high_zero;
+        logic [6:0] high_one;
+        logic [8:0] second;
+        logic [7:0] third;
 
-        low         = {1'b0, a[9:0]} + {1'b0, b[9:0]};
-        middle_zero = {1'b0, a[19:10]} + {1'b0, b[19:10]};
-        middle_one  = {1'b0, a[19:10]} + {1'b0, b[19:10]} + 11'd1;
-        high_zero   = a[29:20] + b[29:20];
-        high_one    = a[29:20] + b[29:20] + 10'd1;
-        middle      = low[10] ? middle_one : middle_zero;
-        return {middle[10] ? high_one : high_zero, middle[9:0], low[9:0]};
+        low         = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+        second_zero = {1'b0, a[15:8]} + {1'b0, b[15:8]};
+        second_one  = {1'b0, a[15:8]} + {1'b0, b[15:8]} + 9'd1;
+        third_zero  = {1'b0, a[22:16]} + {1'b0, b[22:16]};
+        third_one   = {1'b0, a[22:16]} + {1'b0, b[22:16]} + 8'd1;
+        high_zero   = a[29:23] + b[29:23];
+        high_one    = a[29:23] + b[29:23] + 7'd1;
+        second      = low[8] ? second_one : second_zero;
+        third       = second[8] ? third_one : third_zero;
+        return {third[7] ? high_one : high_zero, third[6:0], second[7:0], low[7:0]};
     endfunction
 
     // STAGE 1, PHASE STEP
