@@ -156,6 +156,13 @@ AGC
         gain_accumulator = clamp(gain_accumulator + rha((AGC_TARGET - |o|) << 8, AGC_SHIFT),
                                  32 << 8, (4095 << 8) + 255)
 
+DC removal drives two copies of its output register. The digits of the copy
+select the upper half of every Booth row of the product, so each digit drives
+half a row. The output is formed for both carries of its low byte, each with
+its saturation, and the gain step is computed as ``e << (8 - AGC_SHIFT)`` for a
+shift up to 8 and as ``rha(e, AGC_SHIFT - 8)`` above, with ``e = AGC_TARGET -
+|o|``, which equals the formula above for every input.
+
 ``o`` is the output one cycle older than the one now held in ``sample_out``,
 as in the DC loop. The gain settles where the mean of
 ``|sample_out|`` over all samples equals ``AGC_TARGET``, with a time constant
@@ -200,20 +207,34 @@ Interpolator
 ``prml_interp`` is a cubic Lagrange Farrow interpolator on the last four AGC
 samples ``p0`` (oldest) to ``p3`` (newest) at the cycle of the strobe. It
 evaluates the polynomial through them ``u = fraction / 64`` of a sample before
-``p2``, so a fraction of 0 gives ``p2`` exactly. It takes four cycles::
+``p2``, so a fraction of 0 gives ``p2`` exactly. It takes five cycles::
 
     stage 1   c1 = -2*p3 - 3*p2 + 6*p1 - p0                    (s12)
               c2 =  3*p3 - 6*p2 + 3*p1                         (s12)
               c3 =   -p3 + 3*p2 - 3*p1 + p0                    (s12)
     stage 2   h1 = c2 + ((c3 * f) >>> 6)                       (s13)
     stage 3   h2 = c1 + ((h1 * f) >>> 6)                       (s14)
-    stage 4   y  = sat8(p2 + rha(h2 * f * 683, 18))
+    stage 4   p2 * 2^18 + h2 * f * 683 + tie constant          (carry-save)
+    stage 5   y  = sat8(p2 + rha(h2 * f * 683, 18))
 
 ``f`` is the fraction (0 to 63), which arrives one cycle after its strobe and
 is carried down the stages with ``p2``. The
 coefficients are six times the Farrow branch filters, and 683 / 2^18
 approximates 1 / (6 x 64) to within 0.05%. The two floors move the output by
-less than 0.4 LSB. The valid output is the strobe delayed by four cycles.
+less than 0.4 LSB. The valid output is the strobe delayed by five cycles.
+
+The stages are cut to the stage budget:
+
+- The terms of ``p0`` to ``p2`` are summed one cycle ahead, while those
+  samples are still ``p1`` to ``p3``, so stage 1 adds only the term of ``p3``.
+  A second copy of the AGC output register feeds these partial sums.
+- The NCO registers the radix-4 digits of the fraction with it, and stage 2
+  registers them again for stage 3, so neither Horner step recodes ``f``.
+  Each step keeps 20 bits and adds in carry-select blocks of 7, 7 and 6 bits.
+- ``h2`` is registered twice, and each copy is recoded in stage 4 for half of
+  every row. The product leaves stage 4 as two rows, and stage 5 adds them,
+  with bits 31 to 18 formed for both carries of the low part and saturated
+  before the carry selects.
 
 Equalizer and slicer
 --------------------
@@ -222,7 +243,11 @@ Equalizer and slicer
 accepted). Tap ``x[0]`` is the newest and the centre is ``m = (N - 1) / 2``.
 The delay line shifts on every strobe. The sum takes three cycles: the
 products, their sum in carry-save form, and the final add with rounding and
-saturation.
+saturation. Every line entry after the first also holds the radix-4 digits of
+its data, recoded as it shifts in, and the newest sample is recoded in place.
+Each product is compressed at the 22-bit sum width and leaves its stage as two
+rows, so the sum stage compresses 2N + 1 rows (with the rounding constant 127)
+and no row needs a sign extension.
 
 ============== ====== ===================================================
 ``acc[i]``     s16    LMS accumulator, reset ``256 << 6`` at the centre, 0 elsewhere
@@ -284,6 +309,14 @@ Phase detector
 ``prml_phase_det`` has two forms, chosen by the frame sync lock (the level
 behind ``sts_frame_lock``). Both use only the current and the previous strobe,
 and in both a positive value means that the strobes are late.
+
+The detector takes ``y`` from the equalizer output register, in the cycle in
+which the slicer takes it, and slices it itself with the slicer's thresholds
+and tie rule, so its index equals the slicer's. This keeps the slicer register
+out of the timing loop. The previous output is kept with its triple and both
+negations, so the late term is one selected multiple with its sign applied. The
+early term is taken as ``y`` and ``2y`` or ``4y``, with ``3y = 4y - y``, so at
+most one row is inverted and its +1 fills the free low bit of the carry row.
 
 While the frame sync is not locked, the detector uses the zero crossings
 alone::
@@ -548,32 +581,86 @@ wrapper               contents
                       to ``ICGx1_ASAP7_75t_L`` or ``sg13g2_slgcp_1``
 ===================== ================================================================
 
+Stage budget
+============
+
+Every stage of the timing loop is sized for the tighter of the two kits. A
+stage gets the period ``T`` less the setup uncertainty ``u`` and the setup time
+``s`` of the scan flop, divided by 1.05 for the OCV derate, less the flop's
+clock-to-output delay ``cq`` and an allowance for wires. Flop times, gate and
+buffer delays are the means over the loop paths within 0.3 ns (IHP) or 150 ps
+(ASAP7) of zero slack in the placed runs.
+
+================================== ============== ==============
+figure                             ASAP7          IHP SG13G2
+================================== ============== ==============
+period ``T``                       941 ps         5.714 ns
+setup uncertainty ``u``            28 ps          0.170 ns
+setup time ``s``                   27 ps          0.37 ns
+clock to output ``cq``             91 ps          0.43 ns
+``(T - u - s) / 1.05 - cq``        753 ps         4.50 ns
+wire allowance                     20 ps          0.10 ns
+stage budget                       733 ps         4.40 ns
+logic gate, typical                39 ps          0.225 ns
+buffer, typical                    51 ps          0.25 ns
+buffers on a placed loop path      1              2 to 3
+logic levels in the budget         17             16 to 17
+================================== ============== ==============
+
+Without buffers the IHP budget would hold 19 levels and the ASAP7 budget 18.
+The fanout limit of 8 and the heavier IHP loads put two or three buffers on
+most IHP loop paths and about one on ASAP7, so IHP is the tighter kit. We hold
+every loop stage to about 17 logic levels with the buffers that repair adds,
+19 to 20 cells on a placed IHP path. A wide fanout (a digit select, the
+fraction, a unit output) is split across kept register copies before it costs
+a buffer level. A carry chain longer than about 7 bits is broken into
+carry-select blocks, because synthesis restructures a long sum into a chain
+that costs about 0.2 ns a bit on IHP.
+
 Timing loop
 ===========
 
 The loop from the ``adc_data`` port to the interpolator fraction that it moves
 is capped at 18 cycles. The phase detector therefore uses only the current and
-earlier equalized samples and their decisions. We use all 18 cycles. The
-reserve cycle went to the square of the asymmetry term, the one stage that
-could not be balanced within its neighbours.
+earlier equalized samples and their decisions. We use all 18 cycles, each held
+to the stage budget. The reserve cycle went to the square of the
+asymmetry term. A further cycle came from the slicer register, which the phase
+detector no longer waits for because it slices the equalizer output itself, and
+it went to the fifth interpolator stage.
 
 =============================================== ======= ============
 stage                                           cycles  after port
 =============================================== ======= ============
 port register                                   1       1
 DC offset, square, asymmetry term, AGC          4       5
-Farrow branch filters, Horner steps             4       9
-equalizer products, sum, round and saturate     3       12
-slicer and phase error                          2       14
+branch filters, Horner steps, product, output   5       10
+equalizer products, sum, round and saturate     3       13
+slice and phase error                           1       14
 PI loop filter                                  1       15
 NCO phase and wrap, fraction product            2       17
 fraction, in the register at the interpolator   1       18
 =============================================== ======= ============
 
-The timing loop unit test measures this latency, 18 cycles, and fails above
-18. The frequency detector and the gain and DC loops are slow and have no
-latency cap, and the frequency detector may use a serial divider. A 15-tap
-equalizer also fits its three cycles (see Sizes and margins).
+The latency is counted along the strobe that carries a sample. It runs from the
+edge at which the port register takes the sample to the edge at which the
+fraction register takes a value that depends on it, less the cycles in which
+the sample waits at the interpolator for a strobe that uses it. A sample is the
+newest of the four at the interpolator for one cycle. When that cycle has no
+strobe, or has a strobe whose output does not change (a fraction of 0 weights
+the newest sample by zero), the next strobe takes it as ``p2``. The first
+change of the fraction then comes at cycle 19, although no register was
+added. That cycle is sampling, not pipeline.
+
+The timing loop unit test steps the input of one of two equal chains at 16
+offsets against a pattern of 15 strobes in 16 cycles. In every alignment it
+takes the first changed AGC output, the first changed interpolator output and
+the first changed fraction, and it fails when the latency defined above
+exceeds 18 cycles or when a waiting cycle after the first has a strobe. Every
+alignment reads 18 cycles, and two of the 16 wait one cycle. A register added
+behind the equalizer makes every alignment read 19, and the test fails. The
+frequency detector and the gain and DC loops are slow and have no latency cap,
+and the frequency detector may use a serial divider. A 15-tap equalizer also
+fits its three cycles (see Sizes and margins).
 
 Frequency acquisition and phase pull-in
 ---------------------------------------
@@ -1128,7 +1215,10 @@ On IHP the 11-product sum took about 5.55 ns of the 5.714 ns period when it
 was one carry chain. The sum is now kept in carry-save form and added in the
 rounding cycle, and the equalizer synthesized alone at 15 taps leaves it
 0.74 ns of slack at the IHP slow corner (e2dc808). A 15-tap equalizer
-therefore needs no further cycle, which the loop could no longer give.
+therefore needs no further cycle, which the loop could no longer give. The
+products now also leave their stage in carry-save form, so the sum stage
+compresses 31 rows at 15 taps, and synthesized alone without placement it
+keeps 1.35 ns at the IHP slow corner.
 
 On ASAP7 the flops and the clock buffers are LVT, LVT is the base flavour, and
 SLVT is used on critical paths up to 25% of the cells, measured by our own
@@ -1160,3 +1250,20 @@ which needs a further pipeline stage where the timing loop has no cycle left,
 and the equalizer's adaptation of design review DR-17. A later RTL change needs
 a reason from a report, a review or a failing test, which its commit message
 names.
+
+The RTL was reopened for the IHP setup miss at sign-off (run signoff-3,
+-1.271 ns on 81 endpoints), whose worst path was the last interpolator stage at
+31 cells. The timing loop was rebalanced to the stage budget with the same
+arithmetic, so the reference model and the expected frames are unchanged:
+
+- The phase detector slices the equalizer output itself, and the cycle freed
+  from the slicer register went to a fifth interpolator stage, which adds the
+  product rows. The loop is still 18 cycles.
+- Booth digits are formed a stage early where the operand is ready (the
+  fraction in the NCO, the line data in the equalizer), and wide fanouts are
+  split across kept register copies (the DC and AGC outputs, ``h2``).
+- The equalizer products leave their stage in carry-save form, the phase
+  error and the Horner steps add in short carry-select blocks, and the AGC
+  output and gain step lost their serial adders.
+
+The before and after figures are in run stage-budget-1.

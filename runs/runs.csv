@@ -53,3 +53,13 @@ asap7-backend-9,asap7,views,a2760f7,0.000,0.000,0.002,0,0,3922.4,28700,stages fr
 signoff-3-asap7,asap7,signoff,a2760f7,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: OPEN (DR-17 runs only); every figure equal to signoff-2
 signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
+sg13g2-place-16,sg13g2,4_place,af9b457,-0.12,-0.44,0.07,,,504082,35434,stage-budget-1 step 1: phase detector slices the equalizer output; fifth interpolator stage; worst group AGC output
+asap7-place-12,asap7,4_place,af9b457,0.019,0.00,0.012,,,3728,26901,stage-budget-1 step 1
+sg13g2-place-17,sg13g2,4_place,8daa0fe,-0.06,-0.33,0.07,,,520744,36346,stage-budget-1 step 2: AGC output and gain step; phase error from signed multiples; partial sums; line digits; worst group phase error
+asap7-place-13,asap7,4_place,8daa0fe,0.037,0.00,0.010,,,3830,27467,stage-budget-1 step 2
+sg13g2-place-18,sg13g2,4_place,6392130,-0.04,-0.06,0.07,,,530371,36337,stage-budget-1 step 3: carry-save products; DC output copy; carry-select phase error; worst group h1
+asap7-place-14,asap7,4_place,6392130,0.016,0.00,0.011,,,3868,27230,stage-budget-1 step 3
+sg13g2-place-19,sg13g2,4_place,7b55886,-0.05,-0.05,0.07,,,530777,36232,stage-budget-1 step 4: fraction digits from the NCO; AGC output copy; worst group AGC output
+asap7-place-15,asap7,4_place,7b55886,0.024,0.00,0.011,,,3818,26798,stage-budget-1 step 4
+sg13g2-place-20,sg13g2,4_place,94e2f11,0.02,0.00,0.07,,,537173,36716,stage-budget-1 step 5: AGC DC and NCO sums in short carry-select blocks; closed at placement; worst group phase error +0.015 ns
+asap7-place-16,asap7,4_place,94e2f11,0.021,0.00,0.012,,,3838,26929,stage-budget-1 step 5
