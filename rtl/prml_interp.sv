@@ -41,9 +41,9 @@ module prml_interp (
         return {middle[7] ? high_one : high_zero, middle[6:0], low[6:0]};
     endfunction
 
-    function automatic logic signed [19:0] multiply_add(input logic signed [15:0] multiplicand,
-                                                            input logic [3*DIGITS-1:0] digits,
-                                                            input logic signed [WIDTH-1:0] addend);
+    function automatic logic signed [19:0] multiply_add(input logic signed      [15:0] multiplicand,
+                                                        input logic   [3*DIGITS-1:0] digits,
+                                                        input logic signed [WIDTH-1:0] addend);
         logic [WIDTH-1:0] rows [ROWS];
         logic [WIDTH-1:0] negate_bits;
         logic [WIDTH-1:0] single;
@@ -153,7 +153,7 @@ module prml_interp (
     logic signed [12:0] h1_stage2;
     logic signed [11:0] c1_stage2;
     logic signed  [7:0] p2_stage2;
-    logic         [5:0] fraction_stage2;
+    logic         [5:0] fraction_stage2;      // not used by the datapath, read by the drift testbench
     logic [3*DIGITS-1:0] digits_stage2;       // Booth digits of the fraction for stage 3
     logic        [15:0] scale_stage2;         // fraction * 683 for stage 4
     logic               strobe_stage2;
