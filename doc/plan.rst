@@ -137,6 +137,11 @@ The DC update is rounded because a floored shift would leave a bias of half an
 accumulator step per sample, which is a standing offset of 8 LSB at the output
 at ``DC_SHIFT`` = 12.
 
+The final add of the asymmetry stage is cut into blocks of at most 7 bits,
+the upper ones formed for both carries. The output is bits 19 to 12 of the
+sum, and it fits in s8 when bits 23 to 19 are equal, so saturation reads the
+top block alone. The output register has a kept copy for the AGC.
+
 AGC
 ---
 
@@ -191,6 +196,11 @@ from the two static fields, so the product of the top 12 phase bits has a
 fixed shift. Software sets ``recip_shift`` to the largest value in 0 to 31 for
 which ``round(2^(recip_shift + 6) / freq_word)`` is at most 65535, and
 ``recip`` to that value.
+
+The phase, the clamp test and the fraction product add in carry-select blocks
+of 8, 8, 7 and 7 bits. The last stage registers the radix-4 digits of the
+fraction with it, recoded from both candidates of the saturation, so the
+interpolator does not recode ``f``.
 
 =================== ======= ============ ======== ====== ============
 setting             r       NCO_FREQ     recip    shift  NCO_RECIP
