@@ -4,12 +4,10 @@ module prml_agc (
     input  logic              rst,
     input  logic              test_enable,
     input  logic signed [7:0] sample_in,
-    input  logic signed [7:0] sample_copy,     // same value, for the upper half of the rows
     input  logic        [6:0] target,
     input  logic        [3:0] gain_shift,
     input  logic              loop_enable,
     output logic signed [7:0] sample_out,
-    output logic signed [7:0] sample_out_copy,  // same value, for the interpolator's partial sums
     output logic       [11:0] gain            // U4.8, 256 = 1.0
 );
 
@@ -23,46 +21,29 @@ module prml_agc (
     // GAIN MULTIPLY AS BOOTH ROWS
     // Radix-4 digits of the sample select multiples of the gain. The product
     // has the sign of the sample, so the tie rounding constant is known before
-    // the product and joins the rows. The copy of the sample drives the digits
-    // of the upper half of every row.
+    // the product and joins the rows.
     localparam int WIDTH = 21;
     localparam int DIGITS = 4;
 
     logic       [8:0] sample_padded;
-    logic       [8:0] copy_padded;
     logic [WIDTH-1:0] rows [DIGITS+2];
     logic [WIDTH-1:0] negate_bits;
 
     assign sample_padded = {sample_in, 1'b0};
-    assign copy_padded   = {sample_copy, 1'b0};
 
     for (genvar j = 0; j < DIGITS; j++) begin : gen_booth
         logic       [2:0] digit;
-        logic       [2:0] digit_high;
         logic             one;
         logic             two;
         logic             negative;
-        logic             one_high;
-        logic             two_high;
-        logic             negative_high;
         logic [WIDTH-1:0] multiple;
-        logic [WIDTH-1:0] multiple_high;
-        logic [WIDTH-1:0] row;
-        logic [WIDTH-1:0] row_high;
 
-        assign digit         = sample_padded[2*j+2:2*j];
-        assign one           = digit[1] ^ digit[0];
-        assign two           = (digit == 3'b011) || (digit == 3'b100);
-        assign negative      = digit[2] && (digit[1:0] != 2'b11);
-        assign digit_high    = copy_padded[2*j+2:2*j];
-        assign one_high      = digit_high[1] ^ digit_high[0];
-        assign two_high      = (digit_high == 3'b011) || (digit_high == 3'b100);
-        assign negative_high = digit_high[2] && (digit_high[1:0] != 2'b11);
-        assign multiple      = one ? WIDTH'(gain) : two ? WIDTH'({gain, 1'b0}) : '0;
-        assign multiple_high = one_high ? WIDTH'(gain) : two_high ? WIDTH'({gain, 1'b0}) : '0;
-        assign row           = negative ? ~multiple : multiple;
-        assign row_high      = negative_high ? ~multiple_high : multiple_high;
-        assign rows[j]       = {row_high[WIDTH-1:10], row[9:0]} << (2 * j);
+        assign digit    = sample_padded[2*j+2:2*j];
+        assign one      = digit[1] ^ digit[0];
+        assign two      = (digit == 3'b011) || (digit == 3'b100);
+        assign negative = digit[2] && (digit[1:0] != 2'b11);
+        assign multiple = one ? WIDTH'(gain) : two ? WIDTH'({gain, 1'b0}) : '0;
+        assign rows[j]  = (negative ? ~multiple : multiple) << (2 * j);
         assign negate_bits[2*j]   = negative;
         assign negate_bits[2*j+1] = 1'b0;
     end
@@ -123,17 +104,6 @@ module prml_agc (
             sample_out <= '0;
         end else begin
             sample_out <= out_next;
-        end
-    end
-
-    // kept apart in synthesis, so that the interpolator's two sets of adders
-    // load separate registers
-    (* keep *)
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            sample_out_copy <= '0;
-        end else begin
-            sample_out_copy <= out_next;
         end
     end
 

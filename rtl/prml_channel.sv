@@ -137,10 +137,8 @@ module prml_channel #(
   // DATAPATH
   logic signed [7:0]       adc_sample;
   logic signed [7:0]       dc_sample;
-  logic signed [7:0]       dc_sample_copy;
   logic signed [15:0]      dc_estimate;
   logic signed [7:0]       agc_sample;
-  logic signed [7:0]       agc_sample_copy;
   logic        [11:0]      agc_gain;
   logic                    nco_strobe;
   logic        [5:0]       nco_fraction;
@@ -193,7 +191,6 @@ module prml_channel #(
     .asym_shift  (asym_shift),
     .loop_enable (loop_enable),
     .sample_out  (dc_sample),
-    .sample_copy (dc_sample_copy),
     .dc_estimate (dc_estimate)
   );
 
@@ -202,12 +199,10 @@ module prml_channel #(
     .rst         (rst),
     .test_enable (scan_en),
     .sample_in   (dc_sample),
-    .sample_copy (dc_sample_copy),
     .target      (agc_target),
     .gain_shift  (agc_shift),
     .loop_enable (loop_enable),
     .sample_out  (agc_sample),
-    .sample_out_copy (agc_sample_copy),
     .gain        (agc_gain)
   );
 
@@ -229,7 +224,6 @@ module prml_channel #(
     .clk         (clk_core),
     .rst         (rst),
     .sample_in   (agc_sample),
-    .sample_copy (agc_sample_copy),
     .strobe_in   (nco_strobe),
     .fraction_in (nco_fraction),
     .fraction_digits (nco_fraction_digits),

@@ -8,7 +8,6 @@ module prml_dc_remove (
     input  logic         [3:0] asym_shift,
     input  logic               loop_enable,
     output logic signed  [7:0] sample_out,
-    output logic signed  [7:0] sample_copy,     // same value, for the upper AGC rows
     output logic signed [15:0] dc_estimate
 );
 
@@ -232,17 +231,6 @@ module prml_dc_remove (
             sample_out <= '0;
         end else begin
             sample_out <= out_next;
-        end
-    end
-
-    // kept apart in synthesis, so that each copy drives the digits of half
-    // of the AGC rows
-    (* keep *)
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            sample_copy <= '0;
-        end else begin
-            sample_copy <= out_next;
         end
     end
 

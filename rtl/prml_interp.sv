@@ -3,7 +3,6 @@ module prml_interp (
     input  logic              clk,
     input  logic              rst,
     input  logic signed [7:0] sample_in,
-    input  logic signed [7:0] sample_copy,       // same value, for the partial sums
     input  logic              strobe_in,
     input  logic        [5:0] fraction_in,
     input  logic       [11:0] fraction_digits,   // radix-4 digits of fraction_in, {negative, two, one}
@@ -107,9 +106,9 @@ module prml_interp (
         end else begin
             p1       <= p2;
             p2       <= sample_in;
-            partial1 <= -12'sd3 * 12'(sample_copy) + 12'sd6 * 12'(p2) - 12'(p1);
-            partial2 <= -12'sd6 * 12'(sample_copy) + 12'sd3 * 12'(p2);
-            partial3 <= 12'sd3 * 12'(sample_copy) - 12'sd3 * 12'(p2) + 12'(p1);
+            partial1 <= -12'sd3 * 12'(sample_in) + 12'sd6 * 12'(p2) - 12'(p1);
+            partial2 <= -12'sd6 * 12'(sample_in) + 12'sd3 * 12'(p2);
+            partial3 <= 12'sd3 * 12'(sample_in) - 12'sd3 * 12'(p2) + 12'(p1);
         end
     end
 
@@ -188,7 +187,6 @@ module prml_interp (
     assign h2      = 14'(h2_full >>> 6);
 
     logic signed [13:0] h2_stage3;
-    logic signed [13:0] h2_high_stage3;    // copy for the upper half of the rows
     logic signed  [7:0] p2_stage3;
     logic        [15:0] scale_stage3;
     logic               strobe_stage3;
@@ -207,17 +205,6 @@ module prml_interp (
         end
     end
 
-    // kept apart in synthesis, so that each copy of h2 and its digits load
-    // only half of every row
-    (* keep *)
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            h2_high_stage3 <= '0;
-        end else begin
-            h2_high_stage3 <= h2;
-        end
-    end
-
     // STAGE 4, LAST STEP
     // Booth digits of h2 select multiples of the scale. The product has the
     // sign of h2, so the tie rounding constant is known before the product,
@@ -227,39 +214,22 @@ module prml_interp (
     logic [WIDTH-1:0] rows [H2_DIGITS+2];
     logic [WIDTH-1:0] negate_bits;
     logic      [14:0] h2_padded;
-    logic      [14:0] h2_high_padded;
 
-    assign h2_padded      = {h2_stage3, 1'b0};
-    assign h2_high_padded = {h2_high_stage3, 1'b0};
+    assign h2_padded = {h2_stage3, 1'b0};
 
     for (genvar j = 0; j < H2_DIGITS; j++) begin : gen_select
         logic       [2:0] digit;
-        logic       [2:0] digit_high;
         logic             one;
         logic             two;
         logic             negative;
-        logic             one_high;
-        logic             two_high;
-        logic             negative_high;
         logic [WIDTH-1:0] multiple;
-        logic [WIDTH-1:0] multiple_high;
-        logic [WIDTH-1:0] row;
-        logic [WIDTH-1:0] row_high;
 
-        assign digit         = h2_padded[2*j+2:2*j];
-        assign one           = digit[1] ^ digit[0];
-        assign two           = (digit == 3'b011) || (digit == 3'b100);
-        assign negative      = digit[2] && (digit[1:0] != 2'b11);
-        assign digit_high    = h2_high_padded[2*j+2:2*j];
-        assign one_high      = digit_high[1] ^ digit_high[0];
-        assign two_high      = (digit_high == 3'b011) || (digit_high == 3'b100);
-        assign negative_high = digit_high[2] && (digit_high[1:0] != 2'b11);
-
-        assign multiple      = one ? WIDTH'(scale_stage3) : two ? WIDTH'({scale_stage3, 1'b0}) : '0;
-        assign multiple_high = one_high ? WIDTH'(scale_stage3) : two_high ? WIDTH'({scale_stage3, 1'b0}) : '0;
-        assign row           = negative ? ~multiple : multiple;
-        assign row_high      = negative_high ? ~multiple_high : multiple_high;
-        assign rows[j]       = {row_high[WIDTH-1:10], row[9:0]} << (2 * j);
+        assign digit    = h2_padded[2*j+2:2*j];
+        assign one      = digit[1] ^ digit[0];
+        assign two      = (digit == 3'b011) || (digit == 3'b100);
+        assign negative = digit[2] && (digit[1:0] != 2'b11);
+        assign multiple = one ? WIDTH'(scale_stage3) : two ? WIDTH'({scale_stage3, 1'b0}) : '0;
+        assign rows[j]  = (negative ? ~multiple : multiple) << (2 * j);
         assign negate_bits[2*j]   = negative;
         assign negate_bits[2*j+1] = 1'b0;
     end

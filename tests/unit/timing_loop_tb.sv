@@ -19,10 +19,8 @@ module timing_loop_chain #(
 
     logic signed  [7:0] adc_sample;
     logic signed  [7:0] dc_sample;
-    logic signed  [7:0] dc_sample_copy;
     logic signed [15:0] dc_estimate;
     logic signed  [7:0] agc_sample;
-    logic signed  [7:0] agc_sample_copy;
     logic        [11:0] agc_gain;
     logic               nco_strobe;
     logic         [5:0] nco_fraction;
@@ -65,7 +63,6 @@ module timing_loop_chain #(
         .asym_shift (front_end[7:4]),
         .loop_enable(loop_enable),
         .sample_out (dc_sample),
-        .sample_copy(dc_sample_copy),
         .dc_estimate(dc_estimate)
     );
 
@@ -74,12 +71,10 @@ module timing_loop_chain #(
         .rst        (rst),
         .test_enable(1'b0),
         .sample_in  (dc_sample),
-        .sample_copy(dc_sample_copy),
         .target     (front_end[14:8]),
         .gain_shift (front_end[19:16]),
         .loop_enable(loop_enable),
         .sample_out (agc_sample),
-        .sample_out_copy(agc_sample_copy),
         .gain       (agc_gain)
     );
 
@@ -101,7 +96,6 @@ module timing_loop_chain #(
         .clk        (clk),
         .rst        (rst),
         .sample_in  (agc_sample),
-        .sample_copy(agc_sample_copy),
         .strobe_in  (nco_strobe),
         .fraction_in(nco_fraction),
         .fraction_digits(nco_fraction_digits),
