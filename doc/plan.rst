@@ -140,7 +140,7 @@ at ``DC_SHIFT`` = 12.
 The final add of the asymmetry stage is cut into blocks of at most 7 bits,
 the upper ones formed for both carries. The output is bits 19 to 12 of the
 sum, and it fits in s8 when bits 23 to 19 are equal, so saturation reads the
-top block alone. The output register has a kept copy for the AGC.
+top block alone.
 
 AGC
 ---
@@ -161,12 +161,11 @@ AGC
         gain_accumulator = clamp(gain_accumulator + rha((AGC_TARGET - |o|) << 8, AGC_SHIFT),
                                  32 << 8, (4095 << 8) + 255)
 
-DC removal drives two copies of its output register. The digits of the copy
-select the upper half of every Booth row of the product, so each digit drives
-half a row. The output is formed for both carries of its low byte, each with
-its saturation, and the gain step is computed as ``e << (8 - AGC_SHIFT)`` for a
-shift up to 8 and as ``rha(e, AGC_SHIFT - 8)`` above, with ``e = AGC_TARGET -
-|o|``, which equals the formula above for every input.
+The output sum is cut into blocks of at most 8 bits, the upper ones formed for
+both carries, and saturation reads the top block alone, as in DC removal. The
+gain step is computed as ``e << (8 - AGC_SHIFT)`` for a shift up to 8 and as
+``rha(e, AGC_SHIFT - 8)`` above, with ``e = AGC_TARGET - |o|``, which equals
+the formula above for every input.
 
 ``o`` is the output one cycle older than the one now held in ``sample_out``,
 as in the DC loop. The gain settles where the mean of
@@ -237,14 +236,12 @@ The stages are cut to the stage budget:
 
 - The terms of ``p0`` to ``p2`` are summed one cycle ahead, while those
   samples are still ``p1`` to ``p3``, so stage 1 adds only the term of ``p3``.
-  A second copy of the AGC output register feeds these partial sums.
 - The NCO registers the radix-4 digits of the fraction with it, and stage 2
   registers them again for stage 3, so neither Horner step recodes ``f``.
   Each step keeps 20 bits and adds in carry-select blocks of 7, 7 and 6 bits.
-- ``h2`` is registered twice, and each copy is recoded in stage 4 for half of
-  every row. The product leaves stage 4 as two rows, and stage 5 adds them,
-  with bits 31 to 18 formed for both carries of the low part and saturated
-  before the carry selects.
+- ``h2`` is registered and recoded in stage 4. The product leaves stage 4 as
+  two rows, and stage 5 adds them, with bits 31 to 18 formed for both carries
+  of the low part and saturated before the carry selects.
 
 Equalizer and slicer
 --------------------
@@ -621,11 +618,13 @@ Without buffers the IHP budget would hold 19 levels and the ASAP7 budget 18.
 The fanout limit of 8 and the heavier IHP loads put two or three buffers on
 most IHP loop paths and about one on ASAP7, so IHP is the tighter kit. We hold
 every loop stage to about 17 logic levels with the buffers that repair adds,
-19 to 20 cells on a placed IHP path. A wide fanout (a digit select, the
-fraction, a unit output) is split across kept register copies before it costs
-a buffer level. A carry chain longer than about 7 bits is broken into
-carry-select blocks, because synthesis restructures a long sum into a chain
-that costs about 0.2 ns a bit on IHP.
+19 to 20 cells on a placed IHP path. Where an operand is ready a stage early,
+its Booth digits are registered with it, so the digit selects start from
+flops. A carry chain longer than about 8 bits is broken into carry-select
+blocks, because synthesis restructures a long sum into a chain that costs
+about 0.2 ns a bit on IHP. A copy of a register declared next to its original
+with the same inputs does not split a fanout, because synthesis merges the two
+in spite of the keep attribute.
 
 Timing loop
 ===========
@@ -1270,10 +1269,9 @@ arithmetic, so the reference model and the expected frames are unchanged:
   from the slicer register went to a fifth interpolator stage, which adds the
   product rows. The loop is still 18 cycles.
 - Booth digits are formed a stage early where the operand is ready (the
-  fraction in the NCO, the line data in the equalizer), and wide fanouts are
-  split across kept register copies (the DC and AGC outputs, ``h2``).
-- The equalizer products leave their stage in carry-save form, the phase
-  error and the Horner steps add in short carry-select blocks, and the AGC
-  output and gain step lost their serial adders.
+  fraction in the NCO, the line data in the equalizer).
+- The equalizer products leave their stage in carry-save form. The phase
+  error, the Horner steps, the NCO and the DC and AGC outputs add in short
+  carry-select blocks, and the AGC gain step lost its serial adders.
 
 The before and after figures are in run stage-budget-1.

@@ -63,3 +63,7 @@ sg13g2-place-19,sg13g2,4_place,7b55886,-0.05,-0.05,0.07,,,530777,36232,stage-bud
 asap7-place-15,asap7,4_place,7b55886,0.024,0.00,0.011,,,3818,26798,stage-budget-1 step 4
 sg13g2-place-20,sg13g2,4_place,94e2f11,0.02,0.00,0.07,,,537173,36716,stage-budget-1 step 5: AGC DC and NCO sums in short carry-select blocks; closed at placement; worst group phase error +0.015 ns
 asap7-place-16,asap7,4_place,94e2f11,0.021,0.00,0.012,,,3838,26929,stage-budget-1 step 5
+sg13g2-place-21,sg13g2,4_place,94e2f11+y_copy (not committed),-0.09,-0.10,0.07,,,527455,35779,stage-budget-1 trial: equalizer output copy merged by synthesis; same logic as step 5; worst flywheel_count outside the loop
+asap7-place-17,asap7,4_place,94e2f11+y_copy (not committed),0.042,0.00,0.010,,,3814,26656,stage-budget-1 trial
+sg13g2-place-22,sg13g2,4_place,531d783,-0.07,-0.08,0.07,,,531287,36321,stage-budget-1 step 6: merged register copies removed; same logic as step 5; worst NCO wrap -0.069 ns
+asap7-place-18,asap7,4_place,531d783,0.044,0.00,0.011,,,3857,27012,stage-budget-1 step 6
