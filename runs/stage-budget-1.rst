@@ -276,8 +276,8 @@ On the RTL of steps 5 and 6, ``signoff run --only lock,design,bench`` passes all
 ASAP7 passes 14 of 16, and the two that fail are the listed misses with the same frame and beat as before
 (``front_end_steps`` frame 14 beat 3, ``front_end_ramps`` frame 14 beat 52). The throughput figures are
 unchanged, 914 and 894 channel bits per 1,000 cycles. The unit tests (timing loop, detector, control)
-and ``model/test_model.py`` pass. The bench passed on IHP
-after steps 1 to 3 as well, and ASAP7 failed only its two listed runs after steps 2 and 3.
+and ``model/test_model.py`` pass. The bench passed on IHP after steps 1 to 3 as well, and ASAP7 failed
+only its two listed runs after steps 2 and 3. The RTL of step 4 was placed but not run on the bench.
 
 Not done
 --------
@@ -289,7 +289,8 @@ Not done
   where setup repair stops, so the margin to the routed result is small.
 - Neither level was taken past placement. The tree, routing, the flow's extraction and sign-off were
   not run on the new RTL, so the routed IHP slack is not known.
-- The drift test (``tests/unit/run_drift.sh``) fails on frame lock on both RTLs, as in run drift-1, and
+- The drift test (``tests/unit/run_drift.sh``), run on the RTL of step 5 and on that of the freeze,
+  fails on frame lock on both, as in run drift-1, and
   its profile check passes with the common update on both. The lock drops differ: 11 and 15 with the
   common update at offsets +0.1 and -0.1 against 6 and 4 on the RTL of the freeze, and 5 and 25 with
   free taps against 1 and 41. The loop from port to fraction is unchanged, but the frequency detector,
