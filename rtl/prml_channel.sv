@@ -142,6 +142,7 @@ module prml_channel #(
   logic        [11:0]      agc_gain;
   logic                    nco_strobe;
   logic        [5:0]       nco_fraction;
+  logic        [11:0]      nco_fraction_digits;
   logic        [23:0]      nco_phase;
   logic signed [7:0]       interp_sample;
   logic                    interp_valid;
@@ -215,6 +216,7 @@ module prml_channel #(
     .recip_shift (nco_recip_shift),
     .strobe      (nco_strobe),
     .fraction    (nco_fraction),
+    .fraction_digits (nco_fraction_digits),
     .phase       (nco_phase)
   );
 
@@ -224,6 +226,7 @@ module prml_channel #(
     .sample_in   (agc_sample),
     .strobe_in   (nco_strobe),
     .fraction_in (nco_fraction),
+    .fraction_digits (nco_fraction_digits),
     .sample_out  (interp_sample),
     .valid_out   (interp_valid)
   );
@@ -250,9 +253,8 @@ module prml_channel #(
     .clk         (clk_core),
     .rst         (rst),
     .test_enable (scan_en),
-    .y           (decision_y),
-    .level       (decision_level),
-    .valid       (decision_valid),
+    .y           (eq_y),
+    .valid       (eq_y_valid),
     .frame_lock  (frame_lock),
     .phase_error (phase_error),
     .error_valid (phase_valid)

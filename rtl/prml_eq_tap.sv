@@ -5,12 +5,13 @@ module prml_eq_tap #(
     input  logic               clk,
     input  logic               rst,
     input  logic               test_enable,
-    input  logic signed  [7:0] data,
+    input  logic        [11:0] data_digits,   // Booth digits of the data, {negative, two, one}
     input  logic         [8:0] gradient_magnitude,  // |gradient| >> shift, truncated toward zero
     input  logic               gradient_negative,
     input  logic               update,
     input  logic               error_negative,
-    output logic signed [17:0] product,
+    output logic        [21:0] product_sum,     // product in carry-save form, modulo 2^22
+    output logic        [21:0] product_carry,
     output logic signed  [9:0] coefficient
 );
 
@@ -60,28 +61,25 @@ module prml_eq_tap #(
     assign coefficient = accumulator[15:6];
 
     // PRODUCT AS BOOTH ROWS
-    // Radix-4 digits of the data select multiples of the coefficient, and
-    // the rows end in a carry-select adder.
-    localparam int WIDTH = 18;
+    // Radix-4 digits of the data select multiples of the coefficient. The
+    // digits come recoded from the delay line. The rows are compressed at
+    // the width of the equalizer sum and leave in carry-save form, so the
+    // sum stage adds them without sign extension.
+    localparam int WIDTH = 22;
     localparam int DIGITS = 4;
 
-    logic       [8:0] data_padded;
     logic [WIDTH-1:0] rows [DIGITS+1];
     logic [WIDTH-1:0] negate_bits;
 
-    assign data_padded = {data, 1'b0};
-
     for (genvar j = 0; j < DIGITS; j++) begin : gen_booth
-        logic       [2:0] digit;
         logic             one;
         logic             two;
         logic             negative;
         logic [WIDTH-1:0] multiple;
 
-        assign digit    = data_padded[2*j+2:2*j];
-        assign one      = digit[1] ^ digit[0];
-        assign two      = (digit == 3'b011) || (digit == 3'b100);
-        assign negative = digit[2] && (digit[1:0] != 2'b11);
+        assign one      = data_digits[j];
+        assign two      = data_digits[DIGITS+j];
+        assign negative = data_digits[2*DIGITS+j];
         assign multiple = one ? WIDTH'(coefficient) : two ? WIDTH'(coefficient) << 1 : '0;
         assign rows[j]  = (negative ? ~multiple : multiple) << (2 * j);
         assign negate_bits[2*j]   = negative;
@@ -104,9 +102,6 @@ module prml_eq_tap #(
     logic [WIDTH-1:0] level1 [4];
     logic [WIDTH-1:0] level2 [3];
     logic [WIDTH-1:0] level3 [2];
-    logic       [9:0] low;
-    logic       [8:0] high_zero;
-    logic       [8:0] high_one;
 
     always_comb begin
         {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
@@ -115,16 +110,15 @@ module prml_eq_tap #(
         {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
         level2[2] = level1[3];
         {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-        low       = {1'b0, level3[0][8:0]} + {1'b0, level3[1][8:0]};
-        high_zero = level3[0][17:9] + level3[1][17:9];
-        high_one  = level3[0][17:9] + level3[1][17:9] + 9'd1;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            product <= '0;
+            product_sum   <= '0;
+            product_carry <= '0;
         end else begin
-            product <= {low[9] ? high_one : high_zero, low[8:0]};
+            product_sum   <= level3[0];
+            product_carry <= level3[1];
         end
     end
 

@@ -63,3 +63,17 @@ drift-2-model,asap7,model,59f4931 (not merged),,,,,,,,LMS leak every 16th strobe
 drift-2-asap7,asap7,bench,8d85f71 (not merged),,,,,,,,RTL bench with the leak: front_end_ramps passes; front_end_steps one bit error (frame 14 beat 12); 11 of 12 runs; 894 bits per kcycle
 drift-2-sg13g2,sg13g2,bench,8d85f71 (not merged),,,,,,,,RTL bench with the leak: 12 of 12 runs; 914 bits per kcycle; coverage passes; mutants 25 of 30 (bar 26)
 drift-2-rtl,asap7,drift,8d85f71 (not merged),,,,,,,,drift test with the leak passes: no lock loss over 5.27 million bits at +0.1 and -0.1
+sg13g2-place-16,sg13g2,4_place,af9b457,-0.12,-0.44,0.07,,,504082,35434,stage-budget-1 step 1: phase detector slices the equalizer output; fifth interpolator stage; worst group AGC output
+asap7-place-12,asap7,4_place,af9b457,0.019,0.00,0.012,,,3728,26901,stage-budget-1 step 1
+sg13g2-place-17,sg13g2,4_place,8daa0fe,-0.06,-0.33,0.07,,,520744,36346,stage-budget-1 step 2: AGC output and gain step; phase error from signed multiples; partial sums; line digits; worst group phase error
+asap7-place-13,asap7,4_place,8daa0fe,0.037,0.00,0.010,,,3830,27467,stage-budget-1 step 2
+sg13g2-place-18,sg13g2,4_place,6392130,-0.04,-0.06,0.07,,,530371,36337,stage-budget-1 step 3: carry-save products; DC output copy; carry-select phase error; worst group h1
+asap7-place-14,asap7,4_place,6392130,0.016,0.00,0.011,,,3868,27230,stage-budget-1 step 3
+sg13g2-place-19,sg13g2,4_place,7b55886,-0.05,-0.05,0.07,,,530777,36232,stage-budget-1 step 4: fraction digits from the NCO; AGC output copy; worst group AGC output
+asap7-place-15,asap7,4_place,7b55886,0.024,0.00,0.011,,,3818,26798,stage-budget-1 step 4
+sg13g2-place-20,sg13g2,4_place,94e2f11,0.02,0.00,0.07,,,537173,36716,stage-budget-1 step 5: AGC DC and NCO sums in short carry-select blocks; closed at placement; worst group phase error +0.015 ns
+asap7-place-16,asap7,4_place,94e2f11,0.021,0.00,0.012,,,3838,26929,stage-budget-1 step 5
+sg13g2-place-21,sg13g2,4_place,94e2f11+y_copy (not committed),-0.09,-0.10,0.07,,,527455,35779,stage-budget-1 trial: equalizer output copy merged by synthesis; same logic as step 5; worst flywheel_count outside the loop
+asap7-place-17,asap7,4_place,94e2f11+y_copy (not committed),0.042,0.00,0.010,,,3814,26656,stage-budget-1 trial
+sg13g2-place-22,sg13g2,4_place,531d783,-0.07,-0.08,0.07,,,531287,36321,stage-budget-1 step 6: merged register copies removed; same logic as step 5; worst NCO wrap -0.069 ns
+asap7-place-18,asap7,4_place,531d783,0.044,0.00,0.011,,,3857,27012,stage-budget-1 step 6
