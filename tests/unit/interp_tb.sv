@@ -11,14 +11,34 @@ module interp_tb;
   logic signed [7:0] sample_out;
   logic              valid_out;
 
+  // Radix-4 digits of the fraction, {negative, two, one}, as the NCO registers them with it
+  function automatic logic [11:0] booth_digits(input logic [5:0] value);
+    logic [8:0] padded;
+    logic [2:0] digit;
+    logic [3:0] one;
+    logic [3:0] two;
+    logic [3:0] negative;
+
+    padded = {2'b00, value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      digit       = padded[2*j+:3];
+      one[j]      = digit[1] ^ digit[0];
+      two[j]      = (digit == 3'b011) || (digit == 3'b100);
+      negative[j] = digit[2] && (digit[1:0] != 2'b11);
+    end
+    return {negative, two, one};
+  endfunction
+
   prml_interp dut (
-    .clk        (clk),
-    .rst        (rst),
-    .sample_in  (sample_in),
-    .strobe_in  (strobe_in),
-    .fraction_in(fraction_in),
-    .sample_out (sample_out),
-    .valid_out  (valid_out)
+    .clk            (clk),
+    .rst            (rst),
+    .sample_in      (sample_in),
+    .sample_copy    (sample_in),
+    .strobe_in      (strobe_in),
+    .fraction_in    (fraction_in),
+    .fraction_digits(booth_digits(fraction_in)),
+    .sample_out     (sample_out),
+    .valid_out      (valid_out)
   );
 
   always #5 clk = !clk;
@@ -133,7 +153,7 @@ module interp_tb;
         $display("interp_tb: output %0d with no strobe", sample_out);
         errors++;
       end else begin
-        if (sample_out != expected[0]) begin
+        if (sample_out !== expected[0]) begin
           if (errors < 10) begin
             $display("interp_tb: output %0d, the formula gives %0d (output %0d)", sample_out, expected[0], compared);
           end
