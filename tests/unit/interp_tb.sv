@@ -33,7 +33,6 @@ module interp_tb;
     .clk            (clk),
     .rst            (rst),
     .sample_in      (sample_in),
-    .sample_copy    (sample_in),
     .strobe_in      (strobe_in),
     .fraction_in    (fraction_in),
     .fraction_digits(booth_digits(fraction_in)),
