@@ -8,9 +8,10 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards) and reported only faults that it
 could show with a failing case. The plan was then fixed. A second review of the
 revised plan found six more cases, DR-9 to DR-14, which are fixed in the same
-way. Three more faults, DR-15 to DR-17, came out of the reference model. The
-fixes of DR-15 and DR-16 change the timing recovery and have not yet had an
-independent review. DR-17 is open.
+way. Three more faults, DR-15 to DR-17, came out of the reference model.
+DR-17 is open. A third review, of the rebalanced timing loop together with the
+fixes of DR-15 and DR-16 and the record of DR-17, was given the requirements
+and the changed sections of the plan alone, and found R-1 to R-8.
 
 Serious means that the block fails in normal use or in a case that the
 requirements name. Minor means that a limit or a margin is wrong but the
@@ -246,10 +247,104 @@ Found in the reference model
        to 44 to 56, but the PR(1,2,2,2,1) shape leaves the Mueller-Muller
        detector too little gain and the timing slips. A leak toward the
        reset taps on every sixteenth strobe passes the drift test and
-       front_end_ramps, but front_end_steps still loses a bit and a longer
-       model run without steps lost 188 bits, so it is not adopted. The
-       next step is a phase detector that keeps its gain on the PR shape.
+       front_end_ramps, but front_end_steps still loses a bit and one of 24
+       longer model runs without steps lost 188 bits for a reason not yet
+       known. The leak was measured on the RTL before the timing loop was
+       rebalanced and was not carried onto the rebalanced RTL before the
+       release run, so it is not in this release (see R-3). The next steps
+       are the leak on the rebalanced RTL, and Viterbi labels together with
+       the phase detector of R-2.
      - front_end_steps (fails on ASAP7, the known miss), the dc_asym_gain
        cases (18 model bit errors on ASAP7, 2 on IHP) and the drift test. The
        model figures are in Timing recovery and detector figures, section
        Front-end steps.
+
+Third review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - The plan's equalizer adds a fixed rounding constant of 127 to the
+       carry-save sum, which gives floor((x + 127) / 256) and rounds a
+       positive tie toward zero (one tap of 384 times a sample of 5 sums to
+       1,920, which must give 8 and would give 7).
+     - serious, in the plan only
+     - The RTL already adds one more when the low byte is all ones and the
+       upper sum is not negative, so ties go away from zero. The plan now
+       says so, with the example.
+     - the timing loop test compares the equalizer output with the
+       reference model in every one of 37,899 strobes; the bench
+   * - R-2
+     - On an ideal PR(1,2,2,2,1) signal the Mueller-Muller detector has a
+       second stable point half a bit away and a capture range of about
+       +-0.28 bit, so a timing hit after frame lock can park the loop half
+       a bit off until frame lock drops. The figures come from the
+       reviewer's idealized signal, not yet from the reference model.
+     - serious, open
+     - Not fixed in this release. The candidate is a detector with hard-bit
+       decisions, ``y[k-1] * b[k] - y[k] * b[k-1]``, or the crossing form
+       after lock, to be confirmed in the reference model with the loop
+       gains derived for it. It is tied to DR-17, whose Viterbi labels slip
+       under the present detector.
+     - none yet; the bench's locked runs pass with the present detector
+   * - R-3
+     - The DR-17 record compared the leak's 188-bit loss in one 50-frame
+       model run without the figure of the adopted design in steady reading,
+       where the drift test loses frame lock 2 to 6 times in 5.3 million
+       bits, each loss costing at least three frames. The three-attempt rule
+       does not apply to a functional fault.
+     - serious, open
+     - DR-17 is listed as open and blocking the ASAP7 sign-off. The record
+       (run drift-2) now states both figures. The leak is the better design
+       in steady reading by that test, and it was left out of this release
+       only because it was not verified on the rebalanced RTL (timing,
+       gate-level simulation, mutants) before the release run.
+     - front_end_steps, front_end_ramps, the drift test
+   * - R-4
+     - The loop gains are derived for the crossing form only. The detector
+       switches at frame lock while the gains follow the sequencer mode from
+       the fabric clock, and with the acquisition gains an estimated
+       Mueller-Muller gain of 45 LSB per bit leaves about zero stability
+       margin at an 18-strobe delay.
+     - minor, open
+     - To be derived with R-2's detector, with the gain change tied to the
+       same frame-lock level.
+     - none yet
+   * - R-5
+     - With the model's detector figures, 0.3% to 1.2% of frequency
+       acquisitions from +-3% hand over beyond the 1.25% lock-in of the phase
+       loop, and are recovered only by the sequencer's time-out.
+     - minor, open
+     - Three windows or a threshold of 3 LSB before the hand-over.
+     - lowrate, workload, fd_plus, fd_minus (no failure seen)
+   * - R-6
+     - Delayed LMS needs the tap data six places further down the line, so
+       the line must hold N + 6 entries, and the centre needs an odd N; the
+       plan said neither.
+     - minor, in the plan only
+     - The RTL's line holds ``EQ_TAPS + 6`` entries. The plan now states
+       both rules.
+     - timing loop test at 11 and 15 taps
+   * - R-7
+     - A sync preceded by an 8T whose crossing with the 2T is lost reads a
+       merged run of about 9.6T paired with the first 9T, and one window
+       moves the frequency about 2.8% the wrong way.
+     - minor, open
+     - Rare, and the next window corrects it. The first ID run of every
+       sync ID is to be stated in the plan.
+     - none
+   * - R-8
+     - The RTL freeze section said that signoff-1 found no functional fault
+       and that the IHP gap needs a further stage, and the equalizer section
+       called Viterbi labels the likely fix, against DR-17.
+     - minor, in the plan only
+     - Both sections are corrected.
+     - none needed

@@ -254,7 +254,12 @@ saturation. Every line entry after the first also holds the radix-4 digits of
 its data, recoded as it shifts in, and the newest sample is recoded in place.
 Each product is compressed at the 22-bit sum width and leaves its stage as two
 rows, so the sum stage compresses 2N + 1 rows (with the rounding constant 127)
-and no row needs a sign extension.
+and no row needs a sign extension. The sign of the sum is known only after the
+final add, so the rounding adds one more exactly when the sum is not negative:
+the carry into bit 8 is the carry of the low byte, or a low byte of all ones
+while the upper sum without that carry is not negative. Ties then go away from
+zero on both sides, as ``rha`` does (a sum of 1,920 gives 8, one of -1,920
+gives -8).
 
 ============== ====== ===================================================
 ``acc[i]``     s16    LMS accumulator, reset ``256 << 6`` at the centre, 0 elsewhere
@@ -298,7 +303,9 @@ copied from the slicer register into one register per group of four taps,
 kept apart in synthesis, and each group queues them in strobe order, because
 strobes do not come in every cycle while the error latency is fixed in cycles.
 The update of strobe ``k`` is applied at strobe ``k + 6`` with the tap data
-six places further down the line (delayed LMS). The reference model applies
+six places further down the line (delayed LMS), so the delay line holds
+N + 6 entries (17 at 11 taps). ``EQ_TAPS`` must be odd, so that the centre is
+a tap. The reference model applies
 each update before the next strobe. The delay changes no figure measurably and
 adds no cycle to the timing loop.
 
@@ -306,9 +313,10 @@ The slicer is a weak reference for LMS on this read channel. The samples of a
 2T run, whose PR level is 0, read about 10.6 LSB from zero and fall in the
 bins of +-14, and sign-error LMS fits the taps to these labels. In the
 reference model this halves the detector margin within the first frames of
-tracking, and a DC step then costs bits. An error against the Viterbi
-detector's decisions is the likely fix, and it is open (Design review,
-DR-17).
+tracking, and a DC step then costs bits. Labels from the Viterbi decisions
+restore the margin, but the timing then slips under the Mueller-Muller
+detector, so the fix needs the phase detector as well, and it is open (Design
+review, DR-17 and R-2).
 
 Phase detector
 --------------
@@ -1296,14 +1304,12 @@ of that, rounded up: 885.2 gives 886 on ASAP7, and 905.1 gives 906 on IHP.
 RTL freeze
 ==========
 
-The RTL is frozen at commit e2dc808, the RTL of every layout and sign-off run
-since. The first whole sign-off of both levels (run signoff-1) found no
-functional fault in it: equivalence with the RTL, gate-level simulation and
-the bench pass wherever the bench passes on the RTL. Two known weaknesses stay
-open and would each need an RTL change with its own reason: the IHP setup gap,
-which needs a further pipeline stage where the timing loop has no cycle left,
-and the equalizer's adaptation of design review DR-17. A later RTL change needs
-a reason from a report, a review or a failing test, which its commit message
+The RTL was first frozen at commit e2dc808. The first whole sign-off of both
+levels (run signoff-1) found no fault of the netlists against it: equivalence
+with the RTL, gate-level simulation and the bench pass wherever the bench
+passes on the RTL. The equalizer's adaptation of design review DR-17 is a
+functional weakness of that RTL, and it stays open. A later RTL change needs a
+reason from a report, a review or a failing test, which its commit message
 names.
 
 The RTL was reopened for the IHP setup miss at sign-off (run signoff-3,
@@ -1320,4 +1326,5 @@ arithmetic, so the reference model and the expected frames are unchanged:
   error, the Horner steps, the NCO and the DC and AGC outputs add in short
   carry-select blocks, and the AGC gain step lost its serial adders.
 
-The before and after figures are in run stage-budget-1.
+The before and after figures are in run stage-budget-1. The RTL is frozen
+again at commit 531d783, the RTL of run signoff-4.

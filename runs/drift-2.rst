@@ -1,5 +1,5 @@
-Equalizer leak against the slicer labels (DR-17), not adopted
-=============================================================
+Equalizer leak against the slicer labels (DR-17), not in the release
+====================================================================
 
 We tried a leak of the LMS accumulators toward their reset values: every sixteenth LMS strobe skips
 the update and steps each accumulator by one toward its reset value. The leak was chosen in the
@@ -7,7 +7,7 @@ reference model over the front-end cases of both kits and the drift samples, the
 (model 59f4931, RTL 8d85f71, both on a branch that was not merged). It clears the model's front-end
 cases, the drift test holds lock, and the ASAP7 run front_end_ramps passes, but front_end_steps still
 misses by one bit, and the longer model runs below show a failure that the slicer labels do not
-have: one run without any front-end step lost 188 bits. The leak is therefore not adopted, and
+have: one run without any front-end step lost 188 bits. The leak is not in this release, and
 DR-17 stays open. Two fixes to the drift test that came out of this work were kept (commit 9bd24a2).
 
 Cause
@@ -172,13 +172,19 @@ model no longer builds the equalizer or detector that it replaces, where it woul
 Decision
 --------
 
-The leak lowers the number of step runs with errors from 18 to 6 of 24 and raises the median margin
-from 24 to 42, but it brings two slips and a run without steps that loses 188 bits without a lock
-loss, where the slicer labels lose nothing. A fix that trades frequent small losses after a
-front-end step for a rare large loss in steady reading is not one we can sign off without knowing
-the cause of that run, and the ASAP7 run front_end_steps fails either way. The RTL and the model
-stay as they were, and DR-17 stays open with its three measured attempts (Viterbi labels in several
-forms, fixed taps, and this leak).
+In steady reading the leak is the better design by the drift test: without it the test loses frame
+lock 2 to 6 times in 5.3 million bits (run drift-1), each loss costing at least three frames, and
+with it the test holds lock. It also lowers the number of step runs with errors from 18 to 6 of 24
+and raises the median margin from 24 to 42. Against it stand two slips in step runs (which the taps
+held at reset show as well) and one of 24 runs without steps that lost 188 bits, for a reason not
+yet known. ASAP7 front_end_steps fails either way.
+
+The leak was measured on the RTL before the timing loop was rebalanced (run stage-budget-1). It was
+not carried onto the rebalanced RTL, and checked there for timing, gate-level simulation and mutants,
+before the release run, so it is not in this release. DR-17 stays open and blocks the ASAP7
+sign-off. The next steps are the leak on the rebalanced RTL with the 188-bit run explained, and
+Viterbi labels together with a phase detector that keeps one stable point on the PR shape (design
+review R-2).
 
 Kept: the drift test prints its verdict as text and stops when the model runs without the units it
 watches (commit 9bd24a2), and ``model/measure_figures.py margin`` (commit 3d0eb75).
