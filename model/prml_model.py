@@ -330,12 +330,20 @@ class LoopFilter:
 class Equalizer:
     THRESHOLDS = (7, 21, 35, 49)
 
-    def __init__(self, taps=11):
+    # Every sixteenth LMS strobe steps each accumulator toward its reset value instead of updating
+    # it. The leak keeps the slicer labels from boosting the response at half the bit rate, and
+    # the Mueller-Muller detector keeps its gain near the reset taps.
+    LEAK_INTERVAL = 16
+
+    def __init__(self, taps=11, common_pair=True):
         self.taps = taps
         self.centre = (taps - 1) // 2
-        self.accumulator = [0] * taps
-        self.accumulator[self.centre] = 256 << 6
+        self.reset_values = [0] * taps
+        self.reset_values[self.centre] = 256 << 6
+        self.accumulator = list(self.reset_values)
         self.line = [0] * taps
+        self.common_pair = common_pair
+        self.lms_count = 0
 
     @property
     def coefficients(self):
@@ -358,17 +366,31 @@ class Equalizer:
                 index -= 1
         error = y - 14 * index
 
-        if lms_enable and error:
-            s = 1 if error > 0 else -1
-            m = self.centre
-            acc = self.accumulator
-            for i in range(self.taps):
-                if i != m - 1 and i != m + 1:
-                    acc[i] = sat(acc[i] - s * tz(line[i], lms_shift), 16)
+        if lms_enable:
+            self.lms_count += 1
+            if self.lms_count == self.LEAK_INTERVAL:
+                self.lms_count = 0
+                self.leak()
+            elif error:
+                self.update(1 if error > 0 else -1, lms_shift)
+        return y, index, error
+
+    def leak(self):
+        acc = self.accumulator
+        for i, target in enumerate(self.reset_values):
+            acc[i] += (acc[i] < target) - (acc[i] > target)
+
+    def update(self, s, lms_shift):
+        line = self.line
+        acc = self.accumulator
+        m = self.centre
+        for i in range(self.taps):
+            if not self.common_pair or (i != m - 1 and i != m + 1):
+                acc[i] = sat(acc[i] - s * tz(line[i], lms_shift), 16)
+        if self.common_pair:
             common = sat(acc[m - 1] - s * tz(line[m - 1] + line[m + 1], lms_shift + 1), 16)
             acc[m - 1] = common
             acc[m + 1] = common
-        return y, index, error
 
 
 # VITERBI DETECTOR

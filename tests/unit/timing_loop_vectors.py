@@ -67,10 +67,18 @@ class DelayedEqualizer(model.Equalizer):
                 index -= 1
         error = y - 14 * index
 
-        self.pending.append((lms_enable and error != 0, error, list(line)))
+        leak = False
+        if lms_enable:
+            self.lms_count += 1
+            if self.lms_count == self.LEAK_INTERVAL:
+                self.lms_count = 0
+                leak = True
+        self.pending.append((lms_enable and (error != 0 or leak), leak, error, list(line)))
         if len(self.pending) > LMS_DELAY:
-            update, old_error, old_line = self.pending.pop(0)
-            if update:
+            update, old_leak, old_error, old_line = self.pending.pop(0)
+            if update and old_leak:
+                self.leak()
+            elif update:
                 s = 1 if old_error > 0 else -1
                 m = self.centre
                 acc = self.accumulator
