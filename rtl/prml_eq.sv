@@ -28,6 +28,13 @@ module prml_eq #(
     localparam int LINE = EQ_TAPS + LMS_DELAY;
     localparam int QUEUE = 8;
 
+    // Every sixteenth LMS strobe moves each accumulator one step toward its
+    // reset value in place of the LMS update. The leak holds the taps near
+    // the reset profile, which keeps the slicer labels from boosting the
+    // response at half the bit rate.
+    localparam int LEAK_INTERVAL = 16;
+    localparam int LEAK_BITS = $clog2(LEAK_INTERVAL);
+
     // DELAY LINE
     logic signed [7:0] line [LINE];             // line[0] is the input
     logic signed [7:0] line_register [1:LINE-1];
@@ -94,11 +101,27 @@ module prml_eq #(
 
     logic [GROUPS-1:0] group_update;
     logic [GROUPS-1:0] group_negative;
+    logic [GROUPS-1:0] group_leak;
+
+    // LEAK STROBES
+    logic [LEAK_BITS-1:0] leak_count;  // LMS strobes, modulo the interval
+    logic                 leak_strobe;
+
+    assign leak_strobe = lms_enable && leak_count == LEAK_BITS'(LEAK_INTERVAL - 1);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            leak_count <= '0;
+        end else if (slice_valid && lms_enable) begin
+            leak_count <= leak_strobe ? '0 : leak_count + 1'b1;
+        end
+    end
 
     for (genvar g = 0; g < GROUPS; g++) begin : gen_group
         logic copy_valid;
         logic copy_update;
         logic copy_negative;
+        logic copy_leak;
 
         // kept apart in synthesis, one copy per group
         (* keep *)
@@ -107,15 +130,18 @@ module prml_eq #(
                 copy_valid    <= 1'b0;
                 copy_update   <= 1'b0;
                 copy_negative <= 1'b0;
+                copy_leak     <= 1'b0;
             end else begin
                 copy_valid    <= slice_valid;
-                copy_update   <= lms_enable && (slice_error != '0);
+                copy_update   <= lms_enable && (slice_error != '0 || leak_strobe);
                 copy_negative <= slice_error[7];
+                copy_leak     <= leak_strobe;
             end
         end
 
         logic       queue_update [QUEUE];
         logic       queue_negative [QUEUE];
+        logic       queue_leak [QUEUE];
         logic [2:0] write_pointer;
         logic [2:0] read_pointer;
         logic       queue_enable;
@@ -136,6 +162,7 @@ module prml_eq #(
                 for (int i = 0; i < QUEUE; i++) begin
                     queue_update[i]   <= 1'b0;
                     queue_negative[i] <= 1'b0;
+                    queue_leak[i]     <= 1'b0;
                 end
                 write_pointer <= 3'(LMS_DELAY);
                 read_pointer  <= '0;
@@ -143,6 +170,7 @@ module prml_eq #(
                 if (copy_valid) begin
                     queue_update[write_pointer]   <= copy_update;
                     queue_negative[write_pointer] <= copy_negative;
+                    queue_leak[write_pointer]     <= copy_leak;
                     write_pointer                 <= write_pointer + 3'd1;
                 end
                 if (valid_in) begin
@@ -153,6 +181,7 @@ module prml_eq #(
 
         assign group_update[g]   = valid_in && queue_update[read_pointer];
         assign group_negative[g] = queue_negative[read_pointer];
+        assign group_leak[g]     = queue_leak[read_pointer];
     end
 
     // TAPS
@@ -232,6 +261,7 @@ module prml_eq #(
                 .gradient_negative (step_negative[i]),
                 .update            (group_update[i/GROUP_SIZE]),
                 .error_negative    (group_negative[i/GROUP_SIZE]),
+                .leak              (group_leak[i/GROUP_SIZE]),
                 .product           (product[i]),
                 .coefficient       (coefficient[i])
             );

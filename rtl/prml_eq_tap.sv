@@ -10,6 +10,7 @@ module prml_eq_tap #(
     input  logic               gradient_negative,
     input  logic               update,
     input  logic               error_negative,
+    input  logic               leak,                // step toward RESET_VALUE instead
     output logic signed [17:0] product,
     output logic signed  [9:0] coefficient
 );
@@ -17,8 +18,12 @@ module prml_eq_tap #(
     // ACCUMULATOR
     // The step comes shifted from a register. Both the sum and the
     // difference are formed with their saturation, and the error sign, which
-    // comes last through the update queue, only selects.
+    // comes last through the update queue, only selects. A leak reuses the
+    // adders with a step of one, or none at the reset value.
     logic signed [15:0] accumulator;
+    logic               at_reset;
+    logic               below_reset;
+    logic         [8:0] step;
     logic               add_step;
     logic signed [16:0] sum_add;
     logic signed [16:0] sum_subtract;
@@ -34,9 +39,12 @@ module prml_eq_tap #(
         return value[15:0];
     endfunction
 
-    assign add_step      = gradient_negative ^ error_negative;
-    assign sum_add       = 17'(accumulator) + 17'(gradient_magnitude);
-    assign sum_subtract  = 17'(accumulator) - 17'(gradient_magnitude);
+    assign at_reset      = accumulator == RESET_VALUE;
+    assign below_reset   = accumulator < RESET_VALUE;
+    assign step          = leak ? 9'(!at_reset) : gradient_magnitude;
+    assign add_step      = leak ? below_reset : gradient_negative ^ error_negative;
+    assign sum_add       = 17'(accumulator) + 17'(step);
+    assign sum_subtract  = 17'(accumulator) - 17'(step);
     assign next_add      = saturate16(sum_add);
     assign next_subtract = saturate16(sum_subtract);
 
