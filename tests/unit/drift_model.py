@@ -14,7 +14,7 @@ def load_samples(path):
     return np.where(values > 127, values - 256, values)
 
 
-def variants(model, bias, free_pair, row_bits, rows):
+def variants(model, bias, free_pair, row_bits, rows, applied):
     class BiasedDetector(model.PhaseDetector):
         residue = 0.0
 
@@ -25,35 +25,21 @@ def variants(model, bias, free_pair, row_bits, rows):
             self.residue += bias
             step = int(np.floor(self.residue))
             self.residue -= step
+            applied[0] += 1
             return error + step
 
     class WatchedEqualizer(model.Equalizer):
         strobes = 0
 
+        def __init__(self, taps=11):
+            super().__init__(taps, common_pair=not free_pair)
+
         def step(self, x, lms_enable, lms_shift):
-            if free_pair:
-                result = self.free_step(x, lms_enable, lms_shift)
-            else:
-                result = super().step(x, lms_enable, lms_shift)
+            result = super().step(x, lms_enable, lms_shift)
             self.strobes += 1
             if self.strobes % row_bits == 0:
                 rows.append((self.strobes, self.coefficients))
             return result
-
-        def free_step(self, x, lms_enable, lms_shift):
-            # every tap on its own gradient, the pair included
-            line = self.line
-            line.pop()
-            line.insert(0, x)
-            total = sum((a >> 6) * value for a, value in zip(self.accumulator, line))
-            y = model.sat(model.rha(total, 8), 7)
-            index = sum(1 for t in self.THRESHOLDS if y >= t) - sum(1 for t in self.THRESHOLDS if y <= -t)
-            error = y - 14 * index
-            if lms_enable and error:
-                s = 1 if error > 0 else -1
-                for i in range(self.taps):
-                    self.accumulator[i] = model.sat(self.accumulator[i] - s * model.tz(line[i], lms_shift), 16)
-            return y, index, error
 
     return BiasedDetector, WatchedEqualizer
 
@@ -106,12 +92,22 @@ def main():
     if arguments.adc is None:
         parser.error("an ADC sample file is needed")
 
+    # The model must still build its units from these names, or the offset and the rows would
+    # be lost without a word.
+    for name in ("PhaseDetector", "Equalizer", "Model"):
+        if not hasattr(model, name):
+            print("ERROR the model has no %s" % name)
+            return 1
     rows = []
+    applied = [0]
     model.PhaseDetector, model.Equalizer = variants(model, arguments.bias, arguments.free_pair,
-                                                    arguments.row_bits, rows)
+                                                    arguments.row_bits, rows, applied)
     samples = load_samples(arguments.adc)
     registers = model.default_registers(TOP_RATE)
     result = model.Model(registers, kit="asap7", start_cycle=200).run(samples)
+    if not rows or (arguments.bias and not applied[0]):
+        print("ERROR the model ran without the watched equalizer or the biased detector")
+        return 1
 
     lock_changes = [(cycle, text) for cycle, text in result.events if text in ("lock", "lost")]
     print("INFO model %s, phase-detector offset %.3f LSB, %s" % (

@@ -366,7 +366,12 @@ module drift_tb #(
                  lock_drops, irq_status, status);
         $display("CHECK profile %s (%0d of %0d locked rows off the centre tap or beyond %.3f taps)",
                  profile_ok ? "PASS" : "FAIL", profile_failures, rows, cog_limit);
-        $display((length_ok && lock_ok && profile_ok) ? "PASS drift_tb" : "FAIL drift_tb");
+        // An if, not a ?: of two string literals, which Verilator prints as a number.
+        if (length_ok && lock_ok && profile_ok) begin
+            $display("PASS drift_tb");
+        end else begin
+            $display("FAIL drift_tb");
+        end
         $finish;
     end
 
