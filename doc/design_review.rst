@@ -10,7 +10,7 @@ could show with a failing case. The plan was then fixed. A second review of the
 revised plan found six more cases, DR-9 to DR-14, which are fixed in the same
 way. Three more faults, DR-15 to DR-17, came out of the reference model. The
 fixes of DR-15 and DR-16 change the timing recovery and have not yet had an
-independent review. DR-17 is open.
+independent review. DR-17 is fixed in part and stays open.
 
 Serious means that the block fails in normal use or in a case that the
 requirements name. Minor means that a limit or a margin is wrong but the
@@ -196,9 +196,8 @@ Second review
        with a phase-detector offset of +-0.1 LSB. With the common update the
        centre of gravity of the taps stays within 0.16 tap of the centre on
        locked rows, and without it the profile drifts past 0.25 tap after
-       1.4 to 2 million bits. Frame lock is still lost 2 to 6 times per run,
-       also with no offset, so the test fails on its lock check. That
-       weakness is open under DR-17.
+       1.4 to 2 million bits. Frame lock was lost 2 to 6 times per run until
+       the equalizer leak of DR-17, and the test now passes (run drift-2).
 
 Found in the reference model
 ============================
@@ -241,12 +240,18 @@ Found in the reference model
        gain steps together, 18 of 24 model runs have bit errors, and no
        register setting removes them.
      - serious
-     - Open. The likely fix is an LMS error against the levels of the
-       Viterbi detector's decisions, with the tap data delayed to match, and
-       a constraint that holds the equalizer's delay against the timing
-       loop. A trial in the model raised the margin to about 52 but still
-       left bit errors and lock losses, so it is not adopted.
-     - front_end_steps (fails on ASAP7, the known miss), the dc_asym_gain
-       cases (18 model bit errors on ASAP7, 2 on IHP) and the drift test. The
-       model figures are in Timing recovery and detector figures, section
-       Front-end steps.
+     - In part. Every sixteenth LMS strobe skips the update and steps each
+       accumulator by one toward its reset value, so the coefficients stay
+       within about 16 of the reset profile. The margin from lock to the
+       first step rises to 38 on ASAP7 and 42 on IHP, the model decodes the
+       four front-end cases without error, and the drift test holds lock.
+       Labels from the Viterbi decisions were measured and not adopted. They
+       raise the margin to 44 to 56, but the PR(1,2,2,2,1) shape leaves the
+       Mueller-Muller detector too little gain, and the timing slips. The
+       ASAP7 front_end_steps run still has one bit error within 400 cycles of
+       the first step, where the margin falls to about 13 while the front-end
+       loops settle. The model makes 2 bit errors in the same frame for 12
+       of 21 sequencer start times.
+     - front_end_steps (one bit error on ASAP7, the known miss) and
+       front_end_ramps on both kits, the dc_asym_gain and front_end_ramps
+       model cases, and the drift test, all in run drift-2.

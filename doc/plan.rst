@@ -261,22 +261,38 @@ The pair stays equal only because both accumulators reset to the same value.
 The update truncates toward zero to avoid the drift that a floored shift gives
 with sign-error LMS.
 
-The error sign and a flag for a nonzero error fan out to every tap. They are
-copied from the slicer register into one register per group of four taps,
-kept apart in synthesis, and each group queues them in strobe order, because
-strobes do not come in every cycle while the error latency is fixed in cycles.
+Every sixteenth strobe on which LMS runs is a leak strobe. It takes no LMS
+update, and every accumulator moves one step toward its reset value instead::
+
+    acc[i] = acc[i] + 1    if acc[i] < reset[i]
+             acc[i] - 1    if acc[i] > reset[i]
+
+The leak count advances on every strobe with ``lms_enable`` set, holds while
+it is clear and returns to 0 only at a core reset. The pair leaks together and
+stays equal.
+
+The error sign, a flag for a nonzero error and the leak flag fan out to every
+tap. They are copied from the slicer register into one register per group of
+four taps, kept apart in synthesis, and each group queues them in strobe
+order, because strobes do not come in every cycle while the error latency is
+fixed in cycles.
 The update of strobe ``k`` is applied at strobe ``k + 6`` with the tap data
 six places further down the line (delayed LMS). The reference model applies
 each update before the next strobe. The delay changes no figure measurably and
 adds no cycle to the timing loop.
 
-The slicer is a weak reference for LMS on this read channel. The samples of a
-2T run, whose PR level is 0, read about 10.6 LSB from zero and fall in the
-bins of +-14, and sign-error LMS fits the taps to these labels. In the
-reference model this halves the detector margin within the first frames of
-tracking, and a DC step then costs bits. An error against the Viterbi
-detector's decisions is the likely fix, and it is open (Design review,
-DR-17).
+The slicer stays the reference of LMS, and the leak bounds what it can do.
+The samples of a 2T run (PR level 0) read about 10.6 LSB from zero, and the
+slicer labels most of them +-14. Without the leak, sign-error LMS fits the
+taps to these labels, boosts the response at half the bit rate and halves the
+detector margin. Correct labels do not help on their own. With the Viterbi
+decisions as the reference, the output takes the PR(1,2,2,2,1) shape, whose
+flat pulse leaves the Mueller-Muller detector too little gain, and the
+sampling phase wanders and slips in the reference model. The leak keeps every
+coefficient within about 16 of the reset profile, where the AGC owns the gain
+and the timing loop owns the delay, and LMS only trims the response. An
+interval of 8 lost lock in the drift test, and 32 left bit errors in the
+front-end cases (run drift-2).
 
 Phase detector
 --------------
@@ -1159,4 +1175,5 @@ open and would each need an RTL change with its own reason: the IHP setup gap,
 which needs a further pipeline stage where the timing loop has no cycle left,
 and the equalizer's adaptation of design review DR-17. A later RTL change needs
 a reason from a report, a review or a failing test, which its commit message
-names.
+names. The equalizer leak of DR-17 is such a change, made for the failing
+ASAP7 front-end bench runs and the lock losses of the drift test.

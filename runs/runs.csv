@@ -53,3 +53,7 @@ asap7-backend-9,asap7,views,a2760f7,0.000,0.000,0.002,0,0,3922.4,28700,stages fr
 signoff-3-asap7,asap7,signoff,a2760f7,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: OPEN (DR-17 runs only); every figure equal to signoff-2
 signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
+drift-2-model,asap7,model,59f4931,,,,,,,,LMS leak every 16th strobe: front-end cases of both kits 0 bit errors (18 and 2 before); margin lock to first step 38 and 42 (24 before); drift samples hold lock at offsets 0 and +-0.1 (30 losses at 0 before)
+drift-2-asap7,asap7,bench,8d85f71,,,,,,,,RTL bench: front_end_ramps passes; front_end_steps one bit error (frame 14 beat 12); 11 of 12 runs; 894 bits per kcycle
+drift-2-sg13g2,sg13g2,bench,8d85f71,,,,,,,,RTL bench: 12 of 12 runs; 914 bits per kcycle
+drift-2-rtl,asap7,drift,d526841,,,,,,,,drift test passes: no lock loss over 5.27 million bits at +0.1 and -0.1; free pair fails its profile check as expected (46 and 44 of 52 rows)
