@@ -115,8 +115,18 @@ at +0.1::
    ROW   4000.0  yes     0   0.077    0.348  2.68     0     0    19   261    19     0   -11
    ROW   5000.0  yes     0  -0.077    0.002  2.70    -9     0    15   257    15     0     0
 
+The model script of the drift test, run on its own with the same samples, agrees. The common pair
+holds lock at +0.1 and -0.1 with no row off the profile, and the free pair has 45 and 46 of 53 rows
+off.
+
 The timing loop test still measures 18 cycles, and its model check of the equalizer output agrees
 in all 37,899 strobes. Generic synthesis of ``prml_eq`` grows from 9,221 to 9,536 cells.
+
+Coverage on the IHP level passes. The mutant draw of the IHP level now catches 25 of 30 (bar 26,
+26 before) and 16 of 20 in control logic (bar 14). The new survivor is bit 2 of the slicer error
+stuck at 1 (``rtl/prml_slicer.sv:53``). It biases the LMS error, but the leak keeps the taps close
+enough to reset that no bench run loses a bit. In control logic a reset value of a queue read
+pointer in ``prml_eq`` replaced one of a write pointer among the survivors.
 
 Longer runs
 -----------
@@ -165,5 +175,7 @@ Open
   gain on the PR(1,2,2,2,1) shape, which is outside the equalizer.
 * The pending row of front_end_ramps on the ASAP7 bench check must be removed from
   ``signoff/pending``, and its gatesim rows checked. The rows of front_end_steps stay.
-* Not run: gate-level simulation, coverage and mutants on either kit, the whole sign-off, and the
-  drift test's ``MODEL=1`` path through ``run_drift.sh`` (the model script was run on its own).
+* The IHP mutant bar is missed by one. The slicer error survivor needs a bench check that sees the
+  LMS error, which the top-level testbench does not have.
+* Not run: gate-level simulation on either kit, coverage and mutants on ASAP7, the whole sign-off,
+  and ``MODEL=1 tests/unit/run_drift.sh`` as one command.

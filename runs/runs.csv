@@ -55,5 +55,5 @@ signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,wh
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
 drift-2-model,asap7,model,59f4931,,,,,,,,LMS leak every 16th strobe: front-end cases of both kits 0 bit errors (18 and 2 before); margin lock to first step 38 and 42 (24 before); drift samples hold lock at offsets 0 and +-0.1 (30 losses at 0 before)
 drift-2-asap7,asap7,bench,8d85f71,,,,,,,,RTL bench: front_end_ramps passes; front_end_steps one bit error (frame 14 beat 12); 11 of 12 runs; 894 bits per kcycle
-drift-2-sg13g2,sg13g2,bench,8d85f71,,,,,,,,RTL bench: 12 of 12 runs; 914 bits per kcycle
+drift-2-sg13g2,sg13g2,bench,8d85f71,,,,,,,,RTL bench: 12 of 12 runs; 914 bits per kcycle; coverage passes; mutants 25 of 30 (bar 26; slicer error bit 2 stuck at 1 survives) and 16 of 20 control
 drift-2-rtl,asap7,drift,d526841,,,,,,,,drift test passes: no lock loss over 5.27 million bits at +0.1 and -0.1; free pair fails its profile check as expected (46 and 44 of 52 rows)
