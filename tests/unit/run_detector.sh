@@ -58,4 +58,9 @@ if compile interp_tb rtl/prml_interp.sv; then
   run FAIL interp_tb +bad_input=8
 fi
 
+if compile dc_remove_tb rtl/prml_dc_remove.sv; then
+  run PASS dc_remove_tb
+  run FAIL dc_remove_tb +bad_input=1
+fi
+
 exit $status
