@@ -63,4 +63,9 @@ if compile dc_remove_tb rtl/prml_dc_remove.sv; then
   run FAIL dc_remove_tb +bad_input=1
 fi
 
+if compile agc_tb rtl/prml_agc.sv; then
+  run PASS agc_tb
+  run FAIL agc_tb +bad_input=1
+fi
+
 exit $status
