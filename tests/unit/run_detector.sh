@@ -68,4 +68,9 @@ if compile agc_tb rtl/prml_agc.sv; then
   run FAIL agc_tb +bad_input=1
 fi
 
+if compile nco_tb rtl/prml_nco.sv; then
+  run PASS nco_tb
+  run FAIL nco_tb +bad_input=1
+fi
+
 exit $status
