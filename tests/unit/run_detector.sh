@@ -48,6 +48,11 @@ if compile frame_sync_tb rtl/prml_frame_sync.sv; then
   run FAIL frame_sync_tb +bad_input=1
 fi
 
+if compile frame_window_tb rtl/prml_frame_sync.sv; then
+  run PASS frame_window_tb
+  run FAIL frame_window_tb +bad_input=1
+fi
+
 if compile stream_tb rtl/prml_stream_out.sv; then
   run PASS stream_tb
   run FAIL stream_tb +bad_input=0
