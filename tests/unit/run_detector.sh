@@ -78,4 +78,9 @@ if compile nco_tb rtl/prml_nco.sv; then
   run FAIL nco_tb +bad_input=1
 fi
 
+if compile eq_tb rtl/prml_eq.sv rtl/prml_eq_tap.sv rtl/prml_slicer.sv; then
+  run PASS eq_tb
+  run FAIL eq_tb +bad_input=256
+fi
+
 exit $status

@@ -1,0 +1,204 @@
+module eq_tb;
+
+  localparam int TAPS = 11;
+  localparam int CENTRE = (TAPS - 1) / 2;
+  localparam int DELAY = 6;                // strobes from an output to its LMS update
+  localparam int CYCLES = 6000;
+
+  logic              clk = 1'b0;
+  logic              rst = 1'b1;
+  logic signed [7:0] sample_in = '0;
+  logic              valid_in = 1'b0;
+  logic        [3:0] lms_shift = 4'd4;
+  logic signed [6:0] y;
+  logic              y_valid;
+  logic signed [6:0] decision_y;
+  logic signed [6:0] decision_level;
+  logic              decision_nrz;
+  logic              decision_valid;
+
+  prml_eq #(
+    .EQ_TAPS(TAPS)
+  ) dut (
+    .clk           (clk),
+    .rst           (rst),
+    .test_enable   (1'b0),
+    .sample_in     (sample_in),
+    .valid_in      (valid_in),
+    .lms_enable    (1'b1),
+    .lms_shift     (lms_shift),
+    .y             (y),
+    .y_valid       (y_valid),
+    .decision_y    (decision_y),
+    .decision_level(decision_level),
+    .decision_nrz  (decision_nrz),
+    .decision_valid(decision_valid)
+  );
+
+  always #5 clk = !clk;
+
+  int bad_input;                           // bits inverted in the reference sum
+
+  function automatic int saturate(input int value, input int bits);
+    int high;
+
+    high = (1 << (bits - 1)) - 1;
+    return (value > high) ? high : (value < -high - 1) ? -high - 1 : value;
+  endfunction
+
+  function automatic int sign(input int value);
+    return (value > 0) ? 1 : (value < 0) ? -1 : 0;
+  endfunction
+
+  function automatic int rha(input int value, input int shift);
+    int magnitude;
+
+    magnitude = ((value < 0 ? -value : value) + (1 << (shift - 1))) >> shift;
+    return (value < 0) ? -magnitude : magnitude;
+  endfunction
+
+  function automatic int tz(input int value, input int shift);
+    return sign(value) * ((value < 0 ? -value : value) >> shift);
+  endfunction
+
+  // REFERENCE
+  // The reference steps once per strobe. The output of strobe s uses the
+  // updates of strobes up to s - 7, and the update of strobe k is applied with
+  // the data that formed it and with LMS_SHIFT as held at strobe k + 5, where
+  // its step is registered.
+  int data [$];                            // every strobe sample, oldest first
+  int accumulator [TAPS];
+  int error_of [$];                        // error of every strobe
+  int shift_of [$];                        // LMS_SHIFT at every strobe
+  int expected [$];
+
+  function automatic int sample_at(input int strobe);
+    return (strobe < 0) ? 0 : data[strobe];
+  endfunction
+
+  task automatic strobe_model(input int sample, input int shift);
+    int strobe;
+    int sum;
+    int output_model;
+    int index;
+    int update;
+    int pair;
+
+    strobe = data.size();
+    data.push_back(sample);
+    shift_of.push_back(shift);
+
+    // output
+    sum = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      sum += (accumulator[(i == CENTRE + 1) ? CENTRE - 1 : i] >>> 6) * sample_at(strobe - i);
+    end
+    output_model = saturate(rha(sum ^ bad_input, 8), 7);
+    expected.push_back(output_model);
+    index = 0;
+    for (int threshold = 7; threshold < 63; threshold += 14) begin
+      if (output_model >= threshold) index++;
+      if (output_model <= -threshold) index--;
+    end
+    error_of.push_back(output_model - 14 * index);
+
+    // update of strobe - DELAY, after this output
+    update = strobe - DELAY;
+    if (update >= 0 && error_of[update] != 0) begin
+      for (int i = 0; i < TAPS; i++) begin
+        if (i == CENTRE - 1) begin
+          pair = sample_at(update - (CENTRE - 1)) + sample_at(update - (CENTRE + 1));
+          accumulator[i] = saturate(accumulator[i] - sign(error_of[update]) * tz(pair, shift_of[update + 5] + 1), 16);
+        end else if (i != CENTRE + 1) begin
+          accumulator[i] = saturate(accumulator[i] - sign(error_of[update]) * tz(sample_at(update - i), shift_of[update + 5]), 16);
+        end
+      end
+    end
+  endtask
+
+  // COUNTERS
+  int compared;
+  int errors;
+  int saturated;
+  int updates;
+
+  // CHECK
+  always @(posedge clk) begin
+    if (!rst && y_valid) begin
+      if (expected.size() == 0) begin
+        $display("eq_tb: output %0d with no strobe", y);
+        errors++;
+      end else begin
+        if (y !== 7'(expected[0])) begin
+          if (errors < 10) begin
+            $display("eq_tb: output %0d is %0d, the formula gives %0d", compared, y, expected[0]);
+          end
+          errors++;
+        end
+        if (expected[0] == 63 || expected[0] == -64) saturated++;
+        void'(expected.pop_front());
+        compared++;
+      end
+    end
+  end
+
+  // MAIN
+  // Samples are driven 1 ns after a rising edge and taken by the reference
+  // as the strobe is driven. LMS_SHIFT changes between segments, so that
+  // some steps are registered with one shift and applied after another.
+  int segment_left;
+  int density;
+  int amplitude;
+
+  initial begin
+    if (!$value$plusargs("bad_input=%d", bad_input)) bad_input = 0;
+    foreach (accumulator[i]) begin
+      accumulator[i] = (i == CENTRE) ? 256 << 6 : 0;
+    end
+    compared = 0;
+    errors = 0;
+    saturated = 0;
+    repeat (4) @(posedge clk);
+    #1 rst = 1'b0;
+
+    segment_left = 0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (segment_left == 0) begin
+        segment_left = $urandom_range(400, 50);
+        density = $urandom_range(4, 1);
+        amplitude = $urandom_range(127, 16);
+        lms_shift = 4'($urandom_range(8));
+      end
+      segment_left--;
+      valid_in = ($urandom_range(3) < density);
+      sample_in = 8'($urandom_range(2 * amplitude) - amplitude);
+      if (valid_in) strobe_model(sample_in, lms_shift);
+      @(posedge clk);
+      #1;
+    end
+    valid_in = 1'b0;
+    repeat (8) @(posedge clk);
+
+    updates = 0;
+    for (int k = 0; k + DELAY < data.size(); k++) begin
+      if (error_of[k] != 0) updates++;
+    end
+    if (expected.size() != 0) begin
+      $display("eq_tb: %0d strobes without an output", expected.size());
+      errors++;
+    end
+    if (saturated == 0) begin
+      $display("eq_tb: no saturated output");
+      errors++;
+    end
+    $display("eq_tb: %0d strobes, %0d updates, %0d saturated outputs", data.size(), updates, saturated);
+    $display("eq_tb: %0d outputs compared, %0d errors", compared, errors);
+    if (errors == 0 && compared == data.size()) begin
+      $display("PASS eq_tb");
+    end else begin
+      $display("FAIL eq_tb");
+    end
+    $finish;
+  end
+
+endmodule
