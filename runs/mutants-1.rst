@@ -191,3 +191,119 @@ tests rely on:
 - Resets, new subsection Datapath after a core reset: what LONGEST shows in
   idle after a core reset, the strobe and fraction at NCO_FREQ 0xFFFFFF, and
   the schedule of the asymmetry loop from R4.
+
+Survivors of the rebalanced RTL
+-------------------------------
+
+The release draw of the IHP level on the rebalanced RTL (last RTL change
+531d783) catches 28 of 30 mutants over all modules and 17 of 20 in control
+logic. Five survive:
+
+==========  ===================================================================
+mutant      change
+==========  ===================================================================
+28 (all)    ``level3[1][4]`` stuck at 0 in ``low_sum`` of the DC output adder
+26 (all)    ``decision_valid`` of the add-compare-select reset to 1
+98          ``u_nco.phase[1]`` inverted
+101         bit 2 of ``gen_group[2].write_pointer`` held at 1 outside reset
+102         ``nrz_last`` loaded on every opened edge of the state clock
+==========  ===================================================================
+
+Mutants 26, 98, 101 and 102 are the earlier 27, 97, 100 and 101 under new
+numbers. Mutant 28 is new and comes from the carry-select split of the DC
+output adder. It moves the carry out of the lowest block only, and only
+where that carry depends on bit 4 of the second row. We counted the pairs of
+coefficient and centred sample with a bit-level copy of the stage in Python:
+61 of the 65,536 pairs change the output, by one LSB. Sixteen of them have a
+sample of +-1 and a coefficient from -11 to -4, or a sample of +-2 and a
+coefficient of -1, where ``asym_coef * e * e`` is a few LSB and its floor by
+2^12 is -1. The bench never drives any of the 61.
+
+Unit tests
+~~~~~~~~~~
+
+Each unit is now compared in every cycle with a reference built from the
+plan (sections DC and asymmetry removal, AGC, NCO, Equalizer and slicer, and
+Frame sync), with ``!==`` so that an unknown output fails. Each runs from
+``tests/unit/run_detector.sh`` once as PASS and once with a bad input that
+must FAIL.
+
+==================  ==========  ================================================  =========
+testbench           bad input   stimulus                                          run time
+==================  ==========  ================================================  =========
+dc_remove_tb        1           every coefficient against samples -8 to 8, then   7 s
+                                25,000 cycles in all with random settings, loops
+                                running and estimates written at segment starts
+agc_tb              1           25,000 cycles, random targets and shifts, gain    5 s
+                                at both limits
+nco_tb              1           15,000 cycles at the four rate settings of the    5 s
+                                plan and random ones, steps clamped both ways
+frame_window_tb     1           300 sync hits, each followed by a disable on a    1 s
+                                cycle without a bit, ``nrz_bit`` random there
+eq_tb               256         6,000 cycles, strobe density 1/4 to 1, random     5 s
+                                LMS_SHIFT per segment
+==================  ==========  ================================================  =========
+
+The bad input inverts bits of a reference value (the coefficient, the gain,
+the NCO step, the channel bits and the FIR sum, in that order).
+
+The DC and asymmetry estimates are written into the DUT and the reference at
+the start of some segments, since the asymmetry loop moves the coefficient by
+one per 256 cycles at most. The loops then run from there and are compared
+as well, through ``dc_estimate``. The equalizer reference steps once per
+strobe and applies the update of strobe k at strobe k + 6 with the data that
+formed it, which is what the RTL does at every strobe density.
+
+Each mutant was applied by hand to a scratch copy of the RTL, never to
+``rtl/``:
+
+==========  ================  ===========================================================
+mutant      testbench         result on the mutant
+==========  ================  ===========================================================
+28          dc_remove_tb      20 outputs one LSB off, 16 of them in the sweep
+26          viterbi_tb        20,001 outputs for 20,000 samples, latency errors (the
+                              existing test)
+98          nco_tb            phase off in every cycle from the first
+101         eq_tb             2,410 of 3,718 outputs differ
+102         frame_window_tb   225 frame bits differ
+==========  ================  ===========================================================
+
+::
+
+    dc_remove_tb: cycle 2116: output -1, the formula gives 0
+    nco_tb: cycle 0: phase 10664054 strobe 0 fraction 0, the formula gives 10664050 0 0
+    eq_tb: output 120 is -15, the formula gives -14
+    frame_window_tb: cycle 125: frame_bit 0, the reference gives 1
+
+The RTL passes every test. For comparison, a mutation of the same kind in the
+AGC output adder (bit 4 of the second row in ``low_sum``, not a drawn mutant)
+gives 2,284 errors in agc_tb.
+
+What a port can show
+~~~~~~~~~~~~~~~~~~~~
+
+- 28 changes ``sample_out`` of the DC removal by one LSB and can reach the
+  chip ports in principle. A top-level test would need one of the 61 pairs,
+  for example a coefficient from -11 to -4 with centred samples of +-1, and a
+  port on which one LSB at the front end shows. We did not add one.
+- 26 and 98 remain as described above for 27 and 97. The NCO phase port is
+  not used at the top, so only the fractions carry mutant 98 there.
+- 101 changes the equalizer output, but the taps are not visible at the chip
+  ports, and every run that adapts still decodes without error.
+- 102 is equivalent at the top in functional mode, because ``nrz_bit`` from
+  the survivor memory changes only with ``nrz_valid``. We reran the frame
+  sync proof of the section Equivalent mutants on the current RTL. The prove
+  task passes in 2 s and the scan task still finds its counterexample at step
+  15. frame_window_tb catches the mutant only because ``nrz_bit`` is free
+  there.
+
+Unchecked
+~~~~~~~~~
+
+- The mutant check itself was not rerun. The unit tests are not benches of
+  the top, so they do not count in it, and the release figures stay at 28 of
+  30 and 17 of 20.
+- The hand-applied mutants were simulated with Icarus Verilog only, not with
+  the Verilator build of the check.
+- eq_tb holds ``lms_enable`` high, so the update flag is checked only
+  through nonzero errors.
