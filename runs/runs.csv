@@ -77,3 +77,5 @@ sg13g2-place-21,sg13g2,4_place,94e2f11+y_copy (not committed),-0.09,-0.10,0.07,,
 asap7-place-17,asap7,4_place,94e2f11+y_copy (not committed),0.042,0.00,0.010,,,3814,26656,stage-budget-1 trial
 sg13g2-place-22,sg13g2,4_place,531d783,-0.07,-0.08,0.07,,,531287,36321,stage-budget-1 step 6: merged register copies removed; same logic as step 5; worst NCO wrap -0.069 ns
 asap7-place-18,asap7,4_place,531d783,0.044,0.00,0.011,,,3857,27012,stage-budget-1 step 6
+flow-val-1-asap7,asap7,6_eco,792afc6,0.016,0.000,0.011,,0,3947.2,28943,make signoff with the new flow on the freeze RTL: ECO repaired hold 2 ps to 11 ps with 2 cells and 6 nets; detailed route converged (0 violations) in about 45 min; stopped before finish (runs/flow-val-1.rst)
+flow-val-1-sg13g2,sg13g2,6_eco,792afc6,-1.398,,0.056,,0,559105.5,38370,make signoff with the new flow on the freeze RTL: allowance 0.11 gives die 1315.44 x 657.72 um and 59.8% placed (own check passes); feed-point check fails as it must on the smaller grid; extracted setup -1.398 ns; stopped in sign-off (runs/flow-val-1.rst)
