@@ -88,7 +88,9 @@ if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
   set_case_analysis 0 [get_ports test_mode]
   if {$repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $setup_margin
+    # Sizing and pin swaps only: rebuffering needs a tree from the global routes, which the incremental router
+    # cannot give for a net that is already routed (RSZ-0074 stopped the IHP ECO of the release run).
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
     remove_rebuffer_chains
     unset_case_analysis [get_ports scan_en]
   }
