@@ -36,6 +36,12 @@ reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY);
 # CROSSINGS
 # Names are those of the final netlist, where synthesis names a held word after the net that it drives.
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode routes rst_core_n straight to the core reset, and the tester holds it high through every shift and capture cycle and releases it only between patterns, so it is a static input of the shift clock there; with scan_en free in shift mode its paths to the synchronous resets are visible"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync.clear_stage[*]_reg"]
