@@ -10,22 +10,20 @@ along the north edge. There are no macros or memories, and all storage
 elements are flip-flops.
 
 Neither level is signed off. Both sign-off verdicts are SIGNOFF OPEN, and the
-items that matter in a chip are listed under `Open items`_. Each figure names
-the run it comes from. IHP figures are from run signoff-3. ASAP7 figures are
-from signoff-2, which signoff-3 repeated in every figure, and the ASAP7 views
-are those of signoff-3. We keep the figures in tables so that they can be
-replaced from the release run.
+items that matter in a chip are listed under `Open items`_. All figures and
+views are from the release run signoff-4, on the RTL with the rebalanced timing
+loop (commit 531d783), unless a figure names another run.
 
 ================================ ==================== =====================
-figure (signoff-3)               ASAP7                IHP SG13G2
+figure (signoff-4)               ASAP7                IHP SG13G2
 ================================ ==================== =====================
 die                              118.26 x 59.13 um    1,360.80 x 680.40 um
 core                             116.10 x 56.97 um    1,353.12 x 672.84 um
 ``clk_core`` period              941 ps (1.0625 GHz)  5.714 ns (175 MHz)
 ``clk_fabric`` period            2.5 ns (400 MHz)     20 ns (50 MHz)
-cells after routing              28,700               38,443
-flip-flops                       2,983                2,983
-power at the workload, typical   13.5 mW              58.6 mW
+cells after routing              28,104               38,296
+flip-flops                       3,379                3,379
+power at the workload, typical   14.1 mW              66.2 mW
 ================================ ==================== =====================
 
 Views
@@ -33,21 +31,25 @@ Views
 
 ``make views KIT=asap7`` (or ``KIT=sg13g2``) writes the hand-off views of one
 kit to ``build/KIT/views/`` from the final database, and first redoes any
-stage whose inputs have changed. ``make signoff`` builds both kits from the
-RTL to the views, runs the project's checks on the final databases and then a
-whole ``signoff run`` of each level.
+stage whose inputs have changed. It ends with a read-back check, described
+below. ``make signoff`` builds both kits from the RTL to the views, runs the
+project's checks on the final databases and then a whole ``signoff run`` of
+each level.
 
 ========================================== ====================================================
 file                                       contents
 ========================================== ====================================================
 ``prml_channel.gds``                       layout with fill, as signed off
-``prml_channel.lef``                       abstract with the signal pins, the supply straps as
-                                           pins, and all layers obstructed over the outline
+``prml_channel.lef``                       abstract with the signal pins, supply pins on every
+                                           grid layer above the signal layers, and the signal
+                                           layers obstructed over the outline
 ``prml_channel.v``                         netlist without fill, tap, end-cap and decap cells
 ``prml_channel_pg.v``                      netlist with supply connections and all cells
-``prml_channel_slow.lib``, ``_fast.lib``   timing model of the functional mode, one per corner
+``prml_channel_slow.lib``, ``_fast.lib``   timing and power model of the functional mode, with
+                                           supply pins, one per corner
 ``prml_channel_slow.spef``, ``_fast.spef`` extracted parasitics, one per corner
-``prml_channel.sdc``                       functional constraints as read on the final database
+``prml_channel_func.sdc``                  functional constraints as read on the final database
+``prml_channel_shift.sdc``                 scan shift constraints as read on the final database
 ========================================== ====================================================
 
 ============ ========================= ==========================
@@ -63,8 +65,22 @@ would get the slow clock-to-output. The constraints used for them leave out
 ``set_driving_cell``, so no arc contains our port driver, and the drivers of
 the SoC are timed against the models as they are. The models cover the
 functional mode only. Scan shift is timed on the netlist and SPEF with
-``constraints/asap7_shift.sdc`` or ``constraints/sg13g2_shift.sdc``. No
-typical-corner views are written.
+``prml_channel_shift.sdc``. No typical-corner views are written.
+
+Each model has the supply pins VDD and VSS with a voltage map, leakage, and
+the internal power of the clock pins from ``report_power`` at its own corner.
+That power uses the default activity of OpenSTA, not the workload, so it is a
+bound for planning the SoC grid and not an estimate of use. The models give
+69.8 mW (slow) and 119.9 mW (fast) on ASAP7, and 77.4 mW and 121.6 mW on IHP,
+against the workload figures in the table above.
+
+The read-back check links the LEF and both models into a test top, counts the
+timing arcs of every port, looks for an access point on every signal pin and
+reads the power of each model back. KLayout then compares the pins, labels
+and grid shapes of the GDS with the LEF. In signoff-4 it passed on both kits.
+All 164 signal pins link and have an access point, and the GDS grid matches
+the LEF supply pins shape for shape. The ports without arcs are ``hresp``,
+``htrans[0]``, ``hwdata[31:24]``, ``scan_en`` and ``test_mode``.
 
 ASAP7 has one set of extraction rules, so both SPEF files hold the same
 values. The IHP files are extracted with the kit's OpenRCX rules and scaled
@@ -78,7 +94,7 @@ Pins
 Pins are placed by a script from the port table in PRML read channel: the
 plan (Pins). Positions are measured from
 the south end of the west and east edges and from the west end of the north
-and south edges, from the LEF of the views of signoff-3.
+and south edges, from the LEF of the views of signoff-4.
 
 ====== ================================================ ==== ====================== ============================
 edge   ports                                            pins ASAP7                  IHP SG13G2
@@ -91,10 +107,13 @@ north  ``scan_en``, ``test_mode``, ``scan_in``,         18   M5, 92.27 to 113.48
 south  ``sts_*``, ``irq``                               5    M5, 59.15 to 59.53 um  Metal2, 680.82 to 684.18 um
 ====== ================================================ ==== ====================== ============================
 
-The LEF obstructs all layers over the whole outline, up to M9 on ASAP7 and up
-to TopMetal1 on IHP. Signals inside are routed from M2 to M7 and from Metal2 to
-Metal5. The top level may route over the block only on Pad (ASAP7) and
-TopMetal2 (IHP).
+The LEF obstructs the signal layers over the whole outline, M1 to M7 on ASAP7
+and Metal1 to Metal5 on IHP. Signals inside are routed from M2 to M7 and from
+Metal2 to Metal5. Above these layers the LEF holds only the supply pins, on M8
+and M9 (ASAP7) and TopMetal1 (IHP), and leaves the space between them open.
+The top level may still route over the block only on Pad (ASAP7) and
+TopMetal2 (IHP), so its router must be kept off M8, M9 and TopMetal1 over the
+outline by a blockage of its own.
 
 Clocks
 ======
@@ -111,20 +130,20 @@ between them.
 ===================================== ================ ================ ===================== =====================
 figure                                ASAP7 slow       ASAP7 fast       IHP slow              IHP fast
 ===================================== ================ ================ ===================== =====================
-``clk_core`` insertion, min/mean/max  314 / 329 / 339  185 / 200 / 208  1.517 / 1.682 / 1.915 0.661 / 0.735 / 0.831
-``clk_core`` skew                     25               23               0.397                 0.170
-``clk_core`` mean arrival, budgets    322.9            196.9            1.682                 0.735
-``clk_fabric`` mean arrival, budgets  107.0            65.5             0.680                 0.298
-Liberty ``clk_core`` tree, min/max    275 / 313        167 / 197        1.281 / 1.683         0.590 / 0.761
-Liberty ``clk_fabric`` tree, min/max  87 / 98          55 / 64          0.574 / 0.607         0.258 / 0.282
+``clk_core`` insertion, min/mean/max  224 / 260 / 282  134 / 158 / 170  1.485 / 1.635 / 1.755 0.642 / 0.717 / 0.764
+``clk_core`` skew                     58               36               0.270                 0.122
+``clk_core`` mean arrival, budgets    254.4            155.1            1.635                 0.717
+``clk_fabric`` mean arrival, budgets  107.0            65.3             0.689                 0.297
+Liberty ``clk_core`` tree, min/max    187 / 256        118 / 160        1.257 / 1.528         0.574 / 0.696
+Liberty ``clk_fabric`` tree, min/max  88 / 97          55 / 63          0.572 / 0.596         0.255 / 0.274
 ===================================== ================ ================ ===================== =====================
 
 ASAP7 figures are in ps and IHP figures in ns. Insertion and skew come from
-``make clock-report`` on the final database of signoff-3 (ASAP7 equal to
-signoff-2), against caps of 350 ps and 80 ps on ASAP7 and 2.7 ns and 0.6 ns
-on IHP. That report is nominal (OCV derates off) and includes the port driver
-of the kit on the clock pin. The mean arrivals are the reference that the SDC helper
-of sign-off measured for the port budgets in signoff-3. The Liberty rows are the
+``make clock-report`` on the final database, against caps of 350 ps and 80 ps
+on ASAP7 and 2.7 ns and 0.6 ns on IHP. That report is nominal (OCV derates
+off) and includes the port driver of the kit on the clock pin. The mean
+arrivals are the reference that the SDC helper of sign-off measured for the
+port budgets. The Liberty rows are the
 rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views,
 which count from an ideal edge at the pin, and these are the figures a
 SoC tree should balance to.
@@ -147,9 +166,9 @@ the Liberty, which count from the pin. The path from the pins to the port
 register is padded so that it holds while the data change at the clock edge.
 The ADC register must therefore be clocked from the point that drives our
 ``clk_core`` pin and must not be balanced to our registers. A tree that
-treated it as an ordinary sink would delay it by about our mean arrival (323
-ps at the slow ASAP7 corner) and leave about 50 ps of the 376 ps for the
-clock-to-output of the ADC and the wires (0.61 ns of 2.29 ns on IHP). The
+treated it as an ordinary sink would delay it by about our mean arrival (254
+ps at the slow ASAP7 corner) and leave about 120 ps of the 376 ps for the
+clock-to-output of the ADC and the wires (0.65 ns of 2.29 ns on IHP). The
 plan caps our insertion delay at 350 ps and 2.7 ns for this handoff, because
 both the hold pad and the setup it costs grow with the tree.
 
@@ -160,8 +179,8 @@ The other budgets count from the mean clock arrival at our registers (table
 above), because their partners sit on the SoC's balanced trees. The SoC must
 clock the stream, status and AHB-Lite partners at that mean arrival, within
 the uncertainty that sign-off assumed (28 ps setup and 8 ps hold on ASAP7,
-170 ps and 50 ps on IHP). Our port registers lie within 14 ps (ASAP7) and
-41 ps (IHP) of the mean at the slow corner (signoff-3).
+170 ps and 50 ps on IHP). Our port registers lie within 13 ps (ASAP7) and
+70 ps (IHP) of the mean at the slow corner.
 
 The budget is the external delay the SoC may use, from the locked limits and
 the SDC. The minimum side of each budget is 0. Inputs are driven by
@@ -172,48 +191,48 @@ or the latest clock-to-output, and the fast column the hold or the earliest
 clock-to-output. The slack is sign-off's worst endpoint slack on a path
 from or to the group, setup at the slow and hold at the fast corner.
 
-ASAP7, in ps, views and sign-off of signoff-3:
+ASAP7, in ps, views and sign-off of signoff-4:
 
 ============================ ========== ======= ========= =============== =============== ==============
 ports                        clock      counted budget    slow, setup or  fast, hold or   slack, setup /
                                         from              clock-to-output clock-to-output hold
 ============================ ========== ======= ========= =============== =============== ==============
-``adc_data[7:0]``            clk_core   pin     in 376    408             -86             100.0 / 44.6
-``m_axis_tready``            clk_core   mean    in 470    65              141             19.9 / 14.4
-``m_axis_t*`` outputs        clk_core   mean    out 470   472             247             256.4 / 44.5
-``sts_*``                    clk_core   mean    out 470   476             250             257.5 / 47.5
-``hresetn``, AHB-Lite inputs clk_fabric mean    in 1,375  590             32              363.7 / 11.6
-``hrdata``, ``hreadyout``    clk_fabric mean    out 1,375 277             112             899.8 / 39.5
-``irq``                      clk_fabric mean    out 1,375 242             135             935.9 / 64.0
+``adc_data[7:0]``            clk_core   pin     in 376    317             -62             201.7 / 26.6
+``m_axis_tready``            clk_core   mean    in 470    138             90              24.3 / 27.2
+``m_axis_t*`` outputs        clk_core   mean    out 470   390             209             272.0 / 47.5
+``sts_*``                    clk_core   mean    out 470   396             208             259.8 / 48.6
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 1,375  587             28              366.0 / 15.1
+``hrdata``, ``hreadyout``    clk_fabric mean    out 1,375 243             114             939.1 / 41.7
+``irq``                      clk_fabric mean    out 1,375 244             135             933.4 / 63.9
 ============================ ========== ======= ========= =============== =============== ==============
 
-IHP SG13G2, in ns, views and sign-off of signoff-3:
+IHP SG13G2, in ns, views and sign-off of signoff-4:
 
 ============================ ========== ======= ======== =============== =============== =================
 ports                        clock      counted budget   slow, setup or  fast, hold or   slack, setup /
                                         from             clock-to-output clock-to-output hold
 ============================ ========== ======= ======== =============== =============== =================
-``adc_data[7:0]``            clk_core   pin     in 2.29  1.87            -0.57           see below / 0.365
-``m_axis_tready``            clk_core   mean    in 2.86  0.77            0.37            0.168 / 0.173
-``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.04            0.86            1.964 / 0.138
-``sts_*``                    clk_core   mean    out 2.86 2.13            0.86            1.759 / 0.176
-``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    5.50            0.04            2.356 / 0.150
-``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.38            0.46            7.932 / 0.140
-``irq``                      clk_fabric mean    out 11   1.56            0.60            7.803 / 0.264
+``adc_data[7:0]``            clk_core   pin     in 2.29  2.32            -0.78           0.884 / 0.566
+``m_axis_tready``            clk_core   mean    in 2.86  0.76            0.36            0.212 / 0.170
+``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.16            0.86            1.819 / 0.148
+``sts_*``                    clk_core   mean    out 2.86 2.17            0.85            1.761 / 0.190
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    5.28            0.03            2.596 / 0.158
+``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.35            0.45            7.955 / 0.133
+``irq``                      clk_fabric mean    out 11   1.53            0.59            7.806 / 0.270
 ============================ ========== ======= ======== =============== =============== =================
 
-At the IHP ADC registers the synchronous reset path (0.947 ns) is worse than
-the path from the pins, so sign-off lists no port figure there. The Liberty
-setup leaves 1.38 ns of the 5.714 ns period.
+On IHP the Liberty setup of ``adc_data`` leaves 0.93 ns of the 5.714 ns
+period after the budget and the setup uncertainty.
 
-The thinnest port margins are on ASAP7, where ``m_axis_tready`` has 19.9 ps
-of setup and the AHB-Lite inputs 11.6 ps of hold. ``hresp`` is tied low and
-has no arc.
+The thinnest port margins are on ASAP7, where ``m_axis_tready`` has 24.3 ps
+of setup and the AHB-Lite inputs 15.1 ps of hold. ``hresp`` is tied low, and
+``htrans[0]`` and ``hwdata[31:24]`` reach no register, so these ports have no
+arc.
 
 ``rst_core_n`` has no budget. It reaches only the two asynchronous-clear flops
 of the reset synchronizer and is bounded by a maximum delay of one core period
 (941 ps or 5.714 ns) to them. The Liberty shows that bound as a setup arc
-against ``clk_core`` (-265 ps and -0.85 ns at the slow corner), which the top
+against ``clk_core`` (-159 ps and -0.91 ns at the slow corner), which the top
 should not use. The top should constrain ``rst_core_n`` as an asynchronous
 input.
 
@@ -364,11 +383,12 @@ SNAPSHOT.
 Power
 =====
 
-The block has one supply pair, VDD and VSS, and its supply pins are the top
-straps of its grid. The SoC grid lands on those straps at the feed points that
-sign-off uses as ideal sources (``signoff/prml_asap7.power.toml`` and
-``signoff/prml_sg13g2.power.toml``). The SoC's drop up to the feed points is
-the SoC's share, and our limit counts from them.
+The block has one supply pair, VDD and VSS, and its supply pins are the
+straps of its grid above the signal layers. The SoC grid lands on the top
+straps at the feed points that sign-off uses as ideal sources
+(``signoff/prml_asap7.power.toml`` and ``signoff/prml_sg13g2.power.toml``).
+The SoC's drop up to the feed points is the SoC's share, and our limit counts
+from them.
 
 =================================== ================================ =================================
 figure                              ASAP7                            IHP SG13G2
@@ -376,21 +396,25 @@ figure                              ASAP7                            IHP SG13G2
 supply                              0.7 V                            1.2 V
 rails                               M1 and M2, 0.54 um pitch         Metal1, 7.56 um pitch
 straps that are the supply pins     M9, 1.6 um, four pairs at        TopMetal1, 2.2 um, 23 per net at
-                                    28.8 um pitch, full core height  60.48 um pitch, full core height
-other straps                        M8, 0.288 um, every 21.6 um      Metal5, 1.8 um, every 60.48 um
+                                    28.8 um pitch, full core height, 60.48 um pitch, full core height
+                                    and M8, 0.288 um, every 21.6 um,
+                                    with the via pads under M9
+other straps                        none                             Metal5, 1.8 um, every 60.48 um
 feed points per net                 12, three per strap, 19.0 um     115, five per strap, 134.7 um
                                     apart                            apart
 drop limit from the feed points     3%, 21 mV                        2%, 24 mV
-static drop, VDD / VSS              2.86% (20.0 mV) / 2.71% (19 mV), 0.14% (1.65 mV) / 0.13%
-                                    signoff-2                        (1.55 mV), signoff-3
-power at the workload, typical      13.5 mW, signoff-2               58.6 mW, signoff-3
+static drop, VDD / VSS              2.72% (19.1 mV) / 2.24%          0.12% (1.39 mV) / 0.12%
+                                    (15.7 mV)                        (1.49 mV)
+power at the workload, typical      14.1 mW                          66.2 mW
 layers left to the top level        Pad                              TopMetal2
 =================================== ================================ =================================
 
-On ASAP7 the worst drop lies at a clock buffer near the south edge (VDD at
-90.6, 3.5 um) and in the interior (VSS at 56.0, 24.3 um). The ASAP7 VDD drop
-is 0.14 points under its limit with all 24 feed points as ideal sources, so
-the SoC grid must reach all of them.
+On ASAP7 the worst drop lies at a clock buffer in the middle of the core (VDD
+at 59.9, 29.4 um) and near the south edge (VSS at 53.6, 5.4 um). The ASAP7 VDD
+drop is 0.28 points under its limit with all 24 feed points as ideal sources,
+so the SoC grid must reach all of them. The workload power runs on the typical
+corner with activity from a simulation without cell delays, so glitch power
+is left out.
 
 Scan
 ====
@@ -404,31 +428,33 @@ functional mode the SoC must hold ``scan_en`` and ``test_mode`` at 0.
 
 In shift mode both clocks run at 10 ns (100 MHz) on ASAP7 and 40 ns (25 MHz)
 on IHP, and each scan port may use 50% of that period outside the block.
-``scan_en`` is timed against both clocks and must settle within half a shift
-period of each capture. Sign-off of signoff-3 reads a shift setup slack of
-3.930 ns and hold of 1.9 ps on ASAP7, and 13.356 ns and 0.076 ns on IHP. With
+``scan_en`` is not held by case analysis in shift mode. It is timed against
+both clocks to every scan flop and clock gate, and must settle within half a
+shift period of each capture. Sign-off of signoff-4 reads a shift setup slack
+of 4.002 ns and hold of 10.2 ps on ASAP7 (at ``scan_en``), and 13.596 ns and
+0.068 ns on IHP. With
 ``test_mode`` at 1 the block is timed at the shift period only, so capture
 cycles in test mode should run at that period too.
 
 ======= ============== ============ ================= ============
 chain   clock          ASAP7 flops  ASAP7 inversion   IHP flops
 ======= ============== ============ ================= ============
-0       ``clk_core``   357          1                 357
-1       ``clk_core``   358          0                 358
-2       ``clk_core``   357          1                 357
-3       ``clk_core``   358          0                 358
-4       ``clk_core``   357          1                 357
-5       ``clk_core``   358          0                 358
-6       ``clk_core``   358          0                 358
+0       ``clk_core``   414          0                 414
+1       ``clk_core``   414          0                 414
+2       ``clk_core``   414          0                 414
+3       ``clk_core``   414          0                 414
+4       ``clk_core``   414          0                 414
+5       ``clk_core``   414          0                 414
+6       ``clk_core``   415          1                 415
 7       ``clk_fabric`` 478          0                 478
-total                  2,981                          2,981
+total                  3,377                          3,377
 ======= ============== ============ ================= ============
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flop has
 only an inverted output, so a chain with inversion 1 delivers the complement
 of the bits shifted in. The IHP chains do not invert. The lengths and
 inversions were read by ``scripts/scan_trace.tcl``, which walks each chain back
-from its ``scan_out`` port on the final database of signoff-3 and stops with a
+from its ``scan_out`` port on the final database of signoff-4 and stops with a
 failure on a broken or missing chain. The scan shift check of the same run
 (``scripts/scan_shift``) shifted 40 bits through each chain of both final
 databases without an error.
@@ -439,28 +465,36 @@ Open items
 ============================================== ====== ============================================== ==============
 item                                           kit    figure                                         run
 ============================================== ====== ============================================== ==============
-setup at the slow corner                       IHP    -1.271 ns on 81 of 5,982 endpoints, TNS        signoff-3
-                                                      -25.1 ns. The period that would close there is
-                                                      about 6.99 ns (143 MHz). Typical and fast pass
-                                                      (+1.117 ns, +1.674 ns)
-outline                                        IHP    placed utilization 55.8% against 60% +- 3. The signoff-3,
-                                                      planned fix shrinks the die to about 1,315.44  sg13g2-place-15
-                                                      x 657.72 um, which moves pins and straps
-equalizer adaptation (design review DR-17)     ASAP7  one bit error each in front_end_steps and      bench-1,
-                                                      front_end_ramps. The drift test loses frame    drift-1
-                                                      lock 2 to 6 times in 5.3 million bits
-gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-2
+setup at the slow corner                       IHP    -0.161 ns on 8 of 6,775 endpoints, TNS         signoff-4
+                                                      -0.706 ns, at the NCO wrap flag, the
+                                                      interpolator digit selects and the DC
+                                                      removal output. The period that would close
+                                                      there is about 5.875 ns (170 MHz). Typical
+                                                      and fast pass (+1.159 ns, +1.713 ns)
+equalizer adaptation (design review DR-17)     ASAP7  one bit error each in front_end_steps (frame   signoff-4,
+                                                      14, beat 3) and front_end_ramps (frame 14,     drift-1
+                                                      beat 52). The drift test loses frame lock 2
+                                                      to 6 times in 5.3 million bits
+timing recovery after lock (design review R-2) RTL    a timing hit after frame lock can park the     design review
+                                                      loop on a second stable point of the
+                                                      Mueller-Muller detector half a bit off, until
+                                                      frame lock drops. The figure comes from an
+                                                      idealized PR(1,2,2,2,1) signal and is not yet
+                                                      confirmed in the reference model
+gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-4
                                                       coverage and mutants cannot run
-thin timing margins                            ASAP7  setup +17.4 ps, hold +1.9 ps on one scan input signoff-2
-static drop                                    ASAP7  VDD 2.86% against 3%                           signoff-2
-core insertion delay                           ASAP7  339 ps against the cap of 350 ps               signoff-2
-DRC                                            ASAP7  each draw checks 36 of 72 windows. Three draws signoff-2,
-                                                      passed, and their union is not reported        signoff-3
-LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-2
+thin timing margins                            ASAP7  setup +24.3 ps at ``m_axis_tready``, hold      signoff-4
+                                                      +10.2 ps at ``scan_en`` in shift mode
+static drop                                    ASAP7  VDD 2.72% against 3%                           signoff-4
+DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-4
+                                                      die in one draw, and the other 36 were not
+                                                      checked in this run
+LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-4
                                                       deck
-DRC density                                    IHP    not checked by sign-off                        signoff-3
-timing loop latency                            RTL    18 cycles at the cap, 19 for a step just       unit test
-                                                      before a strobe with fraction 0 that a missing
-                                                      strobe follows
-mutants surviving                              RTL    4 of 30, on the IHP level                      signoff-3
+DRC density                                    IHP    not checked by sign-off                        signoff-4
+timing loop latency                            RTL    18 cycles in every strobe alignment, which is  unit test
+                                                      the cap, so the loop has no cycle left for a
+                                                      further register
+mutants surviving                              RTL    5 on the IHP level, 2 of the 30 drawn over all signoff-4
+                                                      modules and 3 of the 20 in control logic
 ============================================== ====== ============================================== ==============
