@@ -69,10 +69,10 @@ functional mode only. Scan shift is timed on the netlist and SPEF with
 
 Each model has the supply pins VDD and VSS with a voltage map, leakage, and
 the internal power of the clock pins from ``report_power`` at its own corner.
-That power uses the default activity of OpenSTA, not the workload, so it is a
-bound for planning the SoC grid and not an estimate of use. The models give
-69.8 mW (slow) and 119.9 mW (fast) on ASAP7, and 77.4 mW and 121.6 mW on IHP,
-against the workload figures in the table above.
+That power uses the default activity of OpenSTA rather than the workload, so
+it is not an estimate of use. The models give 69.8 mW (slow) and 119.9 mW
+(fast) on ASAP7, and 77.4 mW and 121.6 mW on IHP, against the workload figures
+in the table above.
 
 The read-back check links the LEF and both models into a test top, counts the
 timing arcs of every port, looks for an access point on every signal pin and
@@ -430,11 +430,10 @@ In shift mode both clocks run at 10 ns (100 MHz) on ASAP7 and 40 ns (25 MHz)
 on IHP, and each scan port may use 50% of that period outside the block.
 ``scan_en`` is not held by case analysis in shift mode. It is timed against
 both clocks to every scan flop and clock gate, and must settle within half a
-shift period of each capture. Sign-off of signoff-4 reads a shift setup slack
-of 4.002 ns and hold of 10.2 ps on ASAP7 (at ``scan_en``), and 13.596 ns and
-0.068 ns on IHP. With
-``test_mode`` at 1 the block is timed at the shift period only, so capture
-cycles in test mode should run at that period too.
+shift period of each capture. Sign-off reads a shift setup slack of 4.002 ns
+and hold of 10.2 ps on ASAP7 (at ``scan_en``), and 13.596 ns and 0.068 ns on
+IHP. With ``test_mode`` at 1 the block is timed at the shift period only, so
+capture cycles in test mode should run at that period too.
 
 ======= ============== ============ ================= ============
 chain   clock          ASAP7 flops  ASAP7 inversion   IHP flops
