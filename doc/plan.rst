@@ -1020,6 +1020,30 @@ die                             118.26 x 59.13 um  1,360.80 x 680.40 um
 die area                        6,992.7 um^2       925,888.3 um^2
 =============================== ================== ======================
 
+The allowance was measured again once the IHP wire values matched
+sign-off's extraction: placement adds about a ninth of the synthesized area
+on IHP, so the IHP allowance is 11%. The outline at RTL freeze is also a limit
+of the specification: it may shrink and never grow. The flow therefore applies
+the rule and, where the rule asks for more, keeps the freeze outline with fewer
+rows, and the utilization rises within its window of 3 points. The RTL of the
+release (commit 531d783) is larger than the first frozen RTL by the pipeline
+registers of the rebalanced timing loop, and on both kits the rule asks for
+more than the freeze outline:
+
+=============================== ================== ======================
+figure (run signoff-4)          ASAP7              IHP SG13G2
+=============================== ================== ======================
+synthesized cells               28,657             32,182
+``A_syn``                       3,690.9 um^2       448,077.0 um^2
+``A_scan``                      246.2 um^2         49,046.9 um^2
+allowance                       36.9 um^2 (1%)     49,288.5 um^2 (11%)
+``A_core`` at 58% / 60%         6,851.7 um^2       910,687.2 um^2
+core, held to the freeze        116.10 x 56.97 um  1,353.12 x 672.84 um
+outline
+die                             118.26 x 59.13 um  1,360.80 x 680.40 um
+planned utilization             60.1%              60.0%
+=============================== ================== ======================
+
 Regions
 -------
 
@@ -1239,6 +1263,19 @@ the plan. More taps move ASAP7 closer and IHP further away. We keep 11 taps,
 which give the smallest of the larger deviations, and the design is neither
 padded nor cut to meet the planned counts. Throughput does not depend on
 ``EQ_TAPS``.
+
+The requirement's counts are estimates. The release run (signoff-4, RTL
+531d783) places 26,986 cells on ASAP7 and 36,371 on IHP, and sign-off counts 28,104
+and 38,296 after routing. With these counts and the same tap costs the rule gives a larger
+deviation of 49%, 41.3% and 41.4% at 7, 11 and 15 taps, so it still chooses 11.
+The corrected planned sizes at 11 taps are therefore:
+
+============ ============ ====================== ==================
+kit          estimate     corrected planned size measured, placed
+============ ============ ====================== ==================
+ASAP7        46,000       27,000                 26,986
+IHP SG13G2   29,000       36,400                 36,371
+============ ============ ====================== ==================
 
 On IHP the 11-product sum took about 5.55 ns of the 5.714 ns period when it
 was one carry chain. The sum is now kept in carry-save form and added in the

@@ -1,0 +1,94 @@
+=========================
+Release 1.0: release note
+=========================
+
+Release 1.0 of the PRML read channel ``prml_channel`` is the RTL of commit
+531d783 built for two kits by ``make signoff``: ASAP7 at 1.0625 GHz and IHP
+SG13G2 at 175 MHz. Neither level is signed off. Both sign-off verdicts are
+SIGNOFF OPEN, and every miss is listed in ``signoff/pending`` with its figure.
+
+Contents
+========
+
+``make views`` (and ``make signoff``) writes the hand-off views of each kit to
+``build/KIT/views/`` from the final database of the release run, and reads
+each one back with the tool that consumes it (Integration notes, Views).
+
+================================== =========================================
+view                               file
+================================== =========================================
+layout with fill                   ``prml_channel.gds``
+abstract                           ``prml_channel.lef``
+timing and power, slow and fast    ``prml_channel_slow.lib``, ``_fast.lib``
+netlist, and with supplies         ``prml_channel.v``, ``prml_channel_pg.v``
+parasitics, slow and fast          ``prml_channel_slow.spef``, ``_fast.spef``
+constraints per mode               ``prml_channel_func.sdc``, ``_shift.sdc``
+================================== =========================================
+
+Nothing generated is committed. The views are rebuilt from the committed files
+and the installed tools.
+
+Status per kit
+==============
+
+The figures are from the release run signoff-4 (runs/signoff-4.rst).
+
+====================================== ======================== ========================
+figure                                 ASAP7                    IHP SG13G2
+====================================== ======================== ========================
+sign-off verdict                       SIGNOFF OPEN             SIGNOFF OPEN
+setup slack, slow corner               +24.3 ps                 -0.161 ns (8 endpoints)
+hold slack, fast corner                +10.2 ps                 +0.068 ns
+static IR drop, worst rail             2.72% (limit 3%)         0.124% (limit 2%)
+power at the workload                  14.1 mW                  66.2 mW
+DRC, LVS                               pass, pass by tracing    pass, pass
+bench runs passing                     10 of 12                 12 of 12
+coverage, lines and branches           cannot run (DR-17)        98.3%, 94.3%
+mutants caught, all and control        cannot run (DR-17)        28 of 30, 17 of 20
+cells after routing                    28,104                   38,296
+die                                    118.26 x 59.13 um        1,360.80 x 680.40 um
+core insertion delay / skew, slow      282 / 58 ps              1.755 / 0.270 ns
+====================================== ======================== ========================
+
+ASAP7 misses only the two front-end bench runs of design review DR-17 and the
+gate-level, coverage and mutant checks that wait on them. IHP misses setup at
+the slow corner by 0.161 ns, on 8 endpoints, after the
+timing loop was rebalanced to the stage budget (it missed by 1.271 ns at the
+first freeze).
+
+Changes since the first RTL freeze
+==================================
+
+The RTL was frozen at e2dc808 and reopened for the IHP setup miss of run
+signoff-3. The arithmetic is unchanged, so the reference model and the
+expected frames are the same.
+
+- Timing loop rebalanced to a stage budget of 733 ps (ASAP7) and 4.40 ns
+  (IHP). The phase detector slices the equalizer output itself, the freed
+  cycle went to a fifth interpolator stage, Booth digits are formed a stage
+  early, equalizer products leave their stage in carry-save form, and long
+  sums are split into carry-select blocks. The loop is 18 cycles in every
+  strobe alignment by the definition in the plan (Timing loop). IHP placed
+  WNS went from -1.07 ns to -0.07 ns (run stage-budget-1).
+- Flow: the IHP repair allowance is 11%, and the outline is held within the
+  freeze outline. The ECO stage repairs to stated margins over sign-off (plan,
+  Margins over sign-off). ``scan_en`` is timed in shift mode.
+- Views: supply pins on every grid layer, Liberty with supply pins and power,
+  an SDC per mode, and a read-back check (run views-1).
+- Verification: new bench checks and unit tests for the surviving mutants
+  (run mutants-1), the timing loop test over every strobe alignment, and an
+  independent review of the changed plan (Design review, R-1 to R-8).
+
+Known open
+==========
+
+- DR-17, equalizer adaptation: ASAP7 front_end_steps and front_end_ramps each
+  lose one bit, and the drift test loses frame lock. A leak toward the reset
+  taps was measured and is not in this release (run drift-2).
+- R-2: the Mueller-Muller detector may hold a second stable point half a bit
+  away on the PR target (reviewer's idealized signal, not yet confirmed in the
+  reference model).
+- IHP setup at the slow corner (above), and R-4, R-5 and R-7 of the review.
+- Mutants of the release draw that the bench does not catch: the
+  ``decision_valid`` reset value, one DC adder bit, and three in control
+  logic, of which unit tests catch all but the first.
