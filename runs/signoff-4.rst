@@ -75,6 +75,58 @@ setup went from +17.4 to +24.3 ps and hold from +1.9 to +10.2 ps.
 Times: ASAP7 flow 90 minutes, own checks 11 minutes, sign-off 16 minutes. IHP flow 64 minutes to the
 stop, then 37 minutes from the routed database, own checks 8 minutes, sign-off 30 minutes.
 
+Own reports
+-----------
+
+ACS loops at the slow corner, extracted, propagated clocks (`scripts/acs_report.tcl` in `make signoff`)::
+
+   state  bits  predecessors startpoint                         endpoint                             slack_ps  depth registers
+   0      0000  0,5          u_acs.path_metric[0][3]_reg        u_acs.path_metric[0][2]_reg             170.2     15 1
+   1      0001  0,5          u_acs.path_metric[0][1]_reg        u_acs.path_metric[1][1]_reg             236.6     14 1
+   2      0011  1,6          u_acs.path_metric[1][2]_reg        u_acs.path_metric[2][2]_reg             148.1     16 1
+   3      0110  2            u_acs.path_metric[2][0]_reg        u_acs.path_metric[3][8]_reg             443.5      9 1
+   4      0111  2            u_acs.path_metric[2][0]_reg        u_acs.path_metric[4][9]_reg             422.6     10 1
+   5      1000  7            u_acs.path_metric[7][0]_reg        u_acs.path_metric[5][8]_reg             447.9      9 1
+   6      1001  7            u_acs.path_metric[7][0]_reg        u_acs.path_metric[6][9]_reg             426.9     10 1
+   7      1100  3,8          u_acs.path_metric[3][0]_reg        u_acs.path_metric[7][4]_reg             161.7     15 1
+   8      1110  4,9          u_acs.path_metric[4][3]_reg        u_acs.path_metric[8][7]_reg             155.6     15 1
+   9      1111  4,9          u_acs.path_metric[9][1]_reg        u_acs.path_metric[9][7]_reg             170.8     16 1
+   ACS_REPORT PASS asap7: 10 loops of one register each, worst slack 148.1 ps, deepest path 16 cells
+
+   state  bits  predecessors startpoint                         endpoint                             slack_ps  depth registers
+   0      0000  0,5          u_acs.path_metric[0][3]_reg        u_acs.path_metric[0][7]_reg             492.7     19 1
+   1      0001  0,5          u_acs.path_metric[5][1]_reg        u_acs.path_metric[1][8]_reg             213.3     21 1
+   2      0011  1,6          u_acs.path_metric[6][2]_reg        u_acs.path_metric[2][0]_reg             738.2     19 1
+   3      0110  2            u_acs.path_metric[2][0]_reg        u_acs.path_metric[3][7]_reg            1971.5     14 1
+   4      0111  2            u_acs.path_metric[2][0]_reg        u_acs.path_metric[4][7]_reg            2078.1     13 1
+   5      1000  7            u_acs.path_metric[7][0]_reg        u_acs.path_metric[5][9]_reg            1845.2     13 1
+   6      1001  7            u_acs.path_metric[7][0]_reg        u_acs.path_metric[6][9]_reg            1960.6     13 1
+   7      1100  3,8          u_acs.path_metric[8][1]_reg        u_acs.path_metric[7][2]_reg            1085.2     17 1
+   8      1110  4,9          u_acs.path_metric[9][2]_reg        u_acs.path_metric[8][7]_reg             783.3     18 1
+   9      1111  4,9          u_acs.path_metric[9][1]_reg        u_acs.path_metric[9][7]_reg             582.2     18 1
+   ACS_REPORT PASS sg13g2: 10 loops of one register each, worst slack 213.3 ps, deepest path 21 cells
+
+Core clock insertion delay and skew (`make clock-report`)::
+
+   asap7
+   clk_core on final.odb, parasitics extracted from the routing, 2901 register clock pins
+   corner   min_ns  mean_ns   max_ns  skew_ns   acs_ns      sinks  verdict
+   slow      0.224    0.260    0.282    0.058    0.256       2901  PASS
+     earliest u_eq.gen_group[2].queue_update[3]_reg/CLK 0.224, latest longest_run[4]_reg/CLK 0.282
+   fast      0.134    0.158    0.170    0.036    0.153       2901  PASS
+     earliest u_eq.gen_group[2].queue_update[3]_reg/CLK 0.134, latest u_freq_det.previous_run[3]_reg/CLK 0.170
+   caps: insertion 0.350 ns, skew 0.080 ns
+
+   sg13g2
+   clk_core on final.odb, parasitics extracted from the routing, 2901 register clock pins
+   corner   min_ns  mean_ns   max_ns  skew_ns   acs_ns      sinks  verdict
+   slow      1.485    1.635    1.755    0.270    1.587       2901  PASS
+     earliest nrz_bit_reg/CLK 1.485, latest u_freq_det.previous_bit_reg/CLK 1.755
+   fast      0.642    0.717    0.764    0.122    0.677       2901  PASS
+     earliest nrz_bit_reg/CLK 0.642, latest u_freq_det.previous_bit_reg/CLK 0.764
+   caps: insertion 2.7 ns, skew 0.6 ns
+
+
 Not done
 --------
 
