@@ -22,7 +22,9 @@ are `doc/integration.rst`. Figures come from the release run, recorded in `runs/
 signoff` from an empty build folder at commit 323cf37 (RTL 531d783), with the IHP level restarted from its
 routed database at commit c4c3da9 after two fixes to the ECO stage and its sign-off run made at commit
 caac9ea, and the ASAP7 sign-off run again at caac9ea after a shift-mode crossing entry was added (both
-recorded in the run record).
+recorded in the run record). Since 323cf37 the repository has changed only the ECO stage
+(`flow/6_eco.tcl`), the sign-off configuration and pending list, unit tests and documents; no RTL,
+constraint or other flow file.
 
 ![ASAP7 placement](runs/asap7-place.png)
 
