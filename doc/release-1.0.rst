@@ -6,6 +6,9 @@ Release 1.0 of the PRML read channel ``prml_channel`` is the RTL of commit
 531d783 built for two kits by ``make signoff``: ASAP7 at 1.0625 GHz and IHP
 SG13G2 at 175 MHz. Neither level is signed off. Both sign-off verdicts are
 SIGNOFF OPEN, and every miss is listed in ``signoff/pending`` with its figure.
+``signoff run --release``, whose bars allow nothing open, fails on ASAP7 on the
+bench, gate-level, coverage and mutant checks and on IHP on slack alone (run
+signoff-4).
 
 Contents
 ========

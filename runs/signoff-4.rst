@@ -127,10 +127,13 @@ Core clock insertion delay and skew (`make clock-report`)::
    caps: insertion 2.7 ns, skew 0.6 ns
 
 
-Not done
---------
+Not done, and the release bars
+------------------------------
 
-- ``signoff run --release`` on each level (see the release note): not run, since both levels are OPEN and
-  the release bars allow nothing open.
+- ``signoff run --release`` was run on each level on the same databases at commit caac9ea (own output
+  folders). The release bars allow nothing open, so both fail on exactly their open items::
+
+     SIGNOFF FAIL prml_asap7 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim
+     SIGNOFF FAIL prml_sg13g2 (not signed off): 28 passed; failed: slack
 - The IHP ECO's setup repair did not run, so the flow's margin of 50 ps over sign-off is not met on IHP.
 - The DRC check drew its 36 windows of the ASAP7 die at the default seed only.

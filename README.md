@@ -17,6 +17,8 @@ OPEN, and every miss is listed in `signoff/pending`:
   interpolator's fourth-stage digit registers), against -1.271 ns on 81 endpoints before the timing loop was
   rebalanced. Everything else passes, the bench, coverage and mutants included.
 
+`signoff run --release`, whose bars allow nothing open, fails on exactly these items on both levels.
+
 The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who places the block
 are `doc/integration.rst`. Figures come from the release run, recorded in `runs/signoff-4.rst`: `make
 signoff` from an empty build folder at commit 323cf37 (RTL 531d783), with the IHP level restarted from its
