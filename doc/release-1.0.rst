@@ -94,4 +94,4 @@ Known open
 - IHP setup at the slow corner (above), and R-4, R-5 and R-7 of the review.
 - Mutants of the release draw that the bench does not catch: the
   ``decision_valid`` reset value, one DC adder bit, and three in control
-  logic, of which unit tests catch all but the first.
+  logic, all five caught by unit tests.

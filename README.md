@@ -170,8 +170,8 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   crossing).
 - Mutants of the release draw that the bench does not catch: `decision_valid` reset to 1 (no port shows it at
   either kit's clock ratio), a DC adder bit, the NCO phase bit 1, an equalizer queue pointer and the frame
-  window's load condition. Unit tests catch all but the first by hand-applied mutation, and the last is
-  proved equivalent at the top in functional mode (runs/mutants-1.rst).
+  window's load condition. Unit tests catch all five by hand-applied mutation (the first in the Viterbi
+  unit test), and the last is proved equivalent at the top in functional mode (runs/mutants-1.rst).
 - ASAP7 hold and setup sit 5 to 15 ps above the ECO margins; the ECO repair path ran in a flow run only in
   flow-val-1 (ASAP7, six nets, 45 minutes of detailed routing).
 - The floorplan regions are not used: a fence trial gained nothing and its detailed placement did not finish
