@@ -178,6 +178,6 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   (runs/regions-1.rst).
 - The DRC check of sign-off runs the ASAP7 deck on 36 of 72 windows per draw; which windows the draws of
   runs signoff-3 and signoff-4 covered together is not reported.
-- Landing test time: dry runs of `.ci/run` on clean clones passed in 26 and 30 minutes on a machine shared
-  with the release run and its `--release` checks; earlier dry runs on an idle machine took 18 to 19
-  minutes. The unit benches added in this round take about 5 minutes of one core.
+- Landing test time: a dry run of `.ci/run` on a clean clone of a3c4146 with an empty HOME passed in 19 min
+  18 s on an idle machine; dry runs beside the release run took 26 and 30 minutes. The unit benches added
+  in this round take about 5 minutes of one core.
