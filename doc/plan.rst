@@ -1324,6 +1324,29 @@ the extraction: ASAP7 lost 8 ps in run signoff-2, and the margin there is
 15 ps (5 ps for the ECO, 8 ps of loss, 2 ps spare). IHP lost 24 ps against its
 margin of 100 ps.
 
+The ECO's setup repair swaps cells for their other drive strengths on the
+failing paths only, timed on the extracted parasitics, and never cuts a routed
+net. The resizer's own repair re-estimated every net it touched from the global
+routes, which read IHP setup about 0.4 ns worse than the extraction, and on the
+routed IHP block of run signoff-4 it stopped on a net whose global route it
+could not rebuild. On that block the swaps took the worst slack from -0.163 ns
+to -0.156 ns: they mend small misses, not deep ones.
+
+Useful skew
+-----------
+
+On IHP two groups of registers get their clock about 0.2 ns later than the
+tree gives them, by a chain of two buffers on their leaf net added after the
+tree is built (flow, clock tree stage): the NCO wrap register and the twelve
+registers of ``h2`` that feed the interpolator's fourth stage. In the routed
+block of run signoff-4 their inputs missed by up to 0.16 ns after 22 to 27 cells
+of logic, while every path from them had at least 0.73 ns (fourth stage) and
+4.4 ns (NCO strobe) to spare, and hold into them 0.19 and 0.33 ns at the fast
+corner. The loop's cycle count and the arithmetic do not change. The skew that
+the clock report measures over all registers grows by the chain's delay, up to
+about 0.5 ns against the cap of 0.6 ns; the chain's delay is part of it and is
+not taken out. ASAP7 has no such group.
+
 Throughput
 ==========
 

@@ -74,6 +74,52 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_cluste
   {*}$tree_args
 $branch_net clearSpecial
 report_cts -out_file $build/5_cts_tree.rpt
+
+# USEFUL SKEW
+# The clock pins of each group of registers that the kit names move behind a chain of buffers on their leaf net,
+# one chain a leaf net, placed at the pins' centre. The tree builder knows no latency goal for a pin, so the chain
+# is added to the built tree, ahead of timing repair, which then sees the skew.
+set skew_count 0
+foreach {pattern chain} $useful_skew {
+  set registers [get_cells -quiet $pattern]
+  if {![llength $registers]} {
+    error "no register matches the useful skew pattern $pattern"
+  }
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects $registers -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    error "no clock pin on the registers of $pattern"
+  }
+  dict for {net pins} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      # The database keeps the brackets of a register's name escaped.
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
+                     [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
+    foreach cell $chain {
+      incr skew_count
+      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins -location $centre \
+        -buffer_name clk_skew_$skew_count -net_name clk_skew_$skew_count
+      # The new net, whose name the command may extend, is the one that now drives the pins.
+      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    }
+    puts "USEFUL SKEW: [llength $pins] clock pins of $pattern behind [llength $chain] buffers"
+  }
+}
 estimate_parasitics -placement
 detailed_placement
 

@@ -75,12 +75,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set repaired 0
 set repair_setup [expr {$setup < $setup_margin * $scale && $setup > $setup_reach}]
 if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
-  # The resizer builds its trees from the global routes, and the guides of the route stage lack the antenna
-  # diodes added after them (RSZ-0074 on IHP in the release run), so the guides are made again first. Detailed
-  # wires are kept.
-  if {$repair_setup} {
-    global_route
-  }
   # The incremental global router follows the edits from here. Started after them, as before, it knew nothing of
   # the nets that the repair had made: a trial on the ASAP7 routed block (runs/eco-2.rst) routed clean but left
   # the 83 new nets of its hold buffers without a wire.
@@ -94,12 +88,9 @@ if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
   set_case_analysis 0 [get_ports test_mode]
   if {$repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
-    # Sizing and pin swaps only, so that no routed net is cut. A repair that stops on a resizer error keeps what
-    # it changed before the error, and the stage goes on to hold.
-    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning} message]} {
-      puts "ECO setup repair stopped: $message"
-    }
-    remove_rebuffer_chains
+    # Footprint-equivalent swaps only, timed on the extracted parasitics, so that no routed net is cut
+    # (flow/backend.tcl, size_setup_paths).
+    size_setup_paths $setup_margin $hold_margin 4
     unset_case_analysis [get_ports scan_en]
   }
   repair_timing -hold -hold_margin $hold_margin

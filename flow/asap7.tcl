@@ -66,6 +66,10 @@ set fast_vt_cells {*_ASAP7_75t_SL}
 set place_setup_margin 10
 set place_hold_margin 10
 
+# USEFUL SKEW
+# None: every ASAP7 register hangs on the tree as built.
+set useful_skew {}
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

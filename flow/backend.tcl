@@ -95,3 +95,86 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
 }
+
+# SETUP REPAIR BY SIZING ON EXTRACTED PARASITICS
+# The resizer re-estimates every net that it touches from the global routes, which read setup about 0.4 ns worse
+# than the extraction on IHP, and on the routed IHP block it stops on a net whose global route it cannot rebuild
+# (RSZ-0074). This repair swaps cells on the failing paths for footprint equivalents only, so the extracted
+# parasitics of every net stay loaded and each trial is timed on them. A swap is kept when it improves the total
+# negative slack below the margin without worsening the worst slack, and undone when it takes hold below its
+# margin. The paths are taken again after each round.
+proc size_setup_paths {setup_margin hold_margin rounds} {
+  set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+  set changes 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set wns [worst_slack -max]
+    if {$wns >= $setup_margin} break
+    set shortfall [setup_shortfall $setup_margin]
+    set instances {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                        -slack_max $setup_margin -sort_by_slack] {
+      foreach point [get_property $path_end points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst ne "" && [lsearch -exact $instances [get_full_name $inst]] < 0} {
+          lappend instances [get_full_name $inst]
+        }
+      }
+    }
+    set round_changes 0
+    foreach name $instances {
+      set inst [get_cells $name]
+      set current [get_property $inst ref_name]
+      set lib_cell [lindex [get_lib_cells -of_objects $inst] 0]
+      set library [get_name [get_property $lib_cell library]]
+      # Candidates share the name up to the drive strength (sg13g2_nand2_1, NAND2x1p5_ASAP7_75t_R) and are
+      # checked for the same function and pins. The tool's own equivalence search crashes on a cell without one.
+      set pattern [regsub {_[0-9]+$} [regsub {x[0-9p]+_ASAP7} $current {x*_ASAP7}] {_*}]
+      set best $current
+      foreach candidate [get_lib_cells -quiet $library/$pattern] {
+        if {![sta::equiv_cells $lib_cell $candidate]} continue
+        set candidate_name [get_name $candidate]
+        if {$candidate_name eq $current || [is_dont_use $candidate_name]} continue
+        if {[get_name [get_property $candidate library]] ne $library} continue
+        replace_cell $inst $candidate
+        set trial_wns [worst_slack -max]
+        set trial_shortfall [setup_shortfall $setup_margin]
+        if {$trial_shortfall < $shortfall - 1e-4 && $trial_wns >= $wns - 1e-4 && [worst_slack -min] >= $hold_floor} {
+          set best $candidate_name
+          set wns $trial_wns
+          set shortfall $trial_shortfall
+        }
+      }
+      if {[get_property $inst ref_name] ne $best} {
+        replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      }
+      if {$best ne $current} {
+        incr round_changes
+      }
+    }
+    puts [format "SIZING round %d: %d instances on the paths, %d swapped, worst %.3f, shortfall %.3f" \
+            $round [llength $instances] $round_changes $wns $shortfall]
+    incr changes $round_changes
+    if {!$round_changes} break
+  }
+  return $changes
+}
+
+# Whether a cell name matches a pattern of the kit's dont_use list
+proc is_dont_use {name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sum of each endpoint's shortfall below the setup margin, in the library's time unit
+proc setup_shortfall {setup_margin} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    set total [expr {$total + [get_property $path_end slack] - $setup_margin}]
+  }
+  return [expr {-$total}]
+}

@@ -51,6 +51,15 @@ set fast_vt_cells {}
 set place_setup_margin 0
 set place_hold_margin 0.03
 
+# USEFUL SKEW
+# Registers whose clock comes later by a chain of buffers, each pattern with its chain (plan, Useful skew). The
+# loads of these registers had 0.73 ns (interpolator stage 4) and 4.4 ns (NCO strobe) of setup slack in the routed
+# block of run signoff-4, where their own inputs missed by up to 0.16 ns.
+set useful_skew {
+  u_nco.wrap_reg {sg13g2_buf_1 sg13g2_buf_1}
+  u_interp.gen_select*.digit*_reg {sg13g2_buf_1 sg13g2_buf_1}
+}
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
