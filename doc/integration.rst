@@ -329,11 +329,16 @@ previous configuration word is still crossing to the core. The wait states of
 the second of two back-to-back configuration writes are:
 
 =========== ======================== ===================== ==================
-kit         core / fabric period     RTL simulation        on silicon
+kit         core / fabric period     RTL simulation        bound (interface)
 =========== ======================== ===================== ==================
 ASAP7       941 ps / 2.5 ns          3 or 4, by phase      3 to 5
 IHP         5.714 ns / 20 ns         3                     3 to 5
 =========== ======================== ===================== ==================
+
+The RTL simulation column is the count ``2 + (F1 - L)`` of the interface
+specification (Configuration crossing), which the control unit test checks at
+each kit's periods. The bound adds one cycle for each synchronizer whose first
+stage resolves late; no gate-level or hardware measurement stands behind it.
 
 The bus master should poll STATUS.CFG_BUSY if it must not stall.
 

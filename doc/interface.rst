@@ -446,7 +446,8 @@ ASAP7       941 ps / 2.5 ns       3 or 4, by phase
 IHP         5.714 ns / 20 ns      3
 =========== ===================== ==================
 
-On silicon each synchronizer can add one cycle of its own clock, so the wait
+In hardware each synchronizer can add one cycle of its own clock when its first
+stage resolves late, so the wait
 is at least 3 and at most ``3 + ceil(4 * Tcore / Tfabric)`` cycles, 5 at both
 clock ratios. The core uses the first word from C3 and the second from the
 third core edge after the second launch.
@@ -515,7 +516,7 @@ registers therefore come from one core cycle.
   word still arrives and is loaded.
 * The request toggle flips at the edge L that ends the SNAPSHOT write, its
   synchronized copy in the core changes at the second ``clk_core`` edge after
-  L in RTL simulation (on silicon it may be the third), and the core takes
+  L in RTL simulation (in hardware it may be the third), and the core takes
   the request at the next edge. A request whose
   synchronized copy changes at R4 of a core reset (see `Core reset alone`_) is
   absorbed at R5 like one that arrives during the reset. No word is sent, and
@@ -544,7 +545,7 @@ LOCKED      4     FRAME_LOCK = 0, to FREQ_ACQ              3       LMS_EN  STREA
 
 "Delivered" means that the command crossing is idle and nothing is waiting to
 be launched. FD_SETTLED passes one more core register than the acknowledge,
-and on silicon either synchronizer can take a cycle longer, so the sequencer
+and in hardware either synchronizer can take a cycle longer, so the sequencer
 waits two more cycles to be sure that FD_SETTLED comes from the detector as it
 is after the core took mode 1. With FD_SETTLED already 1, SEQ_STATE changes to
 PHASE_ACQ at the third fabric edge after the edge at which CMD_BUSY falls.
