@@ -75,7 +75,7 @@ def event_margins(ys, nrz):
     return margins
 
 
-def case_margin(name):
+def case_margin(name, lms_bound=0, lms_leak=0):
     """Bit errors, lock losses and the 1st percentile of the detector margin of a test case."""
     import test_model
     prefix = os.path.join(test_model.CASES, name)
@@ -99,7 +99,8 @@ def case_margin(name):
 
     model.Viterbi.step = recorded
     run = model.Model(registers, kit=name.split("_")[0],
-                      start_cycle=int(values["MODEL_START_CYCLE"]), trace=True)
+                      start_cycle=int(values["MODEL_START_CYCLE"]), trace=True,
+                      lms_bound=lms_bound, lms_leak=lms_leak)
     try:
         result = run.run(samples)
     finally:
@@ -125,6 +126,8 @@ def main():
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--cases", default="asap7_dc_asym_gain,asap7_front_end_ramps,"
                         "sg13g2_dc_asym_gain,sg13g2_front_end_ramps")
+    parser.add_argument("--lms-bound", type=int, default=0, help="largest slicer error that updates the taps")
+    parser.add_argument("--lms-leak", type=int, default=0, help="LMS strobes per leak step")
     arguments = parser.parse_args()
     rate = RATES[arguments.rate]
     kit = arguments.rate.split("_")[0]
@@ -160,7 +163,7 @@ def main():
     if arguments.figure == "margin":
         print("| case | bit errors | lock losses | margin, lock to first step | margin, 450 cycles after |")
         for name in arguments.cases.split(","):
-            errors, lost, before, after = case_margin(name)
+            errors, lost, before, after = case_margin(name, arguments.lms_bound, arguments.lms_leak)
             print("| %s | %d | %d | %.1f | %.1f |" % (name, errors, lost, before, after), flush=True)
     return 0
 

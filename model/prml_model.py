@@ -330,12 +330,17 @@ class LoopFilter:
 class Equalizer:
     THRESHOLDS = (7, 21, 35, 49)
 
-    def __init__(self, taps=11):
+    def __init__(self, taps=11, common_pair=True, error_bound=0, leak_interval=0):
         self.taps = taps
         self.centre = (taps - 1) // 2
-        self.accumulator = [0] * taps
-        self.accumulator[self.centre] = 256 << 6
+        self.reset_values = [0] * taps
+        self.reset_values[self.centre] = 256 << 6
+        self.accumulator = list(self.reset_values)
         self.line = [0] * taps
+        self.common_pair = common_pair
+        self.error_bound = error_bound      # 0: every error updates
+        self.leak_interval = leak_interval  # 0: no leak
+        self.lms_count = 0
 
     @property
     def coefficients(self):
@@ -358,17 +363,34 @@ class Equalizer:
                 index -= 1
         error = y - 14 * index
 
-        if lms_enable and error:
-            s = 1 if error > 0 else -1
-            m = self.centre
-            acc = self.accumulator
-            for i in range(self.taps):
-                if i != m - 1 and i != m + 1:
-                    acc[i] = sat(acc[i] - s * tz(line[i], lms_shift), 16)
+        # Trial options of DR-17, off by default and not in the RTL. A bound skips the update
+        # when the slicer error exceeds it, as for a 2T sample read 3.4 LSB from its label. The
+        # leak spends every leak_interval-th LMS strobe on one step toward the reset taps.
+        if lms_enable:
+            self.lms_count += 1
+            if self.leak_interval and self.lms_count >= self.leak_interval:
+                self.lms_count = 0
+                self.leak()
+            elif error and (not self.error_bound or abs(error) <= self.error_bound):
+                self.update(1 if error > 0 else -1, lms_shift)
+        return y, index, error
+
+    def leak(self):
+        acc = self.accumulator
+        for i, target in enumerate(self.reset_values):
+            acc[i] += (acc[i] < target) - (acc[i] > target)
+
+    def update(self, s, lms_shift):
+        line = self.line
+        acc = self.accumulator
+        m = self.centre
+        for i in range(self.taps):
+            if not self.common_pair or (i != m - 1 and i != m + 1):
+                acc[i] = sat(acc[i] - s * tz(line[i], lms_shift), 16)
+        if self.common_pair:
             common = sat(acc[m - 1] - s * tz(line[m - 1] + line[m + 1], lms_shift + 1), 16)
             acc[m - 1] = common
             acc[m + 1] = common
-        return y, index, error
 
 
 # VITERBI DETECTOR
@@ -561,7 +583,7 @@ class Result:
 
 class Model:
     def __init__(self, registers, kit="asap7", taps=11, start_cycle=0, measure=False,
-                 fixed_mode=None, trace=False):
+                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0):
         self.registers = registers
         self.core_per_fabric = CORE_PER_FABRIC[kit]
         self.taps = taps
@@ -569,13 +591,15 @@ class Model:
         self.measure = measure
         self.fixed_mode = fixed_mode
         self.trace = trace
+        self.lms_bound = lms_bound
+        self.lms_leak = lms_leak
 
     def run(self, samples):
         registers = self.registers
         dc_remove = DcRemove()
         agc = Agc()
         nco = Nco()
-        equalizer = Equalizer(self.taps)
+        equalizer = Equalizer(self.taps, error_bound=self.lms_bound, leak_interval=self.lms_leak)
         phase_detector = PhaseDetector()
         frequency_detector = FrequencyDetector()
         loop_filter = LoopFilter()

@@ -14,7 +14,7 @@ def load_samples(path):
     return np.where(values > 127, values - 256, values)
 
 
-def variants(model, bias, free_pair, row_bits, rows, applied):
+def variants(model, bias, free_pair, row_bits, rows, applied, options):
     class BiasedDetector(model.PhaseDetector):
         residue = 0.0
 
@@ -31,8 +31,8 @@ def variants(model, bias, free_pair, row_bits, rows, applied):
     class WatchedEqualizer(model.Equalizer):
         strobes = 0
 
-        def __init__(self, taps=11):
-            super().__init__(taps, common_pair=not free_pair)
+        def __init__(self, taps=11, **unused):
+            super().__init__(taps, common_pair=not free_pair, **options)
 
         def step(self, x, lms_enable, lms_shift):
             result = super().step(x, lms_enable, lms_shift)
@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--free-pair", action="store_true")
     parser.add_argument("--row-bits", type=int, default=100000)
     parser.add_argument("--cog-limit", type=float, default=0.25)
+    parser.add_argument("--lms-bound", type=int, default=0)
+    parser.add_argument("--lms-leak", type=int, default=0)
     parser.add_argument("--s-curve", action="store_true", help="measure the detector instead")
     arguments = parser.parse_args()
 
@@ -101,7 +103,9 @@ def main():
     rows = []
     applied = [0]
     model.PhaseDetector, model.Equalizer = variants(model, arguments.bias, arguments.free_pair,
-                                                    arguments.row_bits, rows, applied)
+                                                    arguments.row_bits, rows, applied,
+                                                    dict(error_bound=arguments.lms_bound,
+                                                         leak_interval=arguments.lms_leak))
     samples = load_samples(arguments.adc)
     registers = model.default_registers(TOP_RATE)
     result = model.Model(registers, kit="asap7", start_cycle=200).run(samples)
