@@ -242,7 +242,7 @@ Found in the reference model
        gain steps together, 18 of 24 model runs have bit errors, and no
        register setting removes them.
      - serious
-     - Open after three measured attempts (runs drift-2). Labels from the
+     - Open after four measured attempts (runs drift-2 and drift-3). Labels from the
        Viterbi decisions, also with fixed or common taps, raise the margin
        to 44 to 56, but the PR(1,2,2,2,1) shape leaves the Mueller-Muller
        detector too little gain and the timing slips. A leak toward the
@@ -251,7 +251,11 @@ Found in the reference model
        longer model runs without steps lost 188 bits for a reason not yet
        known. The leak was measured on the RTL before the timing loop was
        rebalanced and was not carried onto the rebalanced RTL before the
-       release run, so it is not in this release (see R-3). The next steps
+       release run, so it is not in this release (see R-3). A gate that
+       adapts only on small slicer errors (bounds 1 to 3 LSB) does not help
+       either, alone or with the leak, because no PR level reads near its
+       label on this channel, so the gate drops right and wrong updates alike
+       (drift-3, model only). The next steps
        are the leak on the rebalanced RTL, and Viterbi labels together with
        the phase detector of R-2.
      - front_end_steps (fails on ASAP7, the known miss), the dc_asym_gain
