@@ -14,16 +14,16 @@ prml_asap7,synth_cells,28657
 prml_asap7,timed_endpoints,17132
 prml_asap7,wire_length_um,98161.4
 prml_sg13g2,bench_channel_bits_per_kcycle,914
-prml_sg13g2,cell_area_um2,586242
+prml_sg13g2,cell_area_um2,585819
 prml_sg13g2,core_area_um2,910433
 prml_sg13g2,die_area_um2,925888
 prml_sg13g2,excepted_endpoints,7826
 prml_sg13g2,exceptions,13
-prml_sg13g2,hold_slack_ns,0.068187
+prml_sg13g2,hold_slack_ns,0.067203
 prml_sg13g2,max_delays_ns,45.714
 prml_sg13g2,period_ns,5.714
-prml_sg13g2,power_mw,66.2285
-prml_sg13g2,setup_slack_ns,-0.161342
+prml_sg13g2,power_mw,66.2288
+prml_sg13g2,setup_slack_ns,0.039834
 prml_sg13g2,synth_cells,32182
 prml_sg13g2,timed_endpoints,17133
-prml_sg13g2,wire_length_um,1.16485e+06
+prml_sg13g2,wire_length_um,1.16448e+06
