@@ -1031,7 +1031,7 @@ registers of the rebalanced timing loop, and on both kits the rule asks for
 more than the freeze outline:
 
 =============================== ================== ======================
-figure (run signoff-4)          ASAP7              IHP SG13G2
+figure (runs signoff-4, -5)     ASAP7              IHP SG13G2
 =============================== ================== ======================
 synthesized cells               28,657             32,182
 ``A_syn``                       3,690.9 um^2       448,077.0 um^2
@@ -1264,9 +1264,9 @@ which give the smallest of the larger deviations, and the design is neither
 padded nor cut to meet the planned counts. Throughput does not depend on
 ``EQ_TAPS``.
 
-The requirement's counts are estimates. The release run (signoff-4, RTL
-531d783) places 26,986 cells on ASAP7 and 36,371 on IHP, and sign-off counts 28,104
-and 38,296 after routing. With these counts and the same tap costs the rule gives a larger
+The requirement's counts are estimates. The release run (signoff-5, RTL
+531d783) places 26,986 cells on ASAP7 and 36,371 on IHP, as signoff-4 did, and
+sign-off counts 28,104 and 38,253 after routing. With these counts and the same tap costs the rule gives a larger
 deviation of 49%, 41.3% and 41.4% at 7, 11 and 15 taps, so it still chooses 11.
 The corrected planned sizes at 11 taps are therefore:
 
@@ -1347,6 +1347,13 @@ the clock report measures over all registers grows by the chain's delay, up to
 about 0.5 ns against the cap of 0.6 ns; the chain's delay is part of it and is
 not taken out. ASAP7 has no such group.
 
+In run signoff-5 the clock tree stage ended at -0.027 ns instead of -0.205 ns,
+the ECO stage read +0.023 ns on its extraction and took it to +0.040 ns by
+seven swaps, and sign-off read +0.040 ns of setup and +0.067 ns of hold. The
+skew cost shows in sign-off's port skew of ``clk_core`` (0.245 ns against
+0.3 ns, since one delayed register ends a scan chain), in the clock slew
+(90 ps against 150 ps) and in the clock report (0.397 ns against 0.6 ns).
+
 Throughput
 ==========
 
@@ -1387,4 +1394,4 @@ arithmetic, so the reference model and the expected frames are unchanged:
   carry-select blocks, and the AGC gain step lost its serial adders.
 
 The before and after figures are in run stage-budget-1. The RTL is frozen
-again at commit 531d783, the RTL of run signoff-4.
+again at commit 531d783, the RTL of runs signoff-4 and signoff-5.

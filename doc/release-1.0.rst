@@ -3,12 +3,11 @@ Release 1.0: release note
 =========================
 
 Release 1.0 of the PRML read channel ``prml_channel`` is the RTL of commit
-531d783 built for two kits by ``make signoff``: ASAP7 at 1.0625 GHz and IHP
-SG13G2 at 175 MHz. Neither level is signed off. Both sign-off verdicts are
-SIGNOFF OPEN, and every miss is listed in ``signoff/pending`` with its figure.
-``signoff run --release``, whose bars allow nothing open, fails on ASAP7 on the
-bench, gate-level, coverage and mutant checks and on IHP on slack alone (run
-signoff-4).
+531d783 built for two kits by ``make signoff`` at commit fcf1c36: ASAP7 at
+1.0625 GHz and IHP SG13G2 at 175 MHz. The IHP SG13G2 level is signed off
+(SIGNOFF PASS). The ASAP7 level is not: its verdict is SIGNOFF OPEN on the two
+front-end bench runs of design review DR-17 and the checks that wait on them,
+each listed in ``signoff/pending`` with its figure (run signoff-5).
 
 Contents
 ========
@@ -34,30 +33,35 @@ and the installed tools.
 Status per kit
 ==============
 
-The figures are from the release run signoff-4 (runs/signoff-4.rst).
+The figures are from the release run signoff-5 (runs/signoff-5.rst), one
+``make signoff`` from an empty build folder without a stop.
 
 ====================================== ======================== ========================
 figure                                 ASAP7                    IHP SG13G2
 ====================================== ======================== ========================
-sign-off verdict                       SIGNOFF OPEN             SIGNOFF OPEN
-setup slack, slow corner               +24.3 ps                 -0.161 ns (8 endpoints)
-hold slack, fast corner                +10.2 ps                 +0.068 ns
+sign-off verdict                       SIGNOFF OPEN             SIGNOFF PASS
+setup slack, slow corner               +24.3 ps                 +0.040 ns
+hold slack, fast corner                +10.2 ps                 +0.067 ns
 static IR drop, worst rail             2.72% (limit 3%)         0.124% (limit 2%)
 power at the workload                  14.1 mW                  66.2 mW
 DRC, LVS                               pass, pass by tracing    pass, pass
 bench runs passing                     10 of 12                 12 of 12
-coverage, lines and branches           cannot run (DR-17)        98.3%, 94.3%
-mutants caught, all and control        cannot run (DR-17)        28 of 30, 17 of 20
-cells after routing                    28,104                   38,296
+coverage, lines and branches           cannot run (DR-17)       98.3%, 94.3%
+mutants caught, all and control        cannot run (DR-17)       28 of 30, 17 of 20
+cells after routing                    28,104                   38,253
 die                                    118.26 x 59.13 um        1,360.80 x 680.40 um
-core insertion delay / skew, slow      282 / 58 ps              1.755 / 0.270 ns
+core insertion delay / skew, slow      282 / 58 ps              1.883 / 0.397 ns
 ====================================== ======================== ========================
 
 ASAP7 misses only the two front-end bench runs of design review DR-17 and the
-gate-level, coverage and mutant checks that wait on them. IHP misses setup at
-the slow corner by 0.161 ns, on 8 endpoints, after the
-timing loop was rebalanced to the stage budget (it missed by 1.271 ns at the
-first freeze).
+gate-level, coverage and mutant checks that wait on them. IHP closed setup at
+the slow corner with useful skew on two groups of registers of the timing loop
+and a drive-strength ECO on the routed block (run skew-1). It had missed by
+1.271 ns at the first freeze and by 0.161 ns after the timing loop was
+rebalanced (run signoff-4).
+
+``signoff run --release``, whose bars allow nothing open, was run on the
+databases of signoff-5 on each level; its outcomes are in the run record.
 
 Changes since the first RTL freeze
 ==================================
@@ -75,7 +79,10 @@ expected frames are the same.
   WNS went from -1.07 ns to -0.07 ns (run stage-budget-1).
 - Flow: the IHP repair allowance is 11%, and the outline is held within the
   freeze outline. The ECO stage repairs to stated margins over sign-off (plan,
-  Margins over sign-off). ``scan_en`` is timed in shift mode.
+  Margins over sign-off), by drive-strength swaps timed on its own
+  extraction. On IHP the clock of the NCO wrap register and of twelve
+  interpolator registers comes about 0.2 ns later through two buffers (plan,
+  Useful skew). ``scan_en`` is timed in shift mode.
 - Views: supply pins on every grid layer, Liberty with supply pins and power,
   an SDC per mode, and a read-back check (run views-1).
 - Verification: new bench checks and unit tests for the surviving mutants
@@ -87,11 +94,15 @@ Known open
 
 - DR-17, equalizer adaptation: ASAP7 front_end_steps and front_end_ramps each
   lose one bit, and the drift test loses frame lock. A leak toward the reset
-  taps was measured and is not in this release (run drift-2).
+  taps was measured and is not in this release (run drift-2), and a gate on
+  the slicer error did not help in the reference model (run drift-3).
 - R-2: the Mueller-Muller detector may hold a second stable point half a bit
   away on the PR target (reviewer's idealized signal, not yet confirmed in the
   reference model).
-- IHP setup at the slow corner (above), and R-4, R-5 and R-7 of the review.
+- R-4, R-5 and R-7 of the review.
+- The useful skew takes sign-off's port skew of ``clk_core`` on IHP to
+  0.245 ns against its limit of 0.3 ns, because one delayed register ends a
+  scan chain.
 - Mutants of the release draw that the bench does not catch: the
   ``decision_valid`` reset value, one DC adder bit, and three in control
   logic, all five caught by unit tests.
