@@ -7,30 +7,26 @@ detector, frame sync with flywheel, a 32-bit AXI4-Stream output and AHB-Lite reg
 sequencer on an asynchronous fabric clock. One SystemVerilog RTL (`rtl/`, top `prml_channel`) is built for
 ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD scripts.
 
-**Release 1.0 is not signed off on either kit.** Both verdicts of the release run (signoff-4) are SIGNOFF
-OPEN, and every miss is listed in `signoff/pending`:
+**Release 1.0: IHP SG13G2 is signed off (SIGNOFF PASS); ASAP7 is not (SIGNOFF OPEN).** Both verdicts come
+from one `make signoff` from an empty build folder at commit fcf1c36 without a stop (run signoff-5,
+`runs/signoff-5.rst`), on the RTL of commit 531d783:
 
+- IHP SG13G2 passes every sign-off check: setup +0.040 ns at the slow corner, hold +0.067 ns, bench,
+  gate-level simulation, coverage and both mutant bars. Setup closed with useful skew on two groups of the
+  timing loop's registers and a drive-strength ECO on the routed block (runs/skew-1.rst); it missed by
+  0.161 ns in signoff-4.
 - ASAP7 misses only the two front-end bench runs of design review DR-17 (front_end_steps and
   front_end_ramps, one bit each, on the RTL and both netlists), with the coverage and mutant checks that
-  cannot run while they fail. Timing, IR drop, DRC, LVS and power pass.
-- IHP SG13G2 misses only setup at the slow corner: -0.161 ns on 8 of 6,775 endpoints (the NCO wrap and the
-  interpolator's fourth-stage digit registers), against -1.271 ns on 81 endpoints before the timing loop was
-  rebalanced. Everything else passes, the bench, coverage and mutants included.
-
-`signoff run --release`, whose bars allow nothing open, fails on exactly these items on both levels.
+  cannot run while they fail, all listed in `signoff/pending`. Timing, IR drop, DRC, LVS and power pass.
 
 The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who places the block
-are `doc/integration.rst`. Figures come from the release run, recorded in `runs/signoff-4.rst`: `make
-signoff` from an empty build folder at commit 323cf37 (RTL 531d783), with the IHP level restarted from its
-routed database at commit c4c3da9 after two fixes to the ECO stage and its sign-off run made at commit
-caac9ea, and the ASAP7 sign-off run again at caac9ea after a shift-mode crossing entry was added (both
-recorded in the run record). Since 323cf37 the repository has changed only the ECO stage
-(`flow/6_eco.tcl`), the sign-off configuration and pending list, unit tests and documents; no RTL,
-constraint or other flow file.
+are `doc/integration.rst`. Since fcf1c36 the repository has changed only documents, run records, the
+reference model (an option for the DR-17 trials, off by default) and the model half of the drift test; no
+RTL, constraint, flow or sign-off file. No `v1.0` tag is set, because ASAP7 is not signed off.
 
 ![ASAP7 placement](runs/asap7-place.png)
 
-ASAP7 placement of the release run, 118.26 x 59.13 um: flip-flops coloured by unit (ACS blue, survivors
+ASAP7 placement of the release run (signoff-5, the same placement as signoff-4), 118.26 x 59.13 um: flip-flops coloured by unit (ACS blue, survivors
 light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector magenta, frequency
 detector brown, frame sync yellow, stream output orange, registers and crossings purple, front end cyan);
 grey cells are logic whose unit name flat synthesis does not keep. Drawn by `make picture`.
@@ -41,7 +37,7 @@ IHP SG13G2 placement of the release run, 1,360.80 x 680.40 um, in the same colou
 
 ## Targets and results
 
-Every figure is from run signoff-4 on the RTL of commit 531d783 unless it names another run. Placement
+Every figure is from run signoff-5 (commit fcf1c36, RTL of commit 531d783) unless it names another run. Placement
 timing is at the slow corner with scan flops, clock gates, 5% OCV and uncertainty in, and ideal clocks.
 Sign-off timing is extracted, with propagated clocks.
 
@@ -49,23 +45,23 @@ Sign-off timing is extracted, with propagated clocks.
 |---|---|---|---|---|
 | core clock | 941 ps | routed at 941 ps | 5.714 ns | routed at 5.714 ns |
 | placed WNS within about 5% of the period | -47 ps | +52 ps, TNS 0 | -286 ps | -0.07 ns, TNS -0.10 ns (-1.07 ns in signoff-3) |
-| sign-off setup slack, slow corner | 0 | +24.3 ps | 0 | -0.161 ns, 8 endpoints, TNS -0.706 ns: missed (-1.271 ns in signoff-3) |
-| sign-off hold slack, fast corner | 0 | +10.2 ps (shift), +11.8 ps (func) | 0 | +0.068 ns (func and shift) |
-| planned placed cells | about 46,000 | 26,986 placed, 28,104 routed | about 29,000 | 36,371 placed, 38,296 routed |
+| sign-off setup slack, slow corner | 0 | +24.3 ps | 0 | +0.040 ns (-0.161 ns in signoff-4, -1.271 ns in signoff-3) |
+| sign-off hold slack, fast corner | 0 | +10.2 ps (shift), +11.8 ps (func) | 0 | +0.067 ns (func and shift) |
+| planned placed cells | about 46,000 | 26,986 placed, 28,104 routed | about 29,000 | 36,371 placed, 38,253 routed |
 | starting utilization | 58% +- 3 | 57.9% placed (own check) | 60% +- 3 | 58.6% placed (own check) |
 | die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | 925,889 um2 | 925,888 um2 |
 | SLVT share | at most 25% | 0.1% (own check) | | |
 | throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | at least 906 | 914 (bench, workload) |
 | timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (tests/unit/run_timing_loop.sh) | same RTL | |
-| ACS loop, one register per state | one cycle | 10 loops of one register, slack +148.1 ps, 16 cells (own report) | one cycle | 10 loops of one register, slack +213.3 ps, 21 cells (own report) |
-| core insertion delay / skew, slow corner | 350 / 80 ps | 282 / 58 ps (own clock report) | 2.7 / 0.6 ns | 1.755 / 0.270 ns (own clock report) |
+| ACS loop, one register per state | one cycle | 10 loops of one register, slack +148.1 ps, 16 cells (own report) | one cycle | 10 loops of one register, slack +205.0 ps, 21 cells (own report) |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 282 / 58 ps (own clock report) | 2.7 / 0.6 ns | 1.883 / 0.397 ns (own clock report, useful skew included) |
 | static IR drop per rail | 3% | VDD 2.72%, VSS 2.24% | 2% | VDD 0.116%, VSS 0.124% |
 | power at the workload | | 14.1 mW | | 66.2 mW |
 | DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) | clean | DRC pass, LVS pass |
 | scan shift through every chain, final netlist | 8 chains | pass (own check) | 8 chains | pass (own check) |
 | four-state reset simulation | no unknown control output | pass (own check) | | pass (own check) |
 | hand-off views read back | every view | pass (`make views`) | every view | pass (`make views`) |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | OPEN: only the DR-17 runs and the checks that wait on them | SIGNOFF PASS | OPEN: only setup at the slow corner |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | OPEN: only the DR-17 runs and the checks that wait on them | SIGNOFF PASS | **PASS** |
 
 The bench passes all 12 runs on the IHP level, on the RTL and on both netlists; ASAP7 passes 10 of 12 (the
 two DR-17 runs). On the IHP level coverage passes (lines 98.3%, branches 94.3%) and the mutants catch 28 of 30 and 17 of 20 in control logic (bars 26 of 30
@@ -142,28 +138,25 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   both kits from RTL to GDS and hand-off views, with an ECO stage that repairs to stated margins over
   sign-off on the routed database (runs/flow-val-1.rst); views with supply pins on the grid layers, Liberty
   with power, an SDC per mode, and a read-back check (runs/views-1.rst).
-- ASAP7: timing, IR drop, DRC, LVS and power pass at sign-off (signoff-4), with setup +24.3 ps and hold
+- IHP SG13G2 signed off (SIGNOFF PASS, signoff-5): useful skew of about 0.2 ns on the NCO wrap register and
+  twelve interpolator registers (plan, Useful skew), and an ECO setup repair by drive-strength swaps timed on
+  the flow's own extraction in place of the resizer, which had stopped on RSZ-0074 (runs/skew-1.rst). The
+  utilization allowance is re-derived on wires that match sign-off (11%) and the outline is held within the
+  freeze outline.
+- ASAP7: timing, IR drop, DRC, LVS and power pass at sign-off (signoff-5), with setup +24.3 ps and hold
   +10.2 ps over the ECO margins of the flow.
-- IHP: the utilization allowance re-derived on wires that match sign-off (11%), the outline held within the
-  freeze outline, bench, coverage and both mutant bars met, and every sign-off check but setup passes.
-- Landing test (`make ci`) and `make signoff` from an empty build folder.
+- Landing test (`make ci`) and `make signoff` from an empty build folder in one run without a stop
+  (signoff-5, 1 hour 59 minutes).
 
 ## Open
 
-- IHP setup at the slow corner: -0.161 ns on 8 of 6,775 endpoints (signoff-4), pending in `signoff/pending`.
-  Five attempts at the cause: RTL restructuring of the loop units, timing-driven synthesis, placement
-  repair, flow parasitics equal to sign-off's, and the rebalancing of the timing loop to the stage budget
-  (-1.271 ns to -0.161 ns). The misses are the NCO wrap register, whose path starts at the frequency word,
-  and the Booth digit registers of the interpolator's fourth stage; each stage sits within about 0.1 ns of
-  the budget after placement, and routing adds about 0.1 ns. The ECO stage's setup repair stopped on a
-  resizer error on the routed IHP block (RSZ-0074, no tree from the global routes for one net), so only
-  placement and global-route repair acted on setup (runs/signoff-4.rst).
 - Equalizer adaptation (design review DR-17): ASAP7 front_end_steps and front_end_ramps each lose one bit
   on the RTL and both netlists, and the drift test (`tests/unit/run_drift.sh`) loses frame lock; its lock
   drops rose with the rebalanced pipeline (11 and 15 in one seed, 6 and 4 before). A leak toward the reset
   taps passes the drift test and front_end_ramps but was not carried onto the rebalanced RTL, and one longer
-  model run with it lost 188 bits (runs/drift-2.rst). The ASAP7 coverage and mutant checks cannot run while
-  front_end_steps fails.
+  model run with it lost 188 bits (runs/drift-2.rst). A gate that adapts only on small slicer errors did
+  not help in the reference model, alone or with the leak (runs/drift-3.rst). The ASAP7 coverage and mutant
+  checks cannot run while front_end_steps fails.
 - Review findings R-2 (the Mueller-Muller detector may hold a second stable point half a bit away on the PR
   target, from the reviewer's idealized signal, not yet confirmed in the reference model), R-4 (loop gains
   for the tracking detector), R-5 (frequency hand-over margin) and R-7 (sync read long after a lost 8T
@@ -172,12 +165,15 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   either kit's clock ratio), a DC adder bit, the NCO phase bit 1, an equalizer queue pointer and the frame
   window's load condition. Unit tests catch all five by hand-applied mutation (the first in the Viterbi
   unit test), and the last is proved equivalent at the top in functional mode (runs/mutants-1.rst).
+- IHP margins after the useful skew: sign-off's port skew of `clk_core` at the slow corner is 0.245 ns
+  against its limit of 0.3 ns (one delayed register ends a scan chain; 0.070 ns in signoff-4), the clock
+  slew 90 ps against 150 ps, and setup +0.040 ns, 10 ps short of the ECO's margin of 0.050 ns.
 - ASAP7 hold and setup sit 5 to 15 ps above the ECO margins; the ECO repair path ran in a flow run only in
   flow-val-1 (ASAP7, six nets, 45 minutes of detailed routing).
 - The floorplan regions are not used: a fence trial gained nothing and its detailed placement did not finish
   (runs/regions-1.rst).
 - The DRC check of sign-off runs the ASAP7 deck on 36 of 72 windows per draw; which windows the draws of
-  runs signoff-3 and signoff-4 covered together is not reported.
+  runs signoff-3 to signoff-5 covered together is not reported.
 - Landing test time: a dry run of `.ci/run` on a clean clone of a3c4146 with an empty HOME passed in 19 min
   18 s on an idle machine; dry runs beside the release run took 26 and 30 minutes. The unit benches added
   in this round take about 5 minutes of one core.
