@@ -9,19 +9,29 @@ registers and the acquisition sequencer run on ``clk_fabric`` in a strip
 along the north edge. There are no macros or memories, and all storage
 elements are flip-flops.
 
-Neither level is signed off. Both sign-off verdicts are SIGNOFF OPEN, and the
-items that matter in a chip are listed under `Open items`_. All figures and
-views are from the release run signoff-4, on the RTL with the rebalanced timing
-loop (commit 531d783), unless a figure names another run.
+The IHP SG13G2 level is signed off (SIGNOFF PASS), with 0.040 ns of setup
+slack at the slow corner and 0.067 ns of hold slack at the fast corner. ASAP7
+is SIGNOFF OPEN on the items of design review DR-17 only: the bench runs
+``front_end_steps`` and ``front_end_ramps``, the same runs at gate level, and
+coverage and mutants, which cannot run while those fail. The items that matter
+in a chip are listed under `Open items`_. All figures and views are from the
+release run signoff-5 (commit fcf1c36, on the RTL with the rebalanced timing
+loop of commit 531d783), unless a figure names another run.
+
+The ASAP7 layout of signoff-5 is that of signoff-4. Its views are the same
+files apart from the dates in the GDS and SPEF headers, and its clock report
+and sign-off reports give the same figures, so every ASAP7 figure below is
+unchanged from signoff-4. The IHP layout changed after placement, where the
+clock tree stage added useful skew (see `Clocks`_) and the ECO resized 7 cells.
 
 ================================ ==================== =====================
-figure (signoff-4)               ASAP7                IHP SG13G2
+figure (signoff-5)               ASAP7                IHP SG13G2
 ================================ ==================== =====================
 die                              118.26 x 59.13 um    1,360.80 x 680.40 um
 core                             116.10 x 56.97 um    1,353.12 x 672.84 um
 ``clk_core`` period              941 ps (1.0625 GHz)  5.714 ns (175 MHz)
 ``clk_fabric`` period            2.5 ns (400 MHz)     20 ns (50 MHz)
-cells after routing              28,104               38,296
+cells after routing              28,104               38,261
 flip-flops                       3,379                3,379
 power at the workload, typical   14.1 mW              66.2 mW
 ================================ ==================== =====================
@@ -71,13 +81,13 @@ Each model has the supply pins VDD and VSS with a voltage map, leakage, and
 the internal power of the clock pins from ``report_power`` at its own corner.
 That power uses the default activity of OpenSTA rather than the workload, so
 it is not an estimate of use. The models give 69.8 mW (slow) and 119.9 mW
-(fast) on ASAP7, and 77.4 mW and 121.6 mW on IHP, against the workload figures
+(fast) on ASAP7, and 77.3 mW and 121.5 mW on IHP, against the workload figures
 in the table above.
 
 The read-back check links the LEF and both models into a test top, counts the
 timing arcs of every port, looks for an access point on every signal pin and
 reads the power of each model back. KLayout then compares the pins, labels
-and grid shapes of the GDS with the LEF. In signoff-4 it passed on both kits.
+and grid shapes of the GDS with the LEF. In signoff-5 it passed on both kits.
 All 164 signal pins link and have an access point, and the GDS grid matches
 the LEF supply pins shape for shape. The ports without arcs are ``hresp``,
 ``htrans[0]``, ``hwdata[31:24]``, ``scan_en`` and ``test_mode``.
@@ -94,7 +104,8 @@ Pins
 Pins are placed by a script from the port table in PRML read channel: the
 plan (Pins). Positions are measured from
 the south end of the west and east edges and from the west end of the north
-and south edges, from the LEF of the views of signoff-4.
+and south edges, from the LEF of the views of signoff-5. The LEF of both
+kits is the same file as in signoff-4.
 
 ====== ================================================ ==== ====================== ============================
 edge   ports                                            pins ASAP7                  IHP SG13G2
@@ -130,12 +141,12 @@ between them.
 ===================================== ================ ================ ===================== =====================
 figure                                ASAP7 slow       ASAP7 fast       IHP slow              IHP fast
 ===================================== ================ ================ ===================== =====================
-``clk_core`` insertion, min/mean/max  224 / 260 / 282  134 / 158 / 170  1.485 / 1.635 / 1.755 0.642 / 0.717 / 0.764
-``clk_core`` skew                     58               36               0.270                 0.122
-``clk_core`` mean arrival, budgets    254.4            155.1            1.635                 0.717
-``clk_fabric`` mean arrival, budgets  107.0            65.3             0.689                 0.297
-Liberty ``clk_core`` tree, min/max    187 / 256        118 / 160        1.257 / 1.528         0.574 / 0.696
-Liberty ``clk_fabric`` tree, min/max  88 / 97          55 / 63          0.572 / 0.596         0.255 / 0.274
+``clk_core`` insertion, min/mean/max  224 / 260 / 282  134 / 158 / 170  1.487 / 1.637 / 1.883 0.642 / 0.717 / 0.827
+``clk_core`` skew                     58               36               0.397                 0.185
+``clk_core`` mean arrival, budgets    254.4            155.1            1.637                 0.717
+``clk_fabric`` mean arrival, budgets  107.0            65.3             0.689                 0.298
+Liberty ``clk_core`` tree, min/max    187 / 256        118 / 160        1.258 / 1.651         0.574 / 0.758
+Liberty ``clk_fabric`` tree, min/max  88 / 97          55 / 63          0.575 / 0.598         0.257 / 0.275
 ===================================== ================ ================ ===================== =====================
 
 ASAP7 figures are in ps and IHP figures in ns. Insertion and skew come from
@@ -147,6 +158,13 @@ port budgets. The Liberty rows are the
 rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views,
 which count from an ideal edge at the pin, and these are the figures a
 SoC tree should balance to.
+
+On IHP the clock tree stage puts two ``sg13g2_buf_1`` in front of the clock
+pins of ``u_nco.wrap_reg`` and of the twelve
+``u_interp.gen_select[*].digit[*]_reg``, so that the setup paths into them
+close. These registers are the latest ``clk_core`` sinks (1.883 ns at the slow
+and 0.827 ns at the fast corner), and the IHP maximum insertion and skew above
+include this intended delay.
 
 ADC handoff
 -----------
@@ -180,7 +198,9 @@ above), because their partners sit on the SoC's balanced trees. The SoC must
 clock the stream, status and AHB-Lite partners at that mean arrival, within
 the uncertainty that sign-off assumed (28 ps setup and 8 ps hold on ASAP7,
 170 ps and 50 ps on IHP). Our port registers lie within 13 ps (ASAP7) and
-70 ps (IHP) of the mean at the slow corner.
+245 ps (IHP) of the mean at the slow corner. The IHP figure is set by
+``u_interp.gen_select[1].digit[1]_reg``, a register delayed for useful skew
+that ends scan chain 6 and so drives ``scan_out[6]``.
 
 The budget is the external delay the SoC may use, from the locked limits and
 the SDC. The minimum side of each budget is 0. Inputs are driven by
@@ -191,7 +211,7 @@ or the latest clock-to-output, and the fast column the hold or the earliest
 clock-to-output. The slack is sign-off's worst endpoint slack on a path
 from or to the group, setup at the slow and hold at the fast corner.
 
-ASAP7, in ps, views and sign-off of signoff-4:
+ASAP7, in ps, views and sign-off of signoff-5 (the same as in signoff-4):
 
 ============================ ========== ======= ========= =============== =============== ==============
 ports                        clock      counted budget    slow, setup or  fast, hold or   slack, setup /
@@ -206,22 +226,22 @@ ports                        clock      counted budget    slow, setup or  fast, 
 ``irq``                      clk_fabric mean    out 1,375 244             135             933.4 / 63.9
 ============================ ========== ======= ========= =============== =============== ==============
 
-IHP SG13G2, in ns, views and sign-off of signoff-4:
+IHP SG13G2, in ns, views and sign-off of signoff-5:
 
 ============================ ========== ======= ======== =============== =============== =================
 ports                        clock      counted budget   slow, setup or  fast, hold or   slack, setup /
                                         from             clock-to-output clock-to-output hold
 ============================ ========== ======= ======== =============== =============== =================
-``adc_data[7:0]``            clk_core   pin     in 2.29  2.32            -0.78           0.884 / 0.566
-``m_axis_tready``            clk_core   mean    in 2.86  0.76            0.36            0.212 / 0.170
-``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.16            0.86            1.819 / 0.148
-``sts_*``                    clk_core   mean    out 2.86 2.17            0.85            1.761 / 0.190
-``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    5.28            0.03            2.596 / 0.158
-``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.35            0.45            7.955 / 0.133
-``irq``                      clk_fabric mean    out 11   1.53            0.59            7.806 / 0.270
+``adc_data[7:0]``            clk_core   pin     in 2.29  2.34            -0.78           0.858 / 0.566
+``m_axis_tready``            clk_core   mean    in 2.86  0.78            0.36            0.197 / 0.172
+``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.14            0.85            1.832 / 0.146
+``sts_*``                    clk_core   mean    out 2.86 2.17            0.86            1.746 / 0.195
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    5.49            0.03            2.380 / 0.158
+``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.44            0.45            7.861 / 0.132
+``irq``                      clk_fabric mean    out 11   1.53            0.59            7.813 / 0.268
 ============================ ========== ======= ======== =============== =============== =================
 
-On IHP the Liberty setup of ``adc_data`` leaves 0.93 ns of the 5.714 ns
+On IHP the Liberty setup of ``adc_data`` leaves 0.91 ns of the 5.714 ns
 period after the budget and the setup uncertainty.
 
 The thinnest port margins are on ASAP7, where ``m_axis_tready`` has 24.3 ps
@@ -408,7 +428,7 @@ other straps                        none                             Metal5, 1.8
 feed points per net                 12, three per strap, 19.0 um     115, five per strap, 134.7 um
                                     apart                            apart
 drop limit from the feed points     3%, 21 mV                        2%, 24 mV
-static drop, VDD / VSS              2.72% (19.1 mV) / 2.24%          0.12% (1.39 mV) / 0.12%
+static drop, VDD / VSS              2.72% (19.1 mV) / 2.24%          0.12% (1.40 mV) / 0.12%
                                     (15.7 mV)                        (1.49 mV)
 power at the workload, typical      14.1 mW                          66.2 mW
 layers left to the top level        Pad                              TopMetal2
@@ -436,7 +456,7 @@ on IHP, and each scan port may use 50% of that period outside the block.
 ``scan_en`` is not held by case analysis in shift mode. It is timed against
 both clocks to every scan flop and clock gate, and must settle within half a
 shift period of each capture. Sign-off reads a shift setup slack of 4.002 ns
-and hold of 10.2 ps on ASAP7 (at ``scan_en``), and 13.596 ns and 0.068 ns on
+and hold of 10.2 ps on ASAP7 (at ``scan_en``), and 13.380 ns and 0.067 ns on
 IHP. With ``test_mode`` at 1 the block is timed at the shift period only, so
 capture cycles in test mode should run at that period too.
 
@@ -458,7 +478,7 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flop has
 only an inverted output, so a chain with inversion 1 delivers the complement
 of the bits shifted in. The IHP chains do not invert. The lengths and
 inversions were read by ``scripts/scan_trace.tcl``, which walks each chain back
-from its ``scan_out`` port on the final database of signoff-4 and stops with a
+from its ``scan_out`` port on the final database of signoff-5 and stops with a
 failure on a broken or missing chain. The scan shift check of the same run
 (``scripts/scan_shift``) shifted 40 bits through each chain of both final
 databases without an error.
@@ -469,13 +489,7 @@ Open items
 ============================================== ====== ============================================== ==============
 item                                           kit    figure                                         run
 ============================================== ====== ============================================== ==============
-setup at the slow corner                       IHP    -0.161 ns on 8 of 6,775 endpoints, TNS         signoff-4
-                                                      -0.706 ns, at the NCO wrap flag, the
-                                                      interpolator digit selects and the DC
-                                                      removal output. The period that would close
-                                                      there is about 5.875 ns (170 MHz). Typical
-                                                      and fast pass (+1.159 ns, +1.713 ns)
-equalizer adaptation (design review DR-17)     ASAP7  one bit error each in front_end_steps (frame   signoff-4,
+equalizer adaptation (design review DR-17)     ASAP7  one bit error each in front_end_steps (frame   signoff-5,
                                                       14, beat 3) and front_end_ramps (frame 14,     drift-1
                                                       beat 52). The drift test loses frame lock 2
                                                       to 6 times in 5.3 million bits
@@ -485,20 +499,28 @@ timing recovery after lock (design review R-2) RTL    a timing hit after frame l
                                                       frame lock drops. The figure comes from an
                                                       idealized PR(1,2,2,2,1) signal and is not yet
                                                       confirmed in the reference model
-gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-4
+gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-5
                                                       coverage and mutants cannot run
-thin timing margins                            ASAP7  setup +24.3 ps at ``m_axis_tready``, hold      signoff-4
+``clk_core`` port skew, slow corner            IHP    0.245 ns against a limit of 0.3 ns. The        signoff-5
+                                                      useful skew delays
+                                                      ``u_interp.gen_select[1].digit[1]_reg``,
+                                                      which ends scan chain 6 and so counts as a
+                                                      port register
+clock slew                                     IHP    90 ps against a limit of 150 ps at the         signoff-5
+                                                      typical corner, at the registers behind the
+                                                      ``sg13g2_buf_1`` pairs of the useful skew
+thin timing margins                            ASAP7  setup +24.3 ps at ``m_axis_tready``, hold      signoff-5
                                                       +10.2 ps at ``scan_en`` in shift mode
-static drop                                    ASAP7  VDD 2.72% against 3%                           signoff-4
-DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-4
+static drop                                    ASAP7  VDD 2.72% against 3%                           signoff-5
+DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-5
                                                       die in one draw, and the other 36 were not
                                                       checked in this run
-LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-4
+LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-5
                                                       deck
-DRC density                                    IHP    not checked by sign-off                        signoff-4
+DRC density                                    IHP    not checked by sign-off                        signoff-5
 timing loop latency                            RTL    18 cycles in every strobe alignment, which is  unit test
                                                       the cap, so the loop has no cycle left for a
                                                       further register
-mutants surviving                              RTL    5 on the IHP level, 2 of the 30 drawn over all signoff-4
+mutants surviving                              RTL    5 on the IHP level, 2 of the 30 drawn over all signoff-5
                                                       modules and 3 of the 20 in control logic
 ============================================== ====== ============================================== ==============
