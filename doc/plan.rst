@@ -1266,7 +1266,7 @@ padded nor cut to meet the planned counts. Throughput does not depend on
 
 The requirement's counts are estimates. The release run (signoff-5, RTL
 531d783) places 26,986 cells on ASAP7 and 36,371 on IHP, as signoff-4 did, and
-sign-off counts 28,104 and 38,253 after routing. With these counts and the same tap costs the rule gives a larger
+sign-off counts 28,104 and 38,261 after routing. With these counts and the same tap costs the rule gives a larger
 deviation of 49%, 41.3% and 41.4% at 7, 11 and 15 taps, so it still chooses 11.
 The corrected planned sizes at 11 taps are therefore:
 

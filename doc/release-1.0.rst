@@ -48,7 +48,7 @@ DRC, LVS                               pass, pass by tracing    pass, pass
 bench runs passing                     10 of 12                 12 of 12
 coverage, lines and branches           cannot run (DR-17)       98.3%, 94.3%
 mutants caught, all and control        cannot run (DR-17)       28 of 30, 17 of 20
-cells after routing                    28,104                   38,253
+cells after routing                    28,104                   38,261
 die                                    118.26 x 59.13 um        1,360.80 x 680.40 um
 core insertion delay / skew, slow      282 / 58 ps              1.883 / 0.397 ns
 ====================================== ======================== ========================

@@ -45,7 +45,7 @@ setup after the tree (flow)                    +11 ps                   -0.027 n
 setup at the ECO stage, extracted (flow)       +23 ps                   +0.023 ns, +0.040 ns after
 sign-off setup, slow corner                    +24.3 ps                 +0.040 ns
 sign-off hold, fast corner                     +10.2 ps (shift)         +0.067 ns
-placed cells / after routing                   26,986 / 28,104          36,371 / 38,253
+placed cells / after routing                   26,986 / 28,104          36,371 / 38,261
 utilization placed / final (own check)         57.9% / 60.5%            58.6% / 64.3%
 SLVT share (own check)                         0.1%                     none
 insertion / skew, slow (own clock report)      282 / 58 ps              1.883 / 0.397 ns

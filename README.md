@@ -47,7 +47,7 @@ Sign-off timing is extracted, with propagated clocks.
 | placed WNS within about 5% of the period | -47 ps | +52 ps, TNS 0 | -286 ps | -0.07 ns, TNS -0.10 ns (-1.07 ns in signoff-3) |
 | sign-off setup slack, slow corner | 0 | +24.3 ps | 0 | +0.040 ns (-0.161 ns in signoff-4, -1.271 ns in signoff-3) |
 | sign-off hold slack, fast corner | 0 | +10.2 ps (shift), +11.8 ps (func) | 0 | +0.067 ns (func and shift) |
-| planned placed cells | about 46,000 | 26,986 placed, 28,104 routed | about 29,000 | 36,371 placed, 38,253 routed |
+| planned placed cells | about 46,000 | 26,986 placed, 28,104 routed | about 29,000 | 36,371 placed, 38,261 routed |
 | starting utilization | 58% +- 3 | 57.9% placed (own check) | 60% +- 3 | 58.6% placed (own check) |
 | die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | 925,889 um2 | 925,888 um2 |
 | SLVT share | at most 25% | 0.1% (own check) | | |
