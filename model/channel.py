@@ -121,6 +121,7 @@ class ChannelSettings:
         self.asymmetry = 0.0          # quadratic term, relative to the peak
         self.gain = 1.0
         self.steps = []               # (sample, {"dc": .., "asymmetry": .., "gain": ..}[, ramp samples])
+        self.phase_steps = []         # (sample, bits): the read signal jumps ahead from that sample on
         self.seed = 1
         for key, value in values.items():
             if not hasattr(self, key):
@@ -162,6 +163,8 @@ def make_run(settings, frame_count):
     stop = frame_count * FRAME_BITS + 200
     count = int(stop / bits_per_sample)
     times = settings.phase + np.arange(count) * bits_per_sample + len(lead_in)
+    for sample, bits in settings.phase_steps:
+        times[sample:] += bits
     clean = read_signal(levels, times, settings.mark_width, settings.spot_sigma)
 
     # analog impairments

@@ -9,6 +9,7 @@ import channel  # noqa: E402
 import prml_model as model  # noqa: E402
 
 RATES = {"asap7_top": 950 / 1062.5, "sg13g2_top": 160 / 175, "sg13g2_low": 66 / 175, "asap7_low": 66 / 1062.5}
+TOP_RATE = {"asap7": RATES["asap7_top"], "sg13g2": RATES["sg13g2_top"]}
 
 
 def detector_readings(rate, error, frames, seed):
@@ -119,15 +120,149 @@ def case_margin(name, lms_bound=0, lms_leak=0):
     return errors, result.lost, percentile(lock, first), percentile(first, first + 450)
 
 
+def wrap(value):
+    return (value + 0.5) % 1.0 - 0.5
+
+
+def strobe_offsets(cycles, fractions, times):
+    """Strobe instant less the nearest bit centre, in bits.
+
+    The interpolator's p2 is the sample of three cycles before, and a fraction f places the
+    strobe f/64 of a sample before it.
+    """
+    cycles = np.asarray(cycles)
+    later = times[cycles - 3]
+    earlier = times[cycles - 4]
+    return later - np.asarray(fractions) / 64.0 * (later - earlier)
+
+
+def detector_mean(kit, phase, taps, frames, seed, skip=2000, impairments=None):
+    """Mean output of both detector forms with the NCO held at its nominal step."""
+    rate = TOP_RATE[kit]
+    settings = channel.ChannelSettings(rate=rate, phase=phase, seed=seed, **(impairments or {}))
+    samples, _, _ = channel.make_run(settings, frames)
+    registers = model.default_registers(rate)
+    dc_remove = model.DcRemove()
+    agc = model.Agc()
+    nco = model.Nco()
+    equalizer = model.Equalizer()
+    if taps is not None:
+        equalizer.accumulator = [c << 6 for c in taps]
+    decision = model.PhaseDetector()
+    crossing = model.PhaseDetector()
+    history = [0, 0, 0, 0]
+    rows = []
+    for cycle, sample in enumerate(samples):
+        value = dc_remove.step(int(sample), True, registers.dc_shift, registers.asym_shift)
+        value = agc.step(value, True, registers.agc_target, registers.agc_shift)
+        history.pop(0)
+        history.append(value)
+        strobe, fraction = nco.step(registers.nco_freq, 0, registers.recip, registers.recip_shift)
+        if strobe:
+            y, index, _ = equalizer.step(model.interpolate(*history, fraction), False, 0)
+            rows.append((cycle, fraction, decision.step(y, index, False), crossing.step(y, index, True)))
+    rows = np.array(rows[skip:])
+    times = phase + np.arange(len(samples)) * rate
+    offsets = wrap(strobe_offsets(rows[:, 0], rows[:, 1], times))
+    centre = np.angle(np.mean(np.exp(2j * np.pi * offsets))) / (2 * np.pi)
+    return centre, np.std(wrap(offsets - centre)), rows[:, 2].mean(), rows[:, 3].mean()
+
+
+def case_taps(name):
+    """Taps at the end of a committed case."""
+    import test_model
+    prefix = os.path.join(test_model.CASES, name)
+    values = test_model.read_registers(prefix + "_registers.txt")
+    samples = [s - 256 if s > 127 else s for s in test_model.read_hex(prefix + "_adc.hex")]
+    registers = model.Registers(*(int(values[key], 16) for key in (
+        "NCO_FREQ", "NCO_RECIP", "LOOP_GAINS", "FRONT_END", "SEQ_PHASE_TIME", "SEQ_TIMEOUT")))
+    result = model.Model(registers, kit=name.split("_")[0],
+                         start_cycle=int(values["MODEL_START_CYCLE"])).run(samples)
+    return result.coefficients
+
+
+def zero_crossings(offsets, values):
+    """Offsets where the curve crosses zero, with the sign of its slope."""
+    found = []
+    count = len(offsets)
+    for k in range(count):
+        a, b = values[k], values[(k + 1) % count]
+        x0, x1 = offsets[k], offsets[(k + 1) % count]
+        if x1 < x0:
+            x1 += 1.0
+        if a == 0 or (a < 0) != (b < 0):
+            at = x0 if a == b else x0 + (x1 - x0) * a / (a - b)
+            found.append((wrap(at), 1 if b > a else -1))
+    return found
+
+
+def hit_run(kit, step, hit_frame, delay, crossing_only=False, frames_after=12):
+    """A locked run of the dc_asym_gain channel, without its front-end steps, with a timing hit."""
+    rate = TOP_RATE[kit]
+    values = dict(rate=rate, frequency_error=0.01, seed=15, dc=5.0, asymmetry=0.05)
+    bits_per_sample = rate * 1.01
+    samples_per_frame = channel.FRAME_BITS / bits_per_sample
+    registers = model.default_registers(rate)
+    probe, _, _ = channel.make_run(channel.ChannelSettings(**values), 30)
+    lock = model.Model(registers, kit=kit, start_cycle=200).run(probe[:len(probe) // 2]).lock_cycle
+    hit = lock + int(hit_frame * samples_per_frame) + delay
+
+    # the same frame count as the probe keeps the noise, and the run is cut instead
+    settings = channel.ChannelSettings(phase_steps=[(hit, step)], **values)
+    samples, frames, ids = channel.make_run(settings, 30)
+    samples = samples[:hit + int(frames_after * samples_per_frame)]
+    run = model.Model(registers, kit=kit, start_cycle=200, trace=True, crossing_only=crossing_only)
+    result = run.run(samples)
+
+    # strobe positions in the data, unwrapped across the hit
+    rows = np.array([(row[0], row[6]) for row in run.trace_rows])
+    times = np.arange(len(samples)) * bits_per_sample
+    times[hit:] += step
+    positions = strobe_offsets(rows[:, 0], rows[:, 1], times)
+    before = (rows[:, 0] >= hit - int(samples_per_frame)) & (rows[:, 0] < hit)
+    after = np.flatnonzero(rows[:, 0] >= hit + 4)
+    reference = positions[before] - np.round(positions[before])
+    phase = np.angle(np.mean(np.exp(2j * np.pi * reference))) / (2 * np.pi)
+
+    # a strobe that is back sits a whole number of bits from the phase before the hit, and
+    # the strobes counted against those bits give the slipped bits
+    whole = np.round(positions - phase)
+    count = whole - np.arange(len(whole))
+    slip = count[after] - np.median(count[before])
+    error = (positions - phase - whole)[after]
+    settled = np.abs(error) < 0.05
+    recovered = None
+    for k in range(len(settled) - 500):
+        if settled[k:k + 500].all():
+            recovered = k
+            break
+    lost = [c for c, text in result.events if text == "lost" and c >= hit]
+    relock = [c for c, text in result.events if text == "lock" and c >= hit]
+    matches = model.compare_frames(result, frames, ids)
+    errors = sum(m[1] for m, (c, _, _) in zip(matches, result.frames) if c >= hit)
+    sent_after = sum(1 for c, _, _ in result.frames if c >= hit)
+    jitter = np.std(wrap(reference - phase))
+    return dict(phase=phase, jitter=jitter, recovered=recovered, final=float(np.median(error[-2000:])),
+                slip=int(np.median(slip[1000:4000])), lost=len(lost),
+                lost_bits=int((lost[0] - hit) * bits_per_sample) if lost else None,
+                relock_bits=int((relock[0] - hit) * bits_per_sample) if relock else None,
+                errors=errors, frames=sent_after, held=float(np.median(error[1000:4000])))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("figure", choices=["fd", "pd", "acs", "margin"])
+    parser.add_argument("figure", choices=["fd", "pd", "acs", "margin", "scurve", "hit"])
     parser.add_argument("--rate", default="asap7_top", choices=sorted(RATES))
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--cases", default="asap7_dc_asym_gain,asap7_front_end_ramps,"
                         "sg13g2_dc_asym_gain,sg13g2_front_end_ramps")
     parser.add_argument("--lms-bound", type=int, default=0, help="largest slicer error that updates the taps")
     parser.add_argument("--lms-leak", type=int, default=0, help="LMS strobes per leak step")
+    parser.add_argument("--kit", default="asap7", choices=sorted(TOP_RATE))
+    parser.add_argument("--taps", default="reset", help="reset, or the committed case whose final taps are held")
+    parser.add_argument("--channel", default="clean", choices=["clean", "dc_asym"])
+    parser.add_argument("--steps", default="0.25,-0.25,0.4,-0.4,0.5,-0.5", help="timing hits in bits")
+    parser.add_argument("--crossing-only", action="store_true", help="keep the crossing form after frame lock")
     arguments = parser.parse_args()
     rate = RATES[arguments.rate]
     kit = arguments.rate.split("_")[0]
@@ -165,6 +300,39 @@ def main():
         for name in arguments.cases.split(","):
             errors, lost, before, after = case_margin(name, arguments.lms_bound, arguments.lms_leak)
             print("| %s | %d | %d | %.1f | %.1f |" % (name, errors, lost, before, after), flush=True)
+
+    if arguments.figure == "scurve":
+        taps = None if arguments.taps == "reset" else case_taps(arguments.taps)
+        impairments = {"clean": {}, "dc_asym": {"dc": 5.0, "asymmetry": 0.05}}[arguments.channel]
+        origin = detector_mean(arguments.kit, 0.0, taps, 3, 400, impairments=impairments)[0]
+        offsets = []
+        curves = []
+        print("taps %s" % taps)
+        print("| offset, bits | spread | Mueller-Muller | crossing |")
+        for k in range(32):
+            target = -0.5 + k / 32.0
+            runs = [detector_mean(arguments.kit, target - origin, taps, 8, 400 + seed, impairments=impairments)
+                    for seed in range(arguments.seeds)]
+            offset = np.mean([r[0] for r in runs])
+            curve = (np.mean([r[2] for r in runs]), np.mean([r[3] for r in runs]))
+            offsets.append(offset)
+            curves.append(curve)
+            print("| %+.3f | %.3f | %+.2f | %+.2f |" % (offset, max(r[1] for r in runs), curve[0], curve[1]),
+                  flush=True)
+        for column, label in ((0, "Mueller-Muller"), (1, "crossing")):
+            found = zero_crossings(offsets, [c[column] for c in curves])
+            print("%s zeros: %s" % (label, ", ".join("%+.3f %s" % (at, "stable" if slope > 0 else "unstable")
+                                                      for at, slope in found)))
+
+    if arguments.figure == "hit":
+        print("| step | delay | back within 0.05 bit | held, 1000 to 4000 | slipped bits | final | lost | "
+              "lost at | relock at | bit errors | frames | jitter before |")
+        for step in (float(v) for v in arguments.steps.split(",")):
+            for delay in range(0, 97 * arguments.seeds, 97):
+                r = hit_run(arguments.kit, step, 3, delay, arguments.crossing_only)
+                print("| %+.2f | %d | %s | %+.3f | %+d | %+.3f | %d | %s | %s | %d | %d | %.3f |" % (
+                    step, delay, r["recovered"], r["held"], r["slip"], r["final"], r["lost"], r["lost_bits"],
+                    r["relock_bits"], r["errors"], r["frames"], r["jitter"]), flush=True)
     return 0
 
 

@@ -583,7 +583,7 @@ class Result:
 
 class Model:
     def __init__(self, registers, kit="asap7", taps=11, start_cycle=0, measure=False,
-                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0):
+                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0, crossing_only=False):
         self.registers = registers
         self.core_per_fabric = CORE_PER_FABRIC[kit]
         self.taps = taps
@@ -593,6 +593,7 @@ class Model:
         self.trace = trace
         self.lms_bound = lms_bound
         self.lms_leak = lms_leak
+        self.crossing_only = crossing_only  # trial of R-2, not in the RTL
 
     def run(self, samples):
         registers = self.registers
@@ -680,7 +681,7 @@ class Model:
             if strobe:
                 x = interpolate(history[0], history[1], history[2], history[3], fraction)
                 y, index, error = equalizer.step(x, lms_enable, lms_shift)
-                phase_error = phase_detector.step(y, index, not frame_sync.locked)
+                phase_error = phase_detector.step(y, index, self.crossing_only or not frame_sync.locked)
                 update, run_error = frequency_detector.step(y, 1 if y >= 0 else 0,
                                                             mode == FREQUENCY_ACQUISITION)
                 if update:
