@@ -290,15 +290,21 @@ Third review
      - On an ideal PR(1,2,2,2,1) signal the Mueller-Muller detector has a
        second stable point half a bit away and a capture range of about
        +-0.28 bit, so a timing hit after frame lock can park the loop half
-       a bit off until frame lock drops. The figures come from the
-       reviewer's idealized signal, not yet from the reference model.
+       a bit off until frame lock drops.
      - serious, open
-     - Not fixed in this release. The candidate is a detector with hard-bit
-       decisions, ``y[k-1] * b[k] - y[k] * b[k-1]``, or the crossing form
-       after lock, to be confirmed in the reference model with the loop
-       gains derived for it. It is tied to DR-17, whose Viterbi labels slip
-       under the present detector.
-     - none yet; the bench's locked runs pass with the present detector
+     - Confirmed in the reference model (run pd-1). With the taps adapted
+       by frame lock, the S-curve has a second stable point at half a bit
+       and unstable points at +-0.26 to +-0.29 bit on both kits (+-0.33 at
+       the reset taps). Every hit of 0.4 or 0.5 bit after lock, 32 of 32
+       runs, parked the loop 0.46 to 0.48 bit off until frame lock dropped
+       5,527 to 5,797 bits later, and one 0.25-bit hit of 16 parked too.
+       Not fixed in this release. Keeping the crossing form after lock, a
+       model option not in the RTL, returned from every 0.25 and 0.4 bit hit
+       within 922 bits without a lock loss, with half the jitter at the
+       present tracking gains. It is the measured candidate, to be ported
+       with the tracking gains rechecked (R-4) and verified against DR-17.
+     - run pd-1 (reference model only, ``measure_figures.py`` scurve and
+       hit); no RTL or bench test yet
    * - R-3
      - The DR-17 record compared the leak's 188-bit loss in one 50-frame
        model run without the figure of the adopted design in steady reading,
