@@ -493,12 +493,12 @@ equalizer adaptation (design review DR-17)     ASAP7  one bit error each in fron
                                                       14, beat 3) and front_end_ramps (frame 14,     drift-1
                                                       beat 52). The drift test loses frame lock 2
                                                       to 6 times in 5.3 million bits
-timing recovery after lock (design review R-2) RTL    a timing hit after frame lock can park the     design review
+timing recovery after lock (design review R-2) RTL    a timing hit after frame lock can park the     pd-1
                                                       loop on a second stable point of the
                                                       Mueller-Muller detector half a bit off, until
-                                                      frame lock drops. The figure comes from an
-                                                      idealized PR(1,2,2,2,1) signal and is not yet
-                                                      confirmed in the reference model
+                                                      frame lock drops. Confirmed in the reference
+                                                      model for hits of 0.4 and 0.5 bit (run pd-1),
+                                                      about 5,600 bits to the lock loss
 gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-5
                                                       coverage and mutants cannot run
 ``clk_core`` port skew, slow corner            IHP    0.245 ns against a limit of 0.3 ns. The        signoff-5

@@ -96,9 +96,9 @@ Known open
   lose one bit, and the drift test loses frame lock. A leak toward the reset
   taps was measured and is not in this release (run drift-2), and a gate on
   the slicer error did not help in the reference model (run drift-3).
-- R-2: the Mueller-Muller detector may hold a second stable point half a bit
-  away on the PR target (reviewer's idealized signal, not yet confirmed in the
-  reference model).
+- R-2: the Mueller-Muller detector has a second stable point half a bit away.
+  In the reference model every timing hit of 0.4 or 0.5 bit after frame lock
+  parked the loop there until frame lock dropped (run pd-1).
 - R-4, R-5 and R-7 of the review.
 - The useful skew takes sign-off's port skew of ``clk_core`` on IHP to
   0.245 ns against its limit of 0.3 ns, because one delayed register ends a

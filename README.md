@@ -157,8 +157,9 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   model run with it lost 188 bits (runs/drift-2.rst). A gate that adapts only on small slicer errors did
   not help in the reference model, alone or with the leak (runs/drift-3.rst). The ASAP7 coverage and mutant
   checks cannot run while front_end_steps fails.
-- Review findings R-2 (the Mueller-Muller detector may hold a second stable point half a bit away on the PR
-  target, from the reviewer's idealized signal, not yet confirmed in the reference model), R-4 (loop gains
+- Review findings R-2 (the Mueller-Muller detector has a second stable point half a bit away: confirmed in the
+  reference model, where every timing hit of 0.4 or 0.5 bit after frame lock parked the loop until frame
+  lock dropped, and keeping the crossing form after lock recovered from them; runs/pd-1.rst), R-4 (loop gains
   for the tracking detector), R-5 (frequency hand-over margin) and R-7 (sync read long after a lost 8T
   crossing).
 - Mutants of the release draw that the bench does not catch: `decision_valid` reset to 1 (no port shows it at
