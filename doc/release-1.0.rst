@@ -60,8 +60,9 @@ and a drive-strength ECO on the routed block (run skew-1). It had missed by
 1.271 ns at the first freeze and by 0.161 ns after the timing loop was
 rebalanced (run signoff-4).
 
-``signoff run --release``, whose bars allow nothing open, was run on the
-databases of signoff-5 on each level; its outcomes are in the run record.
+``signoff run --release``, whose bars allow nothing open, passes on the IHP
+level (SIGNOFF PASS) and fails on ASAP7 on exactly its DR-17 items, on the
+databases of signoff-5.
 
 Changes since the first RTL freeze
 ==================================

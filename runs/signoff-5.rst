@@ -89,7 +89,15 @@ Own reports
 ``signoff run --release``
 -------------------------
 
-Run on each level's databases of this run, each with its own ``--out``; outcomes below.
+Run on each level's databases of this run at commit fcf1c36, each with its own ``--out``, after the make
+had ended::
+
+   SIGNOFF PASS prml_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL prml_asap7 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim;
+                not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The IHP level passes the release bars as well. ASAP7 fails on exactly its pending items (DR-17), which the
+release bars do not allow to stay open.
 
 Times
 -----

@@ -19,6 +19,9 @@ from one `make signoff` from an empty build folder at commit fcf1c36 without a s
   front_end_ramps, one bit each, on the RTL and both netlists), with the coverage and mutant checks that
   cannot run while they fail, all listed in `signoff/pending`. Timing, IR drop, DRC, LVS and power pass.
 
+`signoff run --release`, whose bars allow nothing open, passes on the IHP level and fails on ASAP7 on exactly
+these items (runs/signoff-5.rst).
+
 The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who places the block
 are `doc/integration.rst`. Since fcf1c36 the repository has changed only documents, run records, the
 reference model (an option for the DR-17 trials, off by default) and the model half of the drift test; no
