@@ -24,8 +24,9 @@ these items (runs/signoff-5.rst).
 
 The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who places the block
 are `doc/integration.rst`. Since fcf1c36 the repository has changed only documents, run records, the
-reference model (options for the DR-17 and review trials, off by default, with new figures in `model/measure_figures.py`) and the model half of the drift test; no
-RTL, constraint, flow or sign-off file. No `v1.0` tag is set, because ASAP7 is not signed off.
+reference model (options for the DR-17 and review trials, off by default, and their figures in
+`model/measure_figures.py`) and the model half of the drift test; no RTL, constraint, flow or sign-off file.
+No `v1.0` tag is set, because ASAP7 is not signed off.
 
 ![ASAP7 placement](runs/asap7-place.png)
 
