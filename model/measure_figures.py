@@ -48,6 +48,156 @@ def phase_pull_in(rate, error, seed, kit):
     return abs(result.integrator - target) <= 0.1 * abs(target)
 
 
+def acquisition(rate, error, seed, kit, frames, phase):
+    """Residual errors at every exit from frequency acquisition, and the lock cycle.
+
+    The residual is the data rate over the NCO rate, less one, so it has the sign of the channel's
+    frequency error. The step of the window that set FD_SETTLED is still pending when the sequencer
+    leaves, so it is added to the integrator logged at the mode change.
+    """
+    settings = channel.ChannelSettings(rate=rate, frequency_error=error, seed=seed, phase=phase)
+    samples, _, _ = channel.make_run(settings, frames)
+    registers = model.default_registers(rate)
+    result = model.Model(registers, kit=kit, start_cycle=200).run(samples)
+    updates = dict((cycle, run_error) for cycle, run_error, _ in result.run_errors)
+    data = rate * (1 + error) * (1 << 24)
+    residuals = []
+    for cycle, mode, integrator in result.integrators:
+        if mode != model.PHASE_ACQUISITION:
+            continue
+        step = (max(-64, min(64, updates.get(cycle - 1, 0))) << 16) >> registers.kf
+        residuals.append((cycle, data / (registers.nco_freq + integrator + step) - 1))
+    entries = sum(1 for _, mode, _ in result.integrators if mode == model.FREQUENCY_ACQUISITION)
+    return residuals, result.lock_cycle, result.lost, entries, len(samples)
+
+
+def sync_crossings(name):
+    """Frequency detector runs around every sync of a test case, with the written channel bits.
+
+    Returns the case's kit, registers and model result, the detector's runs as (strobe, run, mode,
+    bit time of the closing crossing), and the transition times of the channel, in bits.
+    """
+    import test_model
+    prefix = os.path.join(test_model.CASES, name)
+    values = test_model.read_registers(prefix + "_registers.txt")
+    import make_cases
+    kit = name.split("_")[0]
+    settings = dict((case, values) for case, values, _, _, _ in make_cases.case_list(kit))[name[len(kit) + 1:]]
+    bits_per_sample = settings["rate"] * (1 + settings["frequency_error"])
+    samples = [s - 256 if s > 127 else s for s in test_model.read_hex(prefix + "_adc.hex")]
+    frames = test_model.unpack_frames(test_model.read_hex(prefix + "_frames.hex"))
+    registers = model.Registers(*(int(values[key], 16) for key in (
+        "NCO_FREQ", "NCO_RECIP", "LOOP_GAINS", "FRONT_END", "SEQ_PHASE_TIME", "SEQ_TIMEOUT")))
+    run = model.Model(registers, kit=kit, start_cycle=int(values["MODEL_START_CYCLE"]), trace=True,
+                      record_runs=True)
+    result = run.run(samples)
+
+    # lead-in as in the channel model, transition j falls between bits j-1 and j
+    lead_in = [0, 0, 1, 0, 0, 0] if frames[0][0] else [0, 0, 0, 1, 0, 0, 0, 0]
+    channel_bits = np.concatenate([lead_in] + [np.asarray(f) for f in frames])
+    transitions = np.flatnonzero(channel_bits) - 0.5
+
+    # the equalizer output of a strobe is the sample of 5 strobes before, taken at cycle - 3 - fraction / 64
+    times = np.array([(row[0] - 3 - row[6] / 64.0) * bits_per_sample + len(lead_in) for row in run.trace_rows])
+    runs = []
+    for strobe, length, q in result.runs:
+        if strobe < 6:
+            continue
+        before, after = times[strobe - 6], times[strobe - 5]
+        runs.append((strobe, length, run.trace_rows[strobe][7], before + q / 64.0 * (after - before)))
+    ys = [row[2] for row in run.trace_rows]
+    return kit, registers, result, runs, transitions, len(lead_in), ys
+
+
+def window_results(runs, registers, merge=()):
+    """run_error of every window, recomputed from the run list with the runs in merge joined.
+
+    merge holds (first, count) index ranges of runs that become one run, as when the crossings
+    between them are lost.
+    """
+    lengths = [length for _, length, _, _ in runs]
+    ends = [strobe for strobe, _, _, _ in runs]
+    for first, count in sorted(merge, reverse=True):
+        lengths[first:first + count] = [min(2047, sum(lengths[first:first + count]))]
+        ends[first:first + count] = [ends[first + count - 1]]
+    longest = {}
+    for k in range(1, len(lengths)):
+        window = ends[k] // model.WINDOW_STROBES
+        longest[window] = max(longest.get(window, 0), min(lengths[k], lengths[k - 1]))
+    return dict((window, model.NINE_T - value) for window, value in longest.items())
+
+
+def sync_losses(name):
+    """Syncs of a case whose 2T after the run in front lost its crossings, and the same 2T removed.
+
+    The removal joins the run in front, the 2T and the run after it into one, which is exactly the
+    run the detector reads when the 2T does not cross zero, because each run is the difference of
+    its two crossing positions.
+    """
+    kit, registers, result, runs, transitions, lead, ys = sync_crossings(name)
+    kf = model.default_registers(registers.nco_freq / float(1 << 24)).kf
+    closing = np.array([time for _, _, _, time in runs])
+    last = min(closing[-1], transitions[-1])
+
+    def crossing(transition):
+        k = int(np.argmin(np.abs(closing - transition)))
+        return k if abs(closing[k] - transition) < 0.5 else None
+
+    plain = window_results(runs, registers)
+    model_windows = dict(enumerate(run_error for _, run_error, _ in result.run_errors))
+    if any(model_windows.get(window) != value for window, value in plain.items() if window in model_windows):
+        raise RuntimeError("%s: windows recomputed from the runs differ from the model" % name)
+    counts = {"syncs": 0, "after 8T": 0, "lost after 8T": 0, "lost": 0}
+
+    # every transition against the nearest crossing
+    inside = transitions[(transitions > closing[0]) & (transitions < last)]
+    gaps = np.abs(closing[np.clip(np.searchsorted(closing, inside), 0, len(closing) - 1)] - inside)
+    gaps = np.minimum(gaps, np.abs(closing[np.clip(np.searchsorted(closing, inside) - 1, 0, None)] - inside))
+    counts["transitions"] = len(inside)
+    counts["without crossing"] = int(np.sum(gaps >= 0.5))
+    depths = []
+    lost = []
+    changes = []
+    frame = 0
+    while True:
+        start = lead + frame * model.FRAME_BITS
+        frame += 1
+        if start + 30 > last:
+            break
+        first = transitions[np.searchsorted(transitions, start - 0.5)]
+        if first + 25 > last:
+            break
+        front = first - transitions[np.searchsorted(transitions, first) - 1]
+        if start < 10:
+            continue
+        counts["syncs"] += 1
+        eight = abs(front - 8) < 0.1
+        counts["after 8T"] += eight
+        k = crossing(first)
+        mode = runs[k][2] if k is not None else None
+        if k is None or crossing(first + 2) is None:
+            counts["lost"] += 1
+            counts["lost after 8T"] += eight
+            near = [(round(length / 64.0, 2), run_mode) for _, length, run_mode, time in runs
+                    if first - 12 < time < first + 22]
+            lost.append((frame - 1, front, near))
+            continue
+        if not eight:
+            continue
+
+        depths.append(max(abs(y) for y in ys[runs[k][0]:runs[k + 1][0]]))
+
+        # the 2T gone, in the window that holds its closing crossing
+        window = runs[k + 2][0] // model.WINDOW_STROBES
+        merged = window_results(runs, registers, [(k, 3)])
+        steps = [((max(-64, min(64, e)) << 16) >> kf) / float(registers.nco_freq) for e in
+                 (plain.get(window, 0), merged.get(window, 0))]
+        pairs = [round(runs[k + j][1] / 64.0, 2) for j in range(-1, 5)]
+        changes.append((frame - 1, mode, window, plain.get(window), merged.get(window), steps, pairs,
+                        round(sum(runs[k + j][1] for j in range(3)) / 64.0, 2)))
+    return counts, lost, changes, depths
+
+
 def event_margins(ys, nrz):
     """Metric margin of every one-bit shift of a transition that keeps d=1.
 
@@ -121,11 +271,14 @@ def case_margin(name, lms_bound=0, lms_leak=0):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("figure", choices=["fd", "pd", "acs", "margin"])
+    parser.add_argument("figure", choices=["fd", "pd", "acs", "margin", "handover", "sync"])
     parser.add_argument("--rate", default="asap7_top", choices=sorted(RATES))
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--cases", default="asap7_dc_asym_gain,asap7_front_end_ramps,"
                         "sg13g2_dc_asym_gain,sg13g2_front_end_ramps")
+    parser.add_argument("--first-seed", type=int, default=1000)
+    parser.add_argument("--frames", type=int, default=32, help="frames of each acquisition run")
+    parser.add_argument("--minutes", type=float, default=0, help="stop starting new runs after this time")
     parser.add_argument("--lms-bound", type=int, default=0, help="largest slicer error that updates the taps")
     parser.add_argument("--lms-leak", type=int, default=0, help="LMS strobes per leak step")
     arguments = parser.parse_args()
@@ -159,6 +312,40 @@ def main():
             spread = max(spread, result.widest_spread)
             candidates = max(candidates, result.widest_candidates)
         print("widest path metric spread %d, widest candidate difference %d" % (spread, candidates))
+
+    if arguments.figure == "handover":
+        import time
+        started = time.time()
+        samples_per_frame = channel.FRAME_BITS / rate
+        print("| seed | error % | phase | hand-over cycle | residual % | later hand-overs % "
+              "| lock cycle | lock frame | losses | entries |")
+        for seed in range(arguments.first_seed, arguments.first_seed + arguments.seeds):
+            if arguments.minutes and time.time() - started > 60 * arguments.minutes:
+                break
+
+            # offsets uniform over +-3%, channel phase uniform over one bit
+            draw = np.random.default_rng(seed)
+            error = draw.uniform(-0.03, 0.03)
+            phase = draw.uniform(0.0, 1.0)
+            residuals, lock, lost, entries, _ = acquisition(rate, error, seed, kit, arguments.frames, phase)
+            first = residuals[0] if residuals else (-1, float("nan"))
+            later = " ".join("%+.3f" % (100 * r) for _, r in residuals[1:]) or "-"
+            print("| %d | %+.3f | %.3f | %d | %+.3f | %s | %s | %s | %d | %d |" % (
+                seed, 100 * error, phase, first[0], 100 * first[1], later,
+                lock if lock is not None else "-",
+                "%.1f" % (lock / samples_per_frame) if lock is not None else "-", lost, entries), flush=True)
+
+    if arguments.figure == "sync":
+        for name in arguments.cases.split(","):
+            counts, lost, changes, depths = sync_losses(name)
+            print("%s: %s, 2T peak smallest %d mean %.1f LSB" % (
+                name, ", ".join("%s %d" % item for item in counts.items()), min(depths), np.mean(depths)))
+            for frame, front, near in lost:
+                print("  lost at frame %d, run in front %.0fT, runs read (T, mode) %s" % (frame, front, near))
+            for frame, mode, window, plain, merged, steps, runs, joined in changes:
+                print("  frame %d mode %s window %d: runs %s, joined %.2fT, run_error %s -> %s, "
+                      "step %+.3f%% -> %+.3f%%" % (frame, mode, window, runs, joined, plain, merged,
+                                                   100 * steps[0], 100 * steps[1]))
 
     if arguments.figure == "margin":
         print("| case | bit errors | lock losses | margin, lock to first step | margin, 450 cycles after |")

@@ -251,7 +251,10 @@ class PhaseDetector:
 
 
 class FrequencyDetector:
-    def __init__(self):
+    def __init__(self, record=False):
+        self.record = record                # keep every run as (strobe, run, q)
+        self.runs = []
+        self.strobe_index = -1
         self.previous_y = 0
         self.previous_bit = 1
         self.strobes = 0            # strobes since the sample before the last crossing
@@ -270,6 +273,7 @@ class FrequencyDetector:
     def step(self, y, bit, acquiring):
         a = self.previous_y
         self.strobes += 1
+        self.strobe_index += 1
         if bit != self.previous_bit:
             q = (64 * abs(a)) // (abs(a) + abs(y))
             if self.have_crossing:
@@ -278,6 +282,8 @@ class FrequencyDetector:
                 if pair > self.longest:
                     self.longest = pair
                 self.previous_run = run
+                if self.record:
+                    self.runs.append((self.strobe_index, run, q))
             self.have_crossing = True
             self.previous_q = q
             self.strobes = 1
@@ -579,11 +585,12 @@ class Result:
         self.integrators = []
         self.integrator = 0
         self.gain = 0
+        self.runs = []                # (strobe, run, q) with record_runs
 
 
 class Model:
     def __init__(self, registers, kit="asap7", taps=11, start_cycle=0, measure=False,
-                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0):
+                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0, record_runs=False):
         self.registers = registers
         self.core_per_fabric = CORE_PER_FABRIC[kit]
         self.taps = taps
@@ -593,6 +600,7 @@ class Model:
         self.trace = trace
         self.lms_bound = lms_bound
         self.lms_leak = lms_leak
+        self.record_runs = record_runs
 
     def run(self, samples):
         registers = self.registers
@@ -601,7 +609,7 @@ class Model:
         nco = Nco()
         equalizer = Equalizer(self.taps, error_bound=self.lms_bound, leak_interval=self.lms_leak)
         phase_detector = PhaseDetector()
-        frequency_detector = FrequencyDetector()
+        frequency_detector = FrequencyDetector(self.record_runs)
         loop_filter = LoopFilter()
         viterbi = Viterbi(self.measure)
         frame_sync = FrameSync()
@@ -716,6 +724,7 @@ class Model:
         result.widest_candidates = viterbi.widest_candidates
         result.coefficients = equalizer.coefficients
         result.integrator = loop_filter.integrator
+        result.runs = frequency_detector.runs
         result.gain = agc.gain
         result.dc = dc_remove.dc_accumulator
         result.asym = dc_remove.asym_accumulator >> 8
