@@ -84,3 +84,6 @@ signoff-4-sg13g2,sg13g2,signoff,323cf37 (IHP from the routed database at c4c3da9
 skew-1-sg13g2,sg13g2,5_cts,fcf1c36,-0.027,-0.066,0.100,,,580651.5,37817,clock tree stage from the placed database of signoff-4 with useful skew on the NCO wrap and h2 registers (two buffers each): setup -0.205 to -0.027 ns after the stage repair; ECO swaps on the routed signoff-4 block -0.163 to -0.156 ns (runs/skew-1.rst)
 signoff-5-asap7,asap7,signoff,fcf1c36,0.0243,0,0.0102,,0,4003.9,28104,release run: make signoff from an empty build folder without a stop; layout the same as signoff-4; SIGNOFF OPEN (only the DR-17 bench runs and the checks that wait on them); IR 2.72%; power 14.1 mW; insertion 282 ps skew 58 ps; ACS +148.1 ps (runs/signoff-5.rst)
 signoff-5-sg13g2,sg13g2,signoff,fcf1c36,0.0398,0,0.0672,,0,585819,38253,release run: make signoff from an empty build folder without a stop; useful skew on the NCO wrap and h2 registers, ECO swapped 7 cells (+0.023 to +0.040 ns); SIGNOFF PASS; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.883 ns skew 0.397 ns; port skew 0.245 ns (limit 0.3); ACS +205.0 ps (runs/signoff-5.rst)
+fd-2-asap7,asap7,model,9ea4f14,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s: residual at hand-over -0.73% to +1.48% (median +0.35%); 6 of 511 beyond 1.25% and all 6 lock without a time-out (runs/fd-2.rst)
+fd-2-sg13g2,sg13g2,model,9ea4f14,,,,,,,,502 acquisitions from +-3% at 160 Mbit/s: residual at hand-over -0.65% to +1.74% (median +0.36%); 6 beyond 1.25%; 2 of them never lock and the NCO ends at +3.9% and +4.7% (runs/fd-2.rst)
+fd-2-sync,asap7,model,9ea4f14,,,,,,,,12 committed cases: no sync 2T lost (144 syncs after an 8T); a removed 2T lowers the window's run_error by up to 22 LSB (2.35%) and reverses 6 of 28 acquisition steps (runs/fd-2.rst)
