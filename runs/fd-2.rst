@@ -1,5 +1,5 @@
 Frequency hand-over and the sync 2T (review findings R-5 and R-7), model only
-===========================================================================
+=============================================================================
 
 We measured two minor findings of the third design review in the reference model. For R-5 we ran
 1,014 frequency acquisitions from offsets spread over +-3% at the top rates of both kits and logged
