@@ -332,9 +332,17 @@ Third review
      - With the model's detector figures, 0.3% to 1.2% of frequency
        acquisitions from +-3% hand over beyond the 1.25% lock-in of the phase
        loop, and are recovered only by the sequencer's time-out.
-     - minor, open
-     - Three windows or a threshold of 3 LSB before the hand-over.
-     - lowrate, workload, fd_plus, fd_minus (no failure seen)
+     - serious, open (minor until measured)
+     - Measured in the reference model (run fd-2): 6 of 511 acquisitions on
+       ASAP7 and 6 of 502 on IHP hand over beyond 1.25%, all on the positive
+       side, up to +1.74%. All six on ASAP7 reach frame lock without a
+       time-out. On IHP two of the six (+1.33% and +1.74%) never lock, as the
+       phase loop drives the NCO to +3.9% and +4.7%, and only SEQ_TIMEOUT,
+       whose reset value of 0 disables it, can recover them. The candidate
+       fix (three windows, or a band of 3 LSB, before the hand-over) and a
+       nonzero default time-out are still to be measured.
+     - run fd-2 (model, ``measure_figures.py handover``); no bench case hands
+       over beyond 1.25%
    * - R-6
      - Delayed LMS needs the tap data six places further down the line, so
        the line must hold N + 6 entries, and the centre needs an odd N; the
@@ -348,9 +356,16 @@ Third review
        merged run of about 9.6T paired with the first 9T, and one window
        moves the frequency about 2.8% the wrong way.
      - minor, open
-     - Rare, and the next window corrects it. The first ID run of every
-       sync ID is to be stated in the plan.
-     - none
+     - Measured in the reference model (run fd-2): no sync 2T lost its
+       crossings on the 12 committed cases (144 syncs after an 8T, 179,890
+       transitions, smallest 2T peak 8 LSB). Crossings come from the sign of
+       the equalizer output, so a lost 2T removes both of its crossings, the
+       merged run reads 12T or 19T, and the window takes one 9T without its
+       pair. With the 2T removed by hand, a window's step moves toward a
+       slower NCO by up to 22 LSB (2.35%), and 6 of 28 acquisition steps
+       reverse. Rare on the model channel, and the next window corrects it.
+       The first ID run of every sync ID is still to be stated in the plan.
+     - run fd-2 (model, ``measure_figures.py sync``); no RTL test
    * - R-8
      - The RTL freeze section said that signoff-1 found no functional fault
        and that the IHP gap needs a further stage, and the equalizer section
