@@ -499,6 +499,10 @@ timing recovery after lock (design review R-2) RTL    a timing hit after frame l
                                                       frame lock drops. Confirmed in the reference
                                                       model for hits of 0.4 and 0.5 bit (run pd-1),
                                                       about 5,600 bits to the lock loss
+frequency hand-over (design review R-5)        RTL    about 1.2% of acquisitions from +-3% hand      fd-2
+                                                      over beyond 1.25%; 2 of 502 on IHP never lock
+                                                      while SEQ_TIMEOUT is 0, its reset value, so
+                                                      the fabric should program a time-out
 gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-5
                                                       coverage and mutants cannot run
 ``clk_core`` port skew, slow corner            IHP    0.245 ns against a limit of 0.3 ns. The        signoff-5

@@ -100,7 +100,11 @@ Known open
 - R-2: the Mueller-Muller detector has a second stable point half a bit away.
   In the reference model every timing hit of 0.4 or 0.5 bit after frame lock
   parked the loop there until frame lock dropped (run pd-1).
-- R-4, R-5 and R-7 of the review.
+- R-5: in the reference model about 1.2% of frequency acquisitions from +-3%
+  hand over beyond the phase loop's 1.25% lock-in, and 2 of 502 on IHP never
+  reach frame lock while SEQ_TIMEOUT is at its reset value of 0 (run fd-2). A
+  system should program a nonzero time-out.
+- R-4 and R-7 of the review.
 - The useful skew takes sign-off's port skew of ``clk_core`` on IHP to
   0.245 ns against its limit of 0.3 ns, because one delayed register ends a
   scan chain.

@@ -164,8 +164,10 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
 - Review findings R-2 (the Mueller-Muller detector has a second stable point half a bit away: confirmed in the
   reference model, where every timing hit of 0.4 or 0.5 bit after frame lock parked the loop until frame
   lock dropped, and keeping the crossing form after lock recovered from them; runs/pd-1.rst), R-4 (loop gains
-  for the tracking detector), R-5 (frequency hand-over margin) and R-7 (sync read long after a lost 8T
-  crossing).
+  for the tracking detector), R-5 (frequency hand-over margin: in the reference model about 1.2% of
+  acquisitions from +-3% hand over beyond 1.25%, and 2 of 502 on IHP never lock while SEQ_TIMEOUT is at its
+  reset value of 0; runs/fd-2.rst) and R-7 (a lost sync 2T can step one window 2.35% the wrong way; none lost
+  on the committed cases).
 - Mutants of the release draw that the bench does not catch: `decision_valid` reset to 1 (no port shows it at
   either kit's clock ratio), a DC adder bit, the NCO phase bit 1, an equalizer queue pointer and the frame
   window's load condition. Unit tests catch all five by hand-applied mutation (the first in the Viterbi
