@@ -1329,7 +1329,7 @@ failing paths only, timed on the extracted parasitics, and never cuts a routed
 net. The resizer's own repair re-estimated every net it touched from the global
 routes, which read IHP setup about 0.4 ns worse than the extraction, and on the
 routed IHP block of run signoff-4 it stopped on a net whose global route it
-could not rebuild. On that block the swaps took the worst slack from -0.163 ns
+could not rebuild. On that block the swaps took the worst slack from -0.160 ns
 to -0.156 ns: they mend small misses, not deep ones.
 
 Useful skew

@@ -81,7 +81,7 @@ flow-val-1-asap7,asap7,6_eco,792afc6,0.016,0.000,0.011,,0,3947.2,28943,make sign
 flow-val-1-sg13g2,sg13g2,6_eco,792afc6,-1.398,,0.056,,0,559105.5,38370,make signoff with the new flow on the freeze RTL: allowance 0.11 gives die 1315.44 x 657.72 um and 59.8% placed (own check passes); feed-point check fails as it must on the smaller grid; extracted setup -1.398 ns; stopped in sign-off (runs/flow-val-1.rst)
 signoff-4-asap7,asap7,signoff,323cf37 (sign-off at caac9ea),0.0243,0,0.0102,,0,4003.9,28104,release run: make signoff from an empty build folder; SIGNOFF OPEN (only the DR-17 bench runs and the checks that wait on them); first sign-off failed on 2905 unlisted shift-mode crossings from rst_core_n until the shift-mode entry of caac9ea; IR 2.72%; power 14.1 mW; insertion 282 ps skew 58 ps; ACS +148.1 ps (runs/signoff-4.rst)
 signoff-4-sg13g2,sg13g2,signoff,323cf37 (IHP from the routed database at c4c3da9),-0.161,-0.706,0.068,,0,586198.2,38296,release run: ECO stopped on RSZ-0074 twice and was restarted from the routed database; SIGNOFF OPEN (setup at slow only, 8 of 6775 endpoints); placed -0.07 ns; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.755 ns skew 0.270 ns; ACS +213.3 ps (runs/signoff-4.rst)
-skew-1-sg13g2,sg13g2,5_cts,fcf1c36,-0.027,-0.066,0.100,,,580651.5,37817,clock tree stage from the placed database of signoff-4 with useful skew on the NCO wrap and h2 registers (two buffers each): setup -0.205 to -0.027 ns after the stage repair; ECO swaps on the routed signoff-4 block -0.163 to -0.156 ns (runs/skew-1.rst)
+skew-1-sg13g2,sg13g2,5_cts,fcf1c36,-0.027,-0.066,0.100,,,580651.5,37817,clock tree stage from the placed database of signoff-4 with useful skew on the NCO wrap and h2 registers (two buffers each): setup -0.205 to -0.027 ns after the stage repair; ECO swaps on the routed signoff-4 block -0.160 (-0.163 after a trial swap) to -0.156 ns (runs/skew-1.rst)
 signoff-5-asap7,asap7,signoff,fcf1c36,0.0243,0,0.0102,,0,4003.9,28104,release run: make signoff from an empty build folder without a stop; layout the same as signoff-4; SIGNOFF OPEN (only the DR-17 bench runs and the checks that wait on them); IR 2.72%; power 14.1 mW; insertion 282 ps skew 58 ps; ACS +148.1 ps (runs/signoff-5.rst)
 signoff-5-sg13g2,sg13g2,signoff,fcf1c36,0.0398,0,0.0672,,0,585819,38261,release run: make signoff from an empty build folder without a stop; useful skew on the NCO wrap and h2 registers, ECO swapped 7 cells (+0.023 to +0.040 ns); SIGNOFF PASS; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.883 ns skew 0.397 ns; port skew 0.245 ns (limit 0.3); ACS +205.0 ps (runs/signoff-5.rst)
 pd-1-model,both,model,c7c8c0c,,,,,,,,R-2 confirmed in the model: Mueller-Muller S-curve with adapted taps stable at 0 and half a bit and unstable at +-0.26 to +-0.29 bit (reset taps +-0.33); 32 of 32 hits of 0.4 and 0.5 bit after lock park the loop 0.46 to 0.48 bit off until frame lock drops 5527 to 5797 bits later; 0.25 bit returns in 15 of 16; crossing form after lock (model option) returns from all 0.25 and 0.4 bit hits at 0.007 to 0.008 bit rms jitter against 0.013 to 0.017 (runs/pd-1.rst)

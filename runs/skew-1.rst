@@ -46,7 +46,8 @@ the same with no global route in the session               crash in the router's
 drive-strength swaps timed on the extracted parasitics     one round: 150 cells on the paths, 7
 (``size_setup_paths``, flow/backend.tcl)                   swapped, worst -0.163 to -0.156 ns,
                                                            shortfall below the 50 ps margin 1.33 to
-                                                           1.23 ns
+                                                           1.23 ns; the session had first swapped
+                                                           one buffer by hand (-0.160 to -0.163 ns)
 =========================================================  ==========================================
 
 The swaps keep each net's extracted parasitics (the wire capacitance of a resized driver's net was the same
