@@ -175,8 +175,9 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
 - IHP margins after the useful skew: sign-off's port skew of `clk_core` at the slow corner is 0.245 ns
   against its limit of 0.3 ns (one delayed register ends a scan chain; 0.070 ns in signoff-4), the clock
   slew 90 ps against 150 ps, and setup +0.040 ns, 10 ps short of the ECO's margin of 0.050 ns.
-- ASAP7 hold and setup sit 5 to 15 ps above the ECO margins; the ECO repair path ran in a flow run only in
-  flow-val-1 (ASAP7, six nets, 45 minutes of detailed routing).
+- ASAP7 hold and setup sit 5 to 15 ps above the ECO margins. The ECO's hold repair has run in a flow run
+  only in flow-val-1 (ASAP7, six nets, 45 minutes of detailed routing); its setup repair by swaps ran in
+  signoff-5 on IHP (7 cells, 18 nets routed again).
 - The floorplan regions are not used: a fence trial gained nothing and its detailed placement did not finish
   (runs/regions-1.rst).
 - The DRC check of sign-off runs the ASAP7 deck on 36 of 72 windows per draw; which windows the draws of
