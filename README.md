@@ -182,6 +182,6 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   (runs/regions-1.rst).
 - The DRC check of sign-off runs the ASAP7 deck on 36 of 72 windows per draw; which windows the draws of
   runs signoff-3 to signoff-5 covered together is not reported.
-- Landing test time: a dry run of `.ci/run` on a clean clone of a3c4146 with an empty HOME passed in 19 min
-  18 s on an idle machine; dry runs beside the release run took 26 and 30 minutes. The unit benches added
-  in this round take about 5 minutes of one core.
+- Landing test time: a dry run of `.ci/run` on a clean clone of c879c93 with an empty HOME passed in 19 min
+  7 s on an otherwise idle machine (22 min at 9fdc220 beside model runs). The landed head differs from
+  c879c93 only in README.md.
