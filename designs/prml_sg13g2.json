@@ -17,6 +17,7 @@
     "rtl/prml_frame_sync.sv",
     "rtl/prml_freq_det.sv",
     "rtl/prml_interp.sv",
+    "rtl/prml_lms_label.sv",
     "rtl/prml_loop_filter.sv",
     "rtl/prml_nco.sv",
     "rtl/prml_phase_det.sv",

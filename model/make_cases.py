@@ -19,8 +19,9 @@ FD_RESIDUAL_MINUS = -0.005
 START_CYCLE = 200
 
 # Cases that the reference model does not decode without bit errors. They are written
-# anyway, with the model's count, because an easier input would hide the weakness.
-KNOWN_MISSES = {"dc_asym_gain"}
+# anyway, with the model's count, because an easier input would hide the weakness. None
+# since the LMS labels come from the Viterbi detector (design review DR-17).
+KNOWN_MISSES = set()
 
 # Front-end changes as steps, and the same changes as ramps over this many channel bits
 FRONT_END_CHANGES = {"dc_asym_gain": 0, "front_end_ramps": 2000}
@@ -210,14 +211,14 @@ rises.
 
 The ``dc_asym_gain`` cases step the DC offset from 5 to 2 and back to 5 LSB,
 the asymmetry from 0.05 to 0.08 and then 0.03, and the gain from 1.0 to 0.9 and
-then 1.05, four and ten frames after the model locks. The reference model does
-not decode them without errors. It makes the bit errors given as
-``MODEL_BIT_ERRORS`` within a few hundred cycles of the first step, and the
-design can be expected to miss there as well. The cause is a thin detector
-margin that the equalizer's adaptation leaves (Timing recovery and detector
-figures, section Front-end steps). These cases are kept as they are, a known
-miss, and are not to be replaced by an easier input. The ``front_end_ramps``
-cases make the same changes as ramps over 2,000 channel bits.
+then 1.05, four and ten frames after the model locks. With the LMS labels from
+the Viterbi detector the reference model decodes them without errors. With the
+slicer labels of the design before (design review DR-17) it made 18 bit errors
+on ASAP7 and 2 on IHP within a few hundred cycles of the first step, from the
+thin detector margin that those labels left (Timing recovery and detector
+figures, section Front-end steps). The inputs are the same as then and are not
+to be replaced by an easier input. The ``front_end_ramps`` cases make the same
+changes as ramps over 2,000 channel bits.
 
 .. csv-table:: Reference model on the cases (cycles from the first sample)
    :header: case, samples, frames written, phase acquisition, lock, first frame, frames sent, bit errors

@@ -226,7 +226,7 @@ def event_margins(ys, nrz):
     return margins
 
 
-def case_margin(name, lms_bound=0, lms_leak=0):
+def case_margin(name, lms_bound=0, lms_leak=0, label_depth=model.LABEL_DEPTH, crossing_only=True):
     """Bit errors, lock losses and the 1st percentile of the detector margin of a test case."""
     import test_model
     prefix = os.path.join(test_model.CASES, name)
@@ -251,7 +251,8 @@ def case_margin(name, lms_bound=0, lms_leak=0):
     model.Viterbi.step = recorded
     run = model.Model(registers, kit=name.split("_")[0],
                       start_cycle=int(values["MODEL_START_CYCLE"]), trace=True,
-                      lms_bound=lms_bound, lms_leak=lms_leak)
+                      lms_bound=lms_bound, lms_leak=lms_leak, label_depth=label_depth,
+                      crossing_only=crossing_only)
     try:
         result = run.run(samples)
     finally:
@@ -346,7 +347,7 @@ def zero_crossings(offsets, values):
     return found
 
 
-def hit_run(kit, step, hit_frame, delay, crossing_only=False, frames_after=12):
+def hit_run(kit, step, hit_frame, delay, crossing_only=True, frames_after=12):
     """A locked run of the dc_asym_gain channel, without its front-end steps, with a timing hit."""
     rate = TOP_RATE[kit]
     values = dict(rate=rate, frequency_error=0.01, seed=15, dc=5.0, asymmetry=0.05)
@@ -411,11 +412,16 @@ def main():
     parser.add_argument("--minutes", type=float, default=0, help="stop starting new runs after this time")
     parser.add_argument("--lms-bound", type=int, default=0, help="largest slicer error that updates the taps")
     parser.add_argument("--lms-leak", type=int, default=0, help="LMS strobes per leak step")
+    parser.add_argument("--label-depth", type=int, default=model.LABEL_DEPTH,
+                        help="LMS labels from the Viterbi survivor of state 0000 at this depth, "
+                             "0 for the slicer labels of the design before DR-17 was fixed")
     parser.add_argument("--kit", default="asap7", choices=sorted(TOP_RATE))
     parser.add_argument("--taps", default="reset", help="reset, or the committed case whose final taps are held")
     parser.add_argument("--channel", default="clean", choices=["clean", "dc_asym"])
     parser.add_argument("--steps", default="0.25,-0.25,0.4,-0.4,0.5,-0.5", help="timing hits in bits")
-    parser.add_argument("--crossing-only", action="store_true", help="keep the crossing form after frame lock")
+    parser.add_argument("--mueller-muller", action="store_true",
+                        help="switch the phase detector to Mueller-Muller at frame lock, as the design "
+                             "before R-2 was fixed")
     arguments = parser.parse_args()
     rate = RATES[arguments.rate]
     kit = arguments.rate.split("_")[0]
@@ -485,7 +491,8 @@ def main():
     if arguments.figure == "margin":
         print("| case | bit errors | lock losses | margin, lock to first step | margin, 450 cycles after |")
         for name in arguments.cases.split(","):
-            errors, lost, before, after = case_margin(name, arguments.lms_bound, arguments.lms_leak)
+            errors, lost, before, after = case_margin(name, arguments.lms_bound, arguments.lms_leak,
+                                                      arguments.label_depth, not arguments.mueller_muller)
             print("| %s | %d | %d | %.1f | %.1f |" % (name, errors, lost, before, after), flush=True)
 
     if arguments.figure == "scurve":
@@ -516,7 +523,7 @@ def main():
               "lost at | relock at | bit errors | frames | jitter before |")
         for step in (float(v) for v in arguments.steps.split(",")):
             for delay in range(0, 97 * arguments.seeds, 97):
-                r = hit_run(arguments.kit, step, 3, delay, arguments.crossing_only)
+                r = hit_run(arguments.kit, step, 3, delay, not arguments.mueller_muller)
                 print("| %+.2f | %d | %s | %+.3f | %+d | %+.3f | %d | %s | %s | %d | %d | %.3f |" % (
                     step, delay, r["recovered"], r["held"], r["slip"], r["final"], r["lost"], r["lost_bits"],
                     r["relock_bits"], r["errors"], r["frames"], r["jitter"]), flush=True)

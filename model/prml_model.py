@@ -333,10 +333,16 @@ class LoopFilter:
 
 # EQUALIZER AND SLICER
 
+# The LMS labels come from the Viterbi survivor of state 0000 at this depth in strobes, and an
+# update is applied LABEL_LATENCY strobes after its label is formed (prml_eq, prml_lms_label).
+LABEL_DEPTH = 8
+LABEL_LATENCY = 8
+
+
 class Equalizer:
     THRESHOLDS = (7, 21, 35, 49)
 
-    def __init__(self, taps=11, common_pair=True, error_bound=0, leak_interval=0):
+    def __init__(self, taps=11, common_pair=True, error_bound=0, leak_interval=0, label_depth=0):
         self.taps = taps
         self.centre = (taps - 1) // 2
         self.reset_values = [0] * taps
@@ -347,6 +353,16 @@ class Equalizer:
         self.error_bound = error_bound      # 0: every error updates
         self.leak_interval = leak_interval  # 0: no leak
         self.lms_count = 0
+        # With label_depth D (the design: LABEL_DEPTH) the LMS error of strobe j is taken against
+        # the PR level of the Viterbi survivor of state 0000 when strobe j + D has entered it, and
+        # the update is applied at strobe j + D + 8 with the tap data of strobe j, as the RTL does
+        # (label_update). With label_depth 0 the error is taken against the nearest slicer level
+        # and applied at once (the design before DR-17 was fixed, kept for the run records).
+        self.label_depth = label_depth
+        self.lms_delay = label_depth + LABEL_LATENCY
+        self.strobe = 0
+        self.history = {}   # strobe: (tap data, output)
+        self.pending = {}   # strobe: sign of its error, for the updates still to apply
 
     @property
     def coefficients(self):
@@ -369,6 +385,19 @@ class Equalizer:
                 index -= 1
         error = y - 14 * index
 
+        if self.label_depth:
+            strobe = self.strobe
+            self.strobe += 1
+            self.history[strobe] = (list(line), y)
+            self.history.pop(strobe - self.lms_delay - 1, None)
+            sign = self.pending.pop(strobe - self.lms_delay, 0)
+            if sign:
+                saved = self.line
+                self.line = self.history[strobe - self.lms_delay][0]
+                self.update(sign, lms_shift)
+                self.line = saved
+            return y, index, error
+
         # Trial options of DR-17, off by default and not in the RTL. A bound skips the update
         # when the slicer error exceeds it, as for a 2T sample read 3.4 LSB from its label. The
         # leak spends every leak_interval-th LMS strobe on one step toward the reset taps.
@@ -380,6 +409,23 @@ class Equalizer:
             elif error and (not self.error_bound or abs(error) <= self.error_bound):
                 self.update(1 if error > 0 else -1, lms_shift)
         return y, index, error
+
+    def restore(self):
+        # the taps return to their reset values, and no update is left to apply
+        self.accumulator = list(self.reset_values)
+        self.pending = {}
+
+    def label_update(self, survivor, lms_enable, lms_shift):
+        # Called after the Viterbi step of the newest strobe n. Survivor bit j is the NRZ bit of
+        # the strobe 4 + j back, so the window of strobe n - D is survivor bits D (oldest) to D - 4.
+        d = self.label_depth
+        target = self.strobe - 1 - d
+        if not lms_enable or target not in self.history:
+            return
+        level = expected_level([(survivor >> j) & 1 for j in (d, d - 1, d - 2, d - 3, d - 4)])
+        error = self.history[target][1] - level
+        if error:
+            self.pending[target] = 1 if error > 0 else -1
 
     def leak(self):
         acc = self.accumulator
@@ -590,8 +636,8 @@ class Result:
 
 class Model:
     def __init__(self, registers, kit="asap7", taps=11, start_cycle=0, measure=False,
-                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0, crossing_only=False,
-                 record_runs=False):
+                 fixed_mode=None, trace=False, lms_bound=0, lms_leak=0, crossing_only=True,
+                 record_runs=False, label_depth=LABEL_DEPTH):
         self.registers = registers
         self.core_per_fabric = CORE_PER_FABRIC[kit]
         self.taps = taps
@@ -601,15 +647,19 @@ class Model:
         self.trace = trace
         self.lms_bound = lms_bound
         self.lms_leak = lms_leak
-        self.crossing_only = crossing_only  # trial of R-2, not in the RTL
+        # The design keeps the crossing form in every mode. False gives the switch to
+        # Mueller-Muller at frame lock of the design before, kept for the run records.
+        self.crossing_only = crossing_only
         self.record_runs = record_runs
+        self.label_depth = label_depth  # 0: slicer labels, the design before DR-17 was fixed
 
     def run(self, samples):
         registers = self.registers
         dc_remove = DcRemove()
         agc = Agc()
         nco = Nco()
-        equalizer = Equalizer(self.taps, error_bound=self.lms_bound, leak_interval=self.lms_leak)
+        equalizer = Equalizer(self.taps, error_bound=self.lms_bound, leak_interval=self.lms_leak,
+                              label_depth=self.label_depth)
         phase_detector = PhaseDetector()
         frequency_detector = FrequencyDetector(self.record_runs)
         loop_filter = LoopFilter()
@@ -640,6 +690,8 @@ class Model:
             nonlocal mode, mode_start, search_start
             if new_mode == FREQUENCY_ACQUISITION and mode != FREQUENCY_ACQUISITION:
                 search_start = cycle
+            if new_mode == FREQUENCY_ACQUISITION and mode != FREQUENCY_ACQUISITION:
+                loop_filter.clear()  # every acquisition starts from NCO_FREQ (DR-17)
             mode = new_mode
             mode_start = cycle
             result.events.append((cycle, "mode %d" % new_mode))
@@ -690,8 +742,15 @@ class Model:
             if strobe:
                 x = interpolate(history[0], history[1], history[2], history[3], fraction)
                 y, index, error = equalizer.step(x, lms_enable, lms_shift)
+                if mode == FREQUENCY_ACQUISITION and self.label_depth:
+                    # the taps are held at reset in frequency acquisition, so that every
+                    # acquisition starts from the taps of the first
+                    equalizer.restore()
+                phase_detector.locked = frame_sync.locked  # read by the drift test's offset
                 phase_error = phase_detector.step(y, index, self.crossing_only or not frame_sync.locked)
-                update, run_error = frequency_detector.step(y, 1 if y >= 0 else 0,
+                # the detector reads the interpolated sample, not the equalized one (DR-17)
+                raw = sat(x, 7)
+                update, run_error = frequency_detector.step(raw, 1 if raw >= 0 else 0,
                                                             mode == FREQUENCY_ACQUISITION)
                 if update:
                     result.run_errors.append((cycle, run_error, frequency_detector.last_longest))
@@ -706,6 +765,8 @@ class Model:
 
                 # detector and frame sync
                 nrz = viterbi.step(y)
+                if self.label_depth:
+                    equalizer.label_update(viterbi.survivors[0], lms_enable, lms_shift)
                 channel_bit = nrz ^ previous_nrz
                 previous_nrz = nrz
                 if sync_enable:

@@ -41,6 +41,9 @@ module prml_channel #(
 
   // Reset values of FRONT_END (bit 15 left out), LOOP_GAINS, NCO_RECIP and
   // NCO_FREQ, shared by the fabric registers and the core's copy.
+  // LMS labels from the survivor of state 0000 at this depth in strobes (design review DR-17)
+  localparam int LABEL_DEPTH = 8;
+
   localparam logic [87:0] CONFIG_RESET = {4'd5, 4'd6, 7'd28, 4'd4, 4'd10,
                                           4'd2, 4'd12, 4'd5, 4'd8, 4'd3,
                                           5'd31, 16'd9162,
@@ -152,6 +155,7 @@ module prml_channel #(
   logic signed [6:0]       decision_level;
   logic                    decision_nrz;
   logic                    decision_valid;
+  logic signed [6:0]       raw_y;
   logic signed [11:0]      phase_error;
   logic                    phase_valid;
   logic signed [11:0]      run_error;
@@ -165,6 +169,10 @@ module prml_channel #(
   logic                    acs_decision_valid;
   logic                    nrz_bit;
   logic                    nrz_valid;
+  logic        [31:0]      zero_path;
+  logic                    label_valid;
+  logic                    label_update;
+  logic                    label_negative;
   logic                    frame_bit;
   logic                    frame_valid;
   logic                    frame_first;
@@ -232,7 +240,8 @@ module prml_channel #(
   );
 
   prml_eq #(
-    .EQ_TAPS (EQ_TAPS)
+    .EQ_TAPS     (EQ_TAPS),
+    .LABEL_DEPTH (LABEL_DEPTH)
   ) u_eq (
     .clk            (clk_core),
     .rst            (rst),
@@ -240,13 +249,18 @@ module prml_channel #(
     .sample_in      (interp_sample),
     .valid_in       (interp_valid),
     .lms_enable     (lms_enable),
+    .restore        (mode == 2'd1),
     .lms_shift      (lms_shift),
+    .label_valid    (label_valid),
+    .label_update   (label_update),
+    .label_negative (label_negative),
     .y              (eq_y),
     .y_valid        (eq_y_valid),
     .decision_y     (decision_y),
     .decision_level (decision_level),
     .decision_nrz   (decision_nrz),
-    .decision_valid (decision_valid)
+    .decision_valid (decision_valid),
+    .raw_y          (raw_y)
   );
 
   prml_phase_det u_phase_det (
@@ -255,7 +269,6 @@ module prml_channel #(
     .test_enable (scan_en),
     .y           (eq_y),
     .valid       (eq_y_valid),
-    .frame_lock  (frame_lock),
     .phase_error (phase_error),
     .error_valid (phase_valid)
   );
@@ -265,7 +278,7 @@ module prml_channel #(
     .rst         (rst),
     .test_enable (scan_en),
     .mode        (mode),
-    .y           (decision_y),
+    .y           (raw_y),
     .valid       (decision_valid),
     .run_error   (run_error),
     .update      (run_update),
@@ -318,7 +331,24 @@ module prml_channel #(
     .decision       (acs_decision),
     .decision_valid (acs_decision_valid),
     .nrz_bit        (nrz_bit),
-    .nrz_valid      (nrz_valid)
+    .nrz_valid      (nrz_valid),
+    .zero_path      (zero_path)
+  );
+
+  prml_lms_label #(
+    .DEPTH (LABEL_DEPTH)
+  ) u_lms_label (
+    .clk            (clk_core),
+    .rst            (rst),
+    .test_enable    (scan_en),
+    .y_in           (decision_y),
+    .y_valid        (decision_valid),
+    .advance        (acs_decision_valid),
+    .path           (zero_path[LABEL_DEPTH:0]),
+    .path_valid     (nrz_valid),
+    .label_valid    (label_valid),
+    .label_update   (label_update),
+    .label_negative (label_negative)
   );
 
   prml_frame_sync u_frame_sync (

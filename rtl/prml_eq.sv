@@ -1,6 +1,7 @@
 // Adaptive FIR equalizer with sign-error LMS and slicer.
 module prml_eq #(
-    parameter int EQ_TAPS = 11
+    parameter int EQ_TAPS = 11,
+    parameter int LABEL_DEPTH = 8
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -8,25 +9,34 @@ module prml_eq #(
     input  logic signed [7:0] sample_in,
     input  logic              valid_in,
     input  logic              lms_enable,
+    input  logic              restore,         // hold the taps at their reset values
     input  logic        [3:0] lms_shift,
+    input  logic              label_valid,     // error of the strobe LABEL_DEPTH before the
+    input  logic              label_update,    // newest one in the survivor memory
+    input  logic              label_negative,
     output logic signed [6:0] y,
     output logic              y_valid,
     output logic signed [6:0] decision_y,
     output logic signed [6:0] decision_level,
     output logic              decision_nrz,
-    output logic              decision_valid
+    output logic              decision_valid,
+    output logic signed [6:0] raw_y            // input saturated to 7 bits, with decision_valid
 );
 
     localparam int CENTRE = (EQ_TAPS - 1) / 2;
     localparam int GROUP_SIZE = 4;
     localparam int GROUPS = (EQ_TAPS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-    // The error of a strobe is written into the group queues five cycles after
-    // its products, so the update of strobe k is applied at strobe k + 6 with
-    // tap data from 6 places further down the line.
-    localparam int LMS_DELAY = 6;
+    // The label of strobe k (prml_lms_label) comes six cycles after the
+    // survivor memory has taken strobe k + LABEL_DEPTH, and it is written into
+    // the group queues one cycle after that. Since strobes come at most once a
+    // cycle, strobe k + LABEL_DEPTH + 8 comes no earlier than that write, and
+    // the update of strobe k is applied then with tap data from LMS_DELAY
+    // places further down the line.
+    localparam int LMS_DELAY = LABEL_DEPTH + 8;
     localparam int LINE = EQ_TAPS + LMS_DELAY;
-    localparam int QUEUE = 8;
+    localparam int QUEUE = 1 << $clog2(LMS_DELAY);
+    localparam int POINTER = $clog2(QUEUE);
 
     // DELAY LINE
     logic signed [7:0] line [LINE];             // line[0] is the input
@@ -124,13 +134,12 @@ module prml_eq #(
         end
     end
 
-    // ERROR COPIES AND UPDATE QUEUES
-    // The slicer output is the centre register. Each group of taps keeps its
-    // own copy and a queue in strobe order, because strobes do not come in
-    // every cycle while the error latency is fixed in cycles.
+    // LABEL COPIES AND UPDATE QUEUES
+    // Each group of taps keeps its own copy of the label and a queue in strobe
+    // order, because strobes do not come in every cycle while the label
+    // latency is fixed in cycles.
     logic signed [6:0] slice_y;
     logic signed [6:0] slice_level;
-    logic signed [7:0] slice_error;
     logic              slice_nrz;
     logic              slice_valid;
 
@@ -150,16 +159,16 @@ module prml_eq #(
                 copy_update   <= 1'b0;
                 copy_negative <= 1'b0;
             end else begin
-                copy_valid    <= slice_valid;
-                copy_update   <= lms_enable && (slice_error != '0);
-                copy_negative <= slice_error[7];
+                copy_valid    <= label_valid;
+                copy_update   <= lms_enable && label_update;
+                copy_negative <= label_negative;
             end
         end
 
         logic       queue_update [QUEUE];
         logic       queue_negative [QUEUE];
-        logic [2:0] write_pointer;
-        logic [2:0] read_pointer;
+        logic [POINTER-1:0] write_pointer;
+        logic [POINTER-1:0] read_pointer;
         logic       queue_enable;
         logic       queue_clock;
 
@@ -172,23 +181,27 @@ module prml_eq #(
             .gated_clk  (queue_clock)
         );
 
-        // the first LMS_DELAY strobes after reset find empty slots
+        // The first label after reset belongs to strobe -LABEL_DEPTH, so the
+        // write pointer starts LMS_DELAY - LABEL_DEPTH ahead. The first
+        // LMS_DELAY strobes find empty slots, and the labels of the strobes
+        // before the first one pair with the zero line of reset, which moves
+        // no tap.
         always_ff @(posedge queue_clock) begin
             if (rst) begin
                 for (int i = 0; i < QUEUE; i++) begin
                     queue_update[i]   <= 1'b0;
                     queue_negative[i] <= 1'b0;
                 end
-                write_pointer <= 3'(LMS_DELAY);
+                write_pointer <= POINTER'(LMS_DELAY - LABEL_DEPTH);
                 read_pointer  <= '0;
             end else begin
                 if (copy_valid) begin
                     queue_update[write_pointer]   <= copy_update;
                     queue_negative[write_pointer] <= copy_negative;
-                    write_pointer                 <= write_pointer + 3'd1;
+                    write_pointer                 <= write_pointer + 1'b1;
                 end
                 if (valid_in) begin
-                    read_pointer <= read_pointer + 3'd1;
+                    read_pointer <= read_pointer + 1'b1;
                 end
             end
         end
@@ -265,6 +278,7 @@ module prml_eq #(
                 .gradient_magnitude(step_magnitude[i]),
                 .gradient_negative (step_negative[i]),
                 .update            (group_update[i/GROUP_SIZE]),
+                .restore           (restore),
                 .error_negative    (group_negative[i/GROUP_SIZE]),
                 .product_sum       (product_sum[i]),
                 .product_carry     (product_carry[i]),
@@ -351,6 +365,28 @@ module prml_eq #(
         end
     end
 
+    // RAW SAMPLES
+    // The input sample saturated to the output width, in step with the slicer
+    // output. At the reset taps it equals the output. The frequency detector
+    // reads it, because with taps adapted to the PR(1,2,2,2,1) target the 2T
+    // runs read near zero and their crossings move (design review DR-17).
+    logic signed [6:0] raw_stage [4];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int i = 0; i < 4; i++) begin
+                raw_stage[i] <= '0;
+            end
+        end else begin
+            raw_stage[0] <= (sample_in > 8'sd63) ? 7'sd63 : (sample_in < -8'sd64) ? -7'sd64 : 7'(sample_in);
+            for (int i = 1; i < 4; i++) begin
+                raw_stage[i] <= raw_stage[i-1];
+            end
+        end
+    end
+
+    assign raw_y = raw_stage[3];
+
     // SLICER
     prml_slicer slicer (
         .clk      (clk),
@@ -359,7 +395,6 @@ module prml_eq #(
         .valid_in (y_valid),
         .y_out    (slice_y),
         .level    (slice_level),
-        .error    (slice_error),
         .nrz      (slice_nrz),
         .valid_out(slice_valid)
     );

@@ -9,6 +9,7 @@ module prml_eq_tap #(
     input  logic         [8:0] gradient_magnitude,  // |gradient| >> shift, truncated toward zero
     input  logic               gradient_negative,
     input  logic               update,
+    input  logic               restore,         // load the reset value
     input  logic               error_negative,
     output logic        [21:0] product_sum,     // product in carry-save form, modulo 2^22
     output logic        [21:0] product_carry,
@@ -41,7 +42,7 @@ module prml_eq_tap #(
     assign next_add      = saturate16(sum_add);
     assign next_subtract = saturate16(sum_subtract);
 
-    assign accumulator_enable = update || rst;
+    assign accumulator_enable = update || restore || rst;
 
     prml_clock_gate accumulator_gate (
         .clk        (clk),
@@ -51,7 +52,7 @@ module prml_eq_tap #(
     );
 
     always_ff @(posedge accumulator_clock) begin
-        if (rst) begin
+        if (rst || restore) begin
             accumulator <= RESET_VALUE;
         end else begin
             accumulator <= add_step ? next_add : next_subtract;

@@ -1,4 +1,5 @@
-// Run-length frequency detector on the equalized samples.
+// Run-length frequency detector on the interpolated samples, which the
+// equalizer passes through unchanged (raw_y of prml_eq).
 module prml_freq_det (
     input  logic               clk,
     input  logic               rst,

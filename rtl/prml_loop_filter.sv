@@ -175,10 +175,27 @@ module prml_loop_filter (
     end
 
     // INTEGRATOR
+    // Cleared in idle and in the first cycle of each entry into frequency
+    // acquisition, so that every acquisition starts from NCO_FREQ with the
+    // equalizer taps at reset, as the first one does. The frequency detector
+    // reads the unequalized samples, whose 9T runs read about 0.08 bit long
+    // at the right frequency; it hands over from the nominal word within its
+    // tested range, but from the tracked frequency it may not (DR-17).
     logic integrator_enable;
     logic integrator_clock;
+    logic was_frequency;
+    logic frequency_entry;
 
-    assign integrator_enable = step_valid || (mode == IDLE) || rst;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            was_frequency <= 1'b0;
+        end else begin
+            was_frequency <= mode == FREQUENCY;
+        end
+    end
+
+    assign frequency_entry   = (mode == FREQUENCY) && !was_frequency;
+    assign integrator_enable = step_valid || (mode == IDLE) || frequency_entry || rst;
 
     prml_clock_gate integrator_gate (
         .clk        (clk),
@@ -188,7 +205,7 @@ module prml_loop_filter (
     );
 
     always_ff @(posedge integrator_clock) begin
-        if (rst || mode == IDLE) begin
+        if (rst || mode == IDLE || frequency_entry) begin
             integrator <= '0;
         end else begin
             integrator <= add_saturate(integrator, step);

@@ -1,4 +1,4 @@
-// Nearest PR(1,2,2,2,1) level, error and NRZ decision.
+// Nearest PR(1,2,2,2,1) level and NRZ decision.
 module prml_slicer (
     input  logic              clk,
     input  logic              rst,
@@ -6,7 +6,6 @@ module prml_slicer (
     input  logic              valid_in,
     output logic signed [6:0] y_out,
     output logic signed [6:0] level,
-    output logic signed [7:0] error,
     output logic              nrz,
     output logic              valid_out
 );
@@ -44,13 +43,11 @@ module prml_slicer (
         if (rst) begin
             y_out     <= '0;
             level     <= '0;
-            error     <= '0;
             nrz       <= 1'b0;
             valid_out <= 1'b0;
         end else begin
             y_out     <= y_in;
             level     <= level_next;
-            error     <= 8'(y_in) - 8'(level_next);
             nrz       <= !y_in[6];
             valid_out <= valid_in;
         end

@@ -8,7 +8,8 @@ module prml_survivor #(
   input  logic [9:0] decision,
   input  logic       decision_valid,
   output logic       nrz_bit,
-  output logic       nrz_valid
+  output logic       nrz_valid,
+  output logic [DEPTH-1:0] zero_path  // survivor of state 0000, for the LMS labels
 );
 
   // TRELLIS
@@ -42,7 +43,8 @@ module prml_survivor #(
   end
 
   // OUTPUT
-  assign nrz_bit = survivor[0][DEPTH-1];
+  assign nrz_bit   = survivor[0][DEPTH-1];
+  assign zero_path = survivor[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -20,7 +20,8 @@ def variants(model, bias, free_pair, row_bits, rows, applied, options):
 
         def step(self, y, index, crossing_mode):
             error = super().step(y, index, crossing_mode)
-            if crossing_mode or not bias:
+            # The offset applies after frame lock, in whichever form the detector then uses.
+            if not getattr(self, "locked", not crossing_mode) or not bias:
                 return error
             self.residue += bias
             step = int(np.floor(self.residue))
@@ -81,6 +82,10 @@ def main():
     parser.add_argument("--cog-limit", type=float, default=0.25)
     parser.add_argument("--lms-bound", type=int, default=0)
     parser.add_argument("--lms-leak", type=int, default=0)
+    parser.add_argument("--label-depth", type=int, default=None,
+                        help="0 for the slicer labels of the design before DR-17 was fixed")
+    parser.add_argument("--mueller-muller", action="store_true",
+                        help="the detector switch at frame lock of the design before R-2 was fixed")
     parser.add_argument("--s-curve", action="store_true", help="measure the detector instead")
     arguments = parser.parse_args()
 
@@ -100,15 +105,18 @@ def main():
         if not hasattr(model, name):
             print("ERROR the model has no %s" % name)
             return 1
+    label_depth = model.LABEL_DEPTH if arguments.label_depth is None else arguments.label_depth
     rows = []
     applied = [0]
     model.PhaseDetector, model.Equalizer = variants(model, arguments.bias, arguments.free_pair,
                                                     arguments.row_bits, rows, applied,
                                                     dict(error_bound=arguments.lms_bound,
-                                                         leak_interval=arguments.lms_leak))
+                                                         leak_interval=arguments.lms_leak,
+                                                         label_depth=label_depth))
     samples = load_samples(arguments.adc)
     registers = model.default_registers(TOP_RATE)
-    result = model.Model(registers, kit="asap7", start_cycle=200).run(samples)
+    result = model.Model(registers, kit="asap7", start_cycle=200, crossing_only=not arguments.mueller_muller,
+                         label_depth=label_depth).run(samples)
     if not rows or (arguments.bias and not applied[0]):
         print("ERROR the model ran without the watched equalizer or the biased detector")
         return 1

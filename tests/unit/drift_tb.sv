@@ -125,16 +125,16 @@ module drift_tb #(
     end
 
     // PHASE-DETECTOR OFFSET
-    // Added to the registered Mueller-Muller error between the edges, so the
-    // loop filter takes the sum at the next edge. A fraction of an LSB is
-    // carried from strobe to strobe.
+    // Added to the registered phase error after frame lock, between the edges,
+    // so the loop filter takes the sum at the next edge. A fraction of an LSB
+    // is carried from strobe to strobe.
     real bias = 0.0;
     real bias_residue = 0.0;
 
     always @(negedge clk_core) begin
         int step;
 
-        if (bias != 0.0 && dut.u_phase_det.error_valid && dut.u_phase_det.frame_lock) begin
+        if (bias != 0.0 && dut.u_phase_det.error_valid && dut.u_frame_sync.frame_lock) begin
             bias_residue += bias;
             step = int'($floor(bias_residue));
             bias_residue -= real'(step);
@@ -275,8 +275,8 @@ module drift_tb #(
                 row_locked = 1'b0;
             end
 
-            if (dut.decision_valid) begin
-                error_sum += magnitude(real'(dut.u_eq.slice_error));
+            if (dut.u_lms_label.label_valid) begin
+                error_sum += magnitude(real'(dut.u_lms_label.sample - dut.u_lms_label.level));
                 bits++;
                 if (bits % row_bits == 0) begin
                     print_row();

@@ -2,7 +2,10 @@ module eq_tb;
 
   localparam int TAPS = 11;
   localparam int CENTRE = (TAPS - 1) / 2;
-  localparam int DELAY = 6;                // strobes from an output to its LMS update
+  localparam int DEPTH = 8;                // label depth: label n belongs to strobe n - DEPTH
+  localparam int DELAY = DEPTH + 8;        // strobes from a strobe to its LMS update
+  localparam int LABEL_CYCLES = 6;         // cycles from strobe n to its label, the earliest
+                                           // that the survivor memory gives it in the channel
   localparam int CYCLES = 6000;
 
   logic              clk = 1'b0;
@@ -16,9 +19,13 @@ module eq_tb;
   logic signed [6:0] decision_level;
   logic              decision_nrz;
   logic              decision_valid;
+  logic              label_valid = 1'b0;
+  logic              label_update = 1'b0;
+  logic              label_negative = 1'b0;
 
   prml_eq #(
-    .EQ_TAPS(TAPS)
+    .EQ_TAPS    (TAPS),
+    .LABEL_DEPTH(DEPTH)
   ) dut (
     .clk           (clk),
     .rst           (rst),
@@ -26,7 +33,11 @@ module eq_tb;
     .sample_in     (sample_in),
     .valid_in      (valid_in),
     .lms_enable    (1'b1),
+    .restore       (1'b0),
     .lms_shift     (lms_shift),
+    .label_valid   (label_valid),
+    .label_update  (label_update),
+    .label_negative(label_negative),
     .y             (y),
     .y_valid       (y_valid),
     .decision_y    (decision_y),
@@ -62,15 +73,18 @@ module eq_tb;
   endfunction
 
   // REFERENCE
-  // The reference steps once per strobe. The output of strobe s uses the
-  // updates of strobes up to s - 7, and the update of strobe k is applied with
-  // the data that formed it and with LMS_SHIFT as held at strobe k + 5, where
-  // its step is registered.
+  // The reference steps once per strobe. Label n, driven LABEL_CYCLES after
+  // strobe n, carries the error sign of strobe n - DEPTH; the labels of the
+  // strobes before the first are dropped. The output of strobe s uses the
+  // updates of strobes up to s - DELAY - 1, and the update of strobe k is
+  // applied with the data that formed it and with LMS_SHIFT as held at strobe
+  // k + DELAY - 1, where its step is registered.
   int data [$];                            // every strobe sample, oldest first
   int accumulator [TAPS];
-  int error_of [$];                        // error of every strobe
+  int error_of [$];                        // error sign of every strobe, 0 for none
   int shift_of [$];                        // LMS_SHIFT at every strobe
   int expected [$];
+  int labels;                              // labels driven
 
   function automatic int sample_at(input int strobe);
     return (strobe < 0) ? 0 : data[strobe];
@@ -95,22 +109,16 @@ module eq_tb;
     end
     output_model = saturate(rha(sum ^ bad_input, 8), 7);
     expected.push_back(output_model);
-    index = 0;
-    for (int threshold = 7; threshold < 63; threshold += 14) begin
-      if (output_model >= threshold) index++;
-      if (output_model <= -threshold) index--;
-    end
-    error_of.push_back(output_model - 14 * index);
 
     // update of strobe - DELAY, after this output
     update = strobe - DELAY;
-    if (update >= 0 && error_of[update] != 0) begin
+    if (update >= 0 && update < error_of.size() && error_of[update] != 0) begin
       for (int i = 0; i < TAPS; i++) begin
         if (i == CENTRE - 1) begin
           pair = sample_at(update - (CENTRE - 1)) + sample_at(update - (CENTRE + 1));
-          accumulator[i] = saturate(accumulator[i] - sign(error_of[update]) * tz(pair, shift_of[update + 5] + 1), 16);
+          accumulator[i] = saturate(accumulator[i] - sign(error_of[update]) * tz(pair, shift_of[update + DELAY - 1] + 1), 16);
         end else if (i != CENTRE + 1) begin
-          accumulator[i] = saturate(accumulator[i] - sign(error_of[update]) * tz(sample_at(update - i), shift_of[update + 5]), 16);
+          accumulator[i] = saturate(accumulator[i] - sign(error_of[update]) * tz(sample_at(update - i), shift_of[update + DELAY - 1]), 16);
         end
       end
     end
@@ -141,6 +149,25 @@ module eq_tb;
       end
     end
   end
+
+  // LABELS
+  // A label follows each strobe by LABEL_CYCLES, with a random error sign.
+  logic [LABEL_CYCLES-1:0] strobe_history = '0;
+
+  task automatic drive_label();
+    int value;
+
+    label_valid    = strobe_history[LABEL_CYCLES-1];
+    label_update   = 1'b0;
+    label_negative = 1'b0;
+    if (label_valid) begin
+      value = $urandom_range(2) - 1;       // -1, 0 or +1
+      label_update   = value != 0;
+      label_negative = value < 0;
+      if (labels >= DEPTH) error_of.push_back(value);
+      labels++;
+    end
+  endtask
 
   // MAIN
   // Samples are driven 1 ns after a rising edge and taken by the reference
@@ -173,18 +200,29 @@ module eq_tb;
       valid_in = ($urandom_range(3) < density);
       sample_in = 8'($urandom_range(2 * amplitude) - amplitude);
       if (valid_in) strobe_model(sample_in, lms_shift);
+      drive_label();
+      strobe_history = {strobe_history[LABEL_CYCLES-2:0], valid_in};
       @(posedge clk);
       #1;
     end
     valid_in = 1'b0;
-    repeat (8) @(posedge clk);
+    for (int cycle = 0; cycle < LABEL_CYCLES + 2; cycle++) begin
+      drive_label();
+      strobe_history = {strobe_history[LABEL_CYCLES-2:0], 1'b0};
+      @(posedge clk);
+      #1;
+    end
 
     updates = 0;
-    for (int k = 0; k + DELAY < data.size(); k++) begin
+    for (int k = 0; k + DELAY < data.size() && k < error_of.size(); k++) begin
       if (error_of[k] != 0) updates++;
     end
     if (expected.size() != 0) begin
       $display("eq_tb: %0d strobes without an output", expected.size());
+      errors++;
+    end
+    if (labels != data.size()) begin
+      $display("eq_tb: %0d labels for %0d strobes", labels, data.size());
       errors++;
     end
     if (saturated == 0) begin

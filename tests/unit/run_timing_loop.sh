@@ -7,7 +7,8 @@ status=0
 
 sources="rtl/prml_clock_gate.sv rtl/prml_adc_in.sv rtl/prml_dc_remove.sv rtl/prml_agc.sv
   rtl/prml_interp.sv rtl/prml_nco.sv rtl/prml_loop_filter.sv rtl/prml_phase_det.sv
-  rtl/prml_freq_det.sv rtl/prml_eq.sv rtl/prml_eq_tap.sv rtl/prml_slicer.sv"
+  rtl/prml_freq_det.sv rtl/prml_eq.sv rtl/prml_eq_tap.sv rtl/prml_slicer.sv
+  rtl/prml_bmu.sv rtl/prml_acs.sv rtl/prml_survivor.sv rtl/prml_lms_label.sv"
 
 # expect PASS or FAIL as the testbench's last verdict, with the taps compiled in
 run() {

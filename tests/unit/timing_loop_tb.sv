@@ -1,4 +1,5 @@
-// Timing loop units from the ADC port to the equalizer, latency and trace.
+// Timing loop units from the ADC port to the equalizer, with the Viterbi
+// detector that labels the equalizer's LMS errors; latency and trace.
 `timescale 1ns / 1ps
 
 module timing_loop_chain #(
@@ -31,6 +32,7 @@ module timing_loop_chain #(
     logic signed  [6:0] eq_y;
     logic               eq_y_valid;
     logic signed  [6:0] decision_y;
+    logic signed  [6:0] raw_y;
     logic signed  [6:0] decision_level;
     logic               decision_nrz;
     logic               decision_valid;
@@ -44,6 +46,16 @@ module timing_loop_chain #(
     logic signed [23:0] integrator;
     logic               timing_lock;
     logic               loop_enable;
+    logic  [15:0][5:0]  branch_metric;
+    logic               metric_valid;
+    logic         [9:0] acs_decision;
+    logic               acs_decision_valid;
+    logic               nrz_bit;
+    logic               nrz_valid;
+    logic        [31:0] zero_path;
+    logic               label_valid;
+    logic               label_update;
+    logic               label_negative;
 
     assign loop_enable = mode != 2'd0;
 
@@ -112,13 +124,18 @@ module timing_loop_chain #(
         .sample_in     (interp_sample),
         .valid_in      (interp_valid),
         .lms_enable    (lms_enable),
+        .restore       (mode == 2'd1),
         .lms_shift     (front_end[23:20]),
+        .label_valid   (label_valid),
+        .label_update  (label_update),
+        .label_negative(label_negative),
         .y             (eq_y),
         .y_valid       (eq_y_valid),
         .decision_y    (decision_y),
         .decision_level(decision_level),
         .decision_nrz  (decision_nrz),
-        .decision_valid(decision_valid)
+        .decision_valid(decision_valid),
+        .raw_y         (raw_y)
     );
 
     prml_phase_det phase_det (
@@ -127,7 +144,6 @@ module timing_loop_chain #(
         .test_enable(1'b0),
         .y          (eq_y),
         .valid      (eq_y_valid),
-        .frame_lock (frame_lock),
         .phase_error(phase_error),
         .error_valid(phase_valid)
     );
@@ -137,7 +153,7 @@ module timing_loop_chain #(
         .rst        (rst),
         .test_enable(1'b0),
         .mode       (mode),
-        .y          (decision_y),
+        .y          (raw_y),
         .valid      (decision_valid),
         .run_error  (run_error),
         .update     (run_update),
@@ -162,6 +178,52 @@ module timing_loop_chain #(
         .proportional    (proportional),
         .integrator      (integrator),
         .timing_lock     (timing_lock)
+    );
+
+    prml_bmu bmu (
+        .clk          (clk),
+        .rst          (rst),
+        .y            (eq_y),
+        .y_valid      (eq_y_valid),
+        .branch_metric(branch_metric),
+        .metric_valid (metric_valid)
+    );
+
+    prml_acs acs (
+        .clk           (clk),
+        .rst           (rst),
+        .test_enable   (1'b0),
+        .branch_metric (branch_metric),
+        .metric_valid  (metric_valid),
+        .decision      (acs_decision),
+        .decision_valid(acs_decision_valid)
+    );
+
+    prml_survivor survivor (
+        .clk           (clk),
+        .rst           (rst),
+        .test_enable   (1'b0),
+        .decision      (acs_decision),
+        .decision_valid(acs_decision_valid),
+        .nrz_bit       (nrz_bit),
+        .nrz_valid     (nrz_valid),
+        .zero_path     (zero_path)
+    );
+
+    prml_lms_label #(
+        .DEPTH(8)
+    ) lms_label (
+        .clk           (clk),
+        .rst           (rst),
+        .test_enable   (1'b0),
+        .y_in          (decision_y),
+        .y_valid       (decision_valid),
+        .advance       (acs_decision_valid),
+        .path          (zero_path[8:0]),
+        .path_valid    (nrz_valid),
+        .label_valid   (label_valid),
+        .label_update  (label_update),
+        .label_negative(label_negative)
     );
 
 endmodule
@@ -221,34 +283,39 @@ module timing_loop_tb #(
     );
 
     // LATENCY
-    // Both chains see the same input until one takes a step. The baseline is
-    // not zero because a Mueller-Muller detector is blind to a step from zero.
+    // Both chains see the same input until one takes a step. The step goes
+    // from a negative level to a positive one, because the phase detector
+    // reads zero crossings and a constant input has none.
     // Cycles count from the edge where the port register takes the step
-    // (cycle 1). Three first differences are taken: the AGC register (the
-    // interpolator's newest sample), the interpolator output of a strobe,
-    // and the fraction register (the last NCO register, one cycle after the
-    // strobe) or its strobe register.
+    // (cycle 1). Four first differences are taken: the AGC register (the
+    // interpolator's newest sample), the interpolator output of a strobe, the
+    // phase error, and the fraction register (the last NCO register, one cycle
+    // after the strobe) or its strobe register.
     function automatic logic fraction_differs();
         return reference.nco_fraction != stepped.nco_fraction
             || reference.interp.strobe_stage1 != stepped.interp.strobe_stage1;
     endfunction
 
     localparam int INTERP_CYCLES = 5;
+    localparam int ERROR_CYCLES = 4;          // interpolator output to phase error
 
     task automatic measure_latency(input int tap, input int offset, output int arrival,
                                    output int output_cycle, output int fraction_cycle,
                                    output int wait_error, output string pattern);
         logic strobes [1:60];
         logic outputs_equal [1:60];
+        int   error_cycle;
+        int   carried;
 
         arrival = 0;
         output_cycle = 0;
         fraction_cycle = 0;
         wait_error = 0;
+        error_cycle = 0;
         pattern = "";
         rst = 1'b1;
-        adc_data = 8'd30;
-        adc_step = 8'd30;
+        adc_data = 8'hE2;                    // -30
+        adc_step = 8'hE2;
         repeat (4) @(posedge clk);
         #0.1;
         rst = 1'b0;
@@ -277,22 +344,35 @@ module timing_loop_tb #(
                     && reference.interp_sample != stepped.interp_sample) begin
                 output_cycle = cycle;
             end
+            if (error_cycle == 0 && reference.phase_valid && reference.phase_error != stepped.phase_error) begin
+                error_cycle = cycle;
+            end
             if (fraction_cycle == 0 && fraction_differs()) begin
                 fraction_cycle = cycle;
             end
         end
 
         // The strobes between the arrival and the strobe that first changes
-        // the output are waiting, not latency. The first may be a strobe that
-        // leaves the output unchanged (a fraction of 0 weights the newest
-        // sample by zero), every later one must be a cycle without a strobe.
-        if (arrival != 0 && output_cycle != 0) begin
-            for (int cycle = arrival; cycle < output_cycle - INTERP_CYCLES; cycle++) begin
-                if (strobes[cycle] && cycle > arrival) begin
+        // the phase error are waiting, not latency. Before the first changed
+        // output, the first may be a strobe that leaves the output unchanged (a
+        // fraction of 0 weights the newest sample by zero), and every later one
+        // must be a cycle without a strobe. A strobe whose output changed
+        // without a zero crossing leaves the error at zero, as the detector
+        // reads crossings alone, and waits as well. output_cycle is then
+        // returned as the output of the strobe that carries the step on.
+        if (arrival != 0 && output_cycle != 0 && error_cycle != 0) begin
+            carried = error_cycle - ERROR_CYCLES;
+            for (int cycle = arrival; cycle < carried - INTERP_CYCLES; cycle++) begin
+                if (strobes[cycle] && cycle > arrival && cycle < output_cycle - INTERP_CYCLES) begin
                     wait_error = cycle;
                 end
-                pattern = {pattern, (pattern == "") ? "" : ", ", strobes[cycle] ? "strobe unchanged" : "no strobe"};
+                pattern = {pattern, (pattern == "") ? "" : ", ",
+                           !strobes[cycle] ? "no strobe"
+                           : (cycle < output_cycle - INTERP_CYCLES) ? "strobe unchanged" : "strobe, no crossing"};
             end
+            output_cycle = carried;
+        end else begin
+            output_cycle = 0;
         end
     endtask
 
@@ -431,7 +511,8 @@ module timing_loop_tb #(
                           reference.run_error, reference.run_update,
                           reference.longest_run, reference.fd_settled,
                           reference.integrator, reference.timing_lock,
-                          reference.eq.slicer.error, frame_lock);
+                          {reference.label_valid, reference.label_update, reference.label_negative},
+                          frame_lock);
                 @(posedge clk);
                 #0.1;
             end

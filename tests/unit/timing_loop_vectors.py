@@ -18,8 +18,11 @@ KP_ACQ, KI_ACQ, KP_TRK, KI_TRK, KF = 3, 8, 5, 12, 2
 DC_SHIFT, ASYM_SHIFT, AGC_TARGET, AGC_SHIFT, LMS_SHIFT = 10, 4, 28, 6, 5
 TAPS = 11
 
-# The RTL applies the LMS update of strobe k at strobe k + 6 (delayed LMS)
-LMS_DELAY = 6
+# The RTL labels strobe k from the Viterbi survivor of state 0000 six cycles after strobe
+# k + LABEL_DEPTH, and applies its LMS update at strobe k + LABEL_DEPTH + 8 (the model's
+# equalizer with label_depth does the same in strobes).
+LABEL_DEPTH = model.LABEL_DEPTH
+LABEL_CYCLES = 6
 
 # The RTL judges a window six cycles after its last decision, with the mode of that cycle
 FD_JUDGE_DELAY = 6
@@ -28,7 +31,7 @@ COLUMNS = ["cycle", "mode", "lms_enable", "port", "dc", "agc", "gain", "dc_estim
            "proportional", "phase", "strobe", "fraction", "interp", "interp_valid",
            "y", "y_valid", "decision_y", "decision_level", "decision_valid",
            "phase_error", "phase_valid", "run_error", "run_update", "longest", "settled",
-           "integrator", "timing_lock", "slicer_error", "frame_lock"]
+           "integrator", "timing_lock", "label", "frame_lock"]
 
 
 def make_vectors(directory, samples, seed):
@@ -42,46 +45,6 @@ def make_vectors(directory, samples, seed):
         for value in adc:
             handle.write("%02x\n" % (int(value) & 0xFF))
     print("wrote %d samples to %s" % (len(adc), directory / "adc.hex"))
-
-
-class DelayedEqualizer(model.Equalizer):
-    """The model's equalizer with each LMS update applied LMS_DELAY strobes late."""
-
-    def __init__(self, taps):
-        super().__init__(taps)
-        self.pending = []
-
-    def step(self, x, lms_enable, lms_shift):
-        line = self.line
-        line.pop()
-        line.insert(0, x)
-        total = 0
-        for a, value in zip(self.accumulator, line):
-            total += (a >> 6) * value
-        y = model.sat(model.rha(total, 8), 7)
-        index = 0
-        for t in self.THRESHOLDS:
-            if y >= t:
-                index += 1
-            elif y <= -t:
-                index -= 1
-        error = y - 14 * index
-
-        self.pending.append((lms_enable and error != 0, error, list(line)))
-        if len(self.pending) > LMS_DELAY:
-            update, old_error, old_line = self.pending.pop(0)
-            if update:
-                s = 1 if old_error > 0 else -1
-                m = self.centre
-                acc = self.accumulator
-                for i in range(self.taps):
-                    if i != m - 1 and i != m + 1:
-                        acc[i] = model.sat(acc[i] - s * model.tz(old_line[i], lms_shift), 16)
-                common = model.sat(acc[m - 1] - s * model.tz(old_line[m - 1] + old_line[m + 1],
-                                                             lms_shift + 1), 16)
-                acc[m - 1] = common
-                acc[m + 1] = common
-        return y, index, error
 
 
 class Checker:
@@ -141,28 +104,37 @@ def check(directory, corrupt=None, taps=TAPS):
                                      int(t["agc"][c - 1]), int(t["agc"][c]), int(t["fraction"][c + 1]))
             result.expect("interp", c, t["interp"][c + 5], want)
 
-    # equalizer and slicer, in strobe order
-    for c in range(cycles - 4):
+    # equalizer, slicer and LMS labels, in strobe order
+    for c in range(cycles - LABEL_CYCLES):
         result.expect("eq", c, t["y_valid"][c + 3], t["interp_valid"][c], "valid")
         result.expect("slicer", c, t["decision_valid"][c + 4], t["interp_valid"][c], "valid")
+        result.expect("label", c, t["label"][c + LABEL_CYCLES] >> 2, t["interp_valid"][c], "valid")
     inputs = [c for c in range(cycles) if t["interp_valid"][c]]
     outputs = [c for c in range(cycles) if t["y_valid"][c]]
     decisions = [c for c in range(cycles) if t["decision_valid"][c]]
-    equalizer = DelayedEqualizer(taps)
-    immediate = model.Equalizer(taps)
-    immediate_exact = 0
-    immediate_diverged = False
+    equalizer = model.Equalizer(taps, label_depth=LABEL_DEPTH)
+    viterbi = model.Viterbi()
+    ys = []
+    labelled = 0
     for k, (c_in, c_out, c_dec) in enumerate(zip(inputs, outputs, decisions)):
-        lms_enable = bool(t["lms_enable"][c_dec])
-        y, index, error = equalizer.step(int(t["interp"][c_in]), lms_enable, LMS_SHIFT)
-        y_now, _, _ = immediate.step(int(t["interp"][c_in]), lms_enable, LMS_SHIFT)
-        if not immediate_diverged and y_now == t["y"][c_out]:
-            immediate_exact += 1
-        else:
-            immediate_diverged = True
+        y, index, error = equalizer.step(int(t["interp"][c_in]), False, LMS_SHIFT)
         result.expect("eq", c_out, t["y"][c_out], y)
         result.expect("slicer", c_dec, t["decision_level"][c_dec], 14 * index, "level")
-        result.expect("slicer", c_dec, t["slicer_error"][c_dec], error, "error")
+        ys.append(y)
+        viterbi.step(y)
+        c_label = c_in + LABEL_CYCLES
+        if c_label >= cycles:
+            break
+        if k >= LABEL_DEPTH:
+            # the label of strobe k - LABEL_DEPTH, against the survivor of state 0000
+            survivor = viterbi.survivors[0]
+            d = LABEL_DEPTH
+            level = model.expected_level([(survivor >> j) & 1 for j in (d, d - 1, d - 2, d - 3, d - 4)])
+            label_error = ys[k - d] - level
+            want = 4 | (2 if label_error else 0) | (1 if label_error < 0 else 0)
+            result.expect("label", c_label, t["label"][c_label], want, "strobe %d" % (k - d))
+            labelled += 1
+        equalizer.label_update(viterbi.survivors[0], bool(t["lms_enable"][c_label]), LMS_SHIFT)
 
     # phase detector, slicing the equalizer output itself, one cycle after each output
     phase_detector = model.PhaseDetector()
@@ -172,15 +144,15 @@ def check(directory, corrupt=None, taps=TAPS):
         y = int(t["y"][c])
         index = sum(1 for u in model.Equalizer.THRESHOLDS if y >= u) \
             - sum(1 for u in model.Equalizer.THRESHOLDS if y <= -u)
-        want = phase_detector.step(y, index, not t["frame_lock"][c])
+        want = phase_detector.step(y, index, True)
         result.expect("phase_det", c, t["phase_valid"][c + 1], 1, "valid")
         result.expect("phase_det", c, t["phase_error"][c + 1], want)
 
-    # frequency detector, its updates in order
+    # frequency detector, its updates in order, on the interpolated samples saturated to 7 bits
     frequency_detector = model.FrequencyDetector()
     expected_updates = []
-    for c in decisions:
-        y = int(t["decision_y"][c])
+    for c, c_in in zip(decisions, inputs):
+        y = model.sat(int(t["interp"][c_in]), 7)
         acquiring = t["mode"][min(c + FD_JUDGE_DELAY, cycles - 1)] == model.FREQUENCY_ACQUISITION
         update, run_error = frequency_detector.step(y, 1 if y >= 0 else 0, acquiring)
         if update:
@@ -231,7 +203,7 @@ def check(directory, corrupt=None, taps=TAPS):
             print("ok   %-12s %d values equal" % (unit, count))
     print("INFO %d taps, %d strobes, %d frequency updates, %d cycles"
           % (taps, len(inputs), len(expected_updates), cycles))
-    print("INFO equalizer equal to the model's immediate LMS for the first %d strobes" % immediate_exact)
+    print("INFO %d LMS labels compared" % labelled)
     print("INFO loop filter integrator at the end %d" % t["integrator"][-1])
     print("%d passed, %d failed" % (passed, failed))
     return failed == 0
