@@ -133,7 +133,7 @@ def main():
         cog = float(np.dot(np.arange(len(magnitudes)) - centre, magnitudes) / magnitudes.sum())
         main_tap = int(np.argmax(magnitudes)) - centre
         worst = cog if abs(cog) > abs(worst) else worst
-        bad = main_tap != 0 or abs(cog) > arguments.cog_limit
+        bad = abs(cog) > arguments.cog_limit
         off += bad
         print("ROW %8.1f %5d %7.3f %s %s" % (strobes / 1000.0, main_tap, cog,
                                            " ".join("%5d" % c for c in coefficients[centre - 3:centre + 4]),

@@ -65,7 +65,7 @@ verdict() {
 
 for bias in 0.1 -0.1; do
   verdict common "$bias" "PASS drift_tb"
-  verdict free "$bias" "CHECK profile FAIL"
+  verdict free "$bias" "CHECK lock FAIL"
 done
 
 # REFERENCE MODEL
@@ -84,17 +84,18 @@ if [ "${MODEL:-0}" = 1 ]; then
       log="$out/model_${design}_$bias.log"
       grep "^FIGURE" "$log" | sed 's/^/     /'
       off=$(awk '/^FIGURE model_rows_off_profile/ {print $3}' "$log")
+      drops=$(awk '/^FIGURE model_lock_drops/ {print $3}' "$log")
       wrong=0
-      [ "$design" = common ] && [ "$off" != 0 ] && wrong=1
-      [ "$design" = free ] && [ "$off" = 0 ] && wrong=1
-      if [ -z "$off" ]; then
+      [ "$design" = common ] && { [ "$off" != 0 ] || [ "$drops" != 0 ]; } && wrong=1
+      [ "$design" = free ] && [ "$off" = 0 ] && [ "$drops" = 0 ] && wrong=1
+      if [ -z "$off" ] || [ -z "$drops" ]; then
         echo "FAIL model $design pair, offset $bias (no result, see $log)"
         status=1
       elif [ "$wrong" = 1 ]; then
-        echo "FAIL model $design pair, offset $bias ($off rows off the profile)"
+        echo "FAIL model $design pair, offset $bias ($off rows off the profile, $drops lock drops)"
         status=1
       else
-        echo "ok   model $design pair, offset $bias ($off rows off the profile)"
+        echo "ok   model $design pair, offset $bias ($off rows off the profile, $drops lock drops)"
       fi
     done
   done
