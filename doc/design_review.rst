@@ -9,9 +9,12 @@ power plans, and the design's own hazards) and reported only faults that it
 could show with a failing case. The plan was then fixed. A second review of the
 revised plan found six more cases, DR-9 to DR-14, which are fixed in the same
 way. Three more faults, DR-15 to DR-17, came out of the reference model.
-DR-17 is open. A third review, of the rebalanced timing loop together with the
-fixes of DR-15 and DR-16 and the record of DR-17, was given the requirements
-and the changed sections of the plan alone, and found R-1 to R-8.
+A third review, of the rebalanced timing loop together with the fixes of DR-15
+and DR-16 and the record of DR-17, was given the requirements and the changed
+sections of the plan alone, and found R-1 to R-8. DR-17 was then fixed with
+R-2 and R-4 (labels from the Viterbi survivor, the crossing detector in every
+mode), and a fourth review of that change, again from the requirements and
+the changed plan sections alone, found F-1 onward.
 
 Serious means that the block fails in normal use or in a case that the
 requirements name. Minor means that a limit or a margin is wrong but the
@@ -193,13 +196,13 @@ Second review
        together.
      - serious
      - The two taps beside the centre take one common update and stay equal.
-     - the drift test (run drift-1), 5.3 million bits at the ASAP7 top rate
-       with a phase-detector offset of +-0.1 LSB. With the common update the
-       centre of gravity of the taps stays within 0.16 tap of the centre on
-       locked rows, and without it the profile drifts past 0.25 tap after
-       1.4 to 2 million bits. Frame lock is still lost 2 to 6 times per run,
-       also with no offset, so the test fails on its lock check. That
-       weakness is open under DR-17.
+     - the drift test, 5.3 million bits at the ASAP7 top rate with a
+       phase-detector offset of +-0.1 LSB. With the Viterbi labels (run
+       labels-1) the common pair holds frame lock throughout and the centre
+       of gravity of the taps stays within 0.06 tap; with the pair beside the
+       centre adapting on its own the timing walks by whole bits and frame
+       lock drops 4 times per run. With the slicer labels (run drift-1) the
+       free pair drifted past 0.25 tap, and both lost lock 2 to 6 times.
 
 Found in the reference model
 ============================
@@ -218,9 +221,9 @@ Found in the reference model
        signal holds a second stable point half a bit away, and acquisition
        locked there or slipped.
      - serious
-     - Until the frame sync locks, the phase detector uses the zero crossings
-       alone, which have one stable point. The decision-directed form takes
-       over at frame lock.
+     - The phase detector uses the zero crossings alone, which have one
+       stable point. Until R-2 the decision-directed form took over at frame
+       lock; it no longer does.
      - lowrate, workload, fd_plus, fd_minus
    * - DR-16
      - The 9T after the 2T of every sync reads up to 0.4T long, because the
@@ -242,26 +245,25 @@ Found in the reference model
        gain steps together, 18 of 24 model runs have bit errors, and no
        register setting removes them.
      - serious
-     - Open after four measured attempts (runs drift-2 and drift-3). Labels from the
-       Viterbi decisions, also with fixed or common taps, raise the margin
-       to 44 to 56, but the PR(1,2,2,2,1) shape leaves the Mueller-Muller
-       detector too little gain and the timing slips. A leak toward the
-       reset taps on every sixteenth strobe passes the drift test and
-       front_end_ramps, but front_end_steps still loses a bit and one of 24
-       longer model runs without steps lost 188 bits for a reason not yet
-       known. The leak was measured on the RTL before the timing loop was
-       rebalanced and was not carried onto the rebalanced RTL before the
-       release run, so it is not in this release (see R-3). A gate that
-       adapts only on small slicer errors (bounds 1 to 3 LSB) does not help
-       either, alone or with the leak, because no PR level reads near its
-       label on this channel, so the gate drops right and wrong updates alike
-       (drift-3, model only). The next steps
-       are the leak on the rebalanced RTL, and Viterbi labels together with
-       the phase detector of R-2.
-     - front_end_steps (fails on ASAP7, the known miss), the dc_asym_gain
-       cases (18 model bit errors on ASAP7, 2 on IHP) and the drift test. The
-       model figures are in Timing recovery and detector figures, section
-       Front-end steps.
+     - Fixed (run labels-1). The LMS error is taken against the PR level of
+       the Viterbi survivor of state 0000 at depth 8, and the update is
+       applied 16 strobes late. The phase detector keeps the crossing form
+       after lock (R-2), since the Mueller-Muller form lost its gain on the
+       shape these labels adapt to. The frequency detector reads the raw
+       samples, the taps are held at reset in frequency acquisition, and
+       the integrator is cleared on each entry into it, because the 9T runs
+       read long on the adapted shape and a RESTART then did not lock in
+       the bench. In the reference model the detector margin from lock to
+       the first step rises from 24 to 66 (ASAP7) and 64 (IHP), the
+       dc_asym_gain cases decode without error, and the 48 runs of the
+       front-end study have no bit error. Before the fix, four attempts
+       were measured (runs drift-2 and drift-3): Viterbi labels under the
+       Mueller-Muller detector, fixed and common taps, a leak toward the
+       reset taps, and a gate on small slicer errors.
+     - front_end_steps and front_end_ramps on both kits, on the RTL and
+       both netlists (run signoff-6); the drift test (no lock loss in 5.27
+       million bits); the timing loop test, whose model check compares
+       every label with the reference model
 
 Third review
 ============
@@ -291,32 +293,29 @@ Third review
        second stable point half a bit away and a capture range of about
        +-0.28 bit, so a timing hit after frame lock can park the loop half
        a bit off until frame lock drops.
-     - serious, open
-     - Confirmed in the reference model (run pd-1). With the taps adapted
+     - serious
+     - Fixed: the phase detector keeps the crossing form in every mode (run
+       labels-1). Confirmed before in the reference model (run pd-1). With the taps adapted
        by frame lock, the S-curve has a second stable point at half a bit
        and unstable points at +-0.26 to +-0.29 bit on both kits (+-0.33 at
        the reset taps). Every hit of 0.4 or 0.5 bit after lock, 32 of 32
        runs, parked the loop 0.46 to 0.48 bit off until frame lock dropped
        5,527 to 5,797 bits later, and one 0.25-bit hit of 16 parked too.
-       Not fixed in this release. Keeping the crossing form after lock, a
-       model option not in the RTL, returned from every 0.25 and 0.4 bit hit
-       within 922 bits without a lock loss, with half the jitter at the
-       present tracking gains. It is the measured candidate, to be ported
-       with the tracking gains rechecked (R-4) and verified against DR-17.
-     - run pd-1 (reference model only, ``measure_figures.py`` scurve and
-       hit); no RTL or bench test yet
+       The crossing form kept after lock returned from every 0.25 and 0.4
+       bit hit without a lock loss (run pd-1, and again with the Viterbi
+       labels in run labels-1).
+     - runs pd-1 and labels-1 (reference model, ``measure_figures.py``
+       hit); the bench runs of both kits; no RTL hit test
    * - R-3
      - The DR-17 record compared the leak's 188-bit loss in one 50-frame
        model run without the figure of the adopted design in steady reading,
        where the drift test loses frame lock 2 to 6 times in 5.3 million
        bits, each loss costing at least three frames. The three-attempt rule
        does not apply to a functional fault.
-     - serious, open
-     - DR-17 is listed as open and blocking the ASAP7 sign-off. The record
-       (run drift-2) now states both figures. The leak is the better design
-       in steady reading by that test, and it was left out of this release
-       only because it was not verified on the rebalanced RTL (timing,
-       gate-level simulation, mutants) before the release run.
+     - serious
+     - The record (run drift-2) states both figures. DR-17 was then fixed
+       with the Viterbi labels, not the leak, and the drift test holds lock
+       (run labels-1).
      - front_end_steps, front_end_ramps, the drift test
    * - R-4
      - The loop gains are derived for the crossing form only. The detector
@@ -324,10 +323,10 @@ Third review
        the fabric clock, and with the acquisition gains an estimated
        Mueller-Muller gain of 45 LSB per bit leaves about zero stability
        margin at an 18-strobe delay.
-     - minor, open
-     - To be derived with R-2's detector, with the gain change tied to the
-       same frame-lock level.
-     - none yet
+     - minor
+     - The detector no longer switches, so the gains derived for the
+       crossing form hold in every mode.
+     - the bench runs of both kits (run signoff-6)
    * - R-5
      - With the model's detector figures, 0.3% to 1.2% of frequency
        acquisitions from +-3% hand over beyond the 1.25% lock-in of the phase
@@ -348,8 +347,8 @@ Third review
        the line must hold N + 6 entries, and the centre needs an odd N; the
        plan said neither.
      - minor, in the plan only
-     - The RTL's line holds ``EQ_TAPS + 6`` entries. The plan now states
-       both rules.
+     - The RTL's line held ``EQ_TAPS + 6`` entries, and with the Viterbi
+       labels it holds ``EQ_TAPS + 16``. The plan states both rules.
      - timing loop test at 11 and 15 taps
    * - R-7
      - A sync preceded by an 8T whose crossing with the 2T is lost reads a
@@ -373,3 +372,112 @@ Third review
      - minor, in the plan only
      - Both sections are corrected.
      - none needed
+
+Fourth review
+=============
+
+The change for DR-17, R-2 and R-4 was given to a fresh review with the
+requirements and the changed plan sections alone (the equalizer and label
+unit, the phase and frequency detectors, the loop filter, the timing loop and
+the RTL freeze). It worked cases by hand and ran no simulation. Of its four
+serious findings, one was in the plan only, one rests on the NCO's clamp,
+which the changed sections did not show, and two are open. It also read the
+KF shift as missing from ``LOOP_GAINS``, where it is bits 19 to 16; that is not
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The plan allowed a serial divider in the frequency detector. At the top
+       rates crossings come every 3.7 to 3.8 cycles on average and on
+       consecutive strobes in bursts, beyond a radix-2 or radix-4 serial
+       divider, which would drop crossings and merge runs.
+     - serious, in the plan only
+     - The RTL's divider is pipelined in four stages of two quotient bits and
+       takes a crossing in every cycle. The plan now says so.
+     - the timing loop test compares every run error, longest run and
+       settled flag with the reference model
+   * - F-2
+     - On the unequalized samples the 9T of a sync reads 578 to 584 at the
+       right frequency (IHP fd_plus after a RESTART), while FD_SETTLED needs
+       572 to 580, so the detector settles up to about 1.4% below the bit
+       rate, from wherever it starts, and phase acquisition must pull in the
+       rest.
+     - serious, open
+     - The same cause as R-5, which the change leaves as it was: the first
+       acquisition sees the same samples as before, now as the raw samples.
+       The integrator clear only makes every acquisition start as the first.
+       Candidate fixes are a 9T target register or a band centred on the
+       reading; neither is measured yet.
+     - run fd-2 (hand-over residuals); the bench's fd_plus and fd_minus
+       cases and the workload's 3% acquisition
+   * - F-3
+     - At the reset taps the signal passes the centre tap, ``m`` = 5 strobes
+       down the line, so a port sample moves the fraction about 5 strobes
+       later than through the newest tap, about 25 cycles at the top rates.
+       The plan counts 18 cycles along the newest tap.
+     - serious, open (reading of the requirement)
+     - The latency counts the pipeline, which the requirement caps so that
+       the loop cannot be pipelined deeper; the equalizer's own delay is
+       that of any FIR centred on its main tap, and the unit test reports it
+       (25 cycles through the centre tap in run labels-1). The candidate fix
+       is to feed the phase detector the raw sample while the taps are at
+       reset, which also cuts the acquisition loop's delay; the loop gains
+       would then be derived again. Not taken in this change.
+     - timing loop test (18 cycles through the newest tap in all 16
+       alignments, 25 through the centre)
+   * - F-4
+     - A step beyond 2^24, or below zero, would drop or repeat a strobe, and
+       the integrator can wind up over an unrecorded area where no 9T is
+       seen.
+     - minor
+     - The NCO clamps its step to 0 to 2^24 - 1, and the integrator is
+       saturated at s24. The windup over a long unrecorded area is not
+       tested.
+     - the NCO unit test and the timing loop test's NCO check
+   * - F-5
+     - The label queue has no slack at the top rates (strobe ``k + 16`` may
+       enter in the cycle after the write of the entry of strobe ``k``), and
+       eight entries would be enough where the plan has 16.
+     - minor
+     - The plan states the read cycle and that the 16 entries are twice the
+       need; the RTL keeps 16.
+     - timing loop test at 15 strobes in 16 cycles (every label compared
+       with the model); the lowrate bench case at 66 Mbit/s decodes without
+       error
+   * - F-6
+     - The plan said that the raw sample equals ``y`` at the reset taps; it
+       leads ``y`` by ``m`` strobes.
+     - minor, in the plan only
+     - The plan is corrected. In frequency acquisition the taps are held at
+       reset, so the raw samples carry the slicer's transitions ``m``
+       strobes early, as the requirement's frequency detector asks.
+     - timing loop test (frequency detector against the model)
+   * - F-7
+     - On the PR(1,2,2,2,1) shape a 2T train reads 0 at every sample, so the
+       crossings around an isolated 2T are set by noise, and the crossing
+       detector's gain in tracking may fall as the noise falls.
+     - minor, open
+     - With the taps of the workload case (about 45 frames of the survivor
+       labels) the crossing form keeps one stable point, and its slope at 0
+       falls from 15 to about 9 to 10 LSB per bit, its peak from 4.4 to 5.3
+       LSB to 1.9 (run labels-1). The converged taps of the long runs and
+       other noise levels are not measured.
+     - the drift test (no lock loss and the phase within 0.06 bit over 5.27
+       million bits on the converged taps); runs labels-1 and pd-1
+   * - F-8
+     - At the mode boundaries the first window that ends in frequency
+       acquisition may hold strobes from before the entry, and the plan did
+       not say when ``lms_enable`` is sampled for a delayed update.
+     - minor, open
+     - ``lms_enable`` is taken in the cycle of the label, 16 strobes before
+       the update (plan, Equalizer and slicer). The window is not cleared on
+       entry; the first window's step may come from strobes before it.
+     - the bench's RESTART and sync_loss runs

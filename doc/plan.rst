@@ -72,10 +72,11 @@ front end             ``prml_dc_remove``, ``prml_agc``            s8            
 timing recovery       ``prml_nco``, ``prml_interp``,              s8               s8 and valid
                       ``prml_phase_det``, ``prml_freq_det``,
                       ``prml_loop_filter``
-equalizer             ``prml_eq``, ``prml_eq_tap``,               s8 and valid     y s7, level s7,
-                      ``prml_slicer``                                              error s8, NRZ bit
-Viterbi detector      ``prml_bmu``, ``prml_acs``,                 y s7             NRZ bit
-                      ``prml_survivor``
+equalizer             ``prml_eq``, ``prml_eq_tap``,               s8 and valid,    y s7, level s7,
+                      ``prml_slicer``, ``prml_lms_label``         survivor of      NRZ bit, raw
+                                                                  state 0000       sample s7
+Viterbi detector      ``prml_bmu``, ``prml_acs``,                 y s7             NRZ bit, survivor
+                      ``prml_survivor``                                            of state 0000
 frame sync            ``prml_frame_sync``                         NRZ bit          channel bits,
                                                                                    frame marks, ID
 stream output         ``prml_stream_out``                         frame bits       AXI4-Stream 32
@@ -267,7 +268,9 @@ gives -8).
 ``y``          s7     equalizer output
 ``index``      s4     slicer decision, -4 to 4
 ``level``      s7     ``14 * index``
-``error``      s8     ``y - level``
+``label``      s8     PR level of the Viterbi survivor for the output
+``error``      s8     ``y - label``, of which LMS uses the sign
+``raw``        s7     ``sat7(x[0])``, for the frequency detector
 ============== ====== ===================================================
 
 ::
@@ -275,21 +278,30 @@ gives -8).
     y     = sat7(rha(sum(coef[i] * x[i]), 8))                  (22-bit sum)
     index = #{t in 7, 21, 35, 49 : y >= t} - #{t in 7, 21, 35, 49 : y <= -t}
     level = 14 * index
-    error = y - level
     bit   = y >= 0                                             (hard NRZ bit)
+    raw   = sat7(x[0])                                         (in step with level)
 
 The levels are the PR(1,2,2,2,1) levels times 7, from -56 to 56 in steps of 14.
 A tie between two levels goes to the level farther from zero (y = 7 gives 14).
 
-LMS runs on every strobe while ``lms_enable`` is set, with the error of an
-output and the tap data that formed it. Every tap except the two beside the
-centre takes::
+LMS runs while ``lms_enable`` is set (tracking and locked), with the error of
+an output against its label and the tap data that formed it. The label of
+strobe ``k`` comes from the Viterbi detector (``prml_lms_label``): once strobe
+``k + 8`` has entered the survivor memory, the row of state 0000 holds the NRZ
+bits of strobe ``k`` and the four before it in its bits 8 down to 4 (bit ``j``
+of a row is the bit of the strobe ``4 + j`` back), and::
+
+    label = 7 * (a[k-4] + 2 a[k-3] + 2 a[k-2] + 2 a[k-1] + a[k])     (a = 2 * bit - 1)
+    error = y[k] - label
+
+Every tap except the two beside the centre takes::
 
     acc[i] = sat16(acc[i] - sgn(error) * tz(x[i], LMS_SHIFT))
 
 Taps ``m - 1`` and ``m + 1`` take one common update from the mean of their two
 gradients, so they stay equal and the equalizer cannot move its delay against
-the timing loop::
+the timing loop through them (the outer taps still could, which the drift
+test watches)::
 
     s = x[m-1] + x[m+1]                                        (s9)
     acc[m-1] = acc[m+1] = sat16(acc[m-1] - sgn(error) * tz(s, LMS_SHIFT + 1))
@@ -298,73 +310,100 @@ The pair stays equal only because both accumulators reset to the same value.
 The update truncates toward zero to avoid the drift that a floored shift gives
 with sign-error LMS.
 
-The error sign and a flag for a nonzero error fan out to every tap. They are
-copied from the slicer register into one register per group of four taps,
-kept apart in synthesis, and each group queues them in strobe order, because
-strobes do not come in every cycle while the error latency is fixed in cycles.
-The update of strobe ``k`` is applied at strobe ``k + 6`` with the tap data
-six places further down the line (delayed LMS), so the delay line holds
-N + 6 entries (17 at 11 taps). ``EQ_TAPS`` must be odd, so that the centre is
-a tap. The reference model applies
-each update before the next strobe. The delay changes no figure measurably and
-adds no cycle to the timing loop.
+The label unit takes the slicer output of each strobe into a holding register
+when the slicer register is valid, one cycle before the survivor update of the
+same strobe, and shifts it into a line of nine entries at that update, so that
+the last entry is ``y[k]`` when the row holds strobe ``k + 8``. The label is ready in the cycle after that update, six cycles after
+strobe ``k + 8`` entered the equalizer (three for the sum, one each for the
+branch metrics, the add-compare-select and the survivor). The error sign and a
+flag for a nonzero error, gated by ``lms_enable`` as it is in the cycle of the
+label, fan out to every tap. They are copied into one register per group of
+four taps, kept apart in synthesis, and each group
+queues them in strobe order in 16 entries, because strobes do not come in
+every cycle while the label latency is fixed in cycles. The copy and the queue
+write take two more cycles, so the entry of strobe ``k`` can be read eight
+cycles after strobe ``k + 8``, and since strobes come at most once a cycle,
+strobe ``k + 16`` comes no earlier. The queue is read in the cycle in which
+strobe ``k + 16`` enters the line, with no slack, and eight entries would be
+enough; the 16 keep the pointer arithmetic of the delay (F-5). The update of strobe ``k`` is therefore
+applied at strobe ``k + 16`` with the tap data sixteen places further down the
+line, which holds N + 16 entries (27 at 11 taps). The first eight labels after
+reset belong to strobes before the first and meet the zero line of reset, so
+they move no tap. ``EQ_TAPS`` must be odd, so that the centre is a tap. The
+reference model applies the updates with the same delay in strobes.
 
-The slicer is a weak reference for LMS on this read channel. The samples of a
-2T run, whose PR level is 0, read about 10.6 LSB from zero and fall in the
-bins of +-14, and sign-error LMS fits the taps to these labels. In the
-reference model this halves the detector margin within the first frames of
-tracking, and a DC step then costs bits. Labels from the Viterbi decisions
-restore the margin, but the timing then slips under the Mueller-Muller
-detector, so the fix needs the phase detector as well, and it is open (Design
-review, DR-17 and R-2).
+The taps are held at their reset values while the core is in frequency
+acquisition (mode 1), so every acquisition starts from the taps of the first.
+
+The slicer is no reference for LMS on this read channel (Design review,
+DR-17). The samples of a 2T run, whose PR level is 0, read about 10.6 LSB from
+zero and fall in the bins of +-14, and no PR level reads near its slicer label
+(run drift-3). Sign-error LMS fitted the taps to those labels, which halved the
+detector margin within the first frames of tracking, and a DC step then cost
+bits. The survivor labels are the detector's own decisions, delayed until the
+paths of the ten states have nearly merged. In a trial of the reference model
+with the update applied at once, depths 8, 12, 16 and 20 gave the same bit
+errors (none) and lock losses (none) on the four front-end cases, and margins
+within 1 LSB of each other (run labels-1). The depth of 8 is the cheapest:
+nine line entries of the output and queues of 16. The slicer still gives the level and NRZ outputs of the unit
+table and the output that the label unit delays.
+
+The raw sample is the input saturated to the output width, in step with the
+slicer output. At the reset taps the output is the raw sample of ``m``
+strobes before, so in frequency acquisition, where the taps are held at reset,
+the raw samples carry the slicer's transitions ``m`` strobes early. The
+frequency detector reads them, because on the PR(1,2,2,2,1) shape that the
+labels adapt to, the 2T runs read near zero and their crossings move.
 
 Phase detector
 --------------
 
-``prml_phase_det`` has two forms, chosen by the frame sync lock (the level
-behind ``sts_frame_lock``). Both use only the current and the previous strobe,
-and in both a positive value means that the strobes are late.
-
-The detector takes ``y`` from the equalizer output register, in the cycle in
-which the slicer takes it, and slices it itself with the slicer's thresholds
-and tie rule, so its index equals the slicer's. This keeps the slicer register
-out of the timing loop. The previous output is kept with its triple and both
-negations, so the late term is one selected multiple with its sign applied. The
-early term is taken as ``y`` and ``2y`` or ``4y``, with ``3y = 4y - y``, so at
-most one row is inverted and its +1 fills the free low bit of the carry row.
-
-While the frame sync is not locked, the detector uses the zero crossings
-alone::
+``prml_phase_det`` uses the zero crossings alone, in every mode. It takes
+``y`` from the equalizer output register, in the cycle in which the slicer
+takes it, and keeps the previous output. A positive value means that the
+strobes are late::
 
     if (y[k] >= 0) != (y[k-1] >= 0):
         phase_error = (y[k] >= 0) ? y[k] + y[k-1] : -(y[k] + y[k-1])    (s9)
     else:
         phase_error = 0
 
-While it is locked, the detector is decision-directed (Mueller-Muller)::
+It fits the s12 port. The sum and its negation are formed in parallel.
 
-    phase_error = y[k-1] * index[k] - y[k] * index[k-1]        (s11)
+The detector is decision-directed: the slicer's NRZ decisions of the two
+strobes (the signs of ``y``) decide whether a transition lies between them and
+which way it goes, and the sum of the two outputs measures its offset. For
+every symmetric pulse a transition belongs halfway between two strobes, so the
+crossing form has one stable point per bit. At the reset taps its S-curve in
+the reference model rises monotonically from about -0.37 to +0.37 bit with a
+slope of 15 LSB per bit at 0, and the loop gains of Loop filter are derived for
+that slope. With the taps adapted over the workload case the slope falls to
+about 10 LSB per bit and the peak from about 5 to 1.9 LSB, with still one
+stable point, because the 2T runs read near zero on the PR(1,2,2,2,1) shape
+(run labels-1, Design review F-7).
 
-Both fit the s12 port. The Mueller-Muller terms are in the opposite order to
-the textbook form, so that the loop filter adds both of its terms.
-
-The crossing form serves acquisition because the decision-directed form needs
-an equalized signal. Before LMS has run, the slicer decisions on the read
-signal are wrong often enough for the Mueller-Muller detector to hold a second
-stable point half a bit away, and in the reference model it locked there or
-slipped while the equalizer was still adapting. For every symmetric pulse a
-transition belongs halfway between two strobes, so the crossing form has one
-stable point. After three sync hits the data are known to be good and the
-equalizer has adapted for three frames, and the decision-directed form takes
-over with its lower jitter.
+The design first switched to the decision-directed Mueller-Muller form at frame
+lock, for a lower jitter. Before LMS has run, that form held a second stable
+point half a bit away, and acquisition locked there or slipped (Design review,
+DR-15), which is why acquisition used the crossing form. After lock, with the
+adapted taps, the second stable point was nearly as stiff as the right one,
+and a timing hit of 0.4 bit parked the loop half a bit off until frame lock
+dropped, while the crossing form came back from every such hit and had half
+the jitter at the tracking gains (run pd-1, Design review R-2). On the
+PR(1,2,2,2,1) shape that the Viterbi labels adapt to, the Mueller-Muller form
+also had too little gain to hold the phase (run drift-2). The crossing form is
+therefore kept after lock, and the loop has one detector gain in every mode
+(R-4).
 
 Frequency detector
 ------------------
 
-``prml_freq_det`` measures the runs between zero crossings of the equalized
-signal in 1/64 of a strobe period. A crossing lies between strobes ``k-1`` and
-``k`` when their hard bits differ, and its position is found by linear
-interpolation between the two samples ``a = y[k-1]`` and ``b = y[k]``::
+``prml_freq_det`` measures the runs between zero crossings of the raw
+samples of the equalizer (the interpolated samples saturated to 7 bits, which
+the reset taps pass unchanged) in 1/64 of a strobe period. A crossing lies
+between strobes ``k-1`` and ``k`` when their signs differ, and its position is
+found by linear interpolation between the two samples ``a = raw[k-1]`` and
+``b = raw[k]``::
 
     q    = (64 * |a|) div (|a| + |b|)                          (0 to 64)
     run  = min(2047, 64 * n + q - q_previous)                  (u11)
@@ -389,6 +428,16 @@ uses it only in frequency acquisition. ``GAIN_RUN`` reports ``longest`` of the
 last window. The strobe's fraction is not used, because a strobe is one NCO
 bit period and the run is wanted in that unit.
 
+The detector reads the raw samples, not the equalizer output, because on the
+PR(1,2,2,2,1) shape that LMS adapts to, the 2T runs read near zero and the 9T
+of a sync read 24/64 bit long (600 in the first bench run of the survivor
+labels, run labels-1), and a RESTART or a loss of lock would start acquisition
+from there. On the raw samples the 9T reads a few 1/64 long at the right
+frequency (578 to 584 in six windows of the IHP fd_plus bench run after a
+RESTART, run labels-1), inside the detector's hand-over range from the nominal
+frequency but not from the tracked one, so the loop filter clears its
+integrator on each entry into frequency acquisition.
+
 The pair rule is needed because the run before the first 9T of every sync is a
 2T, whose crossings the read pulse pulls towards its centre, so that this 9T
 reads up to 0.4T long. The second 9T is followed by the first run of the ID,
@@ -410,7 +459,8 @@ mode one cycle late.
 mode                      action
 ========================= ====================================================
 0 idle                    ``integrator = 0``
-1 frequency acquisition   on each detector update,
+1 frequency acquisition   ``integrator = 0`` in the first cycle, then on each
+                          detector update,
                           ``step = (clamp(run_error, -64, 64) << 16) >>> KF``
 2 and 3 (phase loop)      on each phase error ``e``,
                           ``step = (e << 16) >>> KI`` and
@@ -422,8 +472,10 @@ The step is registered and added in the next cycle,
 reaches the NCO one cycle after its proportional term. The proportional term
 is 0 in every cycle without a phase error, so it moves the phase by
 ``proportional / 2^24`` of a bit per strobe at every rate. The integrator
-keeps its value from one mode to the next, except into idle, so the frequency
-found in acquisition carries into the phase loop.
+keeps its value from one mode to the next, except into idle and into
+frequency acquisition, so the frequency found in acquisition carries into the
+phase loop, and every acquisition starts from ``NCO_FREQ`` as the first one
+does.
 
 Viterbi detector
 ----------------
@@ -666,17 +718,24 @@ newest of the four at the interpolator for one cycle. When that cycle has no
 strobe, or has a strobe whose output does not change (a fraction of 0 weights
 the newest sample by zero), the next strobe takes it as ``p2``. The first
 change of the fraction then comes at cycle 19, although no register was
-added. That cycle is sampling, not pipeline.
+added. That cycle is sampling, not pipeline. The phase detector reads zero
+crossings alone, so a strobe whose output changed without a crossing on
+either side leaves the error at zero, and the sample waits for the next strobe
+as well; that is the detector's reading, not pipeline either.
 
 The timing loop unit test steps the input of one of two equal chains at 16
-offsets against a pattern of 15 strobes in 16 cycles. In every alignment it
-takes the first changed AGC output, the first changed interpolator output and
-the first changed fraction, and it fails when the latency defined above
-exceeds 18 cycles or when a waiting cycle after the first has a strobe. Every
-alignment reads 18 cycles, and two of the 16 wait one cycle. A register added
-behind the equalizer makes every alignment read 19, and the test fails. The
-frequency detector and the gain and DC loops are slow and have no latency cap,
-and the frequency detector may use a serial divider. A 15-tap equalizer also
+offsets against a pattern of 15 strobes in 16 cycles, from -30 to 100 at the
+port, so that the equalizer output crosses zero. In every alignment it takes
+the first changed AGC output, the first changed interpolator output, the first
+changed phase error and the first changed fraction, and it fails when the
+latency defined above exceeds 18 cycles or when a waiting cycle before the
+first changed output, after the first, has a strobe. Every alignment reads 18
+cycles; 12 of the 16 wait one strobe without a crossing, and four wait two
+cycles (run labels-1). With the limit set to 17 cycles the test fails. The
+frequency detector and the gain and DC loops are slow and have no latency cap.
+The frequency detector's divider is pipelined in four stages of two quotient
+bits and takes a crossing in every cycle, since crossings can come on
+consecutive strobes (Design review, F-1). A 15-tap equalizer also
 fits its three cycles (see Sizes and margins).
 
 Frequency acquisition and phase pull-in
@@ -1374,8 +1433,8 @@ RTL freeze
 The RTL was first frozen at commit e2dc808. The first whole sign-off of both
 levels (run signoff-1) found no fault of the netlists against it: equivalence
 with the RTL, gate-level simulation and the bench pass wherever the bench
-passes on the RTL. The equalizer's adaptation of design review DR-17 is a
-functional weakness of that RTL, and it stays open. A later RTL change needs a
+passes on the RTL. The equalizer's adaptation of design review DR-17 was a
+functional weakness of that RTL. A later RTL change needs a
 reason from a report, a review or a failing test, which its commit message
 names.
 
@@ -1393,5 +1452,22 @@ arithmetic, so the reference model and the expected frames are unchanged:
   error, the Horner steps, the NCO and the DC and AGC outputs add in short
   carry-select blocks, and the AGC gain step lost its serial adders.
 
-The before and after figures are in run stage-budget-1. The RTL is frozen
+The before and after figures are in run stage-budget-1. The RTL was frozen
 again at commit 531d783, the RTL of runs signoff-4 and signoff-5.
+
+The RTL was reopened a second time for DR-17, by the failing ASAP7 bench runs
+front_end_steps and front_end_ramps and the drift test's lock losses (runs
+bench-1 and drift-1):
+
+- The LMS error is taken against the PR level of the Viterbi survivor of state
+  0000 at depth 8 (``prml_lms_label``), and the update is applied 16 strobes
+  after its strobe through queues of 16 entries (Equalizer and slicer).
+- The phase detector keeps the crossing form in every mode (Phase detector,
+  R-2 and R-4).
+- The frequency detector reads the raw samples, the taps are held at reset in
+  frequency acquisition, and the loop filter clears its integrator on each
+  entry into it (Frequency detector, Loop filter).
+
+The reference model changed first, and the expected frames of the cases did
+not change (their samples neither). The RTL is frozen again at commit
+20ea656, the RTL of run signoff-6.
