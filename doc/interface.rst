@@ -543,6 +543,13 @@ TRACK       3     FRAME_LOCK = 1, to LOCKED                3       LMS_EN  STREA
 LOCKED      4     FRAME_LOCK = 0, to FREQ_ACQ              3       LMS_EN  STREAM_EN
 =========== ===== ======================================== ======= ======= =========
 
+In mode 1 the core holds the equalizer taps at their reset values, and in the
+first core cycle of each entry into mode 1 it clears the loop filter
+integrator (NCO_INTEGRATOR), so every acquisition starts from NCO_FREQ and the
+reset taps, as the first one after START does. The frequency detector reads
+the interpolated samples saturated to 7 bits in every mode, so LONGEST does
+not depend on the taps.
+
 "Delivered" means that the command crossing is idle and nothing is waiting to
 be launched. FD_SETTLED passes one more core register than the acknowledge,
 and in hardware either synchronizer can take a cycle longer, so the sequencer

@@ -1470,4 +1470,6 @@ bench-1 and drift-1):
 
 The reference model changed first, and the expected frames of the cases did
 not change (their samples neither). The RTL is frozen again at commit
-20ea656, the RTL of run signoff-6.
+20ea656, the RTL of run signoff-6. A later commit corrected one comment in
+``prml_eq`` (the raw sample leads the output at the reset taps, F-6) and
+changed no logic.

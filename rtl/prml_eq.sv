@@ -367,9 +367,9 @@ module prml_eq #(
 
     // RAW SAMPLES
     // The input sample saturated to the output width, in step with the slicer
-    // output. At the reset taps it equals the output. The frequency detector
-    // reads it, because with taps adapted to the PR(1,2,2,2,1) target the 2T
-    // runs read near zero and their crossings move (design review DR-17).
+    // output. At the reset taps the output is this sample CENTRE strobes
+    // later. The frequency detector reads it, because with taps adapted to the
+    // PR(1,2,2,2,1) target the 2T runs read near zero and their crossings move.
     logic signed [6:0] raw_stage [4];
 
     always_ff @(posedge clk) begin
