@@ -54,10 +54,13 @@ set place_hold_margin 0.03
 # USEFUL SKEW
 # Registers whose clock comes later by a chain of buffers, each pattern with its chain (plan, Useful skew). The
 # loads of these registers had 0.73 ns (interpolator stage 4) and 4.4 ns (NCO strobe) of setup slack in the routed
-# block of run signoff-4, where their own inputs missed by up to 0.16 ns.
+# block of run signoff-4, where their own inputs missed by up to 0.16 ns. The AGC's output register gets one
+# buffer: in the routed block of run signoff-6a its input from the gain missed by 0.010 ns (0.022 ns after the
+# ECO), and every path from it had at least 0.289 ns of setup slack; hold into it is repaired after the tree.
 set useful_skew {
   u_nco.wrap_reg {sg13g2_buf_1 sg13g2_buf_1}
   u_interp.gen_select*.digit*_reg {sg13g2_buf_1 sg13g2_buf_1}
+  agc_sample*_reg {sg13g2_buf_1}
 }
 
 # ROUTING
