@@ -88,3 +88,5 @@ pd-1-model,both,model,c7c8c0c,,,,,,,,R-2 confirmed in the model: Mueller-Muller 
 fd-2-asap7,asap7,model,9ea4f14,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s: residual at hand-over -0.73% to +1.48% (median +0.35%); 6 of 511 beyond 1.25% and all 6 lock without a time-out (runs/fd-2.rst)
 fd-2-sg13g2,sg13g2,model,9ea4f14,,,,,,,,502 acquisitions from +-3% at 160 Mbit/s: residual at hand-over -0.65% to +1.74% (median +0.36%); 6 beyond 1.25%; 2 of them never lock and the NCO ends at +3.9% and +4.7% (runs/fd-2.rst)
 fd-2-sync,asap7,model,9ea4f14,,,,,,,,12 committed cases: no sync 2T lost (144 syncs after an 8T); a removed 2T lowers the window's run_error by up to 22 LSB (2.35%) and reverses 6 of 28 acquisition steps (runs/fd-2.rst)
+signoff-6a-asap7,asap7,6_eco,20ea656,0.030,,0.012,,,,,release run on the DR-17 RTL interrupted by a machine stop during sign-off; flow and own checks passed; flow extraction; insertion 293 ps skew 39 ps; gatesim 24/24 IR sdc exceptions passed before the stop (runs/signoff-6a.rst)
+signoff-6a-sg13g2,sg13g2,6_eco,20ea656,-0.022,,,,,,,release run on the DR-17 RTL interrupted during sign-off; AGC gain to output register -0.010 ns before the ECO and -0.022 ns after one buf_4 to buf_2 swap judged before the reroute; led to useful skew on agc_sample (runs/signoff-6a.rst)
