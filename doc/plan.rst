@@ -1395,7 +1395,7 @@ Useful skew
 -----------
 
 On IHP two groups of registers get their clock about 0.2 ns later than the
-tree gives them, by a chain of two buffers on their leaf net added after the
+tree gives them (a third, below, about half that), by a chain of two buffers on their leaf net added after the
 tree is built (flow, clock tree stage): the NCO wrap register and the twelve
 registers of ``h2`` that feed the interpolator's fourth stage. In the routed
 block of run signoff-4 their inputs missed by up to 0.16 ns after 22 to 27 cells
@@ -1412,6 +1412,14 @@ seven swaps, and sign-off read +0.040 ns of setup and +0.067 ns of hold. The
 skew cost shows in sign-off's port skew of ``clk_core`` (0.245 ns against
 0.3 ns, since one delayed register ends a scan chain), in the clock slew
 (90 ps against 150 ps) and in the clock report (0.397 ns against 0.6 ns).
+
+A third group has a single buffer: the eight registers of ``agc_sample``, the
+AGC's output. On the RTL of the DR-17 fix the AGC's Booth product of the sample
+and the gain missed by 0.010 ns in the routed IHP block of run signoff-6a, and
+0.022 ns after the ECO's swaps, while every path from those registers had at
+least 0.289 ns of setup to spare. One buffer, about half the chain of the other
+groups, leaves the paths from them that margin less its delay and adds less to
+the skew than the groups before it.
 
 Throughput
 ==========
