@@ -122,6 +122,8 @@ class ChannelSettings:
         self.gain = 1.0
         self.steps = []               # (sample, {"dc": .., "asymmetry": .., "gain": ..}[, ramp samples])
         self.phase_steps = []         # (sample, bits): the read signal jumps ahead from that sample on
+        self.echoes = []              # (delay in bits, gain): delayed copies of the read signal, an ISI
+                                      # that the reset taps do not equalize
         self.seed = 1
         for key, value in values.items():
             if not hasattr(self, key):
@@ -166,6 +168,8 @@ def make_run(settings, frame_count):
     for sample, bits in settings.phase_steps:
         times[sample:] += bits
     clean = read_signal(levels, times, settings.mark_width, settings.spot_sigma)
+    for delay, echo_gain in settings.echoes:
+        clean = clean + echo_gain * read_signal(levels, times - delay, settings.mark_width, settings.spot_sigma)
 
     # analog impairments
     asymmetry = piecewise(count, settings.asymmetry, settings.steps, "asymmetry")

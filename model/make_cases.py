@@ -26,6 +26,11 @@ KNOWN_MISSES = set()
 # Front-end changes as steps, and the same changes as ramps over this many channel bits
 FRONT_END_CHANGES = {"dc_asym_gain": 0, "front_end_ramps": 2000}
 
+# A pre-cursor echo one bit ahead at -0.4 of the signal. The reset taps do not equalize it, and in the
+# reference model they lose bits in nearly every frame; the case is written only if they do, so that
+# it shows whether the taps adapt in tracking.
+EQ_ADAPT_ECHOES = [(-1.0, -0.4)]
+
 # The workload's initial frequency error sits on the NCO side. The channel runs at the top rate
 # and NCO_FREQ is set for the top rate over 1.03, so the throughput figure reads the top rate.
 WORKLOAD_NCO_ERROR = 0.03
@@ -52,6 +57,7 @@ def case_list(kit):
         ("fd_minus", dict(rate=top, frequency_error=FD_RESIDUAL_MINUS, seed=14), {"kf": 15}, 3, 40),
         ("dc_asym_gain", dict(rate=top, frequency_error=0.01, seed=15, dc=5.0, asymmetry=0.05), {}, 16, 50),
         ("front_end_ramps", dict(rate=top, frequency_error=0.01, seed=15, dc=5.0, asymmetry=0.05), {}, 16, 50),
+        ("eq_adapt", dict(rate=top, frequency_error=0.0, seed=16, echoes=EQ_ADAPT_ECHOES), {}, 8, 50),
     ]
 
 
@@ -119,6 +125,18 @@ def make_case(kit, name, channel_values, overrides, wanted, budget, folder, log)
         raise RuntimeError("%s_%s: model result not clean: frames %s errors %d ids %d"
                            % (kit, name, indices, bit_errors, id_errors))
 
+    # the same frames with the taps held at reset: the adaptation case must lose bits there
+    fixed_errors = None
+    if settings.echoes:
+        fixed_registers = registers_for(settings.rate, overrides)
+        fixed_registers.lms_enable = False
+        fixed = model.Model(fixed_registers, kit=kit, start_cycle=START_CYCLE).run(samples)
+        fixed_matches = model.compare_frames(fixed, frames, ids) if fixed.lock_cycle is not None else []
+        fixed_errors = sum(m[1] for m in fixed_matches if m[0] in indices)
+        fixed_frames = sum(1 for m in fixed_matches if m[0] in indices and m[1])
+        if fixed.lock_cycle is not None and not fixed_frames:
+            raise RuntimeError("%s_%s: the reset taps decode the case without error" % (kit, name))
+
     prefix = os.path.join(folder, "%s_%s" % (kit, name))
     write_lines(prefix + "_adc.hex", ["%02x" % (int(s) & 0xFF) for s in samples])
     words = []
@@ -161,6 +179,11 @@ def make_case(kit, name, channel_values, overrides, wanted, budget, folder, log)
     if "nco_error" in overrides:
         header.append("# NCO_FREQ set for %.5f channel bits per sample, %+.4f from the channel"
                       % (registers.nco_freq / float(1 << 24), 1 / (1 + overrides["nco_error"]) - 1))
+    for delay, gain in settings.echoes:
+        header.append("# echo of the read signal %+g bits later at gain %+g" % (delay, gain))
+    if fixed_errors is not None:
+        header.append("# with LMS_EN = 0 the reference model loses %d bits in %d of the same %d frames"
+                      % (fixed_errors, fixed_frames, len(indices)))
     for sample, change, ramp in settings.steps:
         text = ", ".join("%s %g" % kv for kv in sorted(change.items()))
         if ramp:
@@ -204,7 +227,12 @@ The ``workload`` cases run the channel at the product's top rate, with
 NCO_FREQ and NCO_RECIP set for that rate over 1.03. The design acquires from
 this 3% error, and the throughput figure then reads the top rate.
 
-They also give IDLE_LONGEST, the longest run of each of the first windows as
+The ``eq_adapt`` cases add a pre-cursor echo to the read signal, which the
+reset taps do not equalize. Their registers file says how many bits the
+reference model loses in the checked frames with LMS_EN = 0; with the taps
+adapting in tracking it loses none.
+
+The workload cases also give IDLE_LONGEST, the longest run of each of the first windows as
 the model's frequency detector measures it in idle with the reset settings,
 for the samples played from rising edge IDLE_START + 1 after ``rst_core_n``
 rises.

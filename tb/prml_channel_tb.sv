@@ -1362,6 +1362,26 @@ module prml_channel_tb;
                  : adc_count - adc_index - frame_cycles / 2, "after the core reset");
   endtask
 
+  // EQUALIZER ADAPTATION
+  // The case's read signal has a pre-cursor echo that the reset taps do not equalize. With LMS_EN
+  // the taps adapt in tracking (interface specification, CTRL), so every frame after lock arrives
+  // bit for bit and lock is never lost. With the taps held at reset the reference model loses bits
+  // in every checked frame (the case's registers file).
+  task automatic test_eq_adapt();
+    logic [31:0] frames;
+    logic [31:0] misses;
+    logic [31:0] integrator;
+    logic [31:0] gain_run;
+
+    start_channel("acquisition on a channel that the reset taps do not equalize");
+    wait_matched(min_frames, "frames with the taps adapted");
+    read_snapshot(frames, misses, integrator, gain_run);
+    check_measurements(integrator, gain_run, "snapshot with the taps adapted");
+    if (misses[31:16] != 0) begin
+      fail($sformatf("lock lost %0d times", misses[31:16]));
+    end
+  endtask
+
   // FREQUENCY OFFSET
   // The case turns the frequency detector's loop gain down to nothing, so the phase loop acquires
   // from the residual error itself. A RESTART then stops the stream and acquisition runs again.
@@ -2659,7 +2679,7 @@ module prml_channel_tb;
     wait (test_started);
     if (!(test_name inside {"workload", "lowrate", "fd_plus", "fd_minus", "core_reset", "fabric_reset",
                             "config_writes", "backpressure", "sync_loss", "front_end_steps",
-                            "front_end_ramps", "square_wave"})) begin
+                            "front_end_ramps", "square_wave", "eq_adapt"})) begin
       fail({"unknown test ", test_name});
       test_done = 1'b1;
     end
@@ -2733,6 +2753,14 @@ module prml_channel_tb;
     wait (test_started);
     if (test_name == "front_end_steps" || test_name == "front_end_ramps") begin
       test_front_end_steps();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : eq_adapt_run
+    wait (test_started);
+    if (test_name == "eq_adapt") begin
+      test_eq_adapt();
       test_done = 1'b1;
     end
   end
@@ -2884,6 +2912,7 @@ module prml_channel_tb;
       "fd_minus": load_case({kit, "_fd_minus"});
       "front_end_steps": load_case({kit, "_dc_asym_gain"});
       "front_end_ramps": load_case({kit, "_front_end_ramps"});
+      "eq_adapt": load_case({kit, "_eq_adapt"});
       default: load_case({kit, "_workload"});
     endcase
     watchdog_cycles = longint'(adc_count) + 40 * longint'(frame_cycles);
