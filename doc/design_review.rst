@@ -261,9 +261,11 @@ Found in the reference model
        Mueller-Muller detector, fixed and common taps, a leak toward the
        reset taps, and a gate on small slicer errors.
      - front_end_steps and front_end_ramps on both kits, on the RTL and
-       both netlists (run signoff-6); the drift test (no lock loss in 5.27
-       million bits); the timing loop test, whose model check compares
-       every label with the reference model
+       both netlists (run signoff-6); eq_adapt, a channel that the reset
+       taps do not equalize, which fails with the taps held in tracking
+       (run mutants-2); the drift test (no lock loss in 5.27 million
+       bits); the timing loop test, whose model check compares every label
+       with the reference model
 
 Third review
 ============
