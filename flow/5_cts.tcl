@@ -11,6 +11,7 @@ switch $::env(KIT) {
     set root_buffer BUFx24_ASAP7_75t_L
     set branch_buffer BUFx12_ASAP7_75t_L
     set tree_args {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
+    set tree_fanout_limit 0
     set hold_margin 10
     # Hold repair may use the delay cells, which the platform's *xp* pattern bars.
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -21,6 +22,7 @@ switch $::env(KIT) {
     set root_buffer sg13g2_buf_16
     set branch_buffer sg13g2_buf_8
     set tree_args {-sink_clustering_size 8 -distance_between_buffers 100}
+    set tree_fanout_limit 8
     # Extracted hold at the fast corner came out 0.085 ns below the estimate on the routed block.
     set hold_margin 0.1
     # The ADC inputs need about as much hold delay as the tree's insertion, which delay cells give in a few steps.
@@ -73,6 +75,57 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets \
   {*}$tree_args
 $branch_net clearSpecial
+
+# TREE FANOUT
+# A gated net whose sinks span less than one buffer distance gets an H-tree without its inner levels, and its root
+# then drove all 16 leaf buffers (u_lms_label.line_clock on IHP in run signoff-6, against a fanout limit of 8). The
+# loads of such a tree buffer are split by position into groups under one more buffer each.
+set split_count 0
+if {$tree_fanout_limit} {
+  set wide_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getITerms]] - 1 > $tree_fanout_limit} {
+      lappend wide_nets [list [$net getName] [[$inst getMaster] getName]]
+    }
+  }
+  foreach entry $wide_nets {
+    lassign $entry net_name master
+    set loads {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      # The database keeps a register's brackets escaped, as the timer reads them.
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $net_name"
+      }
+      lappend loads [list $pin $x $y]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + $tree_fanout_limit - 1) / $tree_fanout_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]] \
+                       [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]]
+      incr split_count
+      insert_buffer -buffer_cell $master -net [get_nets $net_name] -load_pins $pins -location $centre \
+        -buffer_name clk_split_$split_count -net_name clk_split_$split_count
+    }
+    puts "TREE FANOUT: [llength $loads] loads of $net_name under $groups buffers"
+  }
+}
 report_cts -out_file $build/5_cts_tree.rpt
 
 # USEFUL SKEW

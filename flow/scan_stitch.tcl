@@ -73,11 +73,13 @@ foreach {clock indices} $chain_plan {
     foreach flop [concat $down $up] {
       lappend order [lindex $flop 0]
     }
-    # A chain may not end on a synchronizer's first stage: such a flop is moved one place up the chain.
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [[lindex $order $last] getName] in $first_stages} {
-      set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-      incr last -1
+    # A chain may not end on a synchronizer's first stage, so such a flop moves to the start of the chain. Moved one
+    # place up, as before, a second first stage behind it became the end (chain 2 of the IHP block in run signoff-6).
+    for {set moves 0} {$moves < [llength $order] && [[lindex $order end] getName] in $first_stages} {incr moves} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+    if {[[lindex $order end] getName] in $first_stages} {
+      error "scan chain [lindex $indices $i] holds only synchronizer first stages"
     }
     dict set chains [lindex $indices $i] $order
   }
