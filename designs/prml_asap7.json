@@ -76,8 +76,7 @@
       "+test=sync_loss +kit=asap7 +fabric_ns=2.5",
       "+test=front_end_steps +kit=asap7 +fabric_ns=2.5",
       "+test=front_end_ramps +kit=asap7 +fabric_ns=2.5",
-      "+test=square_wave +kit=asap7 +fabric_ns=2.5",
-      "+test=eq_adapt +kit=asap7 +fabric_ns=2.5"
+      "+test=square_wave +kit=asap7 +fabric_ns=2.5"
     ]
   },
   "spec": "doc/plan.rst",

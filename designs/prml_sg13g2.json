@@ -76,8 +76,7 @@
       "+test=sync_loss +kit=sg13g2 +fabric_ns=20",
       "+test=front_end_steps +kit=sg13g2 +fabric_ns=20",
       "+test=front_end_ramps +kit=sg13g2 +fabric_ns=20",
-      "+test=square_wave +kit=sg13g2 +fabric_ns=20",
-      "+test=eq_adapt +kit=sg13g2 +fabric_ns=20"
+      "+test=square_wave +kit=sg13g2 +fabric_ns=20"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,8 +36,10 @@ EQ_ADAPT_ECHOES = [(-1.0, -0.4)]
 WORKLOAD_NCO_ERROR = 0.03
 
 # Frames kept beyond the model's lock, besides the three that every case keeps. The design can
-# lock a window or two later than the model, and the workload must still deliver its frames.
-EXTRA_FRAMES = {"workload": 6}
+# lock a window or two later than the model, and the workload must still deliver its frames. On the
+# echo of eq_adapt the frequency detector hands over at a window that depends on the sequencer's
+# start: in the model the lock moves by up to 25,000 cycles over starts of 200 to 2,000 cycles.
+EXTRA_FRAMES = {"workload": 6, "eq_adapt": 12}
 
 # The workload also holds the frequency detector in idle after power-up to the model, with the
 # registers at their reset values. The bench drives sample n from rising edge IDLE_START + 1 + n

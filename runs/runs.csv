@@ -90,5 +90,5 @@ fd-2-sg13g2,sg13g2,model,9ea4f14,,,,,,,,502 acquisitions from +-3% at 160 Mbit/s
 fd-2-sync,asap7,model,9ea4f14,,,,,,,,12 committed cases: no sync 2T lost (144 syncs after an 8T); a removed 2T lowers the window's run_error by up to 22 LSB (2.35%) and reverses 6 of 28 acquisition steps (runs/fd-2.rst)
 signoff-6a-asap7,asap7,6_eco,20ea656,0.030,,0.012,,,,,release run on the DR-17 RTL interrupted by a machine stop during sign-off; flow and own checks passed; flow extraction; insertion 293 ps skew 39 ps; gatesim 24/24 IR sdc exceptions passed before the stop (runs/signoff-6a.rst)
 signoff-6a-sg13g2,sg13g2,6_eco,20ea656,-0.022,,,,,,,release run on the DR-17 RTL interrupted during sign-off; AGC gain to output register -0.010 ns before the ECO and -0.022 ns after one buf_4 to buf_2 swap judged before the reroute; led to useful skew on agc_sample (runs/signoff-6a.rst)
-mutants-2-asap7,asap7,rtl,4913844,,,,,,,,mutant check on the DR-17 RTL with the new eq_adapt bench run (echo one bit ahead at -0.4; reset taps lose 76 bits in 11 of 11 frames in the model): all 27/30 control 15/20; coverage pass (runs/mutants-2.rst)
-mutants-2-sg13g2,sg13g2,rtl,4913844,,,,,,,,CI dry run at 4913844 failed: mutants all 25/30 (bar 26); with eq_adapt all 26/30 control 16/20; mutant 25 (taps held in tracking) caught by eq_adapt on both kits; 18 and 14 survive (runs/mutants-2.rst)
+mutants-2-asap7,asap7,rtl,4913844,,,,,,,,mutant check on the DR-17 RTL with the eq_adapt case (echo one bit ahead at -0.4) at the end of the square_wave run: all 26/30 control 15/20; coverage pass; as a 13th run it broke sign-off's limit of 12 runs, and at the start of square_wave it let NCO mutant 9 survive (runs/mutants-2.rst)
+mutants-2-sg13g2,sg13g2,rtl,4913844,,,,,,,,CI dry run at 4913844 failed: mutants all 25/30 (bar 26); with eq_adapt at the end of square_wave all 26/30 control 16/20; mutant 25 (taps held in tracking) caught on both kits; 18 and 14 survive (runs/mutants-2.rst)

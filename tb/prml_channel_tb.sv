@@ -1363,22 +1363,37 @@ module prml_channel_tb;
   endtask
 
   // EQUALIZER ADAPTATION
-  // The case's read signal has a pre-cursor echo that the reset taps do not equalize. With LMS_EN
-  // the taps adapt in tracking (interface specification, CTRL), so every frame after lock arrives
-  // bit for bit and lock is never lost. With the taps held at reset the reference model loses bits
-  // in every checked frame (the case's registers file).
+  // Ends the square_wave run, after the near-tie stream. The case's read signal has a pre-cursor echo
+  // that the reset taps do not equalize, and in the reference model they lose bits in the checked
+  // frames (the case's registers file). With LMS_EN the taps adapt in tracking, so every frame after
+  // lock must arrive bit for bit and lock must hold.
   task automatic test_eq_adapt();
     logic [31:0] frames;
     logic [31:0] misses;
     logic [31:0] integrator;
     logic [31:0] gain_run;
 
-    start_channel("acquisition on a channel that the reset taps do not equalize");
-    wait_matched(min_frames, "frames with the taps adapted");
+    // the near-tie stream stopped, then a core reset
+    wait_mark(30, "equalizer adaptation: stop");
+    reg_write(REG_CTRL, 32'h0);
+    arm_closing(fabric_in_core(3) + 8, 1'b0);
+    reg_wait(REG_STATUS, STATUS_SEQ_STATE, SEQ_IDLE, 4, "equalizer adaptation: START cleared");
+    wait_closing(fabric_in_core(4) + 64, "equalizer adaptation: stop");
+    adc_running = 1'b0;
+    core_reset_assert();
+    core_cycles(12);
+    core_reset_release();
+    wait_closing(64, "equalizer adaptation: core reset");
+    wait_reload("equalizer adaptation: reload after the core reset");
+
+    load_case({kit, "_eq_adapt"});
+    watchdog_cycles = longint'(adc_count) + 40 * longint'(frame_cycles);
+    start_channel("equalizer adaptation: acquisition");
+    wait_matched(min_frames, "equalizer adaptation: frames with the taps adapted");
     read_snapshot(frames, misses, integrator, gain_run);
-    check_measurements(integrator, gain_run, "snapshot with the taps adapted");
+    check_measurements(integrator, gain_run, "equalizer adaptation: snapshot");
     if (misses[31:16] != 0) begin
-      fail($sformatf("lock lost %0d times", misses[31:16]));
+      fail($sformatf("equalizer adaptation: lock lost %0d times", misses[31:16]));
     end
   endtask
 
@@ -2679,7 +2694,7 @@ module prml_channel_tb;
     wait (test_started);
     if (!(test_name inside {"workload", "lowrate", "fd_plus", "fd_minus", "core_reset", "fabric_reset",
                             "config_writes", "backpressure", "sync_loss", "front_end_steps",
-                            "front_end_ramps", "square_wave", "eq_adapt"})) begin
+                            "front_end_ramps", "square_wave"})) begin
       fail({"unknown test ", test_name});
       test_done = 1'b1;
     end
@@ -2757,14 +2772,6 @@ module prml_channel_tb;
     end
   end
 
-  initial begin : eq_adapt_run
-    wait (test_started);
-    if (test_name == "eq_adapt") begin
-      test_eq_adapt();
-      test_done = 1'b1;
-    end
-  end
-
   initial begin : square_wave_run
     wait (test_started);
     if (test_name == "square_wave") begin
@@ -2772,6 +2779,7 @@ module prml_channel_tb;
       test_interpolator_pattern();
       test_asymmetry_schedule();
       test_near_ties();
+      test_eq_adapt();
       test_done = 1'b1;
     end
   end
@@ -2912,7 +2920,6 @@ module prml_channel_tb;
       "fd_minus": load_case({kit, "_fd_minus"});
       "front_end_steps": load_case({kit, "_dc_asym_gain"});
       "front_end_ramps": load_case({kit, "_front_end_ramps"});
-      "eq_adapt": load_case({kit, "_eq_adapt"});
       default: load_case({kit, "_workload"});
     endcase
     watchdog_cycles = longint'(adc_count) + 40 * longint'(frame_cycles);
