@@ -92,3 +92,5 @@ signoff-6a-asap7,asap7,6_eco,20ea656,0.030,,0.012,,,,,release run on the DR-17 R
 signoff-6a-sg13g2,sg13g2,6_eco,20ea656,-0.022,,,,,,,release run on the DR-17 RTL interrupted during sign-off; AGC gain to output register -0.010 ns before the ECO and -0.022 ns after one buf_4 to buf_2 swap judged before the reroute; led to useful skew on agc_sample (runs/signoff-6a.rst)
 mutants-2-asap7,asap7,rtl,4913844,,,,,,,,mutant check on the DR-17 RTL with the eq_adapt case (echo one bit ahead at -0.4) at the end of the square_wave run: all 26/30 control 15/20; coverage pass; as a 13th run it broke sign-off's limit of 12 runs, and at the start of square_wave it let NCO mutant 9 survive (runs/mutants-2.rst)
 mutants-2-sg13g2,sg13g2,rtl,4913844,,,,,,,,CI dry run at 4913844 failed: mutants all 25/30 (bar 26); with eq_adapt at the end of square_wave all 26/30 control 16/20; mutant 25 (taps held in tracking) caught on both kits; 18 and 14 survive (runs/mutants-2.rst)
+signoff-6-asap7,asap7,signoff,4913844,0.0305,0,0.0119,,0,4112,28706,release run on the DR-17 RTL (bench of 79814b9); SIGNOFF FAIL on design only: 13 bench runs against 12; bench 17/17 gatesim 26/26 coverage and mutants pass; power 14.9 mW; insertion 293 ps skew 39 ps (runs/signoff-6.rst)
+signoff-6-sg13g2,sg13g2,signoff,4913844,0.058,0,0.069,,0,599445,38450,release run on the DR-17 RTL; SIGNOFF FAIL: design (13 runs), crossings (chain 2 ends on a synchronizer first stage), electrical (clock tree root fanout 16), lvs (one short); setup +0.058 ns after ECO swaps; power 69.6 mW (runs/signoff-6.rst)
