@@ -9,31 +9,37 @@ registers and the acquisition sequencer run on ``clk_fabric`` in a strip
 along the north edge. There are no macros or memories, and all storage
 elements are flip-flops.
 
-The IHP SG13G2 level is signed off (SIGNOFF PASS), with 0.040 ns of setup
-slack at the slow corner and 0.067 ns of hold slack at the fast corner. ASAP7
-is SIGNOFF OPEN on the items of design review DR-17 only: the bench runs
-``front_end_steps`` and ``front_end_ramps``, the same runs at gate level, and
-coverage and mutants, which cannot run while those fail. The items that matter
-in a chip are listed under `Open items`_. All figures and views are from the
-release run signoff-5 (commit fcf1c36, on the RTL with the rebalanced timing
-loop of commit 531d783), unless a figure names another run.
+Neither level signs off in release run signoff-6, and both end in SIGNOFF
+FAIL. Both fail the design check of sign-off, because the bench now has 13
+runs with ``eq_adapt`` and sign-off allows 12. ASAP7 passes the other 26
+checks. IHP SG13G2 passes 24 and also fails the crossing check, LVS (one
+short) and the fanout limit of one clock buffer. The bench, gate-level
+simulation, coverage and mutants pass on both kits, so the items of design
+review DR-17 are closed. Sign-off reads 30.5 ps of setup slack at the slow
+corner and 11.9 ps of hold slack at the fast corner on ASAP7, and 0.058 ns
+and 0.069 ns on IHP. The items that matter in a chip are listed under
+`Open items`_.
 
-The ASAP7 layout of signoff-5 is that of signoff-4. Its views are the same
-files apart from the dates in the GDS and SPEF headers, and its clock report
-and sign-off reports give the same figures, so every ASAP7 figure below is
-unchanged from signoff-4. The IHP layout changed after placement, where the
-clock tree stage added useful skew (see `Clocks`_) and the ECO resized 7 cells.
+All figures and views are from signoff-6 unless a figure names another run.
+That run was a ``make signoff`` from an empty build folder, with the flows of
+commit 4913844, the bench and run records of commit 79814b9, and the RTL of
+commit 20ea656 (the DR-17 fix).
+
+Both layouts are new in signoff-6, because the RTL changed. On IHP the clock
+tree stage delays three groups of registers for useful skew (see `Clocks`_),
+and the ECO swapped 3 cells and added one, which took setup from +0.019 ns to
++0.058 ns on its own extraction. The ASAP7 ECO changed nothing.
 
 ================================ ==================== =====================
-figure (signoff-5)               ASAP7                IHP SG13G2
+figure (signoff-6)               ASAP7                IHP SG13G2
 ================================ ==================== =====================
 die                              118.26 x 59.13 um    1,360.80 x 680.40 um
 core                             116.10 x 56.97 um    1,353.12 x 672.84 um
 ``clk_core`` period              941 ps (1.0625 GHz)  5.714 ns (175 MHz)
 ``clk_fabric`` period            2.5 ns (400 MHz)     20 ns (50 MHz)
-cells after routing              28,104               38,261
-flip-flops                       3,379                3,379
-power at the workload, typical   14.1 mW              66.2 mW
+cells after routing              28,706               38,450
+flip-flops                       3,575                3,575
+power at the workload, typical   14.9 mW              69.6 mW
 ================================ ==================== =====================
 
 Views
@@ -80,14 +86,14 @@ functional mode only. Scan shift is timed on the netlist and SPEF with
 Each model has the supply pins VDD and VSS with a voltage map, leakage, and
 the internal power of the clock pins from ``report_power`` at its own corner.
 That power uses the default activity of OpenSTA rather than the workload, so
-it is not an estimate of use. The models give 69.8 mW (slow) and 119.9 mW
-(fast) on ASAP7, and 77.3 mW and 121.5 mW on IHP, against the workload figures
+it is not an estimate of use. The models give 71.6 mW (slow) and 122.7 mW
+(fast) on ASAP7, and 77.1 mW and 121.5 mW on IHP, against the workload figures
 in the table above.
 
 The read-back check links the LEF and both models into a test top, counts the
 timing arcs of every port, looks for an access point on every signal pin and
 reads the power of each model back. KLayout then compares the pins, labels
-and grid shapes of the GDS with the LEF. In signoff-5 it passed on both kits.
+and grid shapes of the GDS with the LEF. In signoff-6 it passed on both kits.
 All 164 signal pins link and have an access point, and the GDS grid matches
 the LEF supply pins shape for shape. The ports without arcs are ``hresp``,
 ``htrans[0]``, ``hwdata[31:24]``, ``scan_en`` and ``test_mode``.
@@ -104,8 +110,8 @@ Pins
 Pins are placed by a script from the port table in PRML read channel: the
 plan (Pins). Positions are measured from
 the south end of the west and east edges and from the west end of the north
-and south edges, from the LEF of the views of signoff-5. The LEF of both
-kits is the same file as in signoff-4.
+and south edges, from the LEF of the views of signoff-6. The pins have not
+moved since signoff-5.
 
 ====== ================================================ ==== ====================== ============================
 edge   ports                                            pins ASAP7                  IHP SG13G2
@@ -141,12 +147,12 @@ between them.
 ===================================== ================ ================ ===================== =====================
 figure                                ASAP7 slow       ASAP7 fast       IHP slow              IHP fast
 ===================================== ================ ================ ===================== =====================
-``clk_core`` insertion, min/mean/max  224 / 260 / 282  134 / 158 / 170  1.487 / 1.637 / 1.883 0.642 / 0.717 / 0.827
-``clk_core`` skew                     58               36               0.397                 0.185
-``clk_core`` mean arrival, budgets    254.4            155.1            1.637                 0.717
-``clk_fabric`` mean arrival, budgets  107.0            65.3             0.689                 0.298
-Liberty ``clk_core`` tree, min/max    187 / 256        118 / 160        1.258 / 1.651         0.574 / 0.758
-Liberty ``clk_fabric`` tree, min/max  88 / 97          55 / 63          0.575 / 0.598         0.257 / 0.275
+``clk_core`` insertion, min/mean/max  254 / 267 / 293  153 / 162 / 178  1.475 / 1.659 / 1.936 0.640 / 0.727 / 0.847
+``clk_core`` skew                     39               25               0.461                 0.207
+``clk_core`` mean arrival, budgets    260.7            159.1            1.659                 0.727
+``clk_fabric`` mean arrival, budgets  109.4            67.3             0.712                 0.308
+Liberty ``clk_core`` tree, min/max    216 / 267        137 / 168        1.241 / 1.698         0.571 / 0.777
+Liberty ``clk_fabric`` tree, min/max  90 / 99          57 / 64          0.478 / 0.620         0.218 / 0.286
 ===================================== ================ ================ ===================== =====================
 
 ASAP7 figures are in ps and IHP figures in ns. Insertion and skew come from
@@ -161,10 +167,14 @@ SoC tree should balance to.
 
 On IHP the clock tree stage puts two ``sg13g2_buf_1`` in front of the clock
 pins of ``u_nco.wrap_reg`` and of the twelve
-``u_interp.gen_select[*].digit[*]_reg``, so that the setup paths into them
-close. These registers are the latest ``clk_core`` sinks (1.883 ns at the slow
-and 0.827 ns at the fast corner), and the IHP maximum insertion and skew above
-include this intended delay.
+``u_interp.gen_select[*].digit[*]_reg``, and one in front of the eight
+``agc_sample*_reg``, so that the setup paths into them close. The digit
+registers are the latest ``clk_core`` sinks (1.936 ns at the slow and 0.847 ns
+at the fast corner, at ``u_interp.gen_select[2].digit[2]_reg``), and the IHP
+maximum insertion and skew above include this intended delay. The same
+register has the worst clock slew that sign-off reads at the typical corner,
+124 ps against a limit of 150 ps. On ASAP7 the worst clock slew is 35 ps
+against 60 ps.
 
 ADC handoff
 -----------
@@ -184,9 +194,9 @@ the Liberty, which count from the pin. The path from the pins to the port
 register is padded so that it holds while the data change at the clock edge.
 The ADC register must therefore be clocked from the point that drives our
 ``clk_core`` pin and must not be balanced to our registers. A tree that
-treated it as an ordinary sink would delay it by about our mean arrival (254
-ps at the slow ASAP7 corner) and leave about 120 ps of the 376 ps for the
-clock-to-output of the ADC and the wires (0.65 ns of 2.29 ns on IHP). The
+treated it as an ordinary sink would delay it by about our mean arrival (261
+ps at the slow ASAP7 corner) and leave about 115 ps of the 376 ps for the
+clock-to-output of the ADC and the wires (0.63 ns of 2.29 ns on IHP). The
 plan caps our insertion delay at 350 ps and 2.7 ns for this handoff, because
 both the hold pad and the setup it costs grow with the tree.
 
@@ -197,10 +207,10 @@ The other budgets count from the mean clock arrival at our registers (table
 above), because their partners sit on the SoC's balanced trees. The SoC must
 clock the stream, status and AHB-Lite partners at that mean arrival, within
 the uncertainty that sign-off assumed (28 ps setup and 8 ps hold on ASAP7,
-170 ps and 50 ps on IHP). Our port registers lie within 13 ps (ASAP7) and
-245 ps (IHP) of the mean at the slow corner. The IHP figure is set by
-``u_interp.gen_select[1].digit[1]_reg``, a register delayed for useful skew
-that ends scan chain 6 and so drives ``scan_out[6]``.
+170 ps and 50 ps on IHP). At the slow corner the ``clk_core`` port registers
+lie within 14 ps (ASAP7) and 77 ps (IHP) of the mean, and the ``clk_fabric``
+port registers within 3 ps and 120 ps. No register delayed for useful skew
+ends a scan chain in signoff-6, so none of them counts as a port register.
 
 The budget is the external delay the SoC may use, from the locked limits and
 the SDC. The minimum side of each budget is 0. Inputs are driven by
@@ -211,48 +221,48 @@ or the latest clock-to-output, and the fast column the hold or the earliest
 clock-to-output. The slack is sign-off's worst endpoint slack on a path
 from or to the group, setup at the slow and hold at the fast corner.
 
-ASAP7, in ps, views and sign-off of signoff-5 (the same as in signoff-4):
+ASAP7, in ps, views and sign-off of signoff-6:
 
 ============================ ========== ======= ========= =============== =============== ==============
 ports                        clock      counted budget    slow, setup or  fast, hold or   slack, setup /
                                         from              clock-to-output clock-to-output hold
 ============================ ========== ======= ========= =============== =============== ==============
-``adc_data[7:0]``            clk_core   pin     in 376    317             -62             201.7 / 26.6
-``m_axis_tready``            clk_core   mean    in 470    138             90              24.3 / 27.2
-``m_axis_t*`` outputs        clk_core   mean    out 470   390             209             272.0 / 47.5
-``sts_*``                    clk_core   mean    out 470   396             208             259.8 / 48.6
-``hresetn``, AHB-Lite inputs clk_fabric mean    in 1,375  587             28              366.0 / 15.1
-``hrdata``, ``hreadyout``    clk_fabric mean    out 1,375 243             114             939.1 / 41.7
-``irq``                      clk_fabric mean    out 1,375 244             135             933.4 / 63.9
+``adc_data[7:0]``            clk_core   pin     in 376    381             -66             135.1 / 30.4
+``m_axis_tready``            clk_core   mean    in 470    89              95              61.7 / 27.6
+``m_axis_t*`` outputs        clk_core   mean    out 470   405             207             269.7 / 47.5
+``sts_*``                    clk_core   mean    out 470   415             215             259.7 / 50.8
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 1,375  513             31              442.7 / 15.1
+``hrdata``, ``hreadyout``    clk_fabric mean    out 1,375 249             118             928.0 / 42.7
+``irq``                      clk_fabric mean    out 1,375 261             145             923.6 / 69.4
 ============================ ========== ======= ========= =============== =============== ==============
 
-IHP SG13G2, in ns, views and sign-off of signoff-5:
+IHP SG13G2, in ns, views and sign-off of signoff-6:
 
 ============================ ========== ======= ======== =============== =============== =================
 ports                        clock      counted budget   slow, setup or  fast, hold or   slack, setup /
                                         from             clock-to-output clock-to-output hold
 ============================ ========== ======= ======== =============== =============== =================
-``adc_data[7:0]``            clk_core   pin     in 2.29  2.34            -0.78           0.858 / 0.566
-``m_axis_tready``            clk_core   mean    in 2.86  0.78            0.36            0.197 / 0.172
-``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.14            0.85            1.832 / 0.146
-``sts_*``                    clk_core   mean    out 2.86 2.17            0.86            1.746 / 0.195
-``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    5.49            0.03            2.380 / 0.158
-``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.44            0.45            7.861 / 0.132
-``irq``                      clk_fabric mean    out 11   1.53            0.59            7.813 / 0.268
+``adc_data[7:0]``            clk_core   pin     in 2.29  2.49            -0.83           0.715 / 0.609
+``m_axis_tready``            clk_core   mean    in 2.86  0.75            0.34            0.233 / 0.191
+``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.13            0.85            1.864 / 0.145
+``sts_*``                    clk_core   mean    out 2.86 2.38            0.89            1.421 / 0.197
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    4.86            0.07            3.021 / 0.121
+``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.33            0.46            7.980 / 0.142
+``irq``                      clk_fabric mean    out 11   1.60            0.61            7.779 / 0.270
 ============================ ========== ======= ======== =============== =============== =================
 
-On IHP the Liberty setup of ``adc_data`` leaves 0.91 ns of the 5.714 ns
+On IHP the Liberty setup of ``adc_data`` leaves 0.76 ns of the 5.714 ns
 period after the budget and the setup uncertainty.
 
-The thinnest port margins are on ASAP7, where ``m_axis_tready`` has 24.3 ps
-of setup and the AHB-Lite inputs 15.1 ps of hold. ``hresp`` is tied low, and
-``htrans[0]`` and ``hwdata[31:24]`` reach no register, so these ports have no
-arc.
+The thinnest port margins are on ASAP7, where the AHB-Lite inputs have
+15.1 ps of hold and ``m_axis_tready`` has 27.6 ps of hold and 61.7 ps of
+setup. ``hresp`` is tied low, and ``htrans[0]`` and ``hwdata[31:24]`` reach no
+register, so these ports have no arc.
 
 ``rst_core_n`` has no budget. It reaches only the two asynchronous-clear flops
 of the reset synchronizer and is bounded by a maximum delay of one core period
 (941 ps or 5.714 ns) to them. The Liberty shows that bound as a setup arc
-against ``clk_core`` (-159 ps and -0.91 ns at the slow corner), which the top
+against ``clk_core`` (-201 ps and -0.79 ns at the slow corner), which the top
 should not use. The top should constrain ``rst_core_n`` as an asynchronous
 input.
 
@@ -428,18 +438,18 @@ other straps                        none                             Metal5, 1.8
 feed points per net                 12, three per strap, 19.0 um     115, five per strap, 134.7 um
                                     apart                            apart
 drop limit from the feed points     3%, 21 mV                        2%, 24 mV
-static drop, VDD / VSS              2.72% (19.1 mV) / 2.24%          0.12% (1.40 mV) / 0.12%
-                                    (15.7 mV)                        (1.49 mV)
-power at the workload, typical      14.1 mW                          66.2 mW
+static drop, VDD / VSS              2.80% (19.6 mV) / 2.68%          0.12% (1.47 mV) / 0.14%
+                                    (18.8 mV)                        (1.66 mV)
+power at the workload, typical      14.9 mW                          69.6 mW
 layers left to the top level        Pad                              TopMetal2
 =================================== ================================ =================================
 
-On ASAP7 the worst drop lies at a clock buffer in the middle of the core (VDD
-at 59.9, 29.4 um) and near the south edge (VSS at 53.6, 5.4 um). The ASAP7 VDD
-drop is 0.28 points under its limit with all 24 feed points as ideal sources,
-so the SoC grid must reach all of them. The workload power runs on the typical
-corner with activity from a simulation without cell delays, so glitch power
-is left out.
+On ASAP7 the worst drop lies in the south half of the core, at a logic cell
+for VDD (60.0, 17.0 um) and at a clock buffer of the ACS tree for VSS (56.2,
+17.3 um). The ASAP7 VDD drop is 0.20 points under its limit with all 24 feed
+points as ideal sources, so the SoC grid must reach all of them. The workload
+power runs on the typical corner with activity from a simulation without cell
+delays, so glitch power is left out.
 
 Scan
 ====
@@ -455,30 +465,31 @@ In shift mode both clocks run at 10 ns (100 MHz) on ASAP7 and 40 ns (25 MHz)
 on IHP, and each scan port may use 50% of that period outside the block.
 ``scan_en`` is not held by case analysis in shift mode. It is timed against
 both clocks to every scan flop and clock gate, and must settle within half a
-shift period of each capture. Sign-off reads a shift setup slack of 4.002 ns
-and hold of 10.2 ps on ASAP7 (at ``scan_en``), and 13.380 ns and 0.067 ns on
-IHP. With ``test_mode`` at 1 the block is timed at the shift period only, so
+shift period of each capture. Sign-off reads a shift setup slack of 4.075 ns
+and hold of 11.9 ps on ASAP7, and 14.021 ns and 0.069 ns on IHP. The ASAP7
+hold figure is a scan path into ``u_stream_out.entry[1][2]_reg``, and
+``scan_en`` itself has 24.5 ps of hold. With ``test_mode`` at 1 the block is timed at the shift period only, so
 capture cycles in test mode should run at that period too.
 
 ======= ============== ============ ================= ============
 chain   clock          ASAP7 flops  ASAP7 inversion   IHP flops
 ======= ============== ============ ================= ============
-0       ``clk_core``   414          0                 414
-1       ``clk_core``   414          0                 414
-2       ``clk_core``   414          0                 414
-3       ``clk_core``   414          0                 414
-4       ``clk_core``   414          0                 414
-5       ``clk_core``   414          0                 414
-6       ``clk_core``   415          1                 415
+0       ``clk_core``   442          0                 442
+1       ``clk_core``   442          0                 442
+2       ``clk_core``   442          0                 442
+3       ``clk_core``   442          0                 442
+4       ``clk_core``   442          0                 442
+5       ``clk_core``   442          0                 442
+6       ``clk_core``   443          1                 443
 7       ``clk_fabric`` 478          0                 478
-total                  3,377                          3,377
+total                  3,573                          3,573
 ======= ============== ============ ================= ============
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flop has
 only an inverted output, so a chain with inversion 1 delivers the complement
 of the bits shifted in. The IHP chains do not invert. The lengths and
 inversions were read by ``scripts/scan_trace.tcl``, which walks each chain back
-from its ``scan_out`` port on the final database of signoff-5 and stops with a
+from its ``scan_out`` port on the final database of signoff-6 and stops with a
 failure on a broken or missing chain. The scan shift check of the same run
 (``scripts/scan_shift``) shifted 40 bits through each chain of both final
 databases without an error.
@@ -489,42 +500,57 @@ Open items
 ============================================== ====== ============================================== ==============
 item                                           kit    figure                                         run
 ============================================== ====== ============================================== ==============
-equalizer adaptation (design review DR-17)     ASAP7  one bit error each in front_end_steps (frame   signoff-5,
-                                                      14, beat 3) and front_end_ramps (frame 14,     drift-1
-                                                      beat 52). The drift test loses frame lock 2
-                                                      to 6 times in 5.3 million bits
-timing recovery after lock (design review R-2) RTL    a timing hit after frame lock can park the     pd-1
-                                                      loop on a second stable point of the
-                                                      Mueller-Muller detector half a bit off, until
-                                                      frame lock drops. Confirmed in the reference
-                                                      model for hits of 0.4 and 0.5 bit (run pd-1),
-                                                      about 5,600 bits to the lock loss
+bench runs                                     both   13 runs with ``eq_adapt``, where sign-off's    signoff-6
+                                                      design check allows 12, so neither level
+                                                      signs off
+synchronizer on a scan chain                   IHP    the first stage of the request synchronizer    signoff-6
+                                                      of ``u_control.u_config_crossing`` ends scan
+                                                      chain 2 and so also drives ``scan_out[2]``.
+                                                      Sign-off's crossing check needs that stage to
+                                                      feed one flip-flop and nothing else
+short                                          IHP    LVS finds one short, ``_07892_`` (at           signoff-6
+                                                      ``_36736_/Y``, 1,022.64, 326.97 um) with
+                                                      ``net14924`` (at ``_36737_/B``, 1,020.72,
+                                                      338.31 um). The router's own check reports
+                                                      no violation
+clock buffer fanout                            IHP    ``clkbuf_0_u_lms_label.line_clock`` drives 16  signoff-6
+                                                      pins against a limit of 8, at every corner of
+                                                      both modes
 frequency hand-over (design review R-5)        RTL    about 1.2% of acquisitions from +-3% hand      fd-2
                                                       over beyond 1.25%; 2 of 502 on IHP never lock
                                                       while SEQ_TIMEOUT is 0, its reset value, so
                                                       the fabric should program a time-out
-gate-level simulation, coverage, mutants       ASAP7  the same two runs miss at gate level, and      signoff-5
-                                                      coverage and mutants cannot run
-``clk_core`` port skew, slow corner            IHP    0.245 ns against a limit of 0.3 ns. The        signoff-5
-                                                      useful skew delays
-                                                      ``u_interp.gen_select[1].digit[1]_reg``,
-                                                      which ends scan chain 6 and so counts as a
-                                                      port register
-clock slew                                     IHP    90 ps against a limit of 150 ps at the         signoff-5
-                                                      typical corner, at the registers behind the
+frequency detector bias (design review F-2)    RTL    on the raw samples the 9T of a sync reads 578  labels-1
+                                                      to 584 at the right frequency against the
+                                                      572 to 580 that FD_SETTLED needs, so the
+                                                      detector settles up to about 1.4% below the
+                                                      bit rate and phase acquisition pulls in the
+                                                      rest. Same cause as R-5
+latency through the centre tap (design review  RTL    about 25 cycles at the reset taps, against 18  labels-1
+F-3)                                                  through the newest tap, which is what the
+                                                      plan counts
+clock slew                                     IHP    124 ps against a limit of 150 ps at the        signoff-6
+                                                      typical corner, at a register behind the
                                                       ``sg13g2_buf_1`` pairs of the useful skew
-thin timing margins                            ASAP7  setup +24.3 ps at ``m_axis_tready``, hold      signoff-5
-                                                      +10.2 ps at ``scan_en`` in shift mode
-static drop                                    ASAP7  VDD 2.72% against 3%                           signoff-5
-DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-5
+thin timing margins                            ASAP7  setup +30.5 ps at ``dc_sample[4]_reg``, hold   signoff-6
+                                                      +11.9 ps on a scan path into
+                                                      ``u_stream_out.entry[1][2]_reg``
+static drop                                    ASAP7  VDD 2.80% and VSS 2.68% against 3%             signoff-6
+DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-6
                                                       die in one draw, and the other 36 were not
                                                       checked in this run
-LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-5
+LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-6
                                                       deck
-DRC density                                    IHP    not checked by sign-off                        signoff-5
-timing loop latency                            RTL    18 cycles in every strobe alignment, which is  unit test
+DRC density                                    IHP    not checked by sign-off                        signoff-6
+timing loop latency                            RTL    18 cycles in every strobe alignment, which is  labels-1
                                                       the cap, so the loop has no cycle left for a
                                                       further register
-mutants surviving                              RTL    5 on the IHP level, 2 of the 30 drawn over all signoff-5
-                                                      modules and 3 of the 20 in control logic
+mutants surviving                              RTL    ASAP7 catches 27 of the 30 drawn over all      signoff-6,
+                                                      modules (survivors 14, 18, 28) and 15 of the   mutants-2
+                                                      20 in control logic (94, 98, 101, 102, 108).
+                                                      IHP catches 26 of 30 (14, 18, 28, 30), at its
+                                                      bar, and 16 of 20 (98, 101, 102, 108).
+                                                      ``eq_adapt`` does not catch 14 (reset value of
+                                                      ``y_hold``) or 18 (slicer output bit 3 stuck
+                                                      at 1)
 ============================================== ====== ============================================== ==============
