@@ -9,37 +9,39 @@ registers and the acquisition sequencer run on ``clk_fabric`` in a strip
 along the north edge. There are no macros or memories, and all storage
 elements are flip-flops.
 
-Neither level signs off in release run signoff-6, and both end in SIGNOFF
-FAIL. Both fail the design check of sign-off, because the bench now has 13
-runs with ``eq_adapt`` and sign-off allows 12. ASAP7 passes the other 26
-checks. IHP SG13G2 passes 24 and also fails the crossing check, LVS (one
-short) and the fanout limit of one clock buffer. The bench, gate-level
-simulation, coverage and mutants pass on both kits, so the items of design
-review DR-17 are closed. Sign-off reads 30.5 ps of setup slack at the slow
-corner and 11.9 ps of hold slack at the fast corner on ASAP7, and 0.058 ns
-and 0.069 ns on IHP. The items that matter in a chip are listed under
-`Open items`_.
+Both levels sign off in release run signoff-7 (SIGNOFF PASS). ASAP7 passes
+all 27 checks that apply to it and IHP SG13G2 all 28. The bench is back at 12
+runs, because the ``eq_adapt`` case now ends the ``square_wave`` run, and the
+bench, gate-level simulation, coverage and mutants pass on both kits. Sign-off
+reads 30.5 ps of setup slack at the slow corner and 11.9 ps of hold slack at
+the fast corner on ASAP7, and 0.028 ns and 0.070 ns on IHP. The items that
+matter in a chip are listed under `Open items`_.
 
-All figures and views are from signoff-6 unless a figure names another run.
-That run was a ``make signoff`` from an empty build folder, with the flows of
-commit 4913844, the bench and run records of commit 79814b9, and the RTL of
-commit 20ea656 (the DR-17 fix).
+All figures and views are from signoff-7 unless a figure names another run.
+That run was a ``make signoff`` on a fresh clone of commit 305a4a2 from an
+empty build folder, with the flows of commit 958703f, the bench and run
+records of commit 305a4a2, and the RTL of commit 20ea656 (the DR-17 fix).
 
-Both layouts are new in signoff-6, because the RTL changed. On IHP the clock
-tree stage delays three groups of registers for useful skew (see `Clocks`_),
-and the ECO swapped 3 cells and added one, which took setup from +0.019 ns to
-+0.058 ns on its own extraction. The ASAP7 ECO changed nothing.
+The ASAP7 layout of signoff-7 is that of signoff-6. The final database is the
+same file, the views differ only in the dates written into the GDS and SPEF,
+and sign-off reads the same timing, clock, power and drop figures, so every
+ASAP7 figure below except the mutant count is unchanged from signoff-6. The
+IHP layout is new. Its scan stitch now starts scan chain 2 with the first
+stage of a synchronizer that ended that chain in signoff-6, and its clock tree
+stage splits the loads of any tree buffer that drives more than 8 pins (see
+`Clocks`_). The IHP ECO swapped 3 cells and added one, which took setup from
++0.011 ns to +0.028 ns on its own extraction.
 
 ================================ ==================== =====================
-figure (signoff-6)               ASAP7                IHP SG13G2
+figure (signoff-7)               ASAP7                IHP SG13G2
 ================================ ==================== =====================
 die                              118.26 x 59.13 um    1,360.80 x 680.40 um
 core                             116.10 x 56.97 um    1,353.12 x 672.84 um
 ``clk_core`` period              941 ps (1.0625 GHz)  5.714 ns (175 MHz)
 ``clk_fabric`` period            2.5 ns (400 MHz)     20 ns (50 MHz)
-cells after routing              28,706               38,450
+cells after routing              28,706               38,459
 flip-flops                       3,575                3,575
-power at the workload, typical   14.9 mW              69.6 mW
+power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
 Views
@@ -87,13 +89,13 @@ Each model has the supply pins VDD and VSS with a voltage map, leakage, and
 the internal power of the clock pins from ``report_power`` at its own corner.
 That power uses the default activity of OpenSTA rather than the workload, so
 it is not an estimate of use. The models give 71.6 mW (slow) and 122.7 mW
-(fast) on ASAP7, and 77.1 mW and 121.5 mW on IHP, against the workload figures
+(fast) on ASAP7, and 76.6 mW and 120.7 mW on IHP, against the workload figures
 in the table above.
 
 The read-back check links the LEF and both models into a test top, counts the
 timing arcs of every port, looks for an access point on every signal pin and
 reads the power of each model back. KLayout then compares the pins, labels
-and grid shapes of the GDS with the LEF. In signoff-6 it passed on both kits.
+and grid shapes of the GDS with the LEF. In signoff-7 it passed on both kits.
 All 164 signal pins link and have an access point, and the GDS grid matches
 the LEF supply pins shape for shape. The ports without arcs are ``hresp``,
 ``htrans[0]``, ``hwdata[31:24]``, ``scan_en`` and ``test_mode``.
@@ -110,8 +112,8 @@ Pins
 Pins are placed by a script from the port table in PRML read channel: the
 plan (Pins). Positions are measured from
 the south end of the west and east edges and from the west end of the north
-and south edges, from the LEF of the views of signoff-6. The pins have not
-moved since signoff-5.
+and south edges, from the LEF of the views of signoff-7. The LEF of both kits
+is the same file as in signoff-6, and the pins have not moved since signoff-5.
 
 ====== ================================================ ==== ====================== ============================
 edge   ports                                            pins ASAP7                  IHP SG13G2
@@ -147,12 +149,12 @@ between them.
 ===================================== ================ ================ ===================== =====================
 figure                                ASAP7 slow       ASAP7 fast       IHP slow              IHP fast
 ===================================== ================ ================ ===================== =====================
-``clk_core`` insertion, min/mean/max  254 / 267 / 293  153 / 162 / 178  1.475 / 1.659 / 1.936 0.640 / 0.727 / 0.847
-``clk_core`` skew                     39               25               0.461                 0.207
-``clk_core`` mean arrival, budgets    260.7            159.1            1.659                 0.727
-``clk_fabric`` mean arrival, budgets  109.4            67.3             0.712                 0.308
-Liberty ``clk_core`` tree, min/max    216 / 267        137 / 168        1.241 / 1.698         0.571 / 0.777
-Liberty ``clk_fabric`` tree, min/max  90 / 99          57 / 64          0.478 / 0.620         0.218 / 0.286
+``clk_core`` insertion, min/mean/max  254 / 267 / 293  153 / 162 / 178  1.479 / 1.661 / 1.935 0.643 / 0.729 / 0.847
+``clk_core`` skew                     39               25               0.456                 0.204
+``clk_core`` mean arrival, budgets    260.7            159.1            1.661                 0.729
+``clk_fabric`` mean arrival, budgets  109.4            67.3             0.710                 0.307
+Liberty ``clk_core`` tree, min/max    216 / 267        137 / 168        1.247 / 1.698         0.575 / 0.778
+Liberty ``clk_fabric`` tree, min/max  90 / 99          57 / 64          0.475 / 0.617         0.215 / 0.284
 ===================================== ================ ================ ===================== =====================
 
 ASAP7 figures are in ps and IHP figures in ns. Insertion and skew come from
@@ -169,12 +171,21 @@ On IHP the clock tree stage puts two ``sg13g2_buf_1`` in front of the clock
 pins of ``u_nco.wrap_reg`` and of the twelve
 ``u_interp.gen_select[*].digit[*]_reg``, and one in front of the eight
 ``agc_sample*_reg``, so that the setup paths into them close. The digit
-registers are the latest ``clk_core`` sinks (1.936 ns at the slow and 0.847 ns
+registers are the latest ``clk_core`` sinks (1.935 ns at the slow and 0.847 ns
 at the fast corner, at ``u_interp.gen_select[2].digit[2]_reg``), and the IHP
 maximum insertion and skew above include this intended delay. The same
 register has the worst clock slew that sign-off reads at the typical corner,
 124 ps against a limit of 150 ps. On ASAP7 the worst clock slew is 35 ps
 against 60 ps.
+
+The IHP Liberty limits every pin to a fanout of 8, clock nets included. A
+gated tree whose sinks lie close together can come out of the tree builder
+with one buffer driving all of its leaf buffers, so the clock tree stage
+splits the loads of any such buffer by position under extra buffers of the
+same cell. In signoff-7 this happened once, and the 16 leaf buffers of
+``u_lms_label.line_clock`` now hang under two ``sg13g2_buf_16``
+(``clk_split_*``) with 8 each. ASAP7 has no fanout limit, so its tree is not
+split.
 
 ADC handoff
 -----------
@@ -208,9 +219,9 @@ above), because their partners sit on the SoC's balanced trees. The SoC must
 clock the stream, status and AHB-Lite partners at that mean arrival, within
 the uncertainty that sign-off assumed (28 ps setup and 8 ps hold on ASAP7,
 170 ps and 50 ps on IHP). At the slow corner the ``clk_core`` port registers
-lie within 14 ps (ASAP7) and 77 ps (IHP) of the mean, and the ``clk_fabric``
-port registers within 3 ps and 120 ps. No register delayed for useful skew
-ends a scan chain in signoff-6, so none of them counts as a port register.
+lie within 14 ps (ASAP7) and 76 ps (IHP) of the mean, and the ``clk_fabric``
+port registers within 3 ps and 117 ps. No register delayed for useful skew
+ends a scan chain in signoff-7, so none of them counts as a port register.
 
 The budget is the external delay the SoC may use, from the locked limits and
 the SDC. The minimum side of each budget is 0. Inputs are driven by
@@ -221,7 +232,7 @@ or the latest clock-to-output, and the fast column the hold or the earliest
 clock-to-output. The slack is sign-off's worst endpoint slack on a path
 from or to the group, setup at the slow and hold at the fast corner.
 
-ASAP7, in ps, views and sign-off of signoff-6:
+ASAP7, in ps, views and sign-off of signoff-7 (the same as in signoff-6):
 
 ============================ ========== ======= ========= =============== =============== ==============
 ports                        clock      counted budget    slow, setup or  fast, hold or   slack, setup /
@@ -236,19 +247,19 @@ ports                        clock      counted budget    slow, setup or  fast, 
 ``irq``                      clk_fabric mean    out 1,375 261             145             923.6 / 69.4
 ============================ ========== ======= ========= =============== =============== ==============
 
-IHP SG13G2, in ns, views and sign-off of signoff-6:
+IHP SG13G2, in ns, views and sign-off of signoff-7:
 
 ============================ ========== ======= ======== =============== =============== =================
 ports                        clock      counted budget   slow, setup or  fast, hold or   slack, setup /
                                         from             clock-to-output clock-to-output hold
 ============================ ========== ======= ======== =============== =============== =================
-``adc_data[7:0]``            clk_core   pin     in 2.29  2.49            -0.83           0.715 / 0.609
-``m_axis_tready``            clk_core   mean    in 2.86  0.75            0.34            0.233 / 0.191
-``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.13            0.85            1.864 / 0.145
-``sts_*``                    clk_core   mean    out 2.86 2.38            0.89            1.421 / 0.197
-``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    4.86            0.07            3.021 / 0.121
-``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.33            0.46            7.980 / 0.142
-``irq``                      clk_fabric mean    out 11   1.60            0.61            7.779 / 0.270
+``adc_data[7:0]``            clk_core   pin     in 2.29  2.49            -0.82           0.718 / 0.606
+``m_axis_tready``            clk_core   mean    in 2.86  0.86            0.35            0.111 / 0.180
+``m_axis_t*`` outputs        clk_core   mean    out 2.86 2.10            0.85            1.902 / 0.145
+``sts_*``                    clk_core   mean    out 2.86 2.38            0.89            1.419 / 0.196
+``hresetn``, AHB-Lite inputs clk_fabric mean    in 11    4.88            0.07            3.004 / 0.121
+``hrdata``, ``hreadyout``    clk_fabric mean    out 11   1.34            0.46            7.965 / 0.145
+``irq``                      clk_fabric mean    out 11   1.60            0.61            7.778 / 0.269
 ============================ ========== ======= ======== =============== =============== =================
 
 On IHP the Liberty setup of ``adc_data`` leaves 0.76 ns of the 5.714 ns
@@ -262,7 +273,7 @@ register, so these ports have no arc.
 ``rst_core_n`` has no budget. It reaches only the two asynchronous-clear flops
 of the reset synchronizer and is bounded by a maximum delay of one core period
 (941 ps or 5.714 ns) to them. The Liberty shows that bound as a setup arc
-against ``clk_core`` (-201 ps and -0.79 ns at the slow corner), which the top
+against ``clk_core`` (-201 ps and -0.77 ns at the slow corner), which the top
 should not use. The top should constrain ``rst_core_n`` as an asynchronous
 input.
 
@@ -438,9 +449,9 @@ other straps                        none                             Metal5, 1.8
 feed points per net                 12, three per strap, 19.0 um     115, five per strap, 134.7 um
                                     apart                            apart
 drop limit from the feed points     3%, 21 mV                        2%, 24 mV
-static drop, VDD / VSS              2.80% (19.6 mV) / 2.68%          0.12% (1.47 mV) / 0.14%
-                                    (18.8 mV)                        (1.66 mV)
-power at the workload, typical      14.9 mW                          69.6 mW
+static drop, VDD / VSS              2.80% (19.6 mV) / 2.68%          0.12% (1.48 mV) / 0.14%
+                                    (18.8 mV)                        (1.63 mV)
+power at the workload, typical      14.9 mW                          69.7 mW
 layers left to the top level        Pad                              TopMetal2
 =================================== ================================ =================================
 
@@ -456,20 +467,24 @@ Scan
 
 Every flip-flop except the two asynchronous-clear flops of the reset
 synchronizer is a scan flop, in eight chains stitched after global placement.
-No chain mixes the two clocks. ``scan_en`` selects the scan inputs and opens
-all clock gates. ``test_mode`` makes the core reset follow ``rst_core_n``
-directly, and ``rst_core_n`` must be held high through the shift. In the
-functional mode the SoC must hold ``scan_en`` and ``test_mode`` at 0.
+No chain mixes the two clocks. No chain ends on the first stage of a
+synchronizer, because that stage must feed its second stage and nothing else,
+and the stitch moves such a stage to the start of its chain (chain 2 on
+IHP). ``scan_en`` selects the scan inputs and opens all clock gates.
+``test_mode`` makes the core reset follow ``rst_core_n`` directly, and
+``rst_core_n`` must be held high through the shift. In the functional mode the
+SoC must hold ``scan_en`` and ``test_mode`` at 0.
 
 In shift mode both clocks run at 10 ns (100 MHz) on ASAP7 and 40 ns (25 MHz)
 on IHP, and each scan port may use 50% of that period outside the block.
 ``scan_en`` is not held by case analysis in shift mode. It is timed against
 both clocks to every scan flop and clock gate, and must settle within half a
 shift period of each capture. Sign-off reads a shift setup slack of 4.075 ns
-and hold of 11.9 ps on ASAP7, and 14.021 ns and 0.069 ns on IHP. The ASAP7
+and hold of 11.9 ps on ASAP7, and 14.004 ns and 0.070 ns on IHP. The ASAP7
 hold figure is a scan path into ``u_stream_out.entry[1][2]_reg``, and
-``scan_en`` itself has 24.5 ps of hold. With ``test_mode`` at 1 the block is timed at the shift period only, so
-capture cycles in test mode should run at that period too.
+``scan_en`` itself has 24.5 ps of hold. With ``test_mode`` at 1 the block is
+timed at the shift period only, so capture cycles in test mode should run at
+that period too.
 
 ======= ============== ============ ================= ============
 chain   clock          ASAP7 flops  ASAP7 inversion   IHP flops
@@ -489,7 +504,7 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flop has
 only an inverted output, so a chain with inversion 1 delivers the complement
 of the bits shifted in. The IHP chains do not invert. The lengths and
 inversions were read by ``scripts/scan_trace.tcl``, which walks each chain back
-from its ``scan_out`` port on the final database of signoff-6 and stops with a
+from its ``scan_out`` port on the final database of signoff-7 and stops with a
 failure on a broken or missing chain. The scan shift check of the same run
 (``scripts/scan_shift``) shifted 40 bits through each chain of both final
 databases without an error.
@@ -500,22 +515,6 @@ Open items
 ============================================== ====== ============================================== ==============
 item                                           kit    figure                                         run
 ============================================== ====== ============================================== ==============
-bench runs                                     both   13 runs with ``eq_adapt``, where sign-off's    signoff-6
-                                                      design check allows 12, so neither level
-                                                      signs off
-synchronizer on a scan chain                   IHP    the first stage of the request synchronizer    signoff-6
-                                                      of ``u_control.u_config_crossing`` ends scan
-                                                      chain 2 and so also drives ``scan_out[2]``.
-                                                      Sign-off's crossing check needs that stage to
-                                                      feed one flip-flop and nothing else
-short                                          IHP    LVS finds one short, ``_07892_`` (at           signoff-6
-                                                      ``_36736_/Y``, 1,022.64, 326.97 um) with
-                                                      ``net14924`` (at ``_36737_/B``, 1,020.72,
-                                                      338.31 um). The router's own check reports
-                                                      no violation
-clock buffer fanout                            IHP    ``clkbuf_0_u_lms_label.line_clock`` drives 16  signoff-6
-                                                      pins against a limit of 8, at every corner of
-                                                      both modes
 frequency hand-over (design review R-5)        RTL    about 1.2% of acquisitions from +-3% hand      fd-2
                                                       over beyond 1.25%; 2 of 502 on IHP never lock
                                                       while SEQ_TIMEOUT is 0, its reset value, so
@@ -529,28 +528,29 @@ frequency detector bias (design review F-2)    RTL    on the raw samples the 9T 
 latency through the centre tap (design review  RTL    about 25 cycles at the reset taps, against 18  labels-1
 F-3)                                                  through the newest tap, which is what the
                                                       plan counts
-clock slew                                     IHP    124 ps against a limit of 150 ps at the        signoff-6
+clock slew                                     IHP    124 ps against a limit of 150 ps at the        signoff-7
                                                       typical corner, at a register behind the
                                                       ``sg13g2_buf_1`` pairs of the useful skew
-thin timing margins                            ASAP7  setup +30.5 ps at ``dc_sample[4]_reg``, hold   signoff-6
-                                                      +11.9 ps on a scan path into
-                                                      ``u_stream_out.entry[1][2]_reg``
-static drop                                    ASAP7  VDD 2.80% and VSS 2.68% against 3%             signoff-6
-DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-6
+thin timing margins                            both   ASAP7 setup +30.5 ps at ``dc_sample[4]_reg``,  signoff-7
+                                                      hold +11.9 ps on a scan path into
+                                                      ``u_stream_out.entry[1][2]_reg``. IHP setup
+                                                      +0.028 ns at ``dc_sample[4]_reg``
+static drop                                    ASAP7  VDD 2.80% and VSS 2.68% against 3%             signoff-7
+DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-7
                                                       die in one draw, and the other 36 were not
                                                       checked in this run
-LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-6
+LVS                                            ASAP7  traced metal to cell pins, the kit has no LVS  signoff-7
                                                       deck
-DRC density                                    IHP    not checked by sign-off                        signoff-6
+DRC density                                    IHP    not checked by sign-off                        signoff-7
 timing loop latency                            RTL    18 cycles in every strobe alignment, which is  labels-1
                                                       the cap, so the loop has no cycle left for a
                                                       further register
-mutants surviving                              RTL    ASAP7 catches 27 of the 30 drawn over all      signoff-6,
-                                                      modules (survivors 14, 18, 28) and 15 of the   mutants-2
-                                                      20 in control logic (94, 98, 101, 102, 108).
-                                                      IHP catches 26 of 30 (14, 18, 28, 30), at its
-                                                      bar, and 16 of 20 (98, 101, 102, 108).
-                                                      ``eq_adapt`` does not catch 14 (reset value of
+mutants surviving                              RTL    both kits catch 26 of the 30 drawn over all    signoff-7,
+                                                      modules (survivors 14, 18, 28, 30), at their   mutants-2
+                                                      bar. Of the 20 in control logic ASAP7
+                                                      catches 15 (survivors 94, 98, 101, 102, 108)
+                                                      and IHP 16 (98, 101, 102, 108). ``eq_adapt``
+                                                      does not catch 14 (reset value of
                                                       ``y_hold``) or 18 (slicer output bit 3 stuck
                                                       at 1)
 ============================================== ====== ============================================== ==============
