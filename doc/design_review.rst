@@ -261,9 +261,9 @@ Found in the reference model
        Mueller-Muller detector, fixed and common taps, a leak toward the
        reset taps, and a gate on small slicer errors.
      - front_end_steps and front_end_ramps on both kits, on the RTL and
-       both netlists (run signoff-6); eq_adapt, a channel that the reset
-       taps do not equalize, which fails with the taps held in tracking
-       (run mutants-2); the drift test (no lock loss in 5.27 million
+       both netlists (run signoff-7); the end of the square_wave run, on a
+       channel that the reset taps do not equalize (case eq_adapt), which
+       fails with the taps held in tracking (run mutants-2); the drift test (no lock loss in 5.27 million
        bits); the timing loop test, whose model check compares every label
        with the reference model
 
@@ -328,7 +328,7 @@ Third review
      - minor
      - The detector no longer switches, so the gains derived for the
        crossing form hold in every mode.
-     - the bench runs of both kits (run signoff-6)
+     - the bench runs of both kits (run signoff-7)
    * - R-5
      - With the model's detector figures, 0.3% to 1.2% of frequency
        acquisitions from +-3% hand over beyond the 1.25% lock-in of the phase

@@ -1,29 +1,29 @@
 name,figure,value
 prml_asap7,bench_channel_bits_per_kcycle,894
-prml_asap7,cell_area_um2,4003.95
+prml_asap7,cell_area_um2,4111.95
 prml_asap7,core_area_um2,6614.22
 prml_asap7,die_area_um2,6992.71
-prml_asap7,excepted_endpoints,13634
+prml_asap7,excepted_endpoints,14426
 prml_asap7,exceptions,15
-prml_asap7,hold_slack_ns,0.010211
+prml_asap7,hold_slack_ns,0.011909
 prml_asap7,max_delays_ns,10.941
 prml_asap7,period_ns,0.941
-prml_asap7,power_mw,14.1188
-prml_asap7,setup_slack_ns,0.024317
-prml_asap7,synth_cells,28657
-prml_asap7,timed_endpoints,17132
-prml_asap7,wire_length_um,98161.4
+prml_asap7,power_mw,14.9074
+prml_asap7,setup_slack_ns,0.03046
+prml_asap7,synth_cells,28939
+prml_asap7,timed_endpoints,18118
+prml_asap7,wire_length_um,99207.5
 prml_sg13g2,bench_channel_bits_per_kcycle,914
-prml_sg13g2,cell_area_um2,585819
+prml_sg13g2,cell_area_um2,599614
 prml_sg13g2,core_area_um2,910433
 prml_sg13g2,die_area_um2,925888
-prml_sg13g2,excepted_endpoints,7826
+prml_sg13g2,excepted_endpoints,8220
 prml_sg13g2,exceptions,13
-prml_sg13g2,hold_slack_ns,0.067203
+prml_sg13g2,hold_slack_ns,0.069558
 prml_sg13g2,max_delays_ns,45.714
 prml_sg13g2,period_ns,5.714
-prml_sg13g2,power_mw,66.2288
-prml_sg13g2,setup_slack_ns,0.039834
-prml_sg13g2,synth_cells,32182
-prml_sg13g2,timed_endpoints,17133
-prml_sg13g2,wire_length_um,1.16448e+06
+prml_sg13g2,power_mw,69.706
+prml_sg13g2,setup_slack_ns,0.027582
+prml_sg13g2,synth_cells,32758
+prml_sg13g2,timed_endpoints,18118
+prml_sg13g2,wire_length_um,1.19286e+06
