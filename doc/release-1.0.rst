@@ -3,11 +3,8 @@ Release 1.0: release note
 =========================
 
 Release 1.0 of the PRML read channel ``prml_channel`` is the RTL of commit
-531d783 built for two kits by ``make signoff`` at commit fcf1c36: ASAP7 at
-1.0625 GHz and IHP SG13G2 at 175 MHz. The IHP SG13G2 level is signed off
-(SIGNOFF PASS). The ASAP7 level is not: its verdict is SIGNOFF OPEN on the two
-front-end bench runs of design review DR-17 and the checks that wait on them,
-each listed in ``signoff/pending`` with its figure (run signoff-5).
+20ea656 built for two kits by ``make signoff``: ASAP7 at 1.0625 GHz and IHP
+SG13G2 at 175 MHz. Both levels are signed off (SIGNOFF PASS, run signoff-7).
 
 Contents
 ========
@@ -33,43 +30,34 @@ and the installed tools.
 Status per kit
 ==============
 
-The figures are from the release run signoff-5 (runs/signoff-5.rst), one
-``make signoff`` from an empty build folder without a stop.
+The figures are from the release run signoff-7 (runs/signoff-7.rst), one
+``make signoff`` from an empty build folder without a stop, with the flows of
+commit 958703f and the bench of commit 305a4a2.
 
 ====================================== ======================== ========================
 figure                                 ASAP7                    IHP SG13G2
 ====================================== ======================== ========================
-sign-off verdict                       SIGNOFF OPEN             SIGNOFF PASS
-setup slack, slow corner               +24.3 ps                 +0.040 ns
-hold slack, fast corner                +10.2 ps                 +0.067 ns
-static IR drop, worst rail             2.72% (limit 3%)         0.124% (limit 2%)
-power at the workload                  14.1 mW                  66.2 mW
+sign-off verdict                       SIGNOFF PASS             SIGNOFF PASS
+setup slack, slow corner               +30.5 ps                 +0.028 ns
+hold slack, fast corner                +11.9 ps                 +0.070 ns
+static IR drop, worst rail             2.80% (limit 3%)         0.14% (limit 2%)
+power at the workload                  14.9 mW                  69.7 mW
 DRC, LVS                               pass, pass by tracing    pass, pass
-bench runs passing                     10 of 12                 12 of 12
-coverage, lines and branches           cannot run (DR-17)       98.3%, 94.3%
-mutants caught, all and control        cannot run (DR-17)       28 of 30, 17 of 20
-cells after routing                    28,104                   38,261
+bench runs passing                     12 of 12                 12 of 12
+coverage, lines and branches           98.2%, 94.1%             98.2%, 94.1%
+mutants caught, all and control        26 of 30, 15 of 20       26 of 30, 16 of 20
+cells after routing                    28,706                   38,459
 die                                    118.26 x 59.13 um        1,360.80 x 680.40 um
-core insertion delay / skew, slow      282 / 58 ps              1.883 / 0.397 ns
+core insertion delay / skew, slow      293 / 39 ps              1.935 / 0.456 ns
 ====================================== ======================== ========================
 
-ASAP7 misses only the two front-end bench runs of design review DR-17 and the
-gate-level, coverage and mutant checks that wait on them. IHP closed setup at
-the slow corner with useful skew on two groups of registers of the timing loop
-and a drive-strength ECO on the routed block (run skew-1). It had missed by
-1.271 ns at the first freeze and by 0.161 ns after the timing loop was
-rebalanced (run signoff-4).
-
-``signoff run --release``, whose bars allow nothing open, passes on the IHP
-level (SIGNOFF PASS) and fails on ASAP7 on exactly its DR-17 items, on the
-databases of signoff-5.
+RELEASE_LINE
 
 Changes since the first RTL freeze
 ==================================
 
-The RTL was frozen at e2dc808 and reopened for the IHP setup miss of run
-signoff-3. The arithmetic is unchanged, so the reference model and the
-expected frames are the same.
+The RTL was frozen at e2dc808 and reopened twice: for the IHP setup miss of
+run signoff-3, with the arithmetic unchanged, and for design review DR-17.
 
 - Timing loop rebalanced to a stage budget of 733 ps (ASAP7) and 4.40 ns
   (IHP). The phase detector slices the equalizer output itself, the freed
@@ -89,25 +77,37 @@ expected frames are the same.
 - Verification: new bench checks and unit tests for the surviving mutants
   (run mutants-1), the timing loop test over every strobe alignment, and an
   independent review of the changed plan (Design review, R-1 to R-8).
+- DR-17 (second reopening, frozen at 20ea656): the LMS error is taken
+  against the PR level of the Viterbi survivor of state 0000 at depth 8 and
+  applied 16 strobes late, the phase detector keeps its crossing form in
+  every mode, the frequency detector reads the raw samples, and in frequency
+  acquisition the taps are held and the loop integrator is cleared on entry
+  (run labels-1), reviewed by a second independent review (Design review,
+  F-1 to F-8). The reference model changed with it, and the expected frames
+  did not.
+- Flow after DR-17: one more useful skew group on IHP (the AGC output
+  register, run signoff-6a), a scan stitch that never ends a chain on a
+  synchronizer's first stage, and a split of clock tree buffers over the IHP
+  fanout limit (run signoff-6).
+- Bench: the square_wave run ends on a channel with a pre-cursor echo that
+  the reset taps do not equalize, so it fails when the taps do not adapt
+  (run mutants-2).
 
 Known open
 ==========
 
-- DR-17, equalizer adaptation: ASAP7 front_end_steps and front_end_ramps each
-  lose one bit, and the drift test loses frame lock. A leak toward the reset
-  taps was measured and is not in this release (run drift-2), and a gate on
-  the slicer error did not help in the reference model (run drift-3).
-- R-2: the Mueller-Muller detector has a second stable point half a bit away.
-  In the reference model every timing hit of 0.4 or 0.5 bit after frame lock
-  parked the loop there until frame lock dropped (run pd-1).
-- R-5: in the reference model about 1.2% of frequency acquisitions from +-3%
-  hand over beyond the phase loop's 1.25% lock-in, and 2 of 502 on IHP never
-  reach frame lock while SEQ_TIMEOUT is at its reset value of 0 (run fd-2). A
-  system should program a nonzero time-out.
-- R-4 and R-7 of the review.
-- The useful skew takes sign-off's port skew of ``clk_core`` on IHP to
-  0.245 ns against its limit of 0.3 ns, because one delayed register ends a
-  scan chain.
-- Mutants of the release draw that the bench does not catch: the
-  ``decision_valid`` reset value, one DC adder bit, and three in control
-  logic, all five caught by unit tests.
+- IHP setup is +0.028 ns at sign-off, below the flow's ECO margin of
+  0.050 ns. The ECO judges its swaps before the reroute, and the rerouted
+  block read 27 ps less than predicted (run signoff-7).
+- R-5 and F-2: in the reference model about 1.2% of frequency acquisitions
+  from +-3% hand over beyond the phase loop's 1.25% lock-in, and 2 of 502 on
+  IHP never reach frame lock while SEQ_TIMEOUT is at its reset value of 0
+  (run fd-2). A system should program a nonzero time-out.
+- F-3: through the centre tap a port sample reaches the fraction about 25
+  cycles later at the reset taps; the 18-cycle latency counts the pipeline
+  through the newest tap (plan, Timing loop).
+- R-7, F-5, F-7 and F-8 of the reviews.
+- Mutants of the release draw that the bench does not catch: on both levels
+  the reset value of ``u_lms_label.y_hold``, bit 3 of the slicer output in
+  the LMS error, the ``decision_valid`` reset value and one DC adder bit, and
+  four (IHP) or five (ASAP7) in control logic (run mutants-2).

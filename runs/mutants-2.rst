@@ -97,10 +97,14 @@ mutants, control          15 of 20 (survivors 94, 98, 101,     16 of 20 (survivo
 What stays open
 ---------------
 
-- Mutant 18 survives: the sign-error LMS still converges to taps that decode the echo case with bit 3 of the
-  slicer output forced, so a port shows it only on a channel that needs finer adaptation. Not found yet.
+- Mutant 18 survives the bench: the sign-error LMS still converges to taps that decode the echo case with bit
+  3 of the slicer output forced, so a port shows it only on a channel that needs finer adaptation, and none
+  was found. The timing loop unit test catches it: applied by hand (``y_out <= y_in | 8``), its model check
+  fails at 11 and at 15 taps, because it compares every label with the reference model
+  (``tests/unit/run_timing_loop.sh``).
 - Mutant 14 changes the reset value of a register that the first slicer output overwrites before any label
-  reads it (the label of strobe k uses the output of strobe k - 8); no port shows it. No proof was run.
+  reads it (the label of strobe k uses the output of strobe k - 8); no port shows it, and the timing loop
+  unit test passes with it applied by hand. No proof was run.
 - Both levels sit at the bar of the draw over all modules (26 of 30).
 - The hand-over of the frequency detector on the echo depends on the sequencer's start (above). The case
   covers a lock up to 12 frames after the model's; a design that locks later fails the run.
