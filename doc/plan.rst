@@ -1323,18 +1323,19 @@ which give the smallest of the larger deviations, and the design is neither
 padded nor cut to meet the planned counts. Throughput does not depend on
 ``EQ_TAPS``.
 
-The requirement's counts are estimates. The release run (signoff-5, RTL
-531d783) places 26,986 cells on ASAP7 and 36,371 on IHP, as signoff-4 did, and
-sign-off counts 28,104 and 38,261 after routing. With these counts and the same tap costs the rule gives a larger
+The requirement's counts are estimates. The release run signoff-5 (RTL
+531d783) placed 26,986 cells on ASAP7 and 36,371 on IHP, and sign-off counted
+28,104 and 38,261 after routing. On the RTL of the DR-17 fix the release run
+signoff-7 places 27,304 and 36,617, and sign-off counts 28,706 and 38,459. With these counts and the same tap costs the rule gives a larger
 deviation of 49%, 41.3% and 41.4% at 7, 11 and 15 taps, so it still chooses 11.
 The corrected planned sizes at 11 taps are therefore:
 
-============ ============ ====================== ==================
-kit          estimate     corrected planned size measured, placed
-============ ============ ====================== ==================
-ASAP7        46,000       27,000                 26,986
-IHP SG13G2   29,000       36,400                 36,371
-============ ============ ====================== ==================
+============ ============ ====================== ==========================
+kit          estimate     corrected planned size placed, signoff-5 / -7
+============ ============ ====================== ==========================
+ASAP7        46,000       27,000                 26,986 / 27,304
+IHP SG13G2   29,000       36,400                 36,371 / 36,617
+============ ============ ====================== ==========================
 
 On IHP the 11-product sum took about 5.55 ns of the 5.714 ns period when it
 was one carry chain. The sum is now kept in carry-save form and added in the
@@ -1478,6 +1479,6 @@ bench-1 and drift-1):
 
 The reference model changed first, and the expected frames of the cases did
 not change (their samples neither). The RTL is frozen again at commit
-20ea656, the RTL of run signoff-6. A later commit corrected one comment in
+20ea656, the RTL of runs signoff-6 and signoff-7. A later commit corrected one comment in
 ``prml_eq`` (the raw sample leads the output at the reset taps, F-6) and
 changed no logic.
