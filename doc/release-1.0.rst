@@ -51,7 +51,8 @@ die                                    118.26 x 59.13 um        1,360.80 x 680.4
 core insertion delay / skew, slow      293 / 39 ps              1.935 / 0.456 ns
 ====================================== ======================== ========================
 
-RELEASE_LINE
+``signoff run --release``, whose bars allow nothing open, passes on both
+levels on the databases of signoff-7 (SIGNOFF PASS).
 
 Changes since the first RTL freeze
 ==================================

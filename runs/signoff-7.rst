@@ -17,6 +17,12 @@ being a thirteenth run.
                 faults, record
    SIGNOFF MAKE DONE: own checks passed; sign-off verdicts above
 
+``signoff run signoff/prml_KIT.toml --release`` on the same build folder, afterwards, with the figures of the
+run recorded in runs/signoff.csv::
+
+   SIGNOFF PASS prml_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS prml_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
 What happened
 -------------
 

@@ -20,8 +20,9 @@ of commit 958703f and the bench of commit 305a4a2 (no flow input differs between
   failed in signoff-5 pass, and the drift test holds frame lock over 5.27 million bits with the common tap
   pair.
 
-`signoff run --release`, whose bars allow nothing open, was run on the databases of signoff-7 (see Open for
-its result). The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who
+`signoff run --release`, whose bars allow nothing open and which compares the run's figures with
+`runs/signoff.csv`, also gives SIGNOFF PASS on both levels on the databases of signoff-7 (28 checks passed on
+ASAP7, 29 on IHP). The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who
 places the block are `doc/integration.rst`.
 
 ![ASAP7 placement](runs/asap7-place.png)
