@@ -14,7 +14,8 @@ all 27 checks that apply to it and IHP SG13G2 all 28. The bench is back at 12
 runs, because the ``eq_adapt`` case now ends the ``square_wave`` run, and the
 bench, gate-level simulation, coverage and mutants pass on both kits. Sign-off
 reads 30.5 ps of setup slack at the slow corner and 11.9 ps of hold slack at
-the fast corner on ASAP7, and 0.028 ns and 0.070 ns on IHP. The items that
+the fast corner on ASAP7, and 0.028 ns and 0.070 ns on IHP. ``signoff run
+--release``, which allows nothing open, passes on both levels as well. The items that
 matter in a chip are listed under `Open items`_.
 
 All figures and views are from signoff-7 unless a figure names another run.
