@@ -185,5 +185,6 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   (runs/regions-1.rst).
 - The DRC check of sign-off runs the ASAP7 deck on 36 of 72 windows per draw; which windows the draws of the
   release runs covered together is not reported.
-- Landing test time: a dry run of `.ci/run` on a clean clone is recorded below; it was 13 min 48 s at
-  4913844, where it failed on the mutant bar that run mutants-2 then met.
+- Landing test time: a dry run of `.ci/run` on a clean clone of cc90703 with an empty HOME passed in 15 min
+  37 s on an otherwise idle machine (21 min 4 s at af5a37d beside two sign-off runs). The landed head differs
+  from cc90703 only in README.md.
