@@ -1,12 +1,14 @@
 KIT ?= asap7
-BUILD ?= build/$(KIT)
-RTL ?= $(sort $(wildcard rtl/*.sv))
+# An ECO level builds from the release's routed database, with the RTL patched in a copy (flow/eco.mk).
+ECO ?=
+BUILD ?= build/$(KIT)$(if $(ECO),_$(ECO))
+RTL ?= $(addprefix $(if $(ECO),build/$(ECO)/),$(sort $(wildcard rtl/*.sv)))
 EQ_TAPS ?= 11
 THREADS ?= 4
 SETUP_REPAIR ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 
-export KIT BUILD RTL EQ_TAPS THREADS FLOW_HOME SETUP_REPAIR
+export KIT ECO BUILD RTL EQ_TAPS THREADS FLOW_HOME SETUP_REPAIR
 # ABC hangs with an unset TERM and a long TMPDIR.
 export TMPDIR = /tmp
 export TERM ?= dumb

@@ -10,6 +10,11 @@ finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS) $(BUILD)/views_check.rpt
 
+# IHP detailed routing is the longest stage of either kit, so it gets eight threads.
+ROUTE_THREADS ?= $(if $(filter sg13g2,$(KIT)),8,$(THREADS))
+
+# An ECO level (ECO set) starts from the routed database of its release instead, by flow/eco.mk.
+ifeq ($(ECO),)
 # CLOCK TREE
 $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$< flow/5_cts.tcl $(BACKEND_FILES),THREADS=$(THREADS))
@@ -18,9 +23,6 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
 	$(OPENROAD) -log $(BUILD)/5_cts.log flow/5_cts.tcl
 
 # ROUTING
-# IHP detailed routing is the longest stage of either kit, so it gets eight threads.
-ROUTE_THREADS ?= $(if $(filter sg13g2,$(KIT)),8,$(THREADS))
-
 $(BUILD)/6_route.stamp: $(BUILD)/5_cts.odb FORCE
 	$(call stamp,$< flow/6_route.tcl $(BACKEND_FILES),THREADS=$(ROUTE_THREADS))
 
@@ -34,6 +36,10 @@ $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp
 	CHECKPOINT=$(BUILD)/6_route.odb SPEF_NAME=6_eco_before $(OPENROAD) -log $(BUILD)/6_eco_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/6_eco.log flow/6_eco.tcl
+
+else
+include flow/eco.mk
+endif
 
 # FILL AND GDS
 $(BUILD)/final.stamp: $(BUILD)/6_eco.odb FORCE

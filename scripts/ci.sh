@@ -3,7 +3,7 @@
 set -u
 
 # make exports its own KIT and BUILD, which would steer every kit below into one folder.
-unset KIT BUILD RTL EQ_TAPS SETUP_REPAIR
+unset KIT ECO BUILD RTL EQ_TAPS SETUP_REPAIR
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -34,6 +34,20 @@ step() {
 # Coverage and mutants run on the IHP level, whose bench passes every run; both levels share the RTL.
 step function_prml_asap7 signoff run signoff/prml_asap7.toml --only lock,design,bench --out $out/signoff_prml_asap7
 step function_prml_sg13g2 signoff run signoff/prml_sg13g2.toml --only lock,design,bench,coverage,mutants --out $out/signoff_prml_sg13g2
+
+# ECO LEVELS
+# Each ECO's patched RTL and bench, from the copy that make patches
+ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|')
+eco_steps=""
+for eco in $ecos; do
+  step sources_$eco make eco-sources ECO=$eco
+  eco_steps="$eco_steps sources_$eco"
+  for kit in asap7 sg13g2; do
+    step function_prml_${kit}_$eco signoff run signoff/prml_${kit}_$eco.toml --only lock,design,bench \
+      --out $out/signoff_prml_${kit}_$eco
+    eco_steps="$eco_steps function_prml_${kit}_$eco"
+  done
+done
 wait
 
 # CHECKS ON THE PLACED DATABASES
@@ -53,7 +67,8 @@ fi
 failed=""
 for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_detector unit_control model_selftest \
     function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \
-    constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest; do
+    constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest \
+    $eco_steps; do
   [ "$(cat $out/$name.rc 2>/dev/null)" = 0 ] || failed="$failed $name"
 done
 if [ -n "$failed" ]; then

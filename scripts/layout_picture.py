@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: layout_picture.py CELLS PNG -- placed cells coloured by unit, as a small PNG."""
+"""usage: layout_picture.py CELLS PNG [PREFIX] -- placed cells coloured by unit, as a small PNG. Cells named
+PREFIX_* (an ECO's own) are drawn over the rest in white, each as a square of five pixels so that it can be found."""
 import struct
 import sys
 import zlib
@@ -44,6 +45,16 @@ for line in lines[1:]:
     top = height - int((y1 - die[1]) * scale)
     bottom = max(top + 1, height - int((y0 - die[1]) * scale))
     image[top:bottom, left:right] = colour
+
+if len(sys.argv) > 3:
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) < 6 or not fields[0].startswith(sys.argv[3] + "_"):
+            continue
+        x0, y0, x1, y1 = (int(value) for value in fields[1:5])
+        column = int(((x0 + x1) / 2 - die[0]) * scale)
+        row = height - int(((y0 + y1) / 2 - die[1]) * scale)
+        image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = (255, 255, 255)
 
 raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 

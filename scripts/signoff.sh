@@ -1,18 +1,18 @@
 #!/bin/sh
 # usage: [SIGNOFF_ARGS=--record] scripts/signoff.sh [asap7|sg13g2 ...]
 # Builds each level to GDS and its hand-off views, then runs the project's own checks on the final database and
-# a whole `signoff run`. Logs and exit codes go to build/signoff-make. The verdict of `signoff` is its own last
-# line (in the step's log); this script fails if a step could not run or an own check failed.
+# a whole `signoff run`. Each ECO in eco/ is a level of its own, built from its kit's release database once that
+# is finished. Logs and exit codes go to build/signoff-make. The verdict of `signoff` is its own last line (in
+# the step's log); this script fails if a step could not run or an own check failed.
 set -u
 
 # make exports its own KIT and BUILD, which would steer every kit below into one folder.
-unset KIT BUILD RTL EQ_TAPS SETUP_REPAIR
+unset KIT ECO BUILD RTL EQ_TAPS SETUP_REPAIR
 kits=${*:-asap7 sg13g2}
+ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|')
 out=build/signoff-make
 mkdir -p "$out"
-for kit in $kits; do
-  rm -f $out/*_$kit.log $out/*_$kit.rc $out/prml_$kit.power.toml
-done
+rm -f $out/*.log $out/*.rc $out/*.power.toml
 openroad_run="timeout 3600 openroad -exit -no_init -no_splash"
 
 # Each step leaves its log and exit code in build/signoff-make.
@@ -35,24 +35,44 @@ feed_points() {
     && diff signoff/prml_$kit.power.toml $out/prml_$kit.power.toml
 }
 
-# One level: layout and views, own checks, then sign-off.
+# Own checks and sign-off of one level, on its final database
+checks() {
+  kit=$1
+  level=$2
+  build=build/$level
+  step scan_shift_$level scripts/scan_shift $kit $build/final.odb
+  step reset_sim_$level scripts/reset_sim $kit $build/final.odb
+  step acs_report_$level env KIT=$kit DESIGN=$build/final.odb SDC=constraints/${kit}_func.sdc \
+    SPEF=$build/final_slow.spef $openroad_run scripts/acs_report.tcl
+  # An ECO level keeps the placement of its release, so it is held to the release's placed utilization.
+  step utilization_$level env KIT=$kit PLACED=build/$kit/4_place.odb FINAL=$build/final.odb \
+    $openroad_run scripts/utilization.tcl
+  if [ $kit = asap7 ]; then
+    step vt_share_$level env DESIGN=$build/final.odb $openroad_run scripts/vt_share.tcl
+  fi
+  step signoff_$level signoff run signoff/prml_$level.toml --out build/signoff/prml_$level ${SIGNOFF_ARGS:-}
+}
+
+# One kit: the release's layout and views, then its checks beside each ECO level's layout and checks.
 level() {
   kit=$1
   step flow_$kit make views clock-report KIT=$kit BUILD=build/$kit THREADS=4 || return
   [ "$(cat $out/flow_$kit.rc)" = 0 ] || return
   step feed_points_$kit feed_points $kit
-  step scan_shift_$kit scripts/scan_shift $kit build/$kit/final.odb
-  step reset_sim_$kit scripts/reset_sim $kit build/$kit/final.odb
-  step acs_report_$kit env KIT=$kit DESIGN=build/$kit/final.odb SDC=constraints/${kit}_func.sdc \
-    SPEF=build/$kit/final_slow.spef $openroad_run scripts/acs_report.tcl
-  step utilization_$kit env KIT=$kit PLACED=build/$kit/4_place.odb FINAL=build/$kit/final.odb \
-    $openroad_run scripts/utilization.tcl
-  if [ $kit = asap7 ]; then
-    step vt_share_$kit env DESIGN=build/$kit/final.odb $openroad_run scripts/vt_share.tcl
-  fi
-  step signoff_$kit signoff run signoff/prml_$kit.toml --out build/signoff/prml_$kit ${SIGNOFF_ARGS:-}
+  checks $kit $kit &
+  for eco in $ecos; do
+    (
+      step flow_${kit}_$eco make views clock-report KIT=$kit ECO=$eco THREADS=4
+      [ "$(cat $out/flow_${kit}_$eco.rc)" = 0 ] && checks $kit ${kit}_$eco
+    ) &
+  done
+  wait
 }
 
+# The patched sources are shared by both kits, so they are made once, ahead of the levels.
+for eco in $ecos; do
+  step sources_$eco make eco-sources ECO=$eco
+done
 for kit in $kits; do
   level $kit &
 done
@@ -60,13 +80,13 @@ wait
 
 # VERDICT
 failed=""
-for kit in $kits; do
-  for rc in $out/*_$kit.rc; do
-    [ "$(cat $rc)" = 0 ] || failed="$failed $(basename $rc .rc)"
-  done
+for rc in $out/*.rc; do
+  [ "$(cat $rc)" = 0 ] || failed="$failed $(basename $rc .rc)"
 done
 for kit in $kits; do
-  echo "prml_$kit: $(tail -n 1 $out/signoff_$kit.log 2>/dev/null)"
+  for level in $kit $(for eco in $ecos; do echo ${kit}_$eco; done); do
+    echo "prml_$level: $(tail -n 1 $out/signoff_$level.log 2>/dev/null)"
+  done
 done
 if [ -n "$failed" ]; then
   echo "SIGNOFF MAKE FAIL:$failed"

@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import random
+import hashlib
+import re
+import sys
+
+# LIBERTY
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as file:
+            text = file.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = text.replace("\\\n", " ")
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            body = group_body(text, match.end() - 1)
+            pins = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
+                pin_body = group_body(body, pin.end() - 1)
+                top = strip_groups(pin_body)
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", top)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", top)
+                pins[pin.group(1)] = (direction.group(1) if direction else "input",
+                                      function.group(1) if function else None)
+            top = strip_groups(body, keep=("ff", "latch", "statetable"))
+            sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(", top)) or "clock_gating_integrated_cell" in body
+            cells[name] = {"pins": pins, "sequential": sequential}
+    return cells
+
+
+def group_body(text, brace):
+    depth = 0
+    for index in range(brace, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:index]
+    raise ValueError("unbalanced Liberty group")
+
+
+def strip_groups(body, keep=()):
+    """The body with every nested group removed, except the headers of the kinds in keep."""
+    out = []
+    index = 0
+    while index < len(body):
+        brace = body.find("{", index)
+        if brace < 0:
+            out.append(body[index:])
+            break
+        out.append(body[index:brace])
+        depth = 0
+        for end in range(brace, len(body)):
+            if body[end] == "{":
+                depth += 1
+            elif body[end] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        index = end + 1
+    text = "".join(out)
+    return text
+
+
+# NETLIST
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        text = text[1:]
+    return text.strip()
+
+
+def read_netlist(path):
+    with open(path) as file:
+        text = file.read()
+    module = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, flags=re.S)
+    body = module.group(3)
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;", body, flags=re.M):
+        direction, high, low, name = match.groups()
+        name = net_name(name)
+        if high is None:
+            ports[name] = direction
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports["%s[%d]" % (name, bit)] = direction
+    if re.search(r"^\s*assign\b", body, flags=re.M):
+        raise ValueError("%s: assign statements are not expected in a mapped netlist" % path)
+    instances = {}
+    cell_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", flags=re.S | re.M)
+    for match in cell_pattern.finditer(body):
+        master, name, connections = match.groups()
+        if master in ("input", "output", "inout", "wire", "reg", "assign"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
+            if pin.group(2).strip():
+                pins[pin.group(1)] = net_name(pin.group(2))
+        instances[net_name(name)] = (master, pins)
+    return ports, instances
+
+
+class Design:
+    def __init__(self, path, cells):
+        self.ports, self.instances = read_netlist(path)
+        self.cells = cells
+        self.driver = {}
+        for name, direction in self.ports.items():
+            if direction == "input":
+                self.driver[name] = ("port", name)
+        for name, (master, pins) in self.instances.items():
+            if master not in cells:
+                raise ValueError("cell %s of %s is in no Liberty file" % (master, name))
+            for pin, net in pins.items():
+                if cells[master]["pins"].get(pin, ("input",))[0] == "output":
+                    self.driver[net] = ("cell", name, pin)
+        self.value = {}
+
+    def sequential(self, name):
+        return self.cells[self.instances[name][0]]["sequential"]
+
+    def leaf(self, net):
+        """The leaf that drives net (a register pin or an input port), or None for logic."""
+        source = self.driver.get(net)
+        if source is None:
+            return "open:" + net
+        if source[0] == "port":
+            return "port:" + source[1]
+        if self.sequential(source[1]):
+            return "register:%s/%s" % (source[1], source[2])
+        return None
+
+    def simulate(self, net):
+        """The net's values over the random vectors that every leaf of the same name gets in both designs."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.value:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.value[current] = random.Random(leaf).getrandbits(VECTORS)
+                stack.pop()
+                continue
+            _, name, pin = self.driver[current]
+            master, inputs = self.instances[name]
+            function = self.cells[master]["pins"][pin][1]
+            if function is None:
+                raise ValueError("%s/%s (%s) has no Liberty function" % (name, pin, master))
+            support = sorted(set(re.findall(r"[A-Za-z_]\w*", function)))
+            pending = [inputs[p] for p in support if p in inputs and inputs[p] not in self.value]
+            if pending:
+                stack.extend(pending)
+                continue
+            values = {p: self.value[inputs[p]] if p in inputs else 0 for p in support}
+            self.value[current] = evaluate(function, values)
+            stack.pop()
+        return self.value[net]
+
+    def endpoints(self):
+        """Each register data pin and clock gate enable, with the net that feeds it."""
+        result = {}
+        for name, (master, pins) in self.instances.items():
+            if not self.cells[master]["sequential"]:
+                continue
+            for pin, net in pins.items():
+                if pin in DATA_PINS:
+                    result["%s/%s" % (name, pin)] = net
+        return result
+
+    def cone(self, nets, stop=lambda net: False):
+        """Every combinational instance between the nets and the leaves, or the nets where stop() holds."""
+        found = []
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if self.leaf(net) is not None or stop(net):
+                continue
+            name = self.driver[net][1]
+            if name in seen:
+                continue
+            seen.add(name)
+            found.append(name)
+            master, pins = self.instances[name]
+            for pin, input_net in pins.items():
+                if self.cells[master]["pins"].get(pin, ("input",))[0] == "input":
+                    stack.append(input_net)
+        return found
+
+
+# Random vectors of the comparison. A patch that changes an endpoint only on one value of an 11-bit word is
+# seen with a probability of 1 - 2e-9 at this count.
+VECTORS = 1 << 15
+MASK = (1 << VECTORS) - 1
+
+
+def evaluate(function, values):
+    text = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "0", function))
+    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    return eval(text, {"MASK": MASK}, values) & MASK
+
+
+# Register data pins and clock gate enables of both kits
+DATA_PINS = {"D", "ENA", "GATE"}
+
+
+def read_def_nets(path):
+    """Net names of a DEF, as the database spells them."""
+    names = set()
+    inside = False
+    with open(path) as file:
+        for line in file:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1])
+    return names
+
+
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("released", help="netlist of the released RTL")
+    parser.add_argument("patched", help="netlist of the patched RTL")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the start database")
+    parser.add_argument("--liberty", required=True, help="Liberty files, separated by spaces")
+    parser.add_argument("--prefix", default="eco", help="prefix of new instance and net names")
+    parser.add_argument("--tcl", required=True, help="cone for the ECO stage")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty.split())
+    released = Design(arguments.released, cells)
+    patched = Design(arguments.patched, cells)
+    database_nets = read_def_nets(arguments.def_file)
+
+    # CHANGED ENDPOINTS
+    # Registers and clock gates keep their names through synthesis, so an endpoint has changed when the logic in
+    # front of it gives other values from the same register outputs and inputs. Synthesis restructures freely
+    # around a change (the core reset's test bypass came out as other gates), so gates are not compared.
+    old_endpoints = released.endpoints()
+    new_endpoints = patched.endpoints()
+    added = sorted(set(new_endpoints) - set(old_endpoints))
+    removed = sorted(set(old_endpoints) - set(new_endpoints))
+    if added or removed:
+        sys.exit("the patch adds or removes registers or clock gates, which this stage cannot place: "
+                 "added %s, removed %s" % (added[:10], removed[:10]))
+    for name, direction in patched.ports.items():
+        if direction == "output" and released.simulate(name) != patched.simulate(name):
+            sys.exit("the patch changes output port %s, which this stage does not handle" % name)
+    changed = sorted(e for e in new_endpoints
+                     if released.simulate(old_endpoints[e]) != patched.simulate(new_endpoints[e]))
+    if not changed:
+        sys.exit("the patched netlist has no changed endpoint")
+
+    # NETS TO KEEP
+    # A net of the patched cone whose values equal those of a released net that the start database still holds
+    # is taken from the database. Nets of the old cone come first, since they lie beside the endpoints.
+    old_cone = released.cone([old_endpoints[e] for e in changed])
+    old_cone_nets = []
+    for name in old_cone:
+        old_cone_nets.extend(released.instances[name][1].values())
+    existing = {}
+    taken = set()
+    for net in old_cone_nets + sorted(released.driver):
+        if net in taken or database_name(net) not in database_nets:
+            continue
+        value = released.simulate(net)
+        if value in (0, MASK):
+            continue
+        if value not in existing:
+            existing[value] = net
+            taken.add(net)
+    roots = set(new_endpoints[e] for e in changed)
+
+    def kept(net):
+        return net not in roots and patched.simulate(net) in existing
+
+    # NEW CONE
+    cone = patched.cone(roots, stop=kept)
+    nets = set()
+    for name in cone:
+        nets.update(patched.instances[name][1].values())
+    leaves = {}
+    for net in sorted(nets):
+        leaf = patched.leaf(net)
+        if leaf is not None and leaf.startswith("open:"):
+            sys.exit("net %s of the cone has no driver" % net)
+        if leaf is not None:
+            kind, where = leaf.split(":", 1)
+            leaves[net] = ("pin" if kind == "register" else "port", where)
+        elif net not in roots and kept(net):
+            leaves[net] = ("net", existing[patched.simulate(net)])
+
+    # OUTPUT
+    with open(arguments.tcl, "w") as file:
+        file.write("# Generated by flow/eco_cones.py from %s and %s\n" % (arguments.released, arguments.patched))
+        file.write("set eco_prefix %s\n" % arguments.prefix)
+        file.write("set eco_endpoints {\n")
+        for endpoint in changed:
+            file.write("  {%s %s}\n" % (tcl_word(database_name(endpoint)), tcl_word(new_endpoints[endpoint])))
+        file.write("}\n")
+        file.write("set eco_leaves {\n")
+        for net, (kind, where) in sorted(leaves.items()):
+            file.write("  {%s %s %s}\n" % (tcl_word(net), kind, tcl_word(database_name(where))))
+        file.write("}\n")
+        file.write("set eco_cells {\n")
+        for name in sorted(cone):
+            master, pins = patched.instances[name]
+            connections = " ".join("%s %s" % (pin, tcl_word(net)) for pin, net in sorted(pins.items()))
+            file.write("  {%s %s {%s}}\n" % (tcl_word(name), master, connections))
+        file.write("}\n")
+    kinds = [kind for kind, _ in leaves.values()]
+    summary = ("%d of %d endpoints changed, new cone %d cells (released cone %d), leaves: %d register pins, "
+               "%d ports, %d kept nets" % (len(changed), len(new_endpoints), len(cone), len(old_cone),
+                                            kinds.count("pin"), kinds.count("port"), kinds.count("net")))
+    with open(arguments.report, "w") as file:
+        file.write(summary + "\n")
+        for endpoint in changed:
+            file.write("  %s\n" % endpoint)
+    print("eco_cones: " + summary)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,114 @@
+set ::clock_tree_built 1
+set checkpoint $::env(BUILD)/6_route.odb
+source flow/open.tcl
+source flow/backend.tcl
+source flow/eco_timing.tcl
+source $build/eco_cone.tcl
+set block [ord::get_db_block]
+
+# PATCHED BLOCK ON ITS EXTRACTION
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_before_$corner.spef
+}
+set scale [expr {$time_unit_ps / 1000.0}]
+set setup_margin [expr {$eco_setup_margin * $scale}]
+set hold_margin [expr {$eco_hold_margin * $scale}]
+set before [eco_figures $eco_prefix]
+write_eco_figures $before $build/6_eco_before_figures.txt
+puts "ECO before: $before"
+
+# REPAIR OF THE NEW CONE
+# Only the patch's own cells and nets may change, so every other cell and net is held. A slew or load miss
+# anywhere, or a path through the new cells below its margin, starts the repair.
+set repair [expr {[dict get $before slew] || [dict get $before cap] || [dict get $before cone_setup] < $setup_margin
+                  || [dict get $before cone_hold] < $hold_margin}]
+if {!$repair} {
+  puts "ECO: the new cone meets its margins, no repair"
+  write_db $build/6_eco.odb
+  exit
+}
+set own_cells [get_cells ${eco_prefix}_*]
+set own_nets [get_nets -of_objects [get_pins -of_objects $own_cells -filter "direction == output"]]
+set_dont_touch [get_cells *]
+unset_dont_touch $own_cells
+set_dont_touch [get_nets *]
+unset_dont_touch $own_nets
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+  }
+  dict set signatures [$net getName] [lsort $pins]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+switch $::env(KIT) {
+  asap7 {
+    set antenna_diode {}
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  }
+  sg13g2 {
+    source flow/sg13g2_rc.tcl
+    set antenna_diode sg13g2_antennanp
+    unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  }
+}
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALISATION AND ROUTING OF WHAT CHANGED
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[string match ${eco_prefix}_* $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set changed 0
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [lsort $pins]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added by the repair, $changed nets routed again"
+global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
+detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+if {$antenna_diode ne ""} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin 10
+    detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+  }
+}
+set drc_count 0
+if {[file exists $build/6_eco_drc.rpt]} {
+  set drc_count [regexp -all -line {^violation type:} [exec cat $build/6_eco_drc.rpt]]
+}
+if {![design_is_routed] || $drc_count} {
+  puts "ECO: the repair did not route clean ($drc_count violations), the patched block stands"
+  write_db $build/6_eco.odb
+  exit
+}
+write_db $build/6_eco_repaired.odb

@@ -1,0 +1,7 @@
+include = ["signoff/prml_sg13g2.limits.toml", "signoff/prml_sg13g2.power.toml", "signoff/prml_sg13g2.common.toml"]
+design = "designs/prml_sg13g2_eco1.json"
+
+[files]
+synth = "build/sg13g2_eco1/1_synth.v"
+odb = "build/sg13g2_eco1/final.odb"
+gds = "build/sg13g2_eco1/final.gds"
