@@ -24,3 +24,8 @@ mutate("prml_frame_sync.sv", "prml_frame_sync",
 mutate("prml_stream_out.sv", "prml_stream_out",
        "      if (frame_abort) begin\n        written <= 1'b0;\n      end",
        "      if (frame_abort) begin\n        written <= 1'b0;\n        dropping <= 1'b0;\n      end")
+
+# y_hold resets to 32 (bit 5 of the reset constant inverted)
+mutate("prml_lms_label.sv", "prml_lms_label",
+       "            y_hold <= '0;\n",
+       "            y_hold <= 7'sd32;\n")

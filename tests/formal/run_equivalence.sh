@@ -6,6 +6,7 @@ rm -rf "$work"
 mkdir -p "$work"
 python3 tests/formal/make_mutants.py "$work" || exit 1
 cp rtl/prml_clock_gate.sv rtl/prml_survivor.sv rtl/prml_frame_sync.sv rtl/prml_stream_out.sv \
+  rtl/prml_slicer.sv rtl/prml_bmu.sv rtl/prml_acs.sv rtl/prml_lms_label.sv \
   tests/formal/*_pair.sv tests/formal/*_equiv.sv tests/formal/*.sby "$work"
 cd "$work"
 
@@ -32,4 +33,9 @@ check PASS frame_sync_equiv prove
 check FAIL frame_sync_equiv scan
 check PASS stream_out_equiv prove
 check UNKNOWN stream_out_equiv free
+
+# The LMS label proof must not close with scan shift, nor with an advance that no slicer output precedes.
+check PASS lms_label_equiv prove
+check FAIL lms_label_equiv scan
+check FAIL lms_label_equiv free
 exit $status
