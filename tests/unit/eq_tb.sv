@@ -49,6 +49,7 @@ module eq_tb;
   always #5 clk = !clk;
 
   int bad_input;                           // bits inverted in the reference sum
+  int bad_decision;                        // bits inverted in the reference slicer output
 
   function automatic int saturate(input int value, input int bits);
     int high;
@@ -150,6 +151,45 @@ module eq_tb;
     end
   end
 
+  // SLICER
+  // Every output is sliced in the next cycle: the output itself, the nearest
+  // level of 14 k with ties away from zero, and the NRZ sign.
+  logic signed [6:0] y_last;
+  logic              y_valid_last = 1'b0;
+  int                decisions;
+  int                decision_errors;
+
+  function automatic int nearest_level(input int value);
+    int index;
+
+    index = ((value < 0 ? -value : value) + 7) / 14;
+    if (index > 4) index = 4;
+    return (value < 0) ? -14 * index : 14 * index;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (decision_valid !== y_valid_last) begin
+        if (decision_errors < 10) begin
+          $display("eq_tb: decision_valid %b after y_valid %b", decision_valid, y_valid_last);
+        end
+        decision_errors++;
+      end else if (decision_valid) begin
+        if (decision_y !== (y_last ^ 7'(bad_decision)) || decision_level !== 7'(nearest_level(y_last))
+            || decision_nrz !== !y_last[6]) begin
+          if (decision_errors < 10) begin
+            $display("eq_tb: decision %0d is y %0d level %0d nrz %b after output %0d", decisions, decision_y,
+                     decision_level, decision_nrz, y_last);
+          end
+          decision_errors++;
+        end
+        decisions++;
+      end
+    end
+    y_last <= y;
+    y_valid_last <= !rst && y_valid;
+  end
+
   // LABELS
   // A label follows each strobe by LABEL_CYCLES, with a random error sign.
   logic [LABEL_CYCLES-1:0] strobe_history = '0;
@@ -179,11 +219,14 @@ module eq_tb;
 
   initial begin
     if (!$value$plusargs("bad_input=%d", bad_input)) bad_input = 0;
+    if (!$value$plusargs("bad_decision=%d", bad_decision)) bad_decision = 0;
     foreach (accumulator[i]) begin
       accumulator[i] = (i == CENTRE) ? 256 << 6 : 0;
     end
     compared = 0;
     errors = 0;
+    decisions = 0;
+    decision_errors = 0;
     saturated = 0;
     repeat (4) @(posedge clk);
     #1 rst = 1'b0;
@@ -231,7 +274,8 @@ module eq_tb;
     end
     $display("eq_tb: %0d strobes, %0d updates, %0d saturated outputs", data.size(), updates, saturated);
     $display("eq_tb: %0d outputs compared, %0d errors", compared, errors);
-    if (errors == 0 && compared == data.size()) begin
+    $display("eq_tb: %0d decisions compared, %0d errors", decisions, decision_errors);
+    if (errors == 0 && decision_errors == 0 && compared == data.size() && decisions == compared) begin
       $display("PASS eq_tb");
     end else begin
       $display("FAIL eq_tb");

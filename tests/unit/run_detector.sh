@@ -81,6 +81,7 @@ fi
 if compile eq_tb rtl/prml_eq.sv rtl/prml_eq_tap.sv rtl/prml_slicer.sv; then
   run PASS eq_tb
   run FAIL eq_tb +bad_input=256
+  run FAIL eq_tb +bad_decision=8
 fi
 
 exit $status
