@@ -28,6 +28,8 @@ step() {
   step unit_timing_loop tests/unit/run_timing_loop.sh
   step unit_detector tests/unit/run_detector.sh
   step unit_control tests/unit/run_control_tb.sh
+  step unit_survivors tests/unit/run_survivors.sh
+  step formal_equivalence tests/formal/run_equivalence.sh
   step model_selftest python3 model/test_model.py
 ) &
 
@@ -51,7 +53,8 @@ fi
 
 # VERDICT
 failed=""
-for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_detector unit_control model_selftest \
+for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_detector unit_control unit_survivors formal_equivalence \
+    model_selftest \
     function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \
     constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest; do
   [ "$(cat $out/$name.rc 2>/dev/null)" = 0 ] || failed="$failed $name"
