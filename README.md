@@ -163,9 +163,9 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   `u_lms_label.y_hold` (no port shows it), bit 3 of the slicer output stuck at 1 in the LMS error (the taps
   still converge on the echo case), `decision_valid` reset to 1 and a DC adder bit; in control logic the NCO
   phase bit 1, two (IHP) or three (ASAP7) equalizer queue pointer bits and, in the frame sync, `nrz_valid` stuck at 1. Both levels
-  are at the bar of 26 of 30. The timing loop unit test catches the slicer bit by hand-applied mutation, and
-  nothing catches the `y_hold` reset value (no proof was run); runs/mutants-1.rst lists the unit tests of
-  the earlier survivors (runs/mutants-2.rst).
+  are at the bar of 26 of 30. Unit tests fail on seven of them, applied to copies of their modules, and
+  proofs show that the other two (`y_hold` and `nrz_valid`) change no port while `scan_en` is low; `make ci`
+  runs both (runs/mutants-3.rst).
 - Review findings R-5 and F-2 (frequency hand-over margin: in the reference model about 1.2% of acquisitions
   from +-3% hand over beyond 1.25%, and 2 of 502 on IHP never lock while SEQ_TIMEOUT is at its reset value of
   0; runs/fd-2.rst), F-3 (latency through the centre tap, 25 cycles at the reset taps against 18 through the
