@@ -421,6 +421,7 @@ module prml_channel_tb;
   int          mark_beat;                  // beat index reported through mark_seen
   bit          mark_seen;
   longint      closing_cycle;              // when the last closing beat was presented
+  int          closing_frame_beats;        // beats of the frame that it ended
   longint      last_beat_cycles [8];       // when the last beats of the latest aligned frames were presented
   int          last_beat_frames [8];       // and their frames
   int          last_beat_count;
@@ -573,6 +574,7 @@ module prml_channel_tb;
         fail("closing beat with no frame open");
       end
       note($sformatf("closing beat after %0d beats of the frame", frame_beat));
+      closing_frame_beats = frame_beat;
       closing_cycle = beat_presented_cycle;
       closing_beats++;
       expect_closing = 1'b0;
@@ -1429,12 +1431,14 @@ module prml_channel_tb;
   // CORE RESET
   // A core reset at beat 30 with tready low and again with it high (DR-4), each with an AHB
   // access in the first fabric cycle after the release (DR-5) and a reload of the final words.
+  // A third reset falls with tready high while the FIFO holds three data beats.
   task automatic test_core_reset();
     logic [31:0] frames;
     logic [31:0] misses;
     logic [31:0] integrator;
     logic [31:0] gain_run;
     longint      limit;
+    int          closing_before;
 
     start_channel("acquisition");
     wait_matched(2, "frames before the reset");
@@ -1535,6 +1539,38 @@ module prml_channel_tb;
     wait_reload("reload after the second core reset");
     acquire("reacquisition after the reset with tready high");
     wait_matched(2, "frames after the reset with tready high");
+
+    // tready held from beat 40 until the FIFO holds three data beats, then high as the reset falls
+    stop_beat = 40;
+    stop_engaged = 1'b0;
+    ready_mode = READY_STOP_AT_BEAT;
+    limit = core_cycle + 2 * frame_cycles;
+    while (!stop_engaged && core_cycle < limit) begin
+      @(negedge clk_core);
+    end
+    if (!stop_engaged) begin
+      fail("beat 40 never presented");
+      abort_run();
+    end
+    core_cycles(frame_cycles * 80 / FRAME_BITS);
+    closing_before = closing_beats;
+    core_reset_assert();
+    ready_mode = READY_HIGH;
+    start_adc();
+    core_cycles(12);
+    core_reset_release();
+    wait_closing(64, "core reset with the FIFO full");
+    if (closing_beats != closing_before + 1 || closing_frame_beats != 43) begin
+      fail($sformatf("%0d closing beats after the reset with the FIFO full, the first after %0d beats of the frame; expected one after beat 42",
+                     closing_beats - closing_before, closing_frame_beats));
+    end
+    if (data_beats_before_closing > 3) begin
+      fail($sformatf("%0d beats before the closing beat, only the held beat and those presented at E1 and E2 may pass",
+                     data_beats_before_closing));
+    end
+    wait_reload("reload after the third core reset");
+    acquire("reacquisition after the reset with the FIFO full");
+    wait_matched(2, "frames after the reset with the FIFO full");
 
     // stream stopped, then a snapshot request that meets the end of a short reset
     wait_mark(30, "stop before the short reset");
@@ -2865,6 +2901,7 @@ module prml_channel_tb;
     mark_beat = -1;
     mark_seen = 1'b0;
     closing_cycle = 0;
+    closing_frame_beats = 0;
     foreach (last_beat_cycles[i]) begin
       last_beat_cycles[i] = 0;
       last_beat_frames[i] = 0;
