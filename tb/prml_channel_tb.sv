@@ -366,6 +366,7 @@ module prml_channel_tb;
   int pattern_length;
   int pattern_shift;                       // sample pattern_shift is taken at R1
   int core_rises;                          // rising edges of clk_core since rst_core_n rose
+  int core_reset_edges;                    // rising edges of clk_core since rst_core_n fell
   int adc_start_rise;                      // the case starts after this rising edge when not 0
 
   // STREAM STATE
@@ -393,9 +394,10 @@ module prml_channel_tb;
   logic        previous_sync_hit;
   logic        previous_overflow;
   logic        previous_lock;
-  logic        previous_core_reset_n;
   int          core_reset_age;             // falling edges seen with rst_core_n low
-  longint      core_release_cycle;
+  bit          core_held;                  // the last rising edge found the core in reset
+  bit          core_reset_applied;         // a rising edge since arming found the core in reset
+  bit          beat_after_reset;           // the beat now on the port appeared at or after such an edge
 
   int          frame_beat;
   logic [2:0]  frame_id;
@@ -579,6 +581,7 @@ module prml_channel_tb;
       closing_beats++;
       expect_closing = 1'b0;
       closing_after_reset = 1'b0;
+      core_reset_applied = 1'b0;
       frame_beat = 0;
       aligned = 1'b0;
       return;
@@ -586,7 +589,9 @@ module prml_channel_tb;
 
     if (expect_closing) begin
       data_beats_before_closing++;
-      if (beat_presented_cycle > closing_armed_cycle + closing_grace) begin
+      if (closing_after_reset && beat_after_reset) begin
+        fail($sformatf("beat %0d of the open frame was presented after the core reset was applied", frame_beat));
+      end else if (!closing_after_reset && beat_presented_cycle > closing_armed_cycle + closing_grace) begin
         fail($sformatf("beat %0d of the open frame was presented after a closing beat became due", frame_beat));
       end
     end
@@ -697,9 +702,6 @@ module prml_channel_tb;
     end else begin
       core_reset_age = 0;
     end
-    if (rst_core_n && !previous_core_reset_n) begin
-      core_release_cycle = core_cycle;
-    end
 
     if (stream_checks) begin
       // handshake
@@ -718,7 +720,8 @@ module prml_channel_tb;
         assert (!m_axis_tuser[0] || m_axis_tlast) else fail("tuser[0] set in a beat without TLAST");
         if (!previous_valid || previous_ready) begin
           beat_presented_cycle = core_cycle;
-          if (core_reset_age >= 4 || (rst_core_n && core_cycle - core_release_cycle <= 3)) begin
+          beat_after_reset = core_reset_applied;
+          if (core_held) begin
             fail("new beat presented while the core is in reset");
           end
         end
@@ -728,7 +731,7 @@ module prml_channel_tb;
       end
 
       // status
-      if (core_reset_age >= 4) begin
+      if (core_held) begin
         assert (!sts_frame_lock && !sts_timing_lock && !sts_sync_hit && !sts_overflow) else begin
           fail("status output high in core reset");
         end
@@ -761,11 +764,18 @@ module prml_channel_tb;
     previous_sync_hit = sts_sync_hit;
     previous_overflow = sts_overflow;
     previous_lock = sts_frame_lock;
-    previous_core_reset_n = rst_core_n;
   end
 
+  // The core's own reset is applied at E2, so E3 is the first edge in reset and R4 the last
+  // (interface specification, Core reset alone). These counts are taken at the rising edge,
+  // because a task that moves rst_core_n at a falling edge races the monitor there.
   always @(posedge clk_core) begin
     core_rises = rst_core_n ? core_rises + 1 : 0;
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    core_held = core_reset_edges >= 3 || (rst_core_n && core_rises <= 4);
+    if (core_held) begin
+      core_reset_applied = 1'b1;
+    end
   end
 
   // FABRIC SIDE MONITOR
@@ -1133,12 +1143,14 @@ module prml_channel_tb;
     note($sformatf("%s: %0d frames matched", what, frames_matched - matched));
   endtask
 
+  // After a core reset the grace is not used: a data beat may pass if it was presented before E3.
   task automatic arm_closing(input int grace, input bit after_reset);
     expect_closing = 1'b1;
     closing_after_reset = after_reset;
     closing_armed_cycle = core_cycle;
     closing_grace = grace;
     data_beats_before_closing = 0;
+    core_reset_applied = 1'b0;
   endtask
 
   // CHANNEL CONTROL
@@ -1188,7 +1200,7 @@ module prml_channel_tb;
   task automatic core_reset_assert();
     @(negedge clk_core);
     rst_core_n = 1'b0;
-    arm_closing(2, 1'b1);
+    arm_closing(0, 1'b1);
   endtask
 
   task automatic core_reset_release();
@@ -1608,7 +1620,7 @@ module prml_channel_tb;
           @(negedge clk_core);
         end
         rst_core_n = 1'b0;
-        arm_closing(2, 1'b1);
+        arm_closing(0, 1'b1);
         core_cycles(2);
         rst_core_n = 1'b1;
       end
@@ -2853,6 +2865,7 @@ module prml_channel_tb;
     pattern_length = 0;
     pattern_shift = 0;
     core_rises = 0;
+    core_reset_edges = 0;
     adc_start_rise = 0;
     ready_mode = READY_HIGH;
     stop_beat = -1;
@@ -2875,9 +2888,10 @@ module prml_channel_tb;
     previous_sync_hit = 1'b0;
     previous_overflow = 1'b0;
     previous_lock = 1'b0;
-    previous_core_reset_n = 1'b0;
     core_reset_age = 0;
-    core_release_cycle = 0;
+    core_held = 1'b0;
+    core_reset_applied = 1'b0;
+    beat_after_reset = 1'b0;
     frame_beat = 0;
     frame_id = '0;
     closing_beats = 0;
