@@ -66,7 +66,8 @@ First review
      - serious
      - A presented beat is held until accepted, and the first beat after
        every core reset is a closing beat.
-     - core_reset, with ``m_axis_tready`` low and high
+     - core_reset, with ``m_axis_tready`` low, high, and high while the
+       FIFO holds three data beats
    * - DR-5
      - With a synchronizer on the fabric reset, a write in the first or second
        cycle after release finds the slave still in reset and is lost with

@@ -174,11 +174,11 @@ a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
   25,000 cycles with the sequencer's start (runs/mutants-2.rst).
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test, which judges the
   taps' centre of gravity alone since commit 362039a; runs/labels-1.rst).
-- A core reset in a running stream with tready high, tried at the end of the square_wave run on ASAP7,
-  failed the bench's rule that the closing beat comes within 2 cycles of the reset: beat 57 of the open
-  frame was presented first, and the closing beat came 20 cycles after the assertion. The core_reset run
-  covers a reset with tready high at beat 30 and passes. Whether the design or the bench's rule is wrong
-  was not analysed (runs/mutants-2.rst).
+- The core reset with tready high while the FIFO holds data, which failed in run mutants-2, is now the
+  third reset of the core_reset run. The RTL follows the interface specification (Core reset alone). The
+  bench's closing-beat rule was wrong because it ended one edge early, and with that rule corrected both
+  levels pass 12 of 12 bench runs on the RTL (run core-reset-1). The case has not been simulated on the
+  netlists, and the sign-off of release 1.0 used the earlier bench.
 - The LVS short of run signoff-6 (IHP, two nets on shared cells) was not explained; it did not recur on the
   new layout of signoff-7.
 - The floorplan regions are not used: a fence trial gained nothing and its detailed placement did not finish
