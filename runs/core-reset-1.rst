@@ -119,6 +119,18 @@ channel bits per 1,000 cycles       894 / 914                        894 / 914
 core_reset run, ASAP7 / IHP         148,138 / 132,254 core cycles    148,138 / 132,254 core cycles
 =================================== ================================ ================================
 
+Sign-off's coverage and mutant checks on the corrected bench (``--only coverage,mutants``) give the
+same figures as run signoff-7:
+
+========================= ==================================== ====================================
+                          ASAP7                                IHP SG13G2
+========================= ==================================== ====================================
+coverage, lines/branches  98.2% / 94.1%, pass                  98.2% / 94.1%, pass
+mutants, all              26 of 30 (survivors 14, 18, 28, 30)  26 of 30 (survivors 14, 18, 28, 30)
+mutants, control          15 of 20 (survivors 94, 98, 101,     16 of 20 (survivors 98, 101, 102,
+                          102, 108)                            108)
+========================= ==================================== ====================================
+
 What was not run
 ----------------
 

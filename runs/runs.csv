@@ -96,5 +96,5 @@ signoff-6-asap7,asap7,signoff,4913844,0.0305,0,0.0119,,0,4112,28706,release run 
 signoff-6-sg13g2,sg13g2,signoff,4913844,0.058,0,0.069,,0,599445,38450,release run on the DR-17 RTL; SIGNOFF FAIL: design (13 runs), crossings (chain 2 ends on a synchronizer first stage), electrical (clock tree root fanout 16), lvs (one short); setup +0.058 ns after ECO swaps; power 69.6 mW (runs/signoff-6.rst)
 signoff-7-asap7,asap7,signoff,305a4a2,0.0305,0,0.0119,,0,4112,28706,release run: make signoff from an empty build folder without a stop (flows of 958703f); SIGNOFF PASS; layout byte-identical to signoff-6; IR 2.80%; power 14.9 mW; coverage 98.2/94.1; mutants 26/30 15/20; insertion 293 ps skew 39 ps; ACS +157.7 ps (runs/signoff-7.rst)
 signoff-7-sg13g2,sg13g2,signoff,305a4a2,0.0276,0,0.0696,,0,599614,38459,release run: make signoff from an empty build folder without a stop; scan stitch and tree fanout fixes; ECO 3 swaps +0.011 to +0.028 ns; SIGNOFF PASS; IR 0.136%; power 69.7 mW; mutants 26/30 16/20; insertion 1.935 ns skew 0.456 ns; port skew 0.076 ns; ACS +441.1 ps (runs/signoff-7.rst)
-core-reset-1-asap7,asap7,bench,7389925,,,,,,,,third core_reset case (tready high as rst_core_n falls with beats 40 to 42 in the FIFO) on the 1.0 RTL: the rule of 1.0 fails it at beat 42 presented at E2 (11 of 12); the rule corrected to E3 through R4 passes 12 of 12; design check passes (runs/core-reset-1.rst)
-core-reset-1-sg13g2,sg13g2,bench,7389925,,,,,,,,same case on IHP: 11 of 12 with the rule of 1.0 (beat 42 at E2); 12 of 12 with the corrected rule; design check passes (runs/core-reset-1.rst)
+core-reset-1-asap7,asap7,bench,7389925,,,,,,,,third core_reset case (tready high as rst_core_n falls with beats 40 to 42 in the FIFO) on the 1.0 RTL: the rule of 1.0 fails it at beat 42 presented at E2 (11 of 12); the rule corrected to E3 through R4 passes 12 of 12; design check passes; coverage 98.2/94.1; mutants 26/30 15/20 as in signoff-7 (runs/core-reset-1.rst)
+core-reset-1-sg13g2,sg13g2,bench,7389925,,,,,,,,same case on IHP: 11 of 12 with the rule of 1.0 (beat 42 at E2); 12 of 12 with the corrected rule; design check passes; coverage 98.2/94.1; mutants 26/30 16/20 as in signoff-7 (runs/core-reset-1.rst)
