@@ -148,10 +148,21 @@ def piecewise(count, initial, steps, key):
     return values
 
 
-def make_run(settings, frame_count):
-    """ADC samples and the frames written, for frame_count whole frames."""
+def make_run(settings, frame_count, extra_frames=0):
+    """ADC samples and the frames written, for frame_count whole frames.
+
+    extra_frames continues the run with frames and noise from a second generator, so that the
+    first frame_count frames keep the samples of the shorter run.
+    """
     rng = np.random.default_rng(settings.seed)
     frames, ids, next_hash = make_frames(frame_count + 1, rng)
+    base_count = int((frame_count * FRAME_BITS + 200) / (settings.rate * (1.0 + settings.frequency_error)))
+    if extra_frames:
+        more_rng = np.random.default_rng([settings.seed, 1])
+        more, more_ids, _ = make_frames(extra_frames, more_rng, next_hash, ids[-1] + 1)
+        frames += more
+        ids += more_ids
+        frame_count += extra_frames
 
     # lead-in so that the first sync has a valid run in front of it
     lead_in = np.array([0, 0, 0, 1, 0, 0, 0, 0], dtype=np.uint8)
@@ -176,6 +187,8 @@ def make_run(settings, frame_count):
     gain = piecewise(count, settings.gain, settings.steps, "gain")
     dc = piecewise(count, settings.dc, settings.steps, "dc")
     analog = settings.amplitude * gain * (clean + asymmetry * clean * clean) + dc
-    analog += rng.normal(0.0, settings.noise, count)
+    analog[:base_count] += rng.normal(0.0, settings.noise, base_count)
+    if extra_frames:
+        analog[base_count:] += more_rng.normal(0.0, settings.noise, count - base_count)
     samples = np.clip(np.round(analog), -128, 127).astype(np.int64)
     return samples, frames[:frame_count], ids[:frame_count]

@@ -12,9 +12,9 @@ RATES = {"asap7_top": 950 / 1062.5, "sg13g2_top": 160 / 175, "sg13g2_low": 66 / 
 TOP_RATE = {"asap7": RATES["asap7_top"], "sg13g2": RATES["sg13g2_top"]}
 
 
-def detector_readings(rate, error, frames, seed):
+def detector_readings(rate, error, frames, seed, phase=0.0):
     """Frequency detector readings with the NCO held at its nominal step."""
-    settings = channel.ChannelSettings(rate=rate, frequency_error=error, seed=seed)
+    settings = channel.ChannelSettings(rate=rate, frequency_error=error, seed=seed, phase=phase)
     samples, _, _ = channel.make_run(settings, frames)
     registers = model.default_registers(rate)
     freq = registers.nco_freq
@@ -49,7 +49,7 @@ def phase_pull_in(rate, error, seed, kit):
     return abs(result.integrator - target) <= 0.1 * abs(target)
 
 
-def acquisition(rate, error, seed, kit, frames, phase):
+def acquisition(rate, error, seed, kit, frames, phase, options=None, timeout=0, extra_frames=0):
     """Residual errors at every exit from frequency acquisition, and the lock cycle.
 
     The residual is the data rate over the NCO rate, less one, so it has the sign of the channel's
@@ -57,9 +57,9 @@ def acquisition(rate, error, seed, kit, frames, phase):
     leaves, so it is added to the integrator logged at the mode change.
     """
     settings = channel.ChannelSettings(rate=rate, frequency_error=error, seed=seed, phase=phase)
-    samples, _, _ = channel.make_run(settings, frames)
-    registers = model.default_registers(rate)
-    result = model.Model(registers, kit=kit, start_cycle=200).run(samples)
+    samples, _, _ = channel.make_run(settings, frames, extra_frames)
+    registers = model.default_registers(rate, seq_timeout=timeout)
+    result = model.Model(registers, kit=kit, start_cycle=200, **(options or {})).run(samples)
     updates = dict((cycle, run_error) for cycle, run_error, _ in result.run_errors)
     data = rate * (1 + error) * (1 << 24)
     residuals = []
@@ -69,7 +69,8 @@ def acquisition(rate, error, seed, kit, frames, phase):
         step = (max(-64, min(64, updates.get(cycle - 1, 0))) << 16) >> registers.kf
         residuals.append((cycle, data / (registers.nco_freq + integrator + step) - 1))
     entries = sum(1 for _, mode, _ in result.integrators if mode == model.FREQUENCY_ACQUISITION)
-    return residuals, result.lock_cycle, result.lost, entries, len(samples)
+    final = data / (registers.nco_freq + result.integrator) - 1
+    return residuals, result.lock_cycle, result.lost, entries, len(samples), final
 
 
 def sync_crossings(name):
@@ -400,14 +401,55 @@ def hit_run(kit, step, hit_frame, delay, crossing_only=True, frames_after=12):
                 errors=errors, frames=sent_after, held=float(np.median(error[1000:4000])))
 
 
+def handover_summary(paths):
+    """Figures of the run record from handover logs, as (label, value) rows."""
+    rows = []
+    for path in paths:
+        for line in open(path):
+            cells = [c.strip() for c in line.strip().strip("|").split("|")]
+            if len(cells) < 10 or not cells[0].isdigit():
+                continue
+            lock = None if cells[7] == "-" else float(cells[7])
+            rows.append((int(cells[0]), float(cells[1]), float(cells[4]), lock, int(cells[9])))
+    rows.sort()
+    residuals = np.array([r for _, _, r, _, _ in rows if r == r])
+    locks = np.array([lock for _, _, _, lock, _ in rows if lock is not None])
+    percent = lambda q: "%+.2f%%" % np.percentile(residuals, q)
+    figures = [
+        ("acquisitions, seeds %d to %d" % (rows[0][0], rows[-1][0]), "%d" % len(rows)),
+        ("handed over", "%d" % len(residuals)),
+        ("residual, smallest", "%+.2f%%" % residuals.min()),
+        ("residual, 5th percentile", percent(5)),
+        ("residual, median", percent(50)),
+        ("residual, mean and sd", "%+.2f%%, %.2f%%" % (residuals.mean(), residuals.std())),
+        ("residual, 95th percentile", percent(95)),
+        ("residual, largest", "%+.2f%%" % residuals.max()),
+        ("beyond +-1.0%", "%d" % np.sum(np.abs(residuals) > 1.0)),
+        ("beyond +-1.25%", "%d" % np.sum(np.abs(residuals) > 1.25)),
+        ("frame lock, median", "%.1f frames" % np.median(locks)),
+        ("frame lock, 99th percentile", "%.1f frames" % np.percentile(locks, 99)),
+        ("frame lock, latest", "%.1f frames" % locks.max()),
+        ("no frame lock in the run", "%d" % (len(rows) - len(locks))),
+        ("more than one FREQ_ACQ entry", "%d" % sum(1 for row in rows if row[4] > 1)),
+    ]
+    edges = [-np.inf, -1.25, -1.0, -0.75, -0.5, -0.25, 0, 0.25, 0.5, 0.75, 1.0, 1.25, np.inf]
+    counts = np.histogram(residuals, edges)[0]
+    bands = [("%s to %s" % (edges[k], edges[k + 1]), "%d" % counts[k]) for k in range(len(counts))]
+    beyond = [row for row in rows if abs(row[2]) > 1.25 or row[3] is None]
+    return figures, bands, beyond
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("figure", choices=["fd", "pd", "acs", "margin", "scurve", "hit", "handover", "sync"])
+    parser.add_argument("figure", choices=["fd", "pd", "acs", "margin", "scurve", "hit", "handover", "sync",
+                                           "summary", "reading"])
+    parser.add_argument("--logs", nargs="*", default=[], help="handover logs of one setting, for summary")
     parser.add_argument("--rate", default="asap7_top", choices=sorted(RATES))
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--cases", default="asap7_dc_asym_gain,asap7_front_end_ramps,"
                         "sg13g2_dc_asym_gain,sg13g2_front_end_ramps")
     parser.add_argument("--first-seed", type=int, default=1000)
+    parser.add_argument("--seed-list", help="comma-separated seeds, instead of --first-seed and --seeds")
     parser.add_argument("--frames", type=int, default=32, help="frames of each acquisition run")
     parser.add_argument("--minutes", type=float, default=0, help="stop starting new runs after this time")
     parser.add_argument("--lms-bound", type=int, default=0, help="largest slicer error that updates the taps")
@@ -415,6 +457,17 @@ def main():
     parser.add_argument("--label-depth", type=int, default=model.LABEL_DEPTH,
                         help="LMS labels from the Viterbi survivor of state 0000 at this depth, "
                              "0 for the slicer labels of the design before DR-17 was fixed")
+    parser.add_argument("--target", type=int, default=model.NINE_T, help="9T target of run_error, 1/64 bit")
+    parser.add_argument("--band", default="%d,%d" % (model.NINE_T - model.SETTLED_BAND,
+                                                     model.NINE_T + model.SETTLED_BAND),
+                        help="FD_SETTLED band on the longest pair, low,high in 1/64 bit")
+    parser.add_argument("--windows", type=int, default=2, help="windows in band before the hand-over")
+    parser.add_argument("--release", help="detector settings of a release (1.0, 1.1), over the three above")
+    parser.add_argument("--timeout", type=int, default=0, help="SEQ_TIMEOUT")
+    parser.add_argument("--extra-frames", type=int, default=0,
+                        help="frames added after --frames, with the first --frames frames unchanged")
+    parser.add_argument("--stop-at", choices=["lock", "handover"], help="end each run at its frame lock or hand-over")
+    parser.add_argument("--stop-at-lock", dest="stop_at", action="store_const", const="lock")
     parser.add_argument("--kit", default="asap7", choices=sorted(TOP_RATE))
     parser.add_argument("--taps", default="reset", help="reset, or the committed case whose final taps are held")
     parser.add_argument("--channel", default="clean", choices=["clean", "dc_asym"])
@@ -435,6 +488,18 @@ def main():
             readings = np.array(readings)
             print("| %+.2f | %+.1f | %.1f | %.2f |" % (
                 100 * error, readings.mean(), readings.std(), np.mean(np.abs(readings) <= 4)), flush=True)
+
+    if arguments.figure == "reading":
+        print("| error % | windows | longest, mean | median | sd | 5th to 95th percentile |")
+        for error in (-0.005, 0.0, 0.005):
+            longest = []
+            for seed in range(arguments.seeds):
+                phase = np.random.default_rng(seed).uniform(0.0, 1.0)
+                longest += [model.NINE_T - e for e in
+                            detector_readings(rate, error, arguments.frames, 100 + seed, phase)]
+            print("| %+.2f | %d | %.2f | %.1f | %.2f | %d to %d |" % (
+                100 * error, len(longest), np.mean(longest), np.median(longest), np.std(longest),
+                np.percentile(longest, 5), np.percentile(longest, 95)), flush=True)
 
     if arguments.figure == "pd":
         print("| error %% | locked of %d |" % arguments.seeds)
@@ -458,9 +523,15 @@ def main():
         import time
         started = time.time()
         samples_per_frame = channel.FRAME_BITS / rate
+        options = dict(fd_target=arguments.target, fd_band=tuple(int(v) for v in arguments.band.split(",")),
+                       fd_windows=arguments.windows, release=arguments.release,
+                       stop_at=arguments.stop_at)
         print("| seed | error % | phase | hand-over cycle | residual % | later hand-overs % "
-              "| lock cycle | lock frame | losses | entries |")
-        for seed in range(arguments.first_seed, arguments.first_seed + arguments.seeds):
+              "| lock cycle | lock frame | losses | entries | final residual % |")
+        seeds = range(arguments.first_seed, arguments.first_seed + arguments.seeds)
+        if arguments.seed_list:
+            seeds = [int(seed) for seed in arguments.seed_list.split(",")]
+        for seed in seeds:
             if arguments.minutes and time.time() - started > 60 * arguments.minutes:
                 break
 
@@ -468,13 +539,23 @@ def main():
             draw = np.random.default_rng(seed)
             error = draw.uniform(-0.03, 0.03)
             phase = draw.uniform(0.0, 1.0)
-            residuals, lock, lost, entries, _ = acquisition(rate, error, seed, kit, arguments.frames, phase)
+            residuals, lock, lost, entries, _, final = acquisition(
+                rate, error, seed, kit, arguments.frames, phase, options, arguments.timeout, arguments.extra_frames)
             first = residuals[0] if residuals else (-1, float("nan"))
             later = " ".join("%+.3f" % (100 * r) for _, r in residuals[1:]) or "-"
-            print("| %d | %+.3f | %.3f | %d | %+.3f | %s | %s | %s | %d | %d |" % (
+            print("| %d | %+.3f | %.3f | %d | %+.3f | %s | %s | %s | %d | %d | %+.3f |" % (
                 seed, 100 * error, phase, first[0], 100 * first[1], later,
                 lock if lock is not None else "-",
-                "%.1f" % (lock / samples_per_frame) if lock is not None else "-", lost, entries), flush=True)
+                "%.1f" % (lock / samples_per_frame) if lock is not None else "-", lost, entries,
+                100 * final), flush=True)
+
+    if arguments.figure == "summary":
+        figures, bands, beyond = handover_summary(arguments.logs)
+        for label, value in figures + bands:
+            print("%-32s %s" % (label, value))
+        for seed, error, residual, lock, entries in beyond:
+            print("seed %d offset %+.2f%% residual %+.2f%% lock %s entries %d" % (
+                seed, error, residual, "-" if lock is None else "%.1f" % lock, entries))
 
     if arguments.figure == "sync":
         for name in arguments.cases.split(","):

@@ -7,6 +7,10 @@ WINDOW_STROBES = 2 * FRAME_BITS
 NINE_T = 9 * 64
 SETTLED_BAND = 4
 
+# frequency detector settings of each release: 9T target, FD_SETTLED band, windows in band
+RELEASES = {"1.0": (NINE_T, (NINE_T - SETTLED_BAND, NINE_T + SETTLED_BAND), 2),
+            "1.1": (578, (574, 582), 3)}
+
 # NCO step to the NCO step that its strobe changes, as in the RTL
 LOOP_DELAY = 12
 
@@ -251,8 +255,12 @@ class PhaseDetector:
 
 
 class FrequencyDetector:
-    def __init__(self, record=False):
+    def __init__(self, record=False, target=NINE_T, band=None, windows=2):
         self.record = record                # keep every run as (strobe, run, q)
+        self.target = target                # run_error = target - longest
+        # FD_SETTLED band on the longest pair, and the windows in a row that must fall in it
+        self.band = band or (NINE_T - SETTLED_BAND, NINE_T + SETTLED_BAND)
+        self.windows = windows
         self.runs = []
         self.strobe_index = -1
         self.previous_y = 0
@@ -263,12 +271,13 @@ class FrequencyDetector:
         self.previous_run = 0
         self.longest = 0
         self.window_count = 0
-        self.last_errors = [9999, 9999]
+        self.last_windows = [None] * windows
         self.last_longest = 0
 
     @property
     def settled(self):
-        return all(abs(e) <= SETTLED_BAND for e in self.last_errors)
+        low, high = self.band
+        return all(value is not None and low <= value <= high for value in self.last_windows)
 
     def step(self, y, bit, acquiring):
         a = self.previous_y
@@ -294,14 +303,14 @@ class FrequencyDetector:
 
         # settled history only counts windows that ended in frequency acquisition
         if not acquiring:
-            self.last_errors = [9999, 9999]
+            self.last_windows = [None] * self.windows
         self.window_count += 1
         if self.window_count == WINDOW_STROBES:
             self.window_count = 0
-            run_error = NINE_T - self.longest
+            run_error = self.target - self.longest
             self.last_longest = self.longest
             if acquiring:
-                self.last_errors = [self.last_errors[1], run_error]
+                self.last_windows = self.last_windows[1:] + [self.longest]
             self.longest = 0
             return True, run_error
         return False, 0
@@ -637,7 +646,8 @@ class Result:
 class Model:
     def __init__(self, registers, kit="asap7", taps=11, start_cycle=0, measure=False,
                  fixed_mode=None, trace=False, lms_bound=0, lms_leak=0, crossing_only=True,
-                 record_runs=False, label_depth=LABEL_DEPTH):
+                 record_runs=False, label_depth=LABEL_DEPTH, fd_target=NINE_T, fd_band=None,
+                 fd_windows=2, stop_at=None, release=None):
         self.registers = registers
         self.core_per_fabric = CORE_PER_FABRIC[kit]
         self.taps = taps
@@ -653,6 +663,16 @@ class Model:
         self.record_runs = record_runs
         self.label_depth = label_depth  # 0: slicer labels, the design before DR-17 was fixed
 
+        # Frequency hand-over trials for R-5 and F-2, off by default: the 9T target of run_error,
+        # the FD_SETTLED band on the longest pair, and the windows in a row it needs. release
+        # picks the set of a release ("1.0" or "1.1") and overrides the three.
+        self.fd_target = fd_target
+        self.fd_band = fd_band
+        self.fd_windows = fd_windows
+        if release is not None:
+            self.fd_target, self.fd_band, self.fd_windows = RELEASES[release]
+        self.stop_at = stop_at  # "lock" or "handover": end the run there, for long sweeps
+
     def run(self, samples):
         registers = self.registers
         dc_remove = DcRemove()
@@ -661,7 +681,8 @@ class Model:
         equalizer = Equalizer(self.taps, error_bound=self.lms_bound, leak_interval=self.lms_leak,
                               label_depth=self.label_depth)
         phase_detector = PhaseDetector()
-        frequency_detector = FrequencyDetector(self.record_runs)
+        frequency_detector = FrequencyDetector(self.record_runs, self.fd_target, self.fd_band,
+                                               self.fd_windows)
         loop_filter = LoopFilter()
         viterbi = Viterbi(self.measure)
         frame_sync = FrameSync()
@@ -710,6 +731,8 @@ class Model:
                     enter(FREQUENCY_ACQUISITION, cycle)
                 elif mode == FREQUENCY_ACQUISITION and frequency_detector.settled:
                     enter(PHASE_ACQUISITION, cycle)
+                    if self.stop_at == "handover":
+                        break
                 elif mode == PHASE_ACQUISITION and cycle - mode_start >= phase_cycles:
                     enter(TRACKING, cycle)
                 elif mode == TRACKING and frame_sync.locked:
@@ -773,6 +796,8 @@ class Model:
                     event, frame = frame_sync.step(channel_bit)
                     if event == "lock" and result.lock_cycle is None:
                         result.lock_cycle = cycle
+                        if self.stop_at == "lock":
+                            break
                     if event in ("lock", "lost"):
                         result.events.append((cycle, event))
                     if event == "lost":

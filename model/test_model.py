@@ -87,6 +87,14 @@ def check_units():
         failures.append("NCO words for 950 Mbit/s on ASAP7 changed")
     if [model.rha(v, 1) for v in (3, -3, 1, -1, 2)] != [2, -2, 1, -1, 1]:
         failures.append("rounding is not to nearest, ties away from zero")
+
+    # release 1.0 detector: run_error = 576 - longest, FD_SETTLED after two windows in 572..580
+    detector = model.FrequencyDetector(False, *model.RELEASES["1.0"])
+    if (detector.target, detector.band, detector.windows) != (576, (572, 580), 2):
+        failures.append("release 1.0 frequency detector settings changed")
+    default = model.FrequencyDetector()
+    if (default.target, default.band, default.windows) != (576, (572, 580), 2):
+        failures.append("frequency detector defaults are not those of release 1.0")
     return failures
 
 
