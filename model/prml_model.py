@@ -9,7 +9,7 @@ SETTLED_BAND = 4
 
 # frequency detector settings of each release: 9T target, FD_SETTLED band, windows in band
 RELEASES = {"1.0": (NINE_T, (NINE_T - SETTLED_BAND, NINE_T + SETTLED_BAND), 2),
-            "1.1": (578, (574, 582), 3)}
+            "1.1": (578, (573, 583), 3)}
 
 # NCO step to the NCO step that its strobe changes, as in the RTL
 LOOP_DELAY = 12
