@@ -96,3 +96,5 @@ signoff-6-asap7,asap7,signoff,4913844,0.0305,0,0.0119,,0,4112,28706,release run 
 signoff-6-sg13g2,sg13g2,signoff,4913844,0.058,0,0.069,,0,599445,38450,release run on the DR-17 RTL; SIGNOFF FAIL: design (13 runs), crossings (chain 2 ends on a synchronizer first stage), electrical (clock tree root fanout 16), lvs (one short); setup +0.058 ns after ECO swaps; power 69.6 mW (runs/signoff-6.rst)
 signoff-7-asap7,asap7,signoff,305a4a2,0.0305,0,0.0119,,0,4112,28706,release run: make signoff from an empty build folder without a stop (flows of 958703f); SIGNOFF PASS; layout byte-identical to signoff-6; IR 2.80%; power 14.9 mW; coverage 98.2/94.1; mutants 26/30 15/20; insertion 293 ps skew 39 ps; ACS +157.7 ps (runs/signoff-7.rst)
 signoff-7-sg13g2,sg13g2,signoff,305a4a2,0.0276,0,0.0696,,0,599614,38459,release run: make signoff from an empty build folder without a stop; scan stitch and tree fanout fixes; ECO 3 swaps +0.011 to +0.028 ns; SIGNOFF PASS; IR 0.136%; power 69.7 mW; mutants 26/30 16/20; insertion 1.935 ns skew 0.456 ns; port skew 0.076 ns; ACS +441.1 ps (runs/signoff-7.rst)
+fd-3-asap7,asap7,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.87% to +0.91% and all 512 lock (1.0: up to +1.48%; 6 beyond 1.25%) (runs/fd-3.rst)
+fd-3-sg13g2,sg13g2,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 160 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.84% to +0.86% and all 512 lock (1.0: up to +1.74%; 2 never lock) (runs/fd-3.rst)
