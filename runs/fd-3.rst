@@ -50,7 +50,8 @@ uniform over one bit, both from the seed, as in run fd-2. The 1.0 rows repeat fd
 seeds per kit (fd-2 stopped IHP at 502). Every run that had not locked within 32 frames was played
 again with ``--extra-frames 32``, which keeps the samples of the first 32 frames and adds 32 more
 from a second generator, so that a late hand-over can be told from a failed one. Residuals are those
-of the hand-overs within 32 frames. Tables were made with ``measure_figures.py summary``.
+of the hand-overs within 32 frames and come from ``measure_figures.py summary`` on the 32-frame
+logs. The lock columns join each 32-frame log with its 64-frame replays.
 
 ASAP7 950 Mbit/s, 512 acquisitions:
 
