@@ -100,3 +100,5 @@ mutants-3-asap7,asap7,mutants,99dba6e,,,,,,,,mutant check with the survivor unit
 mutants-3-sg13g2,sg13g2,mutants,99dba6e,,,,,,,,mutant check with the survivor unit tests and proofs (build/so-mut3-sg13g2): all 26/30 control 16/20 as before (survivors 14 18 28 30 and 98 101 102 108); same unit tests and proofs (runs/mutants-3.rst)
 core-reset-1-asap7,asap7,bench,7389925,,,,,,,,third core_reset case (tready high as rst_core_n falls with beats 40 to 42 in the FIFO) on the 1.0 RTL: the rule of 1.0 fails it at beat 42 presented at E2 (11 of 12); the rule corrected to E3 through R4 passes 12 of 12; design check passes; coverage 98.2/94.1; mutants 26/30 15/20 as in signoff-7 (runs/core-reset-1.rst)
 core-reset-1-sg13g2,sg13g2,bench,7389925,,,,,,,,same case on IHP: 11 of 12 with the rule of 1.0 (beat 42 at E2); 12 of 12 with the corrected rule; design check passes; coverage 98.2/94.1; mutants 26/30 16/20 as in signoff-7 (runs/core-reset-1.rst)
+fd-3-asap7,asap7,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.87% to +0.91% and all 512 lock (1.0: up to +1.48%; 6 beyond 1.25%) (runs/fd-3.rst)
+fd-3-sg13g2,sg13g2,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 160 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.84% to +0.86% and all 512 lock (1.0: up to +1.74%; 2 never lock) (runs/fd-3.rst)
