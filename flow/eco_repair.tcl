@@ -24,7 +24,7 @@ set repair [expr {[dict get $before slew] || [dict get $before cap] || [dict get
                   || [dict get $before cone_hold] < $hold_margin}]
 if {!$repair} {
   puts "ECO: the new cone meets its margins, no repair"
-  write_db $build/6_eco.odb
+  file copy -force $build/6_route.odb $build/6_eco.odb
   exit
 }
 set own_cells [get_cells ${eco_prefix}_*]
@@ -58,13 +58,22 @@ switch $::env(KIT) {
   }
 }
 global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# The resizer can stop on a net whose global route it cannot rebuild (RSZ-0074, as in the release's ECO stage);
+# the patched block then stands.
+set failed [catch {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+} message]
+if {$failed} {
+  puts "ECO: the repair stopped ($message), the patched block stands"
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  exit
+}
 
 # LEGALISATION AND ROUTING OF WHAT CHANGED
 set locked {}
@@ -108,7 +117,7 @@ if {[file exists $build/6_eco_drc.rpt]} {
 }
 if {![design_is_routed] || $drc_count} {
   puts "ECO: the repair did not route clean ($drc_count violations), the patched block stands"
-  write_db $build/6_eco.odb
+  file copy -force $build/6_route.odb $build/6_eco.odb
   exit
 }
 write_db $build/6_eco_repaired.odb

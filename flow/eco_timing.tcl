@@ -8,10 +8,11 @@ proc eco_figures {prefix} {
     setup [format %.4f [expr {[worst_slack -max] * $scale}]] \
     hold [format %.4f [expr {[worst_slack -min] * $scale}]]]
   set pins [get_pins -quiet ${prefix}_*/*]
+  # A path object gives its slack in seconds.
   foreach {key delay} {cone_setup max cone_hold min} {
     set worst 1e9
     foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
-      set worst [expr {min($worst, [$path slack] * $scale)}]
+      set worst [expr {min($worst, [$path slack] * 1e9)}]
     }
     dict set figures $key [format %.4f $worst]
   }
