@@ -20,7 +20,7 @@ foreach {key value} [read $file] {
   dict set before $key $value
 }
 close $file
-set after [eco_figures $eco_prefix]
+set after [eco_figures $eco_prefix $eco_registers]
 write_eco_figures $after $build/6_eco_after_figures.txt
 puts "ECO before: $before"
 puts "ECO after: $after"

@@ -110,6 +110,35 @@ remove_fillers
 set signatures [net_signatures]
 global_route -start_incremental
 
+# NEW REGISTERS
+# A new register is the scan flop of its synthesized master. It joins the clock net and the scan enable of the
+# release register named beside it, and takes that register's place in its scan chain, which it feeds.
+set added {}
+foreach register $eco_registers {
+  lassign $register name master_name neighbour_name
+  if {![dict exists $scan_map $master_name]} {
+    error "ECO: no scan flop for $master_name in the kit's scan map"
+  }
+  set neighbour [$block findInst $neighbour_name]
+  if {$neighbour eq "NULL"} {
+    error "ECO: no register $neighbour_name in the start database"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_map $master_name]] $name]
+  foreach pin [list CLK $scan_enable_pin] {
+    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+  }
+  set scan_input [$neighbour findITerm $scan_data_pin]
+  [$inst findITerm $scan_data_pin] connect [$scan_input getNet]
+  set scan_output [$inst findITerm $scan_out_pin]
+  if {[$scan_output getNet] eq "NULL"} {
+    $scan_output connect [odb::dbNet_create $block ${eco_prefix}_[clean_name $name]_scan]
+  }
+  $scan_input disconnect
+  $scan_input connect [$scan_output getNet]
+  lappend added $inst
+  puts "ECO: register $name added beside $neighbour_name"
+}
+
 # NEW CONE
 # Leaves are the registers' output pins, the input ports of the start database (through the port buffer where
 # there is one) and the nets of the start database that the patched cone computes too.
@@ -145,7 +174,6 @@ foreach leaf $eco_leaves {
   dict set net_of $name $net
 }
 
-set added {}
 foreach cell $eco_cells {
   lassign $cell name master_name connections
   set master [$db findMaster $master_name]

@@ -13,7 +13,7 @@ foreach corner {slow fast} {
 set scale [expr {$time_unit_ps / 1000.0}]
 set setup_margin [expr {$eco_setup_margin * $scale}]
 set hold_margin [expr {$eco_hold_margin * $scale}]
-set before [eco_figures $eco_prefix]
+set before [eco_figures $eco_prefix $eco_registers]
 write_eco_figures $before $build/6_eco_before_figures.txt
 puts "ECO before: $before"
 
@@ -28,6 +28,9 @@ if {!$repair} {
   exit
 }
 set own_cells [get_cells ${eco_prefix}_*]
+foreach register $eco_registers {
+  lappend own_cells {*}[get_cells [lindex $register 0]]
+}
 set own_nets [get_nets -of_objects [get_pins -of_objects $own_cells -filter "direction == output"]]
 set_dont_touch [get_cells *]
 unset_dont_touch $own_cells
@@ -81,6 +84,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
   if {[string match ${eco_prefix}_* $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lsearch -exact -index 0 $eco_registers $name] >= 0} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
