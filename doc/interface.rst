@@ -8,6 +8,10 @@ where an acquisition sequencer also runs. The two clocks are asynchronous. This
 note gives what a testbench sees at the ports and registers, and the outcome
 wherever two requests meet on one register or crossing.
 
+The note describes release 1.1. Release 1.0 differs only in when the frequency
+detector settles (Sequencer), and has the same ports, registers and reset
+values.
+
 Every output of the block is driven by a flip-flop, except ``hresp`` (always 0)
 and ``scan_out`` (0 in RTL, driven by the scan chains after insertion).
 
@@ -557,14 +561,21 @@ waits two more cycles to be sure that FD_SETTLED comes from the detector as it
 is after the core took mode 1. With FD_SETTLED already 1, SEQ_STATE changes to
 PHASE_ACQ at the third fabric edge after the edge at which CMD_BUSY falls.
 
-The frequency detector sets FD_SETTLED when the last two windows that ended
-while the core was in mode 1 both gave ``|run_error| <= 4``. It clears both
+The frequency detector sets FD_SETTLED when the last three windows that ended
+while the core was in mode 1 each gave LONGEST from 573 to 583
+(``|run_error| <= 5``, with ``run_error = 578 - LONGEST``). It clears the
 results in every core cycle in which the core is in another mode. A return to
 FREQ_ACQ from any other state, by START, RESTART, loss of lock, the timeout or
 a reset of either domain, therefore finds FD_SETTLED at 0, and it stays 0 until
-two windows have ended in mode 1. The first of them may have started before
-the core took the command, so the earliest exit from FREQ_ACQ comes one to two
-windows (3,864 to 7,728 strobes) after the command arrives. Only when the core
+three windows have ended in mode 1. The first of them may have started before
+the core took the command, so the earliest exit from FREQ_ACQ comes two to
+three windows (7,728 to 11,592 strobes) after the command arrives.
+
+Release 1.0 set FD_SETTLED after two windows with ``|run_error| <= 4`` and
+``run_error = 576 - LONGEST``, so its earliest exit came one to two windows
+after the command. In frequency acquisition the loop filter steps the NCO by
+``run_error`` of each window, so 1.0 and 1.1 also differ in the frequency that
+acquisition aims at (576 and 578 in LONGEST). Only when the core
 never left mode 1, as for a RESTART in FREQ_ACQ, are the results kept, since
 they were measured in frequency acquisition.
 

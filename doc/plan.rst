@@ -417,13 +417,17 @@ shorter one, and ``longest`` is the largest such pair in the window. A window
 is 3,864 strobes (two frames), counted from reset by a free-running counter. At
 the last strobe of a window the detector gives::
 
-    run_error = 576 - longest                                  (s12)
+    run_error = 578 - longest                                  (s12)
 
 raises its update pulse and clears ``longest``. ``FD_SETTLED`` is set while
-the last two windows that ended in frequency acquisition (mode 1) both gave
-``|run_error| <= 4``. Both results are cleared in every cycle in which the core
-is in another mode, so a window judged before a return to frequency
-acquisition never counts. The detector runs in every mode, and the loop filter
+the last three windows that ended in frequency acquisition (mode 1) each gave
+``longest`` from 573 to 583, that is ``|run_error| <= 5``. The results are
+cleared in every cycle in which the core is in another mode, so a window
+judged before a return to frequency acquisition never counts. The target of
+578 is where the 9T of a sync reads at the right frequency on the raw samples
+(median of 500 windows at each top rate, run fd-3), and the band is centred on
+it. Release 1.0 aimed at 576 and settled on two windows within 572 to 580; the
+reasons for the change are in ECO 1 below. The detector runs in every mode, and the loop filter
 uses it only in frequency acquisition. ``GAIN_RUN`` reports ``longest`` of the
 last window. The strobe's fraction is not used, because a strobe is one NCO
 bit period and the run is wanted in that unit.
@@ -436,7 +440,9 @@ from there. On the raw samples the 9T reads a few 1/64 long at the right
 frequency (578 to 584 in six windows of the IHP fd_plus bench run after a
 RESTART, run labels-1), inside the detector's hand-over range from the nominal
 frequency but not from the tracked one, so the loop filter clears its
-integrator on each entry into frequency acquisition.
+integrator on each entry into frequency acquisition. Over many windows and
+channel phases the median reading at the right frequency is 578 at both top
+rates and 577 at 66 Mbit/s (run fd-3).
 
 The pair rule is needed because the run before the first 9T of every sync is a
 2T, whose crossings the read pulse pulls towards its centre, so that this 9T
@@ -818,6 +824,16 @@ beyond it shows as a slow or failed lock, which the frame-lock timeout returns
 to frequency acquisition. All 15 acquisitions of the model, from +3% and -3%
 at the top rates of both kits and from +3% at 66 Mbit/s on IHP, locked in 10
 to 16 frames.
+
+Release 1.1 measured the hand-over again on 512 acquisitions a kit from
+offsets spread over +-3% (run fd-3). With the 1.0 rule (target 576, two
+windows within 572 to 580) six acquisitions a kit handed over beyond 1.25%, up
+to +1.74%, and two IHP acquisitions never locked. With the 1.1 rule (target
+578, three windows within 573 to 583) the residual at hand-over lies between
+-0.9% and +0.91% (ASAP7) and +0.86% (IHP), centred at +0.03%, and all 1,024
+acquisitions lock, the latest at frame 41. The median lock comes 1.7 to 1.9
+frames later than with the 1.0 rule, because frequency acquisition lasts at
+least three windows.
 
 ======================================== ======================== ====================
 figure                                   value                    source
@@ -1482,3 +1498,105 @@ not change (their samples neither). The RTL is frozen again at commit
 20ea656, the RTL of runs signoff-6 and signoff-7. A later commit corrected one comment in
 ``prml_eq`` (the raw sample leads the output at the reset taps, F-6) and
 changed no logic.
+
+
+ECO 1: frequency hand-over (release 1.1)
+========================================
+
+Design review findings R-5 and F-2 showed that the frequency detector of
+release 1.0 can hand over beyond the phase loop's lock-in of 1.25%, so that an
+acquisition at the reset settings (``SEQ_TIMEOUT`` = 0) can hang in TRACK. The
+change is made as an ECO on the routed databases of release 1.0, which stay as
+they were built.
+
+Change
+------
+
+Run fd-3 measured the candidates in the reference model on the same 512
+acquisitions a kit:
+
+======================================== =========== ================= ============
+candidate                                logic       beyond 1.25%      no lock
+                                                     (ASAP7 / IHP)     (64 frames)
+======================================== =========== ================= ============
+release 1.0                              none        6 / 6             0 / 2
+band 574 to 582                          constants   3 / 6             0 / 2
+target 578                               constant    0 / 1             0 / 0
+target 578, band 574 to 582              constants   0 / 1             0 / 0
+three windows                            one flop    0 / 2             1 / 0
+target 578, band 573 to 583, 3 windows   one flop    0 / 0             0 / 0
+======================================== =========== ================= ============
+
+A nonzero reset value of ``SEQ_TIMEOUT`` recovers a hung acquisition but does
+not prevent the bad hand-over, and no single value suits every rate: the value
+that recovers a top-rate acquisition in time (26 on ASAP7) ends every 66
+Mbit/s acquisition after 2.3 frames. It stays 0.
+
+Only the last row reaches zero in both columns, so release 1.1 takes it: the
+target becomes 578, the band 573 to 583, and ``FD_SETTLED`` needs three
+windows in band. The change adds one flop (``u_freq_det.oldest_settled``) and
+changes the constants of one subtractor and one comparator. The timing loop
+keeps its 18 cycles and the throughput is unchanged. The register map is
+unchanged, and the interface specification states the new rule.
+
+Mechanics
+---------
+
+The released RTL, flow scripts and constraints are not changed, so that make
+still builds the 1.0 database of each kit. The ECO consists of:
+
+- ``eco/eco1_rtl.patch`` and ``eco/eco1_test.patch``, which make applies to a
+  copy of the RTL and the testbench in ``build/eco1``. The bench of 1.1 reads
+  its own cases in ``tests/cases/eco1``, generated by the model with the 1.1
+  rule.
+- Synthesis of the patched RTL by the release's script (``1_synth.v`` of the
+  ECO level), which is the netlist that sign-off's equivalence check compares.
+- ``flow/eco_cones.py``, which finds the changed logic. Synthesis restructures
+  freely around a change, so gates are not compared. Both netlists are
+  simulated from the same random values at every register output and input
+  port (32,768 vectors), and an endpoint (register data pin or clock gate
+  enable) whose values differ has changed. The logic in front of the changed
+  endpoints is taken from the patched netlist, except where a net of the start
+  database gives the same values, which is used instead.
+- ``flow/eco_patch.tcl`` on the final database of 1.0. It adds the new
+  register as the kit's scan flop, on the clock net and in the scan chain of
+  the register that it reads (ahead of ``older_settled``), builds the new
+  cone, cuts the old logic off the endpoints and removes every cell left
+  without a load, places the new cells at the mean of their connections and
+  legalises them with every other cell locked, and routes the touched nets
+  again (incremental global route, then detailed route).
+- ``flow/eco_repair.tcl``, on the extraction of the patched block. A slew or
+  load miss, or a path through the new cells or register below the ECO margins
+  of the plan (Margins over sign-off), starts a repair in which every other
+  cell and net is held. The repaired block is extracted again and judged by
+  ``flow/eco_judge.tcl``, which takes the repair back when a slack falls below
+  its margin where it stood above, a slack under its margin falls further, or
+  a slew or load miss is added.
+- Fill, GDS, views, the own checks and sign-off as for the release, under
+  ``signoff/prml_KIT_eco1.toml``, whose ``[frozen]`` table starts from the 1.0
+  final database.
+
+Targets
+-------
+
+The ECO's targets are set from the size of the cone as the cone report gives
+it (``build/KIT_eco1/eco_cone.rpt``), before the ECO levels' sign-off runs:
+
+====================== ========================================= ========== ==========
+figure                 rule                                      ASAP7      IHP
+====================== ========================================= ========== ==========
+new cone               cells of the patched netlist, + register  109 + 1    93 + 1
+released cone          cells in front of the changed endpoints   162        135
+cells_added            new cone and register, + 10% for repair   121        104
+cells_removed          released cone, + 25% for repair buffers   203        169
+cells_moved            none, every other cell is locked          0          0
+nets_rerouted          25 per added cell                         3,025      2,600
+====================== ========================================= ========== ==========
+
+The rule for rerouted nets comes from a trial of the mechanics on the IHP
+database (run eco1-trial): 9 new cells, 33 touched nets and 191 rerouted nets,
+because the detailed router rips up and reroutes neighbours around each new
+cell. The frozen table keeps ports, pins, pin order and outline. It keeps the
+clock tree except for the new register, which joins a leaf of the tree, and
+sign-off's ``frozen`` check lists that exception with its reason.
+

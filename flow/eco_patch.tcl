@@ -201,17 +201,18 @@ foreach endpoint $eco_endpoints {
   $iterm disconnect
   $iterm connect [dict get $net_of $root]
   if {$net ne "NULL"} {
-    lappend sweep $net
+    lappend sweep [$net getName]
   }
 }
 
 # OLD CONE
-# Every cell that the endpoints leave without a load is removed, back to the registers and the kept nets.
+# Every cell that the endpoints leave without a load is removed, back to the registers and the kept nets. Nets are
+# held by name, since one can reach the list more than once and may be gone by its second turn.
 set removed 0
 while {[llength $sweep]} {
-  set net [lindex $sweep 0]
+  set net [$block findNet [lindex $sweep 0]]
   set sweep [lrange $sweep 1 end]
-  if {[llength [$net getBTerms]]} continue
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
   set loads 0
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -240,22 +241,27 @@ while {[llength $sweep]} {
   foreach iterm [$driver getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
     if {[$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+      lappend inputs [[$iterm getNet] getName]
     }
   }
+  set outputs {}
   foreach output [output_iterms $driver] {
-    set output_net [$output getNet]
-    $output disconnect
-    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
-      odb::dbNet_destroy $output_net
+    if {[$output getNet] ne "NULL"} {
+      lappend outputs [[$output getNet] getName]
     }
   }
   foreach iterm [$driver getITerms] {
     $iterm disconnect
   }
   odb::dbInst_destroy $driver
+  foreach name $outputs {
+    set output_net [$block findNet $name]
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+  }
   incr removed
-  lappend sweep {*}$inputs
+  lappend sweep {*}[lsort -unique $inputs]
 }
 puts "ECO: $removed cells of the old cone removed"
 
