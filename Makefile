@@ -26,10 +26,11 @@ place: $(BUILD)/4_place.odb
 
 # Each stage is redone when the content of its inputs changes: its stamp holds their hashes and settings,
 # and is rewritten only when that list differs.
+# The list goes to a file of the process's own, since the two kits' ECO levels may check the shared patched sources
+# at the same time.
 define stamp
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FORCE:
