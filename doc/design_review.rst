@@ -334,17 +334,20 @@ Third review
      - With the model's detector figures, 0.3% to 1.2% of frequency
        acquisitions from +-3% hand over beyond the 1.25% lock-in of the phase
        loop, and are recovered only by the sequencer's time-out.
-     - serious, open (minor until measured)
+     - serious, fixed in release 1.1 (ECO 1)
      - Measured in the reference model (run fd-2): 6 of 511 acquisitions on
        ASAP7 and 6 of 502 on IHP hand over beyond 1.25%, all on the positive
        side, up to +1.74%. All six on ASAP7 reach frame lock without a
        time-out. On IHP two of the six (+1.33% and +1.74%) never lock, as the
        phase loop drives the NCO to +3.9% and +4.7%, and only SEQ_TIMEOUT,
-       whose reset value of 0 disables it, can recover them. The candidate
-       fix (three windows, or a band of 3 LSB, before the hand-over) and a
-       nonzero default time-out are still to be measured.
-     - run fd-2 (model, ``measure_figures.py handover``); no bench case hands
-       over beyond 1.25%
+       whose reset value of 0 disables it, can recover them. Release 1.1
+       aims at 578, settles on 573 to 583 and hands over after three windows
+       in band (plan, ECO 1); in the model no acquisition of 1,024 then hands
+       over beyond 1.0% and every one locks (run fd-3). A nonzero reset value
+       of SEQ_TIMEOUT was measured and not taken, because no value suits
+       every rate.
+     - runs fd-2 and fd-3 (model); the 1.1 bench's ``handover`` case, which
+       fails to lock on the 1.0 RTL (run bench-eco1)
    * - R-6
      - Delayed LMS needs the tap data six places further down the line, so
        the line must hold N + 6 entries, and the centre needs an odd N; the
@@ -413,14 +416,16 @@ listed.
        572 to 580, so the detector settles up to about 1.4% below the bit
        rate, from wherever it starts, and phase acquisition must pull in the
        rest.
-     - serious, open
+     - serious, fixed in release 1.1 (ECO 1)
      - The same cause as R-5, which the change leaves as it was: the first
        acquisition sees the same samples as before, now as the raw samples.
        The integrator clear only makes every acquisition start as the first.
-       Candidate fixes are a 9T target register or a band centred on the
-       reading; neither is measured yet.
-     - run fd-2 (hand-over residuals); the bench's fd_plus and fd_minus
-       cases and the workload's 3% acquisition
+       Release 1.1 moves the target to 578, the median reading at the right
+       frequency on the raw samples (run fd-3), and centres the band on it;
+       one constant serves every rate to within 0.5 LSB, so no target
+       register is needed.
+     - runs fd-2 and fd-3 (hand-over residuals); the fd_plus, fd_minus and
+       workload acquisitions of the 1.1 bench
    * - F-3
      - At the reset taps the signal passes the centre tap, ``m`` = 5 strobes
        down the line, so a port sample moves the fraction about 5 strobes
@@ -484,3 +489,123 @@ listed.
        the update (plan, Equalizer and slicer). The window is not cleared on
        entry; the first window's step may come from strobes before it.
      - the bench's RESTART and sync_loss runs
+
+Fifth review
+============
+
+The change of release 1.1 (ECO 1) was given to a fresh review with the
+requirements, the changed plan sections (Frequency detector, Loop filter,
+Registers and sequencer, Frequency acquisition and phase pull-in, ECO 1), the
+changed interface sections (Sequencer, Core reset alone) and the RTL patch. It
+worked acquisitions window by window and ran no simulation. Its two serious
+findings are answered by sign-off's equivalence check and by the detector's
+bit-exact comparison with the model; the others were fixed in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The ECO's cone search decides which endpoints changed from random
+       values. The band comparator differs on 4 of 2,048 values of the
+       window's longest run and only at a window end in mode 1, so if the
+       window end were decoded from a counter the change would be missed
+       with probability near 1, and a net of the old comparator could be
+       taken as equal to the new one.
+     - serious
+     - The search is stated as a search, not a proof (plan, ECO 1). The
+       window end is a register here, and the cone report of both kits lists
+       ``newer_settled``, ``run_error[11:1]``, the settled status flop and
+       the new ``oldest_settled``, as the patch implies. Sign-off's
+       equivalence check proves the final netlist equal to the patched
+       synthesis register by register, so a missed endpoint or a wrong net
+       fails it. No formal miter was added to the search itself.
+     - ``build/KIT_eco1/eco_cone.rpt``; sign-off ``equiv`` and ``rtl`` of
+       the ECO levels (run eco1-1)
+   * - G-2
+     - The target of 578 rests on the model; the plan also quotes readings
+       of 578 to 584 from six windows of one RTL bench run and +0.3 LSB from
+       an older model run. If the RTL read 581 at the right frequency, the
+       loop would settle 0.5% off and the worst hand-over would move from
+       -0.9% to about -1.45%.
+     - serious, answered
+     - The frequency detector is bit-exact with the model: the timing loop
+       test compares every run error, longest run and settled flag of the
+       RTL with the model's. The six RTL windows lie within the spread that
+       fd-3 measured (sd 2.9 LSB over 500 windows), and the +0.3 LSB came
+       from four seeds before the detector read the raw samples. The plan's
+       table now gives the fd-3 reading. An RTL measurement of the reading
+       over 500 windows was not run.
+     - timing loop test; the 1.1 bench's acquisitions and ``handover`` case
+       (run bench-eco1)
+   * - G-3
+     - The acquisition section still derived the 1.0 rule (target 576,
+       0.87% at two windows, -0.75% to +1.25%, 10 to 16 frames), so a check
+       written from it would fail a valid 1.1 hand-over at -0.9% or a lock at
+       frame 41.
+     - minor, in the plan only
+     - The derivation and the table give the 1.1 figures (1.04% derived,
+       -0.90% to +0.91% and the latest lock at frame 41.1 in the model).
+     - run fd-3
+   * - G-4
+     - A timeout in FREQ_ACQ was not defined. With 1.1 the earliest exit at
+       66 Mbit/s on ASAP7 is 46,836 fabric cycles, so any TIMEOUT of 45 or
+       less times out inside FREQ_ACQ; and a TIMEOUT of 26 no longer covers
+       a top-rate lock at frame 41.
+     - minor
+     - The interface now states the RTL's behaviour: the timer restarts, no
+       command is sent, and the core keeps mode 1, its results and its
+       integrator. The integration notes give the smallest TIMEOUT that
+       covers the latest model lock (33 on ASAP7, 25 on IHP, at the top
+       rates) and keep the reset value of 0.
+     - the bench sets TIMEOUT to 1, which expires in FREQ_ACQ, and checks the
+       interrupt 1,025 to 1,028 fabric cycles after START; what the core
+       keeps after it is not checked
+   * - G-5
+     - The interface said that 1.0 differs only in when FD_SETTLED rises,
+       and the plan that every acquisition starts from ``NCO_FREQ``; a window
+       reading 576 steps the 1.1 NCO by 2 LSB, and a RESTART in FREQ_ACQ
+       keeps the integrator.
+     - minor, in the text only
+     - Both statements are corrected.
+     - none needed
+   * - G-6
+     - The earliest settle was given as 7,728 strobes; a window end in the
+       first cycle of mode 1 puts the third window end 7,729 strobes later.
+     - minor, in the text only
+     - The interface gives 7,729 to 11,592 strobes after the mode register
+       takes 1.
+     - none needed
+   * - G-7
+     - The rule was chosen and judged on the same 512 acquisitions a kit, so
+       0 failures bounds the failure rate only below about 0.3% an
+       acquisition.
+     - minor, open
+     - The plan states the bound and that no independent seeds were run.
+     - run fd-3
+   * - G-8
+     - The mechanics did not say how the new IHP scan flop's asynchronous
+       reset is tied, nor that the ASAP7 chain that takes the new flop grows
+       by one and changes its inversion, nor whether the new clock and scan
+       enable loads can break a slew limit.
+     - minor
+     - The plan states the tie (a tie cell of its own, as synthesis ties
+       every flop), the chain and its inversion. Slew and load on the leaf
+       and scan enable nets are judged by sign-off's electrical check, and
+       the chain by the own scan shift check.
+     - scan shift, reset simulation, ``electrical``, ``lvs`` and shift-mode
+       hold of the ECO levels (run eco1-1)
+   * - G-9
+     - The interface did not show that a fabric reset alone or START
+       cleared and set again clears FD_SETTLED; a START toggled while a
+       command is in flight never sends the IDLE command.
+     - minor, in the text only
+     - The interface cites the fabric reset row (C(A0) + 2, commands idle)
+       and lists the START toggle among the cases that keep the results.
+     - the fabric_reset bench run
+

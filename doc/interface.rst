@@ -8,9 +8,10 @@ where an acquisition sequencer also runs. The two clocks are asynchronous. This
 note gives what a testbench sees at the ports and registers, and the outcome
 wherever two requests meet on one register or crossing.
 
-The note describes release 1.1. Release 1.0 differs only in when the frequency
-detector settles (Sequencer), and has the same ports, registers and reset
-values.
+The note describes release 1.1. Release 1.0 has the same ports, registers and
+reset values. Its frequency detector aims at another reading and settles by
+another rule (Sequencer), so FD_SETTLED, NCO_INTEGRATOR and the time spent in
+FREQ_ACQ differ between the releases for the same samples.
 
 Every output of the block is driven by a flip-flop, except ``hresp`` (always 0)
 and ``scan_out`` (0 in RTL, driven by the scan chains after insertion).
@@ -549,8 +550,9 @@ LOCKED      4     FRAME_LOCK = 0, to FREQ_ACQ              3       LMS_EN  STREA
 
 In mode 1 the core holds the equalizer taps at their reset values, and in the
 first core cycle of each entry into mode 1 it clears the loop filter
-integrator (NCO_INTEGRATOR), so every acquisition starts from NCO_FREQ and the
-reset taps, as the first one after START does. The frequency detector reads
+integrator (NCO_INTEGRATOR), so every acquisition that enters mode 1 starts
+from NCO_FREQ and the reset taps, as the first one after START does. A RESTART
+or a timeout in FREQ_ACQ does not leave mode 1 and keeps the integrator. The frequency detector reads
 the interpolated samples saturated to 7 bits in every mode, so LONGEST does
 not depend on the taps.
 
@@ -565,19 +567,22 @@ The frequency detector sets FD_SETTLED when the last three windows that ended
 while the core was in mode 1 each gave LONGEST from 573 to 583
 (``|run_error| <= 5``, with ``run_error = 578 - LONGEST``). It clears the
 results in every core cycle in which the core is in another mode. A return to
-FREQ_ACQ from any other state, by START, RESTART, loss of lock, the timeout or
-a reset of either domain, therefore finds FD_SETTLED at 0, and it stays 0 until
-three windows have ended in mode 1. The first of them may have started before
-the core took the command, so the earliest exit from FREQ_ACQ comes two to
-three windows (7,728 to 11,592 strobes) after the command arrives.
+FREQ_ACQ from any other state, by START, loss of lock, the timeout from
+another state or a reset of either domain (Fabric reset alone, C(A0) + 2),
+therefore finds FD_SETTLED at 0, and it stays 0 until three windows have ended
+in mode 1. The first of them may have started before
+the core took the command, so FD_SETTLED can rise at the third window end
+after the mode register takes 1, which comes 2 x 3,864 + 1 = 7,729 to 11,592
+strobes later. Only when the core never left mode 1 are the results kept,
+since they were measured in frequency acquisition. This holds for a RESTART in
+FREQ_ACQ, for a timeout in FREQ_ACQ, and for START cleared and set again while
+a command was in flight, since the IDLE command is then never sent.
 
 Release 1.0 set FD_SETTLED after two windows with ``|run_error| <= 4`` and
 ``run_error = 576 - LONGEST``, so its earliest exit came one to two windows
 after the command. In frequency acquisition the loop filter steps the NCO by
 ``run_error`` of each window, so 1.0 and 1.1 also differ in the frequency that
-acquisition aims at (576 and 578 in LONGEST). Only when the core
-never left mode 1, as for a RESTART in FREQ_ACQ, are the results kept, since
-they were measured in frequency acquisition.
+acquisition aims at (576 and 578 in LONGEST).
 
 These rules come before the table, in this order:
 
@@ -592,7 +597,9 @@ These rules come before the table, in this order:
    another state or by rule 2 or 3, counts fabric cycles in FREQ_ACQ,
    PHASE_ACQ and TRACK, and stops in LOCKED and IDLE. When it reaches
    TIMEOUT x 1024, IRQ_STATUS.SEQ_TIMEOUT is set and the state goes to
-   FREQ_ACQ at that edge.
+   FREQ_ACQ at that edge. A timeout that comes in FREQ_ACQ restarts the timer
+   and sends no command, so the core stays in mode 1 and keeps its settled
+   results and its integrator.
 
 With STREAM_EN = 0 the frame sync stays off, so the sequencer waits in TRACK
 (until the timeout, if one is set). A change of CTRL takes effect on the

@@ -480,8 +480,10 @@ is 0 in every cycle without a phase error, so it moves the phase by
 ``proportional / 2^24`` of a bit per strobe at every rate. The integrator
 keeps its value from one mode to the next, except into idle and into
 frequency acquisition, so the frequency found in acquisition carries into the
-phase loop, and every acquisition starts from ``NCO_FREQ`` as the first one
-does.
+phase loop, and every acquisition that enters frequency acquisition from
+another mode starts from ``NCO_FREQ`` as the first one does. A RESTART or a
+timeout in frequency acquisition does not leave mode 1 and keeps the
+integrator.
 
 Viterbi detector
 ----------------
@@ -753,11 +755,13 @@ would read 9 for a 9T run at any frequency error up to 1/18 (5.6%), so the
 runs are located to 1/64 of a strobe by the linear interpolation above.
 
 Let the strobe period be ``(1 + eps)`` bits. A true 9T run then measures
-``576 / (1 + eps)``, about ``576 (1 - eps)``, and
+``576 / (1 + eps)``, about ``576 (1 - eps)``. On the raw samples the 9T of a
+sync reads about 2 LSB longer than that (578 at ``eps`` = 0, run fd-3), so with
+the target of release 1.1
 
 ::
 
-    run_error = 576 - longest  ~  576 * eps
+    run_error = 578 - longest  ~  576 * eps
 
 One LSB of ``run_error`` is a frequency error of 1/576 = 0.17%. Each end of a
 run is rounded to 1/64, so one run is known to within about one LSB. The
@@ -772,8 +776,9 @@ set to ``ceil(log2(576 * 2^16 / F))``, which puts G between 1/2 and 1, so each
 window removes between half and all of the measured error: KF = 2 at the top
 rates (G = 0.63 on ASAP7 and 0.62 on IHP), 6 at 66 Mbit/s on ASAP7 (G = 0.57)
 and 3 at 66 Mbit/s on IHP (G = 0.75). Derived from the quantization alone, the
-loop would leave about one LSB (0.17%), and the hand-over at two windows
-within 4 LSB would come at 5/576 = 0.87% at most.
+loop would leave about one LSB (0.17%), and the hand-over at three windows
+within 5 LSB would come at 6/576 = 1.04% at most (at two windows within 4 LSB
+in release 1.0, 0.87%).
 
 The reference model, run with the NCO held at a fixed error (four seeds of
 four or five windows at the ASAP7 top rate), reads about 5 LSB per 1% between
@@ -832,8 +837,10 @@ to +1.74%, and two IHP acquisitions never locked. With the 1.1 rule (target
 578, three windows within 573 to 583) the residual at hand-over lies between
 -0.9% and +0.91% (ASAP7) and +0.86% (IHP), centred at +0.03%, and all 1,024
 acquisitions lock, the latest at frame 41. The median lock comes 1.7 to 1.9
-frames later than with the 1.0 rule, because frequency acquisition lasts at
-least three windows.
+frames later than with the 1.0 rule, because frequency acquisition needs
+three window ends in mode 1. With none of 1,024 failing, the rate of failure
+per acquisition is below 0.3% at 95% confidence. The rule was chosen on these
+same acquisitions, and no independent set of seeds has been run.
 
 ======================================== ======================== ====================
 figure                                   value                    source
@@ -841,14 +848,15 @@ figure                                   value                    source
 resolution of one run                    1/576, 0.17%             derived
 detector slope                           5.76 LSB per 1%          derived
 detector slope                           about 5 LSB per 1%       model
-detector reading at zero error           +0.3 LSB, ASAP7 top      model
-hand-over error                          0.87% at most            derived
-hand-over error                          -0.75% to +1.25%,        model
-                                         -0.22% to +1.14% seen
+detector reading at zero error           578, +2 LSB, both tops   model, fd-3
+hand-over error                          1.04% at most            derived
+hand-over error                          -0.90% to +0.91%         model, fd-3, 1,024
+                                                                  acquisitions
 lock-in of the phase loop, KP_ACQ = 3    ``K_d`` / 1024           derived
 locks from (all seeds)                   1.25% ASAP7 top,         model
                                          3% ASAP7 66, 2% IHP 66
-acquisition end to end from +-3%         10 to 16 frames          model, 15 runs
+acquisition end to end from +-3%         median 13.4 to 13.7      model, fd-3, 1,024
+                                         frames, latest 41.1      acquisitions
 acquisition end to end on the RTL        no run record yet        fd_plus, fd_minus,
                                                                   lowrate, workload
 ======================================== ======================== ====================
@@ -1557,10 +1565,18 @@ still builds the 1.0 database of each kit. The ECO consists of:
   port (32,768 vectors), and an endpoint (register data pin or clock gate
   enable) whose values differ has changed. The logic in front of the changed
   endpoints is taken from the patched netlist, except where a net of the start
-  database gives the same values, which is used instead.
+  database gives the same values, which is used instead. Random values can
+  miss a change that shows on very few of them (a comparison against a decoded
+  counter value, say), so this is a search and not a proof. The proof is
+  sign-off's equivalence check of the ECO level, which compares the final
+  netlist with the patched synthesis register by register, and the cone report
+  is read against the registers that the patch changes.
 - ``flow/eco_patch.tcl`` on the final database of 1.0. It adds the new
   register as the kit's scan flop, on the clock net and in the scan chain of
-  the register that it reads (ahead of ``older_settled``), builds the new
+  the register that it reads (ahead of ``older_settled``, so that chain grows
+  by one flop, and on ASAP7, whose scan flop has only an inverted output, its
+  inversion changes). The IHP flop's asynchronous ``RESET_B`` is tied high by
+  a tie cell of its own, as synthesis ties every flop of the release, builds the new
   cone, cuts the old logic off the endpoints and removes every cell left
   without a load, places the new cells at the mean of their connections and
   legalises them with every other cell locked, and routes the touched nets
