@@ -124,6 +124,7 @@ class Design:
                 if cells[master]["pins"].get(pin, ("input",))[0] == "output":
                     self.driver[net] = ("cell", name, pin)
         self.value = {}
+        self.levels = {}
 
     def sequential(self, name):
         return self.cells[self.instances[name][0]]["sequential"]
@@ -177,6 +178,28 @@ class Design:
                 if pin in DATA_PINS:
                     result["%s/%s" % (name, pin)] = net
         return result
+
+    def depth(self, net):
+        """Logic levels between the net and its leaves, buffers counted."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.levels:
+                stack.pop()
+                continue
+            if self.leaf(current) is not None:
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            master, pins = self.instances[self.driver[current][1]]
+            inputs = [n for pin, n in pins.items() if self.cells[master]["pins"][pin][0] == "input"]
+            pending = [n for n in inputs if n not in self.levels]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.levels[current] = 1 + max([self.levels[n] for n in inputs] or [0])
+            stack.pop()
+        return self.levels[net]
 
     def cone_leaves(self, nets):
         """The nets at the leaves of the logic in front of the nets."""
@@ -330,8 +353,13 @@ def main():
             taken.add(net)
     roots = set(new_endpoints[e] for e in changed)
 
+    # A kept net must lie no deeper than the net that it replaces, so that no path of the new cone grows longer
+    # than synthesis made it: reusing the release's longest-run comparator ahead of the new subtractor gave
+    # the IHP run_error path four more levels and -0.76 ns after extraction.
     def kept(net):
-        return net not in roots and patched.simulate(net) in existing
+        if net in roots or patched.simulate(net) not in existing:
+            return False
+        return released.depth(existing[patched.simulate(net)]) <= patched.depth(net)
 
     # NEW CONE
     cone = patched.cone(roots, stop=kept)

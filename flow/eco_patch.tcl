@@ -91,8 +91,10 @@ switch $::env(KIT) {
   asap7 {
     set_global_routing_layer_adjustment M2-M7 0.25
     set antenna_diode {}
+    set eco_estimate_gap 20
   }
   sg13g2 {
+    set eco_estimate_gap 0.2
     source flow/sg13g2_rc.tcl
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
@@ -307,6 +309,47 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# TIMING OF THE NEW CONE
+# The new cells come at synthesis sizes, and their paths can span the distance that the release bridged with
+# buffers: on IHP the run_error subtractor read -0.76 ns after extraction without this step. The new cells are
+# sized and their own nets buffered here, on placement estimates, with every other cell and net held. The
+# estimate read that path 0.17 ns better than the extraction, so the margin here is the ECO margin and that gap.
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+estimate_parasitics -placement
+# Resizing reconnects every pin of a cell, so the nets at the new cells' pins stay free. The new register is
+# held: it is an endpoint here, not a gate on the path.
+set own [get_cells ${eco_prefix}_*]
+set_dont_touch [get_cells *]
+unset_dont_touch $own
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $own]]
+repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_estimate_gap}] -sequence "sizeup,swap,buffer"
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} continue
+  $inst rename ${eco_prefix}_buffer_$buffers
+  lappend added $inst
+  incr buffers
+}
+puts "ECO: $buffers buffers added on the new cone's nets"
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] >= 0} continue
