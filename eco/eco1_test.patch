@@ -3,17 +3,16 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
 
 --- a/tb/prml_channel_tb.sv
 +++ b/tb/prml_channel_tb.sv
-@@ -11,6 +11,9 @@
+@@ -11,6 +11,8 @@
    localparam int MAX_TRANSFERS = 8;
    localparam int NINE_T = 576;               // a 9T run in 1/64 bit
    localparam int WINDOW_STROBES = 3864;      // frequency detector window
 +  localparam int FD_TARGET = 578;            // run_error = FD_TARGET - LONGEST
-+  localparam int FD_BAND = 5;                // FD_SETTLED band around FD_TARGET
-+  localparam int FD_WINDOWS = 3;             // windows in band before the hand-over
++  localparam int FD_WINDOWS = 3;             // windows in a row within 5 of FD_TARGET for FD_SETTLED
    localparam int SQUARE_HALF = 18;           // 9T at half a channel bit per sample
  
    // REGISTER MAP
-@@ -189,11 +192,12 @@
+@@ -189,11 +191,12 @@
    int          min_frames;                 // frames that the case must deliver
    real         bits_per_sample;            // channel bits per ADC sample, frequency error included
    int          idle_start;                 // the idle check plays the case from this rising edge
@@ -27,7 +26,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
    endfunction
  
    task automatic load_case(input string name);
-@@ -258,6 +262,7 @@
+@@ -258,6 +261,7 @@
      min_frames = 3;
      bits_per_sample = 0.0;
      idle_start = 0;
@@ -35,7 +34,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
      idle_longest.delete();
      file = $fopen(case_file("_registers.txt"), "r");
      while ($fgets(line, file) > 0) begin
-@@ -279,6 +284,10 @@
+@@ -279,6 +283,10 @@
          void'($sscanf(value_text, "%d", idle_start));
          continue;
        end
@@ -46,7 +45,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
        if (field == "IDLE_LONGEST") begin
          void'($sscanf(value_text, "%d", value));
          idle_longest.push_back(int'(value));
-@@ -1371,7 +1380,7 @@
+@@ -1371,7 +1379,7 @@
      end
      reg_expect(REG_STATUS, STATUS_FRAME_LOCK | STATUS_TIMING_LOCK, 32'h0, "after the core reset");
  
@@ -55,7 +54,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
      quiet_period(2 * frame_cycles < adc_count - adc_index - frame_cycles / 2 ? 2 * frame_cycles
                   : adc_count - adc_index - frame_cycles / 2, "after the core reset");
    endtask
-@@ -1411,6 +1420,70 @@
+@@ -1411,6 +1419,69 @@
      end
    endtask
  
@@ -66,9 +65,8 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
 +  // That failure depends on where the detector's windows and the NCO fall against the samples, so
 +  // the registers are written before a core reset, the case starts at a fixed rising edge after it,
 +  // and START is written once sample MODEL_START_CYCLE is in.
-+  // Sample 0 is used at R5, one cycle after the model's cycle 0. There the release 1.0 detector fails
-+  // on both kits. From R4 the IHP acquisition locks, because the core counts its first cycles up to
-+  // the reload at the reset NCO_FREQ, and from R6 the ASAP7 one locks.
++  // Sample 0 is used at R5, one cycle after the model's cycle 0, where the release 1.0 detector fails
++  // on both kits. With sample 0 at R4 the IHP acquisition locks on release 1.0, and at R6 the ASAP7 one.
 +  localparam int HANDOVER_START_RISE = 4;      // sample 0 driven after this rising edge
 +
 +  task automatic test_handover();
@@ -90,7 +88,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
 +    program_case();
 +    reg_wait(REG_STATUS, STATUS_CFG_BUSY, 32'h0, 32, "hand-over: registers");
 +
-+    // core reset, the case from R4
++    // core reset, the case from R5
 +    core_reset_assert();
 +    core_cycles(12);
 +    last_matched_frame = -1;
@@ -126,7 +124,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
    // FREQUENCY OFFSET
    // The case turns the frequency detector's loop gain down to nothing, so the phase loop acquires
    // from the residual error itself. A RESTART then stops the stream and acquisition runs again.
-@@ -2272,6 +2345,10 @@
+@@ -2272,6 +2343,10 @@
    localparam logic [31:0] SQUARE_FRONT_END = 32'h0056_1CFF;   // DC_SHIFT and ASYM_SHIFT 15
    localparam int          SQUARE_TARGET = 28;
  
@@ -137,7 +135,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
    task automatic check_square_wave(input int amplitude, input string what);
      logic [31:0] frames;
      logic [31:0] misses;
-@@ -2283,8 +2360,9 @@
+@@ -2283,8 +2358,9 @@
      output_level = (amplitude * int'(gain_run[11:0]) + 128) >> 8;
      note($sformatf("%s: gain %0d, AGC output %0d, longest run %0d, integrator %0d",
                     what, gain_run[11:0], output_level, gain_run[26:16], $signed(integrator[23:0])));
@@ -149,7 +147,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
      end
      if (gain_run[26:16] != NINE_T) begin
        fail($sformatf("%s: longest run %0d, every run is %0d", what, gain_run[26:16], NINE_T));
-@@ -2309,7 +2387,10 @@
+@@ -2309,7 +2385,10 @@
      reg_write(REG_NCO_RECIP, 32'h0);
      reg_write(REG_FRONT_END, SQUARE_FRONT_END);
      reg_write(REG_SEQ_PHASE_TIME, 32'h2);
@@ -161,7 +159,7 @@ square wave's expectations, and a hand-over acquisition at the end of the sync_l
      @(negedge clk_core);
      square_position = 0;
  
-@@ -2808,6 +2889,7 @@
+@@ -2808,6 +2887,7 @@
      wait (test_started);
      if (test_name == "sync_loss") begin
        test_sync_loss();
