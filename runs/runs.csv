@@ -102,3 +102,5 @@ core-reset-1-asap7,asap7,bench,7389925,,,,,,,,third core_reset case (tready high
 core-reset-1-sg13g2,sg13g2,bench,7389925,,,,,,,,same case on IHP: 11 of 12 with the rule of 1.0 (beat 42 at E2); 12 of 12 with the corrected rule; design check passes; coverage 98.2/94.1; mutants 26/30 16/20 as in signoff-7 (runs/core-reset-1.rst)
 fd-3-asap7,asap7,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.87% to +0.91% and all 512 lock (1.0: up to +1.48%; 6 beyond 1.25%) (runs/fd-3.rst)
 fd-3-sg13g2,sg13g2,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 160 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.84% to +0.86% and all 512 lock (1.0: up to +1.74%; 2 never lock) (runs/fd-3.rst)
+bench-eco1-sg13g2,sg13g2,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (914 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
+bench-eco1-asap7,asap7,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (894 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
