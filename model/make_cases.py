@@ -145,10 +145,9 @@ def make_case(kit, name, channel_values, overrides, wanted, budget, folder, log,
     last_lock = max(r.lock_cycle for r in results)
     needed = min(budget, frame_of_cycle(last_lock, settings) + wanted + 3 + EXTRA_FRAMES.get(name, 0))
 
-    # With three windows in band the design can hand over several windows after the model, whose
-    # detector windows start at the first sample while the design's run from the core reset (ASAP7
-    # workload: lock at frame 24 in the design, 14 in the model). From release 1.1 on a case keeps
-    # its whole frame budget.
+    # With three windows in band the design can hand over several windows after the model (ASAP7
+    # workload: lock at frame 24 in the design, 14 in the model), so from release 1.1 on a case
+    # keeps its whole frame budget.
     if release != "1.0":
         if frame_of_cycle(last_lock, settings) + wanted + 3 > budget + extra:
             raise RuntimeError("%s_%s: lock at frame %d leaves too few of %d frames"
@@ -339,12 +338,12 @@ than those of release 1.0.
 
 The ``handover`` cases are acquisitions of the measurement of the hand-over
 fixes (run fd-3, section Acquisitions for the bench), 32 frames as drawn there
-and 16 more from a second generator, with the sequencer
-started ``MODEL_START_CYCLE`` cycles after the first sample and every register
-at its reset value except NCO_FREQ and NCO_RECIP, which are set for the kit's
-top rate. SEQ_TIMEOUT is 0. The generator plays each case with both releases
-and writes it only if release 1.0 hands over beyond 1.25% and never locks in
-the case, and release 1.1 locks. The registers file gives both hand-overs.
+and 16 more from a second generator. The sequencer starts
+``MODEL_START_CYCLE`` cycles after the first sample, and every register is at
+its reset value except NCO_FREQ and NCO_RECIP, which are set for the kit's top
+rate. SEQ_TIMEOUT is 0. The generator plays each case with both releases and
+writes it only if release 1.0 hands over beyond 1.25% and never locks in the
+case, and release 1.1 locks. The registers file gives both hand-overs.
 
 * ``sg13g2_handover``: IHP seed 1041, +2.409% and phase 0.402 bit. Release 1.0
   fails from every sequencer start of 200 to 1,000 cycles (run fd-3).
@@ -352,6 +351,12 @@ the case, and release 1.1 locks. The registers file gives both hand-overs.
   1.0 fails only when the sequencer starts early. In the reference model it
   fails from starts of 20 to 300 cycles and locks from 350, so the bench must
   start the sequencer no later than about 300 cycles after the first sample.
+
+The failure of release 1.0 also depends on where the samples fall against the
+detector windows and the NCO, which in the model both start at the first
+sample. One idle sample in front of the case makes the ASAP7 acquisition lock
+in the model, and the bench's choice of the first sample is given in run
+bench-eco1.
 
 .. csv-table:: Reference model on the cases, release 1.1 (cycles from the first sample)
    :header: case, samples, frames written, phase acquisition, lock, first frame, frames sent, bit errors
