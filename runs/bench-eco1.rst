@@ -44,12 +44,12 @@ generator plays it with the 1.0 and the 1.1 model from a sequencer start of 200 
 if 1.0 hands over beyond 1.25% and never locks and 1.1 locks. A check that should refuse the case was
 seen to do so: with the start moved to 400 the ASAP7 case is refused (``release 1.0 does not fail``).
 
-======= ====== ========== ======== ===================== =====================
-kit     seed   offset     phase    1.0 model             1.1 model
-======= ====== ========== ======== ===================== =====================
-IHP     1041   +2.40873%  0.40162  +1.326%, no lock      -0.462%, lock frame 22.0
-ASAP7   3225   +2.43243%  0.95910  +1.435%, no lock      +0.457%, lock frame 12.0
-======= ====== ========== ======== ===================== =====================
+======= ====== ========== ======== ================== ===========================
+kit     seed   offset     phase    1.0 model          1.1 model
+======= ====== ========== ======== ================== ===========================
+IHP     1041   +2.40873%  0.40162  +1.326%, no lock   -0.462%, lock at frame 22.0
+ASAP7   3225   +2.43243%  0.95910  +1.435%, no lock   +0.457%, lock at frame 12.0
+======= ====== ========== ======== ================== ===========================
 
 In the model the ASAP7 failure holds for sequencer starts of 20 to 300 cycles and not at 350 (10 starts
 tried), as fd-3 found. It also depends on where the samples fall against the detector windows and the
