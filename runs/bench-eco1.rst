@@ -113,25 +113,25 @@ two failures on each kit are:
 * square_wave: ``BENCH FAIL square_wave: amplitude 34: NCO_INTEGRATOR 000000, 3 windows at FD_TARGET 578
   give 018000``.
 
-Coverage and mutants of the patched bench on the 1.1 RTL, ``--only coverage,mutants`` on the IHP
-configuration (``build/so-eco1-sg13g2-mut``):
+Coverage and mutants of the patched bench on the 1.1 RTL, ``--only coverage,mutants`` on the two ECO 1
+configurations (``build/so-eco1-KIT-mut``):
 
-======================== ===================== =====
-check                    IHP                   bar
-======================== ===================== =====
-coverage, lines          98.2% (1289 of 1312)  90%
-coverage, branches       93.9% (505 of 538)    90%
-mutants, all             26 of 30              26
-mutants, control         15 of 20              14
-======================== ===================== =====
+======================== ===================== ===================== =====
+check                    IHP                   ASAP7                 bar
+======================== ===================== ===================== =====
+coverage, lines          98.2% (1289 of 1312)  98.3% (1290 of 1312)  90%
+coverage, branches       93.9% (505 of 538)    94.1% (506 of 538)    90%
+mutants, all             26 of 30              27 of 30              26
+mutants, control         15 of 20              15 of 20              14
+======================== ===================== ===================== =====
 
-The draw holds no mutant in the changed lines of ``prml_freq_det``. Survivors: 14, 18, 28 and 30 of
-the whole draw, and 94, 98, 101, 102 and 108 of the control draw.
+The draw holds no mutant in the changed lines of ``prml_freq_det``. Survivors: 14, 18 and 28 of the
+whole draw on both kits and 30 on IHP, and 94, 98, 101, 102 and 108 of the control draw on both.
 
 What was not run
 ----------------
 
-* Gate-level simulation of the patched bench, and coverage and mutants on ASAP7.
+* Gate-level simulation of the patched bench.
 * The hand-over on the 1.0 RTL at other rising edges with the final 48-frame case.
 * ``model/test_model.py`` on the new cases.
 * The cause of the later lock of the design on the ASAP7 workload and on the hand-over cases is not
