@@ -104,3 +104,5 @@ fd-3-asap7,asap7,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s p
 fd-3-sg13g2,sg13g2,model,ec461fc,,,,,,,,512 acquisitions from +-3% at 160 Mbit/s per candidate: target 578 with band 573..583 and three windows hands over within -0.84% to +0.86% and all 512 lock (1.0: up to +1.74%; 2 never lock) (runs/fd-3.rst)
 eco1-trial-sg13g2,sg13g2,eco,0d8616e,0.0276,0,0.0710,,0,599650,,trial ECO (settle band 577..585 only) on the 1.0 routed database: 1 changed endpoint; 9 cells added and 6 removed; 33 nets touched and 191 rerouted; drc lvs routing equiv rtl slack frozen pass; bench fails with the 1.0 cases as expected (runs/eco1-trial.rst)
 eco1-trial-asap7,asap7,eco,0d8616e,,,,,0,,,trial ECO on ASAP7: 15 cells added and 9 removed; 44 nets touched; routed clean in 45 min; not signed off (runs/eco1-trial.rst)
+bench-eco1-sg13g2,sg13g2,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (914 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
+bench-eco1-asap7,asap7,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (894 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
