@@ -1579,8 +1579,16 @@ still builds the 1.0 database of each kit. The ECO consists of:
   a tie cell of its own, as synthesis ties every flop of the release, builds the new
   cone, cuts the old logic off the endpoints and removes every cell left
   without a load, places the new cells at the mean of their connections and
-  legalises them with every other cell locked, and routes the touched nets
-  again (incremental global route, then detailed route).
+  legalises them with every other cell locked, sizes the new cells and
+  buffers their own nets on placement estimates with every other cell and net
+  held, legalises again, and routes the touched nets again (incremental
+  global route, then detailed route). The sizing aims at the ECO margin and
+  the gap between the placement estimate and the extraction (0.2 ns on IHP,
+  where the new run_error path read 0.17 ns better on the estimate; 20 ps on
+  ASAP7). A net of the start database replaces a net of the new cone only if
+  it lies no deeper in logic levels: reusing the release's longest-run
+  comparator ahead of the new subtractor had added four levels to the IHP
+  run_error path, which then read -0.76 ns.
 - ``flow/eco_repair.tcl``, on the extraction of the patched block. A slew or
   load miss, or a path through the new cells or register below the ECO margins
   of the plan (Margins over sign-off), starts a repair in which every other
@@ -1601,18 +1609,21 @@ it (``build/KIT_eco1/eco_cone.rpt``), before the ECO levels' sign-off runs:
 ====================== ========================================= ========== ==========
 figure                 rule                                      ASAP7      IHP
 ====================== ========================================= ========== ==========
-new cone               cells of the patched netlist, + register  109 + 1    93 + 1
+new cone               cells of the patched netlist, + register  116 + 1    107 + 1
 released cone          cells in front of the changed endpoints   162        135
-cells_added            new cone and register, + 10% for repair   121        104
+cells_added            new cone and register, + 30% for sizing   153        141
+                       buffers
 cells_removed          released cone, + 25% for repair buffers   203        169
 cells_moved            none, every other cell is locked          0          0
-nets_rerouted          25 per added cell                         3,025      2,600
+nets_rerouted          25 per added cell                         3,825      3,525
 ====================== ========================================= ========== ==========
 
-The rule for rerouted nets comes from a trial of the mechanics on the IHP
-database (run eco1-trial): 9 new cells, 33 touched nets and 191 rerouted nets,
-because the detailed router rips up and reroutes neighbours around each new
-cell. The frozen table keeps ports, pins, pin order and outline. It keeps the
-clock tree except for the new register, which joins a leaf of the tree, and
-sign-off's ``frozen`` check lists that exception with its reason.
-
+The allowance for sizing buffers comes from a first run of the chosen patch on
+IHP, in which the new cone of 94 cells took 21 buffers (22%) to reach its
+margin on placement estimates. The rule for rerouted nets comes from a trial of
+the mechanics on the IHP database (run eco1-trial): 9 new cells, 33 touched
+nets and 191 rerouted nets, because the detailed router rips up and reroutes
+neighbours around each new cell. The frozen table keeps ports, pins, pin order
+and outline. It keeps the clock tree except for the new register, which joins
+a leaf of the tree, and sign-off's ``frozen`` check lists that exception with
+its reason.

@@ -18,7 +18,7 @@ reason = "the third settled flag of release 1.1 is a new register, which joins t
 # Targets of the ECO, from the size of its cone (plan, ECO 1)
 [[goal]]
 figure = "cells_added"
-max = 104
+max = 141
 
 [[goal]]
 figure = "cells_removed"
@@ -30,4 +30,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2600
+max = 3525
