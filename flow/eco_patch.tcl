@@ -339,7 +339,10 @@ set_dont_touch [get_cells *]
 unset_dont_touch $own
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $own]]
-repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_estimate_gap}] -sequence "sizeup,swap,buffer"
+if {[catch {repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_estimate_gap}] \
+               -sequence "sizeup,swap,buffer"} message]} {
+  puts "ECO: sizing of the new cone stopped: $message"
+}
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set buffers 0
