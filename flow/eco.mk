@@ -43,7 +43,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
 # REPAIR ON EXTRACTED PARASITICS
 # A repair is judged on the extraction of its own routed result, and taken back when that reads worse.
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< flow/eco_repair.tcl flow/eco_judge.tcl flow/extract.tcl $(BACKEND_FILES),THREADS=$(THREADS))
+	$(call stamp,$< flow/eco_repair.tcl flow/eco_judge.tcl flow/eco_timing.tcl flow/extract.tcl $(BACKEND_FILES),THREADS=$(THREADS))
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp
 	rm -f $(BUILD)/6_eco_repaired.odb $@

@@ -25,7 +25,8 @@ write_eco_figures $after $build/6_eco_after_figures.txt
 puts "ECO before: $before"
 puts "ECO after: $after"
 set worse {}
-if {[dict get $after slew] + [dict get $after cap] > [dict get $before slew] + [dict get $before cap]} {
+if {[dict get $after slew] + [dict get $after cap] + [dict get $after fanout]
+    > [dict get $before slew] + [dict get $before cap] + [dict get $before fanout]} {
   lappend worse electrical
 }
 foreach key {setup hold cone_setup cone_hold} {

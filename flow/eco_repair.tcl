@@ -18,24 +18,22 @@ write_eco_figures $before $build/6_eco_before_figures.txt
 puts "ECO before: $before"
 
 # REPAIR OF THE NEW CONE
-# Only the patch's own cells and nets may change, so every other cell and net is held. A slew or load miss
-# anywhere, or a path through the new cells below its margin, starts the repair.
-set repair [expr {[dict get $before slew] || [dict get $before cap] || [dict get $before cone_setup] < $setup_margin
-                  || [dict get $before cone_hold] < $hold_margin}]
+# Only the patch's own cells, the nets at their pins and the new register's clock pin may change, so every
+# other cell and net is held. A slew, load or fanout miss anywhere, or a path through the new cells or register
+# below its margin, starts the repair.
+set repair [expr {[dict get $before slew] || [dict get $before cap] || [dict get $before fanout]
+                  || [dict get $before cone_setup] < $setup_margin || [dict get $before cone_hold] < $hold_margin}]
 if {!$repair} {
   puts "ECO: the new cone meets its margins, no repair"
   file copy -force $build/6_route.odb $build/6_eco.odb
   exit
 }
+# Resizing reconnects every pin of a cell, so the nets at the new cells' pins stay free.
 set own_cells [get_cells ${eco_prefix}_*]
-foreach register $eco_registers {
-  lappend own_cells {*}[get_cells [lindex $register 0]]
-}
-set own_nets [get_nets -of_objects [get_pins -of_objects $own_cells -filter "direction == output"]]
 set_dont_touch [get_cells *]
 unset_dont_touch $own_cells
 set_dont_touch [get_nets *]
-unset_dont_touch $own_nets
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $own_cells]]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -61,13 +59,85 @@ switch $::env(KIT) {
   }
 }
 global_route -start_incremental
+
+# CLOCK LEAF OF A NEW REGISTER
+# The new register joined the leaf net of the register beside it. Where that leaf then drives more than the
+# tree's fanout limit (8 on IHP, as the clock tree stage keeps it), the register moves to the nearest leaf net of
+# the same tree that has room.
+set fanout_limit [expr {$::env(KIT) eq "sg13g2" ? 8 : 0}]
+foreach register $eco_registers {
+  set inst [$block findInst [lindex $register 0]]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  if {!$fanout_limit || [llength [$leaf getITerms]] - 1 <= $fanout_limit} continue
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$leaf getName] -> tree]} continue
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance 1e30
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_$tree [$net getName]] || [llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne "NULL"} {
+    foreach object [list $inst $leaf $best] {
+      $object setDoNotTouch false
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    foreach object [list $inst $leaf $best] {
+      $object setDoNotTouch true
+    }
+    puts "ECO: [$inst getName] moved from [$leaf getName] to [$best getName]"
+  }
+}
+
+# FANOUT OF THE RELEASE'S NETS
+# The new cone reads some nets of the release beside their old loads. Where that takes a net over the fanout
+# limit, the new cells' loads move behind a buffer of their own.
+set split 0
+foreach net [$block getNets] {
+  if {!$fanout_limit || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+  set loads 0
+  set own {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {![string match ${eco_prefix}_* [$inst getName]]} continue
+    lappend own [$inst getName]/[[$iterm getMTerm] getName]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$loads <= $fanout_limit || ![llength $own] || [llength $own] >= $fanout_limit} continue
+  set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $own])}]] \
+                   [ord::dbu_to_microns [expr {round($sum_y / [llength $own])}]]]
+  incr split
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins [get_pins $own] \
+    -location $centre -buffer_name ${eco_prefix}_split_$split -net_name ${eco_prefix}_split_$split
+  puts "ECO: [llength $own] loads of [$net getName] behind ${eco_prefix}_split_$split"
+}
+
 # The resizer can stop on a net whose global route it cannot rebuild (RSZ-0074, as in the release's ECO stage);
 # the patched block then stands.
+# repair_design stops where a net also feeds held cells (RSZ-3006), so its stop only ends that step.
+unset_case_analysis [get_ports test_mode]
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  puts "ECO: repair_design stopped ($message)"
+}
+set_case_analysis 0 [get_ports test_mode]
 set failed [catch {
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]

@@ -1,4 +1,4 @@
-# Slew and load misses of the block, worst slacks of the block and of the paths through the ECO's cells and new
+# Slew, load and fanout misses of the block, worst slacks of the block and of the paths through the ECO's cells and new
 # registers, in ns. Hold is taken with scan_en free, so that the new register's scan paths count.
 proc eco_figures {prefix registers} {
   global time_unit_ps
@@ -10,6 +10,7 @@ proc eco_figures {prefix registers} {
   set figures [dict create \
     slew [sta::max_slew_violation_count] \
     cap [sta::max_capacitance_violation_count] \
+    fanout [fanout_violations] \
     setup [format %.4f [expr {[worst_slack -max] * $scale}]] \
     cone_setup [format %.4f [path_slack $pins max]]]
   unset_case_analysis [get_ports scan_en]
@@ -17,6 +18,14 @@ proc eco_figures {prefix registers} {
   dict set figures cone_hold [format %.4f [path_slack $pins min]]
   set_case_analysis 0 [get_ports scan_en]
   return $figures
+}
+
+# Pins over their fanout limit, as report_check_types lists them
+proc fanout_violations {} {
+  with_output_to_variable text {
+    report_check_types -max_fanout -violators
+  }
+  return [regexp -all {VIOLATED} $text]
 }
 
 # Worst slack of the paths through the pins, in ns (a path object gives seconds)
