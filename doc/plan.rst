@@ -1589,10 +1589,15 @@ still builds the 1.0 database of each kit. The ECO consists of:
   it lies no deeper in logic levels: reusing the release's longest-run
   comparator ahead of the new subtractor had added four levels to the IHP
   run_error path, which then read -0.76 ns.
-- ``flow/eco_repair.tcl``, on the extraction of the patched block. A slew or
-  load miss, or a path through the new cells or register below the ECO margins
-  of the plan (Margins over sign-off), starts a repair in which every other
-  cell and net is held. The repaired block is extracted again and judged by
+- ``flow/eco_repair.tcl``, on the extraction of the patched block. A slew,
+  load or fanout miss, or a path through the new cells or register below the
+  ECO margins of the plan (Margins over sign-off), starts a repair in which
+  every other cell is held, and every net but those at the new cells' pins.
+  On IHP the repair first moves the new register to the nearest leaf of its
+  clock tree that has room under the fanout limit of 8, and puts the new
+  cells' loads on a release net that the patch took over that limit behind a
+  buffer of their own. It then resizes, swaps pins and buffers on the new
+  cone's paths. The repaired block is extracted again and judged by
   ``flow/eco_judge.tcl``, which takes the repair back when a slack falls below
   its margin where it stood above, a slack under its margin falls further, or
   a slew or load miss is added.
