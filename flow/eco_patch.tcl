@@ -92,9 +92,12 @@ switch $::env(KIT) {
     set_global_routing_layer_adjustment M2-M7 0.25
     set antenna_diode {}
     set eco_estimate_gap 20
+    set fanout_limit 0
   }
   sg13g2 {
     set eco_estimate_gap 0.2
+    # Liberty's fanout limit, which the clock tree stage keeps too
+    set fanout_limit 8
     source flow/sg13g2_rc.tcl
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
@@ -112,6 +115,33 @@ remove_fillers
 set signatures [net_signatures]
 global_route -start_incremental
 
+# The leaf net of the same clock tree nearest to a cell that has room under the fanout limit, the given leaf
+# first
+proc clock_leaf {leaf cell limit} {
+  if {!$limit || [llength [$leaf getITerms]] - 1 < $limit} {
+    return $leaf
+  }
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$leaf getName] -> tree]} {
+    return $leaf
+  }
+  lassign [$cell getLocation] x y
+  set best $leaf
+  set best_distance 1e30
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_leaf_*_$tree [$net getName]] || [llength [$net getITerms]] - 1 >= $limit} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # NEW REGISTERS
 # A new register is the scan flop of its synthesized master. It joins the clock net and the scan enable of the
 # release register named beside it, and takes that register's place in its scan chain, which it feeds.
@@ -126,9 +156,8 @@ foreach register $eco_registers {
     error "ECO: no register $neighbour_name in the start database"
   }
   set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_map $master_name]] $name]
-  foreach pin [list CLK $scan_enable_pin] {
-    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-  }
+  [$inst findITerm $scan_enable_pin] connect [[$neighbour findITerm $scan_enable_pin] getNet]
+  [$inst findITerm CLK] connect [clock_leaf [[$neighbour findITerm CLK] getNet] $neighbour $fanout_limit]
   set scan_input [$neighbour findITerm $scan_data_pin]
   [$inst findITerm $scan_data_pin] connect [$scan_input getNet]
   set scan_output [$inst findITerm $scan_out_pin]
@@ -332,6 +361,41 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
 estimate_parasitics -placement
+
+# The new cone reads some nets of the release beside their old loads. Where that takes a net over the fanout
+# limit, the new cells' loads move behind a buffer of their own.
+set split 0
+foreach net [$block getNets] {
+  if {!$fanout_limit || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+  set loads 0
+  set own_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[lsearch -exact $added $inst] < 0} continue
+    lappend own_pins [$inst getName]/[[$iterm getMTerm] getName]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set driver_cell ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_cell [[$iterm getInst] getName]
+    }
+  }
+  if {$loads <= $fanout_limit || ![llength $own_pins] || [llength $own_pins] >= $fanout_limit
+      || [string match ${eco_prefix}_* $driver_cell]} continue
+  set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $own_pins])}]] \
+                   [ord::dbu_to_microns [expr {round($sum_y / [llength $own_pins])}]]]
+  incr split
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins [get_pins $own_pins] \
+    -location $centre -buffer_name ${eco_prefix}_split_$split -net_name ${eco_prefix}_split_$split
+  puts "ECO: [llength $own_pins] loads of [$net getName] behind ${eco_prefix}_split_$split"
+}
 # Resizing reconnects every pin of a cell, so the nets at the new cells' pins stay free. The new register is
 # held: it is an endpoint here, not a gate on the path.
 set own [get_cells ${eco_prefix}_*]
@@ -339,6 +403,10 @@ set_dont_touch [get_cells *]
 unset_dont_touch $own
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $own]]
+# Slew, load and fanout of the new cells' own nets first, as the release's placement stage repaired its own.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  puts "ECO: repair_design of the new cone stopped: $message"
+}
 if {[catch {repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_estimate_gap}] \
                -sequence "sizeup,swap,buffer"} message]} {
   puts "ECO: sizing of the new cone stopped: $message"
