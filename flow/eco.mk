@@ -35,7 +35,7 @@ $(BUILD)/eco_cone.tcl: $(BUILD)/eco_cone.stamp
 
 # PATCH AND ROUTE
 $(BUILD)/6_route.stamp: $(BUILD)/eco_cone.tcl FORCE
-	$(call stamp,$< $(ECO_START)/final.odb flow/eco_patch.tcl $(BACKEND_FILES),THREADS=$(ROUTE_THREADS))
+	$(call stamp,$< $(ECO_START)/final.odb flow/eco_patch.tcl flow/eco_fanout.tcl $(BACKEND_FILES),THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
 	ECO_START=$(ECO_START)/final.odb THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/eco_patch.log flow/eco_patch.tcl
@@ -43,7 +43,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
 # REPAIR ON EXTRACTED PARASITICS
 # A repair is judged on the extraction of its own routed result, and taken back when that reads worse.
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< flow/eco_repair.tcl flow/eco_judge.tcl flow/eco_timing.tcl flow/extract.tcl $(BACKEND_FILES),THREADS=$(THREADS))
+	$(call stamp,$< flow/eco_repair.tcl flow/eco_judge.tcl flow/eco_timing.tcl flow/eco_fanout.tcl flow/extract.tcl $(BACKEND_FILES),THREADS=$(THREADS))
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp
 	rm -f $(BUILD)/6_eco_repaired.odb $@

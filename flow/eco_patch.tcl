@@ -3,6 +3,7 @@ set checkpoint $::env(ECO_START)
 source flow/open.tcl
 source flow/backend.tcl
 source $build/eco_cone.tcl
+source flow/eco_fanout.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -362,39 +363,8 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# The new cone reads some nets of the release beside their old loads. Where that takes a net over the fanout
-# limit, the new cells' loads move behind a buffer of their own.
-set split 0
-foreach net [$block getNets] {
-  if {!$fanout_limit || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
-  set loads 0
-  set own_pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    incr loads
-    set inst [$iterm getInst]
-    if {[lsearch -exact $added $inst] < 0} continue
-    lappend own_pins [$inst getName]/[[$iterm getMTerm] getName]
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set driver_cell ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver_cell [[$iterm getInst] getName]
-    }
-  }
-  if {$loads <= $fanout_limit || ![llength $own_pins] || [llength $own_pins] >= $fanout_limit
-      || [string match ${eco_prefix}_* $driver_cell]} continue
-  set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $own_pins])}]] \
-                   [ord::dbu_to_microns [expr {round($sum_y / [llength $own_pins])}]]]
-  incr split
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins [get_pins $own_pins] \
-    -location $centre -buffer_name ${eco_prefix}_split_$split -net_name ${eco_prefix}_split_$split
-  puts "ECO: [llength $own_pins] loads of [$net getName] behind ${eco_prefix}_split_$split"
+if {$fanout_limit} {
+  split_fanout $eco_prefix $fanout_limit sg13g2_buf_2
 }
 # Resizing reconnects every pin of a cell, so the nets at the new cells' pins stay free. The new register is
 # held: it is an endpoint here, not a gate on the path.
@@ -403,10 +373,6 @@ set_dont_touch [get_cells *]
 unset_dont_touch $own
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $own]]
-# Slew, load and fanout of the new cells' own nets first, as the release's placement stage repaired its own.
-if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
-  puts "ECO: repair_design of the new cone stopped: $message"
-}
 if {[catch {repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_estimate_gap}] \
                -sequence "sizeup,swap,buffer"} message]} {
   puts "ECO: sizing of the new cone stopped: $message"

@@ -4,6 +4,7 @@ source flow/open.tcl
 source flow/backend.tcl
 source flow/eco_timing.tcl
 source $build/eco_cone.tcl
+source flow/eco_fanout.tcl
 set block [ord::get_db_block]
 
 # PATCHED BLOCK ON ITS EXTRACTION
@@ -99,33 +100,9 @@ foreach register $eco_registers {
   }
 }
 
-# FANOUT OF THE RELEASE'S NETS
-# The new cone reads some nets of the release beside their old loads. Where that takes a net over the fanout
-# limit, the new cells' loads move behind a buffer of their own.
-set split 0
-foreach net [$block getNets] {
-  if {!$fanout_limit || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
-  set loads 0
-  set own {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    incr loads
-    set inst [$iterm getInst]
-    if {![string match ${eco_prefix}_* [$inst getName]]} continue
-    lappend own [$inst getName]/[[$iterm getMTerm] getName]
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  if {$loads <= $fanout_limit || ![llength $own] || [llength $own] >= $fanout_limit} continue
-  set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $own])}]] \
-                   [ord::dbu_to_microns [expr {round($sum_y / [llength $own])}]]]
-  incr split
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins [get_pins $own] \
-    -location $centre -buffer_name ${eco_prefix}_split_$split -net_name ${eco_prefix}_split_$split
-  puts "ECO: [llength $own] loads of [$net getName] behind ${eco_prefix}_split_$split"
+# FANOUT
+if {$fanout_limit && [catch {split_fanout $eco_prefix $fanout_limit sg13g2_buf_2} message]} {
+  puts "ECO: fanout split stopped ($message)"
 }
 
 # The resizer can stop on a net whose global route it cannot rebuild (RSZ-0074, as in the release's ECO stage);
