@@ -1,5 +1,5 @@
 # Nets at the ECO's cells that drive more pins than the fanout limit are split: the excess loads, the ECO's own
-# first and then the farthest from the driver, move behind a buffer placed at their mean. repair_design cannot
+# first and then the farthest from the driver (lsort is stable), move behind a buffer placed at their mean. repair_design cannot
 # do it here, because it stops on a net that also feeds a held cell (RSZ-3006).
 proc split_fanout {prefix limit buffer_cell} {
   set block [ord::get_db_block]
@@ -29,7 +29,7 @@ proc split_fanout {prefix limit buffer_cell} {
       lappend ranked [list $own [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
     }
     set ranked [lsort -decreasing -real -index 1 $ranked]
-    set ranked [lsort -stable -decreasing -integer -index 0 $ranked]
+    set ranked [lsort -decreasing -integer -index 0 $ranked]
     set moved [lrange $ranked 0 [expr {[llength $loads] - $limit}]]
     set pins {}
     set sum_x 0.0
