@@ -113,8 +113,12 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   puts "ECO: repair_design stopped ($message)"
 }
 set_case_analysis 0 [get_ports test_mode]
+# The resizer times the nets that it changes by estimates, so the whole block is estimated from placement
+# here, as before routing, with the same allowance for the estimate's gap to the extraction.
+estimate_parasitics -placement
+set estimate_gap [expr {$::env(KIT) eq "sg13g2" ? 0.2 : 20}]
 set failed [catch {
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+  repair_timing -setup -setup_margin [expr {$eco_setup_margin + $estimate_gap}] -sequence "sizeup,swap,buffer"
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
