@@ -105,20 +105,23 @@ if {$fanout_limit && [catch {split_fanout $eco_prefix $fanout_limit sg13g2_buf_2
   puts "ECO: fanout split stopped ($message)"
 }
 
-# The resizer can stop on a net whose global route it cannot rebuild (RSZ-0074, as in the release's ECO stage);
-# the patched block then stands.
-# repair_design stops where a net also feeds held cells (RSZ-3006), so its stop only ends that step.
-unset_case_analysis [get_ports test_mode]
-if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
-  puts "ECO: repair_design stopped ($message)"
+# SLEW AND LOAD
+# repair_design stops where a net also feeds held cells (RSZ-3006), so its stop only ends that step. It runs only
+# on a slew or load miss, since it times the nets by estimates.
+if {[dict get $before slew] || [dict get $before cap]} {
+  unset_case_analysis [get_ports test_mode]
+  if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    puts "ECO: repair_design stopped ($message)"
+  }
+  set_case_analysis 0 [get_ports test_mode]
 }
-set_case_analysis 0 [get_ports test_mode]
-# The resizer times the nets that it changes by estimates, so the whole block is estimated from placement
-# here, as before routing, with the same allowance for the estimate's gap to the extraction.
-estimate_parasitics -placement
-set estimate_gap [expr {$::env(KIT) eq "sg13g2" ? 0.2 : 20}]
+
+# SIZING ON THE EXTRACTION
+# The resizer re-times the nets that it touches by estimates, which missed the IHP cone by 0.1 ns either way
+# after routing, so the new cells are sized here on the extracted parasitics instead.
+set hold_floor [expr {min($hold_margin, [dict get $before hold])}]
 set failed [catch {
-  repair_timing -setup -setup_margin [expr {$eco_setup_margin + $estimate_gap}] -sequence "sizeup,swap,buffer"
+  size_cone_paths $eco_prefix $setup_margin $hold_floor 4
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
