@@ -12,7 +12,10 @@ kits=${*:-asap7 sg13g2}
 ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|')
 out=build/signoff-make
 mkdir -p "$out"
-rm -f $out/*.log $out/*.rc $out/*.power.toml
+for kit in $kits; do
+  rm -f $out/*_$kit.log $out/*_$kit.rc $out/*_${kit}_*.log $out/*_${kit}_*.rc $out/prml_$kit.power.toml
+done
+rm -f $out/sources_*.log $out/sources_*.rc
 openroad_run="timeout 3600 openroad -exit -no_init -no_splash"
 
 # Each step leaves its log and exit code in build/signoff-make.
