@@ -106,3 +106,5 @@ eco1-trial-sg13g2,sg13g2,eco,0d8616e,0.0276,0,0.0710,,0,599650,,trial ECO (settl
 eco1-trial-asap7,asap7,eco,0d8616e,,,,,0,,,trial ECO on ASAP7: 15 cells added and 9 removed; 44 nets touched; routed clean in 45 min; not signed off (runs/eco1-trial.rst)
 bench-eco1-sg13g2,sg13g2,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (914 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
 bench-eco1-asap7,asap7,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (894 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
+eco1-1-asap7,asap7,eco,9820a26,0.0251,0,0.0119,,0,4119,28776,ECO 1 on the 1.0 routed database: 14 changed endpoints and one new register; new cone 116 cells; 117 added 47 removed 0 moved; 203 nets touched and 359 rerouted; no repair needed; signed off in signoff-8 (runs/eco1-1.rst)
+eco1-1-sg13g2,sg13g2,eco,1197c13,0.0082,0,0.0693,,0,600262,38504,ECO 1 on IHP after five builds: kept nets no deeper than the patched net; fanout split and clock leaf with room before routing; the new cells sized on the extraction after routing (-0.082 to +0.008 ns; 7 resized); two repairs on estimates read worse and were taken back (runs/eco1-1.rst)
