@@ -1596,8 +1596,12 @@ still builds the 1.0 database of each kit. The ECO consists of:
   On IHP the repair first moves the new register to the nearest leaf of its
   clock tree that has room under the fanout limit of 8, and puts the new
   cells' loads on a release net that the patch took over that limit behind a
-  buffer of their own. It then resizes, swaps pins and buffers on the new
-  cone's paths. The repaired block is extracted again and judged by
+  buffer of their own (before routing, the patch stage does the same). It
+  then sizes the new cells on the extracted parasitics, which a change of
+  drive strength leaves in place, keeping a size only where the slack through
+  the cone rises; the resizer's own repair times the nets that it touches by
+  estimates, which read the IHP cone 0.1 ns off after routing, and both of
+  its repairs read worse once routed (run eco1-1). The repaired block is extracted again and judged by
   ``flow/eco_judge.tcl``, which takes the repair back when a slack falls below
   its margin where it stood above, a slack under its margin falls further, or
   a slew or load miss is added.
