@@ -178,4 +178,9 @@ if {![design_is_routed] || $drc_count} {
   file copy -force $build/6_route.odb $build/6_eco.odb
   exit
 }
+# The holds of the repair go, so that later stages may connect and change every net again: global_connect
+# skips a supply net marked do not touch, and the fill and the repair's buffers were left off the supplies.
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+global_connect
 write_db $build/6_eco_repaired.odb
