@@ -45,6 +45,37 @@ flip-flops                       3,575                3,575
 power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1 (plan, ECO 1): the frequency detector
+aims at a 9T of 578, settles on 573 to 583 and hands over after three windows
+in band (Interface specification, Sequencer). Ports, pins, outline, registers,
+reset values, clocks and constraints are those of 1.0, and the views of 1.1
+are written by the same steps to ``build/KIT_eco1/views/``. A system that
+used 1.0 sees these differences:
+
+- FD_SETTLED rises one window (3,864 strobes) later at the earliest, and in
+  the reference model a lock from +-3% comes 1.7 to 1.9 frames later at the
+  median (run fd-3). No acquisition of 1,024 in the model hands over beyond
+  1.0% or fails to lock, so release 1.1 does not rely on a time-out at its
+  reset settings. Where one is programmed, it should exceed the latest model lock,
+  41 frames at the top rate: 33 or more on ASAP7 at 950 Mbit/s and 25 or more
+  on IHP at 160 Mbit/s (units of 1,024 fabric cycles).
+- NCO_INTEGRATOR after frequency acquisition differs by the new target (2 LSB
+  of ``run_error`` a window, 0.2% of the rate at the top rates).
+- The ID register reads the same in both releases.
+- One scan chain holds one more flop (``u_freq_det.oldest_settled``, ahead
+  of ``u_freq_det.older_settled``): chain 1 on ASAP7, now 443 flops with
+  inversion parity 1, and chain 3 on IHP, now 443 flops. The other chains are
+  those of 1.0 (Scan).
+- Setup at the slow corner is +25.1 ps on ASAP7 (1.0: +30.5 ps) and
+  +0.008 ns on IHP (1.0: +0.028 ns), with the worst path of both ending at
+  ``run_error``; hold, IR drop, power and the clock figures are within 1% of
+  1.0 (run signoff-8). On IHP the new flop sits on the clock leaf
+  ``clknet_leaf_88_clk_core_regs``, since the leaf of ``older_settled``
+  already drove 8 sinks.
+
 Views
 =====
 
@@ -516,26 +547,23 @@ Open items
 ============================================== ====== ============================================== ==============
 item                                           kit    figure                                         run
 ============================================== ====== ============================================== ==============
-frequency hand-over (design review R-5)        RTL    about 1.2% of acquisitions from +-3% hand      fd-2
-                                                      over beyond 1.25%; 2 of 502 on IHP never lock
-                                                      while SEQ_TIMEOUT is 0, its reset value, so
-                                                      the fabric should program a time-out
-frequency detector bias (design review F-2)    RTL    on the raw samples the 9T of a sync reads 578  labels-1
-                                                      to 584 at the right frequency against the
-                                                      572 to 580 that FD_SETTLED needs, so the
-                                                      detector settles up to about 1.4% below the
-                                                      bit rate and phase acquisition pulls in the
-                                                      rest. Same cause as R-5
+frequency hand-over (design review R-5 and     1.0    about 1.2% of acquisitions from +-3% hand      fd-2, fd-3
+F-2)                                                  over beyond 1.25% and 2 of 502 on IHP never
+                                                      lock while SEQ_TIMEOUT is 0, so a system on
+                                                      1.0 should program a time-out. Fixed in 1.1
+                                                      (none of 1,024 in the model)
 latency through the centre tap (design review  RTL    about 25 cycles at the reset taps, against 18  labels-1
 F-3)                                                  through the newest tap, which is what the
                                                       plan counts
 clock slew                                     IHP    124 ps against a limit of 150 ps at the        signoff-7
                                                       typical corner, at a register behind the
                                                       ``sg13g2_buf_1`` pairs of the useful skew
-thin timing margins                            both   ASAP7 setup +30.5 ps at ``dc_sample[4]_reg``,  signoff-7
-                                                      hold +11.9 ps on a scan path into
+thin timing margins                            both   ASAP7 setup +30.5 ps at ``dc_sample[4]_reg``,  signoff-7,
+                                                      hold +11.9 ps on a scan path into              signoff-8
                                                       ``u_stream_out.entry[1][2]_reg``. IHP setup
-                                                      +0.028 ns at ``dc_sample[4]_reg``
+                                                      +0.028 ns at ``dc_sample[4]_reg``. In 1.1
+                                                      the worst paths end at ``run_error``: ASAP7
+                                                      +25.1 ps, IHP +0.008 ns
 static drop                                    ASAP7  VDD 2.80% and VSS 2.68% against 3%             signoff-7
 DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-7
                                                       die in one draw, and the other 36 were not

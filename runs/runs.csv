@@ -108,3 +108,7 @@ bench-eco1-sg13g2,sg13g2,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of test
 bench-eco1-asap7,asap7,bench,d4d077a,,,,,,,,ECO 1 test patch and cases of tests/cases/eco1: 12 of 12 runs on the 1.1 RTL (894 bits per kcycle); on the 1.0 RTL the hand-over (sync_loss) and square_wave fail (runs/bench-eco1.rst)
 eco1-1-asap7,asap7,eco,9820a26,0.0251,0,0.0119,,0,4119,28776,ECO 1 on the 1.0 routed database: 14 changed endpoints and one new register; new cone 116 cells; 117 added 47 removed 0 moved; 203 nets touched and 359 rerouted; no repair needed; signed off in signoff-8 (runs/eco1-1.rst)
 eco1-1-sg13g2,sg13g2,eco,1197c13,0.0082,0,0.0693,,0,600262,38504,ECO 1 on IHP after five builds: kept nets no deeper than the patched net; fanout split and clock leaf with room before routing; the new cells sized on the extraction after routing (-0.082 to +0.008 ns; 7 resized); two repairs on estimates read worse and were taken back (runs/eco1-1.rst)
+signoff-8-asap7,asap7,signoff,9820a26,0.0305,0,0.0119,,0,4112,28706,release run of 1.1: the 1.0 level rebuilt from empty equals signoff-7; SIGNOFF PASS (27 passed) and --release PASS (28) (runs/signoff-8.rst)
+signoff-8-sg13g2,sg13g2,signoff,1197c13,0.0276,0,0.0693,,0,599614,38459,release run of 1.1: the 1.0 level equals signoff-7; SIGNOFF PASS (28 passed) twice and --release PASS (29) (runs/signoff-8.rst)
+signoff-8-asap7-eco1,asap7,signoff,9820a26,0.0251,0,0.0119,,0,4119,28776,release 1.1 ECO level: SIGNOFF PASS (28 passed) and --release PASS (29); 117 added 47 removed 0 moved 359 rerouted (runs/signoff-8.rst)
+signoff-8-sg13g2-eco1,sg13g2,signoff,b0f6d79,0.0082,0,0.0693,,0,600320,38514,release 1.1 ECO level after build 6 and the supply fix: SIGNOFF PASS (29 passed) and --release PASS (30); 114 added 59 removed 0 moved 399 rerouted (runs/signoff-8.rst)

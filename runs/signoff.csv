@@ -13,6 +13,20 @@ prml_asap7,setup_slack_ns,0.03046
 prml_asap7,synth_cells,28939
 prml_asap7,timed_endpoints,18118
 prml_asap7,wire_length_um,99207.5
+prml_asap7_eco1,bench_channel_bits_per_kcycle,894
+prml_asap7_eco1,cell_area_um2,4119.05
+prml_asap7_eco1,core_area_um2,6614.22
+prml_asap7_eco1,die_area_um2,6992.71
+prml_asap7_eco1,excepted_endpoints,14430
+prml_asap7_eco1,exceptions,15
+prml_asap7_eco1,hold_slack_ns,0.01191
+prml_asap7_eco1,max_delays_ns,10.941
+prml_asap7_eco1,period_ns,0.941
+prml_asap7_eco1,power_mw,14.818
+prml_asap7_eco1,setup_slack_ns,0.025118
+prml_asap7_eco1,synth_cells,29082
+prml_asap7_eco1,timed_endpoints,18123
+prml_asap7_eco1,wire_length_um,99945.8
 prml_sg13g2,bench_channel_bits_per_kcycle,914
 prml_sg13g2,cell_area_um2,599614
 prml_sg13g2,core_area_um2,910433
@@ -27,3 +41,17 @@ prml_sg13g2,setup_slack_ns,0.027582
 prml_sg13g2,synth_cells,32758
 prml_sg13g2,timed_endpoints,18118
 prml_sg13g2,wire_length_um,1.19286e+06
+prml_sg13g2_eco1,bench_channel_bits_per_kcycle,914
+prml_sg13g2_eco1,cell_area_um2,600316
+prml_sg13g2_eco1,core_area_um2,910433
+prml_sg13g2_eco1,die_area_um2,925888
+prml_sg13g2_eco1,excepted_endpoints,8222
+prml_sg13g2_eco1,exceptions,13
+prml_sg13g2_eco1,hold_slack_ns,0.069308
+prml_sg13g2_eco1,max_delays_ns,45.714
+prml_sg13g2_eco1,period_ns,5.714
+prml_sg13g2_eco1,power_mw,69.8543
+prml_sg13g2_eco1,setup_slack_ns,0.008185
+prml_sg13g2_eco1,synth_cells,32993
+prml_sg13g2_eco1,timed_endpoints,18123
+prml_sg13g2_eco1,wire_length_um,1.20025e+06

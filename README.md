@@ -7,75 +7,92 @@ detector, frame sync with flywheel, a 32-bit AXI4-Stream output and AHB-Lite reg
 sequencer on an asynchronous fabric clock. One SystemVerilog RTL (`rtl/`, top `prml_channel`) is built for
 ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD scripts.
 
-**Both levels are signed off: SIGNOFF PASS on ASAP7 and on IHP SG13G2.** Both verdicts come from one
-`make signoff` from an empty build folder without a stop (run signoff-7, `runs/signoff-7.rst`): the flows
-of commit 958703f and the bench of commit 305a4a2 (no flow input differs between them), on the RTL of commit
-20ea656.
+**Release 1.1: SIGNOFF PASS on all four levels, and `signoff run --release` passes on each.** Release 1.1 changes when the frequency detector hands over to phase
+acquisition (design review R-5 and F-2): it aims at a 9T of 578 (1/64 bit), settles on 573 to 583 and needs
+three windows in band, where release 1.0 aimed at 576 and settled after two windows within 572 to 580. In
+the reference model no acquisition of 1,024 from +-3% then hands over beyond 1.0% and every one locks, where
+1.0 handed over up to +1.74% and two IHP acquisitions never locked (runs/fd-3.rst). The change is made as an
+ECO on the routed databases of release 1.0, which make still builds unchanged: a patch in `eco/` to a copy of
+the RTL and the bench, the patched RTL synthesized by the release's script, and a scripted stage that builds
+the changed cone into the release's final database (plan, ECO 1). All figures below come from the release run
+signoff-8 (`runs/signoff-8.rst`) in one build folder, filled from empty by the make targets of commit f3f2875
+for the 1.0 levels: `SIGNOFF_ARGS=--record make signoff` at commit 9820a26 signed off both 1.0 levels and the
+ASAP7 ECO level and missed IHP ECO setup; the IHP ECO level was then built again with the fixes of run eco1-1
+and signed off by `SIGNOFF_ARGS=--record scripts/signoff.sh sg13g2` at commit 1197c13; `signoff run
+--release` followed on each level. No input of a 1.0 stage differs between these commits, and make rebuilt
+none of them. A single `make signoff` over all four levels at one commit has not been run.
 
-- ASAP7 passes every sign-off check: setup +30.5 ps at the slow corner, hold +11.9 ps at the fast corner,
-  IR drop 2.80% against 3%, the bench on the RTL and both netlists, coverage and both mutant bars.
-- IHP SG13G2 passes every sign-off check: setup +0.028 ns, hold +0.070 ns, IR drop 0.136%.
-- The RTL was reopened for design review DR-17 (the LMS error is now taken against the Viterbi survivor, and
-  the phase detector keeps its crossing form in every mode; runs/labels-1.rst). The ASAP7 front-end runs that
-  failed in signoff-5 pass, and the drift test holds frame lock over 5.27 million bits with the common tap
-  pair.
+| level | what | `make signoff` | `signoff run --release` |
+|---|---|---|---|
+| `prml_asap7` | release 1.0, ASAP7 | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (28 passed) |
+| `prml_sg13g2` | release 1.0, IHP SG13G2 | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
+| `prml_asap7_eco1` | release 1.1, ECO on the ASAP7 1.0 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
+| `prml_sg13g2_eco1` | release 1.1, ECO on the IHP 1.0 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
 
-`signoff run --release`, whose bars allow nothing open and which compares the run's figures with
-`runs/signoff.csv`, also gives SIGNOFF PASS on both levels on the databases of signoff-7 (28 checks passed on
-ASAP7, 29 on IHP). The release note is `doc/release-1.0.rst`, and the integration notes for the engineer who
+The release note is `doc/release-1.1.rst` (1.0: `doc/release-1.0.rst`), the interface specification
+`doc/interface.rst` describes 1.1 and says where 1.0 differs, and the integration notes for the engineer who
 places the block are `doc/integration.rst`.
 
-![ASAP7 placement](runs/asap7-place.png)
+![ASAP7 layout of release 1.1](runs/asap7-eco1.png)
 
-ASAP7 placement of the release run (signoff-7), 118.26 x 59.13 um: flip-flops coloured by unit (ACS blue, survivors
-light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector magenta, frequency
-detector brown, frame sync yellow, stream output orange, registers and crossings purple, front end cyan);
-grey cells are logic whose unit name flat synthesis does not keep. Drawn by `make picture`.
-
-![IHP SG13G2 placement](runs/sg13g2-place.png)
-
-IHP SG13G2 placement of the release run, 1,360.80 x 680.40 um, in the same colours.
+ASAP7 layout of release 1.1 (signoff-8), 118.26 x 59.13 um: the cells of the 1.0 layout coloured by unit
+(ACS blue, survivors light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector
+magenta, frequency detector brown, frame sync yellow, stream output orange, registers and crossings purple,
+front end cyan, unnamed logic grey), and the ECO's 117 cells as white squares. The IHP picture is
+`runs/sg13g2-eco1.png`, and the placements of 1.0 are `runs/asap7-place.png` and `runs/sg13g2-place.png`.
 
 ## Targets and results
 
-Every figure is from run signoff-7 (flows of commit 958703f, bench of commit 305a4a2, RTL of commit 20ea656)
-unless it names another run. Placement timing is at the slow corner with scan flops, clock gates, 5% OCV and
-uncertainty in, and ideal clocks. Sign-off timing is extracted, with propagated clocks.
+Every figure is from run signoff-8 unless it names another run. Sign-off timing is extracted, with propagated
+clocks, at the slow corner for setup and the fast corner for hold.
 
-| target | ASAP7 | result | IHP SG13G2 | result |
+| target | ASAP7 | 1.0 | 1.1 | IHP SG13G2 | 1.0 | 1.1 |
+|---|---|---|---|---|---|---|
+| core clock | 941 ps | routed at 941 ps | same | 5.714 ns | routed at 5.714 ns | same |
+| sign-off setup slack, slow corner | 0 | +30.5 ps | +25.1 ps | 0 | +0.028 ns | +0.008 ns |
+| sign-off hold slack, fast corner | 0 | +11.9 ps | +11.9 ps | 0 | +0.070 ns | +0.069 ns |
+| planned placed cells | about 46,000 | 28,706 routed | 28,776 routed | about 29,000 | 38,459 routed | 38,514 routed |
+| starting utilization | 58% +- 3 | 59.0% placed (own check) | the placement of 1.0 | 60% +- 3 | 59.9% placed (own check) | the placement of 1.0 |
+| die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | same die | 925,889 um2 | 925,888 um2 | same die |
+| SLVT share | at most 25% | 0.1% (own check) | 0.1% (own check) | | | |
+| throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | 894 | at least 906 | 914 (bench, workload) | 914 |
+| timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (unit test) | unchanged by the patch | same RTL | | |
+| ACS loop, one register per state | one cycle | slack +157.7 ps (own report) | +157.7 ps | one cycle | slack +441.1 ps (own report) | +441.1 ps |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 293 / 39 ps (own clock report) | 295 / 40 ps | 2.7 / 0.6 ns | 1.935 / 0.456 ns | 1.936 / 0.457 ns |
+| static IR drop per rail | 3% | 2.80% worst rail | 2.79% | 2% | 0.136% worst rail | 0.136% worst rail |
+| power at the workload | | 14.9 mW | 14.8 mW | | 69.7 mW | 69.9 mW |
+| DRC, LVS | clean | pass, pass by tracing (the kit has no LVS deck) | pass, pass | clean | pass, pass | pass, pass |
+| scan shift through every chain, final netlist | 8 chains | pass (own check) | pass, chain 1 of 443 flops | 8 chains | pass (own check) | pass, chain 3 of 443 flops |
+| four-state reset simulation | no unknown control output | pass (own check) | pass | | pass (own check) | pass |
+| bench (12 runs), RTL and both netlists | pass | pass | pass | pass | pass | pass |
+| coverage, lines and branches | 90% | 98.2%, 94.1% | 98.3%, 94.1% | 90% | 98.2%, 94.1% | 98.2%, 93.9% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 15 | 27, 15 | 26 of 30, 14 of 20 | 26, 16 | 26, 15 |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | **PASS** | **PASS** | SIGNOFF PASS | **PASS** | **PASS** |
+
+The bench passes all 12 runs of each level on the RTL and on both netlists. The 1.1 bench is the 1.0 bench
+with the patch `eco/eco1_test.patch`: it reads the cases generated with the 1.1 detector (`tests/cases/eco1`),
+expects the 1.1 settle rule, and ends the sync_loss run with a `handover` case that hands over beyond 1.25%
+and never locks on the 1.0 RTL and locks on 1.1 (run bench-eco1). The planned cell counts are the
+requirement's estimates; the plan (Sizes and margins) gives the corrected planned size of 27,000 placed cells
+on ASAP7 and 36,400 on IHP at 11 taps.
+
+### ECO targets
+
+Set in `signoff/prml_KIT_eco1.toml` before the run, from the size of the changed cone (plan, ECO 1):
+
+| figure | ASAP7 target | ASAP7 | IHP target | IHP |
 |---|---|---|---|---|
-| core clock | 941 ps | routed at 941 ps | 5.714 ns | routed at 5.714 ns |
-| placed WNS within about 5% of the period | -47 ps | +33.6 ps, TNS 0 | -286 ps | -0.02 ns, TNS -0.02 ns |
-| sign-off setup slack, slow corner | 0 | +30.5 ps | 0 | +0.028 ns |
-| sign-off hold slack, fast corner | 0 | +11.9 ps | 0 | +0.070 ns |
-| planned placed cells | about 46,000 | 27,304 placed, 28,706 routed | about 29,000 | 36,617 placed, 38,459 routed |
-| starting utilization | 58% +- 3 | 59.0% placed (own check) | 60% +- 3 | 59.9% placed (own check) |
-| die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | 925,889 um2 | 925,888 um2 |
-| SLVT share | at most 25% | 0.1% (own check) | | |
-| throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | at least 906 | 914 (bench, workload) |
-| timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (tests/unit/run_timing_loop.sh, run labels-1) | same RTL | |
-| ACS loop, one register per state | one cycle | 10 loops of one register, slack +157.7 ps, 17 cells (own report) | one cycle | 10 loops of one register, slack +441.1 ps, 19 cells (own report) |
-| core insertion delay / skew, slow corner | 350 / 80 ps | 293 / 39 ps (own clock report) | 2.7 / 0.6 ns | 1.935 / 0.456 ns (own clock report, useful skew included) |
-| static IR drop per rail | 3% | VDD 2.80%, VSS 2.68% | 2% | VDD 0.12%, VSS 0.14% |
-| power at the workload | | 14.9 mW | | 69.7 mW |
-| DRC, LVS | clean | DRC pass, LVS pass by tracing (the kit has no LVS deck) | clean | DRC pass, LVS pass |
-| scan shift through every chain, final netlist | 8 chains | pass (own check) | 8 chains | pass (own check) |
-| four-state reset simulation | no unknown control output | pass (own check) | | pass (own check) |
-| hand-off views read back | every view | pass (`make views`) | every view | pass (`make views`) |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | **PASS** | SIGNOFF PASS | **PASS** |
-
-The bench passes all 12 runs on both levels, on the RTL and on both netlists. Coverage passes on both
-(lines 98.2%, branches 94.1%), and the mutants catch 26 of 30 on both levels and 15 (ASAP7) and 16 (IHP)
-of 20 in control logic (bars 26 of 30 and 14 of 20). The planned cell counts are the requirement's
-estimates; the plan (Sizes and margins) gives the corrected planned size of 27,000 placed cells on ASAP7
-and 36,400 on IHP at 11 taps.
+| cells_added | at most 153 | 117 | at most 141 | 114 |
+| cells_removed | at most 203 | 47 | at most 169 | 59 |
+| cells_moved | 0 | 0 | 0 | 0 |
+| nets_rerouted | at most 3,825 | 359 | at most 3,525 | 399 |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), Yosys
 with `read_slang`, OpenROAD, KLayout with its Python module (`$PYTHON_EXE`, used by the views check),
 Verilator, Icarus Verilog, SymbiYosys with Yices (the equivalence proofs in `tests/formal`), Python 3 with
-NumPy, GNU make, and the ASAP7 and IHP SG13G2 platforms of OpenROAD-flow-scripts under `$FLOW_HOME` (default
+NumPy, GNU make, GNU patch and tclsh (the ECO levels), and the ASAP7 and IHP SG13G2 platforms of OpenROAD-flow-scripts under `$FLOW_HOME` (default
 `/opt/orfs/flow`) with the IHP kit under `$PDK_ROOT`. No kit file is copied into the repository.
 
 ## Use
@@ -84,8 +101,9 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the bench of both levels (with coverage and mutants on the IHP level), the unit tests, the reference
-model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
+It runs the bench of both 1.0 levels (with coverage and mutants on the IHP level), the lock, design and bench
+checks of both ECO levels on the patched copy (`build/eco1`), the unit tests with the survivor mutants and the
+equivalence proofs, the reference model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
 constraint check on each placed database (unconstrained endpoints, constraints that match nothing, legal
 placement, connected supplies), the floorplan and scan check, `signoff run --early` on each placed database,
 and self-tests that show the constraint, floorplan, reset, ACS, SLVT, utilization, scan and feed-point
@@ -99,92 +117,96 @@ Flow stages, each with a checkpoint under `build/KIT/` and redone when the conte
     make check KIT=asap7                          # floorplan and scan targets
     make feed-points KIT=asap7                    # sign-off's power sources from the grid
     make picture KIT=asap7                        # the layout picture above
-    make signoff                                  # both levels to GDS and views, own checks, signoff run
+    make eco-sources ECO=eco1                     # patched copy of the RTL and bench in build/eco1
+    make views clock-report KIT=asap7 ECO=eco1    # the ECO level, from build/asap7/final.odb, in build/asap7_eco1
+    make eco-picture KIT=asap7 ECO=eco1           # the ECO's layout picture
+    make signoff                                  # every level to GDS and views, own checks, signoff run
 
-`make signoff` (`scripts/signoff.sh`) builds both levels from the RTL to GDS and the hand-off views, runs
-the project's own checks on the final databases (scan shift through every chain, four-state reset
-simulation, ACS loop report, utilization, SLVT share, clock report, feed points against the grid) and then
-a whole `signoff run` of each level. Its logs are in `build/signoff-make/`.
+`make signoff` (`scripts/signoff.sh`) builds both 1.0 levels from the RTL to GDS and the hand-off views,
+then each ECO level from its kit's 1.0 database, runs the project's own checks on every final database (scan
+shift through every chain, four-state reset simulation, ACS loop report, utilization, SLVT share, clock
+report, and feed points against the grid of 1.0) and then a whole `signoff run` of each level. Its logs are
+in `build/signoff-make/`. An ECO level's stages are chosen by `ECO=eco1`: the patch, the synthesis of the
+patched RTL, the cone search (`flow/eco_cones.py`), the patch and route stage (`flow/eco_patch.tcl`), the
+repair judged on its own extraction (`flow/eco_repair.tcl`, `flow/eco_judge.tcl`), then fill, GDS and views
+as for the release.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of release 1.0, one module per file (locked) |
+| `eco/` | the patches of ECO 1 (release 1.1) to the RTL and the bench |
 | `tb/` | the self-checking top-level testbench |
-| `tests/cases/` | generated test inputs (ADC samples, expected frames), from `model/make_cases.py` |
+| `tests/cases/` | generated test inputs (ADC samples, expected frames), from `model/make_cases.py`; `tests/cases/eco1/` those of release 1.1 |
 | `tests/unit/`, `tests/checks/`, `tests/formal/` | unit benches, the timing loop latency test, the drift test, check self-tests, equivalence proofs of two control mutants |
 | `model/` | bit-accurate reference model, channel model, arithmetic note and derivations |
 | `constraints/` | SDC per kit and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and kit settings |
 | `scripts/` | own checks: reset simulation, ACS report, SLVT share, utilization, scan shift, clock report, feed points, constraint and floorplan checks, views read-back, stage table; `signoff.sh` and `ci.sh` |
-| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7` and `prml_sg13g2`, locked limits, generated power sources, pending list |
+| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7`, `prml_sg13g2` and their ECO levels `prml_KIT_eco1`, locked limits, generated power sources, pending list |
 | `doc/` | the plan (specification), the interface specification, the design review, integration notes, release note |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Closed
 
+- Release 1.1 (ECO 1): design review R-5 and F-2 are fixed by the frequency detector's target of 578, band of
+  573 to 583 and three windows in band, chosen from candidates measured on 512 model acquisitions a kit
+  (runs/fd-3.rst); a fifth independent review of the change (design review, G-1 to G-9); the ECO's mechanics
+  (plan, ECO 1), tried on a one-comparator patch first (runs/eco1-trial.rst); the 1.1 bench with its own cases
+  and a `handover` case per kit that fails on the 1.0 RTL and passes on 1.1 (runs/bench-eco1.rst); the ECO
+  levels built by `make signoff` and signed off in run signoff-8, with their targets met.
+- Findings on release 1.0: the core reset with tready high while the FIFO holds data is back in the core_reset
+  run; the RTL follows the interface specification (Core reset alone), and the bench's rule, which ended one
+  edge early, is corrected to E3 through R4 (runs/core-reset-1.rst). Each mutant that survived the 1.0 draw is
+  caught by a unit test applied to its module or proved to change no port with `scan_en` low
+  (runs/mutants-3.rst).
 - Specification (`doc/plan.rst`) with the stage budget of both kits, the margins of the flow over sign-off,
-  the outline rule within the outline at RTL freeze, useful skew and the corrected planned sizes; interface
-  specification (`doc/interface.rst`); design review (`doc/design_review.rst`, DR-1 to DR-17, and two
-  independent reviews of changed plan sections, R-1 to R-8 and F-1 to F-8); integration notes
-  (`doc/integration.rst`); release note (`doc/release-1.0.rst`).
-- Reference model and channel model; generated test inputs for both kits.
-- The RTL at full size with `EQ_TAPS` = 11, reopened for the IHP setup miss of signoff-3 (frozen at 531d783,
-  runs/stage-budget-1.rst) and for DR-17 (frozen at 20ea656, runs/labels-1.rst). The timing loop is 18
-  cycles in every strobe alignment by the plan's definition and the unit test.
-- DR-17 and review findings R-2, R-3 and R-4: LMS labels from the Viterbi survivor at depth 8, crossing phase
-  detector in every mode, frequency detector on the raw samples, taps held and the integrator cleared in
-  frequency acquisition. front_end_steps and front_end_ramps pass on both kits on the RTL and both netlists
-  (signoff-7); the drift test holds lock on the common tap pair (runs/labels-1.rst).
-- Self-checking top-level bench with 12 runs per level; the square_wave run ends on a channel with a
-  pre-cursor echo that the reset taps do not equalize (case `eq_adapt`), which fails when the taps do not
-  adapt in tracking (runs/mutants-2.rst). Unit benches of the interpolator, DC removal, AGC, NCO, equalizer,
-  frame window, detector, frame sync, stream and control, equivalence proofs of two control mutants, and the
-  timing loop latency test.
-- Constraints per kit and mode, with `scan_en` timed in shift mode against both clocks; the whole flow for
-  both kits from RTL to GDS and hand-off views, with an ECO stage that repairs to stated margins over
-  sign-off on the routed database (runs/flow-val-1.rst); views with supply pins on the grid layers, Liberty
-  with power, an SDC per mode, and a read-back check (runs/views-1.rst).
-- Both levels signed off (SIGNOFF PASS, signoff-7). On IHP three groups of registers get their clock later by
-  one or two buffers (plan, Useful skew; runs/skew-1.rst and runs/signoff-6a.rst), the scan stitch never ends
-  a chain on a synchronizer's first stage, and a clock tree buffer over the fanout limit of 8 has its loads
-  split (runs/signoff-6.rst).
-- Landing test (`make ci`) and `make signoff` from an empty build folder in one run without a stop
-  (signoff-7, 1 hour 15 minutes).
+  the outline rule within the outline at RTL freeze, useful skew, the corrected planned sizes and ECO 1;
+  interface specification (`doc/interface.rst`, release 1.1 with the differences of 1.0); design review
+  (`doc/design_review.rst`, DR-1 to DR-17, R-1 to R-8, F-1 to F-8 and G-1 to G-9); integration notes
+  (`doc/integration.rst`); release notes (`doc/release-1.0.rst`, `doc/release-1.1.rst`).
+- Reference model with the 1.0 and 1.1 detector, channel model, generated test inputs for both kits and both
+  releases.
+- The RTL of release 1.0 at full size with `EQ_TAPS` = 11 (frozen at 20ea656 and locked since); the timing loop
+  is 18 cycles in every strobe alignment in both releases.
+- Self-checking top-level bench with 12 runs per level, unit benches, equivalence proofs and the timing loop
+  latency test; constraints per kit and mode; the whole flow for both kits from RTL to GDS and hand-off views,
+  with an ECO stage on the routed database; views read back.
+- Release 1.0 signed off (SIGNOFF PASS in signoff-7 and again in signoff-8, with `signoff run --release`).
+- Landing test (`make ci`) with the ECO levels' lock, design and bench checks.
 
 ## Open
 
-- IHP setup margin: +0.028 ns at sign-off, below the ECO's margin of 0.050 ns. The ECO's drive-strength swaps
-  are judged on the parasitics before their nets are routed again; they predicted +0.055 ns here and read
-  +0.028 ns after the reroute, and in run signoff-6a one swap turned -0.010 ns into -0.022 ns
-  (runs/signoff-7.rst). The ECO keeps its result even when the reroute reads worse.
-- Mutants of the sign-off draw that the bench does not catch, on both levels: the reset value of
-  `u_lms_label.y_hold` (no port shows it), bit 3 of the slicer output stuck at 1 in the LMS error (the taps
-  still converge on the echo case), `decision_valid` reset to 1 and a DC adder bit; in control logic the NCO
-  phase bit 1, two (IHP) or three (ASAP7) equalizer queue pointer bits and, in the frame sync, `nrz_valid` stuck at 1. Both levels
-  are at the bar of 26 of 30. Unit tests fail on seven of them, applied to copies of their modules, and
-  proofs show that the other two (`y_hold` and `nrz_valid`) change no port while `scan_en` is low; `make ci`
-  runs both (runs/mutants-3.rst).
-- Review findings R-5 and F-2 (frequency hand-over margin: in the reference model about 1.2% of acquisitions
-  from +-3% hand over beyond 1.25%, and 2 of 502 on IHP never lock while SEQ_TIMEOUT is at its reset value of
-  0; runs/fd-2.rst), F-3 (latency through the centre tap, 25 cycles at the reset taps against 18 through the
-  newest), F-5, F-7 and F-8 (design review, Fourth review), and R-7 (a lost sync 2T can step one window 2.35%
-  the wrong way; none lost on the committed cases). On the echo case the frequency hand-over moves by up to
-  25,000 cycles with the sequencer's start (runs/mutants-2.rst).
-- The drift test's free tap pair loses lock 4 times in each direction (expected by the test, which judges the
-  taps' centre of gravity alone since commit 362039a; runs/labels-1.rst).
-- The core reset with tready high while the FIFO holds data, which failed in run mutants-2, is now the
-  third reset of the core_reset run. The RTL follows the interface specification (Core reset alone). The
-  bench's closing-beat rule was wrong because it ended one edge early, and with that rule corrected both
-  levels pass 12 of 12 bench runs on the RTL (run core-reset-1). The case has not been simulated on the
-  netlists, and the sign-off of release 1.0 used the earlier bench.
-- The LVS short of run signoff-6 (IHP, two nets on shared cells) was not explained; it did not recur on the
-  new layout of signoff-7.
-- The floorplan regions are not used: a fence trial gained nothing and its detailed placement did not finish
-  (runs/regions-1.rst).
-- The DRC check of sign-off runs the ASAP7 deck on 36 of 72 windows per draw; which windows the draws of the
-  release runs covered together is not reported.
-- Landing test time: a dry run of `.ci/run` on a clean clone of cc90703 with an empty HOME passed in 15 min
-  37 s on an otherwise idle machine (21 min 4 s at af5a37d beside two sign-off runs). The landed head differs
-  from cc90703 only in README.md.
+- IHP setup margin of release 1.0: +0.028 ns at sign-off, below the ECO margin of 0.050 ns; the 1.0 ECO
+  stage keeps its result even when the reroute reads worse (runs/signoff-7.rst). The ECO stage of 1.1 judges
+  its repair on its own extraction and takes it back when it reads worse.
+- IHP setup margin of release 1.1: +0.008 ns at sign-off, under the ECO margin of 0.050 ns. The stage's sizing on
+  the extraction predicted +0.242 ns, and legalising and rerouting the larger cells took most of it back
+  (runs/eco1-1.rst). Five builds of the IHP ECO level were needed; two repairs of the resizer on estimates read
+  worse after routing and were taken back.
+- The IHP ECO database of signoff-8 was written before the repair stage released its do-not-touch holds, so
+  `global_connect` left the fill and the repair's buffers off the supplies and sign-off's grid and IR checks
+  failed. `flow/eco_supplies.tcl` was run once on that final database (holds released, supplies connected),
+  and the stage now does the same before it writes; make has not yet rebuilt the IHP ECO level with the
+  corrected stage, and the hand-off views of that level in the run's build folder predate the fix.
+- The 1.1 rule was chosen and judged on the same model acquisitions, so no failure in 1,024 bounds the failure
+  rate below about 0.3% an acquisition; no independent seeds were run (design review G-7). The RTL's 9T
+  reading at the right frequency was not measured over many windows; the detector is bit-exact with the model
+  in the timing loop test (G-2).
+- The ECO's search for changed logic works on random values and is not a proof; sign-off's equivalence check
+  of each ECO level is (G-1).
+- Under 1.1 the design locks several windows after the model (ASAP7 workload at frame 24 against 14, both
+  `handover` cases 6 frames later), and the first window of the IHP `handover` case reads 564 against the
+  model's 568; not analysed (runs/bench-eco1.rst). Whether the 1.0 RTL fails the `handover` case depends on the
+  clock edge of its first sample after the core reset (R5 is used; R4 or R6 lock on one kit each).
+- Mutants: both 1.0 levels stay at the bar (26 of 30) with the same survivors; each is caught by a unit test or
+  covered by a proof in functional mode only (runs/mutants-3.rst). The ECO levels draw from the patched RTL.
+- Review findings F-3 (25 cycles through the centre tap against 18 through the newest), F-5, F-7, F-8 and R-7
+  stay open (design review).
+- The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
+- The LVS short of run signoff-6 was not explained; it did not recur.
+- The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
+- Landing test time: a dry run of `.ci/run` on a clean clone of 166835b with an empty HOME passed in 21 min 43 s
+  beside the sign-off runs of signoff-8 (17 min 52 s at 9820a26, also beside them). Later commits change
+  documents, run records and the ECO repair stage, which CI does not run.
