@@ -22,7 +22,7 @@ and signed off by `SIGNOFF_ARGS=--record scripts/signoff.sh sg13g2` at commit 11
 --release` followed on each level. No input of a 1.0 stage differs between these commits, and make rebuilt
 none of them. A single `make signoff` over all four levels at one commit has not been run.
 
-| level | what | `make signoff` | `signoff run --release` |
+| level | what | sign-off with `--record` | `signoff run --release` |
 |---|---|---|---|
 | `prml_asap7` | release 1.0, ASAP7 | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (28 passed) |
 | `prml_sg13g2` | release 1.0, IHP SG13G2 | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
@@ -181,6 +181,9 @@ as for the release.
 - IHP setup margin of release 1.0: +0.028 ns at sign-off, below the ECO margin of 0.050 ns; the 1.0 ECO
   stage keeps its result even when the reroute reads worse (runs/signoff-7.rst). The ECO stage of 1.1 judges
   its repair on its own extraction and takes it back when it reads worse.
+- One uninterrupted `SIGNOFF_ARGS=--record make signoff` from an empty build folder at the head, for all four
+  levels, then `signoff run --release` on the ECO levels: not run yet. It would rebuild both ECO levels, since
+  the ECO stage changed after the ASAP7 ECO level was built (runs/signoff-8.rst).
 - IHP setup margin of release 1.1: +0.008 ns at sign-off, under the ECO margin of 0.050 ns. The stage's sizing on
   the extraction predicted +0.242 ns, and legalising and rerouting the larger cells took most of it back
   (runs/eco1-1.rst). Five builds of the IHP ECO level were needed; two repairs of the resizer on estimates read
