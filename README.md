@@ -210,6 +210,6 @@ as for the release.
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` on a clean clone of 166835b with an empty HOME passed in 21 min 43 s
-  beside the sign-off runs of signoff-8 (17 min 52 s at 9820a26, also beside them). Later commits change
-  documents, run records and the ECO repair stage, which CI does not run.
+- Landing test time: a dry run of `.ci/run` on a clean clone of 9e9f373 with an empty HOME passed in 15 min 31 s
+  on an otherwise idle machine (21 min 43 s at 166835b beside the sign-off runs of signoff-8). The landed head
+  differs from 9e9f373 only in README.md.
