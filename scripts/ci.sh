@@ -26,6 +26,7 @@ step() {
 ( step flow_sg13g2 make place KIT=sg13g2 BUILD=build/sg13g2 THREADS=4 SETUP_REPAIR=0 ) &
 (
   step unit_timing_loop tests/unit/run_timing_loop.sh
+  step unit_fd_reading tests/unit/run_fd_reading.sh
   step unit_detector tests/unit/run_detector.sh
   step unit_control tests/unit/run_control_tb.sh
   step unit_survivors tests/unit/run_survivors.sh
@@ -67,7 +68,7 @@ fi
 
 # VERDICT
 failed=""
-for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_detector unit_control unit_survivors formal_equivalence \
+for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_fd_reading unit_detector unit_control unit_survivors formal_equivalence \
     model_selftest \
     function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \
     constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest \

@@ -8,6 +8,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import channel  # noqa: E402
+import measure_figures  # noqa: E402
 import prml_model as model  # noqa: E402
 
 # Register values driven by timing_loop_tb.sv in the trace run
@@ -26,6 +27,9 @@ LABEL_CYCLES = 6
 
 # The RTL judges a window six cycles after its last decision, with the mode of that cycle
 FD_JUDGE_DELAY = 6
+
+# idle cycles after reset in fd_reading_tb.sv
+READING_IDLE_CYCLES = 64
 
 COLUMNS = ["cycle", "mode", "lms_enable", "port", "dc", "agc", "gain", "dc_estimate",
            "proportional", "phase", "strobe", "fraction", "interp", "interp_valid",
@@ -209,15 +213,168 @@ def check(directory, corrupt=None, taps=TAPS):
     return failed == 0
 
 
+# FREQUENCY DETECTOR READING
+# The released detector subtracts the longest pair from 576, so a reading is 576 - run_error.
+
+def reading_samples(rate, error, seed, frames):
+    # seeds and phases of the model's reading figure
+    phase = np.random.default_rng(seed).uniform(0.0, 1.0)
+    settings = channel.ChannelSettings(rate=rate, frequency_error=error, seed=100 + seed, phase=phase)
+    samples, _, _ = channel.make_run(settings, frames)
+    return samples, phase
+
+
+def chain_readings(samples, registers):
+    """Longest pair of every window that ends within the samples, with the cycle timing of
+    timing_loop_chain, idle and then in mode 1, and no NCO correction."""
+    dc_remove = model.DcRemove()
+    agc = model.Agc()
+    count = len(samples)
+
+    # port register one cycle after the pin, DC removal and AGC one cycle each, and the pin
+    # at zero after the samples
+    port = [0] + [int(v) for v in samples] + [0, 0]
+    dc = 0
+    levels = [0]
+    for c in range(count + 2):
+        loop_enable = c >= READING_IDLE_CYCLES
+        levels.append(agc.step(dc, loop_enable, registers.agc_target, registers.agc_shift))
+        dc = dc_remove.step(port[c], loop_enable, registers.dc_shift, registers.asym_shift)
+
+    # The strobe of the NCO step of cycle c reaches the interpolator at cycle c + 2, which
+    # takes the AGC samples of cycles c - 1 to c + 2.
+    nco = model.Nco()
+    detector = model.FrequencyDetector()
+    longest = []
+    for c in range(count):
+        strobe, fraction = nco.step(registers.nco_freq, 0, registers.recip, registers.recip_shift)
+        if strobe:
+            x = model.interpolate(levels[c - 1] if c else 0, levels[c], levels[c + 1], levels[c + 2], fraction)
+            y = model.sat(x, 7)
+            update, _ = detector.step(y, 1 if y >= 0 else 0, True)
+            if update:
+                longest.append(detector.last_longest)
+    return longest
+
+
+def make_reading(directory, rate_name, error, first_seed, seeds, frames):
+    rate = measure_figures.RATES[rate_name]
+    registers = model.default_registers(rate)
+    directory.mkdir(parents=True, exist_ok=True)
+    count = None
+    with open(directory / "model.txt", "w") as table:
+        table.write("# run seed phase window chain figure\n")
+        for run, seed in enumerate(range(first_seed, first_seed + seeds)):
+            samples, phase = reading_samples(rate, error, seed, frames)
+            count = len(samples)
+            with open(directory / ("adc_%03d.hex" % run), "w") as handle:
+                for value in samples:
+                    handle.write("%02x\n" % (int(value) & 0xFF))
+            chain = chain_readings(samples, registers)
+
+            # the figure's own procedure, which drops the first window
+            figure = [model.NINE_T - e for e in
+                      measure_figures.detector_readings(rate, error, frames, 100 + seed, phase)]
+            figure = [None] + figure
+            for window, value in enumerate(chain):
+                other = figure[window] if window < len(figure) and figure[window] is not None else -1
+                table.write("%d %d %.6f %d %d %d\n" % (run, seed, phase, window, value, other))
+    with open(directory / "plusargs", "w") as handle:
+        handle.write("+runs=%d +samples=%d +freq_word=%06x +recip=%04x +recip_shift=%d +loop_gains=%05x "
+                     "+front_end=%06x\n" % (seeds, count, registers.nco_freq, registers.recip,
+                                             registers.recip_shift, registers.loop_gains, registers.front_end))
+    print("INFO %s error %+.2f%%: %d runs of %d samples, seeds %d to %d, in %s"
+          % (rate_name, 100 * error, seeds, count, first_seed, first_seed + seeds - 1, directory))
+
+
+def spread(values):
+    values = np.array(values, dtype=float)
+    return "windows %d mean %.2f median %.1f sd %.2f p5 %.1f p95 %.1f" % (
+        len(values), values.mean(), np.median(values), values.std(),
+        np.percentile(values, 5), np.percentile(values, 95))
+
+
+def check_reading(directory, target=None, tolerance=1.0, alter=None, label=""):
+    model_rows = np.loadtxt(directory / "model.txt", ndmin=2)
+    rtl_rows = np.loadtxt(directory / "rtl.txt", dtype=np.int64, ndmin=2)
+    rtl = {(int(r[0]), int(r[1])): int(r[2]) for r in rtl_rows}
+    if alter is not None:
+        run, window = alter
+        rtl[(run, window)] = rtl.get((run, window), 0) + 1
+        print("INFO RTL reading of run %d window %d altered" % (run, window))
+
+    # The first window of a run starts from reset, while the DC and AGC loops settle, and the
+    # figure leaves it out.
+    rtl_values, chain_values, figure_values = [], [], []
+    differ = []
+    missing = 0
+    figure_equal = 0
+    for run, seed, phase, window, chain, figure in model_rows:
+        key = (int(run), int(window))
+        if key not in rtl:
+            missing += 1
+            continue
+        if rtl[key] != int(chain):
+            differ.append("run %d (seed %d, phase %.3f) window %d: RTL %d, model %d"
+                          % (key[0], seed, phase, key[1], rtl[key], chain))
+        if window == 0:
+            continue
+        rtl_values.append(rtl[key])
+        chain_values.append(int(chain))
+        figure_values.append(int(figure))
+        figure_equal += rtl[key] == int(figure)
+
+    print("FIGURE %s RTL   %s" % (label, spread(rtl_values)))
+    print("FIGURE %s model %s" % (label, spread(chain_values)))
+    print("FIGURE %s model, figure procedure, %s, %d equal to the RTL"
+          % (label, spread(figure_values), figure_equal))
+    passed = True
+    if missing:
+        print("FAIL %s %d model windows have no RTL window" % (label, missing))
+        passed = False
+    for line in differ[:10]:
+        print("     " + line)
+    if differ:
+        print("FAIL %s %d of %d windows differ between RTL and model" % (label, len(differ), len(model_rows)))
+        passed = False
+    else:
+        print("ok   %s %d windows equal in RTL and model" % (label, len(model_rows) - missing))
+    if target is not None:
+        mean = float(np.mean(rtl_values))
+        if abs(mean - target) > tolerance:
+            print("FAIL %s RTL mean %.2f outside %g +- %g" % (label, mean, target, tolerance))
+            passed = False
+        else:
+            print("ok   %s RTL mean %.2f within %g +- %g" % (label, mean, target, tolerance))
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["make", "check"])
+    parser.add_argument("action", choices=["make", "check", "reading-make", "reading-check"])
     parser.add_argument("directory", type=pathlib.Path)
     parser.add_argument("--samples", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--corrupt", type=int, help="alter one equalizer output at or after this cycle")
     parser.add_argument("--taps", type=int, default=TAPS)
+    parser.add_argument("--rate", default="asap7_top", choices=sorted(measure_figures.RATES))
+    parser.add_argument("--error", type=float, default=0.0, help="channel frequency error, relative")
+    parser.add_argument("--first-seed", type=int, default=0)
+    parser.add_argument("--seeds", type=int, default=100)
+    parser.add_argument("--frames", type=int, default=12)
+    parser.add_argument("--target", type=float, help="mean RTL reading expected, 1/64 bit")
+    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--label", default="")
+    parser.add_argument("--alter", help="RUN,WINDOW: add one to that RTL reading before the check")
     arguments = parser.parse_args()
+    if arguments.action == "reading-make":
+        make_reading(arguments.directory, arguments.rate, arguments.error, arguments.first_seed,
+                     arguments.seeds, arguments.frames)
+        return 0
+    if arguments.action == "reading-check":
+        alter = tuple(int(v) for v in arguments.alter.split(",")) if arguments.alter else None
+        return 0 if check_reading(arguments.directory, arguments.target, arguments.tolerance,
+                                  alter, arguments.label) else 1
     if arguments.action == "make":
         make_vectors(arguments.directory, arguments.samples, arguments.seed)
         return 0
