@@ -89,8 +89,9 @@ What was not run
 ----------------
 
 * The 66 Mbit/s rates.
-* The 1.1 RTL from the ECO patch. Its reading is that of 1.0, because the ECO changes only the
-  target constant, the band and the settle history, and ``longest`` is taken before them.
+* The 1.1 RTL from the ECO patch. The ECO changes only the target constant, the band and the
+  settle history, which act after ``longest`` is formed, so its reading should be that of 1.0, but
+  this was not simulated.
 * A closed loop, adapted taps, or channel settings other than the reading figure's (noise 1.5 LSB,
   no DC, asymmetry or echoes).
 * The full core with its sequencer (``prml_channel``), and a gate-level netlist.
