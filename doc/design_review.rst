@@ -539,10 +539,13 @@ bit-exact comparison with the model; the others were fixed in the text.
        RTL with the model's. The six RTL windows lie within the spread that
        fd-3 measured (sd 2.9 LSB over 500 windows), and the +0.3 LSB came
        from four seeds before the detector read the raw samples. The plan's
-       table now gives the fd-3 reading. An RTL measurement of the reading
-       over 500 windows was not run.
-     - timing loop test; the 1.1 bench's acquisitions and ``handover`` case
-       (run bench-eco1)
+       table now gives the fd-3 reading. The RTL detector was then run on
+       the fd-3 samples with the NCO held, 500 windows a kit rate at zero
+       error: it reads a mean of 577.9 (ASAP7) and 578.0 (IHP), median 578,
+       and all 3,600 windows at 0 and +-0.5% equal the model's.
+     - run fd-reading-1 (``tests/unit/run_fd_reading.sh``, in the landing
+       test); timing loop test; the 1.1 bench's acquisitions and
+       ``handover`` case (run bench-eco1)
    * - G-3
      - The acquisition section still derived the 1.0 rule (target 576,
        0.87% at two windows, -0.75% to +1.25%, 10 to 16 frames), so a check
@@ -561,8 +564,8 @@ bit-exact comparison with the model; the others were fixed in the text.
      - The interface now states the RTL's behaviour: the timer restarts, no
        command is sent, and the core keeps mode 1, its results and its
        integrator. The integration notes give the smallest TIMEOUT that
-       covers the latest model lock (33 on ASAP7, 25 on IHP, at the top
-       rates) and keep the reset value of 0.
+       covers the latest model lock (36 on ASAP7, 27 on IHP, at the top
+       rates, after run fd-4) and keep the reset value of 0.
      - the bench sets TIMEOUT to 1, which expires in FREQ_ACQ, and checks the
        interrupt 1,025 to 1,028 fabric cycles after START; what the core
        keeps after it is not checked
@@ -585,9 +588,13 @@ bit-exact comparison with the model; the others were fixed in the text.
      - The rule was chosen and judged on the same 512 acquisitions a kit, so
        0 failures bounds the failure rate only below about 0.3% an
        acquisition.
-     - minor, open
-     - The plan states the bound and that no independent seeds were run.
-     - run fd-3
+     - minor
+     - 512 new acquisitions a kit (seeds 20000 to 20511) were played with
+       both rules. Under 1.1 none handed over beyond 1.0% and all locked
+       (latest at frame 44.7), so the bound now holds on seeds that took no
+       part in the choice. The plan and the integration notes give the new
+       latest lock and the time-out that covers it.
+     - runs fd-3 and fd-4
    * - G-8
      - The mechanics did not say how the new IHP scan flop's asynchronous
        reset is tied, nor that the ASAP7 chain that takes the new flop grows

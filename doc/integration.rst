@@ -60,8 +60,9 @@ used 1.0 sees these differences:
   median (run fd-3). No acquisition of 1,024 in the model hands over beyond
   1.0% or fails to lock, so release 1.1 does not rely on a time-out at its
   reset settings. Where one is programmed, it should exceed the latest model lock,
-  41 frames at the top rate: 33 or more on ASAP7 at 950 Mbit/s and 25 or more
-  on IHP at 160 Mbit/s (units of 1,024 fabric cycles).
+  44.7 frames at the top rate (runs fd-3 and fd-4): 36 or more on ASAP7 at
+  950 Mbit/s and 27 or more on IHP at 160 Mbit/s (units of 1,024 fabric
+  cycles).
 - NCO_INTEGRATOR after frequency acquisition differs by the new target (2 LSB
   of ``run_error`` a window, 0.2% of the rate at the top rates).
 - The ID register reads the same in both releases.

@@ -838,9 +838,12 @@ to +1.74%, and two IHP acquisitions never locked. With the 1.1 rule (target
 -0.9% and +0.91% (ASAP7) and +0.86% (IHP), centred at +0.03%, and all 1,024
 acquisitions lock, the latest at frame 41. The median lock comes 1.7 to 1.9
 frames later than with the 1.0 rule, because frequency acquisition needs
-three window ends in mode 1. With none of 1,024 failing, the rate of failure
-per acquisition is below 0.3% at 95% confidence. The rule was chosen on these
-same acquisitions, and no independent set of seeds has been run.
+three window ends in mode 1. The rule was chosen on these same acquisitions.
+Run fd-4 then played 512 new acquisitions a kit (seeds 20000 to 20511) with
+both rules. Under 1.1 none handed over beyond 1.0% and all 1,024 locked, the
+latest at frame 44.7, while 1.0 handed over beyond 1.25% once on each kit.
+With none of these 1,024 independent acquisitions failing, the rate of failure
+per acquisition is below 0.3% at 95% confidence for the model channel.
 
 ======================================== ======================== ====================
 figure                                   value                    source

@@ -112,3 +112,6 @@ signoff-8-asap7,asap7,signoff,9820a26,0.0305,0,0.0119,,0,4112,28706,release run 
 signoff-8-sg13g2,sg13g2,signoff,1197c13,0.0276,0,0.0693,,0,599614,38459,release run of 1.1: the 1.0 level equals signoff-7; SIGNOFF PASS (28 passed) twice and --release PASS (29) (runs/signoff-8.rst)
 signoff-8-asap7-eco1,asap7,signoff,9820a26,0.0251,0,0.0119,,0,4119,28776,release 1.1 ECO level: SIGNOFF PASS (28 passed) and --release PASS (29); 117 added 47 removed 0 moved 359 rerouted (runs/signoff-8.rst)
 signoff-8-sg13g2-eco1,sg13g2,signoff,b0f6d79,0.0082,0,0.0693,,0,600320,38514,release 1.1 ECO level after build 6 and the supply fix: SIGNOFF PASS (29 passed) and --release PASS (30); 114 added 59 removed 0 moved 399 rerouted (runs/signoff-8.rst)
+fd-4-asap7,asap7,model,e6fd1a1,,,,,,,,512 new acquisitions (seeds 20000..20511) from +-3% at 950 Mbit/s: 1.1 rule hands over within -0.81% to +0.85% and all 512 lock (latest frame 44.7); 1.0 rule once beyond 1.25% (runs/fd-4.rst)
+fd-4-sg13g2,sg13g2,model,e6fd1a1,,,,,,,,512 new acquisitions (seeds 20000..20511) from +-3% at 160 Mbit/s: 1.1 rule hands over within -0.99% to +0.98% and all 512 lock; 1.0 rule once beyond 1.25% (runs/fd-4.rst)
+fd-reading-1,both,unit,98802a6,,,,,,,,RTL frequency detector with the NCO held: mean 577.9 (ASAP7) and 578.0 (IHP) over 500 windows at the right frequency; all 3600 windows equal to the model (runs/fd-reading-1.rst)
