@@ -16,7 +16,7 @@ export TERM ?= dumb
 KIT_FILES := flow/$(KIT).tcl flow/open.tcl constraints/$(KIT)_func.sdc $(wildcard flow/$(KIT)_rc.tcl)
 OPENROAD := timeout 7200 openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place check image picture clean ci signoff feed-points
+.PHONY: synth floorplan pdn place check image picture clean ci signoff feed-points unit-timing-loop-eco1
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -103,3 +103,8 @@ signoff:
 # LANDING TEST
 ci:
 	scripts/ci.sh
+
+# TIMING LOOP OF RELEASE 1.1
+# The units of ECO 1's patched RTL against the reference model of release 1.1, cycle by cycle
+unit-timing-loop-eco1:
+	tests/unit/run_timing_loop.sh 1.1

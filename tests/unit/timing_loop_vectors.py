@@ -34,7 +34,7 @@ COLUMNS = ["cycle", "mode", "lms_enable", "port", "dc", "agc", "gain", "dc_estim
            "integrator", "timing_lock", "label", "frame_lock"]
 
 
-def make_vectors(directory, samples, seed):
+def make_vectors(directory, samples, seed, release):
     settings = channel.ChannelSettings(rate=0.894, frequency_error=0.003, dc=4.0,
                                        asymmetry=0.08, noise=1.5, seed=seed)
     frames = int(samples * settings.rate / channel.FRAME_BITS) + 2
@@ -44,7 +44,8 @@ def make_vectors(directory, samples, seed):
     with open(directory / "adc.hex", "w") as handle:
         for value in adc:
             handle.write("%02x\n" % (int(value) & 0xFF))
-    print("wrote %d samples to %s" % (len(adc), directory / "adc.hex"))
+    (directory / "release.txt").write_text(release + "\n")
+    print("wrote %d samples to %s, release %s" % (len(adc), directory / "adc.hex", release))
 
 
 class Checker:
@@ -62,7 +63,11 @@ class Checker:
                 self.failures[unit].append(None)
 
 
-def check(directory, corrupt=None, taps=TAPS):
+def check(directory, corrupt=None, taps=TAPS, release=None):
+    if release is None:
+        named = directory / "release.txt"
+        release = named.read_text().strip() if named.exists() else "1.0"
+    target, band, windows = model.RELEASES[release]
     rows = np.loadtxt(directory / "trace.txt", dtype=np.int64, ndmin=2)
     if corrupt is not None:
         # a wrong equalizer output at the first valid cycle from there on
@@ -149,7 +154,7 @@ def check(directory, corrupt=None, taps=TAPS):
         result.expect("phase_det", c, t["phase_error"][c + 1], want)
 
     # frequency detector, its updates in order, on the interpolated samples saturated to 7 bits
-    frequency_detector = model.FrequencyDetector()
+    frequency_detector = model.FrequencyDetector(target=target, band=band, windows=windows)
     expected_updates = []
     for c, c_in in zip(decisions, inputs):
         y = model.sat(int(t["interp"][c_in]), 7)
@@ -159,10 +164,23 @@ def check(directory, corrupt=None, taps=TAPS):
             expected_updates.append((c, run_error, frequency_detector.last_longest,
                                      int(frequency_detector.settled)))
     rtl_updates = [c for c in range(cycles - 1) if t["run_update"][c]]
+    print("INFO release %s: target %d, band %d to %d, %d windows" % (release, target, band[0], band[1], windows))
     for (c, run_error, longest, settled), c_rtl in zip(expected_updates, rtl_updates):
+        print("INFO window at cycle %d, mode %d: longest %d, run_error %d, settled %d"
+              % (c_rtl, t["mode"][c_rtl], longest, run_error, settled))
         result.expect("freq_det", c_rtl, t["run_error"][c_rtl], run_error, "run_error")
         result.expect("freq_det", c_rtl, t["longest"][c_rtl], longest, "longest")
         result.expect("freq_det", c_rtl, t["settled"][c_rtl], settled, "settled")
+    # FD_SETTLED in every cycle: cleared by any mode but 1, otherwise changed only with an update
+    settled_at = dict((c_rtl, settled) for (_, _, _, settled), c_rtl in zip(expected_updates, rtl_updates))
+    for c in range(cycles - 1):
+        if t["mode"][c] != model.FREQUENCY_ACQUISITION:
+            want = 0
+        elif c + 1 in settled_at:
+            want = settled_at[c + 1]
+        else:
+            want = int(t["settled"][c])
+        result.expect("freq_det", c + 1, t["settled"][c + 1], want, "settled, every cycle")
     # an update still inside the divider pipeline at the end is not counted
     if len(rtl_updates) < len(expected_updates) - 1 or len(rtl_updates) > len(expected_updates):
         result.expect("freq_det", cycles, len(rtl_updates), len(expected_updates), "update count")
@@ -217,11 +235,13 @@ def main():
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--corrupt", type=int, help="alter one equalizer output at or after this cycle")
     parser.add_argument("--taps", type=int, default=TAPS)
+    parser.add_argument("--release", choices=sorted(model.RELEASES),
+                        help="detector rule of the model; make writes it with the vectors, check reads it from there")
     arguments = parser.parse_args()
     if arguments.action == "make":
-        make_vectors(arguments.directory, arguments.samples, arguments.seed)
+        make_vectors(arguments.directory, arguments.samples, arguments.seed, arguments.release or "1.0")
         return 0
-    return 0 if check(arguments.directory, arguments.corrupt, arguments.taps) else 1
+    return 0 if check(arguments.directory, arguments.corrupt, arguments.taps, arguments.release) else 1
 
 
 if __name__ == "__main__":
