@@ -69,7 +69,7 @@ scratch Verilator runs of the patched bench on the 1.1 RTL:
 =============== ====================================================== ===================
 case            design windows in mode 1 (longest)                     hand-over sample
 =============== ====================================================== ===================
-ASAP7 handover  567 575 579 **570** 578 582 577                       29,834
+ASAP7 handover  567 575 579 **570** 578 582 577                        29,834
 model           568 576 577 573                                        17,124
 IHP handover    564 577 575 570 577 584 580 578 **572** 583 576 576    49,754
 model           568 576 579 565 577 584 578 574 574                    37,405
