@@ -51,6 +51,8 @@ for eco in $ecos; do
     eco_steps="$eco_steps function_prml_${kit}_$eco"
   done
 done
+( step unit_timing_loop_eco1 tests/unit/run_timing_loop.sh 1.1 ) &
+eco_steps="$eco_steps unit_timing_loop_eco1"
 wait
 
 # CHECKS ON THE PLACED DATABASES
