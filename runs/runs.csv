@@ -115,3 +115,4 @@ signoff-8-sg13g2-eco1,sg13g2,signoff,b0f6d79,0.0082,0,0.0693,,0,600320,38514,rel
 fd-4-asap7,asap7,model,e6fd1a1,,,,,,,,512 new acquisitions (seeds 20000..20511) from +-3% at 950 Mbit/s: 1.1 rule hands over within -0.81% to +0.85% and all 512 lock (latest frame 44.7); 1.0 rule once beyond 1.25% (runs/fd-4.rst)
 fd-4-sg13g2,sg13g2,model,e6fd1a1,,,,,,,,512 new acquisitions (seeds 20000..20511) from +-3% at 160 Mbit/s: 1.1 rule hands over within -0.99% to +0.98% and all 512 lock; 1.0 rule once beyond 1.25% (runs/fd-4.rst)
 fd-reading-1,both,unit,98802a6,,,,,,,,RTL frequency detector with the NCO held: mean 577.9 (ASAP7) and 578.0 (IHP) over 500 windows at the right frequency; all 3600 windows equal to the model (runs/fd-reading-1.rst)
+loop-eco1-1,both,unit,48e8af3,,,,,,,,timing loop unit test of release 1.1: patched RTL equal to the 1.1 model in every compared value over 30000 cycles; the 1.1 bench's later locks come from the bench's window alignment at START (runs/loop-eco1-1.rst)

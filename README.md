@@ -193,16 +193,24 @@ as for the release.
   failed. `flow/eco_supplies.tcl` was run once on that final database (holds released, supplies connected),
   and the stage now does the same before it writes; make has not yet rebuilt the IHP ECO level with the
   corrected stage, and the hand-off views of that level in the run's build folder predate the fix.
-- The 1.1 rule was chosen and judged on the same model acquisitions, so no failure in 1,024 bounds the failure
-  rate below about 0.3% an acquisition; no independent seeds were run (design review G-7). The RTL's 9T
-  reading at the right frequency was not measured over many windows; the detector is bit-exact with the model
-  in the timing loop test (G-2).
+- The 1.1 rule was chosen on 512 model acquisitions a kit (run fd-3). On 512 new acquisitions a kit (seeds
+  20000 to 20511, run fd-4) none handed over beyond 1.0% and all locked, the latest at frame 44.7, so the
+  failure rate is below 0.3% an acquisition at 95% confidence on seeds that took no part in the choice (design
+  review G-7, model channel only). The RTL's 9T reading at the right frequency is 577.9 (ASAP7) and 578.0 (IHP)
+  over 500 windows a kit, every window equal to the model's (run fd-reading-1, G-2).
 - The ECO's search for changed logic works on random values and is not a proof; sign-off's equivalence check
   of each ECO level is (G-1).
-- Under 1.1 the design locks several windows after the model (ASAP7 workload at frame 24 against 14, both
-  `handover` cases 6 frames later), and the first window of the IHP `handover` case reads 564 against the
-  model's 568; not analysed (runs/bench-eco1.rst). Whether the 1.0 RTL fails the `handover` case depends on the
-  clock edge of its first sample after the core reset (R5 is used; R4 or R6 lock on one kit each).
+- The 1.1 RTL matches the 1.1 model cycle by cycle in the timing loop test (run loop-eco1-1). The later locks of
+  the 1.1 bench against the model (ASAP7 workload at frame 24 against 14, both `handover` cases 6 frames later,
+  the first IHP `handover` window at 564 against 568) come from the bench's timing: the detector window that
+  runs at START holds samples of the idle play or of the reset NCO_FREQ, and one window just below the band
+  costs three. The cases come from a model run that starts the detector at the first sample. Whether the 1.0
+  RTL fails the `handover` case depends on the clock edge of its first sample after the core reset (R5 is
+  used; R4 or R6 lock on one kit each).
+- The RTL's AGC takes no step in the first cycle after reset with its loop enabled (its step register resets to
+  zero), where the model's AGC steps at once. It was seen only in a unit run that enabled the loop in the first
+  cycle after reset, which the sequencer does not do, since it waits for START (run fd-reading-1). Not analysed
+  further.
 - Mutants: both 1.0 levels stay at the bar (26 of 30) with the same survivors; each is caught by a unit test or
   covered by a proof in functional mode only (runs/mutants-3.rst). The ECO levels draw from the patched RTL.
 - Review findings F-3 (25 cycles through the centre tap against 18 through the newest), F-5, F-7, F-8 and R-7
