@@ -73,7 +73,7 @@ used 1.0 sees these differences:
 - Setup at the slow corner is +25.1 ps on ASAP7 (1.0: +30.5 ps) and
   +0.008 ns on IHP (1.0: +0.028 ns), with the worst path of both ending at
   ``run_error``; hold, IR drop, power and the clock figures are within 1% of
-  1.0 (run signoff-8). On IHP the new flop sits on the clock leaf
+  1.0 (runs signoff-8 and signoff-9). On IHP the new flop sits on the clock leaf
   ``clknet_leaf_88_clk_core_regs``, since the leaf of ``older_settled``
   already drove 8 sinks.
 
@@ -552,7 +552,7 @@ frequency hand-over (design review R-5 and     1.0    about 1.2% of acquisitions
 F-2)                                                  over beyond 1.25% and 2 of 502 on IHP never
                                                       lock while SEQ_TIMEOUT is 0, so a system on
                                                       1.0 should program a time-out. Fixed in 1.1
-                                                      (none of 1,024 in the model)
+                                                      (none of 2,048 in the model, fd-3 and fd-4)
 latency through the centre tap (design review  RTL    about 25 cycles at the reset taps, against 18  labels-1
 F-3)                                                  through the newest tap, which is what the
                                                       plan counts
@@ -560,7 +560,7 @@ clock slew                                     IHP    124 ps against a limit of 
                                                       typical corner, at a register behind the
                                                       ``sg13g2_buf_1`` pairs of the useful skew
 thin timing margins                            both   ASAP7 setup +30.5 ps at ``dc_sample[4]_reg``,  signoff-7,
-                                                      hold +11.9 ps on a scan path into              signoff-8
+                                                      hold +11.9 ps on a scan path into              signoff-9
                                                       ``u_stream_out.entry[1][2]_reg``. IHP setup
                                                       +0.028 ns at ``dc_sample[4]_reg``. In 1.1
                                                       the worst paths end at ``run_error``: ASAP7

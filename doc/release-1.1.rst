@@ -54,23 +54,25 @@ Views). The ECO stage is described in the plan (ECO 1).
 Status per kit
 ==============
 
-The figures are from the release run signoff-8 (runs/signoff-8.rst). The ECO
-levels start from the final databases of release 1.0, which that run built
-again with the figures of signoff-7.
+The figures are from the release run signoff-9 (runs/signoff-9.rst), one
+``make signoff`` from an empty build folder that built both 1.0 levels and
+both ECO levels and signed off each. The ECO levels start from the final
+databases of release 1.0, which that run built again with the figures of
+signoff-7.
 
 ====================================== ======================== ========================
 figure                                 ASAP7                    IHP SG13G2
 ====================================== ======================== ========================
-sign-off verdict                       SIGNOFF PASS             **PASS**
-``signoff run --release``              SIGNOFF PASS             **SIGNOFF PASS** (30 passed)
+sign-off verdict                       SIGNOFF PASS (28 passed) SIGNOFF PASS (29 passed)
+``signoff run --release``              SIGNOFF PASS (29 passed) SIGNOFF PASS (30 passed)
 setup slack, slow corner               +25.1 ps                 +0.008 ns
 hold slack, fast corner                +11.9 ps                 +0.069 ns
 static IR drop, worst rail             2.79% (limit 3%)         0.136% (limit 2%)
 power at the workload                  14.8 mW                  69.9 mW
-bench runs passing                     12 of 12                 pass
+bench runs passing                     12 of 12                 12 of 12
 coverage, lines and branches           98.3%, 94.1%             98.2%, 93.9%
-mutants caught, all and control        27 of 30, 15 of 20       26, 15
-cells after routing                    28,776                   38,514 routed
+mutants caught, all and control        27 of 30, 15 of 20       26 of 30, 15 of 20
+cells after routing                    28,776                   38,514
 ECO cells added, removed, moved        117, 47, 0               114, 59, 0
 nets rerouted by the ECO               359                      399
 ====================================== ======================== ========================
@@ -85,4 +87,6 @@ Known limits
 - The ECO's search for changed logic runs on random values and is not a
   proof; sign-off's equivalence check of each ECO level is (design review
   G-1).
+- IHP setup slack is +0.008 ns at sign-off, under the ECO margin of the
+  plan (0.050 ns). The worst path ends at ``run_error``.
 - The ID register does not tell 1.0 from 1.1.

@@ -116,3 +116,7 @@ fd-4-asap7,asap7,model,e6fd1a1,,,,,,,,512 new acquisitions (seeds 20000..20511) 
 fd-4-sg13g2,sg13g2,model,e6fd1a1,,,,,,,,512 new acquisitions (seeds 20000..20511) from +-3% at 160 Mbit/s: 1.1 rule hands over within -0.99% to +0.98% and all 512 lock; 1.0 rule once beyond 1.25% (runs/fd-4.rst)
 fd-reading-1,both,unit,98802a6,,,,,,,,RTL frequency detector with the NCO held: mean 577.9 (ASAP7) and 578.0 (IHP) over 500 windows at the right frequency; all 3600 windows equal to the model (runs/fd-reading-1.rst)
 loop-eco1-1,both,unit,48e8af3,,,,,,,,timing loop unit test of release 1.1: patched RTL equal to the 1.1 model in every compared value over 30000 cycles; the 1.1 bench's later locks come from the bench's window alignment at START (runs/loop-eco1-1.rst)
+signoff-9-asap7,asap7,signoff,e6fd1a1,0.0305,0,0.0119,,0,4112,28706,release run of 1.1: one make signoff from an empty build folder; SIGNOFF PASS (27 passed) and --release PASS (28); figures equal signoff-8 (runs/signoff-9.rst)
+signoff-9-sg13g2,sg13g2,signoff,e6fd1a1,0.0276,0,0.0696,,0,599614,38459,release run of 1.1: one make signoff from an empty build folder; SIGNOFF PASS (28 passed) and --release PASS (29); figures equal signoff-8 (runs/signoff-9.rst)
+signoff-9-asap7-eco1,asap7,signoff,e6fd1a1,0.0251,0,0.0119,,0,4119,28776,ECO level in the same make signoff; SIGNOFF PASS (28 passed) and --release PASS (29); 117 added 47 removed 0 moved 359 rerouted (runs/signoff-9.rst)
+signoff-9-sg13g2-eco1,sg13g2,signoff,e6fd1a1,0.0082,0,0.0693,,0,600320,38514,ECO level in the same make signoff with no hand step; SIGNOFF PASS (29 passed) and --release PASS (30); 114 added 59 removed 0 moved 399 rerouted (runs/signoff-9.rst)

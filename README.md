@@ -10,17 +10,17 @@ ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD 
 **Release 1.1: SIGNOFF PASS on all four levels, and `signoff run --release` passes on each.** Release 1.1 changes when the frequency detector hands over to phase
 acquisition (design review R-5 and F-2): it aims at a 9T of 578 (1/64 bit), settles on 573 to 583 and needs
 three windows in band, where release 1.0 aimed at 576 and settled after two windows within 572 to 580. In
-the reference model no acquisition of 1,024 from +-3% then hands over beyond 1.0% and every one locks, where
-1.0 handed over up to +1.74% and two IHP acquisitions never locked (runs/fd-3.rst). The change is made as an
+the reference model no acquisition of 2,048 from +-3% then hands over beyond 1.0% and every one locks, where
+1.0 handed over up to +1.74% and two IHP acquisitions never locked (runs/fd-3.rst; the second 1,024 on new
+seeds, runs/fd-4.rst). The change is made as an
 ECO on the routed databases of release 1.0, which make still builds unchanged: a patch in `eco/` to a copy of
 the RTL and the bench, the patched RTL synthesized by the release's script, and a scripted stage that builds
 the changed cone into the release's final database (plan, ECO 1). All figures below come from the release run
-signoff-8 (`runs/signoff-8.rst`) in one build folder, filled from empty by the make targets of commit f3f2875
-for the 1.0 levels: `SIGNOFF_ARGS=--record make signoff` at commit 9820a26 signed off both 1.0 levels and the
-ASAP7 ECO level and missed IHP ECO setup; the IHP ECO level was then built again with the fixes of run eco1-1
-and signed off by `SIGNOFF_ARGS=--record scripts/signoff.sh sg13g2` at commit 1197c13; `signoff run
---release` followed on each level. No input of a 1.0 stage differs between these commits, and make rebuilt
-none of them. A single `make signoff` over all four levels at one commit has not been run.
+signoff-9 (`runs/signoff-9.rst`): one `SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit e6fd1a1
+with an empty build folder built both 1.0 levels and both ECO levels to GDS and views, ran the own checks and
+signed off each level, with no step done by hand (2 h 0 min), and `signoff run --release` followed on each
+level. Every figure equals that of the earlier release run signoff-8. Later commits change documents, run
+records, unit tests and the landing test only, none of them an input of a flow stage or of sign-off.
 
 | level | what | sign-off with `--record` | `signoff run --release` |
 |---|---|---|---|
@@ -35,7 +35,7 @@ places the block are `doc/integration.rst`.
 
 ![ASAP7 layout of release 1.1](runs/asap7-eco1.png)
 
-ASAP7 layout of release 1.1 (signoff-8), 118.26 x 59.13 um: the cells of the 1.0 layout coloured by unit
+ASAP7 layout of release 1.1 (signoff-8; signoff-9 placed and routed it identically), 118.26 x 59.13 um: the cells of the 1.0 layout coloured by unit
 (ACS blue, survivors light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector
 magenta, frequency detector brown, frame sync yellow, stream output orange, registers and crossings purple,
 front end cyan, unnamed logic grey), and the ECO's 117 cells as white squares. The IHP picture is
@@ -43,7 +43,7 @@ front end cyan, unnamed logic grey), and the ECO's 117 cells as white squares. T
 
 ## Targets and results
 
-Every figure is from run signoff-8 unless it names another run. Sign-off timing is extracted, with propagated
+Every figure is from run signoff-9 unless it names another run. Sign-off timing is extracted, with propagated
 clocks, at the slow corner for setup and the fast corner for hold.
 
 | target | ASAP7 | 1.0 | 1.1 | IHP SG13G2 | 1.0 | 1.1 |
@@ -102,8 +102,8 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs the bench of both 1.0 levels (with coverage and mutants on the IHP level), the lock, design and bench
-checks of both ECO levels on the patched copy (`build/eco1`), the unit tests with the survivor mutants and the
-equivalence proofs, the reference model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
+checks of both ECO levels on the patched copy (`build/eco1`), the unit tests with the survivor mutants, the
+timing loop test of both releases, the detector reading run and the equivalence proofs, the reference model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
 constraint check on each placed database (unconstrained endpoints, constraints that match nothing, legal
 placement, connected supplies), the floorplan and scan check, `signoff run --early` on each placed database,
 and self-tests that show the constraint, floorplan, reset, ACS, SLVT, utilization, scan and feed-point
@@ -155,7 +155,8 @@ as for the release.
   (runs/fd-3.rst); a fifth independent review of the change (design review, G-1 to G-9); the ECO's mechanics
   (plan, ECO 1), tried on a one-comparator patch first (runs/eco1-trial.rst); the 1.1 bench with its own cases
   and a `handover` case per kit that fails on the 1.0 RTL and passes on 1.1 (runs/bench-eco1.rst); the ECO
-  levels built by `make signoff` and signed off in run signoff-8, with their targets met.
+  levels built by one `make signoff` from an empty build folder together with the 1.0 levels and signed off
+  in run signoff-9, with their targets met and `signoff run --release` passing.
 - Findings on release 1.0: the core reset with tready high while the FIFO holds data is back in the core_reset
   run; the RTL follows the interface specification (Core reset alone), and the bench's rule, which ended one
   edge early, is corrected to E3 through R4 (runs/core-reset-1.rst). Each mutant that survived the 1.0 draw is
@@ -173,7 +174,18 @@ as for the release.
 - Self-checking top-level bench with 12 runs per level, unit benches, equivalence proofs and the timing loop
   latency test; constraints per kit and mode; the whole flow for both kits from RTL to GDS and hand-off views,
   with an ECO stage on the routed database; views read back.
-- Release 1.0 signed off (SIGNOFF PASS in signoff-7 and again in signoff-8, with `signoff run --release`).
+- Review findings G-2 and G-7: the RTL detector reads 577.9 (ASAP7) and 578.0 (IHP) at the right frequency over
+  500 windows a kit, every window equal to the model's (runs/fd-reading-1.rst); on 512 new acquisitions a kit
+  (seeds 20000 to 20511) the 1.1 rule hands over within -0.99% to +0.98% and every one locks, the latest at frame
+  44.7, so the failure rate is below 0.3% an acquisition at 95% confidence on seeds that took no part in the
+  choice (runs/fd-4.rst, model channel only, top rates only).
+- The 1.1 RTL matches the 1.1 model cycle by cycle in the timing loop test (runs/loop-eco1-1.rst, in the landing
+  test). The 1.1 bench's later locks against the model (ASAP7 workload at frame 24 against 14, both `handover`
+  cases 6 frames later, the first IHP `handover` window at 564 against 568) come from the bench's timing: the
+  detector window that runs at START holds samples of the idle play or of the reset NCO_FREQ, and one window
+  just below the band costs three.
+- Release 1.0 signed off (SIGNOFF PASS in signoff-7 and again in signoff-8 and signoff-9, with `signoff run
+  --release`).
 - Landing test (`make ci`) with the ECO levels' lock, design and bench checks.
 
 ## Open
@@ -181,36 +193,18 @@ as for the release.
 - IHP setup margin of release 1.0: +0.028 ns at sign-off, below the ECO margin of 0.050 ns; the 1.0 ECO
   stage keeps its result even when the reroute reads worse (runs/signoff-7.rst). The ECO stage of 1.1 judges
   its repair on its own extraction and takes it back when it reads worse.
-- One uninterrupted `SIGNOFF_ARGS=--record make signoff` from an empty build folder at the head, for all four
-  levels, then `signoff run --release` on the ECO levels: not run yet. It would rebuild both ECO levels, since
-  the ECO stage changed after the ASAP7 ECO level was built (runs/signoff-8.rst).
 - IHP setup margin of release 1.1: +0.008 ns at sign-off, under the ECO margin of 0.050 ns. The stage's sizing on
   the extraction predicted +0.242 ns, and legalising and rerouting the larger cells took most of it back
   (runs/eco1-1.rst). Five builds of the IHP ECO level were needed; two repairs of the resizer on estimates read
   worse after routing and were taken back.
-- The IHP ECO database of signoff-8 was written before the repair stage released its do-not-touch holds, so
-  `global_connect` left the fill and the repair's buffers off the supplies and sign-off's grid and IR checks
-  failed. `flow/eco_supplies.tcl` was run once on that final database (holds released, supplies connected),
-  and the stage now does the same before it writes; make has not yet rebuilt the IHP ECO level with the
-  corrected stage, and the hand-off views of that level in the run's build folder predate the fix.
-- The 1.1 rule was chosen on 512 model acquisitions a kit (run fd-3). On 512 new acquisitions a kit (seeds
-  20000 to 20511, run fd-4) none handed over beyond 1.0% and all locked, the latest at frame 44.7, so the
-  failure rate is below 0.3% an acquisition at 95% confidence on seeds that took no part in the choice (design
-  review G-7, model channel only). The RTL's 9T reading at the right frequency is 577.9 (ASAP7) and 578.0 (IHP)
-  over 500 windows a kit, every window equal to the model's (run fd-reading-1, G-2).
 - The ECO's search for changed logic works on random values and is not a proof; sign-off's equivalence check
   of each ECO level is (G-1).
-- The 1.1 RTL matches the 1.1 model cycle by cycle in the timing loop test (run loop-eco1-1). The later locks of
-  the 1.1 bench against the model (ASAP7 workload at frame 24 against 14, both `handover` cases 6 frames later,
-  the first IHP `handover` window at 564 against 568) come from the bench's timing: the detector window that
-  runs at START holds samples of the idle play or of the reset NCO_FREQ, and one window just below the band
-  costs three. The cases come from a model run that starts the detector at the first sample. Whether the 1.0
-  RTL fails the `handover` case depends on the clock edge of its first sample after the core reset (R5 is
-  used; R4 or R6 lock on one kit each).
+- Whether the 1.0 RTL fails the `handover` case depends on the clock edge of its first sample after the core
+  reset (R5 is used; R4 or R6 lock on one kit each), and the cases come from a model run that starts the
+  detector at the first sample (runs/bench-eco1.rst, runs/loop-eco1-1.rst).
 - The RTL's AGC takes no step in the first cycle after reset with its loop enabled (its step register resets to
   zero), where the model's AGC steps at once. It was seen only in a unit run that enabled the loop in the first
-  cycle after reset, which the sequencer does not do, since it waits for START (run fd-reading-1). Not analysed
-  further.
+  cycle after reset (run fd-reading-1); whether the core can enable it that early was not checked.
 - Mutants: both 1.0 levels stay at the bar (26 of 30) with the same survivors; each is caught by a unit test or
   covered by a proof in functional mode only (runs/mutants-3.rst). The ECO levels draw from the patched RTL.
 - Review findings F-3 (25 cycles through the centre tap against 18 through the newest), F-5, F-7, F-8 and R-7
@@ -218,6 +212,5 @@ as for the release.
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` on a clean clone of 9e9f373 with an empty HOME passed in 15 min 31 s
-  on an otherwise idle machine (21 min 43 s at 166835b beside the sign-off runs of signoff-8). The landed head
-  differs from 9e9f373 only in README.md.
+- Landing test time: a dry run of `.ci/run` on a clean clone of d72ad86 with an empty HOME passed in 14 min 13 s
+  beside the flows of signoff-9 (15 min 31 s at 9e9f373 on an otherwise idle machine).
