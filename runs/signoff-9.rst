@@ -9,7 +9,8 @@ was done by hand. ``signoff run signoff/prml_KIT[_eco1].toml --release`` then ra
 against the figures that the ``--record`` runs wrote.
 
 Run signoff-8 had reached the same verdicts through two ``make signoff`` calls at different commits, five
-rebuilds of the IHP ECO level and one hand run of ``flow/eco_supplies.tcl``. This run replaces it as the
+rebuilds of the IHP ECO level and one hand run of ``flow/eco_supplies.tcl`` (a one-time repair script, removed
+after this run since no stage calls it; it stands at commit b0f6d79). This run replaces it as the
 release run of 1.1. Later commits change only documents, run records, unit tests and the landing test,
 none of which is an input of a flow stage or of sign-off.
 
