@@ -12,7 +12,8 @@ Run signoff-8 had reached the same verdicts through two ``make signoff`` calls a
 rebuilds of the IHP ECO level and one hand run of ``flow/eco_supplies.tcl`` (a one-time repair script, removed
 after this run since no stage calls it; it stands at commit b0f6d79). This run replaces it as the
 release run of 1.1. Later commits change only documents, run records, unit tests and the landing test,
-none of which is an input of a flow stage or of sign-off.
+and remove ``flow/eco_supplies.tcl``, which no stage calls, so no input of a flow stage or of sign-off
+changed.
 
 Verdicts
 --------

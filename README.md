@@ -20,7 +20,8 @@ signoff-9 (`runs/signoff-9.rst`): one `SIGNOFF_ARGS=--record make signoff` in a 
 with an empty build folder built both 1.0 levels and both ECO levels to GDS and views, ran the own checks and
 signed off each level, with no step done by hand (2 h 0 min), and `signoff run --release` followed on each
 level. Every figure equals that of the earlier release run signoff-8. Later commits change documents, run
-records, unit tests and the landing test only, none of them an input of a flow stage or of sign-off.
+records, unit tests and the landing test, and remove a one-time repair script that no stage calls, so no input
+of a flow stage or of sign-off changed.
 
 | level | what | sign-off with `--record` | `signoff run --release` |
 |---|---|---|---|
