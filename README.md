@@ -122,6 +122,7 @@ Flow stages, each with a checkpoint under `build/KIT/` and redone when the conte
     make views clock-report KIT=asap7 ECO=eco1    # the ECO level, from build/asap7/final.odb, in build/asap7_eco1
     make eco-picture KIT=asap7 ECO=eco1           # the ECO's layout picture
     make signoff                                  # every level to GDS and views, own checks, signoff run
+    make unit-timing-loop-eco1                    # the 1.1 RTL's timing loop against the 1.1 model
 
 `make signoff` (`scripts/signoff.sh`) builds both 1.0 levels from the RTL to GDS and the hand-off views,
 then each ECO level from its kit's 1.0 database, runs the project's own checks on every final database (scan
