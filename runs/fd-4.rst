@@ -57,6 +57,10 @@ The figures of the new seeds agree with fd-3 (1.1 largest +0.91% on ASAP7 and +0
 The IHP residuals of -0.99% (seed 20355) and +0.98% (seed 20018) are the largest of the 2,048
 acquisitions under 1.1 so far, and stay 0.26% inside the lock-in of 1.25%.
 
+At 66 Mbit/s (``--rate asap7_low`` and ``sg13g2_low``, seeds 20000 to 20063, 1.1 only), all 64
+acquisitions of each kit handed over and locked within 32 frames. The residuals lay within -0.71% to
++0.45% on ASAP7 and -0.77% to +0.58% on IHP, and the latest lock came at frame 25.8 and 22.4.
+
 What it changes
 ---------------
 
@@ -70,5 +74,5 @@ What it changes
 Not run
 -------
 
-* The 66 Mbit/s rates on the new seeds.
+* The 1.0 rule at 66 Mbit/s, and more than 64 seeds a kit there.
 * The RTL. The 1.1 bench's ``handover`` cases come from fd-3's seeds.
