@@ -214,5 +214,6 @@ as for the release.
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` on a clean clone of d72ad86 with an empty HOME passed in 14 min 13 s
-  beside the flows of signoff-9 (15 min 31 s at 9e9f373 on an otherwise idle machine).
+- Landing test time: a dry run of `.ci/run` on a clean clone of 1bfcd83 with an empty HOME passed in 10 min 43 s
+  beside two model runs (14 min 13 s at d72ad86 beside the flows of signoff-9). The head differs from 1bfcd83
+  in run records and this README only.
