@@ -51,7 +51,7 @@ signoff-2-sg13g2,sg13g2,signoff,b2cb178,-1.503,-63.41,0.084,,0,597327.7,41715,wh
 sg13g2-backend-12,sg13g2,views,a2760f7,-1.271,,0.076,0,0,559377.7,38434,flow extracts with the kit's OpenRCX rules scaled as sign-off and wire values refitted (2.4x lighter); placed WNS -1.07 ns; flow's extracted slack equals sign-off's; placed utilization 55.8% (own check fails); insertion 1.915 ns skew 0.397 ns
 asap7-backend-9,asap7,views,a2760f7,0.000,0.000,0.002,0,0,3922.4,28700,stages from the tree run again after the shared back-end script changed; identical to asap7-backend-8
 signoff-3-asap7,asap7,signoff,a2760f7,0.0174,,0.0019,,0,3922.4,28700,whole run in make signoff: OPEN (DR-17 runs only); every figure equal to signoff-2
-signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)
+signoff-3-sg13g2,sg13g2,signoff,a2760f7,-1.271,-25.13,0.076,,0,559426.7,38443,"whole run in make signoff: OPEN (setup at slow, 81 endpoints); power 58.6 mW; IR 0.14%; ACS +381 ps (own report); make signoff failed on the own utilization check (55.8% placed)"
 sg13g2-place-15,sg13g2,4_place,b24a0ac+repair_share 0.11 (not committed),-1.13,,0.07,,,507817.9,36290,placement trial of the utilization fix in a scratch build: die 1315.44 x 657.72 um; placed utilization 59.8% (own check passes)
 sg13g2-regions-1,sg13g2,4_place,c53a950 (trial),-1.13,-12.53,0.07,,,507817.9,36290,register regions without groups: ignored by the global placer; placement equal to sg13g2-place-15 (runs/regions-1.rst)
 sg13g2-regions-2,sg13g2,4_place,c53a950 (trial),,,,,,,,register regions with groups: fences honoured by global placement; detailed placement did not finish in 15 min and was stopped (runs/regions-1.rst)
@@ -80,20 +80,20 @@ asap7-place-18,asap7,4_place,531d783,0.044,0.00,0.011,,,3857,27012,stage-budget-
 flow-val-1-asap7,asap7,6_eco,792afc6,0.016,0.000,0.011,,0,3947.2,28943,make signoff with the new flow on the freeze RTL: ECO repaired hold 2 ps to 11 ps with 2 cells and 6 nets; detailed route converged (0 violations) in about 45 min; stopped before finish (runs/flow-val-1.rst)
 flow-val-1-sg13g2,sg13g2,6_eco,792afc6,-1.398,,0.056,,0,559105.5,38370,make signoff with the new flow on the freeze RTL: allowance 0.11 gives die 1315.44 x 657.72 um and 59.8% placed (own check passes); feed-point check fails as it must on the smaller grid; extracted setup -1.398 ns; stopped in sign-off (runs/flow-val-1.rst)
 signoff-4-asap7,asap7,signoff,323cf37 (sign-off at caac9ea),0.0243,0,0.0102,,0,4003.9,28104,release run: make signoff from an empty build folder; SIGNOFF OPEN (only the DR-17 bench runs and the checks that wait on them); first sign-off failed on 2905 unlisted shift-mode crossings from rst_core_n until the shift-mode entry of caac9ea; IR 2.72%; power 14.1 mW; insertion 282 ps skew 58 ps; ACS +148.1 ps (runs/signoff-4.rst)
-signoff-4-sg13g2,sg13g2,signoff,323cf37 (IHP from the routed database at c4c3da9),-0.161,-0.706,0.068,,0,586198.2,38296,release run: ECO stopped on RSZ-0074 twice and was restarted from the routed database; SIGNOFF OPEN (setup at slow only, 8 of 6775 endpoints); placed -0.07 ns; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.755 ns skew 0.270 ns; ACS +213.3 ps (runs/signoff-4.rst)
+signoff-4-sg13g2,sg13g2,signoff,323cf37 (IHP from the routed database at c4c3da9),-0.161,-0.706,0.068,,0,586198.2,38296,"release run: ECO stopped on RSZ-0074 twice and was restarted from the routed database; SIGNOFF OPEN (setup at slow only, 8 of 6775 endpoints); placed -0.07 ns; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.755 ns skew 0.270 ns; ACS +213.3 ps (runs/signoff-4.rst)"
 skew-1-sg13g2,sg13g2,5_cts,fcf1c36,-0.027,-0.066,0.100,,,580651.5,37817,clock tree stage from the placed database of signoff-4 with useful skew on the NCO wrap and h2 registers (two buffers each): setup -0.205 to -0.027 ns after the stage repair; ECO swaps on the routed signoff-4 block -0.160 (-0.163 after a trial swap) to -0.156 ns (runs/skew-1.rst)
 signoff-5-asap7,asap7,signoff,fcf1c36,0.0243,0,0.0102,,0,4003.9,28104,release run: make signoff from an empty build folder without a stop; layout the same as signoff-4; SIGNOFF OPEN (only the DR-17 bench runs and the checks that wait on them); IR 2.72%; power 14.1 mW; insertion 282 ps skew 58 ps; ACS +148.1 ps (runs/signoff-5.rst)
-signoff-5-sg13g2,sg13g2,signoff,fcf1c36,0.0398,0,0.0672,,0,585819,38261,release run: make signoff from an empty build folder without a stop; useful skew on the NCO wrap and h2 registers, ECO swapped 7 cells (+0.023 to +0.040 ns); SIGNOFF PASS; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.883 ns skew 0.397 ns; port skew 0.245 ns (limit 0.3); ACS +205.0 ps (runs/signoff-5.rst)
+signoff-5-sg13g2,sg13g2,signoff,fcf1c36,0.0398,0,0.0672,,0,585819,38261,"release run: make signoff from an empty build folder without a stop; useful skew on the NCO wrap and h2 registers, ECO swapped 7 cells (+0.023 to +0.040 ns); SIGNOFF PASS; IR 0.124%; power 66.2 mW; coverage 98.3/94.3; mutants 28/30 17/20; insertion 1.883 ns skew 0.397 ns; port skew 0.245 ns (limit 0.3); ACS +205.0 ps (runs/signoff-5.rst)"
 pd-1-model,both,model,c7c8c0c,,,,,,,,R-2 confirmed in the model: Mueller-Muller S-curve with adapted taps stable at 0 and half a bit and unstable at +-0.26 to +-0.29 bit (reset taps +-0.33); 32 of 32 hits of 0.4 and 0.5 bit after lock park the loop 0.46 to 0.48 bit off until frame lock drops 5527 to 5797 bits later; 0.25 bit returns in 15 of 16; crossing form after lock (model option) returns from all 0.25 and 0.4 bit hits at 0.007 to 0.008 bit rms jitter against 0.013 to 0.017 (runs/pd-1.rst)
 fd-2-asap7,asap7,model,9ea4f14,,,,,,,,512 acquisitions from +-3% at 950 Mbit/s: residual at hand-over -0.73% to +1.48% (median +0.35%); 6 of 511 beyond 1.25% and all 6 lock without a time-out (runs/fd-2.rst)
 fd-2-sg13g2,sg13g2,model,9ea4f14,,,,,,,,502 acquisitions from +-3% at 160 Mbit/s: residual at hand-over -0.65% to +1.74% (median +0.36%); 6 beyond 1.25%; 2 of them never lock and the NCO ends at +3.9% and +4.7% (runs/fd-2.rst)
 fd-2-sync,asap7,model,9ea4f14,,,,,,,,12 committed cases: no sync 2T lost (144 syncs after an 8T); a removed 2T lowers the window's run_error by up to 22 LSB (2.35%) and reverses 6 of 28 acquisition steps (runs/fd-2.rst)
 signoff-6a-asap7,asap7,6_eco,20ea656,0.030,,0.012,,,,,release run on the DR-17 RTL interrupted by a machine stop during sign-off; flow and own checks passed; flow extraction; insertion 293 ps skew 39 ps; gatesim 24/24 IR sdc exceptions passed before the stop (runs/signoff-6a.rst)
 signoff-6a-sg13g2,sg13g2,6_eco,20ea656,-0.022,,,,,,,release run on the DR-17 RTL interrupted during sign-off; AGC gain to output register -0.010 ns before the ECO and -0.022 ns after one buf_4 to buf_2 swap judged before the reroute; led to useful skew on agc_sample (runs/signoff-6a.rst)
-mutants-2-asap7,asap7,rtl,4913844,,,,,,,,mutant check on the DR-17 RTL with the eq_adapt case (echo one bit ahead at -0.4) at the end of the square_wave run: all 26/30 control 15/20; coverage pass; as a 13th run it broke sign-off's limit of 12 runs, and at the start of square_wave it let NCO mutant 9 survive (runs/mutants-2.rst)
+mutants-2-asap7,asap7,rtl,4913844,,,,,,,,"mutant check on the DR-17 RTL with the eq_adapt case (echo one bit ahead at -0.4) at the end of the square_wave run: all 26/30 control 15/20; coverage pass; as a 13th run it broke sign-off's limit of 12 runs, and at the start of square_wave it let NCO mutant 9 survive (runs/mutants-2.rst)"
 mutants-2-sg13g2,sg13g2,rtl,4913844,,,,,,,,CI dry run at 4913844 failed: mutants all 25/30 (bar 26); with eq_adapt at the end of square_wave all 26/30 control 16/20; mutant 25 (taps held in tracking) caught on both kits; 18 and 14 survive (runs/mutants-2.rst)
 signoff-6-asap7,asap7,signoff,4913844,0.0305,0,0.0119,,0,4112,28706,release run on the DR-17 RTL (bench of 79814b9); SIGNOFF FAIL on design only: 13 bench runs against 12; bench 17/17 gatesim 26/26 coverage and mutants pass; power 14.9 mW; insertion 293 ps skew 39 ps (runs/signoff-6.rst)
-signoff-6-sg13g2,sg13g2,signoff,4913844,0.058,0,0.069,,0,599445,38450,release run on the DR-17 RTL; SIGNOFF FAIL: design (13 runs), crossings (chain 2 ends on a synchronizer first stage), electrical (clock tree root fanout 16), lvs (one short); setup +0.058 ns after ECO swaps; power 69.6 mW (runs/signoff-6.rst)
+signoff-6-sg13g2,sg13g2,signoff,4913844,0.058,0,0.069,,0,599445,38450,"release run on the DR-17 RTL; SIGNOFF FAIL: design (13 runs), crossings (chain 2 ends on a synchronizer first stage), electrical (clock tree root fanout 16), lvs (one short); setup +0.058 ns after ECO swaps; power 69.6 mW (runs/signoff-6.rst)"
 signoff-7-asap7,asap7,signoff,305a4a2,0.0305,0,0.0119,,0,4112,28706,release run: make signoff from an empty build folder without a stop (flows of 958703f); SIGNOFF PASS; layout byte-identical to signoff-6; IR 2.80%; power 14.9 mW; coverage 98.2/94.1; mutants 26/30 15/20; insertion 293 ps skew 39 ps; ACS +157.7 ps (runs/signoff-7.rst)
 signoff-7-sg13g2,sg13g2,signoff,305a4a2,0.0276,0,0.0696,,0,599614,38459,release run: make signoff from an empty build folder without a stop; scan stitch and tree fanout fixes; ECO 3 swaps +0.011 to +0.028 ns; SIGNOFF PASS; IR 0.136%; power 69.7 mW; mutants 26/30 16/20; insertion 1.935 ns skew 0.456 ns; port skew 0.076 ns; ACS +441.1 ps (runs/signoff-7.rst)
 mutants-3-asap7,asap7,mutants,99dba6e,,,,,,,,mutant check with the survivor unit tests and proofs (build/so-mut3-asap7): all 26/30 control 15/20 as before (survivors 14 18 28 30 and 94 98 101 102 108); unit tests fail on 18 28 30 94 98 101 108 and proofs with scan_en at 0 cover 14 and 102 (runs/mutants-3.rst)
