@@ -8,10 +8,12 @@ where an acquisition sequencer also runs. The two clocks are asynchronous. This
 note gives what a testbench sees at the ports and registers, and the outcome
 wherever two requests meet on one register or crossing.
 
-The note describes release 1.1. Release 1.0 has the same ports, registers and
-reset values. Its frequency detector aims at another reading and settles by
-another rule (Sequencer), so FD_SETTLED, NCO_INTEGRATOR and the time spent in
-FREQ_ACQ differ between the releases for the same samples.
+The note describes release 1.2. Release 1.1 differs from it only in the
+REVISION register (`Revision`_), which 1.1 leaves unmapped, so that it reads 0
+there. Release 1.0 has the ports, registers and reset values of 1.1. Its
+frequency detector aims at another reading and settles by another rule
+(Sequencer), so FD_SETTLED, NCO_INTEGRATOR and the time spent in FREQ_ACQ
+differ between 1.0 and the later releases for the same samples.
 
 Every output of the block is driven by a flip-flop, except ``hresp`` (always 0)
 and ``scan_out`` (0 in RTL, driven by the scan chains after insertion).
@@ -295,6 +297,7 @@ address name           access       reset value
 0x038   SYNC_MISSES    RO, snapshot 32'h0000_0000
 0x03C   NCO_INTEGRATOR RO, snapshot 32'h0000_0000
 0x040   GAIN_RUN       RO, snapshot 32'h0000_0000
+0x044   REVISION       RO           32'h0000_0102
 ======= ============== ============ =============
 
 The four configuration registers and SEQ_PHASE_TIME reset to the reference
@@ -352,11 +355,57 @@ SYNC_MISSES     31:16   LOCK_LOST         0         times lock was lost
 NCO_INTEGRATOR  23:0    INTEGRATOR        0         loop filter integrator, two's complement
 GAIN_RUN        11:0    GAIN              0         AGC gain, U4.8
 GAIN_RUN        26:16   LONGEST           0         longest run of the last window, 1/64 bit
+REVISION        7:0     MINOR             2         minor release number, constant
+REVISION        15:8    MAJOR             1         major release number, constant
 =============== ======= ================= ========= =================================================
 
 CORE_IN_RESET and RELOAD read 1 after a power-up until the core reset and the
 first reload have ended. The snapshot counters are the core's counters at the
 moment the core took the snapshot. The core clears them on its own reset.
+
+Revision
+~~~~~~~~
+
+REVISION (0x044, word address 17) holds the release as MAJOR in bits 15:8 and
+MINOR in bits 7:0: 32'h0000_0102 in release 1.2. Bits 31:16 read 0. It is a
+constant of the fabric domain's read multiplexer, like ID, and holds no state:
+a read returns the same value in the data phase of every read transfer at
+that address, with no wait state, including the first transfer after
+``hresetn`` rises, while the core is in reset or between a core reset and its
+reload, and while a snapshot, a configuration write or a command is in flight
+on a crossing. Writes to it are ignored and take no wait state. While
+``hresetn`` is low no transfer is taken and ``hrdata`` is 0, as for every
+register. Releases 1.0 and 1.1 leave the address unmapped, so it reads 0 there
+and ignores writes. Both kits read the same value, since both are built from
+one RTL.
+
+A driver reads ID and then REVISION:
+
+============== ============== ===================================================
+ID             REVISION       meaning for software
+============== ============== ===================================================
+32'h5052_4D4C  32'h0000_0102  release 1.2: this note, with the 1.1 frequency
+                              detector; no SEQ_TIMEOUT is needed at the reset
+                              settings (integration notes, Release 1.2)
+32'h5052_4D4C  32'h0000_0000  release 1.0 or 1.1; no register tells which
+                              (see below), so a driver takes the 1.0 advice and
+                              programs SEQ_TIMEOUT (integration notes: 36 or
+                              more on ASAP7, 27 or more on IHP at the top
+                              rates), values that also cover the latest lock
+                              of 1.1 in the model
+32'h5052_4D4C  MAJOR 1, other a later ECO release of this register map: MINOR
+               MINOR          above 2 keeps every register and field of 1.2
+32'h5052_4D4C  MAJOR not 0    a register map that this note does not describe
+               or 1
+other          any            not this block
+============== ============== ===================================================
+
+Nothing readable tells release 1.0 from release 1.1. Both read the same ID,
+0 at REVISION, and the same reset value in every register, and their
+register maps are the same. They differ only in the frequency detector's
+rule, which shows in how long FREQ_ACQ lasts and in NCO_INTEGRATOR after it
+for the same samples, and neither is a safe test on an unknown disc signal.
+A system that must know has to record it outside the block.
 
 AHB-Lite transfers
 ------------------

@@ -1639,3 +1639,133 @@ neighbours around each new cell. The frozen table keeps ports, pins, pin order
 and outline. It keeps the clock tree except for the new register, which joins
 a leaf of the tree, and sign-off's ``frozen`` check lists that exception with
 its reason.
+
+ECO 2: revision register (release 1.2)
+======================================
+
+Releases 1.0 and 1.1 read the same ID, and no register tells them apart, yet
+the integration notes advise a system on 1.0 to program a time-out that 1.1
+does not need. Release 1.2 adds a read-only REVISION register so that a driver
+can tell 1.2 and every later ECO release from the earlier ones. The change is
+made as an ECO on the routed databases of release 1.1, which stay as they
+were built, as the 1.0 databases stay under release 1.1.
+
+Change
+------
+
+REVISION sits at 0x044 (word address 17), the first word after GAIN_RUN,
+which 1.0 and 1.1 leave unmapped and read as 0. It reads MAJOR 1 in bits 15:8
+and MINOR 2 in bits 7:0 (interface specification, Revision). The value is a
+constant in the read multiplexer of ``prml_ahb_regs``, so the change adds no
+register, touches nothing in the ``clk_core`` domain and leaves ID, every
+other register and every reset value as in 1.1. Its logic is the address
+decode of word 17 and the two read-data bits that it sets: the D inputs of
+``hrdata[1]`` and ``hrdata[8]``. Both kits read the same value from the one
+RTL.
+
+AGC start-up
+------------
+
+Run fd-reading-1 found that the RTL's AGC takes no step in the first cycle of
+an enabled loop right after a core reset, where the reference model steps at
+once: ``gain_step`` is a register that the core reset clears, and the model
+has no such register (AGC). Only a loop enabled in the first core cycle after
+the core reset shows the difference; from the second cycle on, the registered
+step already holds the step of the output that the model uses.
+
+The core cannot enable the loop in that cycle. ``loop_enable`` is decoded
+from the ``mode`` register of ``prml_core_control`` (``mode != 0``), and that
+register is cleared by ``config_force``, which is the core reset or the
+synchronized fabric reset. In the first core cycle after a core reset,
+``mode`` therefore holds 0 whatever the sequencer, the command crossing or
+START do; a command can load ``mode`` at the end of that cycle at the
+earliest, and the command receiver is still being realigned then
+(``receiver_realign`` holds for one cycle after the core reset). The three
+cases of the question:
+
+- core reset alone with START still set: the sequencer sees the core in reset
+  and sends its command again after the reload, so ``mode`` leaves 0 many
+  cycles after the reset;
+- both resets: ``hresetn`` clears START, and ``mode`` stays 0 until software
+  writes START again;
+- RESTART: no reset is applied, ``gain_step`` is not cleared and follows the
+  samples, so the RTL and the model take the same steps.
+
+``hresetn`` alone does not clear ``gain_step`` either. The model, which
+starts both from reset together, is therefore right for every state that the
+core can reach, and neither the model nor the RTL is changed. The control
+unit bench (``tests/unit/control_tb.sv``) holds the argument as an assertion
+at every core edge of each of its runs: in the first core cycle after a core
+reset, or after the synchronized fabric reset, ``loop_enable`` must be low.
+Its runs pass through 27 core resets (one with START set, one together with
+``hresetn``) and 7 fabric resets, and a RESTART. ``run_control_tb.sh
+bad_agc_start`` runs it on a copy of the core control whose ``mode`` the
+core reset does not clear, and passes only when the assertion fails there
+(seen: it fails once in each run, at the core reset with START set). The
+channel bench cannot hold the assertion, since it sees the block at its ports
+only (it also runs on the netlists), and the RTL cannot, since the release
+synthesis script would keep an assertion's logic and that script stays as it
+is for releases 1.0 and 1.1.
+
+Mechanics
+---------
+
+As for ECO 1 (ECO 1, Mechanics), with these changes:
+
+- ``eco/eco2_rtl.patch`` and ``eco/eco2_test.patch`` are applied after ECO
+  1's patches to a copy in ``build/eco2``; ``flow/eco.mk`` applies the
+  patches of ECO 1 to ECO n in order, and starts ECO n from the final
+  database of the level before (``build/KIT_eco1/final.odb`` here).
+- ``scripts/signoff.sh`` builds a kit's ECO levels one after the other, each
+  level's checks beside the next level's layout.
+- The same stage scripts build the level. ``flow/eco_cones.py`` first tries
+  to keep the released logic of each changed endpoint and join one product
+  term of leaves to it (a rectification), and rebuilds the whole cone only
+  where that does not fit. ECO 1, built from its whole cone, keeps that
+  mechanism, so that make still rebuilds release 1.1 as released. The new
+  logic of 1.2 is one product term of 15 input ports (a read transfer at word
+  17 with ``hresetn`` high) ORed onto the released D inputs of ``hrdata[1]``
+  and ``hrdata[8]``: 10 cells on each kit. A trial that rebuilt both read-data
+  cones from the patched netlist instead added 79 cells and removed 21 on
+  ASAP7 (51 and 21 on IHP, with 3 fanout buffers), and routed 204 and 176
+  nets again (run eco2-trial).
+- The rectification's term is found by simulation. Its literals are the
+  leaves that hold one value wherever the endpoint changed, on the same
+  32,768 random vectors as the cone search. Random vectors with the literals
+  held then show that the term alone makes the change, whatever the other
+  leaves hold, and flipping each literal in turn shows that it is needed. As
+  with the cone search this is a search, and sign-off's equivalence check of
+  the level is the proof. The term is mapped to the kit's cells by Yosys and
+  ABC under the kit's don't-use list.
+- The cone of ECO 2 reads input ports, which ECO 1's did not, and
+  ``flow/eco_cones.py`` now writes a port under its database name, without
+  the escapes of instance and net names.
+- Sign-off configurations ``signoff/prml_KIT_eco2.toml`` include the locked
+  limits, take the patched synthesis as ``files.synth`` and freeze ports,
+  pins, pin order, outline and the whole clock tree from the 1.1 final
+  database, with no exception, since no register is added.
+
+Since the cone lies in the ``clk_fabric`` domain, the worst ``clk_core``
+setup and hold slack of 1.2 may fall below those of 1.1 (ASAP7 +25.1 /
++11.9 ps, IHP +0.008 / +0.069 ns, run signoff-9) only by what the coupling of
+rerouted neighbours explains, about 1 ps on ASAP7 and 0.003 ns on IHP. A larger
+drop is a fault of the stage.
+
+Targets
+-------
+
+The targets follow ECO 1's rules from the cone report
+(``build/KIT_eco2/eco_cone.rpt``, 2 of 3,606 endpoints changed on both kits),
+set before the ECO levels' sign-off runs:
+
+====================== ========================================= ========== ==========
+figure                 rule                                      ASAP7      IHP
+====================== ========================================= ========== ==========
+new logic              cells of the rectification                10         10
+released cone          cells in front of the changed endpoints,  210        128
+                       all kept
+cells_added            new logic, + 30% for sizing buffers       13         13
+cells_removed          cells that the patch takes away           0          0
+cells_moved            none, every other cell is locked          0          0
+nets_rerouted          25 per added cell                         325        325
+====================== ========================================= ========== ==========

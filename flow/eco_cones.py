@@ -4,6 +4,7 @@ import gzip
 import random
 import hashlib
 import re
+import subprocess
 import sys
 
 # LIBERTY
@@ -125,6 +126,18 @@ class Design:
                     self.driver[net] = ("cell", name, pin)
         self.value = {}
         self.levels = {}
+        self.assignment = None
+
+    def simulate_with(self, net, assignment):
+        """The net's values with the leaves in assignment held at given values and the others at a second draw."""
+        saved = self.value
+        self.value = {}
+        self.assignment = assignment
+        try:
+            return self.simulate(net)
+        finally:
+            self.value = saved
+            self.assignment = None
 
     def sequential(self, name):
         return self.cells[self.instances[name][0]]["sequential"]
@@ -150,7 +163,12 @@ class Design:
                 continue
             leaf = self.leaf(current)
             if leaf is not None:
-                self.value[current] = random.Random(leaf).getrandbits(VECTORS)
+                if self.assignment is None:
+                    self.value[current] = random.Random(leaf).getrandbits(VECTORS)
+                elif leaf in self.assignment:
+                    self.value[current] = self.assignment[leaf]
+                else:
+                    self.value[current] = random.Random(leaf + "/second").getrandbits(VECTORS)
                 stack.pop()
                 continue
             _, name, pin = self.driver[current]
@@ -264,6 +282,110 @@ def read_def_nets(path):
     return names
 
 
+# RECTIFICATION
+# Where the patch only adds the values of one product term of leaves to an endpoint (new = old | term), or only
+# takes them away (new = old & !term), the endpoint keeps its released logic and one gate joins the term to it.
+# The term's literals are the leaves that hold one value wherever the endpoint changed. Random vectors then
+# show that the term alone makes the change, whatever the other leaves hold, and that each literal is needed.
+# Like the cone search this is simulation, not a proof; sign-off's equivalence check is the proof.
+def product_term(released, patched, old_net, new_net):
+    old = released.simulate(old_net)
+    new = patched.simulate(new_net)
+    adds = new & ~old & MASK
+    removes = old & ~new & MASK
+    if adds and removes:
+        return None
+    change = adds | removes
+    if not change:
+        return None
+    leaves = sorted(set(patched.leaf(net) for net in patched.cone_leaves([new_net])))
+    literals = {}
+    for leaf in leaves:
+        value = random.Random(leaf).getrandbits(VECTORS)
+        if value & change == change:
+            literals[leaf] = 1
+        elif value & change == 0:
+            literals[leaf] = 0
+
+    def difference(assignment):
+        return (released.simulate_with(old_net, assignment) ^ patched.simulate_with(new_net, assignment)) & MASK
+
+    def held(terms):
+        return {leaf: MASK if polarity else 0 for leaf, polarity in terms.items()}
+
+    if difference(held(literals)) != MASK:
+        return None
+    for leaf in sorted(literals):
+        flipped = dict(literals)
+        flipped[leaf] ^= 1
+        result = difference(held(flipped))
+        if result == MASK:
+            del literals[leaf]
+        elif result != 0:
+            return None
+    if difference(held(literals)) != MASK:
+        return None
+    return literals, bool(adds)
+
+
+def rectification(released, patched, changed, old_endpoints, new_endpoints, liberty, dont_use, work):
+    """Cells and leaves that join a product term to each changed endpoint, or None where one does not fit."""
+    terms = []
+    for endpoint in changed:
+        if endpoint not in old_endpoints:
+            return None
+        term = product_term(released, patched, old_endpoints[endpoint], new_endpoints[endpoint])
+        if term is None:
+            return None
+        terms.append((endpoint, term))
+
+    # one term for each distinct set of literals, mapped by the kit's cells
+    inputs = {}
+    lines = []
+    outputs = []
+    products = {}
+    for index, (endpoint, (literals, adds)) in enumerate(terms):
+        key = tuple(sorted(literals.items()))
+        if key not in products:
+            factors = []
+            for leaf, polarity in key:
+                name = inputs.setdefault(leaf, "leaf_%d" % len(inputs))
+                factors.append(name if polarity else "~" + name)
+            products[key] = "term_%d" % len(products)
+            lines.append("  wire %s = %s;" % (products[key], " & ".join(factors)))
+        lines.append("  assign new_%d = %s;" % (index, ("old_%d | %s" if adds else "old_%d & ~%s") % (index, products[key])))
+        outputs.append(index)
+    ports = ["input %s" % name for name in inputs.values()]
+    ports += ["input old_%d" % index for index in outputs] + ["output new_%d" % index for index in outputs]
+    source = "%s/rectify.v" % work
+    netlist = "%s/rectify_mapped.v" % work
+    with open(source, "w") as file:
+        file.write("module rectify (%s);\n%s\nendmodule\n" % (", ".join(ports), "\n".join(lines)))
+    commands = ["read_verilog %s" % source, "synth -top rectify -flatten"]
+    arguments = " ".join("-liberty %s" % path for path in liberty)
+    arguments += "".join(" -dont_use %s" % cell for cell in dont_use)
+    commands += ["abc %s" % arguments, "opt_clean -purge", "write_verilog -noattr %s" % netlist]
+    subprocess.run(["yosys", "-q", "-p", "; ".join(commands)], check=True)
+    design = Design(netlist, released.cells)
+
+    leaves = {}
+    for leaf, name in inputs.items():
+        kind, where = leaf.split(":", 1)
+        leaves["rectify_" + name] = ("pin" if kind == "register" else "port", where)
+    roots = {}
+    for index in outputs:
+        leaves["rectify_old_%d" % index] = ("pin", terms[index][0])
+        roots[terms[index][0]] = "rectify_new_%d" % index
+    cells = []
+    for name, (master, pins) in sorted(design.instances.items()):
+        cells.append(("rectify_" + clean(name), master, {pin: "rectify_" + clean(net) for pin, net in pins.items()}))
+    return terms, leaves, roots, cells
+
+
+def clean(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+
+
 def database_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -281,6 +403,10 @@ def main():
     parser.add_argument("--prefix", default="eco", help="prefix of new instance and net names")
     parser.add_argument("--tcl", required=True, help="cone for the ECO stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rectify", action="store_true",
+                        help="join a product term to an endpoint where that makes the change")
+    parser.add_argument("--dont-use", default="", help="cells that a rectification may not use")
+    parser.add_argument("--work", default=".", help="folder for the rectification's netlists")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty.split())
@@ -362,20 +488,32 @@ def main():
         return released.depth(existing[patched.simulate(net)]) <= patched.depth(net)
 
     # NEW CONE
-    cone = patched.cone(roots, stop=kept)
-    nets = set()
-    for name in cone:
-        nets.update(patched.instances[name][1].values())
-    leaves = {}
-    for net in sorted(nets):
-        leaf = patched.leaf(net)
-        if leaf is not None and leaf.startswith("open:"):
-            sys.exit("net %s of the cone has no driver" % net)
-        if leaf is not None:
-            kind, where = leaf.split(":", 1)
-            leaves[net] = ("pin" if kind == "register" else "port", where)
-        elif net not in roots and kept(net):
-            leaves[net] = ("net", existing[patched.simulate(net)])
+    # A rectification replaces the cone where every changed endpoint takes one.
+    rectified = None
+    if arguments.rectify and not registers:
+        rectified = rectification(released, patched, changed, old_endpoints, new_endpoints,
+                                  arguments.liberty.split(), arguments.dont_use.split(), arguments.work)
+    endpoint_roots = {endpoint: new_endpoints[endpoint] for endpoint in changed}
+    if rectified is not None:
+        terms, leaves, rectified_roots, cells = rectified
+        endpoint_roots.update(rectified_roots)
+    else:
+        terms = []
+        cone = patched.cone(roots, stop=kept)
+        nets = set()
+        for name in cone:
+            nets.update(patched.instances[name][1].values())
+        leaves = {}
+        for net in sorted(nets):
+            leaf = patched.leaf(net)
+            if leaf is not None and leaf.startswith("open:"):
+                sys.exit("net %s of the cone has no driver" % net)
+            if leaf is not None:
+                kind, where = leaf.split(":", 1)
+                leaves[net] = ("pin" if kind == "register" else "port", where)
+            elif net not in roots and kept(net):
+                leaves[net] = ("net", existing[patched.simulate(net)])
+        cells = [(name,) + patched.instances[name] for name in sorted(cone)]
 
     # OUTPUT
     with open(arguments.tcl, "w") as file:
@@ -387,27 +525,36 @@ def main():
         file.write("}\n")
         file.write("set eco_endpoints {\n")
         for endpoint in changed:
-            file.write("  {%s %s}\n" % (tcl_word(database_name(endpoint)), tcl_word(new_endpoints[endpoint])))
+            file.write("  {%s %s}\n" % (tcl_word(database_name(endpoint)), tcl_word(endpoint_roots[endpoint])))
         file.write("}\n")
         file.write("set eco_leaves {\n")
         for net, (kind, where) in sorted(leaves.items()):
-            file.write("  {%s %s %s}\n" % (tcl_word(net), kind, tcl_word(database_name(where))))
+            # ports keep their names in the database; instance and net names there escape their brackets
+            file.write("  {%s %s %s}\n" % (tcl_word(net), kind, tcl_word(where if kind == "port" else database_name(where))))
         file.write("}\n")
         file.write("set eco_cells {\n")
-        for name in sorted(cone):
-            master, pins = patched.instances[name]
+        for name, master, pins in cells:
             connections = " ".join("%s %s" % (pin, tcl_word(net)) for pin, net in sorted(pins.items()))
             file.write("  {%s %s {%s}}\n" % (tcl_word(name), master, connections))
         file.write("}\n")
     kinds = [kind for kind, _ in leaves.values()]
-    summary = ("%d of %d endpoints changed, %d new registers, new cone %d cells (released cone %d), leaves: "
-               "%d register pins, %d ports, %d kept nets" % (len(changed), len(new_endpoints), len(registers),
-                                                             len(cone), len(old_cone), kinds.count("pin"),
-                                                             kinds.count("port"), kinds.count("net")))
+    if terms:
+        summary = ("%d of %d endpoints changed, %d new registers, rectified by %d cells (released cone %d kept), "
+                   "leaves: %d register pins, %d ports" % (len(changed), len(new_endpoints), len(registers),
+                                                          len(cells), len(old_cone), kinds.count("pin") - len(terms),
+                                                          kinds.count("port")))
+    else:
+        summary = ("%d of %d endpoints changed, %d new registers, new cone %d cells (released cone %d), leaves: "
+                   "%d register pins, %d ports, %d kept nets" % (len(changed), len(new_endpoints), len(registers),
+                                                                 len(cells), len(old_cone), kinds.count("pin"),
+                                                                 kinds.count("port"), kinds.count("net")))
     with open(arguments.report, "w") as file:
         file.write(summary + "\n")
         for endpoint in changed:
             file.write("  %s\n" % endpoint)
+        for endpoint, (literals, adds) in terms:
+            factors = " & ".join(("" if polarity else "!") + leaf.split(":", 1)[1] for leaf, polarity in sorted(literals.items()))
+            file.write("%s = old %s (%s)\n" % (endpoint, "|" if adds else "& !", factors))
         for name, master, neighbour in registers:
             file.write("new register %s (%s), clocked and scanned beside %s\n" % (name, master, neighbour))
     print("eco_cones: " + summary)

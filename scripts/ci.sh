@@ -29,6 +29,7 @@ step() {
   step unit_fd_reading tests/unit/run_fd_reading.sh
   step unit_detector tests/unit/run_detector.sh
   step unit_control tests/unit/run_control_tb.sh
+  step unit_control_bad_agc_start tests/unit/run_control_tb.sh bad_agc_start
   step unit_survivors tests/unit/run_survivors.sh
   step formal_equivalence tests/formal/run_equivalence.sh
   step model_selftest python3 model/test_model.py
@@ -40,7 +41,7 @@ step function_prml_sg13g2 signoff run signoff/prml_sg13g2.toml --only lock,desig
 
 # ECO LEVELS
 # Each ECO's patched RTL and bench, from the copy that make patches
-ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|')
+ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|' | sort -V)
 eco_steps=""
 for eco in $ecos; do
   step sources_$eco make eco-sources ECO=$eco
@@ -52,7 +53,8 @@ for eco in $ecos; do
   done
 done
 ( step unit_timing_loop_eco1 tests/unit/run_timing_loop.sh 1.1 ) &
-eco_steps="$eco_steps unit_timing_loop_eco1"
+( step revision_on_1_1 tests/unit/run_revision_on_1_1.sh ) &
+eco_steps="$eco_steps unit_timing_loop_eco1 revision_on_1_1"
 wait
 
 # CHECKS ON THE PLACED DATABASES
@@ -70,7 +72,8 @@ fi
 
 # VERDICT
 failed=""
-for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_fd_reading unit_detector unit_control unit_survivors formal_equivalence \
+for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start \
+    unit_survivors formal_equivalence \
     model_selftest \
     function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \
     constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest \

@@ -9,7 +9,7 @@ set -u
 # make exports its own KIT and BUILD, which would steer every kit below into one folder.
 unset KIT ECO BUILD RTL EQ_TAPS SETUP_REPAIR
 kits=${*:-asap7 sg13g2}
-ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|')
+ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|' | sort -V)
 out=build/signoff-make
 mkdir -p "$out"
 for kit in $kits; do
@@ -56,7 +56,8 @@ checks() {
   step signoff_$level signoff run signoff/prml_$level.toml --out build/signoff/prml_$level ${SIGNOFF_ARGS:-}
 }
 
-# One kit: the release's layout and views, then its checks beside each ECO level's layout and checks.
+# One kit: the release's layout and views, then its checks beside the ECO levels. ECO n starts from the final
+# database of ECO n-1, so the ECO levels' layouts follow one another, each level's checks beside the next layout.
 level() {
   kit=$1
   step flow_$kit make views clock-report KIT=$kit BUILD=build/$kit THREADS=4 || return
@@ -64,10 +65,9 @@ level() {
   step feed_points_$kit feed_points $kit
   checks $kit $kit &
   for eco in $ecos; do
-    (
-      step flow_${kit}_$eco make views clock-report KIT=$kit ECO=$eco THREADS=4
-      [ "$(cat $out/flow_${kit}_$eco.rc)" = 0 ] && checks $kit ${kit}_$eco
-    ) &
+    step flow_${kit}_$eco make views clock-report KIT=$kit ECO=$eco THREADS=4
+    [ "$(cat $out/flow_${kit}_$eco.rc)" = 0 ] || break
+    checks $kit ${kit}_$eco &
   done
   wait
 }

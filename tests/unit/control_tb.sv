@@ -184,6 +184,38 @@ module control_tb;
     .settled     (detector_settled)
   );
 
+  // AGC START-UP
+  // The AGC resets its registered gain step to zero, so a loop enabled in the first core cycle after a core
+  // reset would take no step where the reference model takes one (plan, AGC). The core's loop_enable is decoded
+  // from the mode register, which the core reset and the synchronized fabric reset clear, so it is low in
+  // that cycle. This assertion holds it at every core edge of every run: at the first edge after rst, or after
+  // the synchronized fabric reset, falls, the loop enable of the cycle just ended must be low.
+  // tests/unit/run_control_tb.sh bad_agc_start runs the bench on a copy of the core control whose mode register
+  // the core reset does not clear, to see the assertion fail.
+  logic rst_before = 1'b0;
+  logic fabric_reset_before = 1'b0;
+  int   agc_first_cycles = 0;            // first cycles after a core reset that the assertion judged
+  int   agc_first_cycles_started = 0;    // of those, with START set in CTRL
+  int   agc_first_cycles_fabric = 0;     // first cycles after the synchronized fabric reset
+  int   agc_start_misses = 0;
+
+  always @(posedge clk_core) begin
+    if ((rst_before && !rst) || (fabric_reset_before && !fabric_in_reset_core)) begin
+      if (rst_before && !rst) begin
+        agc_first_cycles++;
+        if (dut.u_regs.ctrl_start) agc_first_cycles_started++;
+      end else begin
+        agc_first_cycles_fabric++;
+      end
+      a_agc_first_cycle: assert (!loop_enable) else begin
+        agc_start_misses++;
+        $error("AGC loop enabled in the first core cycle after a reset");
+      end
+    end
+    rst_before <= rst;
+    fabric_reset_before <= fabric_in_reset_core;
+  end
+
   // CHECKS
   int passed = 0;
   int failed = 0;
@@ -783,6 +815,38 @@ module control_tb;
     write(CTRL, 32'h7);
     settle_after_entry(100, "after a fabric reset alone");
     lock_sequencer("after a fabric reset alone");
+
+    // CORE RESET WITH START SET
+    // The sequencer restarts after the reload; the AGC start-up assertion above judges the first cycle.
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b0;
+    repeat (6) fabric_cycle();
+    rst_core_n = 1'b1;
+    wait_reload_done();
+    repeat (24) fabric_cycle();
+    check(loop_enable, "loops enabled again after a core reset alone with START set");
+    // both resets together, START written again after them
+    @(posedge clk_fabric);
+    #1;
+    hresetn = 1'b0;
+    rst_core_n = 1'b0;
+    repeat (6) fabric_cycle();
+    hresetn = 1'b1;
+    rst_core_n = 1'b1;
+    wait_reload_done();
+    write(CTRL, 32'h7);
+    repeat (24) fabric_cycle();
+    check(loop_enable, "loops enabled again after both resets");
+    write(CTRL, 32'hF);
+    repeat (24) fabric_cycle();
+    check(loop_enable, "loops enabled after RESTART");
+    check(agc_first_cycles_started > 0 && agc_first_cycles_fabric > 0,
+          $sformatf("AGC start-up judged after %0d core resets (%0d with START set) and %0d fabric resets",
+                    agc_first_cycles, agc_first_cycles_started, agc_first_cycles_fabric));
+    check(agc_start_misses == 0, $sformatf("AGC loop enabled in the first cycle after %0d resets", agc_start_misses));
+    $display("AGC start-up: %0d core resets (%0d with START set), %0d fabric resets, %0d with the loop enabled",
+             agc_first_cycles, agc_first_cycles_started, agc_first_cycles_fabric, agc_start_misses);
     write(CTRL, 32'h0);
     repeat (12) fabric_cycle();
     use_detector = 1'b0;
