@@ -616,3 +616,98 @@ bit-exact comparison with the model; the others were fixed in the text.
        and lists the START toggle among the cases that keep the results.
      - the fabric_reset bench run
 
+
+Sixth review
+============
+
+The change of release 1.2 (ECO 2) was given to a fresh review with the
+requirements, the changed plan sections (AGC start-up, ECO 2), the interface
+specification (Registers, Revision, AHB-Lite transfers, Configuration
+crossing, Resets) and the patched RTL. It worked the REVISION reads of the
+brief through the documents and the RTL, ran the control unit bench and its
+broken copies, a 72-check bench of its own on the 1.2 and 1.1 RTL at both
+clock ratios, a sweep of short core resets against a START write, and three
+runs of the channel bench on 1.2 and on the 1.1 RTL. It found no fault in the
+RTL. It ran neither the model nor a netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H-1
+     - The interface's driver table cited a Release 1.2 section of the
+       integration notes that did not exist, and the notes still named ID
+       as the only identifier.
+     - minor
+     - The integration notes have a Release 1.2 section (REVISION, views,
+       time-out rule), and the Release 1.1 section says that no register
+       tells 1.0 from 1.1.
+     - documents only
+   * - H-2
+     - For REVISION = 0 the table advised a SEQ_TIMEOUT of 36 (ASAP7) or 27
+       (IHP) as "the 1.0 advice", but those values were given for 1.1, and
+       only at the top rates. At 66 Mbit/s 36 units end every ASAP7
+       acquisition after 3.2 frames, and 27 units end an IHP acquisition at
+       18.9 frames, before the latest 1.1 lock at that rate (22.4 frames).
+     - minor
+     - One rule in the integration notes (Release 1.2): the time-out must
+       exceed 44.7 frames at the channel rate, which gives 36 and 512 on
+       ASAP7 and 27 and 64 on IHP at the top rate and at 66 Mbit/s. The
+       interface table refers to it.
+     - runs fd-3 and fd-4 (read, not rerun); 1.0 was not run at 66 Mbit/s
+   * - H-3
+     - The driver table left REVISION values without a row (MAJOR 0 with
+       MINOR not 0, MAJOR 1 with MINOR 0 or 1, bits 31:16 set) and gave no
+       time-out advice for later releases.
+     - note
+     - The rows now cover every value: 0, 32'h0000_0102, 32'h0000_01xx
+       above 02 (treated as 1.2), and every other value as an unknown map.
+     - documents only
+   * - H-4
+     - After a short core reset alone with START set, a command that the
+       sequencer launched just before the fabric saw the core in reset was
+       loaded into ``mode`` at R6 in 9 of 100 offsets, so the plan's "many
+       cycles after the reset" was wrong. The core then runs mode 1 on its
+       reset configuration until the reload lands. ``loop_enable`` was low
+       from R4 to R5 in every offset.
+     - note
+     - The plan (ECO 2, AGC start-up) states R6 as the earliest load. The
+       interface's Core reset alone table does not show the early command.
+     - the review's own sweep; no test in the repository
+   * - H-5
+     - The AGC's registered step also lags a configuration load by one cycle
+       (it uses the AGC_TARGET and AGC_SHIFT of the cycle before), where the
+       model uses the new settings at once. AGC_TARGET from 28 to 40 at
+       AGC_SHIFT 6 leaves the accumulators 48 LSB apart (0.19 of a gain LSB).
+     - note
+     - Stated in the plan (ECO 2, AGC start-up) and left as it is; no
+       change of function in this ECO.
+     - none; found by reading, not simulated
+   * - H-6
+     - The start-up assertion can fail at only one core reset of each run
+       (the one with START set); with both resets together the fabric reset
+       alone holds ``mode`` at 0, and the RESTART applies no reset. The plan
+       gave 27 core resets where the IHP ratio runs 29, and the script's
+       comment claimed more than it checked.
+     - note
+     - A second broken copy (``bad_agc_start_fabric``) whose ``mode`` the
+       fabric reset does not clear fails at three fabric resets in each run.
+       The plan gives 27 and 29 resets and says what the RESTART checks; the
+       script's comment is shortened.
+     - ``run_control_tb.sh``, ``bad_agc_start_core``, ``bad_agc_start_fabric``
+   * - H-7
+     - The channel bench did not read REVISION in the first cycle after a
+       fabric reset with the core running, behind a configuration write that
+       waits, while a command is in flight, or in narrow accesses.
+     - note
+     - The 1.2 bench now covers the first three of these except the command
+       in flight: a REVISION read opens the batch after the second fabric
+       reset of the config_writes run, one follows a configuration write that
+       waited, and a byte and a halfword read follow narrow writes.
+     - channel bench (``eco/eco2_test.patch``); the command in flight only in
+       the review's own bench

@@ -45,6 +45,40 @@ flip-flops                       3,575                3,575
 power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 2 (plan, ECO 2): a read-only REVISION
+register at 0x044 reads 32'h0000_0102 (MAJOR 1, MINOR 2), where 1.0 and 1.1
+read 0 (interface specification, Revision). Nothing else changes. Ports,
+pins, outline, clocks, constraints, the other registers and their reset
+values, the scan chains and the ``clk_core`` logic are those of 1.1, and the
+views of 1.2 are written by the same steps to ``build/KIT_eco2/views/``.
+Release 1.2 replaces 1.1 for new integrations.
+
+A driver reads ID and then REVISION at start-up. REVISION tells 1.2 and later
+ECO releases from 1.0 and 1.1, but it cannot tell 1.0 from 1.1, and no other
+register can either. A driver that reads 0 therefore programs a time-out,
+which 1.0 needs at its reset settings (Open items), by this rule.
+SEQ_TIMEOUT counts units of 1,024 fabric cycles, and the time-out must exceed
+the latest lock in the model, 44.7 frames of 1,932 channel bits (runs fd-3 and
+fd-4), at the channel rate in use:
+
+    TIMEOUT >= 44.7 x 1932 x f_fabric / (1024 x channel rate)
+
+=========== ============ ================ ================
+kit         fabric clock top rate         66 Mbit/s
+=========== ============ ================ ================
+ASAP7       400 MHz      36 (950 Mbit/s)  512
+IHP SG13G2  50 MHz       27 (160 Mbit/s)  64
+=========== ============ ================ ================
+
+At the top rates these values cover every model lock of both releases (the
+latest 1.0 lock without a time-out came at 35.9 frames in run fd-3, the latest
+1.1 lock at 44.7 frames in run fd-4). At 66 Mbit/s only 1.1 was run (fd-4, 64
+acquisitions a kit). A driver that reads 32'h0000_0102 may keep the reset
+value 0.
+
 Release 1.1
 ===========
 
@@ -60,12 +94,14 @@ used 1.0 sees these differences:
   median (run fd-3). No acquisition of 1,024 in the model hands over beyond
   1.0% or fails to lock, so release 1.1 does not rely on a time-out at its
   reset settings. Where one is programmed, it should exceed the latest model lock,
-  44.7 frames at the top rate (runs fd-3 and fd-4): 36 or more on ASAP7 at
-  950 Mbit/s and 27 or more on IHP at 160 Mbit/s (units of 1,024 fabric
-  cycles).
+  44.7 frames at the top rate (runs fd-3 and fd-4), by the rule under
+  `Release 1.2`_ (36 or more on ASAP7 at 950 Mbit/s and 27 or more on IHP at
+  160 Mbit/s).
 - NCO_INTEGRATOR after frequency acquisition differs by the new target (2 LSB
   of ``run_error`` a window, 0.2% of the rate at the top rates).
-- The ID register reads the same in both releases.
+- The ID register reads the same in both releases, and so does every other
+  register, so software cannot tell them apart (REVISION, added in 1.2, reads 0
+  in both).
 - One scan chain holds one more flop (``u_freq_det.oldest_settled``, ahead
   of ``u_freq_det.older_settled``): chain 1 on ASAP7, now 443 flops with
   inversion parity 1, and chain 3 on IHP, now 443 flops. The other chains are

@@ -384,19 +384,16 @@ A driver reads ID and then REVISION:
 ============== ============== ===================================================
 ID             REVISION       meaning for software
 ============== ============== ===================================================
-32'h5052_4D4C  32'h0000_0102  release 1.2: this note, with the 1.1 frequency
-                              detector; no SEQ_TIMEOUT is needed at the reset
-                              settings (integration notes, Release 1.2)
-32'h5052_4D4C  32'h0000_0000  release 1.0 or 1.1; no register tells which
-                              (see below), so a driver takes the 1.0 advice and
-                              programs SEQ_TIMEOUT (integration notes: 36 or
-                              more on ASAP7, 27 or more on IHP at the top
-                              rates), values that also cover the latest lock
-                              of 1.1 in the model
-32'h5052_4D4C  MAJOR 1, other a later ECO release of this register map: MINOR
-               MINOR          above 2 keeps every register and field of 1.2
-32'h5052_4D4C  MAJOR not 0    a register map that this note does not describe
-               or 1
+32'h5052_4D4C  32'h0000_0000  release 1.0 or 1.1, which no register tells
+                              apart (see below). The driver programs
+                              SEQ_TIMEOUT by the rule of the integration notes
+                              (Release 1.2), which covers both.
+32'h5052_4D4C  32'h0000_0102  release 1.2, as this note describes. No
+                              SEQ_TIMEOUT is needed at the reset settings.
+32'h5052_4D4C  32'h0000_01xx, a later ECO release of this register map, which
+               xx above 02    keeps every register and field of 1.2. The
+                              driver treats it as 1.2.
+32'h5052_4D4C  any other      a register map that this note does not describe
 other          any            not this block
 ============== ============== ===================================================
 

@@ -1683,25 +1683,42 @@ earliest, and the command receiver is still being realigned then
 (``receiver_realign`` holds for one cycle after the core reset). The three
 cases of the question:
 
-- core reset alone with START still set: the sequencer sees the core in reset
-  and sends its command again after the reload, so ``mode`` leaves 0 many
-  cycles after the reset;
+- core reset alone with START still set: a command that the sequencer
+  launched just before the fabric saw the core in reset can still load
+  ``mode`` at R6, the second edge after the release, since the receiver is
+  realigned up to R5 (seen in 9 of 100 offsets of a short reset in the
+  design review's sweep). The core then runs that mode on its reset
+  configuration until the reload lands. R6 is after the cycle that matters;
+  otherwise the sequencer sends its command again after the reload;
 - both resets: ``hresetn`` clears START, and ``mode`` stays 0 until software
   writes START again;
 - RESTART: no reset is applied, ``gain_step`` is not cleared and follows the
   samples, so the RTL and the model take the same steps.
 
-``hresetn`` alone does not clear ``gain_step`` either. The model, which
-starts both from reset together, is therefore right for every state that the
-core can reach, and neither the model nor the RTL is changed. The control
+``hresetn`` alone does not clear ``gain_step`` either. At start-up the
+model, which starts both from reset together, is therefore right for every
+state that the core can reach, and neither the model nor the RTL is changed.
+
+The registered step has one more effect that the model does not have. It is
+computed with the AGC_TARGET and AGC_SHIFT of the cycle before it is added,
+so after a configuration load with the loop running the RTL adds one step of
+the old settings where the model adds one of the new. Changing AGC_TARGET
+from 28 to 40 at AGC_SHIFT 6 leaves the accumulators 48 LSB apart (0.19 of a
+gain LSB) for good. This was found by reading (design review H-5) and is
+neither simulated nor covered by a test. The control
 unit bench (``tests/unit/control_tb.sv``) holds the argument as an assertion
 at every core edge of each of its runs: in the first core cycle after a core
 reset, or after the synchronized fabric reset, ``loop_enable`` must be low.
-Its runs pass through 27 core resets (one with START set, one together with
-``hresetn``) and 7 fabric resets, and a RESTART. ``run_control_tb.sh
-bad_agc_start`` runs it on a copy of the core control whose ``mode`` the
-core reset does not clear, and passes only when the assertion fails there
-(seen: it fails once in each run, at the core reset with START set). The
+Its runs pass through 27 core resets at the ASAP7 clock ratio and 29 at
+IHP's (one with START set, one together with ``hresetn``) and 7 fabric
+resets, three of them with ``mode`` at 1 or 3 before the reset. The RESTART
+applies no reset, so the assertion judges nothing there, and the loop is only
+checked to be enabled after it. ``run_control_tb.sh bad_agc_start_core``
+runs the bench on a copy of the core control whose ``mode`` the core reset
+does not clear, and ``bad_agc_start_fabric`` on one whose ``mode`` the fabric
+reset does not clear. Each passes only when the assertion fails (seen: the
+first fails once in each run, at the core reset with START set, the second
+at three fabric resets in each run). The
 channel bench cannot hold the assertion, since it sees the block at its ports
 only (it also runs on the netlists), and the RTL cannot, since the release
 synthesis script would keep an assertion's logic and that script stays as it

@@ -29,7 +29,8 @@ step() {
   step unit_fd_reading tests/unit/run_fd_reading.sh
   step unit_detector tests/unit/run_detector.sh
   step unit_control tests/unit/run_control_tb.sh
-  step unit_control_bad_agc_start tests/unit/run_control_tb.sh bad_agc_start
+  step unit_control_bad_agc_start_core tests/unit/run_control_tb.sh bad_agc_start_core
+  step unit_control_bad_agc_start_fabric tests/unit/run_control_tb.sh bad_agc_start_fabric
   step unit_survivors tests/unit/run_survivors.sh
   step formal_equivalence tests/formal/run_equivalence.sh
   step model_selftest python3 model/test_model.py
@@ -72,7 +73,7 @@ fi
 
 # VERDICT
 failed=""
-for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start \
+for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start_core unit_control_bad_agc_start_fabric \
     unit_survivors formal_equivalence \
     model_selftest \
     function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \

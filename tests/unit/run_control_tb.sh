@@ -1,17 +1,24 @@
 #!/bin/sh
-# usage: tests/unit/run_control_tb.sh [bad_agc_start]
-# The control unit bench at both kits' clock ratios. With bad_agc_start it runs on a copy of the core control
-# whose mode register the core reset does not clear, and passes only if the AGC start-up assertion fails.
+# usage: tests/unit/run_control_tb.sh [bad_agc_start_core|bad_agc_start_fabric]
+# The control unit bench at both kits' clock ratios. With an argument it runs on a copy of the core control
+# whose mode register the core reset (or the synchronized fabric reset) does not clear, and passes only if the
+# AGC start-up assertion fails there.
 set -e
 cd "$(dirname "$0")/../.."
 out=build/unit
 mkdir -p "$out"
 core_control=rtl/prml_core_control.sv
 name=control_tb
-if [ "${1:-}" = bad_agc_start ]; then
-  name=control_tb_bad_agc_start
-  core_control=$out/prml_core_control_bad_agc_start.sv
-  perl -0pe "s/if \(config_force\) begin\n      mode <= 2'd0;/if (fabric_in_reset) begin\n      mode <= 2'd0;/" \
+case "${1:-}" in
+  "") ;;
+  bad_agc_start_core) clear=fabric_in_reset ;;
+  bad_agc_start_fabric) clear=rst ;;
+  *) echo "TEST FAIL: unknown argument $1"; exit 1 ;;
+esac
+if [ -n "${1:-}" ]; then
+  name=control_tb_$1
+  core_control=$out/prml_core_control_$1.sv
+  perl -0pe "s/if \(config_force\) begin\n      mode <= 2'd0;/if ($clear) begin\n      mode <= 2'd0;/" \
     rtl/prml_core_control.sv > "$core_control"
   if cmp -s rtl/prml_core_control.sv "$core_control"; then
     echo "TEST FAIL: the mode register's clear was not found in rtl/prml_core_control.sv"
@@ -30,7 +37,7 @@ for ratio in "941 2500" "5714 20000"; do
   if [ "$name" = control_tb ]; then
     grep -q "^TEST PASS" "$out/${name}_$1.log" || status=1
   else
-    # the bad copy must fail on the assertion, and on nothing else that the good copy passes
+    # the bad copy must fail on the assertion
     grep -q "AGC loop enabled in the first core cycle after a reset" "$out/${name}_$1.log" || status=1
   fi
 done
