@@ -54,8 +54,8 @@ for eco in $ecos; do
   done
 done
 ( step unit_timing_loop_eco1 tests/unit/run_timing_loop.sh 1.1 ) &
-( step revision_on_1_1 tests/unit/run_revision_on_1_1.sh ) &
-eco_steps="$eco_steps unit_timing_loop_eco1 revision_on_1_1"
+( step revision_on_1_1 tests/unit/run_revision_on_1_1.sh; step revision_mutants tests/unit/run_revision_mutants.sh ) &
+eco_steps="$eco_steps unit_timing_loop_eco1 revision_on_1_1 revision_mutants"
 wait
 
 # CHECKS ON THE PLACED DATABASES
