@@ -705,8 +705,8 @@ RTL. It ran neither the model nor a netlist.
        fabric reset with the core running, behind a configuration write that
        waits, while a command is in flight, or in narrow accesses.
      - note
-     - The 1.2 bench now covers the first three of these except the command
-       in flight: a REVISION read opens the batch after the second fabric
+     - The 1.2 bench now covers all of these but the command in flight: a
+       REVISION read opens the batch after the second fabric
        reset of the config_writes run, one follows a configuration write that
        waited, and a byte and a halfword read follow narrow writes.
      - channel bench (``eco/eco2_test.patch``); the command in flight only in

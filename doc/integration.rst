@@ -79,6 +79,29 @@ latest 1.0 lock without a time-out came at 35.9 frames in run fd-3, the latest
 acquisitions a kit). A driver that reads 32'h0000_0102 may keep the reset
 value 0.
 
+The block's figures in release 1.2 are those of 1.1 within a few tenths of a
+picosecond on ASAP7 and a few picoseconds on IHP (release run signoff-10,
+runs/eco2-1.rst):
+
+=================================== ==================== =====================
+figure (signoff-10, release 1.2)    ASAP7                IHP SG13G2
+=================================== ==================== =====================
+cells after routing                 28,786 (1.1: 28,776) 38,524 (1.1: 38,514)
+setup slack, slow corner            +25.1 ps (1.1: same) +0.007 ns (1.1:
+                                                         +0.008 ns)
+hold slack, fast corner             +11.9 ps (1.1: same) +0.072 ns (1.1:
+                                                         +0.069 ns)
+``clk_core`` insertion / skew, slow 295 / 40 ps          1.935 / 0.457 ns
+static drop, worst rail             2.79%                0.136%
+power at the workload, typical      14.9 mW              69.9 mW
+=================================== ==================== =====================
+
+The ten new cells sit under the north edge beside the AHB ports, in the
+register strip. The ECO stage's router also rerouted wires away from them,
+among them about 60 to 70 clock nets of each kit, with the tree's cells and
+connections unchanged. The clock figures above are read on the final
+database and include that (runs/eco2-1.rst).
+
 Release 1.1
 ===========
 
@@ -596,11 +619,13 @@ clock slew                                     IHP    124 ps against a limit of 
                                                       typical corner, at a register behind the
                                                       ``sg13g2_buf_1`` pairs of the useful skew
 thin timing margins                            both   ASAP7 setup +30.5 ps at ``dc_sample[4]_reg``,  signoff-7,
-                                                      hold +11.9 ps on a scan path into              signoff-9
-                                                      ``u_stream_out.entry[1][2]_reg``. IHP setup
+                                                      hold +11.9 ps on a scan path into              signoff-9,
+                                                      ``u_stream_out.entry[1][2]_reg``. IHP setup    signoff-10
                                                       +0.028 ns at ``dc_sample[4]_reg``. In 1.1
                                                       the worst paths end at ``run_error``: ASAP7
-                                                      +25.1 ps, IHP +0.008 ns
+                                                      +25.1 ps, IHP +0.008 ns. In 1.2 (signoff-10)
+                                                      ASAP7 +25.1 ps, IHP +0.007 ns on the same
+                                                      paths
 static drop                                    ASAP7  VDD 2.80% and VSS 2.68% against 3%             signoff-7
 DRC                                            ASAP7  the deck checks 36 of the 72 windows of the    signoff-7
                                                       die in one draw, and the other 36 were not

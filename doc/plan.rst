@@ -1757,6 +1757,13 @@ As for ECO 1 (ECO 1, Mechanics), with these changes:
 - The cone of ECO 2 reads input ports, which ECO 1's did not, and
   ``flow/eco_cones.py`` now writes a port under its database name, without
   the escapes of instance and net names.
+- Sign-off's mutant draw of the 1.2 levels puts none of its mutants into the
+  REVISION logic (run signoff-10, and the same draw in a run of lock, design,
+  bench, coverage and mutants before it). ``tests/unit/run_revision_mutants.sh``
+  therefore builds six copies of the patched register block, each with one
+  bit of the value changed (bits 0, 1, 8, 9 and 31) or the word address moved
+  from 17 to 18, and passes only when the 1.2 bench's config_writes run fails
+  on every copy; it runs in the landing test.
 - Sign-off configurations ``signoff/prml_KIT_eco2.toml`` include the locked
   limits, take the patched synthesis as ``files.synth`` and freeze ports,
   pins, pin order, outline and the whole clock tree from the 1.1 final

@@ -120,3 +120,11 @@ signoff-9-asap7,asap7,signoff,e6fd1a1,0.0305,0,0.0119,,0,4112,28706,release run 
 signoff-9-sg13g2,sg13g2,signoff,e6fd1a1,0.0276,0,0.0696,,0,599614,38459,release run of 1.1: one make signoff from an empty build folder; SIGNOFF PASS (28 passed) and --release PASS (29); figures equal signoff-8 (runs/signoff-9.rst)
 signoff-9-asap7-eco1,asap7,signoff,e6fd1a1,0.0251,0,0.0119,,0,4119,28776,ECO level in the same make signoff; SIGNOFF PASS (28 passed) and --release PASS (29); 117 added 47 removed 0 moved 359 rerouted (runs/signoff-9.rst)
 signoff-9-sg13g2-eco1,sg13g2,signoff,e6fd1a1,0.0082,0,0.0693,,0,600320,38514,ECO level in the same make signoff with no hand step; SIGNOFF PASS (29 passed) and --release PASS (30); 114 added 59 removed 0 moved 399 rerouted (runs/signoff-9.rst)
+eco2-trial,both,eco,61b3423,,,,,,,,"ECO 2 trial on copies of the signoff-9 databases: the whole read-data cone added 79 (ASAP7) and 51 (IHP) cells and removed 21, stopped; the rectification added 10 and removed 0 with 27 nets routed again; IHP stage reading +0.007/+0.072 ns; ASAP7 not finished when the machine was replaced (runs/eco2-trial.rst)"
+revision-mutants-1,both,unit,fb40484,,,,,,,,"six mutants of the REVISION value and address, each caught by the 1.2 bench's config_writes run; sign-off's draw put none in that logic (tests/unit/run_revision_mutants.sh)"
+signoff-10-asap7,asap7,signoff,52679e0,0.0305,0,0.0119,,0,4112,28706,release run of 1.2: one make signoff from an empty build folder builds all six levels; SIGNOFF PASS (27 passed) and --release PASS (28); figures equal signoff-9 (runs/signoff-10.rst)
+signoff-10-sg13g2,sg13g2,signoff,52679e0,0.0276,0,0.0696,,0,599614,38459,release run of 1.2; SIGNOFF PASS (28 passed) and --release PASS (29); figures equal signoff-9 (runs/signoff-10.rst)
+signoff-10-asap7-eco1,asap7,signoff,52679e0,0.0251,0,0.0119,,0,4119,28776,release 1.1 level in the same run; SIGNOFF PASS (28 passed) and --release PASS (29); figures equal signoff-9 (runs/signoff-10.rst)
+signoff-10-sg13g2-eco1,sg13g2,signoff,52679e0,0.0082,0,0.0693,,0,600316,38514,release 1.1 level in the same run; SIGNOFF PASS (29 passed) and --release PASS (30); figures equal signoff-9 (runs/signoff-10.rst)
+signoff-10-asap7-eco2,asap7,signoff,52679e0,0.0251,0,0.0119,,0,4120,28786,release 1.2 level (ECO 2) in the same run; SIGNOFF PASS (28 passed) and --release PASS (29); 10 added 0 removed 0 moved 126 rerouted; core slack +0.016/-0.002 ps against 1.1 (runs/eco2-1.rst)
+signoff-10-sg13g2-eco2,sg13g2,signoff,52679e0,0.0074,0,0.0723,,0,600418,38524,release 1.2 level (ECO 2) in the same run; SIGNOFF PASS (29 passed) and --release PASS (30); 10 added 0 removed 0 moved 122 rerouted; core slack -0.0008/+0.0030 ns against 1.1; 70 clock nets rerouted away from the cone (runs/eco2-1.rst)

@@ -27,6 +27,20 @@ prml_asap7_eco1,setup_slack_ns,0.025118
 prml_asap7_eco1,synth_cells,29082
 prml_asap7_eco1,timed_endpoints,18123
 prml_asap7_eco1,wire_length_um,99945.8
+prml_asap7_eco2,bench_channel_bits_per_kcycle,894
+prml_asap7_eco2,cell_area_um2,4119.97
+prml_asap7_eco2,core_area_um2,6614.22
+prml_asap7_eco2,die_area_um2,6992.71
+prml_asap7_eco2,excepted_endpoints,14430
+prml_asap7_eco2,exceptions,15
+prml_asap7_eco2,hold_slack_ns,0.011908
+prml_asap7_eco2,max_delays_ns,10.941
+prml_asap7_eco2,period_ns,0.941
+prml_asap7_eco2,power_mw,14.8974
+prml_asap7_eco2,setup_slack_ns,0.025134
+prml_asap7_eco2,synth_cells,29175
+prml_asap7_eco2,timed_endpoints,18123
+prml_asap7_eco2,wire_length_um,100116
 prml_sg13g2,bench_channel_bits_per_kcycle,914
 prml_sg13g2,cell_area_um2,599614
 prml_sg13g2,core_area_um2,910433
@@ -55,3 +69,17 @@ prml_sg13g2_eco1,setup_slack_ns,0.008185
 prml_sg13g2_eco1,synth_cells,32993
 prml_sg13g2_eco1,timed_endpoints,18123
 prml_sg13g2_eco1,wire_length_um,1.20025e+06
+prml_sg13g2_eco2,bench_channel_bits_per_kcycle,914
+prml_sg13g2_eco2,cell_area_um2,600418
+prml_sg13g2_eco2,core_area_um2,910433
+prml_sg13g2_eco2,die_area_um2,925888
+prml_sg13g2_eco2,excepted_endpoints,8222
+prml_sg13g2_eco2,exceptions,13
+prml_sg13g2_eco2,hold_slack_ns,0.072332
+prml_sg13g2_eco2,max_delays_ns,45.714
+prml_sg13g2_eco2,period_ns,5.714
+prml_sg13g2_eco2,power_mw,69.852
+prml_sg13g2_eco2,setup_slack_ns,0.007399
+prml_sg13g2_eco2,synth_cells,32895
+prml_sg13g2_eco2,timed_endpoints,18123
+prml_sg13g2_eco2,wire_length_um,1.20061e+06

@@ -7,86 +7,107 @@ detector, frame sync with flywheel, a 32-bit AXI4-Stream output and AHB-Lite reg
 sequencer on an asynchronous fabric clock. One SystemVerilog RTL (`rtl/`, top `prml_channel`) is built for
 ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD scripts.
 
-**Release 1.1: SIGNOFF PASS on all four levels, and `signoff run --release` passes on each.** Release 1.1 changes when the frequency detector hands over to phase
-acquisition (design review R-5 and F-2): it aims at a 9T of 578 (1/64 bit), settles on 573 to 583 and needs
-three windows in band, where release 1.0 aimed at 576 and settled after two windows within 572 to 580. In
-the reference model no acquisition of 2,048 from +-3% then hands over beyond 1.0% and every one locks, where
-1.0 handed over up to +1.74% and two IHP acquisitions never locked (runs/fd-3.rst; the second 1,024 on new
-seeds, runs/fd-4.rst). The change is made as an
-ECO on the routed databases of release 1.0, which make still builds unchanged: a patch in `eco/` to a copy of
-the RTL and the bench, the patched RTL synthesized by the release's script, and a scripted stage that builds
-the changed cone into the release's final database (plan, ECO 1). All figures below come from the release run
-signoff-9 (`runs/signoff-9.rst`): one `SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit e6fd1a1
-with an empty build folder built both 1.0 levels and both ECO levels to GDS and views, ran the own checks and
-signed off each level, with no step done by hand (2 h 0 min), and `signoff run --release` followed on each
-level. Every figure equals that of the earlier release run signoff-8. Later commits change documents, run
-records, unit tests and the landing test, and remove a one-time repair script that no stage calls, so no input
-of a flow stage or of sign-off changed.
+**Release 1.2: SIGNOFF PASS on all six levels, and `signoff run --release` passes on each.** Release 1.2
+adds a read-only REVISION register at 0x044 that reads 32'h0000_0102 (MAJOR 1, MINOR 2), where releases 1.0
+and 1.1 read 0, so that a driver can tell 1.2 and every later ECO release from the earlier ones (interface
+specification, Revision). Nothing else changes: ID, every other register and reset value, ports, pins,
+outline, clocks and scan chains are those of 1.1. Release 1.2 replaces 1.1 for new integrations. The change
+is ECO 2, made on the routed databases of release 1.1 as ECO 1 was made on those of 1.0: a patch in `eco/`
+applied after ECO 1's, the patched RTL synthesized by the release's script, and the same scripted stage,
+which now keeps the released read logic and ORs one product term onto it (ten cells on each kit, none
+removed or moved; plan, ECO 2, and runs/eco2-1.rst). The release also answers the AGC start-up question
+left open by 1.1: the core cannot enable the AGC loop in its first cycle after a reset, and the control unit
+bench asserts it (Closed, below).
+
+All figures below come from the release run signoff-10 (`runs/signoff-10.rst`): one
+`SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit 52679e0 with an empty build folder built
+the two 1.0 levels, the two 1.1 levels and the two 1.2 levels to GDS and views, ran the own checks on every
+final database and signed off each level, with no step done by hand. It took 2 h 0 min of this machine's
+time (15 cores and 48 GB, THREADS=4 for every flow, two kits side by side); an earlier `make signoff` of
+release 1.1 alone took 2 h 41 min, so the time is the machine's and not a property of the flow. `signoff run --release` followed on each
+level. The 1.0 and 1.1 figures equal those of the release run signoff-9. Later commits change documents, run records, the landing test and a unit test of
+the REVISION logic, so no input of a flow stage or of sign-off changed.
 
 | level | what | sign-off with `--record` | `signoff run --release` |
 |---|---|---|---|
 | `prml_asap7` | release 1.0, ASAP7 | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (28 passed) |
 | `prml_sg13g2` | release 1.0, IHP SG13G2 | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
-| `prml_asap7_eco1` | release 1.1, ECO on the ASAP7 1.0 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
-| `prml_sg13g2_eco1` | release 1.1, ECO on the IHP 1.0 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
+| `prml_asap7_eco1` | release 1.1, ECO 1 on the ASAP7 1.0 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
+| `prml_sg13g2_eco1` | release 1.1, ECO 1 on the IHP 1.0 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
+| `prml_asap7_eco2` | release 1.2, ECO 2 on the ASAP7 1.1 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
+| `prml_sg13g2_eco2` | release 1.2, ECO 2 on the IHP 1.1 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
 
-The release note is `doc/release-1.1.rst` (1.0: `doc/release-1.0.rst`), the interface specification
-`doc/interface.rst` describes 1.1 and says where 1.0 differs, and the integration notes for the engineer who
-places the block are `doc/integration.rst`.
+The release note is `doc/release-1.2.rst` (1.1: `doc/release-1.1.rst`, 1.0: `doc/release-1.0.rst`), the
+interface specification `doc/interface.rst` describes 1.2 and says where 1.1 and 1.0 differ, and the
+integration notes for the engineer who places the block are `doc/integration.rst`.
 
-![ASAP7 layout of release 1.1](runs/asap7-eco1.png)
+![ASAP7 layout of release 1.2](runs/asap7-eco2.png)
 
-ASAP7 layout of release 1.1 (signoff-8; signoff-9 placed and routed it identically), 118.26 x 59.13 um: the cells of the 1.0 layout coloured by unit
+ASAP7 layout of release 1.2 (signoff-10), 118.26 x 59.13 um: the cells of the 1.1 layout coloured by unit
 (ACS blue, survivors light blue, equalizer green, interpolator red, NCO pink, loop filter and phase detector
 magenta, frequency detector brown, frame sync yellow, stream output orange, registers and crossings purple,
-front end cyan, unnamed logic grey), and the ECO's 117 cells as white squares. The IHP picture is
-`runs/sg13g2-eco1.png`, and the placements of 1.0 are `runs/asap7-place.png` and `runs/sg13g2-place.png`.
+front end cyan, unnamed logic grey), and ECO 2's ten cells as white squares at the top edge, beside the AHB
+ports that they read. The IHP picture is `runs/sg13g2-eco2.png`; those of release 1.1 are
+`runs/asap7-eco1.png` and `runs/sg13g2-eco1.png`, and the placements of 1.0 `runs/asap7-place.png` and
+`runs/sg13g2-place.png`.
 
 ## Targets and results
 
-Every figure is from run signoff-9 unless it names another run. Sign-off timing is extracted, with propagated
-clocks, at the slow corner for setup and the fast corner for hold.
+Every figure is from run signoff-10 unless it names another run. Sign-off timing is extracted, with
+propagated clocks, at the slow corner for setup and the fast corner for hold. "Same" means the same as
+the column to its left.
 
-| target | ASAP7 | 1.0 | 1.1 | IHP SG13G2 | 1.0 | 1.1 |
-|---|---|---|---|---|---|---|
-| core clock | 941 ps | routed at 941 ps | same | 5.714 ns | routed at 5.714 ns | same |
-| sign-off setup slack, slow corner | 0 | +30.5 ps | +25.1 ps | 0 | +0.028 ns | +0.008 ns |
-| sign-off hold slack, fast corner | 0 | +11.9 ps | +11.9 ps | 0 | +0.070 ns | +0.069 ns |
-| planned placed cells | about 46,000 | 28,706 routed | 28,776 routed | about 29,000 | 38,459 routed | 38,514 routed |
-| starting utilization | 58% +- 3 | 59.0% placed (own check) | the placement of 1.0 | 60% +- 3 | 59.9% placed (own check) | the placement of 1.0 |
-| die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | same die | 925,889 um2 | 925,888 um2 | same die |
-| SLVT share | at most 25% | 0.1% (own check) | 0.1% (own check) | | | |
-| throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | 894 | at least 906 | 914 (bench, workload) | 914 |
-| timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (unit test) | unchanged by the patch | same RTL | | |
-| ACS loop, one register per state | one cycle | slack +157.7 ps (own report) | +157.7 ps | one cycle | slack +441.1 ps (own report) | +441.1 ps |
-| core insertion delay / skew, slow corner | 350 / 80 ps | 293 / 39 ps (own clock report) | 295 / 40 ps | 2.7 / 0.6 ns | 1.935 / 0.456 ns | 1.936 / 0.457 ns |
-| static IR drop per rail | 3% | 2.80% worst rail | 2.79% | 2% | 0.136% worst rail | 0.136% worst rail |
-| power at the workload | | 14.9 mW | 14.8 mW | | 69.7 mW | 69.9 mW |
-| DRC, LVS | clean | pass, pass by tracing (the kit has no LVS deck) | pass, pass | clean | pass, pass | pass, pass |
-| scan shift through every chain, final netlist | 8 chains | pass (own check) | pass, chain 1 of 443 flops | 8 chains | pass (own check) | pass, chain 3 of 443 flops |
-| four-state reset simulation | no unknown control output | pass (own check) | pass | | pass (own check) | pass |
-| bench (12 runs), RTL and both netlists | pass | pass | pass | pass | pass | pass |
-| coverage, lines and branches | 90% | 98.2%, 94.1% | 98.3%, 94.1% | 90% | 98.2%, 94.1% | 98.2%, 93.9% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 15 | 27, 15 | 26 of 30, 14 of 20 | 26, 16 | 26, 15 |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | **PASS** | **PASS** | SIGNOFF PASS | **PASS** | **PASS** |
+| target | ASAP7 | 1.0 | 1.1 | 1.2 | IHP SG13G2 | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|---|---|---|---|---|
+| core clock | 941 ps | routed at 941 ps | same | same | 5.714 ns | routed at 5.714 ns | same | same |
+| sign-off setup slack, slow corner | 0 | +30.5 ps | +25.1 ps | +25.1 ps | 0 | +0.028 ns | +0.008 ns | +0.007 ns |
+| sign-off hold slack, fast corner | 0 | +11.9 ps | +11.9 ps | +11.9 ps | 0 | +0.070 ns | +0.069 ns | +0.072 ns |
+| planned placed cells | about 46,000 | 28,706 routed | 28,776 routed | 28,786 routed | about 29,000 | 38,459 routed | 38,514 routed | 38,524 routed |
+| starting utilization | 58% +- 3 | 59.0% placed (own check) | the placement of 1.0 | same | 60% +- 3 | 59.9% placed (own check) | the placement of 1.0 | same |
+| die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | same die | same die | 925,889 um2 | 925,888 um2 | same die | same die |
+| SLVT share | at most 25% | 0.1% (own check) | 0.1% (own check) | 0.1% (own check) | | | | |
+| throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | 894 | 894 | at least 906 | 914 (bench, workload) | 914 | 914 |
+| timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (unit test) | unchanged by the patch | not touched by ECO 2 | same RTL | | | |
+| ACS loop, one register per state | one cycle | slack +157.7 ps (own report) | +157.7 ps | +157.7 ps | one cycle | slack +441.1 ps (own report) | +441.1 ps | +441.1 ps |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 293 / 39 ps (own clock report) | 295 / 40 ps | 295 / 40 ps | 2.7 / 0.6 ns | 1.935 / 0.456 ns | 1.936 / 0.457 ns | 1.935 / 0.457 ns |
+| static IR drop per rail | 3% | 2.80% worst rail | 2.79% | 2.79% | 2% | 0.136% worst rail | 0.136% | 0.136% |
+| power at the workload | | 14.9 mW | 14.8 mW | 14.9 mW | | 69.7 mW | 69.9 mW | 69.9 mW |
+| DRC, LVS | clean | pass, pass by tracing (the kit has no LVS deck) | pass, pass | pass, pass | clean | pass, pass | pass, pass | pass, pass |
+| scan shift through every chain, final netlist | 8 chains | pass (own check) | pass, chain 1 of 443 flops | pass | 8 chains | pass (own check) | pass, chain 3 of 443 flops | pass |
+| four-state reset simulation | no unknown control output | pass (own check) | pass | pass | | pass (own check) | pass | pass |
+| bench (12 runs), RTL and both netlists | pass | pass | pass | pass | pass | pass | pass | pass |
+| coverage, lines and branches | 90% | 98.2%, 94.1% | 98.3%, 94.1% | 98.3%, 94.2% | 90% | 98.2%, 94.1% | 98.2%, 93.9% | 98.2%, 94.1% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 15 | 27, 15 | 26, 15 | 26 of 30, 14 of 20 | 26, 16 | 26, 15 | 26, 16 |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | SIGNOFF PASS | **PASS** | **PASS** | **PASS** |
 
 The bench passes all 12 runs of each level on the RTL and on both netlists. The 1.1 bench is the 1.0 bench
 with the patch `eco/eco1_test.patch`: it reads the cases generated with the 1.1 detector (`tests/cases/eco1`),
 expects the 1.1 settle rule, and ends the sync_loss run with a `handover` case that hands over beyond 1.25%
-and never locks on the 1.0 RTL and locks on 1.1 (run bench-eco1). The planned cell counts are the
-requirement's estimates; the plan (Sizes and margins) gives the corrected planned size of 27,000 placed cells
-on ASAP7 and 36,400 on IHP at 11 taps.
+and never locks on the 1.0 RTL and locks on 1.1 (run bench-eco1). The 1.2 bench adds `eco/eco2_test.patch`:
+it reads REVISION in the first transfer after `hresetn` rises, during and after a core reset alone, beside a
+snapshot and configuration writes in flight, behind a write that waited, after a write to it and in byte
+and halfword reads, and checks that 0x048 still reads 0. On the 1.1 RTL it fails at the first of these reads
+(`tests/unit/run_revision_on_1_1.sh`: 00000000 read, 00000102 expected), and six mutants of the REVISION
+logic fail it (`tests/unit/run_revision_mutants.sh`), since sign-off's draw put no mutant there. The planned
+cell counts are the requirement's estimates; the plan (Sizes and margins) gives the corrected planned size
+of 27,000 placed cells on ASAP7 and 36,400 on IHP at 11 taps.
+
+Core clock slack of 1.2 against 1.1 (plan, ECO 2): the cone lies in the fabric domain, and every worst path
+is in the core domain. ASAP7 moved by +0.016 ps (setup) and -0.002 ps (hold); on IHP setup fell by
+0.0008 ns and hold rose by 0.0030 ns. Both are within the bound of the plan (about 1 ps and 0.003 ns). The
+IHP changes come from clock nets that the ECO stage's router rerouted (Open, below).
 
 ### ECO targets
 
-Set in `signoff/prml_KIT_eco1.toml` before the run, from the size of the changed cone (plan, ECO 1):
+Set in `signoff/prml_KIT_eco1.toml` and `signoff/prml_KIT_eco2.toml` before the runs, from the size of
+the changed cone (plan, ECO 1 and ECO 2):
 
-| figure | ASAP7 target | ASAP7 | IHP target | IHP |
-|---|---|---|---|---|
-| cells_added | at most 153 | 117 | at most 141 | 114 |
-| cells_removed | at most 203 | 47 | at most 169 | 59 |
-| cells_moved | 0 | 0 | 0 | 0 |
-| nets_rerouted | at most 3,825 | 359 | at most 3,525 | 399 |
+| figure | ECO 1, ASAP7 target | ASAP7 | ECO 1, IHP target | IHP | ECO 2, ASAP7 target | ASAP7 | ECO 2, IHP target | IHP |
+|---|---|---|---|---|---|---|---|---|
+| cells_added | at most 153 | 117 | at most 141 | 114 | at most 13 | 10 | at most 13 | 10 |
+| cells_removed | at most 203 | 47 | at most 169 | 59 | 0 | 0 | 0 | 0 |
+| cells_moved | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| nets_rerouted | at most 3,825 | 359 | at most 3,525 | 399 | at most 325 | 126 | at most 325 | 122 |
 
 ## Tools
 
@@ -103,8 +124,12 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs the bench of both 1.0 levels (with coverage and mutants on the IHP level), the lock, design and bench
-checks of both ECO levels on the patched copy (`build/eco1`), the unit tests with the survivor mutants, the
-timing loop test of both releases, the detector reading run and the equivalence proofs, the reference model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
+checks of the ECO 1 and ECO 2 levels on their patched copies (`build/eco1`, `build/eco2`), the unit tests with
+the survivor mutants, the control unit bench with its AGC start-up assertion and its two broken copies
+(`tests/unit/run_control_tb.sh`, `bad_agc_start_core`, `bad_agc_start_fabric`), the 1.2 bench on the 1.1 RTL
+(`tests/unit/run_revision_on_1_1.sh`, which passes only when the REVISION read fails there), the mutants of
+the REVISION logic (`tests/unit/run_revision_mutants.sh`), the timing loop test of releases 1.0 and 1.1, the
+detector reading run and the equivalence proofs, the reference model's self-test, the flow through placement for both kits (without setup repair, `SETUP_REPAIR=0`), a
 constraint check on each placed database (unconstrained endpoints, constraints that match nothing, legal
 placement, connected supplies), the floorplan and scan check, `signoff run --early` on each placed database,
 and self-tests that show the constraint, floorplan, reset, ACS, SLVT, utilization, scan and feed-point
@@ -119,17 +144,21 @@ Flow stages, each with a checkpoint under `build/KIT/` and redone when the conte
     make feed-points KIT=asap7                    # sign-off's power sources from the grid
     make picture KIT=asap7                        # the layout picture above
     make eco-sources ECO=eco1                     # patched copy of the RTL and bench in build/eco1
-    make views clock-report KIT=asap7 ECO=eco1    # the ECO level, from build/asap7/final.odb, in build/asap7_eco1
+    make views clock-report KIT=asap7 ECO=eco1    # release 1.1, from build/asap7/final.odb, in build/asap7_eco1
     make eco-picture KIT=asap7 ECO=eco1           # the ECO's layout picture
+    make eco-sources ECO=eco2                     # ECO 1's and ECO 2's patches applied in order, in build/eco2
+    make views clock-report KIT=asap7 ECO=eco2    # release 1.2, from build/asap7_eco1/final.odb, in build/asap7_eco2
+    make eco-picture KIT=asap7 ECO=eco2           # runs/asap7-eco2.png
     make signoff                                  # every level to GDS and views, own checks, signoff run
     make unit-timing-loop-eco1                    # the 1.1 RTL's timing loop against the 1.1 model
 
 `make signoff` (`scripts/signoff.sh`) builds both 1.0 levels from the RTL to GDS and the hand-off views,
-then each ECO level from its kit's 1.0 database, runs the project's own checks on every final database (scan
+then the ECO levels of each kit in order, ECO 1 from the kit's 1.0 database and ECO 2 from ECO 1's, runs the project's own checks on every final database (scan
 shift through every chain, four-state reset simulation, ACS loop report, utilization, SLVT share, clock
 report, and feed points against the grid of 1.0) and then a whole `signoff run` of each level. Its logs are
-in `build/signoff-make/`. An ECO level's stages are chosen by `ECO=eco1`: the patch, the synthesis of the
-patched RTL, the cone search (`flow/eco_cones.py`), the patch and route stage (`flow/eco_patch.tcl`), the
+in `build/signoff-make/`. An ECO level's stages are chosen by `ECO=eco1` or `ECO=eco2`: the patches, the
+synthesis of the patched RTL, the cone search (`flow/eco_cones.py`; from ECO 2 on it first tries to keep the
+released logic and join one product term to it), the patch and route stage (`flow/eco_patch.tcl`), the
 repair judged on its own extraction (`flow/eco_repair.tcl`, `flow/eco_judge.tcl`), then fill, GDS and views
 as for the release.
 
@@ -138,20 +167,40 @@ as for the release.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file (locked) |
-| `eco/` | the patches of ECO 1 (release 1.1) to the RTL and the bench |
+| `eco/` | the patches of ECO 1 (release 1.1, locked) and ECO 2 (release 1.2) to the RTL and the bench |
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | generated test inputs (ADC samples, expected frames), from `model/make_cases.py`; `tests/cases/eco1/` those of release 1.1 |
-| `tests/unit/`, `tests/checks/`, `tests/formal/` | unit benches, the timing loop latency test, the drift test, check self-tests, equivalence proofs of two control mutants |
+| `tests/unit/`, `tests/checks/`, `tests/formal/` | unit benches, the timing loop latency test, the drift test, the REVISION tests of release 1.2, check self-tests, equivalence proofs of two control mutants |
 | `model/` | bit-accurate reference model, channel model, arithmetic note and derivations |
 | `constraints/` | SDC per kit and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and kit settings |
 | `scripts/` | own checks: reset simulation, ACS report, SLVT share, utilization, scan shift, clock report, feed points, constraint and floorplan checks, views read-back, stage table; `signoff.sh` and `ci.sh` |
-| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7`, `prml_sg13g2` and their ECO levels `prml_KIT_eco1`, locked limits, generated power sources, pending list |
-| `doc/` | the plan (specification), the interface specification, the design review, integration notes, release note |
+| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7`, `prml_sg13g2` and their ECO levels `prml_KIT_eco1` and `prml_KIT_eco2`, locked limits, generated power sources, pending list |
+| `doc/` | the plan (specification), the interface specification, the design review, integration notes, release notes |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Closed
 
+- Release 1.2 (ECO 2): the REVISION register (plan, ECO 2; interface specification, Revision, with the
+  driver's table for every ID and REVISION value, and the plain statement that nothing readable tells 1.0
+  from 1.1); the bench reads it in the first transfer after `hresetn`, during a core reset alone, beside
+  crossings in flight and in narrow accesses, fails on the 1.1 RTL and on six mutants of the new logic; the
+  ECO stage keeps the released read logic and joins one product term (ten cells a kit, none removed or moved;
+  a trial that rebuilt the whole cone added 79 and removed 21 on ASAP7, runs/eco2-trial.rst); its targets
+  met; the 1.2 levels built by one `make signoff` from an empty build folder together with the 1.0 and 1.1
+  levels and signed off in run signoff-10, with `signoff run --release` passing (runs/signoff-10.rst,
+  runs/eco2-1.rst); a sixth independent review of the change (design review, H-1 to H-7: documentation and
+  test findings, no RTL fault); release note `doc/release-1.2.rst`.
+- AGC start-up (plan, ECO 2, AGC start-up): the core cannot enable the AGC loop in its first cycle after a
+  reset. `loop_enable` is decoded from `mode`, which the core reset and the synchronized fabric reset both
+  clear, so it is 0 in that cycle whatever the sequencer, START or the command crossing do; after a core
+  reset alone with START set a command can load `mode` at the second edge after the release at the
+  earliest, with both resets START is cleared, and RESTART applies no reset. The model, which starts AGC and
+  step together, is right for every state the core can reach, and neither it nor the RTL changed. The
+  control unit bench asserts at every core edge of its runs that `loop_enable` is low in the first core
+  cycle after either reset (27 core resets at the ASAP7 clock ratio and 29 at IHP's, 7 fabric resets), and
+  fails on two broken copies (`bad_agc_start_core` once a run, `bad_agc_start_fabric` at three fabric resets
+  a run), all in the landing test.
 - Release 1.1 (ECO 1): design review R-5 and F-2 are fixed by the frequency detector's target of 578, band of
   573 to 583 and three windows in band, chosen from candidates measured on 512 model acquisitions a kit
   (runs/fd-3.rst); a fifth independent review of the change (design review, G-1 to G-9); the ECO's mechanics
@@ -165,10 +214,11 @@ as for the release.
   caught by a unit test applied to its module or proved to change no port with `scan_en` low
   (runs/mutants-3.rst).
 - Specification (`doc/plan.rst`) with the stage budget of both kits, the margins of the flow over sign-off,
-  the outline rule within the outline at RTL freeze, useful skew, the corrected planned sizes and ECO 1;
-  interface specification (`doc/interface.rst`, release 1.1 with the differences of 1.0); design review
-  (`doc/design_review.rst`, DR-1 to DR-17, R-1 to R-8, F-1 to F-8 and G-1 to G-9); integration notes
-  (`doc/integration.rst`); release notes (`doc/release-1.0.rst`, `doc/release-1.1.rst`).
+  the outline rule within the outline at RTL freeze, useful skew, the corrected planned sizes, ECO 1 and
+  ECO 2; interface specification (`doc/interface.rst`, release 1.2 with the differences of 1.1 and 1.0);
+  design review (`doc/design_review.rst`, DR-1 to DR-17, R-1 to R-8, F-1 to F-8, G-1 to G-9 and H-1 to H-7);
+  integration notes (`doc/integration.rst`); release notes (`doc/release-1.0.rst`, `doc/release-1.1.rst`,
+  `doc/release-1.2.rst`).
 - Reference model with the 1.0 and 1.1 detector, channel model, generated test inputs for both kits and both
   releases.
 - The RTL of release 1.0 at full size with `EQ_TAPS` = 11 (frozen at 20ea656 and locked since); the timing loop
@@ -192,28 +242,36 @@ as for the release.
 
 ## Open
 
-- IHP setup margin of release 1.0: +0.028 ns at sign-off, below the ECO margin of 0.050 ns; the 1.0 ECO
-  stage keeps its result even when the reroute reads worse (runs/signoff-7.rst). The ECO stage of 1.1 judges
-  its repair on its own extraction and takes it back when it reads worse.
-- IHP setup margin of release 1.1: +0.008 ns at sign-off, under the ECO margin of 0.050 ns. The stage's sizing on
-  the extraction predicted +0.242 ns, and legalising and rerouting the larger cells took most of it back
-  (runs/eco1-1.rst). Five builds of the IHP ECO level were needed; two repairs of the resizer on estimates read
-  worse after routing and were taken back.
-- The ECO's search for changed logic works on random values and is not a proof; sign-off's equivalence check
-  of each ECO level is (G-1).
+- The ECO stage's detailed router reroutes wires that the stage did not touch. It destroys the wires of the
+  touched nets only (27 for ECO 2), but the router's first pass reports violations over the whole die (IHP:
+  524, 434 of them Metal1 spacing), and its later passes reroute nets far from the new cells: comparing the
+  final DEFs of 1.1 and 1.2 from signoff-10, 84 of the 112 IHP nets with other wires lie more than 50 um from
+  the new cells, 70 of them clock nets with the tree's non-default rule (ASAP7: 57 clock nets of 118). ECO 1
+  did the same on the 1.0 databases. Tree cells and connections are unchanged (`frozen` passes), insertion and
+  skew stay within 1 ps, and the core slack moved within the plan's bound, but the IHP setup drop of 0.0008 ns
+  comes from these clock wires, not from neighbours' coupling. Cause not found (runs/eco2-1.rst).
+- IHP setup margins under the plan's ECO margin of 0.050 ns: release 1.0 +0.028 ns (the 1.0 ECO stage keeps its
+  result even when the reroute reads worse, runs/signoff-7.rst), release 1.1 +0.008 ns (the stage's sizing on
+  the extraction predicted +0.242 ns, and legalising and rerouting took most of it back, runs/eco1-1.rst) and
+  release 1.2 +0.007 ns on the same path, which ECO 2 does not touch. Not worked on for 1.2.
+- The ECO's search for changed logic, and ECO 2's search for the product term, work on random values and are
+  not a proof; sign-off's equivalence check of each ECO level is (G-1).
+- Review findings of release 1.2 left as they are: H-4 (after a short core reset alone with START set, a
+  command in flight can load `mode` at the second edge after the release; the interface's Core reset alone
+  table does not show it), H-5 (after a configuration load with the AGC loop running, the RTL adds one step
+  with the old AGC_TARGET and AGC_SHIFT where the model uses the new ones; found by reading, neither simulated
+  nor tested) and H-7 (no REVISION read while a command is in flight, in the channel bench).
 - Whether the 1.0 RTL fails the `handover` case depends on the clock edge of its first sample after the core
   reset (R5 is used; R4 or R6 lock on one kit each), and the cases come from a model run that starts the
   detector at the first sample (runs/bench-eco1.rst, runs/loop-eco1-1.rst).
-- The RTL's AGC takes no step in the first cycle after reset with its loop enabled (its step register resets to
-  zero), where the model's AGC steps at once. It was seen only in a unit run that enabled the loop in the first
-  cycle after reset (run fd-reading-1); whether the core can enable it that early was not checked.
-- Mutants: both 1.0 levels stay at the bar (26 of 30) with the same survivors; each is caught by a unit test or
-  covered by a proof in functional mode only (runs/mutants-3.rst). The ECO levels draw from the patched RTL.
+- Mutants: both 1.0 levels and both 1.2 levels are at the bar (26 of 30) with the survivors of the 1.0 draw;
+  each is caught by a unit test or covered by a proof in functional mode only (runs/mutants-3.rst). No mutant
+  of sign-off's draw lands in the REVISION logic, whose own six mutants are all caught.
 - Review findings F-3 (25 cycles through the centre tap against 18 through the newest), F-5, F-7, F-8 and R-7
   stay open (design review).
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` on a clean clone of 1bfcd83 with an empty HOME passed in 10 min 43 s
-  beside two model runs (14 min 13 s at d72ad86 beside the flows of signoff-9). The head differs from 1bfcd83
-  in run records and this README only.
+- Landing test time: a dry run of `.ci/run` on a clean clone of fb40484 with an empty HOME passed in 16 min 54 s
+  beside four `signoff run --release` runs of signoff-10 (12 min 40 s at 52679e0 beside the 1.0 flows of
+  signoff-10). The head differs from fb40484 in documents, run records and this README only.
