@@ -98,7 +98,25 @@ detailed router then reported violations over the whole die (IHP: 434 Metal1 spa
 spacing, 27 shorts), and its later passes rerouted the nets around them, clock nets among them. ECO 1 did
 the same on the 1.0 databases (226 changed nets on IHP, 65 of them clock nets; 196 and 75 on ASAP7). The clock tree's cells and
 connections are unchanged (``frozen``), and insertion and skew stay within 1 ps, but the stage keeps fewer
-of the released wires than it states. The cause was not found in this run and is listed as open.
+of the released wires than it states. The counts come from ``tests/probes/def_net_diff.py``.
+
+Probe: the stage's routing with no change (run eco-route-probe-1)
+-----------------------------------------------------------------
+
+``tests/probes/eco_route_probe.tcl`` runs only the routing steps of ``flow/eco_patch.tcl`` (the routing
+layers and adjustments, ``remove_fillers``, ``global_route -start_incremental`` and ``-end_incremental``,
+``detailed_route``) on the IHP 1.1 final database of signoff-10, with no cell or net changed, 4 threads. The
+router's first pass reported 463 violations in the signed-off layout (434 Metal1 spacing, 29 Metal2
+spacing), cleared them by its fourth pass, and left 83 nets with other wires, 70 of them clock nets (68 with
+the tree's non-default rule), all more than 50 um from the ECO 2 cells. A second probe without
+``remove_fillers`` gave the same 463 violations and the same 83 nets. So the far reroutes of ECO 2 (84 nets,
+70 clock nets) are the stage's own routing steps on the released database, whatever the patch; the fillers
+are not the cause. Sign-off's DRC passes the same layout, and its routing check notes that nets with a
+non-default rule are held to the LEF's spacing and not to the rule's, which suggests, without proof, that
+the router flags the clock nets' non-default spacing where the released routing does not meet it. Not
+fixed: a change to the stage would change the 1.1 levels that make rebuilds as released, and needs its own
+run. ASAP7 was not probed.
+
 
 Layout
 ------

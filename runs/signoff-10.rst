@@ -9,9 +9,9 @@ the ECO 2 level from the ECO 1 final database, ran every own check on all six fi
 ``signoff run`` on each. Nothing was done by hand. ``signoff run signoff/LEVEL.toml --release`` then ran on
 the six levels against the figures that the ``--record`` runs wrote.
 
-Later commits change documents, run records, the landing test and one unit test of the REVISION logic
-(``tests/unit/run_revision_mutants.sh``, not read by any flow stage or by sign-off), so no input of a flow
-stage or of sign-off changed.
+Later commits change documents, run records, the landing test, one unit test of the REVISION logic
+(``tests/unit/run_revision_mutants.sh``) and two probe scripts (``tests/probes/``), none read by a flow
+stage or by sign-off, so no input of a flow stage or of sign-off changed.
 
 Verdicts
 --------

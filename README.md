@@ -25,8 +25,8 @@ the two 1.0 levels, the two 1.1 levels and the two 1.2 levels to GDS and views, 
 final database and signed off each level, with no step done by hand. It took 2 h 0 min of this machine's
 time (15 cores and 48 GB, THREADS=4 for every flow, two kits side by side); an earlier `make signoff` of
 release 1.1 alone took 2 h 41 min, so the time is the machine's and not a property of the flow. `signoff run --release` followed on each
-level. The 1.0 and 1.1 figures equal those of the release run signoff-9. Later commits change documents, run records, the landing test and a unit test of
-the REVISION logic, so no input of a flow stage or of sign-off changed.
+level. The 1.0 and 1.1 figures equal those of the release run signoff-9. Later commits change documents, run records, the landing test, a unit test of
+the REVISION logic and two probe scripts (`tests/probes/`), so no input of a flow stage or of sign-off changed.
 
 | level | what | sign-off with `--record` | `signoff run --release` |
 |---|---|---|---|
@@ -170,7 +170,7 @@ as for the release.
 | `eco/` | the patches of ECO 1 (release 1.1, locked) and ECO 2 (release 1.2) to the RTL and the bench |
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | generated test inputs (ADC samples, expected frames), from `model/make_cases.py`; `tests/cases/eco1/` those of release 1.1 |
-| `tests/unit/`, `tests/checks/`, `tests/formal/` | unit benches, the timing loop latency test, the drift test, the REVISION tests of release 1.2, check self-tests, equivalence proofs of two control mutants |
+| `tests/unit/`, `tests/checks/`, `tests/formal/`, `tests/probes/` | unit benches, the timing loop latency test, the drift test, the REVISION tests of release 1.2, check self-tests, equivalence proofs of two control mutants, the ECO routing probe and DEF net comparison |
 | `model/` | bit-accurate reference model, channel model, arithmetic note and derivations |
 | `constraints/` | SDC per kit and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and kit settings |
@@ -249,7 +249,11 @@ as for the release.
   the new cells, 70 of them clock nets with the tree's non-default rule (ASAP7: 57 clock nets of 118). ECO 1
   did the same on the 1.0 databases. Tree cells and connections are unchanged (`frozen` passes), insertion and
   skew stay within 1 ps, and the core slack moved within the plan's bound, but the IHP setup drop of 0.0008 ns
-  comes from these clock wires, not from neighbours' coupling. Cause not found (runs/eco2-1.rst).
+  comes from these clock wires, not from neighbours' coupling. A probe of the stage's routing steps on the IHP
+  1.1 database with no change at all found 463 violations in the router's first pass (434 Metal1 spacing) and
+  rerouted 83 nets, 70 of them the same clock nets, with or without `remove_fillers` (run eco-route-probe-1,
+  in runs/eco2-1.rst). The router's view of the released routing, probably the tree's non-default spacing, is
+  the likely cause; not proved and not fixed.
 - IHP setup margins under the plan's ECO margin of 0.050 ns: release 1.0 +0.028 ns (the 1.0 ECO stage keeps its
   result even when the reroute reads worse, runs/signoff-7.rst), release 1.1 +0.008 ns (the stage's sizing on
   the extraction predicted +0.242 ns, and legalising and rerouting took most of it back, runs/eco1-1.rst) and
