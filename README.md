@@ -278,5 +278,5 @@ as for the release.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
 - Landing test time: a dry run of `.ci/run` on a clean clone of fb40484 with an empty HOME passed in 16 min 54 s
   beside four `signoff run --release` runs of signoff-10 (12 min 40 s at 52679e0 beside the 1.0 flows of
-  signoff-10). The head differs from fb40484 in documents, run records, this README and two probe scripts
-  that the landing test does not run; @@CI2@@
+  signoff-10). A last dry run at 2708248, on an idle machine, passed in 14 min 9 s; the head differs from it in
+  this README only.
