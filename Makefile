@@ -1,19 +1,26 @@
 KIT ?= asap7
 # An ECO level builds from the release's routed database, with the RTL patched in a copy (flow/eco.mk).
 ECO ?=
-BUILD ?= build/$(KIT)$(if $(ECO),_$(ECO))
-RTL ?= $(addprefix $(if $(ECO),build/$(ECO)/),$(sort $(wildcard rtl/*.sv)))
+# A variant is a new implementation of the latest ECO's RTL, built by the whole flow with the settings of
+# flow/KIT_VARIANT.tcl on top of the kit's.
+VARIANT ?=
+LATEST_ECO := $(lastword $(sort $(patsubst eco/%_rtl.patch,%,$(wildcard eco/eco*_rtl.patch))))
+BUILD ?= build/$(KIT)$(if $(ECO),_$(ECO))$(if $(VARIANT),_$(VARIANT))
+RTL_SOURCE := $(if $(ECO),build/$(ECO)/,$(if $(VARIANT),build/$(LATEST_ECO)/))
+RTL ?= $(addprefix $(RTL_SOURCE),$(sort $(wildcard rtl/*.sv)))
 EQ_TAPS ?= 11
 THREADS ?= 4
 SETUP_REPAIR ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 
-export KIT ECO BUILD RTL EQ_TAPS THREADS FLOW_HOME SETUP_REPAIR
+export KIT ECO VARIANT BUILD RTL EQ_TAPS THREADS FLOW_HOME SETUP_REPAIR
 # ABC hangs with an unset TERM and a long TMPDIR.
 export TMPDIR = /tmp
 export TERM ?= dumb
 
 KIT_FILES := flow/$(KIT).tcl flow/open.tcl constraints/$(KIT)_func.sdc $(wildcard flow/$(KIT)_rc.tcl)
+# A variant's settings are read by the clock tree stage, so they enter its stamp (flow/backend.mk).
+VARIANT_FILES := $(if $(VARIANT),flow/$(KIT)_$(VARIANT).tcl)
 OPENROAD := timeout 7200 openroad -no_init -exit
 
 .PHONY: synth floorplan pdn place check image picture clean ci signoff feed-points unit-timing-loop-eco1
@@ -41,6 +48,16 @@ $(BUILD)/1_synth.stamp: FORCE
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	timeout 3600 yosys -q -l $(BUILD)/1_synth.log -c flow/1_synth.tcl
+
+# A variant's RTL is the latest ECO's patched copy.
+ifneq ($(VARIANT),)
+ifeq ($(ECO),)
+$(BUILD)/1_synth.stamp: $(RTL_SOURCE)patched
+
+$(RTL_SOURCE)patched: FORCE
+	$(MAKE) eco-sources ECO=$(LATEST_ECO) VARIANT=
+endif
+endif
 
 # FLOORPLAN
 $(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE

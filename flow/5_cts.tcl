@@ -29,6 +29,10 @@ switch $::env(KIT) {
     unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
   }
 }
+# A variant level replaces these with its own tree settings.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$::env(KIT)_$::env(VARIANT).tcl
+}
 set acs_pattern *u_acs*
 
 # ACS BRANCH

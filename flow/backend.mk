@@ -17,7 +17,7 @@ ROUTE_THREADS ?= $(if $(filter sg13g2,$(KIT)),8,$(THREADS))
 ifeq ($(ECO),)
 # CLOCK TREE
 $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< flow/5_cts.tcl $(BACKEND_FILES),THREADS=$(THREADS))
+	$(call stamp,$< flow/5_cts.tcl $(BACKEND_FILES) $(VARIANT_FILES),THREADS=$(THREADS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
 	$(OPENROAD) -log $(BUILD)/5_cts.log flow/5_cts.tcl
