@@ -53,6 +53,11 @@ for eco in $ecos; do
     eco_steps="$eco_steps function_prml_${kit}_$eco"
   done
 done
+# The low-power level builds the latest ECO's RTL with its own tree; its configuration is read here, and its
+# layout only by make signoff.
+step function_prml_sg13g2_lp signoff run signoff/prml_sg13g2_lp.toml --only lock,design --out $out/signoff_prml_sg13g2_lp
+step power_breakdown_selftest tests/checks/power_breakdown_selftest
+eco_steps="$eco_steps function_prml_sg13g2_lp power_breakdown_selftest"
 ( step unit_timing_loop_eco1 tests/unit/run_timing_loop.sh 1.1 ) &
 ( step revision_on_1_1 tests/unit/run_revision_on_1_1.sh; step revision_mutants tests/unit/run_revision_mutants.sh ) &
 eco_steps="$eco_steps unit_timing_loop_eco1 revision_on_1_1 revision_mutants"

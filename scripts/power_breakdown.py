@@ -68,6 +68,9 @@ def main():
             sys.exit(f"power_breakdown: {args.table}:{number}: {len(fields)} fields, expected {len(header)}")
         rows.append(dict(zip(header, fields)))
     by_name = {row["instance"]: row for row in rows}
+    # A table whose clock trace found no tree cell or no register comes from a failed trace, not from a block.
+    if not any(row["level"] for row in rows) or not any(row["kind"] == "register" for row in rows):
+        sys.exit(f"power_breakdown: {args.table} has no traced clock network or no register")
 
     def mw(row, *keys):
         return sum(float(row[key] or 0) for key in keys) * 1e3

@@ -1,5 +1,8 @@
 #!/bin/sh
 # usage: [SIGNOFF_ARGS=--record] scripts/signoff.sh [asap7|sg13g2 ...]
+# A variant level (signoff/prml_KIT_VARIANT.toml, flow/KIT_VARIANT.tcl) is a new implementation of the latest
+# ECO's RTL by the whole flow. It is built beside the kit's levels, and signed off once they are done, since its
+# footprint is compared with the latest ECO level's final database.
 # Builds each level to GDS and its hand-off views, then runs the project's own checks on the final database and
 # a whole `signoff run`. Each ECO in eco/ is a level of its own, built from its kit's release database once that
 # is finished. Logs and exit codes go to build/signoff-make. The verdict of `signoff` is its own last line (in
@@ -34,26 +37,43 @@ step() {
 # grid of this build fails here.
 feed_points() {
   kit=$1
-  KIT=$kit DESIGN=build/$kit/3_pdn.odb OUT=$out/prml_$kit.power.toml $openroad_run scripts/feed_points.tcl \
-    && diff signoff/prml_$kit.power.toml $out/prml_$kit.power.toml
+  build=${2:-build/$kit}
+  KIT=$kit DESIGN=$build/3_pdn.odb OUT=$out/$(basename $build).power.toml $openroad_run scripts/feed_points.tcl \
+    && diff signoff/prml_$kit.power.toml $out/$(basename $build).power.toml
 }
 
-# Own checks and sign-off of one level, on its final database
-checks() {
+# Own checks of one level, on its final database
+own_checks() {
   kit=$1
   level=$2
+  placed=$3
   build=build/$level
   step scan_shift_$level scripts/scan_shift $kit $build/final.odb
   step reset_sim_$level scripts/reset_sim $kit $build/final.odb
   step acs_report_$level env KIT=$kit DESIGN=$build/final.odb SDC=constraints/${kit}_func.sdc \
     SPEF=$build/final_slow.spef $openroad_run scripts/acs_report.tcl
-  # An ECO level keeps the placement of its release, so it is held to the release's placed utilization.
-  step utilization_$level env KIT=$kit PLACED=build/$kit/4_place.odb FINAL=$build/final.odb \
+  step utilization_$level env KIT=$kit PLACED=$placed FINAL=$build/final.odb \
     $openroad_run scripts/utilization.tcl
   if [ $kit = asap7 ]; then
     step vt_share_$level env DESIGN=$build/final.odb $openroad_run scripts/vt_share.tcl
   fi
-  step signoff_$level signoff run signoff/prml_$level.toml --out build/signoff/prml_$level ${SIGNOFF_ARGS:-}
+}
+
+# Own checks and sign-off of one level. An ECO level keeps the placement of its release, so it is held to the
+# release's placed utilization.
+checks() {
+  own_checks $1 $2 build/$1/4_place.odb
+  step signoff_$2 signoff run signoff/prml_$2.toml --out build/signoff/prml_$2 ${SIGNOFF_ARGS:-}
+}
+
+# A variant: its layout and views, its feed points and its own checks, held to its own placement
+variant() {
+  kit=$1
+  name=$2
+  step flow_${kit}_$name make views clock-report KIT=$kit VARIANT=$name THREADS=4 || return
+  [ "$(cat $out/flow_${kit}_$name.rc)" = 0 ] || return
+  step feed_points_${kit}_$name feed_points $kit build/${kit}_$name
+  own_checks $kit ${kit}_$name build/${kit}_$name/4_place.odb
 }
 
 # One kit: the release's layout and views, then its checks beside the ECO levels. ECO n starts from the final
@@ -76,10 +96,22 @@ level() {
 for eco in $ecos; do
   step sources_$eco make eco-sources ECO=$eco
 done
+variants=""
 for kit in $kits; do
   level $kit &
+  for file in $(ls flow/${kit}_*.tcl 2>/dev/null); do
+    name=$(basename $file .tcl | sed "s/^${kit}_//")
+    [ -f signoff/prml_${kit}_$name.toml ] || continue
+    variants="$variants ${kit}_$name"
+    variant $kit $name &
+  done
 done
 wait
+for level in $variants; do
+  if [ "$(cat $out/flow_$level.rc)" = 0 ]; then
+    step signoff_$level signoff run signoff/prml_$level.toml --out build/signoff/prml_$level ${SIGNOFF_ARGS:-}
+  fi
+done
 
 # VERDICT
 failed=""
@@ -90,6 +122,10 @@ for kit in $kits; do
   for level in $kit $(for eco in $ecos; do echo ${kit}_$eco; done); do
     echo "prml_$level: $(tail -n 1 $out/signoff_$level.log 2>/dev/null)"
   done
+done
+for level in $variants; do
+  echo "prml_$level: $(tail -n 1 $out/signoff_$level.log 2>/dev/null)"
+  [ -f $out/signoff_$level.rc ] || failed="$failed signoff_$level"
 done
 if [ -n "$failed" ]; then
   echo "SIGNOFF MAKE FAIL:$failed"
