@@ -1793,3 +1793,137 @@ cells_removed          cells that the patch takes away           0          0
 cells_moved            none, every other cell is locked          0          0
 nets_rerouted          25 per added cell                         325        325
 ====================== ========================================= ========== ==========
+
+Power (release 1.2.1)
+=====================
+
+Release 1.2.1 is a new implementation of the RTL of release 1.2 on IHP SG13G2 (level ``prml_sg13g2_lp``,
+``make ... KIT=sg13g2 VARIANT=lp``), with the ports, pins, pin order and outline of 1.2 and a designed clock
+tree. The function, the register values and REVISION (32'h0000_0102) are those of 1.2. ASAP7 stays at 1.2.
+
+Breakdown of release 1.2
+------------------------
+
+Sign-off of ``prml_sg13g2_eco2`` in run signoff-10, at the workload of the locked bench: 69.85 mW, of which
+internal 51.65, switching 18.20 and leakage 0.008 mW; by sign-off's own grouping, clock network 27.99,
+sequential 28.06 and combinational 13.80 mW. Its ``power/instances.tsv``, read by cell:
+
+============================================= ========= ==========
+cells                                          instances  mW
+============================================= ========= ==========
+``sg13g2_sdfrbpq_1`` (every register)          3,574     28.04
+``sg13g2_buf_16`` of the clock trees           950       27.13
+- leaves ``clkbuf_leaf_*_clk_core_regs``       256       8.56
+- inner levels ``clkbuf_*_clk_core_regs``      130       5.68
+- equalizer's gated trees                                about 4.2
+- tree delay buffers ``delaybuf_*_clk_core``   31        1.09
+- dummy loads (``buf_16``, ``buf_8``,          243       about 1.15
+  inverters)
+``sg13g2_buf_1`` fanout repair (``place*``)    2,979     1.99
+hold delay cells ``sg13g2_dlygate4sd*``        369       0.32
+clock gates ``sg13g2_slgcp_1``                 30        0.26
+============================================= ========= ==========
+
+By group and tree level, ``scripts/power_breakdown.tcl`` and ``scripts/power_breakdown.py`` trace the clock
+network from each clock port: a buffer or inverter is a level below its driver, a clock gate starts its gated
+tree a level below its own, a register is a sink. The register's internal power is split into the share of its
+clock pin (the register's power with every other pin held) and the rest. Run lp-cts-1 compares the kit's tree
+settings of 1.2 with the designed tree on one placement of the 1.2 RTL (this level's), at the tree stage, with
+the clocks' activity and estimated wires; data pins there carry the timer's default activity, so only the clock
+figures of that run are comparable with sign-off's:
+
+====================================== ================= =================
+clock network at the tree stage         1.2 settings      designed tree
+====================================== ================= =================
+tree buffers                            882, 24.81 mW     810, 10.44 mW
+dummy loads                             236, 1.22 mW      none
+tree delay buffers                      26, 0.97 mW       32, 0.66 mW
+useful-skew buffers                     15, 0.06 mW       15, 0.06 mW
+clock gates                             30, 0.31 mW       30, 0.27 mW
+whole clock network                     27.38 mW          11.43 mW
+register clock pins                     21.51 mW          21.36 mW
+clock wire (half perimeter)             77,153 um         74,147 um
+share under the non-default rule        9%                12%
+largest clock net fanout                8                 8
+====================================== ================= =================
+
+The estimate of 27.38 mW for the clock network of 1.2's settings is within 0.6 mW of sign-off's 27.99 mW, so
+the tree-stage figure is a fair guide. The leaves, each a ``buf_16`` for at most 8 clock pins, and the
+repeaters, each a ``buf_16`` every 100 um, take most of it; the leaf count, not the buffer size, is what the
+sinks call for.
+
+Designed tree
+-------------
+
+The core clock enters at the south-west corner. Levels below ``clk_core``, with the delays of the path to the
+worst setup endpoint at the slow corner after the tree stage's repair (run lp-cts-1):
+
+===== ============================= ============ ============ ========== ===========================
+level cells                          cell         fanout       delay ns   power, level table (mW)
+===== ============================= ============ ============ ========== ===========================
+0     port to the tree's entry       wire         1            0.21
+1-2   delay buffers of the builder,  ``buf_8``    1            0.42       0.07 and 0.08
+      which balance the 30 gated
+      trees against the register
+      tree
+3     register tree root and         ``buf_8``    2 to 4       0.29       0.18
+      first branch point
+4-8   H-tree: ``buf_8`` at branch    ``buf_8`` /  2 to 8       0.85       0.42, 0.17, 0.31, 0.80,
+      points, ``buf_4`` repeaters    ``buf_4``                            2.10
+      every 200 um
+9-10  last branch and leaves         ``buf_8`` /  at most 8    0.34       2.04, 4.52
+                                     ``buf_4``
+11-12 useful-skew chains, equalizer  ``buf_1``,   1 to 8                  0.65, 0.09
+      leaves                         ``buf_8``
+===== ============================= ============ ============ ========== ===========================
+
+- Leaves are ``buf_4`` (3.7 fF input, 1.2 pF limit): a leaf drives at most 8 clock pins of 2.9 fF and some 60
+  um of wire, about 40 fF. ``buf_2`` leaves (run lp-cts-1, settings a) saved another 1.1 mW and lost 0.04 ns
+  of setup slack at the tree stage; ``buf_4`` is kept for the slack.
+- Repeaters every 200 um instead of 100 um: at 200 um a ``buf_4`` stage is 0.20 to 0.24 ns, and the repeater
+  count halves. Every 100 um with ``buf_2`` repeaters (settings c) gave 880 buffers, 3.12 ns of latency at the
+  slow corner and 0.28 ns worse setup: rejected.
+- No dummy loads (``-dont_use_dummy_load``): they balance branches by load, and cost 1.22 mW; the skew stays
+  within its cap without them (below).
+- The non-default rule is left to the tree builder as in 1.2 (12% of the clock wire, the upper levels).
+- The Liberty fanout limit of 8 holds on every tree net: the builder's clusters are of 8 sinks and the tree
+  fanout split of 1.2 stays (largest clock net fanout 8 in run lp-cts-1). The own clock report and sign-off's
+  electrical check judge it on the routed block.
+- Expected insertion delay and skew at the slow corner, by the own clock report on the tree stage's database
+  (nominal delays, estimated wires): 1.60 to 2.20 ns over the 3,098 core register clock pins, skew 0.595 ns
+  against the cap of 0.6 ns. With 1.2's settings on the same placement it reads 1.63 to 2.08 ns and 0.455 ns.
+  The latest pins are the useful-skew registers (``u_interp`` digits), which the report keeps in the skew, and
+  the earliest are survivor and equalizer registers near the root. On 1.0 the routed report read 0.456 ns
+  against about the same estimate, so the routed skew is expected near 0.6 ns. It is judged on the routed
+  block, and a miss there is fixed in the tree (dummy loads or balanced levels, run lp-cts-2) before release.
+- The ACS branch (one ``buf_8`` at the cluster's centre driving the cluster's clock pins and gates), the three
+  useful-skew chains (``buf_1`` chains of 2, 2 and 1) and the hold margin of 0.1 ns are carried over: they
+  depend on the relative latency inside the core tree, not on the tree's buffer sizes, and the levels above
+  the leaves are as deep as in 1.2 (9 to 10 buffers a path).
+- ADC input hold: the insertion delay ``L`` of the designed tree (about 2.2 ns at the ADC registers) is close
+  to 1.2's, so the hold pad of delay cells that the hold repair builds is of the same size; it is repaired by
+  the same stage at the fast corner and judged by sign-off's hold at the fast corner.
+
+Other savings
+-------------
+
+- Fanout repair: 2,979 ``buf_1`` (1.99 mW in 1.2) come from the Liberty fanout limit of 8, which holds; none
+  is removable without breaking that limit. Not changed.
+- Hold delay cells: 369 cells, 0.32 mW in 1.2; needed for the ADC inputs and the shift paths. Not changed.
+- Registers clocked while holding: of the 1,740 registers on the ungated core clock, 570 change their output in
+  fewer than 1% of the workload's cycles (475 in fewer than 0.1%), mainly ``u_control`` 131, ``u_stream_out``
+  129, ``u_eq`` 126 and the top level 64; at about 6.0 uW of clock-pin power each, about 3.4 mW. Only clock
+  gating, an RTL change, lowers this: left for a later job. Figures from the workload activity of the 1.0
+  level in run signoff-11 (Q toggle rates; the RTL of 1.2 differs in two read-data terms only).
+
+Target
+------
+
+The designed tree saves 15.9 mW of the clock network at the tree stage. From 1.2's 69.85 mW that gives about
+53.9 mW at the workload and 11.7 mW for the clock network (sign-off's grouping, scaled by 27.99 / 27.38).
+The goals of ``signoff/prml_sg13g2_lp.toml`` are ``power_mw`` at most 56.0 mW (20% below 1.2, with 2 mW for
+routing and repair) and ``clock_power_mw`` at most 13.0 mW. The registers' own clock pins (21 mW) stay, so
+about 50 mW needs the gating above.
+
+The supply current falls with the power, from 58 mA to about 45 mA at 1.2 V, so the static drop, 0.136% in
+1.2, falls too; the grid of 1.0 is kept.
