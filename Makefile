@@ -23,7 +23,7 @@ KIT_FILES := flow/$(KIT).tcl flow/open.tcl constraints/$(KIT)_func.sdc $(wildcar
 VARIANT_FILES := $(if $(VARIANT),flow/$(KIT)_$(VARIANT).tcl)
 OPENROAD := timeout 7200 openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place check image picture clean ci signoff feed-points unit-timing-loop-eco1
+.PHONY: synth floorplan pdn place check image picture variant-picture clean ci signoff feed-points unit-timing-loop-eco1
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -103,6 +103,11 @@ $(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/image.tcl
 picture: $(BUILD)/4_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
 	PICTURE_DB=$(BUILD)/4_place.odb PICTURE_CELLS=$(BUILD)/4_place_cells.txt $(OPENROAD) scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py $(BUILD)/4_place_cells.txt runs/$(KIT)-place.png
+
+# A variant's layout picture, from its final database
+variant-picture: $(BUILD)/final.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	PICTURE_DB=$(BUILD)/final.odb PICTURE_CELLS=$(BUILD)/final_cells.txt $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py $(BUILD)/final_cells.txt runs/$(KIT)-$(VARIANT).png
 
 clean:
 	rm -rf $(BUILD)

@@ -711,3 +711,95 @@ RTL. It ran neither the model nor a netlist.
        waited, and a byte and a halfword read follow narrow writes.
      - channel bench (``eco/eco2_test.patch``); the command in flight only in
        the review's own bench
+
+Seventh review
+==============
+
+The power plan of release 1.2.1 (plan, Power (release 1.2.1)) was given to a fresh review with the
+requirements, the job's text, the tree settings of the low-power level and the tree stage script. The review
+walked every clock net of the tree stage's databases of the designed tree and of 1.2's settings on the same
+placement, with the derates removed, timed the ADC port paths, and summed the power tables. It ran no routed,
+extracted or IR analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Skew at the slow corner reads 0.595 ns on the tree stage's database against the cap of 0.6 ns,
+       with the useful-skew registers of ``u_interp`` latest. The plan expects the routed skew near the
+       estimate, which leaves no margin.
+     - serious
+     - Open. Dummy loads take 0.03 ns off for 1.0 mW (run lp-cts-2) and were held back until the routed
+       clock report is read. The routed figure is in runs/lp-1.rst.
+     - own clock report on the routed block (runs/lp-1.rst)
+   * - P-2
+     - The largest insertion delay is 2.197 ns on the platform's wire values and 2.314 ns on the fitted
+       ones that the stage repairs on. The plan quoted the first only.
+     - minor
+     - The plan gives both. Both are under 2.7 ns.
+     - own clock report
+   * - P-3
+     - ADC hold holds at +0.216 to +0.262 ns at the fast corner with four delay cells on
+       ``adc_data[7]``, but the plan argued from the slow-corner insertion. The pad follows the fast
+       corner's ``L``, 0.90 ns here against 1.01 ns with 1.2's tree.
+     - minor
+     - The plan states the fast-corner figures.
+     - sign-off hold at the fast corner
+   * - P-4
+     - The ACS branch buffer catches 7 pins of the root net and drives 2 loads after the tree stage,
+       the ACS clock gate and a chain of eight ``buf_8`` delay buffers that ends on 6 decision registers.
+       It does not drive the cluster's clock pins as the plan said. ACS latency is 1.896 to 1.923 ns
+       inside the rest's 1.732 to 2.314 ns. 1.2's tree has the same structure.
+     - minor
+     - The plan's description is corrected and the branch is carried over for its measured latency.
+       The chain (about 0.16 mW) stays, since the tree builder makes it to balance the six registers.
+     - ACS report, own clock report
+   * - P-5
+     - No clock gate drives a single register. The smallest gated trees have 7 registers under 3
+       ``buf_8``, and one ``buf_1`` of a useful-skew chain clocks ``agc_sample[6]`` alone.
+     - note
+     - No risk. The small trees cost little and are left to the tree builder.
+     - none
+   * - P-6
+     - The fanout limit holds on all 889 clock nets, but the split of the tree stage looks only at
+       drivers named ``clkbuf_*``, so a delay buffer, gate or branch buffer with more than 8 loads would
+       not be split.
+     - minor
+     - Left as it is, because the tree builder's clusters keep those drivers under 8 on every level built
+       so far. Sign-off's electrical check judges every net.
+     - sign-off electrical check
+   * - P-7
+     - The supply current falls from 58.2 mA to 44.9 mA (46.7 mA at the goal of 56.0 mW), so the static
+       drop scales to about 0.11%.
+     - note
+     - The grid of 1.0 is kept.
+     - sign-off static IR drop
+   * - P-8
+     - Setup after global route reads -0.619 ns against -0.198 ns after the tree, where the job asks for
+       at least +0.007 ns at sign-off. The plan gave no route-stage budget and no fallback.
+     - serious
+     - Open. The worst endpoints at both stages are the AGC product (``dc_sample`` to ``agc_sample``).
+       With 1.2's tree settings on the same placement it misses by 0.243 ns after the tree, so the
+       placement of the 1.2 RTL sets it, with its ends 426 um apart against 183 um on the 1.0
+       placement (runs/lp-cts-1.rst). Heavier timing weights in global placement left the placement
+       unchanged (run lp-place-2).
+     - sign-off setup at the slow corner (runs/lp-1.rst)
+   * - P-9
+     - 83 of the 337 leaves are ``buf_8``, every gated tree is built of ``buf_8``, ``buf_2`` is listed
+       but unused, the report counts 837 buffers against the plan's 810, and the tree has 12 levels, not
+       the 1.2 tree's 14.
+     - minor
+     - The plan takes its figures from the tree report.
+     - none
+   * - P-10
+     - The plan said the 369 hold cells of 1.2 stay. At the tree stage the designed tree has 230, against
+       310 with 1.2's settings on the same placement.
+     - note
+     - The plan gives the tree stage's figures.
+     - none

@@ -1877,8 +1877,10 @@ level cells                          cell         fanout       delay ns   power,
       leaves                         ``buf_8``
 ===== ============================= ============ ============ ========== ===========================
 
-- Leaves are ``buf_4`` (3.7 fF input, 1.2 pF limit): a leaf drives at most 8 clock pins of 2.9 fF and some 60
-  um of wire, about 40 fF. ``buf_2`` leaves (run lp-cts-1, settings a) saved another 1.1 mW and lost 0.04 ns
+- Leaves of the register tree are mostly ``buf_4`` (3.7 fF input, 1.2 pF limit), 254 of 337 at level 10,
+  the rest ``buf_8``, and the gated trees are built of ``buf_8``. A leaf drives at most 8 clock pins of 2.9 fF
+  and some 60 um of wire, about 40 fF. The tree report counts 837 buffers (511 ``buf_4``, 326 ``buf_8``, no
+  ``buf_2``) in 12 levels, where 1.2's settings give 14. ``buf_2`` leaves (run lp-cts-1, settings a) saved another 1.1 mW and lost 0.04 ns
   of setup slack at the tree stage; ``buf_4`` is kept for the slack.
 - Repeaters every 200 um instead of 100 um: at 200 um a ``buf_4`` stage is 0.20 to 0.24 ns, and the repeater
   count halves. Every 100 um with ``buf_2`` repeaters (settings c) gave 880 buffers, 3.12 ns of latency at the
@@ -1890,26 +1892,30 @@ level cells                          cell         fanout       delay ns   power,
   fanout split of 1.2 stays (largest clock net fanout 8 in run lp-cts-1). The own clock report and sign-off's
   electrical check judge it on the routed block.
 - Expected insertion delay and skew at the slow corner, by the own clock report on the tree stage's database
-  (nominal delays, estimated wires): 1.60 to 2.20 ns over the 3,098 core register clock pins, skew 0.595 ns
-  against the cap of 0.6 ns. With 1.2's settings on the same placement it reads 1.63 to 2.08 ns and 0.455 ns.
+  (nominal delays, the platform's estimated wires): 1.60 to 2.20 ns over the 3,098 core register clock pins, skew 0.595 ns
+  against the cap of 0.6 ns, and 1.73 to 2.31 ns on the fitted wire values that the stage repairs on. With
+  1.2's settings on the same placement it reads 1.63 to 2.08 ns and 0.455 ns.
   The latest pins are the useful-skew registers (``u_interp`` digits), which the report keeps in the skew, and
   the earliest are survivor and equalizer registers near the root. On 1.0 the routed report read 0.456 ns
   against about the same estimate, so the routed skew is expected near 0.6 ns. It is judged on the routed
   block, and a miss there is fixed in the tree (dummy loads or balanced levels, run lp-cts-2) before release.
-- The ACS branch (one ``buf_8`` at the cluster's centre driving the cluster's clock pins and gates), the three
-  useful-skew chains (``buf_1`` chains of 2, 2 and 1) and the hold margin of 0.1 ns are carried over: they
-  depend on the relative latency inside the core tree, not on the tree's buffer sizes, and the levels above
-  the leaves are as deep as in 1.2 (9 to 10 buffers a path).
-- ADC input hold: the insertion delay ``L`` of the designed tree (about 2.2 ns at the ADC registers) is close
-  to 1.2's, so the hold pad of delay cells that the hold repair builds is of the same size; it is repaired by
-  the same stage at the fast corner and judged by sign-off's hold at the fast corner.
+- The ACS branch (one ``buf_8`` at the cluster's centre) takes the 7 ACS pins of the root net, the ACS clock
+  gate and the clock of 6 decision registers, which the builder balances behind a chain of eight ``buf_8``.
+  The ACS clock pins arrive at 1.896 to 1.923 ns against 1.732 to 2.314 ns for the rest (fitted wires), so
+  the branch is carried over as it is. The three useful-skew chains (``buf_1`` chains of 2, 2 and 1) and the
+  hold margin of 0.1 ns are carried over too, because they depend on the relative latency inside the core
+  tree and not on the tree's buffer sizes.
+- ADC input hold follows the insertion delay at the fast corner, 0.90 ns at the ADC registers against 1.01 ns
+  with 1.2's tree, so the pad of delay cells is a little shorter. The same stage repairs it, and at the tree
+  stage it holds with +0.216 to +0.262 ns (four delay cells on ``adc_data[7]``).
 
 Other savings
 -------------
 
 - Fanout repair: 2,979 ``buf_1`` (1.99 mW in 1.2) come from the Liberty fanout limit of 8, which holds; none
   is removable without breaking that limit. Not changed.
-- Hold delay cells: 369 cells, 0.32 mW in 1.2; needed for the ADC inputs and the shift paths. Not changed.
+- Hold delay cells: 369 cells, 0.32 mW in 1.2, needed for the ADC inputs and the shift paths. The designed
+  tree needs 230 at the tree stage against 310 with 1.2's settings on the same placement.
 - Registers clocked while holding: of the 1,740 registers on the ungated core clock, 570 change their output in
   fewer than 1% of the workload's cycles (475 in fewer than 0.1%), mainly ``u_control`` 131, ``u_stream_out``
   129, ``u_eq`` 126 and the top level 64; at about 6.0 uW of clock-pin power each, about 3.4 mW. Only clock
