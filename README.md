@@ -19,6 +19,19 @@ removed or moved; plan, ECO 2, and runs/eco2-1.rst). The release also answers th
 left open by 1.1: the core cannot enable the AGC loop in its first cycle after a reset, and the control unit
 bench asserts it (Closed, below).
 
+**Release 1.2.1 (IHP SG13G2 power recovery): not released.** A new implementation of the 1.2 RTL on IHP,
+level `prml_sg13g2_lp` (`make views clock-report KIT=sg13g2 VARIANT=lp`, build folder `build/sg13g2_lp`), with
+a designed clock tree in place of the tree builder's stock choice (plan, Power (release 1.2.1)): `buf_8`
+branch points, `buf_4` repeaters every 200 um and `buf_4` leaves, no dummy loads. At the tree stage its clock
+network estimate is 11.43 mW against 27.38 mW with 1.2's settings on the same placement (run lp-cts-1), and
+the sign-off configuration `signoff/prml_sg13g2_lp.toml` sets the goals 56.0 mW and 13.0 mW for the clock
+network. The level is routed and was signed off once (run lp-1, runs/lp-1.rst), but it misses setup: the AGC
+product (`dc_sample` to `agc_sample`) ends at -0.196 ns at the slow corner, against 1.2's +0.007 ns, because
+the new placement of the 1.2 RTL puts its ends 426 um apart against 183 um on the 1.0 placement. 1.2's own tree
+settings miss by as much on this placement, so the tree is not the cause. Until it closes, IHP integrations take
+release 1.2, and ASAP7 stays at 1.2. The six released levels were rebuilt from an empty build folder at commit
+5b29c98 (run signoff-11, the flow with the variant hook), and every sign-off figure equals signoff-10.
+
 All figures below come from the release run signoff-10 (`runs/signoff-10.rst`): one
 `SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit 52679e0 with an empty build folder built
 the two 1.0 levels, the two 1.1 levels and the two 1.2 levels to GDS and views, ran the own checks on every
