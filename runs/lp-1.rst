@@ -38,8 +38,28 @@ settings on this placement the path misses by 0.243 ns after the tree (run lp-ct
 in global placement did not move it (run lp-place-2). The paths from ``agc_sample`` into the interpolator have
 only +0.008 ns after the tree, so a longer useful-skew chain on ``agc_sample`` only moves the miss.
 
+Clock report
+------------
+
+The own clock report on the routed block (extracted parasitics) fails on skew at the slow corner, so
+``make ... clock-report`` stopped the run there (``build/sg13g2_lp/clock_report.txt``):
+
+::
+
+    corner   min_ns  mean_ns   max_ns  skew_ns   acs_ns      sinks  verdict
+    slow      1.442    1.756    2.057    0.614    1.639       3098  FAIL
+    fast      0.580    0.701    0.816    0.237    0.653       3098  PASS
+    caps: insertion 2.7 ns, skew 0.6 ns
+
+The earliest pin is ``u_survivor.survivor[8][28]`` and the latest ``u_nco.wrap_reg``, which sits behind two
+useful-skew buffers. This is review finding P-1: 0.595 ns at the tree stage became 0.614 ns after routing.
+Release 1.2's routed tree reads 1.935 ns and 0.457 ns.
+
 Open
 ----
 
-Setup at sign-off misses 1.2's +0.007 ns by about 0.2 ns, so the level is not released. The skew of the own
-clock report and the sign-off figures are below.
+- Setup misses 1.2's +0.007 ns by about 0.2 ns, so the level is not released.
+- Skew is 0.614 ns against the cap of 0.6 ns. Dummy loads took 0.03 ns off at the tree stage (run lp-cts-2),
+  which would not be enough on their own.
+- Sign-off of the level was run only for power, footprint and goals (below); the own checks of scan shift,
+  reset simulation, ACS report and utilization were not run on this database.

@@ -25,7 +25,8 @@ a designed clock tree in place of the tree builder's stock choice (plan, Power (
 branch points, `buf_4` repeaters every 200 um and `buf_4` leaves, no dummy loads. At the tree stage its clock
 network estimate is 11.43 mW against 27.38 mW with 1.2's settings on the same placement (run lp-cts-1), and
 the sign-off configuration `signoff/prml_sg13g2_lp.toml` sets the goals 56.0 mW and 13.0 mW for the clock
-network. The level is routed and was signed off once (run lp-1, runs/lp-1.rst), but it misses setup: the AGC
+network. The level is routed (run lp-1, runs/lp-1.rst), keeps 1.2's ports, pins, pin order and outline
+(sign-off's `frozen` check against the 1.2 database), but misses setup and skew: the AGC
 product (`dc_sample` to `agc_sample`) ends at -0.196 ns at the slow corner, against 1.2's +0.007 ns, because
 the new placement of the 1.2 RTL puts its ends 426 um apart against 183 um on the 1.0 placement. 1.2's own tree
 settings miss by as much on this placement, so the tree is not the cause. Until it closes, IHP integrations take
@@ -194,6 +195,16 @@ as for the release.
 
 ## Closed
 
+- Power plan of release 1.2.1 (plan, Power (release 1.2.1)): the breakdown of 1.2 by cell and of the clock
+  network by group and tree level (`scripts/power_breakdown.tcl` and `scripts/power_breakdown.py`, with a
+  self-test on three bad tables in the landing test), six tree trials on one placement (runs lp-cts-1 and
+  lp-cts-2), the designed tree level by level, and the power goals set in `signoff/prml_sg13g2_lp.toml` before
+  the level's sign-off. The seventh review worked ten cases through it (P-1 to P-10, design review); P-1 (skew)
+  and P-8 (setup) stay open above.
+- A variant level is a whole-flow build of the latest ECO's RTL with its own tree settings
+  (`VARIANT=lp`, `flow/sg13g2_lp.tcl`, read by the clock tree stage only). The six released levels, rebuilt
+  with this flow from an empty build folder at commit 5b29c98 (run signoff-11), give sign-off figures equal to
+  those of signoff-10 (`runs/signoff.csv` unchanged by its `--record`).
 - Release 1.2 (ECO 2): the REVISION register (plan, ECO 2; interface specification, Revision, with the
   driver's table for every ID and REVISION value, and the plain statement that nothing readable tells 1.0
   from 1.1); the bench reads it in the first transfer after `hresetn`, during a core reset alone, beside
@@ -255,6 +266,18 @@ as for the release.
 
 ## Open
 
+- Release 1.2.1 (IHP power recovery, level `prml_sg13g2_lp`) is not released (run lp-1, runs/lp-1.rst). Setup
+  at the slow corner reads -0.196 ns after the ECO stage against 1.2's +0.007 ns, set by the AGC product's
+  placement. The own clock report fails on skew, 0.614 ns against 0.6 ns at the slow corner (review finding
+  P-1), with insertion 2.057 ns. Two attempts were made at setup (the designed tree, which is 0.045 ns better
+  than 1.2's settings after the tree stage, and heavier placement weights, which changed nothing, run
+  lp-place-2); a third is not made. Sign-off of the level ran only power, footprint (`frozen` passes) and
+  goals, and the own checks of scan shift, reset simulation, ACS report and utilization did not run on it.
+  `make signoff` now builds and signs off the level beside the six released ones, so it reports the level's
+  misses until they are fixed. The seven-level `make signoff` from an empty build folder and
+  `signoff run --release` on the level were not run.
+- The plan's 570 core registers that hold their value in more than 99% of the workload's cycles while clocked
+  (about 3.4 mW) need clock gating, an RTL change left for a later job (plan, Power (release 1.2.1)).
 - The ECO stage's detailed router reroutes wires that the stage did not touch. It destroys the wires of the
   touched nets only (27 for ECO 2), but the router's first pass reports violations over the whole die (IHP:
   524, 434 of them Metal1 spacing), and its later passes reroute nets far from the new cells: comparing the
@@ -289,7 +312,10 @@ as for the release.
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` on a clean clone of fb40484 with an empty HOME passed in 16 min 54 s
+- Landing test time: a dry run of `.ci/run` at 26a9df8, on a clean clone with an empty HOME, passed in 47 min
+  27 s beside the low-power level's routing and the six-level rebuild of signoff-11 (IHP placement alone 21 min
+  there); it was not repeated on an idle machine, so the 20-minute aim is not shown for this head.
+- Earlier landing test time: a dry run of `.ci/run` on a clean clone of fb40484 with an empty HOME passed in 16 min 54 s
   beside four `signoff run --release` runs of signoff-10 (12 min 40 s at 52679e0 beside the 1.0 flows of
   signoff-10). A last dry run at 2708248, on an idle machine, passed in 14 min 9 s; the head differs from it in
   this README only.
