@@ -55,11 +55,72 @@ The earliest pin is ``u_survivor.survivor[8][28]`` and the latest ``u_nco.wrap_r
 useful-skew buffers. This is review finding P-1: 0.595 ns at the tree stage became 0.614 ns after routing.
 Release 1.2's routed tree reads 1.935 ns and 0.457 ns.
 
+Power
+-----
+
+``signoff run signoff/prml_sg13g2_lp.toml --only power,frozen,goals`` on the level's final database (same
+bench, workload and window as 1.2) read 53.67 mW, 23.2% below 1.2's 69.85 mW (run signoff-11), and the goals
+of 56.0 mW and 13.0 mW for the clock network pass. The ``frozen`` check against 1.2's final database passes
+(ports, pins, pin order, outline). The goals check also reported the bench and die-area goals as unmeasured,
+since the run left those checks out, so that run's verdict is SIGNOFF FAIL and stands only for these figures.
+
+================================ ============ ============
+sign-off figure, mW               1.2          1.2.1 (lp-1)
+================================ ============ ============
+power at the workload             69.85        53.67
+clock network                     27.99        11.78
+sequential                        28.06        27.90
+combinational                     13.80        13.99
+internal / switching              51.65/18.20  38.06/15.61
+================================ ============ ============
+
+By group, from ``scripts/power_breakdown.tcl`` on each sign-off run's database, activity and typical
+extraction (totals equal sign-off's):
+
+================================ ============ ============
+group, mW                         1.2          1.2.1
+================================ ============ ============
+tree buffers                      25.44 (873)  10.87 (810)
+dummy loads                       1.15 (243)   none
+tree delay buffers                1.09 (31)    0.63 (32)
+clock gates                       0.26         0.21
+useful-skew buffers               0.05         0.06
+register clock pins               21.33        21.17
+register data                     6.73         6.73
+repair buffers                    2.89 (4,030) 3.06 (4,293)
+hold delay cells                  0.32 (369)   0.28 (270)
+clock wire, routed                84,909 um    85,846 um
+share under the non-default rule  9%           12%
+================================ ============ ============
+
+By tree level (levels below the clock port, routed wire of each level's output nets):
+
+===== ========================== ======= ===================================== =======
+level 1.2 cells                  1.2 mW  1.2.1 cells                            1.2.1 mW
+===== ========================== ======= ===================================== =======
+1     3 buf_16                   0.09    3 buf_8                                0.06
+2     5 buf_16                   0.13    10 buf_4, 1 buf_8                      0.08
+3     7 buf_16                   0.17    19 buf_8, 2 buf_4                      0.18
+4     22 buf_16                  0.47    61 buf_4, 5 buf_8, 1 gate              0.41
+5     82 buf_16 and others (88)  1.00    6 buf_8, 3 gates, 3 buf_4              0.17
+6     38 mixed                   0.37    9 buf_8, 8 buf_4, 1 gate               0.30
+7     16 buf_16                  0.58    31 buf_4, 15 buf_8, 2 gates            0.83
+8     29 buf_16, 6 gates         1.06    143 buf_4, 39 buf_8, 14 gates          2.22
+9     64 buf_16, 7 gates, 1 inv  2.19    96 buf_8, 8 gates                      1.99
+10    124 buf_16, 13 gates, 13   4.04    253 buf_4, 83 buf_8, 1 gate            4.71
+      inverters
+11    241 buf_16, 2 inverters    7.23    50 buf_8, 9 buf_1                      0.74
+12    319 buf_16 and others      9.98    6 buf_1, 5 buf_8                       0.10
+      (369)
+13    135 inverters and buf_8    0.65
+14    3 buf_1, 1 buf_16          0.06
+===== ========================== ======= ===================================== =======
+
 Open
 ----
 
 - Setup misses 1.2's +0.007 ns by about 0.2 ns, so the level is not released.
 - Skew is 0.614 ns against the cap of 0.6 ns. Dummy loads took 0.03 ns off at the tree stage (run lp-cts-2),
   which would not be enough on their own.
-- Sign-off of the level was run only for power, footprint and goals (below); the own checks of scan shift,
+- Sign-off of the level was run only for power, footprint and goals (above); the own checks of scan shift,
   reset simulation, ACS report and utilization were not run on this database.

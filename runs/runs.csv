@@ -132,4 +132,5 @@ eco-route-probe-1,sg13g2,eco,108af2d,,,,,0,,,"the ECO stage's routing steps on t
 lp-cts-1,sg13g2,5_cts,5b29c98,-0.198,-1.064,0.100,,,567588,38109,"tree trials on the low-power level's placement: 1.2 settings -0.243 ns and 27.38 mW of clock network, kept trial b (buf_8 branch points, buf_4 repeaters every 200 um and leaves, no dummy loads) -0.198 ns, 11.43 mW, insertion 2.197 ns, skew 0.595 ns (runs/lp-cts-1.rst)"
 lp-cts-2,sg13g2,5_cts,b051994,-0.244,-1.090,0.100,,,570124,38344,"trial b with dummy loads (e) and with balanced levels (f): e skew 0.566 ns for 1.0 mW more, f identical to b (runs/lp-cts-1.rst)"
 lp-place-2,sg13g2,4_1_global,4ca3ba3,-0.198,-1.064,0.100,,,567588,38109,"global placement of the low-power level with timing net weights up to 5 on 20% of the nets: placement byte-equal to lp-cts-1, since the stage's timing reads -11 ns worst slack; not kept (runs/lp-place-2.rst)"
-lp-1,sg13g2,final,b051994,-0.196,-0.937,0.072,0,0,571639,38450,"low-power level to GDS and views: setup -0.196 ns set by the AGC product's placement, clock report skew 0.614 ns FAIL against 0.6 ns, insertion 2.057 ns; frozen footprint PASS (runs/lp-1.rst)"
+lp-1,sg13g2,final,b051994,-0.196,-0.937,0.072,0,0,571639,38450,"low-power level to GDS and views: setup -0.196 ns set by the AGC product's placement, clock report skew 0.614 ns FAIL against 0.6 ns, insertion 2.057 ns; power 53.67 mW and clock network 11.78 mW at the workload (goals 56.0 and 13.0 met), frozen footprint PASS (runs/lp-1.rst)"
+signoff-11,both,signoff,5b29c98,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone of 5b29c98 (flow with the variant hook) from an empty build folder: six released levels SIGNOFF PASS, every own check passed, runs/signoff.csv unchanged, so every figure equals signoff-10; lock not applicable outside the project folder; 4 h 42 min beside the low-power trials"

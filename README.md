@@ -25,7 +25,8 @@ a designed clock tree in place of the tree builder's stock choice (plan, Power (
 branch points, `buf_4` repeaters every 200 um and `buf_4` leaves, no dummy loads. At the tree stage its clock
 network estimate is 11.43 mW against 27.38 mW with 1.2's settings on the same placement (run lp-cts-1), and
 the sign-off configuration `signoff/prml_sg13g2_lp.toml` sets the goals 56.0 mW and 13.0 mW for the clock
-network. The level is routed (run lp-1, runs/lp-1.rst), keeps 1.2's ports, pins, pin order and outline
+network. Its sign-off power at the workload is 53.67 mW, 23.2% below 1.2's 69.85 mW, with 11.78 mW for the
+clock network (both goals met; run lp-1, sign-off of power, footprint and goals only). The level is routed, keeps 1.2's ports, pins, pin order and outline
 (sign-off's `frozen` check against the 1.2 database), but misses setup and skew: the AGC
 product (`dc_sample` to `agc_sample`) ends at -0.196 ns at the slow corner, against 1.2's +0.007 ns, because
 the new placement of the 1.2 RTL puts its ends 426 um apart against 183 um on the 1.0 placement. 1.2's own tree
