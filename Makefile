@@ -75,7 +75,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(BUILD)/4_1_global.stamp: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< flow/4_1_global.tcl flow/scan_stitch.tcl $(KIT_FILES),THREADS=$(THREADS))
+	$(call stamp,$< flow/4_1_global.tcl flow/scan_stitch.tcl $(KIT_FILES) $(VARIANT_FILES),THREADS=$(THREADS))
 
 $(BUILD)/4_1_global.odb: $(BUILD)/4_1_global.stamp
 	$(OPENROAD) -log $(BUILD)/4_1_global.log flow/4_1_global.tcl

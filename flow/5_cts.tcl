@@ -132,6 +132,143 @@ if {$tree_fanout_limit} {
 }
 report_cts -out_file $build/5_cts_tree.rpt
 
+# GATED BRANCH BALANCE
+# A variant level may lift the gated branches that the tree builder left early (flow/KIT_VARIANT.tcl). Each
+# clock gate whose earliest register lies more than half a buffer's delay before the earliest register that no
+# gate drives gets one more buffer ahead of its clock pin, a round at a time, with the latencies and slacks timed
+# again in each round at the slow corner, with the derates, on the fitted wire values. So does a gate whose
+# registers' inputs miss the setup goal while the paths from them to other registers have two buffers' delay more
+# slack, as long as its registers stay under the latest free one. The tree builder balances a gated branch against the free ones
+# only coarsely: on the designed tree of the low-power level the earliest gated registers came 0.12 ns before the
+# earliest free ones, which set the skew, and the frame counters of the stream output 0.39 ns before the flop
+# that feeds them, which set the worst setup path.
+if {![info exists tree_gate_balance]} {
+  set tree_gate_balance {}
+}
+if {[llength $tree_gate_balance]} {
+  lassign $tree_gate_balance gate_master gate_clock_pin balance_buffer balance_step balance_setup_goal max_rounds
+  if {[file exists flow/$::env(KIT)_rc.tcl]} {
+    source flow/$::env(KIT)_rc.tcl
+  }
+  set_propagated_clock [all_clocks]
+  # Registers under each gate, by walking each register's clock net up through buffers to the first gate.
+  set gate_registers [dict create]
+  set register_pins [all_registers -clock [get_clocks clk_core] -clock_pins -edge_triggered]
+  foreach pin $register_pins {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver]} break
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell ref_name] eq $gate_master} {
+        dict lappend gate_registers $cell $pin
+        break
+      }
+      set net [get_nets -quiet -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+      if {![llength $net]} break
+    }
+  }
+  set balance_count 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set latency [dict create]
+    foreach pin $register_pins {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \^max clk_core \^ \(clock prop\)} [$path tag]]} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {![dict exists $latency $pin] || $time > [dict get $latency $pin]} {
+          dict set latency $pin $time
+        }
+      }
+      $paths finish
+    }
+    if {$round == 1} {
+      # The floor is the earliest register that no gate drives, taken once.
+      set gated [dict create]
+      dict for {gate pins} $gate_registers {
+        foreach pin $pins {
+          dict set gated $pin 1
+        }
+      }
+      set target Inf
+      set ceiling 0.0
+      dict for {pin time} $latency {
+        if {![dict exists $gated $pin]} {
+          set target [expr {min($target, $time)}]
+          set ceiling [expr {max($ceiling, $time)}]
+        }
+      }
+    }
+    set lifted 0
+    dict for {gate pins} $gate_registers {
+      set earliest Inf
+      set latest 0.0
+      set in_slack Inf
+      set out_slack Inf
+      set members [dict create]
+      set outputs {}
+      foreach pin $pins {
+        set earliest [expr {min($earliest, [dict get $latency $pin])}]
+        set latest [expr {max($latest, [dict get $latency $pin])}]
+        set register [get_cells -of_objects $pin]
+        dict set members [get_full_name $register] 1
+        foreach register_pin [get_pins -of_objects $register] {
+          switch [get_property $register_pin lib_pin_name] {
+            D {
+              set slack [get_property $register_pin slack_max]
+              if {$slack ne "INF"} {
+                set in_slack [expr {min($in_slack, $slack)}]
+              }
+            }
+            Q { lappend outputs $register_pin }
+          }
+        }
+      }
+      # Paths between two registers of the gate keep their slack when it is lifted, so they are left out.
+      foreach path_end [find_timing_paths -from $outputs -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+        set end [get_full_name [[[$path_end vertex] pin] instance]]
+        if {![dict exists $members $end]} {
+          set out_slack [expr {min($out_slack, [$path_end slack] * 1e9)}]
+        }
+      }
+      # A gate is lifted to the floor, or further while that moves setup slack from the paths out of its
+      # registers to the paths into them, below the goal, and keeps its registers under the latest free one.
+      set early [expr {$target - $earliest > $balance_step / 2.0}]
+      set useful [expr {$in_slack < $balance_setup_goal && $out_slack - $in_slack > 2 * $balance_step
+                        && $latest + $balance_step <= $ceiling}]
+      if {!$early && !$useful} continue
+      set clock_pin {}
+      foreach gate_pin [get_pins -of_objects $gate] {
+        if {[get_property $gate_pin lib_pin_name] eq $gate_clock_pin} {
+          set clock_pin $gate_pin
+        }
+      }
+      if {![llength $clock_pin]} {
+        error "no pin $gate_clock_pin on [get_full_name $gate]"
+      }
+      # The database keeps the brackets of an instance's name escaped.
+      set name [get_full_name $gate]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      lassign [$inst getLocation] x y
+      incr balance_count
+      insert_buffer -buffer_cell $balance_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_balance_$balance_count -net_name clk_balance_$balance_count
+      incr lifted
+      puts [format "GATE BALANCE round %d: %s earliest %.3f, latest %.3f, floor %.3f, ceiling %.3f ns, setup in %.3f, out %.3f ns" \
+        $round $name $earliest $latest $target $ceiling $in_slack $out_slack]
+    }
+    if {!$lifted} break
+  }
+  puts "GATE BALANCE: $balance_count buffers ahead of [dict size $gate_registers] gates"
+}
+
 # USEFUL SKEW
 # The clock pins of each group of registers that the kit names move behind a chain of buffers on their leaf net,
 # one chain a leaf net, placed at the pins' centre. The tree builder knows no latency goal for a pin, so the chain

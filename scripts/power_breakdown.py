@@ -132,6 +132,8 @@ def main():
                 add("clock: dummy loads", dynamic)
             elif name.startswith("clk_skew_"):
                 add("clock: useful skew buffers", dynamic)
+            elif name.startswith("clk_balance_"):
+                add("clock: gated branch delay buffers", dynamic)
             elif name.startswith("delaybuf"):
                 add("clock: tree delay buffers", dynamic)
             elif row["cell"].startswith("sg13g2_dlygate"):
