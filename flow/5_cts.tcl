@@ -133,20 +133,25 @@ if {$tree_fanout_limit} {
 report_cts -out_file $build/5_cts_tree.rpt
 
 # GATED BRANCH BALANCE
-# A variant level may lift the gated branches that the tree builder left early (flow/KIT_VARIANT.tcl). Each
-# clock gate whose earliest register lies more than half a buffer's delay before the earliest register that no
-# gate drives gets one more buffer ahead of its clock pin, a round at a time, with the latencies and slacks timed
-# again in each round at the slow corner, with the derates, on the fitted wire values. So does a gate whose
-# registers' inputs miss the setup goal while the paths from them to other registers have two buffers' delay more
-# slack, as long as its registers stay under the latest free one. The tree builder balances a gated branch against the free ones
-# only coarsely: on the designed tree of the low-power level the earliest gated registers came 0.12 ns before the
-# earliest free ones, which set the skew, and the frame counters of the stream output 0.39 ns before the flop
-# that feeds them, which set the worst setup path.
+# A variant level may lift gated branches by buffers ahead of their gates (flow/KIT_VARIANT.tcl), in two passes,
+# a round at a time, with the latencies and slacks timed again in each round at the slow corner, with the
+# derates, on the fitted wire values. Before the repair (floor), each gate whose earliest register lies more than
+# half a buffer's delay before the earliest register that no gate drives gets one more buffer. After the setup
+# repair (setup), so does each gate whose registers' inputs still miss the setup goal while the paths from them
+# to other registers have two buffers' delay more slack, as long as its registers stay under the latest free
+# one. The tree builder balances a gated branch against the free ones only coarsely: on the designed tree of the
+# low-power level the earliest gated registers came 0.12 ns before the earliest free ones, which set the skew,
+# and the frame counters of the stream output 0.39 ns before the flop that feeds them, which set the worst setup
+# path. Judged on the slacks before the repair, the setup pass lifted five gates whose paths the repair would
+# have met (runs/lp-cts-3.rst).
 if {![info exists tree_gate_balance]} {
   set tree_gate_balance {}
 }
-if {[llength $tree_gate_balance]} {
-  lassign $tree_gate_balance gate_master gate_clock_pin balance_buffer balance_step balance_setup_goal max_rounds
+set balance_count 0
+proc balance_gates {mode settings} {
+  global balance_count
+  set block [ord::get_db_block]
+  lassign $settings gate_master gate_clock_pin balance_buffer balance_step balance_setup_goal max_rounds
   if {[file exists flow/$::env(KIT)_rc.tcl]} {
     source flow/$::env(KIT)_rc.tcl
   }
@@ -168,7 +173,6 @@ if {[llength $tree_gate_balance]} {
       if {![llength $net]} break
     }
   }
-  set balance_count 0
   for {set round 1} {$round <= $max_rounds} {incr round} {
     estimate_parasitics -placement
     worst_slack -max
@@ -236,10 +240,12 @@ if {[llength $tree_gate_balance]} {
       }
       # A gate is lifted to the floor, or further while that moves setup slack from the paths out of its
       # registers to the paths into them, below the goal, and keeps its registers under the latest free one.
-      set early [expr {$target - $earliest > $balance_step / 2.0}]
-      set useful [expr {$in_slack < $balance_setup_goal && $out_slack - $in_slack > 2 * $balance_step
-                        && $latest + $balance_step <= $ceiling}]
-      if {!$early && !$useful} continue
+      if {$mode eq "floor"} {
+        if {$target - $earliest <= $balance_step / 2.0} continue
+      } elseif {!($in_slack < $balance_setup_goal && $out_slack - $in_slack > 2 * $balance_step
+                  && $latest + $balance_step <= $ceiling)} {
+        continue
+      }
       set clock_pin {}
       foreach gate_pin [get_pins -of_objects $gate] {
         if {[get_property $gate_pin lib_pin_name] eq $gate_clock_pin} {
@@ -261,12 +267,15 @@ if {[llength $tree_gate_balance]} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clk_balance_$balance_count -net_name clk_balance_$balance_count
       incr lifted
-      puts [format "GATE BALANCE round %d: %s earliest %.3f, latest %.3f, floor %.3f, ceiling %.3f ns, setup in %.3f, out %.3f ns" \
+      puts [format "GATE BALANCE $mode round %d: %s earliest %.3f, latest %.3f, floor %.3f, ceiling %.3f ns, setup in %.3f, out %.3f ns" \
         $round $name $earliest $latest $target $ceiling $in_slack $out_slack]
     }
     if {!$lifted} break
   }
-  puts "GATE BALANCE: $balance_count buffers ahead of [dict size $gate_registers] gates"
+  puts "GATE BALANCE $mode: $balance_count buffers in all ahead of [dict size $gate_registers] gates"
+}
+if {[llength $tree_gate_balance]} {
+  balance_gates floor $tree_gate_balance
 }
 
 # USEFUL SKEW
@@ -350,6 +359,9 @@ set_case_analysis 0 [get_ports test_mode]
 # shift paths get their hold buffers too. The reports below are in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
+if {[llength $tree_gate_balance]} {
+  balance_gates setup $tree_gate_balance
+}
 remove_rebuffer_chains
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

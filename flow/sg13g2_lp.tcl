@@ -17,6 +17,6 @@ set tree_args {-sink_clustering_size 8 -distance_between_buffers 200 -sink_clust
   -tree_buf sg13g2_buf_4 -dont_use_dummy_load}
 
 # GATED BRANCH BALANCE
-# Gate cell, its clock pin, the buffer put ahead of it, that buffer's delay and the setup goal in ns, and the most
-# rounds (flow/5_cts.tcl).
-set tree_gate_balance {sg13g2_slgcp_1 CLK sg13g2_buf_1 0.12 0.1 6}
+# Gate cell, its clock pin, the buffer put ahead of it, that buffer's delay and the setup goal in ns (the plan's
+# ECO margin), and the most rounds a pass (flow/5_cts.tcl).
+set tree_gate_balance {sg13g2_slgcp_1 CLK sg13g2_buf_1 0.12 0.05 6}
