@@ -1898,7 +1898,8 @@ level cells                          cell         fanout       delay ns   power,
   The latest pins are the useful-skew registers (``u_interp`` digits), which the report keeps in the skew, and
   the earliest are survivor and equalizer registers near the root. On 1.0 the routed report read 0.456 ns
   against about the same estimate, so the routed skew is expected near 0.6 ns. It is judged on the routed
-  block, and a miss there is fixed in the tree (dummy loads or balanced levels, run lp-cts-2) before release.
+  block, and a miss there is fixed in the tree before release. It was missed (0.614 ns, run lp-1); the
+  gated branch balance below answers it.
 - The ACS branch (one ``buf_8`` at the cluster's centre) takes the 7 ACS pins of the root net, the ACS clock
   gate and the clock of 6 decision registers, which the builder balances behind a chain of eight ``buf_8``.
   The ACS clock pins arrive at 1.896 to 1.923 ns against 1.732 to 2.314 ns for the rest (fitted wires), so
@@ -1908,6 +1909,27 @@ level cells                          cell         fanout       delay ns   power,
 - ADC input hold follows the insertion delay at the fast corner, 0.90 ns at the ADC registers against 1.01 ns
   with 1.2's tree, so the pad of delay cells is a little shorter. The same stage repairs it, and at the tree
   stage it holds with +0.216 to +0.262 ns (four delay cells on ``adc_data[7]``).
+
+Placement mode and gated branch balance (after run lp-1)
+--------------------------------------------------------
+
+Run lp-1 missed setup by 0.196 ns and the routed skew cap by 0.014 ns. Two changes of the level's own settings
+answer the two causes (run lp-cts-3):
+
+- Global placement times the functional mode (``place_functional_timing``). The stage frees ``scan_en`` and
+  ``test_mode`` so that their ports get buffers, and with them free the timing-driven iterations weighted the
+  unbuffered test nets. Held at 0 during global placement alone, the AGC product's worst path after placement
+  went from -0.52 to -0.19 ns and the tree stage's worst setup from -0.198 to -0.157 ns. The released levels
+  keep their placement.
+- Gated branch balance (``tree_gate_balance``, ``flow/5_cts.tcl``): buffers (``buf_1``, about 0.12 ns each)
+  ahead of a clock gate's clock pin. Before the repair, a gate whose earliest register comes more than half a
+  buffer before the earliest ungated one is lifted (the equalizer's line gate and the survivor gate, two
+  buffers): the earliest pin moves from 1.62 to 1.70 ns and the skew at the tree stage from 0.600 to 0.522 ns.
+  After the setup repair, a gate whose registers still miss the ECO margin of 0.05 ns on their inputs, while
+  the paths from them to other registers have 0.24 ns more slack, is lifted too, without passing the latest
+  ungated register: three buffers (the stream output's frame counter, which missed by 0.157 ns behind a
+  launch 0.39 ns later, the DC estimate and one equalizer queue). The tree stage then reads -0.004 ns.
+  Five to seven ``buf_1`` on single clock pins cost a few microwatts.
 
 Other savings
 -------------

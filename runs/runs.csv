@@ -133,4 +133,6 @@ lp-cts-1,sg13g2,5_cts,5b29c98,-0.198,-1.064,0.100,,,567588,38109,"tree trials on
 lp-cts-2,sg13g2,5_cts,b051994,-0.244,-1.090,0.100,,,570124,38344,"trial b with dummy loads (e) and with balanced levels (f): e skew 0.566 ns for 1.0 mW more, f identical to b (runs/lp-cts-1.rst)"
 lp-place-2,sg13g2,4_1_global,4ca3ba3,-0.198,-1.064,0.100,,,567588,38109,"global placement of the low-power level with timing net weights up to 5 on 20% of the nets: placement byte-equal to lp-cts-1, since the stage's timing reads -11 ns worst slack; not kept (runs/lp-place-2.rst)"
 lp-1,sg13g2,final,b051994,-0.196,-0.937,0.072,0,0,571639,38450,"low-power level to GDS and views: setup -0.196 ns set by the AGC product's placement, clock report skew 0.614 ns FAIL against 0.6 ns, insertion 2.057 ns; power 53.67 mW and clock network 11.78 mW at the workload (goals 56.0 and 13.0 met), frozen footprint PASS (runs/lp-1.rst)"
-signoff-11,both,signoff,5b29c98,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone of 5b29c98 (flow with the variant hook) from an empty build folder: six released levels SIGNOFF PASS, every own check passed, runs/signoff.csv unchanged, so every figure equals signoff-10; lock not applicable outside the project folder; 4 h 42 min beside the low-power trials"
+signoff-11,both,signoff,5b29c98,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone of 5b29c98 (flow with the variant hook) from an empty build folder: six released levels SIGNOFF PASS, every own check passed, runs/signoff.csv unchanged, so every figure equals signoff-10; lock not applicable outside the project folder; about 5 h 4 min beside the low-power trials and a CI dry run"
+lp-place-3,sg13g2,5_cts,1fbf7e6,-0.157,-0.178,0.100,,,562546,37792,"global placement of the low-power level timed in functional mode (scan_en and test_mode held at 0 during global_placement only): AGC product after placement -0.52 to -0.19 ns, tree stage -0.198 to -0.157 ns; kept (runs/lp-cts-3.rst)"
+lp-cts-3,sg13g2,5_cts,44985c5,-0.004,-0.004,0.100,,,562281,37778,"gated branch balance trials on lp-place-3: -balance_levels no change, dummy loads -0.264 ns, kept g (floor pass before the repair, setup pass after it, 5 buf_1 ahead of clock gates): setup -0.004 ns, skew 0.522 ns at the tree stage (runs/lp-cts-3.rst)"
