@@ -22,15 +22,16 @@ rm -f $out/sources_*.log $out/sources_*.rc
 openroad_run="timeout 3600 openroad -exit -no_init -no_splash"
 
 # Each step leaves its log and exit code in build/signoff-make.
+# Its variables have names of their own, since sh has no local ones: variant() keeps its own name across steps.
 step() {
-  name=$1
+  step_name=$1
   shift
-  start=$(date +%s)
-  "$@" > "$out/$name.log" 2>&1
-  result=$?
-  echo $result > "$out/$name.rc"
-  echo "$(date +%H:%M:%S) $name: exit $result in $(( $(date +%s) - start )) s"
-  [ $result -eq 0 ] || tail -15 "$out/$name.log"
+  step_start=$(date +%s)
+  "$@" > "$out/$step_name.log" 2>&1
+  step_result=$?
+  echo $step_result > "$out/$step_name.rc"
+  echo "$(date +%H:%M:%S) $step_name: exit $step_result in $(( $(date +%s) - step_start )) s"
+  [ $step_result -eq 0 ] || tail -15 "$out/$step_name.log"
 }
 
 # The power sources that sign-off reads are generated from the power grid. A committed file that differs from the
@@ -123,9 +124,12 @@ for kit in $kits; do
     echo "prml_$level: $(tail -n 1 $out/signoff_$level.log 2>/dev/null)"
   done
 done
+# A variant's step that never ran fails too.
 for level in $variants; do
   echo "prml_$level: $(tail -n 1 $out/signoff_$level.log 2>/dev/null)"
-  [ -f $out/signoff_$level.rc ] || failed="$failed signoff_$level"
+  for check in flow feed_points scan_shift reset_sim acs_report utilization signoff; do
+    [ -f $out/${check}_$level.rc ] || failed="$failed ${check}_$level"
+  done
 done
 if [ -n "$failed" ]; then
   echo "SIGNOFF MAKE FAIL:$failed"
