@@ -735,9 +735,10 @@ extracted or IR analysis.
        with the useful-skew registers of ``u_interp`` latest. The plan expects the routed skew near the
        estimate, which leaves no margin.
      - serious
-     - Open. Dummy loads take 0.03 ns off for 1.0 mW (run lp-cts-2) and were held back until the routed
-       clock report is read. The routed figure is in runs/lp-1.rst.
-     - own clock report on the routed block (runs/lp-1.rst)
+     - Fixed. The routed skew of run lp-1 was 0.614 ns. The gated branch balance of the tree stage lifts
+       the two gated trees that came earliest (plan, Placement mode and gated branch balance): 0.522 ns at
+       the tree stage (run lp-cts-3) and 0.550 ns on the routed block (run signoff-12).
+     - own clock report on the routed block (runs/lp-1.rst, runs/signoff-12.rst)
    * - P-2
      - The largest insertion delay is 2.197 ns on the platform's wire values and 2.314 ns on the fitted
        ones that the stage repairs on. The plan quoted the first only.
@@ -788,8 +789,11 @@ extracted or IR analysis.
        With 1.2's tree settings on the same placement it misses by 0.243 ns after the tree, so the
        placement of the 1.2 RTL sets it, with its ends 426 um apart against 183 um on the 1.0
        placement (runs/lp-cts-1.rst). Heavier timing weights in global placement left the placement
-       unchanged (run lp-place-2).
-     - sign-off setup at the slow corner (runs/lp-1.rst)
+       unchanged (run lp-place-2). Placement timed in functional mode and the gated branch balance took
+       the tree stage to -0.004 ns and sign-off to -0.022 ns on 2 endpoints of the DC remover's Booth
+       digits (run signoff-12); a tree-stage repair margin made it worse (run lp-3). Still open, listed as
+       pending.
+     - sign-off setup at the slow corner (runs/lp-1.rst, runs/signoff-12.rst)
    * - P-9
      - 83 of the 337 leaves are ``buf_8``, every gated tree is built of ``buf_8``, ``buf_2`` is listed
        but unused, the report counts 837 buffers against the plan's 810, and the tree has 12 levels, not

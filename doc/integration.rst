@@ -45,6 +45,33 @@ flip-flops                       3,575                3,575
 power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
+Release 1.2.1 (IHP SG13G2, not released)
+=========================================
+
+Release 1.2.1 is planned as a new layout of the 1.2 RTL on IHP SG13G2 with a lower-power clock tree, with
+the function, registers, REVISION value, ports, pins, pin order and outline of 1.2 (plan, Power (release
+1.2.1)). Its level ``prml_sg13g2_lp`` is built by ``make signoff`` but is not signed off: in run signoff-12 it
+misses setup at the slow corner by 0.022 ns on two endpoints (SIGNOFF OPEN with that row pending), so
+``signoff run --release`` was not run on it. An IHP integration therefore takes the views of release 1.2,
+``build/sg13g2_eco2/views/``; ASAP7 stays at 1.2 in any case. For planning only, the candidate's figures in
+signoff-12 against 1.2's:
+
+===================================== ================= ===================
+figure (signoff-12)                    1.2               1.2.1 candidate
+===================================== ================= ===================
+power at the workload, typical         69.85 mW          53.75 mW
+clock network                          27.99 mW          12.00 mW
+supply current at 1.2 V                about 58 mA       about 45 mA
+static IR drop, worst rail             0.136%            0.095%
+``clk_core`` insertion, slow corner    1.478-1.935 ns    1.543-2.093 ns
+``clk_core`` skew, slow corner         0.457 ns          0.550 ns
+``clk_core`` insertion, fast corner    0.642-0.847 ns    0.621-0.830 ns
+setup / hold slack                     +0.007/+0.072 ns  -0.022/+0.086 ns
+===================================== ================= ===================
+
+Once it is released, its views will lie in ``build/sg13g2_lp/views/`` with the same files as 1.2's, and the
+clock latencies of its timing models will differ from 1.2's, so a top balanced to 1.2 must be balanced again.
+
 Release 1.2
 ===========
 

@@ -1931,6 +1931,10 @@ answer the two causes (run lp-cts-3):
   launch 0.39 ns later, the DC estimate and one equalizer queue). The tree stage then reads -0.004 ns.
   Five to seven ``buf_1`` on single clock pins cost a few microwatts.
 
+In run signoff-12 the level ends at -0.022 ns of setup at sign-off on two endpoints fed by the DC remover's
+Booth digit registers, with 0.550 ns of routed skew (cap met) and 53.75 mW at the workload (runs/signoff-12.rst).
+The launching registers have 1.99 ns of slack on their inputs, so an earlier clock for them is the next step.
+
 Other savings
 -------------
 

@@ -136,3 +136,6 @@ lp-1,sg13g2,final,b051994,-0.196,-0.937,0.072,0,0,571639,38450,"low-power level 
 signoff-11,both,signoff,5b29c98,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone of 5b29c98 (flow with the variant hook) from an empty build folder: six released levels SIGNOFF PASS, every own check passed, runs/signoff.csv unchanged, so every figure equals signoff-10; lock not applicable outside the project folder; about 5 h 4 min beside the low-power trials and a CI dry run"
 lp-place-3,sg13g2,5_cts,1fbf7e6,-0.157,-0.178,0.100,,,562546,37792,"global placement of the low-power level timed in functional mode (scan_en and test_mode held at 0 during global_placement only): AGC product after placement -0.52 to -0.19 ns, tree stage -0.198 to -0.157 ns; kept (runs/lp-cts-3.rst)"
 lp-cts-3,sg13g2,5_cts,44985c5,-0.004,-0.004,0.100,,,562281,37778,"gated branch balance trials on lp-place-3: -balance_levels no change, dummy loads -0.264 ns, kept g (floor pass before the repair, setup pass after it, 5 buf_1 ahead of clock gates): setup -0.004 ns, skew 0.522 ns at the tree stage (runs/lp-cts-3.rst)"
+signoff-12,both,signoff,44985c5,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone of 44985c5 from an empty build folder, seven levels: six released levels SIGNOFF PASS with every own check passed and runs/signoff.csv rows unchanged (figures equal signoff-10); prml_sg13g2_lp SIGNOFF FAIL on setup only; the script skipped the low-power level's own checks (fixed in 8665076, then run by hand: all PASS); 2 h 18 min (runs/signoff-12.rst)"
+lp-2,sg13g2,signoff,44985c5,-0.0216,-0.032,0.0643,0,0,567013,38164,"low-power level in run signoff-12 (functional-mode placement, gated branch balance): tree stage -0.004 ns, ECO stage -0.022 ns on 2 endpoints (DC remover Booth digits), own clock report skew 0.550 ns PASS, power 53.75 mW and clock network 12.00 mW (goals 56.0 and 13.0 pass), IR 0.095%, frozen pass; with the pending row SIGNOFF OPEN, 28 passed (runs/signoff-12.rst)"
+lp-3,sg13g2,final,44985c5+,-0.136,-0.208,0.073,,,566915,38139,"lp-2 with the tree stage's setup repair to 0.05 ns (scratch change, not kept): tree stage -0.025 ns (AGC gain to agc_sample), route -0.536 ns, ECO stage -0.159 to -0.136 ns (dc_sample to agc_sample), clock report skew 0.564 ns; worse than lp-2 at every stage after the tree (runs/signoff-12.rst)"

@@ -19,20 +19,20 @@ removed or moved; plan, ECO 2, and runs/eco2-1.rst). The release also answers th
 left open by 1.1: the core cannot enable the AGC loop in its first cycle after a reset, and the control unit
 bench asserts it (Closed, below).
 
-**Release 1.2.1 (IHP SG13G2 power recovery): not released.** A new implementation of the 1.2 RTL on IHP,
-level `prml_sg13g2_lp` (`make views clock-report KIT=sg13g2 VARIANT=lp`, build folder `build/sg13g2_lp`), with
-a designed clock tree in place of the tree builder's stock choice (plan, Power (release 1.2.1)): `buf_8`
-branch points, `buf_4` repeaters every 200 um and `buf_4` leaves, no dummy loads. At the tree stage its clock
-network estimate is 11.43 mW against 27.38 mW with 1.2's settings on the same placement (run lp-cts-1), and
-the sign-off configuration `signoff/prml_sg13g2_lp.toml` sets the goals 56.0 mW and 13.0 mW for the clock
-network. Its sign-off power at the workload is 53.67 mW, 23.2% below 1.2's 69.85 mW, with 11.78 mW for the
-clock network (both goals met; run lp-1, sign-off of power, footprint and goals only). The level is routed, keeps 1.2's ports, pins, pin order and outline
-(sign-off's `frozen` check against the 1.2 database), but misses setup and skew: the AGC
-product (`dc_sample` to `agc_sample`) ends at -0.196 ns at the slow corner, against 1.2's +0.007 ns, because
-the new placement of the 1.2 RTL puts its ends 426 um apart against 183 um on the 1.0 placement. 1.2's own tree
-settings miss by as much on this placement, so the tree is not the cause. Until it closes, IHP integrations take
-release 1.2, and ASAP7 stays at 1.2. The six released levels were rebuilt from an empty build folder at commit
-5b29c98 (run signoff-11, the flow with the variant hook), and every sign-off figure equals signoff-10.
+**Release 1.2.1 (IHP SG13G2 power recovery): not released; SIGNOFF OPEN on one setup miss.** A new
+implementation of the 1.2 RTL on IHP, level `prml_sg13g2_lp` (`make views clock-report KIT=sg13g2 VARIANT=lp`,
+build folder `build/sg13g2_lp`), with a designed clock tree (plan, Power (release 1.2.1)): `buf_8` branch
+points, `buf_4` repeaters every 200 um and `buf_4` leaves, no dummy loads, global placement timed in
+functional mode, and five `buf_1` ahead of clock gates that the tree builder left early or that still missed
+setup after the repair (gated branch balance, run lp-cts-3). In run signoff-12 (commit 44985c5, one
+`make signoff` of all seven levels from an empty build folder) the level reads 53.75 mW at the workload, 23.0%
+below 1.2's 69.85 mW, with 12.00 mW for the clock network (goals 56.0 and 13.0 mW pass), keeps 1.2's ports,
+pins, pin order and outline (`frozen` passes), and passes the own clock report (0.550 ns of skew at the slow
+corner against the cap of 0.6 ns), the IR drop (0.095%) and every own check, but misses setup at the slow
+corner by 0.022 ns on two endpoints fed by the DC remover's Booth digit registers, against 1.2's +0.007 ns.
+With that miss pending, sign-off gives SIGNOFF OPEN (28 passed); `signoff run --release` was not run. Three
+attempts are recorded (runs lp-1, signoff-12 and lp-3). Until it closes, IHP integrations take release 1.2,
+and ASAP7 stays at 1.2.
 
 All figures below come from the release run signoff-10 (`runs/signoff-10.rst`): one
 `SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit 52679e0 with an empty build folder built
@@ -40,8 +40,13 @@ the two 1.0 levels, the two 1.1 levels and the two 1.2 levels to GDS and views, 
 final database and signed off each level, with no step done by hand. It took 2 h 0 min of this machine's
 time (15 cores and 48 GB, THREADS=4 for every flow, two kits side by side); an earlier `make signoff` of
 release 1.1 alone took 2 h 41 min, so the time is the machine's and not a property of the flow. `signoff run --release` followed on each
-level. The 1.0 and 1.1 figures equal those of the release run signoff-9. Later commits change documents, run records, the landing test, a unit test of
-the REVISION logic and two probe scripts (`tests/probes/`), so no input of a flow stage or of sign-off changed.
+level. The 1.0 and 1.1 figures equal those of the release run signoff-9. Run signoff-12, one
+`SIGNOFF_ARGS=--record make signoff` of commit 44985c5 from an empty build folder (2 h 18 min, seven levels),
+gave SIGNOFF PASS on the six released levels with every own check passing and wrote the same sign-off figures
+for them (`runs/signoff.csv` rows unchanged), so every released figure below is reproduced by the flow of that
+commit, whose stage scripts have the low-power level's settings on paths that the released levels do not take
+(runs/signoff-12.rst). Later commits change the sign-off script's handling of variant levels, the pending
+list, documents and run records.
 
 | level | what | sign-off with `--record` | `signoff run --release` |
 |---|---|---|---|
@@ -190,7 +195,7 @@ as for the release.
 | `constraints/` | SDC per kit and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and kit settings |
 | `scripts/` | own checks: reset simulation, ACS report, SLVT share, utilization, scan shift, clock report, feed points, constraint and floorplan checks, views read-back, stage table; `signoff.sh` and `ci.sh` |
-| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7`, `prml_sg13g2` and their ECO levels `prml_KIT_eco1` and `prml_KIT_eco2`, locked limits, generated power sources, pending list |
+| `signoff/`, `designs/` | sign-off configuration of the levels `prml_asap7`, `prml_sg13g2`, their ECO levels `prml_KIT_eco1` and `prml_KIT_eco2` and the low-power level `prml_sg13g2_lp`, locked limits, generated power sources, pending list |
 | `doc/` | the plan (specification), the interface specification, the design review, integration notes, release notes |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
@@ -201,11 +206,15 @@ as for the release.
   self-test on three bad tables in the landing test), six tree trials on one placement (runs lp-cts-1 and
   lp-cts-2), the designed tree level by level, and the power goals set in `signoff/prml_sg13g2_lp.toml` before
   the level's sign-off. The seventh review worked ten cases through it (P-1 to P-10, design review); P-1 (skew)
-  and P-8 (setup) stay open above.
-- A variant level is a whole-flow build of the latest ECO's RTL with its own tree settings
-  (`VARIANT=lp`, `flow/sg13g2_lp.tcl`, read by the clock tree stage only). The six released levels, rebuilt
-  with this flow from an empty build folder at commit 5b29c98 (run signoff-11), give sign-off figures equal to
-  those of signoff-10 (`runs/signoff.csv` unchanged by its `--record`).
+  is fixed below and P-8 (setup) stays open.
+- A variant level is a whole-flow build of the latest ECO's RTL with its own settings (`VARIANT=lp`,
+  `flow/sg13g2_lp.tcl`, read by the global placement and clock tree stages). The six released levels, rebuilt
+  with this flow from an empty build folder at commits 5b29c98 (run signoff-11) and 44985c5 (run signoff-12,
+  seven levels), give sign-off figures equal to those of signoff-10 (`runs/signoff.csv` rows unchanged).
+- Review findings P-1 (skew at the cap) is fixed by the gated branch balance: 0.550 ns routed (run signoff-12).
+- Power of 1.2.1's candidate level at the workload: 53.75 mW against 69.85 mW, clock network 12.00 mW against
+  27.99 mW, with the before-and-after tables by group and by tree level in runs/signoff-12.rst; the layout
+  picture is `runs/sg13g2-lp.png`.
 - Release 1.2 (ECO 2): the REVISION register (plan, ECO 2; interface specification, Revision, with the
   driver's table for every ID and REVISION value, and the plain statement that nothing readable tells 1.0
   from 1.1); the bench reads it in the first transfer after `hresetn`, during a core reset alone, beside
@@ -267,16 +276,19 @@ as for the release.
 
 ## Open
 
-- Release 1.2.1 (IHP power recovery, level `prml_sg13g2_lp`) is not released (run lp-1, runs/lp-1.rst). Setup
-  at the slow corner reads -0.196 ns after the ECO stage against 1.2's +0.007 ns, set by the AGC product's
-  placement. The own clock report fails on skew, 0.614 ns against 0.6 ns at the slow corner (review finding
-  P-1), with insertion 2.057 ns. Two attempts were made at setup (the designed tree, which is 0.045 ns better
-  than 1.2's settings after the tree stage, and heavier placement weights, which changed nothing, run
-  lp-place-2); a third is not made. Sign-off of the level ran only power, footprint (`frozen` passes) and
-  goals, and the own checks of scan shift, reset simulation, ACS report and utilization did not run on it.
-  `make signoff` now builds and signs off the level beside the six released ones, so it reports the level's
-  misses until they are fixed. The seven-level `make signoff` from an empty build folder and
-  `signoff run --release` on the level were not run.
+- Release 1.2.1 (IHP power recovery, level `prml_sg13g2_lp`) is not released. Setup at the slow corner reads
+  -0.022 ns at sign-off on 2 of 7,171 endpoints (`u_agc.gen_booth[0].negative_reg` and `dc_sample[5]`, both
+  from `u_dc_remove.gen_booth[0].digit_high[2]`), against 1.2's +0.007 ns and the plan's ECO margin of
+  0.050 ns (review finding P-8; pending row in `signoff/pending`). Attempts: the designed tree on the first
+  placement (-0.196 ns, run lp-1), functional-mode placement with the gated branch balance (-0.022 ns, run
+  signoff-12), and a tree-stage repair margin of 0.05 ns (-0.136 ns, run lp-3, dropped). The launching
+  registers have 1.99 ns of slack on their inputs, so an earlier clock for them is the next step; not tried.
+  `signoff run --release` on the level, the release note and the README's 1.2.1 column wait for it. The
+  global placement stage's timing-driven iterations still read -11 ns from a path that was not found (run
+  lp-cts-3).
+- `make signoff` skipped the low-power level's feed points and own checks in run signoff-12 (a variable of the
+  step helper), and did not count the missing steps; commit 8665076 fixes both, and the checks, run by hand
+  on that run's database, passed. The fixed script has not run a whole `make signoff` yet.
 - The plan's 570 core registers that hold their value in more than 99% of the workload's cycles while clocked
   (about 3.4 mW) need clock gating, an RTL change left for a later job (plan, Power (release 1.2.1)).
 - The ECO stage's detailed router reroutes wires that the stage did not touch. It destroys the wires of the
@@ -313,9 +325,9 @@ as for the release.
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` at 26a9df8, on a clean clone with an empty HOME, passed in 47 min
-  27 s beside the low-power level's routing and the six-level rebuild of signoff-11 (IHP placement alone 21 min
-  there); it was not repeated on an idle machine, so the 20-minute aim is not shown for this head.
+- Landing test time: a dry run of `.ci/run` on a clean clone of 8665076 with an empty HOME passed in 17 min
+  35 s beside the last sign-off runs of signoff-12 (an earlier one at 26a9df8 took 47 min 27 s beside two
+  flows). Later commits change the pending list, documents and run records.
 - Earlier landing test time: a dry run of `.ci/run` on a clean clone of fb40484 with an empty HOME passed in 16 min 54 s
   beside four `signoff run --release` runs of signoff-10 (12 min 40 s at 52679e0 beside the 1.0 flows of
   signoff-10). A last dry run at 2708248, on an idle machine, passed in 14 min 9 s; the head differs from it in
