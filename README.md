@@ -28,7 +28,7 @@ setup after the repair (gated branch balance, run lp-cts-3). In run signoff-12 (
 `make signoff` of all seven levels from an empty build folder) the level reads 53.75 mW at the workload, 23.0%
 below 1.2's 69.85 mW, with 12.00 mW for the clock network (goals 56.0 and 13.0 mW pass), keeps 1.2's ports,
 pins, pin order and outline (`frozen` passes), and passes the own clock report (0.550 ns of skew at the slow
-corner against the cap of 0.6 ns), the IR drop (0.095%) and every own check, but misses setup at the slow
+corner against the cap of 0.6 ns), the IR drop (0.095%) and every own check (run by hand after a script fault, runs/signoff-12.rst), but misses setup at the slow
 corner by 0.022 ns on two endpoints fed by the DC remover's Booth digit registers, against 1.2's +0.007 ns.
 With that miss pending, sign-off gives SIGNOFF OPEN (28 passed); `signoff run --release` was not run. Three
 attempts are recorded (runs lp-1, signoff-12 and lp-3). Until it closes, IHP integrations take release 1.2,
@@ -56,6 +56,7 @@ list, documents and run records.
 | `prml_sg13g2_eco1` | release 1.1, ECO 1 on the IHP 1.0 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
 | `prml_asap7_eco2` | release 1.2, ECO 2 on the ASAP7 1.1 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
 | `prml_sg13g2_eco2` | release 1.2, ECO 2 on the IHP 1.1 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
+| `prml_sg13g2_lp` | 1.2.1 candidate, new IHP layout of the 1.2 RTL (run signoff-12) | SIGNOFF FAIL (slack: setup -0.022 ns); SIGNOFF OPEN (28 passed) with the pending row | not run |
 
 The release note is `doc/release-1.2.rst` (1.1: `doc/release-1.1.rst`, 1.0: `doc/release-1.0.rst`), the
 interface specification `doc/interface.rst` describes 1.2 and says where 1.1 and 1.0 differ, and the
