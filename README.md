@@ -284,6 +284,9 @@ as for the release.
   placement (-0.196 ns, run lp-1), functional-mode placement with the gated branch balance (-0.022 ns, run
   signoff-12), and a tree-stage repair margin of 0.05 ns (-0.136 ns, run lp-3, dropped). The launching
   registers have 1.99 ns of slack on their inputs, so an earlier clock for them is the next step; not tried.
+  A later clock on the two capture registers alone would need 0.029 to 0.047 ns on
+  `u_agc.gen_booth[0].negative_reg` (its paths out have +0.054 ns), less than one `buf_1`, and 0.018 to
+  0.090 ns on `dc_sample[5]` (+0.097 ns out), read on signoff-12's database with its extraction.
   `signoff run --release` on the level, the release note and the README's 1.2.1 column wait for it. The
   global placement stage's timing-driven iterations still read -11 ns from a path that was not found (run
   lp-cts-3).
