@@ -28,6 +28,13 @@ set hold_margin $eco_hold_margin
 set scale [expr {$time_unit_ps / 1000.0}]
 set setup_reach [expr {-0.05 * [get_property [get_clocks clk_core] period] * $scale}]
 
+# A variant level may also size the clock leaves of the failing paths (flow/KIT_VARIANT.tcl, eco_leaf_cells;
+# flow/backend.tcl, size_setup_paths).
+set eco_leaf_cells {}
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$::env(KIT)_$::env(VARIANT).tcl
+}
+
 # Counts of slew and load misses, and both slacks, to the log
 proc report_misses {label} {
   global time_unit_ps
@@ -90,7 +97,7 @@ if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
     # Footprint-equivalent swaps only, timed on the extracted parasitics, so that no routed net is cut
     # (flow/backend.tcl, size_setup_paths).
-    size_setup_paths $setup_margin $hold_margin 4
+    size_setup_paths $setup_margin $hold_margin 4 $eco_leaf_cells
     unset_case_analysis [get_ports scan_en]
   }
   repair_timing -hold -hold_margin $hold_margin

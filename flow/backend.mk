@@ -31,7 +31,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
 
 # ECO ON EXTRACTED PARASITICS
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< flow/6_eco.tcl flow/extract.tcl $(BACKEND_FILES),THREADS=$(THREADS))
+	$(call stamp,$< flow/6_eco.tcl flow/extract.tcl $(BACKEND_FILES) $(VARIANT_FILES),THREADS=$(THREADS))
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp
 	CHECKPOINT=$(BUILD)/6_route.odb SPEF_NAME=6_eco_before $(OPENROAD) -log $(BUILD)/6_eco_extract.log flow/extract.tcl

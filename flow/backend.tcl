@@ -103,9 +103,23 @@ proc remove_rebuffer_chains {} {
 # parasitics of every net stay loaded and each trial is timed on them. A swap is kept when it improves the total
 # negative slack below the margin without worsening the worst slack, and undone when it takes hold below its
 # margin. The paths are taken again after each round.
-proc size_setup_paths {setup_margin hold_margin rounds} {
+# With leaf_cells (a variant level's setting, flow/6_eco.tcl), the buffers that drive the clock pins of the
+# failing paths' launching and capturing registers are sized too, among those cells only: a larger leaf buffer
+# launches earlier, a smaller one captures later. The same test keeps a swap, which weighs the paths into and out
+# of every register on that leaf; it must also add no slew or load miss and keep the leaf's registers inside the
+# range of clock arrivals that the tree had before the repair, so that insertion delay and skew do not grow.
+proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
   set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
   set changes 0
+  if {[llength $leaf_cells]} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      dict set clock_pins [get_full_name $pin] 1
+    }
+    lassign [clock_arrival_range [dict keys $clock_pins]] tree_early tree_late
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "SIZING clock leaves among %s, register clock arrivals %.3f to %.3f" $leaf_cells $tree_early $tree_late]
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set wns [worst_slack -max]
     if {$wns >= $setup_margin} break
@@ -120,8 +134,23 @@ proc size_setup_paths {setup_margin hold_margin rounds} {
         }
       }
     }
+    set leaves {}
+    if {[llength $leaf_cells]} {
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                          -slack_max $setup_margin -sort_by_slack] {
+        set registers [list [get_cells -of_objects [get_property $path_end startpoint]] \
+                         [get_cells -of_objects [get_property $path_end endpoint]]]
+        foreach register $registers {
+          set leaf [register_leaf $register $clock_pins $leaf_cells]
+          if {$leaf ne "" && [lsearch -exact $leaves $leaf] < 0 && [lsearch -exact $instances $leaf] < 0} {
+            lappend leaves $leaf
+          }
+        }
+      }
+    }
     set round_changes 0
-    foreach name $instances {
+    foreach name [concat $instances $leaves] {
+      set is_leaf [expr {[lsearch -exact $leaves $name] >= 0}]
       set inst [get_cells $name]
       set current [get_property $inst ref_name]
       set lib_cell [lindex [get_lib_cells -of_objects $inst] 0]
@@ -135,10 +164,18 @@ proc size_setup_paths {setup_margin hold_margin rounds} {
         set candidate_name [get_name $candidate]
         if {$candidate_name eq $current || [is_dont_use $candidate_name]} continue
         if {[get_name [get_property $candidate library]] ne $library} continue
+        if {$is_leaf && [lsearch -exact $leaf_cells $candidate_name] < 0} continue
         replace_cell $inst $candidate
         set trial_wns [worst_slack -max]
         set trial_shortfall [setup_shortfall $setup_margin]
-        if {$trial_shortfall < $shortfall - 1e-4 && $trial_wns >= $wns - 1e-4 && [worst_slack -min] >= $hold_floor} {
+        set keep [expr {$trial_shortfall < $shortfall - 1e-4 && $trial_wns >= $wns - 1e-4
+                        && [worst_slack -min] >= $hold_floor}]
+        if {$keep && $is_leaf} {
+          set trial_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+          lassign [clock_arrival_range [leaf_clock_pins $inst $clock_pins]] early late
+          set keep [expr {$trial_electrical <= $electrical && $early >= $tree_early && $late <= $tree_late}]
+        }
+        if {$keep} {
           set best $candidate_name
           set wns $trial_wns
           set shortfall $trial_shortfall
@@ -149,14 +186,65 @@ proc size_setup_paths {setup_margin hold_margin rounds} {
       }
       if {$best ne $current} {
         incr round_changes
+        if {$is_leaf} {
+          puts "SIZING clock leaf $name $current -> $best"
+        }
       }
     }
-    puts [format "SIZING round %d: %d instances on the paths, %d swapped, worst %.3f, shortfall %.3f" \
-            $round [llength $instances] $round_changes $wns $shortfall]
+    puts [format "SIZING round %d: %d instances on the paths, %d clock leaves, %d swapped, worst %.3f, shortfall %.3f" \
+            $round [llength $instances] [llength $leaves] $round_changes $wns $shortfall]
     incr changes $round_changes
     if {!$round_changes} break
   }
   return $changes
+}
+
+# The buffer that drives a register's clock pin, if it is one of the given cells, else an empty string
+proc register_leaf {register clock_pins leaf_cells} {
+  foreach pin [get_pins -quiet -of_objects $register] {
+    if {![dict exists $clock_pins [get_full_name $pin]]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {[lsearch -exact $leaf_cells [get_property $cell ref_name]] < 0} continue
+    return [get_full_name $cell]
+  }
+  return ""
+}
+
+# The register clock pins that a clock buffer drives
+proc leaf_clock_pins {buffer clock_pins} {
+  set pins {}
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[dict exists $clock_pins [get_full_name $pin]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# Earliest and latest late clock arrival (rising, slow corner) over the given register clock pins, in the
+# library's time unit
+proc clock_arrival_range {pin_names} {
+  set early Inf
+  set late -Inf
+  foreach name $pin_names {
+    set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
+    set arrival -Inf
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow \^max \S+ \^ \(clock prop\)} [$path tag]]} continue
+      set arrival [expr {max($arrival, [$path arrival] * 1e12 / $::time_unit_ps)}]
+    }
+    $paths finish
+    if {$arrival == -Inf} {
+      error "no clock arrival at $name"
+    }
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list $early $late]
 }
 
 # Whether a cell name matches a pattern of the kit's dont_use list

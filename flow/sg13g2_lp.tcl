@@ -1,5 +1,5 @@
 # SETTINGS OF THE LOW-POWER LEVEL (prml_sg13g2_lp, release 1.2.1)
-# Read by the global placement and clock tree stages after the kit's settings when the flow runs with VARIANT=lp
+# Read by the global placement, clock tree and ECO stages after the kit's settings when the flow runs with VARIANT=lp
 # (plan, Power).
 
 # GLOBAL PLACEMENT
@@ -20,3 +20,10 @@ set tree_args {-sink_clustering_size 8 -distance_between_buffers 200 -sink_clust
 # Gate cell, its clock pin, the buffer put ahead of it, that buffer's delay and the setup goal in ns (the plan's
 # ECO margin), and the most rounds a pass (flow/5_cts.tcl).
 set tree_gate_balance {sg13g2_slgcp_1 CLK sg13g2_buf_1 0.12 0.05 6}
+
+# ECO ON THE EXTRACTION
+# The setup sizing of the ECO stage may also size the buffers that clock the failing paths' registers, among the
+# tree's leaf cells (flow/6_eco.tcl). On run signoff-12's routed block the sizing of the data paths alone stopped
+# at -0.036 ns (-0.022 ns at sign-off), on two endpoints of the AGC that the DC remover's Booth digit registers
+# feed; the launching registers had 1.99 ns of slack on their inputs (runs/lp-eco-1.rst).
+set eco_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
