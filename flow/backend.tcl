@@ -116,9 +116,11 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
     foreach pin [all_registers -clock_pins -edge_triggered] {
       dict set clock_pins [get_full_name $pin] 1
     }
-    lassign [clock_arrival_range [dict keys $clock_pins]] tree_early tree_late
+    set tree_range [clock_arrival_range [dict keys $clock_pins]]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts [format "SIZING clock leaves among %s, register clock arrivals %.3f to %.3f" $leaf_cells $tree_early $tree_late]
+    dict for {clock range} $tree_range {
+      puts [format "SIZING clock leaves among %s, %s register clock arrivals %.3f to %.3f" $leaf_cells $clock {*}$range]
+    }
   }
   for {set round 1} {$round <= $rounds} {incr round} {
     set wns [worst_slack -max]
@@ -172,8 +174,14 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
                         && [worst_slack -min] >= $hold_floor}]
         if {$keep && $is_leaf} {
           set trial_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-          lassign [clock_arrival_range [leaf_clock_pins $inst $clock_pins]] early late
-          set keep [expr {$trial_electrical <= $electrical && $early >= $tree_early && $late <= $tree_late}]
+          set keep [expr {$trial_electrical <= $electrical}]
+          dict for {clock range} [clock_arrival_range [leaf_clock_pins $inst $clock_pins]] {
+            lassign $range early late
+            lassign [dict get $tree_range $clock] tree_early tree_late
+            if {$early < $tree_early || $late > $tree_late} {
+              set keep 0
+            }
+          }
         }
         if {$keep} {
           set best $candidate_name
@@ -224,27 +232,35 @@ proc leaf_clock_pins {buffer clock_pins} {
   return $pins
 }
 
-# Earliest and latest late clock arrival (rising, slow corner) over the given register clock pins, in the
-# library's time unit
+# Earliest and latest late clock arrival (rising, slow corner) over the given register clock pins, by clock, in
+# the library's time unit: a dictionary of clock name and {earliest latest}
 proc clock_arrival_range {pin_names} {
-  set early Inf
-  set late -Inf
+  set ranges [dict create]
   foreach name $pin_names {
     set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
-    set arrival -Inf
+    set arrivals [dict create]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ slow \^max \S+ \^ \(clock prop\)} [$path tag]]} continue
-      set arrival [expr {max($arrival, [$path arrival] * 1e12 / $::time_unit_ps)}]
+      if {![regexp {^\S+ slow \^max (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+      set arrival [expr {[$path arrival] * 1e12 / $::time_unit_ps}]
+      if {![dict exists $arrivals $clock] || $arrival > [dict get $arrivals $clock]} {
+        dict set arrivals $clock $arrival
+      }
     }
     $paths finish
-    if {$arrival == -Inf} {
+    if {![dict size $arrivals]} {
       error "no clock arrival at $name"
     }
-    set early [expr {min($early, $arrival)}]
-    set late [expr {max($late, $arrival)}]
+    dict for {clock arrival} $arrivals {
+      if {[dict exists $ranges $clock]} {
+        lassign [dict get $ranges $clock] early late
+        dict set ranges $clock [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+      } else {
+        dict set ranges $clock [list $arrival $arrival]
+      }
+    }
   }
-  return [list $early $late]
+  return $ranges
 }
 
 # Whether a cell name matches a pattern of the kit's dont_use list
