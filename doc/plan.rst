@@ -1935,6 +1935,29 @@ In run signoff-12 the level ends at -0.022 ns of setup at sign-off on two endpoi
 Booth digit registers, with 0.550 ns of routed skew (cap met) and 53.75 mW at the workload (runs/signoff-12.rst).
 The launching registers have 1.99 ns of slack on their inputs, so an earlier clock for them is the next step.
 
+Clock leaf sizing in the ECO stage (after run signoff-12)
+---------------------------------------------------------
+
+The ECO stage sizes the cells of the failing paths on the extraction of the routed block, one swap at a time,
+and keeps a swap that lowers the total shortfall under the ECO margin without lowering the worst slack or
+taking hold under its floor. For the low-power level the same search also sizes the buffers that drive the
+clock pins of those paths' launching and capturing registers (``eco_leaf_cells``, ``flow/6_eco.tcl``,
+``flow/backend.tcl``), among the tree's own cells ``buf_2``, ``buf_4`` and ``buf_8``:
+
+- a larger leaf launches earlier, a smaller one captures later. The swap is judged by the same test, so the
+  paths into every register of the leaf, and out of it, are weighed together. This is useful skew by a whole
+  leaf, in steps of 0.01 to 0.04 ns here (run lp-eco-1), finer than a ``buf_1`` (0.12 ns) on one clock pin.
+- a leaf swap must add no slew or load miss and keep every register of its leaf within its clock's range of
+  arrivals before the repair, so insertion delay and skew cannot grow.
+- the released levels give no leaf cells and take the unchanged path; their ECO stage is as released.
+
+On signoff-12's routed block (run lp-eco-1) the stage resized four leaves (``clkbuf_leaf_44`` and ``_47`` to
+``buf_8``, which launch the digit registers, and ``clkbuf_leaf_70`` and ``_67`` to ``buf_2``, which capture
+the AGC and ``dc_sample``) and four data cells, added no cell, and ended at +0.020 ns after the reroute
+(sign-off +0.0204 ns), with skew and power unchanged (0.550 ns, 53.76 mW). Ten rounds instead of four gave
+the same worst slack (run lp-eco-2). +0.020 ns is above 1.2's +0.007 ns and under the ECO margin of
+0.050 ns, which stays the aim.
+
 Other savings
 -------------
 

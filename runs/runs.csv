@@ -139,3 +139,6 @@ lp-cts-3,sg13g2,5_cts,44985c5,-0.004,-0.004,0.100,,,562281,37778,"gated branch b
 signoff-12,both,signoff,44985c5,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone of 44985c5 from an empty build folder, seven levels: six released levels SIGNOFF PASS with every own check passed and runs/signoff.csv rows unchanged (figures equal signoff-10); prml_sg13g2_lp SIGNOFF FAIL on setup only; the script skipped the low-power level's own checks (fixed in 8665076, then run by hand: all PASS); 2 h 18 min (runs/signoff-12.rst)"
 lp-2,sg13g2,signoff,44985c5,-0.0216,-0.032,0.0643,0,0,567013,38164,"low-power level in run signoff-12 (functional-mode placement, gated branch balance): tree stage -0.004 ns, ECO stage -0.022 ns on 2 endpoints (DC remover Booth digits), own clock report skew 0.550 ns PASS, power 53.75 mW and clock network 12.00 mW (goals 56.0 and 13.0 pass), IR 0.095%, frozen pass; with the pending row SIGNOFF OPEN, 28 passed (runs/signoff-12.rst)"
 lp-3,sg13g2,final,44985c5+,-0.136,-0.208,0.073,,,566915,38139,"lp-2 with the tree stage's setup repair to 0.05 ns (scratch change, not kept): tree stage -0.025 ns (AGC gain to agc_sample), route -0.536 ns, ECO stage -0.159 to -0.136 ns (dc_sample to agc_sample), clock report skew 0.564 ns; worse than lp-2 at every stage after the tree (runs/signoff-12.rst)"
+lp-eco-1,sg13g2,signoff,7385780,0.0204,0,0.0643,,0,567060,38164,"ECO stage only, on signoff-12's routed low-power block, with clock leaf sizing (eco_leaf_cells): sizing -0.036 to +0.027 ns estimated, +0.020 ns after the reroute; 8 cells changed (4 leaves, 4 data cells), none added; sign-off of the finished block: setup +0.0204 ns, hold +0.0643 ns, 53.76 mW, skew 0.550 ns; SIGNOFF FAIL only on the pending row left in (runs/lp-eco-1.rst)"
+lp-eco-2,sg13g2,6_eco,7385780+,0.020,,0.091,,0,,38164,"lp-eco-1 with 10 sizing rounds (scratch change, not kept): worst stayed +0.027 ns estimated from round 4, +0.020 ns after the reroute, 61 nets rerouted (runs/lp-eco-1.rst)"
+lp-eco-3,sg13g2,6_eco,7ee58ad,0.020,,0.091,,0,,38164,"lp-eco-1 with the leaf guard's arrival range kept per clock (the stage of the release run): same swaps, +0.020 ns after the reroute, 54 nets rerouted (runs/lp-eco-1.rst)"
