@@ -103,11 +103,14 @@ proc remove_rebuffer_chains {} {
 # parasitics of every net stay loaded and each trial is timed on them. A swap is kept when it improves the total
 # negative slack below the margin without worsening the worst slack, and undone when it takes hold below its
 # margin. The paths are taken again after each round.
-# With leaf_cells (a variant level's setting, flow/6_eco.tcl), the buffers that drive the clock pins of the
-# failing paths' launching and capturing registers are sized too, among those cells only: a larger leaf buffer
-# launches earlier, a smaller one captures later. The same test keeps a swap, which weighs the paths into and out
-# of every register on that leaf; it must also add no slew or load miss and keep the leaf's registers inside the
-# range of clock arrivals that the tree had before the repair, so that insertion delay and skew do not grow.
+# With leaf_cells (a variant level's setting, flow/6_eco.tcl), the leaf buffers that clock the failing paths'
+# launching and capturing registers are sized too, among those cells only: a larger leaf launches earlier, a
+# smaller one captures later. A leaf here drives register clock pins and nothing else, so no subtree or skew
+# chain hangs below it. The same test keeps a swap, which weighs the paths into and out of every register on
+# that leaf. It must also add no slew or load miss, and every register clock pin of the clock, the leaf's
+# siblings included, must stay inside the range of arrivals and under the worst clock pin slew that the tree
+# had before the repair. These are read on the extraction before the reroute, so the clock report of the final
+# database remains the check of insertion delay and skew.
 proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
   set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
   set changes 0
@@ -116,10 +119,11 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
     foreach pin [all_registers -clock_pins -edge_triggered] {
       dict set clock_pins [get_full_name $pin] 1
     }
-    set tree_range [clock_arrival_range [dict keys $clock_pins]]
+    set tree_state [clock_tree_state [dict keys $clock_pins]]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    dict for {clock range} $tree_range {
-      puts [format "SIZING clock leaves among %s, %s register clock arrivals %.3f to %.3f" $leaf_cells $clock {*}$range]
+    dict for {clock state} $tree_state {
+      puts [format "SIZING clock leaves among %s, %s register clock arrivals %.3f to %.3f, slew up to %.3f" \
+              $leaf_cells $clock {*}$state]
     }
   }
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -175,10 +179,10 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
         if {$keep && $is_leaf} {
           set trial_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
           set keep [expr {$trial_electrical <= $electrical}]
-          dict for {clock range} [clock_arrival_range [leaf_clock_pins $inst $clock_pins]] {
-            lassign $range early late
-            lassign [dict get $tree_range $clock] tree_early tree_late
-            if {$early < $tree_early || $late > $tree_late} {
+          dict for {clock state} [clock_tree_state [dict keys $clock_pins]] {
+            lassign $state early late slew
+            lassign [dict get $tree_state $clock] tree_early tree_late tree_slew
+            if {$early < $tree_early - 1e-6 || $late > $tree_late + 1e-6 || $slew > $tree_slew + 1e-6} {
               set keep 0
             }
           }
@@ -207,37 +211,36 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
   return $changes
 }
 
-# The buffer that drives a register's clock pin, if it is one of the given cells, else an empty string
+# The leaf buffer that drives a register's clock pin: one of the given cells, whose net reaches register clock
+# pins only. Else an empty string.
 proc register_leaf {register clock_pins leaf_cells} {
   foreach pin [get_pins -quiet -of_objects $register] {
     if {![dict exists $clock_pins [get_full_name $pin]]} continue
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set cell [get_cells -of_objects $driver]
     if {[lsearch -exact $leaf_cells [get_property $cell ref_name]] < 0} continue
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {![dict exists $clock_pins [get_full_name $load]]} {
+        return ""
+      }
+    }
     return [get_full_name $cell]
   }
   return ""
 }
 
-# The register clock pins that a clock buffer drives
-proc leaf_clock_pins {buffer clock_pins} {
-  set pins {}
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    if {[dict exists $clock_pins [get_full_name $pin]]} {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  return $pins
-}
-
-# Earliest and latest late clock arrival (rising, slow corner) over the given register clock pins, by clock, in
-# the library's time unit: a dictionary of clock name and {earliest latest}
-proc clock_arrival_range {pin_names} {
-  set ranges [dict create]
+# Earliest and latest late clock arrival (rising, slow corner) and the worst late slew over the given register
+# clock pins, by clock, in the library's time unit: a dictionary of clock name and {earliest latest slew}. Times
+# are brought up to date first, since the arrivals are read from the timing graph.
+proc clock_tree_state {pin_names} {
+  worst_slack -max
+  set states [dict create]
   foreach name $pin_names {
-    set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
+    set pin [get_pins $name]
+    set slew [get_property $pin slew_max]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     set arrivals [dict create]
     while {[$paths has_next]} {
       set path [$paths next]
@@ -252,15 +255,16 @@ proc clock_arrival_range {pin_names} {
       error "no clock arrival at $name"
     }
     dict for {clock arrival} $arrivals {
-      if {[dict exists $ranges $clock]} {
-        lassign [dict get $ranges $clock] early late
-        dict set ranges $clock [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+      if {[dict exists $states $clock]} {
+        lassign [dict get $states $clock] early late worst_slew
+        dict set states $clock [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] \
+                                  [expr {max($worst_slew, $slew)}]]
       } else {
-        dict set ranges $clock [list $arrival $arrival]
+        dict set states $clock [list $arrival $arrival $slew]
       }
     }
   }
-  return $ranges
+  return $states
 }
 
 # Whether a cell name matches a pattern of the kit's dont_use list
