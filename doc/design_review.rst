@@ -807,3 +807,71 @@ extracted or IR analysis.
      - note
      - The plan gives the tree stage's figures.
      - none
+
+Eighth review
+=============
+
+The ECO stage's clock leaf sizing (plan, Clock leaf sizing in the ECO stage) was given to a fresh review with
+the two commits of the change, the plan section, the run record and the databases of run signoff-12 and run
+lp-eco-1. The review read the code and probed both final databases on sign-off's extraction at both corners.
+It did not run a released level with the changed code, and it did not probe hold in shift mode per register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The arrival guard checked only the registers on the swapped buffer's own net. Sibling leaves under
+       the same parent move too (leaves 40 and 48 came 0.015 and 0.016 ns later after leaves 44 and 47 were
+       made ``buf_8``), 18 tree buffers that drive one or two registers beside three or four leaves would
+       have qualified as leaves, and seven leaves drive the head of a useful-skew chain, one of which leads
+       to the latest register of the clock report. So the claim that insertion delay and skew cannot grow
+       did not hold.
+     - serious
+     - Fixed in commit 4375db2. A leaf is a buffer whose net reaches register clock pins only, and after
+       each leaf trial every register clock pin of the clock must stay inside the tree's range of arrivals
+       before the repair. The same four leaves were swapped (run lp-eco-4).
+     - own clock report of the final database, ECO log (runs/lp-eco-1.rst)
+   * - L-2
+     - The range is read on the extraction before the reroute. Legalisation moved ``clkbuf_leaf_44`` by
+       18.5 um and the parent clock nets were rerouted, and nothing in the stage checks the range again.
+     - minor
+     - Left. The own clock report on the final database is the check of insertion delay and skew, and
+       ``make signoff`` runs it on every level. The code and the plan say so.
+     - own clock report
+   * - L-3
+     - The guard's electrical test saw only the Liberty slew limit (2.507 ns), not sign-off's clock slew
+       limit of 150 ps at the typical corner. The ``buf_2`` leaf 70 went from 71.7 to 112.8 ps at the slow
+       corner, and a swap of the worst ``buf_4`` driver would have come near the limit.
+     - minor
+     - Fixed in commit 4375db2. After a leaf trial the worst register clock pin slew of the clock must not
+       exceed the tree's worst before the repair (0.174 ns at the slow corner in run lp-eco-4).
+     - sign-off clock slew check
+   * - L-4
+     - Both corners derate late delays by 1.05, so the guard's range is the nominal one times 1.05: 1.619
+       to 2.198 ns against the clock report's 1.543 to 2.093 ns.
+     - note
+     - No change needed.
+     - none
+   * - L-5
+     - The arrival reader used the timing graph as it stood, so called after a cell swap without an update
+       it returned the previous arrivals. Inside the sizing it was always called after a slack query.
+     - note
+     - Fixed in commit 4375db2. Timing is brought up to date first. A register clock pin without an
+       arrival still stops the stage with an error, so that the guard never passes unread.
+     - none
+   * - L-6
+     - Figures in the record, the plan and the level's settings: the 1.99 ns of input slack is the least
+       over all the DC remover's Booth digit registers, while the launching ones of the failing paths have
+       2.21 and 2.55 ns. The plan's steps of 0.01 to 0.04 ns were -0.035, -0.032, +0.008 and -0.001 ns.
+       The review read the functional hold at the fast corner as 0.0856 ns, the figure to the outputs,
+       where the record gave 0.0913 ns between registers.
+     - minor
+     - The plan and the record give the measured figures and both hold figures. The comment in
+       ``flow/sg13g2_lp.tcl`` is corrected after the release run.
+     - none

@@ -1933,7 +1933,8 @@ answer the two causes (run lp-cts-3):
 
 In run signoff-12 the level ends at -0.022 ns of setup at sign-off on two endpoints fed by the DC remover's
 Booth digit registers, with 0.550 ns of routed skew (cap met) and 53.75 mW at the workload (runs/signoff-12.rst).
-The launching registers have 1.99 ns of slack on their inputs, so an earlier clock for them is the next step.
+The launching digit registers have 2.2 to 2.6 ns of slack on their inputs, so an earlier clock for them is the
+next step.
 
 Clock leaf sizing in the ECO stage (after run signoff-12)
 ---------------------------------------------------------
@@ -1944,12 +1945,16 @@ taking hold under its floor. For the low-power level the same search also sizes 
 clock pins of those paths' launching and capturing registers (``eco_leaf_cells``, ``flow/6_eco.tcl``,
 ``flow/backend.tcl``), among the tree's own cells ``buf_2``, ``buf_4`` and ``buf_8``:
 
-- a larger leaf launches earlier, a smaller one captures later. The swap is judged by the same test, so the
-  paths into every register of the leaf, and out of it, are weighed together. This is useful skew by a whole
-  leaf, in steps of 0.01 to 0.04 ns here (run lp-eco-1), finer than a ``buf_1`` (0.12 ns) on one clock pin.
-- a leaf swap must add no slew or load miss and keep every register of its leaf within its clock's range of
-  arrivals before the repair, so insertion delay and skew cannot grow.
-- the released levels give no leaf cells and take the unchanged path; their ECO stage is as released.
+- A larger leaf launches earlier, and a smaller one captures later. The swap is judged by the same test, so
+  the paths into every register of the leaf, and out of it, are weighed together. This is useful skew by a
+  whole leaf, finer than a ``buf_1`` (0.12 ns) on one clock pin. In run lp-eco-1 the four leaves moved by
+  -0.035, -0.032, +0.008 and -0.001 ns.
+- A leaf is a buffer whose net reaches register clock pins only, so no subtree or skew chain hangs below it.
+- A leaf swap must add no slew or load miss. Every register clock pin of the clock, the leaf's siblings
+  included, must stay inside the range of arrivals and under the worst clock pin slew that the tree had
+  before the repair. Both are read on the extraction before the reroute, so the clock report of the final
+  database remains the check of insertion delay and skew.
+- The released levels give no leaf cells and take the unchanged path.
 
 On signoff-12's routed block (run lp-eco-1) the stage resized four leaves (``clkbuf_leaf_44`` and ``_47`` to
 ``buf_8``, which launch the digit registers, and ``clkbuf_leaf_70`` and ``_67`` to ``buf_2``, which capture

@@ -1,5 +1,5 @@
-Clock leaf sizing in the ECO stage of the low-power level (runs lp-eco-1, lp-eco-2 and lp-eco-3)
-===============================================================================================
+Clock leaf sizing in the ECO stage of the low-power level (runs lp-eco-1 to lp-eco-4)
+====================================================================================
 
 Run signoff-12 left the low-power level ``prml_sg13g2_lp`` at -0.022 ns of setup at the slow corner, on two
 endpoints of the AGC (``u_agc.gen_booth[0].negative_reg`` and ``dc_sample[5]``) that the DC remover's Booth
@@ -28,12 +28,17 @@ Change
 ------
 
 ``size_setup_paths`` (``flow/backend.tcl``) takes an optional list of leaf cells. With it, each round also
-tries the buffers that drive the clock pins of the failing paths' launching and capturing registers, among
-those cells only, by the same test as a data cell (total shortfall under the margin falls, worst slack does
-not, hold stays above its floor), and keeps a leaf swap only if it adds no slew or load miss and every register
-on the leaf stays inside its clock's range of arrivals before the repair (so insertion delay and skew cannot
-grow). The low-power level sets ``eco_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}``
-(``flow/sg13g2_lp.tcl``), its tree's cells; the released levels pass no list and take the unchanged path.
+tries the leaf buffers that clock the failing paths' launching and capturing registers, among those cells
+only. A swap is judged by the same test as a data cell's. The total shortfall under the margin must fall, the
+worst slack must not, and hold must stay above its floor. A leaf swap must also add no slew or load miss.
+
+In the version of lp-eco-1 a leaf was any such buffer that drove a register clock pin, and only the registers
+on its own net had to stay inside their clock's range of arrivals. After the review of this change (design
+review, L-1 to L-6) a leaf is a buffer whose net reaches register clock pins only, and after each leaf trial
+every register clock pin of the clock must stay inside the range of arrivals and under the worst clock pin
+slew that the tree had before the repair (commit 4375db2). The low-power level sets
+``eco_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}`` (``flow/sg13g2_lp.tcl``), its tree's cells. The
+released levels pass no list and take the unchanged path.
 
 Runs
 ----
@@ -46,6 +51,7 @@ signoff-12   data cells only, 4 rounds (for comparison)                 -0.036  
 lp-eco-1     data cells and clock leaves, 4 rounds (commit 7385780)     +0.027          +0.020/+0.091  54
 lp-eco-2     as lp-eco-1 with 10 rounds (scratch change, not kept)      +0.027          +0.020/+0.091  61
 lp-eco-3     as lp-eco-1, arrival range kept per clock (7ee58ad)        +0.027          as lp-eco-1    54
+lp-eco-4     pure leaves, whole-clock range and slew guard (4375db2)    +0.027          as lp-eco-1    54
 ============ ========================================================= =============== ============= ==========
 
 Rounds of lp-eco-1 (from its log): 11 swaps and worst -0.026 ns, 2 and -0.010, 5 and +0.013, 2 and +0.027 ns;
@@ -65,10 +71,11 @@ lp-eco-2 gave the sizing ten rounds: the worst slack stayed at +0.027 ns from ro
 shortfall fell (0.064 to 0.031 ns) by three more swaps; after the reroute it read +0.020 ns as lp-eco-1, so
 the rounds of the released stage (4) stay.
 
-lp-eco-3 is the stage as committed for the release run. The first version judged a leaf against the arrival
-range of every register clock pin, 0.643 to 2.198 ns, which took in the fabric clock's registers; the range
-is now kept per clock (core 1.619 to 2.198 ns at the stage's extraction with derates). It made the same four
-leaf swaps and the same data swaps as lp-eco-1.
+The first version judged a leaf against the arrival range of every register clock pin, 0.643 to 2.198 ns,
+which took in the fabric clock's registers. From lp-eco-3 on the range is kept per clock (core 1.619 to
+2.198 ns at the stage's extraction, with derates). lp-eco-4 is the stage of the release run, with the guard
+of the review (worst core clock pin slew before the repair 0.174 ns at the slow corner). Both made the same
+four leaf swaps and the same data swaps as lp-eco-1, and lp-eco-3's database equals lp-eco-1's byte for byte.
 
 Sign-off of lp-eco-1
 --------------------
@@ -77,8 +84,9 @@ Sign-off of lp-eco-1
 configuration, which still had the pending row):
 
 - setup +0.0204 ns at the slow corner, now on ``u_agc.gen_booth[0].negative_reg`` to ``agc_sample[6]`` (the
-  capture register's own path out, which the later leaf took from +0.054 ns); hold +0.0643 ns (all modes),
-  +0.0913 ns in the functional mode at the fast corner;
+  capture register's own path out, which the later leaf took from +0.054 ns); hold +0.0643 ns over every mode
+  and corner, and in the functional mode at the fast corner +0.0913 ns between registers and +0.0856 ns to
+  the outputs;
 - power 53.76 mW at the workload (signoff-12: 53.75), clock network 12.01 mW (12.00);
 - every check but ``slack`` passed (28); ``slack`` failed only because nothing fails under the pending row any
   more ("remove the row"), so SIGNOFF FAIL. The row was removed (commit b082e7b) before the release run.
@@ -87,5 +95,11 @@ configuration, which still had the pending row):
 
 Against the targets: +0.020 ns is above 1.2's +0.007 ns and below the plan's ECO margin of 0.050 ns.
 
-What was not done: no placement, tree or route stage was rerun for these runs; the whole level was rebuilt
-from an empty build folder only in the release run (runs/signoff-13.rst).
+The review measured hold at the fast corner on the 29 registers of the four leaves. The worst over them was
+0.1724 ns before and 0.1763 ns after, and the faster leaves took up to 0.023 ns from the paths out of their
+registers. Their siblings under the same parents moved by up to +0.016 ns (leaves 40 and 48), well inside the
+range.
+
+No placement, tree or route stage was rerun for these runs. The signed-off database of lp-eco-1 is kept
+outside the repository with its sign-off folder. The whole level was rebuilt from an empty build folder only
+in the release run (runs/signoff-13.rst).
