@@ -142,3 +142,4 @@ lp-3,sg13g2,final,44985c5+,-0.136,-0.208,0.073,,,566915,38139,"lp-2 with the tre
 lp-eco-1,sg13g2,signoff,7385780,0.0204,0,0.0643,,0,567060,38164,"ECO stage only, on signoff-12's routed low-power block, with clock leaf sizing (eco_leaf_cells): sizing -0.036 to +0.027 ns estimated, +0.020 ns after the reroute; 8 cells changed (4 leaves, 4 data cells), none added; sign-off of the finished block: setup +0.0204 ns, hold +0.0643 ns, 53.76 mW, skew 0.550 ns; SIGNOFF FAIL only on the pending row left in (runs/lp-eco-1.rst)"
 lp-eco-2,sg13g2,6_eco,7385780+,0.020,,0.091,,0,,38164,"lp-eco-1 with 10 sizing rounds (scratch change, not kept): worst stayed +0.027 ns estimated from round 4, +0.020 ns after the reroute, 61 nets rerouted (runs/lp-eco-1.rst)"
 lp-eco-3,sg13g2,6_eco,7ee58ad,0.020,,0.091,,0,,38164,"lp-eco-1 with the leaf guard's arrival range kept per clock (the stage of the release run): same swaps, +0.020 ns after the reroute, 54 nets rerouted (runs/lp-eco-1.rst)"
+lp-eco-4,sg13g2,6_eco,4375db2,0.020,,0.091,,0,,38164,"lp-eco-1 with the guard of the review (design review L-1, L-3): leaves whose nets reach register clock pins only, every core clock pin inside the tree's arrival range 1.619-2.198 ns and under its worst clock pin slew 0.174 ns after each leaf trial; same swaps, +0.020 ns after the reroute (runs/lp-eco-1.rst)"
