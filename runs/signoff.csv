@@ -84,16 +84,16 @@ prml_sg13g2_eco2,synth_cells,32895
 prml_sg13g2_eco2,timed_endpoints,18123
 prml_sg13g2_eco2,wire_length_um,1.20061e+06
 prml_sg13g2_lp,bench_channel_bits_per_kcycle,914
-prml_sg13g2_lp,cell_area_um2,567013
+prml_sg13g2_lp,cell_area_um2,567062
 prml_sg13g2_lp,core_area_um2,910433
 prml_sg13g2_lp,die_area_um2,925888
 prml_sg13g2_lp,excepted_endpoints,8224
 prml_sg13g2_lp,exceptions,13
-prml_sg13g2_lp,hold_slack_ns,0.064332
+prml_sg13g2_lp,hold_slack_ns,0.06427
 prml_sg13g2_lp,max_delays_ns,45.714
 prml_sg13g2_lp,period_ns,5.714
-prml_sg13g2_lp,power_mw,53.7502
-prml_sg13g2_lp,setup_slack_ns,-0.021576
+prml_sg13g2_lp,power_mw,53.7609
+prml_sg13g2_lp,setup_slack_ns,0.020381
 prml_sg13g2_lp,synth_cells,32895
 prml_sg13g2_lp,timed_endpoints,18124
-prml_sg13g2_lp,wire_length_um,1.16442e+06
+prml_sg13g2_lp,wire_length_um,1.16449e+06
