@@ -25,5 +25,5 @@ set tree_gate_balance {sg13g2_slgcp_1 CLK sg13g2_buf_1 0.12 0.05 6}
 # The setup sizing of the ECO stage may also size the buffers that clock the failing paths' registers, among the
 # tree's leaf cells (flow/6_eco.tcl). On run signoff-12's routed block the sizing of the data paths alone stopped
 # at -0.036 ns (-0.022 ns at sign-off), on two endpoints of the AGC that the DC remover's Booth digit registers
-# feed; the launching registers had 1.99 ns of slack on their inputs (runs/lp-eco-1.rst).
+# feed; the launching digit registers had 2.2 to 2.6 ns of slack on their inputs (runs/lp-eco-1.rst).
 set eco_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
