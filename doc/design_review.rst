@@ -791,9 +791,11 @@ extracted or IR analysis.
        placement (runs/lp-cts-1.rst). Heavier timing weights in global placement left the placement
        unchanged (run lp-place-2). Placement timed in functional mode and the gated branch balance took
        the tree stage to -0.004 ns and sign-off to -0.022 ns on 2 endpoints of the DC remover's Booth
-       digits (run signoff-12); a tree-stage repair margin made it worse (run lp-3). Still open, listed as
-       pending.
-     - sign-off setup at the slow corner (runs/lp-1.rst, runs/signoff-12.rst)
+       digits (run signoff-12); a tree-stage repair margin made it worse (run lp-3). Fixed by the ECO
+       stage's clock leaf sizing (plan, Clock leaf sizing in the ECO stage): +0.020 ns at sign-off in the
+       release run signoff-13, above 1.2's +0.007 ns and under the ECO margin of 0.050 ns.
+     - sign-off setup at the slow corner (runs/lp-1.rst, runs/signoff-12.rst, runs/lp-eco-1.rst,
+       runs/signoff-13.rst)
    * - P-9
      - 83 of the 337 leaves are ``buf_8``, every gated tree is built of ``buf_8``, ``buf_2`` is listed
        but unused, the report counts 837 buffers against the plan's 810, and the tree has 12 levels, not

@@ -45,32 +45,41 @@ flip-flops                       3,575                3,575
 power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
-Release 1.2.1 (IHP SG13G2, not released)
-=========================================
+Release 1.2.1 (IHP SG13G2)
+==========================
 
-Release 1.2.1 is planned as a new layout of the 1.2 RTL on IHP SG13G2 with a lower-power clock tree, with
-the function, registers, REVISION value, ports, pins, pin order and outline of 1.2 (plan, Power (release
-1.2.1)). Its level ``prml_sg13g2_lp`` is built by ``make signoff`` but is not signed off: in run signoff-12 it
-misses setup at the slow corner by 0.022 ns on two endpoints (SIGNOFF OPEN with that row pending), so
-``signoff run --release`` was not run on it. An IHP integration therefore takes the views of release 1.2,
-``build/sg13g2_eco2/views/``; ASAP7 stays at 1.2 in any case. For planning only, the candidate's figures in
-signoff-12 against 1.2's:
+Release 1.2.1 is a new layout of the 1.2 RTL on IHP SG13G2 with a lower-power clock tree (plan, Power
+(release 1.2.1)). Function, registers, REVISION value, ports, pins, pin order and outline are those of 1.2.
+Its level ``prml_sg13g2_lp`` signs off in the release run signoff-13 (SIGNOFF PASS, and ``signoff run
+--release`` passes), so a new IHP integration takes its views from ``build/sg13g2_lp/views/``, the same files
+as 1.2's. ASAP7 stays at 1.2.
+
+The LEF abstract has 1.2's footprint, so a floorplan made for 1.2 stands. The clock latencies differ, so a
+top that was balanced to 1.2 must be timed with the new Liberty views and its tree balanced again. The
+scan chains hold the same flops in a new order, which a test program must take from the new netlist.
 
 ===================================== ================= ===================
-figure (signoff-12)                    1.2               1.2.1 candidate
+figure (signoff-13)                    1.2               1.2.1
 ===================================== ================= ===================
-power at the workload, typical         69.85 mW          53.75 mW
-clock network                          27.99 mW          12.00 mW
+power at the workload, typical         69.85 mW          53.76 mW
+clock network                          27.99 mW          12.01 mW
 supply current at 1.2 V                about 58 mA       about 45 mA
 static IR drop, worst rail             0.136%            0.095%
 ``clk_core`` insertion, slow corner    1.478-1.935 ns    1.543-2.093 ns
 ``clk_core`` skew, slow corner         0.457 ns          0.550 ns
 ``clk_core`` insertion, fast corner    0.642-0.847 ns    0.621-0.830 ns
-setup / hold slack                     +0.007/+0.072 ns  -0.022/+0.086 ns
+Liberty ``clk_core`` tree, slow        1.246 / 1.698 ns  1.334 / 1.879 ns
+Liberty ``clk_core`` tree, fast        0.574 / 0.778 ns  0.560 / 0.768 ns
+Liberty ``clk_fabric`` tree, slow                        0.508 / 0.730 ns
+Liberty ``clk_fabric`` tree, fast                        0.213 / 0.303 ns
+clock slew at a register, typical      123.6 ps          112.7 ps
+setup / hold slack                     +0.007/+0.072 ns  +0.020/+0.064 ns
 ===================================== ================= ===================
 
-Once it is released, its views will lie in ``build/sg13g2_lp/views/`` with the same files as 1.2's, and the
-clock latencies of its timing models will differ from 1.2's, so a top balanced to 1.2 must be balanced again.
+The Liberty rows are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views, min / max.
+In 1.2.1 the latest ``clk_core`` sinks are again the interpolator's Booth digit registers behind their
+useful-skew buffers (``u_interp.gen_select[1].digit[1]_reg``, 2.093 ns at the slow corner), and the earliest
+is ``lock_lost_count[11]_reg`` (1.543 ns).
 
 Release 1.2
 ===========

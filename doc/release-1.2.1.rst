@@ -5,7 +5,7 @@ Release 1.2.1: release note
 Release 1.2.1 of the PRML read channel ``prml_channel`` is a new layout of
 the release 1.2 RTL on IHP SG13G2, built by the whole flow from synthesis to
 GDS and signed off as the level ``prml_sg13g2_lp``. It lowers the block's
-power at the workload from 69.85 mW to @POWER@ mW, mostly in the clock
+power at the workload from 69.85 mW to 53.76 mW, mostly in the clock
 network, and changes nothing that software or the SoC's logic can see.
 ASAP7 stays at release 1.2.
 
@@ -25,12 +25,12 @@ REVISION at 0x044                          32'h0000_0102            32'h0000_010
 ports, pins, pin order, outline            1.2                      as 1.2
 scan chains (8), scan ports                1.2                      8, same ports, new order
                                                                     of flops
-power at the workload, typical corner      69.85 mW                 @POWER@ mW
-clock network power                        27.99 mW                 @CLOCK@ mW
-``clk_core`` insertion, slow corner        1.478 to 1.935 ns        @INS_SLOW@ ns
-``clk_core`` skew, slow corner             0.457 ns                 @SKEW_SLOW@ ns
-Liberty ``clk_core`` tree, slow, min/max   @LIB12_SLOW@             @LIB_SLOW@
-Liberty ``clk_core`` tree, fast, min/max   @LIB12_FAST@             @LIB_FAST@
+power at the workload, typical corner      69.85 mW                 53.76 mW
+clock network power                        27.99 mW                 12.01 mW
+``clk_core`` insertion, slow corner        1.478 to 1.935 ns        1.543 to 2.093 ns
+``clk_core`` skew, slow corner             0.457 ns                 0.550 ns
+Liberty ``clk_core`` tree, slow, min/max   1.246 / 1.698 ns             1.334 / 1.879 ns
+Liberty ``clk_core`` tree, fast, min/max   0.574 / 0.778 ns             0.560 / 0.768 ns
 ========================================== ======================== ========================
 
 REVISION reads the same value as in 1.2, since the function is that of 1.2
@@ -46,8 +46,8 @@ the layout of 1.2 is the implementation (plan, Power (release 1.2.1)):
 
 - a designed clock tree with ``buf_8`` at the root and branch points,
   ``buf_4`` repeaters every 200 um and ``buf_4`` leaves of at most 8 clock
-  pins, and no dummy loads, where release 1.0 used ``buf_16`` at every level
-  with a repeater every 100 um and 243 dummy loads;
+  pins, and no dummy loads, where 1.2 has ``buf_16`` at every level with a
+  repeater every 100 um and 243 dummy loads;
 - global placement timed in the functional mode;
 - buffers ahead of five clock gates whose registers the tree builder left
   early or that still missed setup after the repair (gated branch balance);
@@ -78,25 +78,26 @@ signed off each, and from ``signoff run --release`` on the level.
 ====================================== ======================== ========================
 figure                                 release 1.2 (IHP)        release 1.2.1
 ====================================== ======================== ========================
-sign-off verdict                       SIGNOFF PASS             @VERDICT@
-``signoff run --release``              SIGNOFF PASS             @RELEASE@
-setup slack, slow corner               +0.007 ns                @SETUP@ ns
-hold slack, fast corner                +0.072 ns                @HOLD@ ns
-static IR drop, worst rail             0.136% (limit 2%)        @IR@% (limit 2%)
-power at the workload                  69.85 mW                 @POWER@ mW
-clock network                          27.99 mW                 @CLOCK@ mW
-utilization, placed and final          59.9%, about 62%         @UTIL@
-cells after routing                    38,524                   @CELLS@
-bench runs passing                     12 of 12                 @BENCH@
-coverage, lines and branches           98.2%, 94.1%             @COV@
-mutants caught, all and control        26 of 30, 16 of 20       @MUT@
+sign-off verdict                       SIGNOFF PASS             SIGNOFF PASS
+``signoff run --release``              SIGNOFF PASS             SIGNOFF PASS (30 passed)
+setup slack, slow corner               +0.007 ns                +0.020 ns
+hold slack, every mode and corner      +0.072 ns                +0.064 ns
+static IR drop, worst rail             0.136% (limit 2%)        0.095% (limit 2%)
+power at the workload                  69.85 mW                 53.76 mW
+clock network                          27.99 mW                 12.01 mW
+utilization, placed and final          59.9%, 65.9%             59.6%, 62.3%
+cells after routing                    38,524                   38,164
+bench runs passing                     12 of 12                 12 of 12
+coverage, lines and branches           98.2%, 94.1%             98.2%, 94.1%
+mutants caught, all and control        26 of 30, 16 of 20       26 of 30, 16 of 20
 ====================================== ======================== ========================
 
 Known limits
 ============
 
-- Setup slack at the slow corner is +@SETUP@ ns, above 1.2's +0.007 ns but
-  under the ECO margin of the plan (0.050 ns).
+- Setup slack at the slow corner is +0.020 ns, above 1.2's +0.007 ns but
+  under the ECO margin of the plan (0.050 ns). Hold over every mode and
+  corner is +0.064 ns, in the shift mode at the fast corner.
 - The 570 core registers that hold their value in more than 99% of the
   workload's cycles are still clocked in every cycle (about 3.4 mW). Only
   clock gating in the RTL lowers this, and 1.2.1 changes no RTL.

@@ -143,3 +143,5 @@ lp-eco-1,sg13g2,signoff,7385780,0.0204,0,0.0643,,0,567060,38164,"ECO stage only,
 lp-eco-2,sg13g2,6_eco,7385780+,0.020,,0.091,,0,,38164,"lp-eco-1 with 10 sizing rounds (scratch change, not kept): worst stayed +0.027 ns estimated from round 4, +0.020 ns after the reroute, 61 nets rerouted (runs/lp-eco-1.rst)"
 lp-eco-3,sg13g2,6_eco,7ee58ad,0.020,,0.091,,0,,38164,"lp-eco-1 with the leaf guard's arrival range kept per clock (the stage of the release run): same swaps, +0.020 ns after the reroute, 54 nets rerouted (runs/lp-eco-1.rst)"
 lp-eco-4,sg13g2,6_eco,4375db2,0.020,,0.091,,0,,38164,"lp-eco-1 with the guard of the review (design review L-1, L-3): leaves whose nets reach register clock pins only, every core clock pin inside the tree's arrival range 1.619-2.198 ns and under its worst clock pin slew 0.174 ns after each leaf trial; same swaps, +0.020 ns after the reroute (runs/lp-eco-1.rst)"
+signoff-13,both,signoff,4375db2,,,,,,,,"release run of 1.2.1: SIGNOFF_ARGS=--record make signoff in a fresh clone of 4375db2 from an empty build folder, seven levels, 1 h 59 min: all seven SIGNOFF PASS, every own check passed on all seven, runs/signoff.csv rows of the six released levels unchanged (= signoff-10); signoff run --release on prml_sg13g2_lp in the project folder SIGNOFF PASS, 30 passed (runs/signoff-13.rst)"
+lp-4,sg13g2,signoff,4375db2,0.0204,0,0.0643,0,0,567062,38164,"low-power level in run signoff-13: stages equal signoff-12's to routing, ECO stage equal to lp-eco-4 (+0.020 ns), 53.76 mW, clock network 12.01 mW, skew 0.550 ns, IR 0.095%, frozen pass; SIGNOFF PASS (28 passed) and --release SIGNOFF PASS (30 passed) (runs/signoff-13.rst)"

@@ -7,58 +7,49 @@ detector, frame sync with flywheel, a 32-bit AXI4-Stream output and AHB-Lite reg
 sequencer on an asynchronous fabric clock. One SystemVerilog RTL (`rtl/`, top `prml_channel`) is built for
 ASAP7 at 1.0625 GHz and for IHP SG13G2 at 175 MHz by our own Yosys and OpenROAD scripts.
 
-**Release 1.2: SIGNOFF PASS on all six levels, and `signoff run --release` passes on each.** Release 1.2
-adds a read-only REVISION register at 0x044 that reads 32'h0000_0102 (MAJOR 1, MINOR 2), where releases 1.0
-and 1.1 read 0, so that a driver can tell 1.2 and every later ECO release from the earlier ones (interface
-specification, Revision). Nothing else changes: ID, every other register and reset value, ports, pins,
-outline, clocks and scan chains are those of 1.1. Release 1.2 replaces 1.1 for new integrations. The change
-is ECO 2, made on the routed databases of release 1.1 as ECO 1 was made on those of 1.0: a patch in `eco/`
-applied after ECO 1's, the patched RTL synthesized by the release's script, and the same scripted stage,
-which now keeps the released read logic and ORs one product term onto it (ten cells on each kit, none
-removed or moved; plan, ECO 2, and runs/eco2-1.rst). The release also answers the AGC start-up question
-left open by 1.1: the core cannot enable the AGC loop in its first cycle after a reset, and the control unit
-bench asserts it (Closed, below).
+**Release 1.2.1 for IHP SG13G2 and release 1.2 for ASAP7: SIGNOFF PASS on all seven levels.** Release 1.2.1
+is a new IHP layout of the 1.2 RTL, level `prml_sg13g2_lp` (`make views clock-report KIT=sg13g2 VARIANT=lp`,
+build folder `build/sg13g2_lp`), that lowers the block's power at the workload from 69.85 mW to 53.76 mW
+(-23.0%), the clock network from 27.99 to 12.01 mW. Function, registers, REVISION (32'h0000_0102), ports,
+pins, pin order and outline are those of 1.2 (`frozen` passes against 1.2's final database); the clock
+latencies of its views differ, so an IHP top balances its tree again (`doc/release-1.2.1.rst`,
+`doc/integration.rst`). The layout has a designed clock tree (plan, Power (release 1.2.1)): `buf_8` branch
+points, `buf_4` repeaters every 200 um and `buf_4` leaves of at most 8 clock pins, no dummy loads, global
+placement timed in functional mode, five `buf_1` ahead of clock gates (gated branch balance), and an ECO
+stage that sizes four clock leaves with the data cells of the slowest paths (runs lp-cts-3 and lp-eco-1).
+Setup at the slow corner is +0.020 ns, above 1.2's +0.007 ns and under the plan's ECO margin of 0.050 ns.
+`signoff run --release` passes on it. ASAP7 stays at release 1.2.
 
-**Release 1.2.1 (IHP SG13G2 power recovery): not released; SIGNOFF OPEN on one setup miss.** A new
-implementation of the 1.2 RTL on IHP, level `prml_sg13g2_lp` (`make views clock-report KIT=sg13g2 VARIANT=lp`,
-build folder `build/sg13g2_lp`), with a designed clock tree (plan, Power (release 1.2.1)): `buf_8` branch
-points, `buf_4` repeaters every 200 um and `buf_4` leaves, no dummy loads, global placement timed in
-functional mode, and five `buf_1` ahead of clock gates that the tree builder left early or that still missed
-setup after the repair (gated branch balance, run lp-cts-3). In run signoff-12 (commit 44985c5, one
-`make signoff` of all seven levels from an empty build folder) the level reads 53.75 mW at the workload, 23.0%
-below 1.2's 69.85 mW, with 12.00 mW for the clock network (goals 56.0 and 13.0 mW pass), keeps 1.2's ports,
-pins, pin order and outline (`frozen` passes), and passes the own clock report (0.550 ns of skew at the slow
-corner against the cap of 0.6 ns), the IR drop (0.095%) and every own check (run by hand after a script fault, runs/signoff-12.rst), but misses setup at the slow
-corner by 0.022 ns on two endpoints fed by the DC remover's Booth digit registers, against 1.2's +0.007 ns.
-With that miss pending, sign-off gives SIGNOFF OPEN (28 passed); `signoff run --release` was not run. Three
-attempts are recorded (runs lp-1, signoff-12 and lp-3). Until it closes, IHP integrations take release 1.2,
-and ASAP7 stays at 1.2.
+Release 1.2 adds a read-only REVISION register at 0x044 that reads 32'h0000_0102 (MAJOR 1, MINOR 2), where
+releases 1.0 and 1.1 read 0, so that a driver can tell 1.2 and every later ECO release from the earlier ones
+(interface specification, Revision). Nothing else changes from 1.1. The change is ECO 2, made on the routed
+databases of release 1.1 as ECO 1 was made on those of 1.0: a patch in `eco/` applied after ECO 1's, the
+patched RTL synthesized by the release's script, and the same scripted stage, which keeps the released read
+logic and ORs one product term onto it (ten cells on each kit, none removed or moved; plan, ECO 2, and
+runs/eco2-1.rst).
 
-All figures below come from the release run signoff-10 (`runs/signoff-10.rst`): one
-`SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit 52679e0 with an empty build folder built
-the two 1.0 levels, the two 1.1 levels and the two 1.2 levels to GDS and views, ran the own checks on every
-final database and signed off each level, with no step done by hand. It took 2 h 0 min of this machine's
-time (15 cores and 48 GB, THREADS=4 for every flow, two kits side by side); an earlier `make signoff` of
-release 1.1 alone took 2 h 41 min, so the time is the machine's and not a property of the flow. `signoff run --release` followed on each
-level. The 1.0 and 1.1 figures equal those of the release run signoff-9. Run signoff-12, one
-`SIGNOFF_ARGS=--record make signoff` of commit 44985c5 from an empty build folder (2 h 18 min, seven levels),
-gave SIGNOFF PASS on the six released levels with every own check passing and wrote the same sign-off figures
-for them (`runs/signoff.csv` rows unchanged), so every released figure below is reproduced by the flow of that
-commit, whose stage scripts have the low-power level's settings on paths that the released levels do not take
-(runs/signoff-12.rst). Later commits change the sign-off script's handling of variant levels, the pending
-list, documents and run records.
+All figures below come from the release run signoff-13 (`runs/signoff-13.rst`): one
+`SIGNOFF_ARGS=--record make signoff` in a fresh clone of commit 4375db2 with an empty build folder built the
+two 1.0 levels, the two 1.1 levels, the two 1.2 levels and the 1.2.1 level to GDS and views, ran the own
+checks on every final database and signed off each level, with no step done by hand, in 1 h 59 min (15 cores,
+THREADS=4 for every flow). It wrote the same sign-off figures as signoff-10 for the six released levels
+(`runs/signoff.csv` rows unchanged), so the 1.0, 1.1 and 1.2 figures below, first made in signoff-10, are
+reproduced by the flow of commit 4375db2. `signoff run --release` on the 1.2.1 level followed in the project
+folder; on the six released levels it last ran in signoff-10. Later commits change documents, run records,
+the recorded sign-off figures, the 1.2.1 layout picture and one comment in `flow/sg13g2_lp.tcl`.
 
-| level | what | sign-off with `--record` | `signoff run --release` |
+| level | what | sign-off with `--record` (signoff-13) | `signoff run --release` |
 |---|---|---|---|
-| `prml_asap7` | release 1.0, ASAP7 | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (28 passed) |
-| `prml_sg13g2` | release 1.0, IHP SG13G2 | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
-| `prml_asap7_eco1` | release 1.1, ECO 1 on the ASAP7 1.0 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
-| `prml_sg13g2_eco1` | release 1.1, ECO 1 on the IHP 1.0 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
-| `prml_asap7_eco2` | release 1.2, ECO 2 on the ASAP7 1.1 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) |
-| `prml_sg13g2_eco2` | release 1.2, ECO 2 on the IHP 1.1 database | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
-| `prml_sg13g2_lp` | 1.2.1 candidate, new IHP layout of the 1.2 RTL (run signoff-12) | SIGNOFF FAIL (slack: setup -0.022 ns); SIGNOFF OPEN (28 passed) with the pending row | not run |
+| `prml_asap7` | release 1.0, ASAP7 | **SIGNOFF PASS** (26 passed, lock not applicable in the clone) | **SIGNOFF PASS** (28 passed, signoff-10) |
+| `prml_sg13g2` | release 1.0, IHP SG13G2 | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed, signoff-10) |
+| `prml_asap7_eco1` | release 1.1, ECO 1 on the ASAP7 1.0 database | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed, signoff-10) |
+| `prml_sg13g2_eco1` | release 1.1, ECO 1 on the IHP 1.0 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (30 passed, signoff-10) |
+| `prml_asap7_eco2` | release 1.2, ECO 2 on the ASAP7 1.1 database | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (29 passed, signoff-10) |
+| `prml_sg13g2_eco2` | release 1.2, ECO 2 on the IHP 1.1 database | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (30 passed, signoff-10) |
+| `prml_sg13g2_lp` | release 1.2.1, new IHP layout of the 1.2 RTL | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (30 passed, lock and record applicable) |
 
-The release note is `doc/release-1.2.rst` (1.1: `doc/release-1.1.rst`, 1.0: `doc/release-1.0.rst`), the
+The release notes are `doc/release-1.2.1.rst` and `doc/release-1.2.rst` (1.1: `doc/release-1.1.rst`, 1.0:
+`doc/release-1.0.rst`), the
 interface specification `doc/interface.rst` describes 1.2 and says where 1.1 and 1.0 differ, and the
 integration notes for the engineer who places the block are `doc/integration.rst`.
 
@@ -72,34 +63,41 @@ ports that they read. The IHP picture is `runs/sg13g2-eco2.png`; those of releas
 `runs/asap7-eco1.png` and `runs/sg13g2-eco1.png`, and the placements of 1.0 `runs/asap7-place.png` and
 `runs/sg13g2-place.png`.
 
+![IHP SG13G2 layout of release 1.2.1](runs/sg13g2-lp.png)
+
+IHP SG13G2 layout of release 1.2.1 (signoff-13), 1,360.80 x 680.40 um, coloured by unit as above: a new
+placement of the 1.2 RTL in 1.2's outline, with the datapath from the ADC port on the west edge to the stream
+port on the east edge.
+
 ## Targets and results
 
-Every figure is from run signoff-10 unless it names another run. Sign-off timing is extracted, with
-propagated clocks, at the slow corner for setup and the fast corner for hold. "Same" means the same as
-the column to its left.
+Every figure of 1.0, 1.1 and 1.2 is from run signoff-10 and was reproduced in signoff-13, and every 1.2.1
+figure is from signoff-13, unless it names another run. Sign-off timing is extracted, with propagated
+clocks, at the slow corner for setup and the fast corner for hold (the 1.2.1 hold figure is over every mode,
+shift included). "Same" means the same as the column to its left.
 
-| target | ASAP7 | 1.0 | 1.1 | 1.2 | IHP SG13G2 | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|---|---|---|---|
-| core clock | 941 ps | routed at 941 ps | same | same | 5.714 ns | routed at 5.714 ns | same | same |
-| sign-off setup slack, slow corner | 0 | +30.5 ps | +25.1 ps | +25.1 ps | 0 | +0.028 ns | +0.008 ns | +0.007 ns |
-| sign-off hold slack, fast corner | 0 | +11.9 ps | +11.9 ps | +11.9 ps | 0 | +0.070 ns | +0.069 ns | +0.072 ns |
-| planned placed cells | about 46,000 | 28,706 routed | 28,776 routed | 28,786 routed | about 29,000 | 38,459 routed | 38,514 routed | 38,524 routed |
-| starting utilization | 58% +- 3 | 59.0% placed (own check) | the placement of 1.0 | same | 60% +- 3 | 59.9% placed (own check) | the placement of 1.0 | same |
-| die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | same die | same die | 925,889 um2 | 925,888 um2 | same die | same die |
-| SLVT share | at most 25% | 0.1% (own check) | 0.1% (own check) | 0.1% (own check) | | | | |
-| throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | 894 | 894 | at least 906 | 914 (bench, workload) | 914 | 914 |
-| timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (unit test) | unchanged by the patch | not touched by ECO 2 | same RTL | | | |
-| ACS loop, one register per state | one cycle | slack +157.7 ps (own report) | +157.7 ps | +157.7 ps | one cycle | slack +441.1 ps (own report) | +441.1 ps | +441.1 ps |
-| core insertion delay / skew, slow corner | 350 / 80 ps | 293 / 39 ps (own clock report) | 295 / 40 ps | 295 / 40 ps | 2.7 / 0.6 ns | 1.935 / 0.456 ns | 1.936 / 0.457 ns | 1.935 / 0.457 ns |
-| static IR drop per rail | 3% | 2.80% worst rail | 2.79% | 2.79% | 2% | 0.136% worst rail | 0.136% | 0.136% |
-| power at the workload | | 14.9 mW | 14.8 mW | 14.9 mW | | 69.7 mW | 69.9 mW | 69.9 mW |
-| DRC, LVS | clean | pass, pass by tracing (the kit has no LVS deck) | pass, pass | pass, pass | clean | pass, pass | pass, pass | pass, pass |
-| scan shift through every chain, final netlist | 8 chains | pass (own check) | pass, chain 1 of 443 flops | pass | 8 chains | pass (own check) | pass, chain 3 of 443 flops | pass |
-| four-state reset simulation | no unknown control output | pass (own check) | pass | pass | | pass (own check) | pass | pass |
-| bench (12 runs), RTL and both netlists | pass | pass | pass | pass | pass | pass | pass | pass |
-| coverage, lines and branches | 90% | 98.2%, 94.1% | 98.3%, 94.1% | 98.3%, 94.2% | 90% | 98.2%, 94.1% | 98.2%, 93.9% | 98.2%, 94.1% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 15 | 27, 15 | 26, 15 | 26 of 30, 14 of 20 | 26, 16 | 26, 15 | 26, 16 |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | SIGNOFF PASS | **PASS** | **PASS** | **PASS** |
+| target | ASAP7 | 1.0 | 1.1 | 1.2 | IHP SG13G2 | 1.0 | 1.1 | 1.2 | 1.2.1 |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock | 941 ps | routed at 941 ps | same | same | 5.714 ns | routed at 5.714 ns | same | same | same |
+| sign-off setup slack, slow corner | 0 | +30.5 ps | +25.1 ps | +25.1 ps | 0 | +0.028 ns | +0.008 ns | +0.007 ns | **+0.020 ns** |
+| sign-off hold slack, fast corner | 0 | +11.9 ps | +11.9 ps | +11.9 ps | 0 | +0.070 ns | +0.069 ns | +0.072 ns | +0.064 ns |
+| planned placed cells | about 46,000 | 28,706 routed | 28,776 routed | 28,786 routed | about 29,000 | 38,459 routed | 38,514 routed | 38,524 routed | 38,164 routed |
+| starting utilization | 58% +- 3 | 59.0% placed (own check) | the placement of 1.0 | same | 60% +- 3 | 59.9% placed (own check) | the placement of 1.0 | same | 59.6% placed (own check, new placement) |
+| die within the outline at RTL freeze | 6,993 um2 | 6,992.7 um2 | same die | same die | 925,889 um2 | 925,888 um2 | same die | same die | same die |
+| SLVT share | at most 25% | 0.1% (own check) | 0.1% (own check) | 0.1% (own check) | | | | |  |
+| throughput, channel bits per 1,000 cycles | at least 886 | 894 (bench, workload) | 894 | 894 | at least 906 | 914 (bench, workload) | 914 | 914 | 914 |
+| timing loop, port to interpolator fraction | at most 18 cycles | 18 in every strobe alignment (unit test) | unchanged by the patch | not touched by ECO 2 | same RTL | | | |  |
+| ACS loop, one register per state | one cycle | slack +157.7 ps (own report) | +157.7 ps | +157.7 ps | one cycle | slack +441.1 ps (own report) | +441.1 ps | +441.1 ps | +476.1 ps |
+| core insertion delay / skew, slow corner | 350 / 80 ps | 293 / 39 ps (own clock report) | 295 / 40 ps | 295 / 40 ps | 2.7 / 0.6 ns | 1.935 / 0.456 ns | 1.936 / 0.457 ns | 1.935 / 0.457 ns | 2.093 / 0.550 ns |
+| static IR drop per rail | 3% | 2.80% worst rail | 2.79% | 2.79% | 2% | 0.136% worst rail | 0.136% | 0.136% | 0.095% |
+| power at the workload | | 14.9 mW | 14.8 mW | 14.9 mW | | 69.7 mW | 69.9 mW | 69.9 mW | **53.8 mW** (clock network 12.0 mW) |
+| DRC, LVS | clean | pass, pass by tracing (the kit has no LVS deck) | pass, pass | pass, pass | clean | pass, pass | pass, pass | pass, pass | pass, pass |
+| scan shift through every chain, final netlist | 8 chains | pass (own check) | pass, chain 1 of 443 flops | pass | 8 chains | pass (own check) | pass, chain 3 of 443 flops | pass | pass |
+| four-state reset simulation | no unknown control output | pass (own check) | pass | pass | | pass (own check) | pass | pass | pass |
+| bench (12 runs), RTL and both netlists | pass | pass | pass | pass | pass | pass | pass | pass | pass |
+| coverage, lines and branches | 90% | 98.2%, 94.1% | 98.3%, 94.1% | 98.3%, 94.2% | 90% | 98.2%, 94.1% | 98.2%, 93.9% | 98.2%, 94.1% | 98.2%, 94.1% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 15 | 27, 15 | 26, 15 | 26 of 30, 14 of 20 | 26, 16 | 26, 15 | 26, 16 | 26, 16 |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | **PASS** |
 
 The bench passes all 12 runs of each level on the RTL and on both netlists. The 1.1 bench is the 1.0 bench
 with the patch `eco/eco1_test.patch`: it reads the cases generated with the 1.1 detector (`tests/cases/eco1`),
@@ -170,11 +168,14 @@ Flow stages, each with a checkpoint under `build/KIT/` and redone when the conte
     make eco-sources ECO=eco2                     # ECO 1's and ECO 2's patches applied in order, in build/eco2
     make views clock-report KIT=asap7 ECO=eco2    # release 1.2, from build/asap7_eco1/final.odb, in build/asap7_eco2
     make eco-picture KIT=asap7 ECO=eco2           # runs/asap7-eco2.png
+    make views clock-report KIT=sg13g2 VARIANT=lp # release 1.2.1, the whole flow of the 1.2 RTL, in build/sg13g2_lp
+    make variant-picture KIT=sg13g2 VARIANT=lp    # runs/sg13g2-lp.png
     make signoff                                  # every level to GDS and views, own checks, signoff run
     make unit-timing-loop-eco1                    # the 1.1 RTL's timing loop against the 1.1 model
 
 `make signoff` (`scripts/signoff.sh`) builds both 1.0 levels from the RTL to GDS and the hand-off views,
-then the ECO levels of each kit in order, ECO 1 from the kit's 1.0 database and ECO 2 from ECO 1's, runs the project's own checks on every final database (scan
+then the ECO levels of each kit in order, ECO 1 from the kit's 1.0 database and ECO 2 from ECO 1's, and beside
+them the 1.2.1 level from the 1.2 RTL, runs the project's own checks on every final database (scan
 shift through every chain, four-state reset simulation, ACS loop report, utilization, SLVT share, clock
 report, and feed points against the grid of 1.0) and then a whole `signoff run` of each level. Its logs are
 in `build/signoff-make/`. An ECO level's stages are chosen by `ECO=eco1` or `ECO=eco2`: the patches, the
@@ -202,20 +203,31 @@ as for the release.
 
 ## Closed
 
+- Release 1.2.1 (IHP power recovery, level `prml_sg13g2_lp`): SIGNOFF PASS in the release run signoff-13 and
+  `signoff run --release` passing; 53.76 mW at the workload against 1.2's 69.85 mW (-23.0%, goal 56.0 mW),
+  clock network 12.01 mW (goal 13.0 mW), setup +0.020 ns and hold +0.064 ns, skew 0.550 ns, IR drop 0.095%,
+  every own check passed, the footprint of 1.2 (`frozen`). The before-and-after power tables by group and by
+  tree level are in runs/signoff-13.rst; the layout picture is `runs/sg13g2-lp.png`; release note
+  `doc/release-1.2.1.rst`; integration notes, Release 1.2.1.
+- Review finding P-8 (setup of the low-power level) is fixed by the ECO stage's clock leaf sizing
+  (`eco_leaf_cells`, plan, Clock leaf sizing in the ECO stage): four leaves and four data cells resized, setup
+  -0.022 to +0.020 ns on signoff-12's routed block (runs lp-eco-1 to lp-eco-4) and in signoff-13. An eighth
+  review of the change (design review, L-1 to L-6) found that the guard checked only the leaf's own registers
+  and ignored the clock slew limit; both are fixed (commit 4375db2) and the same swaps result.
+- `make signoff` runs the low-power level's feed points and own checks (fixed in 8665076, run whole in
+  signoff-13).
 - Power plan of release 1.2.1 (plan, Power (release 1.2.1)): the breakdown of 1.2 by cell and of the clock
   network by group and tree level (`scripts/power_breakdown.tcl` and `scripts/power_breakdown.py`, with a
   self-test on three bad tables in the landing test), six tree trials on one placement (runs lp-cts-1 and
   lp-cts-2), the designed tree level by level, and the power goals set in `signoff/prml_sg13g2_lp.toml` before
-  the level's sign-off. The seventh review worked ten cases through it (P-1 to P-10, design review); P-1 (skew)
-  is fixed below and P-8 (setup) stays open.
+  the level's sign-off. The seventh review worked ten cases through it (P-1 to P-10, design review).
 - A variant level is a whole-flow build of the latest ECO's RTL with its own settings (`VARIANT=lp`,
-  `flow/sg13g2_lp.tcl`, read by the global placement and clock tree stages). The six released levels, rebuilt
-  with this flow from an empty build folder at commits 5b29c98 (run signoff-11) and 44985c5 (run signoff-12,
-  seven levels), give sign-off figures equal to those of signoff-10 (`runs/signoff.csv` rows unchanged).
-- Review findings P-1 (skew at the cap) is fixed by the gated branch balance: 0.550 ns routed (run signoff-12).
-- Power of 1.2.1's candidate level at the workload: 53.75 mW against 69.85 mW, clock network 12.00 mW against
-  27.99 mW, with the before-and-after tables by group and by tree level in runs/signoff-12.rst; the layout
-  picture is `runs/sg13g2-lp.png`.
+  `flow/sg13g2_lp.tcl`, read by the global placement, clock tree and ECO stages). The six released levels, rebuilt
+  with this flow from an empty build folder at commits 5b29c98 (run signoff-11), 44985c5 (run signoff-12) and
+  4375db2 (run signoff-13), give sign-off figures equal to those of signoff-10 (`runs/signoff.csv` rows
+  unchanged).
+- Review finding P-1 (skew at the cap) is fixed by the gated branch balance: 0.550 ns routed (runs signoff-12
+  and signoff-13).
 - Release 1.2 (ECO 2): the REVISION register (plan, ECO 2; interface specification, Revision, with the
   driver's table for every ID and REVISION value, and the plain statement that nothing readable tells 1.0
   from 1.1); the bench reads it in the first transfer after `hresetn`, during a core reset alone, beside
@@ -277,22 +289,12 @@ as for the release.
 
 ## Open
 
-- Release 1.2.1 (IHP power recovery, level `prml_sg13g2_lp`) is not released. Setup at the slow corner reads
-  -0.022 ns at sign-off on 2 of 7,171 endpoints (`u_agc.gen_booth[0].negative_reg` and `dc_sample[5]`, both
-  from `u_dc_remove.gen_booth[0].digit_high[2]`), against 1.2's +0.007 ns and the plan's ECO margin of
-  0.050 ns (review finding P-8; pending row in `signoff/pending`). Attempts: the designed tree on the first
-  placement (-0.196 ns, run lp-1), functional-mode placement with the gated branch balance (-0.022 ns, run
-  signoff-12), and a tree-stage repair margin of 0.05 ns (-0.136 ns, run lp-3, dropped). The launching
-  registers have 1.99 ns of slack on their inputs, so an earlier clock for them is the next step; not tried.
-  A later clock on the two capture registers alone would need 0.029 to 0.047 ns on
-  `u_agc.gen_booth[0].negative_reg` (its paths out have +0.054 ns), less than one `buf_1`, and 0.018 to
-  0.090 ns on `dc_sample[5]` (+0.097 ns out), read on signoff-12's database with its extraction.
-  `signoff run --release` on the level, the release note and the README's 1.2.1 column wait for it. The
-  global placement stage's timing-driven iterations still read -11 ns from a path that was not found (run
-  lp-cts-3).
-- `make signoff` skipped the low-power level's feed points and own checks in run signoff-12 (a variable of the
-  step helper), and did not count the missing steps; commit 8665076 fixes both, and the checks, run by hand
-  on that run's database, passed. The fixed script has not run a whole `make signoff` yet.
+- Release 1.2.1's setup slack, +0.020 ns, is under the plan's ECO margin of 0.050 ns (the aim of the job;
+  the bar of 1.2's +0.007 ns is met). More sizing rounds gave the same worst slack (run lp-eco-2). The global
+  placement stage's timing-driven iterations read -11 ns from a path that was not found (run lp-cts-3).
+- The ECO stage's leaf guard reads the arrivals on the extraction before the reroute, so only the own clock
+  report of the final database checks insertion delay and skew after it (design review L-2).
+- Stage stamps hold the thread count, so a `make` with another THREADS redoes the stages.
 - The plan's 570 core registers that hold their value in more than 99% of the workload's cycles while clocked
   (about 3.4 mW) need clock gating, an RTL change left for a later job (plan, Power (release 1.2.1)).
 - The ECO stage's detailed router reroutes wires that the stage did not touch. It destroys the wires of the
