@@ -331,9 +331,10 @@ as for the release.
 - The drift test's free tap pair loses lock 4 times in each direction (expected by the test; runs/labels-1.rst).
 - The LVS short of run signoff-6 was not explained; it did not recur.
 - The floorplan regions are not used (runs/regions-1.rst); the ASAP7 DRC deck runs on 36 of 72 windows per draw.
-- Landing test time: a dry run of `.ci/run` on a clean clone of 27943fc with an empty HOME passed in 15 min
-  4 s on an otherwise idle machine, and one of 8665076 in 17 min 35 s beside the last sign-off runs of
-  signoff-12 (one at 26a9df8 took 47 min 27 s beside two flows). Later commits change this README only.
+- Landing test time: a dry run of `.ci/run` on a clean clone of 367f25b with an empty HOME passed in 16 min
+  36 s on an otherwise idle machine; later commits change documents and run records only. Earlier: 15 min 4 s
+  at 27943fc (idle) and 17 min 35 s at 8665076 beside the sign-off runs of signoff-12 (one at 26a9df8 took
+  47 min 27 s beside two flows).
 - Earlier landing test time: a dry run of `.ci/run` on a clean clone of fb40484 with an empty HOME passed in 16 min 54 s
   beside four `signoff run --release` runs of signoff-10 (12 min 40 s at 52679e0 beside the 1.0 flows of
   signoff-10). A last dry run at 2708248, on an idle machine, passed in 14 min 9 s; the head differs from it in
