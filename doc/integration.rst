@@ -308,8 +308,13 @@ datapath, with the ACS cluster on one balanced branch. ``clk_fabric`` enters on
 the north edge, 62.89 um and 618.66 um from the northwest corner, and its tree
 stays in the register strip. The two clocks are asynchronous. Each crossing
 inside the block goes through a two-flop synchronizer or a held word with a
-request and an acknowledge, so the SoC needs no phase or frequency relation
-between them.
+request and an acknowledge. The SoC needs no phase relation between them, but
+``clk_fabric`` must run at no more than half the frequency of ``clk_core``.
+After a fabric reset the core loads no word before the third core edge after
+the first fabric edge with ``hresetn`` high (interface specification, Fabric
+reset alone), so a configuration word or command launched one fabric cycle
+later is acknowledged without being loaded unless two core edges fall within
+that cycle, one of them to cover a synchronizer that resolves late.
 
 ===================================== ================ ================ ===================== =====================
 figure                                ASAP7 slow       ASAP7 fast       IHP slow              IHP fast
@@ -555,8 +560,9 @@ The fabric sees the core in reset while STATUS.CORE_IN_RESET or STATUS.RELOAD
 is 1. Until the reload after the core reset is launched, the bus does not wait
 on the core:
 
-* A configuration write completes with no wait state into the fabric register
-  and launches nothing. The reload delivers the final values.
+* A configuration write whose address phase ends in that time completes with
+  no wait state into the fabric register and launches nothing. The reload
+  delivers the final values.
 * A configuration write already waiting is released at the next edge.
 * Counter reads return the last snapshot, and a write to SNAPSHOT is ignored.
 * The sequencer goes to FREQ_ACQ, unless it is IDLE, and waits there.
@@ -571,15 +577,16 @@ Interrupt and status outputs
 ``irq`` is a ``clk_fabric`` flop loaded with the OR of the IRQ_STATUS bits
 that IRQ_ENABLE enables. An IRQ_STATUS bit is set by its event and cleared by
 writing 1 to it, and the event wins when both meet at one edge. A core event reaches
-IRQ_STATUS two or three fabric edges after the core edge that raised it, and
+IRQ_STATUS three fabric edges after the core edge that raised it (four where a
+synchronizer flop resolves a cycle late), and
 two events of one kind closer than about two fabric cycles may set the bit
 once.
 
 === ============= ==========================================
 bit name          set when
 === ============= ==========================================
-0   SYNC_LOST     the frame sync loses lock
-1   FIFO_OVERFLOW a frame is cut or dropped
+0   SYNC_LOST     the frame sync loses lock at the third consecutive miss
+1   FIFO_OVERFLOW a frame is cut or dropped by the FIFO
 2   FRAME_LOCKED  the synchronized frame lock rises
 3   SEQ_TIMEOUT   the sequencer's frame-lock timeout expires
 === ============= ==========================================
@@ -588,8 +595,8 @@ The four ``sts_*`` outputs are ``clk_core`` flops and are 0 in core reset.
 ``sts_frame_lock`` and ``sts_timing_lock`` are levels. ``sts_sync_hit`` and
 ``sts_overflow`` are pulses of one core cycle (941 ps or 5.714 ns), so a
 consumer on another clock must catch them in the ``clk_core`` domain.
-Overflows are also counted in FRAMES[31:16], which software reads through
-SNAPSHOT.
+Overflows are also counted in FRAMES[31:16], together with the frames ended by
+a stop of the frame sync, and software reads that count through SNAPSHOT.
 
 Power
 =====

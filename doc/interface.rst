@@ -4,9 +4,11 @@ Interface of the PRML read channel
 The channel ``prml_channel`` takes one 8-bit ADC sample per cycle of
 ``clk_core`` and sends the detected frames on a 32-bit AXI4-Stream port in the
 same clock. Software controls it through AHB-Lite registers on ``clk_fabric``,
-where an acquisition sequencer also runs. The two clocks are asynchronous. This
-note gives what a testbench sees at the ports and registers, and the outcome
-wherever two requests meet on one register or crossing.
+where an acquisition sequencer also runs. The two clocks are asynchronous, with
+``clk_fabric`` at no more than half the frequency of ``clk_core`` (integration
+notes, Clocks). This note gives what a testbench sees at the ports and
+registers, and the outcome wherever two requests meet on one register or
+crossing.
 
 The note describes release 1.2. Release 1.1 differs from it only in the
 REVISION register (`Revision`_), which 1.1 leaves unmapped, so that it reads 0
@@ -266,10 +268,11 @@ Status outputs
 
 ``sts_frame_lock`` is high from the third sync hit at the expected spacing
 until the third consecutive miss. ``sts_timing_lock`` is high while the timing
-loop is in tracking mode. ``sts_sync_hit`` pulses once for each sync accepted
-by the frame sync, searching or locked. ``sts_overflow`` pulses once for each
-frame cut or dropped. All four are registered once more after the unit that
-makes them and are 0 in core reset.
+loop is in tracking mode. It changes at the second core edge after the core's
+mode register enters or leaves mode 3. ``sts_sync_hit`` pulses once for each
+sync accepted by the frame sync, searching or locked. ``sts_overflow`` pulses
+once for each frame cut or dropped by the FIFO. All four are registered once
+more after the unit that makes them and are 0 in core reset.
 
 Registers
 ---------
@@ -327,8 +330,8 @@ STATUS          8       CFG_BUSY          0         configuration crossing in fl
 STATUS          9       SNAP_BUSY         0         snapshot requested and not yet received
 STATUS          10      RELOAD            1 or 0    the core asks for the configuration, synchronized
 STATUS          11      CMD_BUSY          0         command crossing in flight
-IRQ_STATUS      0       SYNC_LOST         0         frame sync lost lock
-IRQ_STATUS      1       FIFO_OVERFLOW     0         a frame was cut or dropped
+IRQ_STATUS      0       SYNC_LOST         0         frame sync lost lock at the third consecutive miss, not set by a stop of the frame sync
+IRQ_STATUS      1       FIFO_OVERFLOW     0         a frame was cut or dropped by the FIFO
 IRQ_STATUS      2       FRAME_LOCKED      0         FRAME_LOCK rose
 IRQ_STATUS      3       SEQ_TIMEOUT       0         sequencer timeout expired
 IRQ_ENABLE      3:0     same bits         0         ``irq`` = OR of IRQ_STATUS & IRQ_ENABLE
@@ -349,9 +352,9 @@ SEQ_TIMEOUT     15:0    TIMEOUT           0         frame-lock timeout, units of
 SEQ_PHASE_TIME  15:0    PHASE_TIME        14        phase acquisition, units of 64 fabric cycles
 SNAPSHOT        0       SNAP_BUSY         0         write any value: request a snapshot; read: SNAP_BUSY
 FRAMES          15:0    SENT              0         frames sent
-FRAMES          31:16   CUT               0         frames cut short or dropped
+FRAMES          31:16   CUT               0         frames cut or dropped by the FIFO, or ended by a stop of the frame sync
 SYNC_MISSES     15:0    FLYWHEEL          0         syncs supplied by the flywheel
-SYNC_MISSES     31:16   LOCK_LOST         0         times lock was lost
+SYNC_MISSES     31:16   LOCK_LOST         0         times lock was lost at the third consecutive miss, not counting stops of the frame sync
 NCO_INTEGRATOR  23:0    INTEGRATOR        0         loop filter integrator, two's complement
 GAIN_RUN        11:0    GAIN              0         AGC gain, U4.8
 GAIN_RUN        26:16   LONGEST           0         longest run of the last window, 1/64 bit
@@ -443,16 +446,17 @@ event and a write of 1 to the same bit meet at one edge, the event wins and the
 bit stays 1. The events are:
 
 ========================= ==============================================================
-bit                       set at the fabric edge where
+bit                       set
 ========================= ==============================================================
-SYNC_LOST                 the synchronized sync-lost toggle from the core changes
-FIFO_OVERFLOW             the synchronized overflow toggle from the core changes
-FRAME_LOCKED              the synchronized FRAME_LOCK is 1 and was 0 one cycle before
-SEQ_TIMEOUT               the sequencer's timeout expires
+SYNC_LOST                 one edge after the edge at which the synchronized sync-lost toggle changes
+FIFO_OVERFLOW             one edge after the edge at which the synchronized overflow toggle changes
+FRAME_LOCKED              one edge after the edge at which the synchronized FRAME_LOCK rises
+SEQ_TIMEOUT               at the edge at which the sequencer's timeout expires
 ========================= ==============================================================
 
-A core event reaches IRQ_STATUS at the second or third ``clk_fabric`` edge
-after the core edge that raised it (the toggle passes two synchronizer flops).
+A core event reaches IRQ_STATUS at the third ``clk_fabric`` edge after the
+core edge that raised it, or the fourth where a synchronizer flop resolves a
+cycle late (the toggle passes two synchronizer flops and an edge detector).
 Two events of one kind closer together than about two fabric cycles may set
 the bit once.
 
@@ -508,7 +512,10 @@ While the core is in reset
 
 We say that the fabric sees the core in reset while STATUS.CORE_IN_RESET or
 STATUS.RELOAD is 1. Configuration writes complete at once while CORE_IN_RESET
-is 1, or RELOAD is 1 and no reload is in flight or launched at that edge. In
+is 1, or RELOAD is 1 and no reload is in flight or launched at that edge. This
+is judged at the edge that ends the write's address phase, or its last wait
+state. A write whose data phase ends just as CORE_IN_RESET rises is therefore
+still launched, and the reload after the reset carries its value as well. In
 that state:
 
 * a configuration write completes with no wait state, into the fabric's
@@ -527,9 +534,10 @@ shorter than a fabric cycle and cannot be absorbed by a realignment.
 
 The fabric launches a reload at the first edge at which RELOAD is 1,
 CORE_IN_RESET is 0, and the crossing has been idle in that cycle and the cycle
-before. The word holds every configuration register as it is after that edge
-(a write taken at the same edge is included) and is marked as a reload. Writes
-that come after the reload launch wait for its acknowledge like any other.
+before. A cycle in fabric reset does not count as idle. The word holds every
+configuration register as it is after that edge (a write taken at the same
+edge is included) and is marked as a reload. Writes that come after the reload
+launch wait for its acknowledge like any other.
 The core clears its request when it loads the word, so after the reload the
 core holds the final values of all four registers. The two-cycle idle rule
 keeps the fabric from sending a second reload for a request that the core
@@ -542,11 +550,11 @@ The sequencer's command travels over a second crossing of the same kind. The
 command word holds ``mode[1:0]`` (0 idle, 1 frequency acquisition, 2 phase
 acquisition, 3 tracking), ``lms_enable`` and ``sync_enable``. The sequencer
 launches a command when the one it wants differs from the last one launched,
-or the core has been reset since, and the crossing is idle, and the fabric
-does not see the core in reset. The command after a core reset therefore
-follows the reload. A change of state while a command is in flight waits, and
-only the latest command is sent. CMD_BUSY is set from a launch
-until the acknowledge returns.
+or the core has been reset or a 1 written to RESTART since, and the crossing
+is idle, and the fabric does not see the core in reset. The command after a
+core reset therefore follows the reload. A change of state while a command is
+in flight waits, and only the latest command is sent. CMD_BUSY is set from a
+launch until the acknowledge returns.
 
 Snapshot
 --------
@@ -639,13 +647,16 @@ These rules come before the table, in this order:
 #. While the fabric sees the core in reset (CORE_IN_RESET or RELOAD), every
    state but IDLE goes to FREQ_ACQ and stays there. The FREQ_ACQ command is
    sent after the reload.
-#. With TIMEOUT not 0, a timer starts at 0 on every entry into FREQ_ACQ from
-   another state or by rule 2 or 3, counts fabric cycles in FREQ_ACQ,
-   PHASE_ACQ and TRACK, and stops in LOCKED and IDLE. When it reaches
-   TIMEOUT x 1024, IRQ_STATUS.SEQ_TIMEOUT is set and the state goes to
-   FREQ_ACQ at that edge. A timeout that comes in FREQ_ACQ restarts the timer
-   and sends no command, so the core stays in mode 1 and keeps its settled
-   results and its integrator.
+#. A timer starts at 0 on every entry into FREQ_ACQ from another state or by
+   rule 2 or 3, counts fabric cycles in FREQ_ACQ, PHASE_ACQ and TRACK, and is
+   held at 0 in LOCKED and IDLE. It counts whatever TIMEOUT holds, in 26 bits
+   that wrap. With TIMEOUT not 0 the timeout expires at the first edge at which
+   the count is at least TIMEOUT x 1024. IRQ_STATUS.SEQ_TIMEOUT is then set and
+   the state goes to FREQ_ACQ at that edge. A TIMEOUT written while the count
+   is already at or past TIMEOUT x 1024 therefore expires at the edge after
+   the write. A timeout that comes in FREQ_ACQ restarts the timer and sends no
+   command, so the core stays in mode 1 and keeps its settled results and its
+   integrator.
 
 With STREAM_EN = 0 the frame sync stays off, so the sequencer waits in TRACK
 (until the timeout, if one is set). A change of CTRL takes effect on the
