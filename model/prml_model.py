@@ -9,7 +9,11 @@ SETTLED_BAND = 4
 
 # frequency detector settings of each release: 9T target, FD_SETTLED band, windows in band
 RELEASES = {"1.0": (NINE_T, (NINE_T - SETTLED_BAND, NINE_T + SETTLED_BAND), 2),
-            "1.1": (578, (573, 583), 3)}
+            "1.1": (578, (573, 583), 3),
+            "1.3": (578, (573, 583), 3)}
+
+# LMS strobes per leak step of each release (0: no leak)
+LMS_LEAK = {"1.0": 0, "1.1": 0, "1.3": 32}
 
 # NCO step to the NCO step that its strobe changes, as in the RTL
 LOOP_DELAY = 12
@@ -400,6 +404,15 @@ class Equalizer:
             self.history[strobe] = (list(line), y)
             self.history.pop(strobe - self.lms_delay - 1, None)
             sign = self.pending.pop(strobe - self.lms_delay, 0)
+            # From release 1.3 every leak_interval-th strobe with LMS enabled moves each tap one
+            # accumulator step toward its reset value in place of its update, so that the taps
+            # stay bounded where the d=1 data carry little energy (run leak-1).
+            if self.leak_interval and lms_enable:
+                self.lms_count += 1
+                if self.lms_count >= self.leak_interval:
+                    self.lms_count = 0
+                    self.leak()
+                    sign = 0
             if sign:
                 saved = self.line
                 self.line = self.history[strobe - self.lms_delay][0]
@@ -407,9 +420,10 @@ class Equalizer:
                 self.line = saved
             return y, index, error
 
-        # Trial options of DR-17, off by default and not in the RTL. A bound skips the update
-        # when the slicer error exceeds it, as for a 2T sample read 3.4 LSB from its label. The
-        # leak spends every leak_interval-th LMS strobe on one step toward the reset taps.
+        # Trial options of DR-17 with the slicer labels, off by default and not in the RTL. A
+        # bound skips the update when the slicer error exceeds it, as for a 2T sample read 3.4 LSB
+        # from its label. The leak spends every leak_interval-th LMS strobe on one step toward the
+        # reset taps.
         if lms_enable:
             self.lms_count += 1
             if self.leak_interval and self.lms_count >= self.leak_interval:
@@ -665,12 +679,13 @@ class Model:
 
         # Frequency hand-over trials for R-5 and F-2, off by default: the 9T target of run_error,
         # the FD_SETTLED band on the longest pair, and the windows in a row it needs. release
-        # picks the set of a release ("1.0" or "1.1") and overrides the three.
+        # picks the set of a release ("1.0", "1.1" or "1.3") and overrides the three and the LMS leak.
         self.fd_target = fd_target
         self.fd_band = fd_band
         self.fd_windows = fd_windows
         if release is not None:
             self.fd_target, self.fd_band, self.fd_windows = RELEASES[release]
+            self.lms_leak = LMS_LEAK[release]
         self.stop_at = stop_at  # "lock" or "handover": end the run there, for long sweeps
 
     def run(self, samples):

@@ -23,8 +23,16 @@ case $release in
       exit 1
     fi
     ;;
+  1.3)
+    out=build/unit_timing_loop_eco3
+    rtl=build/eco3/rtl
+    if ! (unset KIT ECO BUILD RTL; make -s eco-sources ECO=eco2 && make -s eco-sources ECO=eco3); then
+      echo "FAIL timing_loop_tb: ECO 3 sources"
+      exit 1
+    fi
+    ;;
   *)
-    echo "usage: $0 [1.0|1.1]"
+    echo "usage: $0 [1.0|1.1|1.3]"
     exit 2
     ;;
 esac
@@ -105,6 +113,46 @@ if [ "$release" = 1.1 ]; then
       check 1 --release 1.1
     else
       echo "FAIL model check: no trace written for the released RTL"
+      status=1
+    fi
+  else
+    cat "$out/vectors.log"
+    echo "FAIL timing_loop_tb: reference model vectors"
+    status=1
+  fi
+  exit $status
+fi
+
+# RELEASE 1.3
+# The whole default run, tracking with LMS enabled from cycle 13,000, against the model of 1.3, whose taps leak one
+# step toward reset every 32nd LMS strobe. The RTL of 1.2, without the leak, must fail the same check, and 1.3 must
+# fail the model of 1.1.
+if [ "$release" = 1.3 ]; then
+  compile 11_released 11 $(for unit in $units; do echo "build/eco2/rtl/prml_$unit.sv"; done)
+  compile 15 15 $sources
+  if python3 tests/unit/timing_loop_vectors.py make "$out/vectors" --release 1.3 > "$out/vectors.log" 2>&1; then
+    run PASS 11 +vectors="$out/vectors"
+    if [ -s "$out/vectors/trace.txt" ]; then
+      check 0
+      check 1 --release 1.1
+    else
+      echo "FAIL model check: no trace written"
+      status=1
+    fi
+    rm -f "$out/vectors/trace.txt"
+    run PASS 15 +vectors="$out/vectors" +samples=20000 +mode_one_end=2000 +mode_two_end=3000 +lock_start=6000
+    if [ -s "$out/vectors/trace.txt" ]; then
+      check 0 --taps 15
+    else
+      echo "FAIL model check: no trace written for 15 taps"
+      status=1
+    fi
+    rm -f "$out/vectors/trace.txt"
+    run PASS 11_released +vectors="$out/vectors"
+    if [ -s "$out/vectors/trace.txt" ]; then
+      check 1
+    else
+      echo "FAIL model check: no trace written for the RTL of 1.2"
       status=1
     fi
   else

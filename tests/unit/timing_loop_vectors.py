@@ -121,12 +121,12 @@ def check(directory, corrupt=None, taps=TAPS, release=None):
     inputs = [c for c in range(cycles) if t["interp_valid"][c]]
     outputs = [c for c in range(cycles) if t["y_valid"][c]]
     decisions = [c for c in range(cycles) if t["decision_valid"][c]]
-    equalizer = model.Equalizer(taps, label_depth=LABEL_DEPTH)
+    equalizer = model.Equalizer(taps, label_depth=LABEL_DEPTH, leak_interval=model.LMS_LEAK[release])
     viterbi = model.Viterbi()
     ys = []
     labelled = 0
     for k, (c_in, c_out, c_dec) in enumerate(zip(inputs, outputs, decisions)):
-        y, index, error = equalizer.step(int(t["interp"][c_in]), False, LMS_SHIFT)
+        y, index, error = equalizer.step(int(t["interp"][c_in]), bool(t["lms_enable"][c_in]), LMS_SHIFT)
         result.expect("eq", c_out, t["y"][c_out], y)
         result.expect("slicer", c_dec, t["decision_level"][c_dec], 14 * index, "level")
         ys.append(y)
