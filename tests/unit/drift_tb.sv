@@ -287,6 +287,17 @@ module drift_tb #(
         end
     end
 
+    // STREAM DUMP
+    // tready is tied high, so every beat with tvalid is accepted at that edge.
+    string  stream_name;
+    int     stream_file = 0;
+
+    always @(posedge clk_core) begin
+        if (stream_file != 0 && m_axis_tvalid) begin
+            $fdisplay(stream_file, "%08h %1h %1h %0d", m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast);
+        end
+    end
+
     // RUN
     string       adc_name;
     longint      min_bits;
@@ -321,6 +332,14 @@ module drift_tb #(
             min_bits = 5000000;
         end
         void'($value$plusargs("bias=%f", bias));
+        if ($value$plusargs("stream=%s", stream_name)) begin
+            stream_file = $fopen(stream_name, "w");
+            if (stream_file == 0) begin
+                $display("ERROR cannot write %s", stream_name);
+                $display("FAIL drift_tb");
+                $finish;
+            end
+        end
         $readmemh(adc_name, samples, 0, sample_count - 1);
         $display("INFO %0d samples, %.6f bits per sample, phase-detector offset %.3f LSB, %0d taps",
                  sample_count, bits_per_sample, bias, TAPS);
@@ -373,6 +392,9 @@ module drift_tb #(
             $display("PASS drift_tb");
         end else begin
             $display("FAIL drift_tb");
+        end
+        if (stream_file != 0) begin
+            $fclose(stream_file);
         end
         $finish;
     end

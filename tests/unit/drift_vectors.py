@@ -36,16 +36,18 @@ def channel_bits(seed, frame_count):
     with multiprocessing.Pool(CHUNKS) as pool:
         chunks = pool.map(frame_chunk, jobs)
     frames = []
-    for k, (chunk, _, next_hash) in enumerate(chunks):
+    ids = []
+    for k, (chunk, chunk_ids, next_hash) in enumerate(chunks):
         if k + 1 < len(chunks):
             chunks[k + 1][0][0][0] = next_hash
         frames.extend(chunk)
-    return frames
+        ids.extend(chunk_ids)
+    return frames, ids
 
 
 def make_samples(settings, frame_count):
     # make_run of the channel model, on frames made in parallel
-    frames = channel_bits(settings.seed, frame_count)
+    frames, ids = channel_bits(settings.seed, frame_count)
     lead_in = np.array([0, 0, 0, 1, 0, 0, 0, 0], dtype=np.uint8)
     if frames[0][0] == 1:
         lead_in = np.array([0, 0, 1, 0, 0, 0], dtype=np.uint8)
@@ -62,7 +64,18 @@ def make_samples(settings, frame_count):
         analog = settings.amplitude * settings.gain * (clean + settings.asymmetry * clean * clean) + settings.dc
         analog += rng.normal(0.0, settings.noise, len(times))
         samples[start:start + len(times)] = np.clip(np.round(analog), -128, 127)
-    return samples, bits_per_sample
+    return samples, bits_per_sample, frames, ids
+
+
+def write_frames(path, frames, ids):
+    # one line a frame: sync ID, then the 61 stream words of the frame
+    lines = []
+    for frame, frame_id in zip(frames, ids):
+        padded = np.zeros(61 * 32, dtype=np.uint8)
+        padded[:channel.FRAME_BITS] = frame
+        words = np.packbits(padded.reshape(61, 32), axis=1, bitorder="little").view("<u4")[:, 0]
+        lines.append("%d %s\n" % (frame_id, " ".join("%08x" % word for word in words)))
+    path.write_text("".join(lines))
 
 
 def main():
@@ -74,6 +87,7 @@ def main():
     parser.add_argument("--asymmetry", type=float, default=0.05)
     parser.add_argument("--dc", type=float, default=3.0)
     parser.add_argument("--noise", type=float, default=1.5)
+    parser.add_argument("--frames-file", type=pathlib.Path)
     arguments = parser.parse_args()
 
     # skip the run when the samples on disk came from the same settings
@@ -82,16 +96,22 @@ def main():
     stamp = "bits %d seed %d frequency_error %g asymmetry %g dc %g noise %g rate %.6f\n" % (
         arguments.bits, arguments.seed, arguments.frequency_error, arguments.asymmetry,
         arguments.dc, arguments.noise, TOP_RATE)
+    if arguments.frames_file:
+        stamp = stamp.rstrip("\n") + " frames_file %s\n" % arguments.frames_file
     stamp_file = arguments.directory / "adc.stamp"
     adc_file = arguments.directory / "adc.hex"
-    if adc_file.exists() and stamp_file.exists() and stamp_file.read_text().splitlines()[0] == stamp.strip():
+    frames_ready = arguments.frames_file is None or arguments.frames_file.exists()
+    if (adc_file.exists() and frames_ready and stamp_file.exists()
+            and stamp_file.read_text().splitlines()[0] == stamp.strip()):
         print("reused %s (%s)" % (adc_file, stamp.strip()))
         return 0
 
-    samples, bits_per_sample = make_samples(settings, frame_count)
+    samples, bits_per_sample, frames, ids = make_samples(settings, frame_count)
     arguments.directory.mkdir(parents=True, exist_ok=True)
     table = np.array([b"%02x\n" % v for v in range(256)])
     adc_file.write_bytes(table[samples & 0xFF].tobytes())
+    if arguments.frames_file:
+        write_frames(arguments.frames_file, frames, ids)
     stamp_file.write_text(stamp + "samples %d bits_per_sample %.9f\n" % (len(samples), bits_per_sample))
     print("wrote %d samples (%d frames, %.6f bits per sample) to %s"
           % (len(samples), frame_count, bits_per_sample, adc_file))
