@@ -30,10 +30,12 @@ set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-# rst_core_n is held high by the tester through every shift, and its release to the reset synchronizer's
-# asynchronous clears is not timed to the shift clock.
-set_false_path -hold -from [get_ports rst_core_n]
-# Its release is bounded like an asynchronous input instead, within one shift period as in functional mode.
+# With test_mode at 1, rst_core_n drives the synchronous resets of the core registers and the clock gates'
+# enables, and those paths are timed in setup and hold as an input of clk_core. It also clears the first two flops
+# of the reset synchronizer asynchronously. Removal is not checked at those two asynchronous clears, because the
+# first flop resolves a release that comes early or late by a cycle, as in functional mode.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_reset_sync.clear_stage*_reg/RESETN]
+# Its release is bounded like an asynchronous input, within one shift period as in functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
 
 # SCAN ENABLE

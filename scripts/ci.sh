@@ -1,5 +1,6 @@
 #!/bin/sh
-# The landing test: benches, unit tests, the flow through placement on both kits and the checks on its databases.
+# The landing test: benches, unit tests, the flow of each current level through placement and the checks on its
+# databases.
 set -u
 
 # make exports its own KIT and BUILD, which would steer every kit below into one folder.
@@ -21,11 +22,11 @@ step() {
 }
 
 # FLOW, BENCHES AND UNIT TESTS SIDE BY SIDE
-# Setup repair is left out here: these checks judge constraints, legality and supplies, not slack.
-( step flow_asap7 make place KIT=asap7 BUILD=build/asap7 THREADS=4 SETUP_REPAIR=0 ) &
-( step flow_sg13g2 make place KIT=sg13g2 BUILD=build/sg13g2 THREADS=4 SETUP_REPAIR=0 ) &
-# The 1.2 GHz grade has constraints and a power grid of its own, so its placement is checked too.
+# The three current levels through placement. Setup repair is left out here: these checks judge constraints,
+# legality and supplies, not slack.
+( step flow_asap7_1062 make place KIT=asap7 VARIANT=1062 THREADS=4 SETUP_REPAIR=0 ) &
 ( step flow_asap7_1200 make place KIT=asap7 VARIANT=1200 THREADS=4 SETUP_REPAIR=0 ) &
+( step flow_sg13g2_lp make place KIT=sg13g2 VARIANT=lp THREADS=4 SETUP_REPAIR=0 ) &
 (
   step unit_timing_loop tests/unit/run_timing_loop.sh
   step unit_fd_reading tests/unit/run_fd_reading.sh
@@ -38,62 +39,59 @@ step() {
   step model_selftest python3 model/test_model.py
 ) &
 
-# Coverage and mutants run on the IHP level, whose bench passes every run; both levels share the RTL.
-step function_prml_asap7 signoff run signoff/prml_asap7.toml --only lock,design,bench --out $out/signoff_prml_asap7
-step function_prml_sg13g2 signoff run signoff/prml_sg13g2.toml --only lock,design,bench,coverage,mutants --out $out/signoff_prml_sg13g2
-
-# ECO LEVELS
-# Each ECO's patched RTL and bench, from the copy that make patches
+# PATCHED SOURCES
+# Release 1.3 is the RTL and bench of 1.0 with the patches of ECO 1 to ECO 3, in the copy that make patches.
 ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|' | sort -V)
-eco_steps=""
+source_steps=""
 for eco in $ecos; do
   step sources_$eco make eco-sources ECO=$eco
-  eco_steps="$eco_steps sources_$eco"
-  for kit in asap7 sg13g2; do
-    step function_prml_${kit}_$eco signoff run signoff/prml_${kit}_$eco.toml --only lock,design,bench \
-      --out $out/signoff_prml_${kit}_$eco
-    eco_steps="$eco_steps function_prml_${kit}_$eco"
-  done
+  source_steps="$source_steps sources_$eco"
 done
-# The low-power level builds the latest ECO's RTL with its own tree; its configuration is read here, and its
-# layout only by make signoff.
-step function_prml_sg13g2_lp signoff run signoff/prml_sg13g2_lp.toml --only lock,design --out $out/signoff_prml_sg13g2_lp
+
+# RELEASE 1.3
+# Coverage and mutants run on the IHP level, whose bench passes every run; the levels share the RTL.
+(
+  step unit_timing_loop_eco3 tests/unit/run_timing_loop.sh 1.3
+  step unit_fabric_reset_launch tests/unit/run_fabric_reset_launch.sh build/eco3/rtl
+  step unit_fabric_reset_launch_on_1_2 tests/unit/run_fabric_reset_launch.sh build/eco2/rtl expect_fail
+  step unit_long_read tests/unit/run_long_read.sh build/eco3/rtl
+  step unit_long_read_on_1_2 tests/unit/run_long_read.sh build/eco2/rtl expect_fail
+) &
+step function_prml_asap7_1062 signoff run signoff/prml_asap7_1062.toml --only lock,design,bench --out $out/signoff_prml_asap7_1062
+step function_prml_sg13g2_lp signoff run signoff/prml_sg13g2_lp.toml --only lock,design,bench,coverage,mutants --out $out/signoff_prml_sg13g2_lp
 step function_prml_asap7_1200 signoff run signoff/prml_asap7_1200.toml --only lock,design --out $out/signoff_prml_asap7_1200
 step power_breakdown_selftest tests/checks/power_breakdown_selftest
-eco_steps="$eco_steps function_prml_sg13g2_lp function_prml_asap7_1200 power_breakdown_selftest"
-( step unit_timing_loop_eco1 tests/unit/run_timing_loop.sh 1.1 ) &
-( step revision_on_1_1 tests/unit/run_revision_on_1_1.sh; step revision_mutants tests/unit/run_revision_mutants.sh ) &
-eco_steps="$eco_steps unit_timing_loop_eco1 revision_on_1_1 revision_mutants"
 wait
 
 # CHECKS ON THE PLACED DATABASES
-for kit in asap7 sg13g2; do
-  [ "$(cat $out/flow_$kit.rc)" = 0 ] || continue
-  step constraints_$kit scripts/check_constraints $kit build/$kit/4_place.odb $out/constraints_$kit.or.log
-  step floorplan_$kit make check KIT=$kit BUILD=build/$kit SETUP_REPAIR=0
-  step early_$kit signoff run signoff/prml_$kit.toml --early build/$kit/4_place.odb
+for level in asap7_1062 asap7_1200 sg13g2_lp; do
+  kit=${level%%_*}
+  variant=${level#*_}
+  [ "$(cat $out/flow_$level.rc)" = 0 ] || continue
+  step constraints_$level scripts/check_constraints $kit build/$level/4_place.odb $out/constraints_$level.or.log $variant
+  step floorplan_$level make check KIT=$kit VARIANT=$variant SETUP_REPAIR=0
+  step early_$level signoff run signoff/prml_$level.toml --early build/$level/4_place.odb
 done
-if [ "$(cat $out/flow_asap7_1200.rc)" = 0 ]; then
-  step constraints_asap7_1200 scripts/check_constraints asap7 build/asap7_1200/4_place.odb $out/constraints_asap7_1200.or.log 1200
-  step floorplan_asap7_1200 make check KIT=asap7 VARIANT=1200 SETUP_REPAIR=0
-  step early_asap7_1200 signoff run signoff/prml_asap7_1200.toml --early build/asap7_1200/4_place.odb
-fi
-if [ "$(cat $out/flow_asap7.rc)" = 0 ]; then
-  step constraints_selftest tests/checks/constraints_selftest build/asap7/4_place.odb
-  step floorplan_selftest tests/checks/floorplan_selftest build/asap7
-  step checks_selftest tests/checks/selftest build/asap7
+if [ "$(cat $out/flow_asap7_1062.rc)" = 0 ]; then
+  step constraints_selftest tests/checks/constraints_selftest build/asap7_1062/4_place.odb
+  step floorplan_selftest tests/checks/floorplan_selftest build/asap7_1062
+  step checks_selftest tests/checks/selftest build/asap7_1062
 fi
 
 # VERDICT
 failed=""
-for name in flow_asap7 flow_sg13g2 unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start_core unit_control_bad_agc_start_fabric \
-    unit_survivors formal_equivalence \
-    model_selftest \
-    function_prml_asap7 function_prml_sg13g2 constraints_asap7 floorplan_asap7 early_asap7 \
-    constraints_sg13g2 floorplan_sg13g2 early_sg13g2 constraints_selftest floorplan_selftest checks_selftest \
-    flow_asap7_1200 constraints_asap7_1200 floorplan_asap7_1200 early_asap7_1200 \
-    $eco_steps; do
+for name in unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start_core \
+    unit_control_bad_agc_start_fabric unit_survivors formal_equivalence model_selftest $source_steps \
+    unit_timing_loop_eco3 unit_fabric_reset_launch unit_fabric_reset_launch_on_1_2 unit_long_read \
+    unit_long_read_on_1_2 \
+    function_prml_asap7_1062 function_prml_sg13g2_lp function_prml_asap7_1200 power_breakdown_selftest \
+    constraints_selftest floorplan_selftest checks_selftest; do
   [ "$(cat $out/$name.rc 2>/dev/null)" = 0 ] || failed="$failed $name"
+done
+for level in asap7_1062 asap7_1200 sg13g2_lp; do
+  for check in flow constraints floorplan early; do
+    [ "$(cat $out/${check}_$level.rc 2>/dev/null)" = 0 ] || failed="$failed ${check}_$level"
+  done
 done
 if [ -n "$failed" ]; then
   echo "CI FAIL:$failed"

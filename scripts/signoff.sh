@@ -1,12 +1,11 @@
 #!/bin/sh
 # usage: [SIGNOFF_ARGS=--record] scripts/signoff.sh [asap7|sg13g2 ...]
-# A variant level (signoff/prml_KIT_VARIANT.toml, flow/KIT_VARIANT.tcl) is a new implementation of the latest
-# ECO's RTL by the whole flow. It is built beside the kit's levels, and signed off once they are done, since its
-# footprint is compared with the latest ECO level's final database.
-# Builds each level to GDS and its hand-off views, then runs the project's own checks on the final database and
-# a whole `signoff run`. Each ECO in eco/ is a level of its own, built from its kit's release database once that
-# is finished. Logs and exit codes go to build/signoff-make. The verdict of `signoff` is its own last line (in
-# the step's log); this script fails if a step could not run or an own check failed.
+# Every current level is a variant (signoff/prml_KIT_VARIANT.toml, flow/KIT_VARIANT.tcl): the latest ECO's RTL built
+# by the whole flow. Each is built to GDS and its hand-off views, then the project's own checks run on the final
+# database, and a whole `signoff run` once every layout is done, since a level's footprint may be compared with
+# another's final database. The ECO levels of the earlier releases are built at the commit that the README names.
+# Logs and exit codes go to build/signoff-make. The verdict of `signoff` is its own last line (in the step's log);
+# this script fails if a step could not run or an own check failed.
 set -u
 
 # make exports its own KIT and BUILD, which would steer every kit below into one folder.
@@ -64,13 +63,6 @@ own_checks() {
   fi
 }
 
-# Own checks and sign-off of one level. An ECO level keeps the placement of its release, so it is held to the
-# release's placed utilization.
-checks() {
-  own_checks $1 $2 build/$1/4_place.odb
-  step signoff_$2 signoff run signoff/prml_$2.toml --out build/signoff/prml_$2 ${SIGNOFF_ARGS:-}
-}
-
 # A variant: its layout and views, its feed points and its own checks, held to its own placement
 variant() {
   kit=$1
@@ -81,29 +73,12 @@ variant() {
   own_checks $kit ${kit}_$name build/${kit}_$name/4_place.odb
 }
 
-# One kit: the release's layout and views, then its checks beside the ECO levels. ECO n starts from the final
-# database of ECO n-1, so the ECO levels' layouts follow one another, each level's checks beside the next layout.
-level() {
-  kit=$1
-  step flow_$kit make views clock-report KIT=$kit BUILD=build/$kit THREADS=4 || return
-  [ "$(cat $out/flow_$kit.rc)" = 0 ] || return
-  step feed_points_$kit feed_points $kit
-  checks $kit $kit &
-  for eco in $ecos; do
-    step flow_${kit}_$eco make views clock-report KIT=$kit ECO=$eco THREADS=4
-    [ "$(cat $out/flow_${kit}_$eco.rc)" = 0 ] || break
-    checks $kit ${kit}_$eco &
-  done
-  wait
-}
-
 # The patched sources are shared by both kits, so they are made once, ahead of the levels.
 for eco in $ecos; do
   step sources_$eco make eco-sources ECO=$eco
 done
 variants=""
 for kit in $kits; do
-  level $kit &
   for file in $(ls flow/${kit}_*.tcl 2>/dev/null); do
     name=$(basename $file .tcl | sed "s/^${kit}_//")
     [ -f signoff/prml_${kit}_$name.toml ] || continue
@@ -114,19 +89,15 @@ done
 wait
 for level in $variants; do
   if [ "$(cat $out/flow_$level.rc)" = 0 ]; then
-    step signoff_$level signoff run signoff/prml_$level.toml --out build/signoff/prml_$level ${SIGNOFF_ARGS:-}
+    step signoff_$level signoff run signoff/prml_$level.toml --out build/signoff/prml_$level ${SIGNOFF_ARGS:-} &
   fi
 done
+wait
 
 # VERDICT
 failed=""
 for rc in $out/*.rc; do
   [ "$(cat $rc)" = 0 ] || failed="$failed $(basename $rc .rc)"
-done
-for kit in $kits; do
-  for level in $kit $(for eco in $ecos; do echo ${kit}_$eco; done); do
-    echo "prml_$level: $(tail -n 1 $out/signoff_$level.log 2>/dev/null)"
-  done
 done
 # A variant's step that never ran fails too.
 for level in $variants; do

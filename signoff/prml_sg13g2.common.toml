@@ -31,7 +31,7 @@ reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY);
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
-reason = "in shift mode test_mode routes rst_core_n straight to the core reset, and the tester holds it high through every shift and capture cycle and releases it only between patterns, so it is a static input of the shift clock there; with scan_en free in shift mode its paths to the synchronous resets are visible"
+reason = "in shift mode test_mode routes rst_core_n straight to the synchronous resets of the core registers, where it is an input of clk_core with the input delays of the shift constraints and is timed in setup and hold; only its removal at the reset synchronizer's two asynchronous clears is not timed"
 
 [[crossing]]
 scheme = "reset"

@@ -1,20 +1,13 @@
-# RELEASE 1.2.1: THE LOW-POWER IMPLEMENTATION OF RELEASE 1.2 ON IHP SG13G2
-# The RTL of release 1.2 (ECO 1's and ECO 2's patches on the RTL of 1.0), built by the whole flow with the tree
-# settings of flow/sg13g2_lp.tcl (plan, Power). Same limits, constraints, power sources and workload as 1.2.
+# RELEASE 1.3 ON IHP SG13G2, LOW-POWER IMPLEMENTATION
+# The RTL of release 1.3 (the patches of ECO 1 to ECO 3 on the RTL of 1.0), built by the whole flow with the tree
+# settings of flow/sg13g2_lp.tcl (plan, Power). Same limits, constraints and power sources as release 1.2.
 include = ["signoff/prml_sg13g2.limits.toml", "signoff/prml_sg13g2.power.toml", "signoff/prml_sg13g2.common.toml"]
-design = "designs/prml_sg13g2_eco2.json"
+design = "designs/prml_sg13g2_lp.json"
 
 [files]
 synth = "build/sg13g2_lp/1_synth.v"
 odb = "build/sg13g2_lp/final.odb"
 gds = "build/sg13g2_lp/final.gds"
-
-# FOOTPRINT
-# A new placement and clock tree, with the ports, pins, pin order and outline of release 1.2, so that the
-# integrator's footprint does not change.
-[frozen]
-start = "build/sg13g2_eco2/final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
 
 # POWER
 # The targets of the plan (plan, Power, Target): at least 15% below release 1.2's 69.85 mW at the same workload
