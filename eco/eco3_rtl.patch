@@ -1,7 +1,9 @@
 Release 1.3 (interface specification, Revision; plan, Equalizer and slicer): every 32nd strobe with LMS enabled
 moves each equalizer tap one accumulator step toward its reset value in place of its update; no request toggle
 of the configuration, command or snapshot request crossing flips at a fabric edge where hresetn is low
-(interface specification, Fabric reset alone); REVISION reads 32'h0000_0103. Applied after eco2_rtl.patch.
+(interface specification, Fabric reset alone), and each requester's next toggle is a kept net, so that its
+clear resolves an unknown toggle in four-state simulation of the netlist; REVISION reads 32'h0000_0103.
+Applied after eco2_rtl.patch.
 
 --- a/rtl/prml_acq_seq.sv
 +++ b/rtl/prml_acq_seq.sv
@@ -134,3 +136,54 @@ of the configuration, command or snapshot request crossing flips at a fabric edg
          end else begin
              accumulator <= add_step ? next_add : next_subtract;
          end
+--- a/rtl/prml_sync_bus.sv
++++ b/rtl/prml_sync_bus.sv
+@@ -24,13 +24,23 @@
+   // SOURCE
+   // The user sends only while the crossing is idle, so the held word is
+   // stable from the request until the acknowledge returns.
++  // The next toggle is kept as a net of its own, so that the clear stays a
++  // controlling input of the toggle's D logic. Synthesis otherwise folds
++  // the clear and the send into one cone that reads the toggle twice, and a
++  // four-state simulation then keeps the toggle unknown through power-up.
++  (* keep *) logic request_next;
++
++  assign request_next = request ^ source_send;
++
+   always_ff @(posedge source_clk) begin
+     if (source_clear) begin
+       request <= 1'b0;
+       held_word <= '0;
+-    end else if (source_send) begin
+-      request <= !request;
+-      held_word <= source_word;
++    end else begin
++      request <= request_next;
++      if (source_send) begin
++        held_word <= source_word;
++      end
+     end
+   end
+ 
+--- a/rtl/prml_sync_pulse.sv
++++ b/rtl/prml_sync_pulse.sv
+@@ -15,11 +15,17 @@
+   logic destination_seen;
+ 
+   // SOURCE TOGGLE
++  // The next toggle is a kept net, as in prml_sync_bus, so that the clear
++  // resolves an unknown toggle in four-state simulation of the netlist.
++  (* keep *) logic source_toggle_next;
++
++  assign source_toggle_next = source_toggle ^ source_event;
++
+   always_ff @(posedge source_clk) begin
+     if (source_clear) begin
+       source_toggle <= 1'b0;
+-    end else if (source_event) begin
+-      source_toggle <= !source_toggle;
++    end else begin
++      source_toggle <= source_toggle_next;
+     end
+   end
+ 
