@@ -431,7 +431,7 @@ listed.
        down the line, so a port sample moves the fraction about 5 strobes
        later than through the newest tap, about 25 cycles at the top rates.
        The plan counts 18 cycles along the newest tap.
-     - serious, open (reading of the requirement)
+     - serious, open (a miss, N-4)
      - The latency counts the pipeline, which the requirement caps so that
        the loop cannot be pipelined deeper; the equalizer's own delay is
        that of any FIR centred on its main tap, and the unit test reports it
@@ -987,3 +987,55 @@ shift-mode or typical-corner timing of its own and no DRC or EM check of the red
      - note
      - Run 1200-2b ran them and ended 5 ps worse after the ECO stage, so the grade does not take them.
      - runs 1200-2a, 1200-2b
+
+Faults found in release 1.2
+===========================
+
+The cases below were found in release 1.2 after its sign-off, by simulating the released RTL and the reference
+model over long reads and around a fabric reset, and by reading the constraints against the requirements. They
+are mended in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N-1
+     - With LMS_EN the taps drift apart above about a quarter of the bit rate, symmetric about the centre and
+       alternating beside it, so the centre of gravity that the drift test judges stays put. At the top ASAP7
+       rate the first wrong bit comes at channel bit 375,108 to 494,892 with 11 taps, and the errors grow until
+       the syncs are missed. The reference model does the same on its own channel (2,132 wrong bits in 700
+       frames), and none with LMS disabled.
+     - serious
+     - Fixed: every 32nd LMS strobe moves each tap one accumulator step toward its reset value in place of its
+       update (plan, Equalizer and slicer; run leak-1).
+     - the long-read test (every decoded bit against the written data over 5.3 million bits; release 1.2
+       fails it); the timing loop test of 1.3, cycle by cycle against the model's leak
+   * - N-2
+     - A configuration write, reload, SNAPSHOT write or command due at the first edge of a fabric reset (A0)
+       is still launched, because the launch terms come from registers that hold their values from before the
+       reset and are not qualified with ``hresetn``. The first write after the reset then waits and CFG_BUSY
+       or CMD_BUSY reads 1.
+     - serious
+     - Fixed: every fabric launch term is qualified with ``hresetn`` (plan, Crossings).
+     - the fabric reset launch unit bench (five cases, 32 clock phases, with a late synchronizer; release
+       1.2 fails 1,248 of 4,134 checks)
+   * - N-3
+     - The ASAP7 shift constraints cut hold on every path from ``rst_core_n``, although with ``test_mode`` at 1
+       it drives the synchronous resets of about 2,900 registers and the clock gates' enables, and the
+       integration notes ask the tester to hold it high only through the shift.
+     - serious
+     - Fixed: the cut is limited to the two asynchronous-clear flops of the reset synchronizer, as on IHP, and
+       the other paths are timed in setup and hold in shift mode.
+     - sign-off slack and exceptions in shift mode
+   * - N-4
+     - The README gave the timing loop as 18 cycles, met, counted through the newest tap. At the reset taps a
+       sample moves the fraction through the centre tap, 25 cycles at 11 taps and 27 at 15, against the cap of
+       18 from the port to the phase that the sample moves (F-3).
+     - serious, open
+     - Listed as a miss with its figures (README, Open). The way to meet it is F-3's candidate fix, not taken.
+     - timing loop test (both figures)

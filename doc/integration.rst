@@ -644,8 +644,11 @@ synchronizer, because that stage must feed its second stage and nothing else,
 and the stitch moves such a stage to the start of its chain (chain 2 on
 IHP). ``scan_en`` selects the scan inputs and opens all clock gates.
 ``test_mode`` makes the core reset follow ``rst_core_n`` directly, and
-``rst_core_n`` must be held high through the shift. In the functional mode the
-SoC must hold ``scan_en`` and ``test_mode`` at 0.
+``rst_core_n`` must be held high through the shift. In that mode it is an
+input of ``clk_core`` with the budget of the scan ports, timed in setup and
+hold to the synchronous resets and the clock gates' enables, so a tester may
+also drive it in a capture cycle. In the functional mode the SoC must hold
+``scan_en`` and ``test_mode`` at 0.
 
 In shift mode both clocks run at 10 ns (100 MHz) on ASAP7 and 40 ns (25 MHz)
 on IHP, and each scan port may use 50% of that period outside the block.

@@ -10,9 +10,12 @@ notes, Clocks). This note gives what a testbench sees at the ports and
 registers, and the outcome wherever two requests meet on one register or
 crossing.
 
-The note describes release 1.2. Release 1.1 differs from it only in the
-REVISION register (`Revision`_), which 1.1 leaves unmapped, so that it reads 0
-there. Release 1.0 has the ports, registers and reset values of 1.1. Its
+The note describes release 1.3. Release 1.2 differs from it in the REVISION
+value, in its equalizer, whose taps do not leak (plan, Equalizer and slicer),
+and in launching a word, a snapshot request or a command that is due at the
+first edge of a fabric reset (`Fabric reset alone`_). Release 1.1 differs from
+1.2 only in the REVISION register (`Revision`_), which 1.1 leaves unmapped, so
+that it reads 0 there. Release 1.0 has the ports, registers and reset values of 1.1. Its
 frequency detector aims at another reading and settles by another rule
 (Sequencer), so FD_SETTLED, NCO_INTEGRATOR and the time spent in FREQ_ACQ
 differ between 1.0 and the later releases for the same samples.
@@ -370,7 +373,8 @@ Revision
 ~~~~~~~~
 
 REVISION (0x044, word address 17) holds the release as MAJOR in bits 15:8 and
-MINOR in bits 7:0: 32'h0000_0102 in release 1.2. Bits 31:16 read 0. It is a
+MINOR in bits 7:0: 32'h0000_0103 in release 1.3 and 32'h0000_0102 in release
+1.2. Bits 31:16 read 0. It is a
 constant of the fabric domain's read multiplexer, like ID, and holds no state:
 a read returns the same value in the data phase of every read transfer at
 that address, with no wait state, including the first transfer after
@@ -479,7 +483,8 @@ Normal operation
 * A configuration write while the crossing is idle has no wait state. The
   register takes ``hwdata`` at the end of the data phase, and the held word is
   launched at that same edge with every configuration register as it is after
-  the edge.
+  the edge. A write whose data phase ends at A0 of a fabric reset is dropped
+  and launches nothing (`Fabric reset alone`_).
 * A configuration write whose address phase ends at a launch, or while the
   crossing is busy, waits with ``hreadyout`` low (DR-3). At the first edge at
   which the crossing is idle and no launch takes place, ``hreadyout`` goes
@@ -532,9 +537,9 @@ set until the core loads a held word marked as a reload. It is synchronized to
 the fabric as STATUS.RELOAD. A level, unlike a toggle, survives core resets
 shorter than a fabric cycle and cannot be absorbed by a realignment.
 
-The fabric launches a reload at the first edge at which RELOAD is 1,
-CORE_IN_RESET is 0, and the crossing has been idle in that cycle and the cycle
-before. A cycle in fabric reset does not count as idle. The word holds every
+The fabric launches a reload at the first edge at which ``hresetn`` is high,
+RELOAD is 1, CORE_IN_RESET is 0, and the crossing has been idle in that cycle
+and the cycle before. A cycle in fabric reset does not count as idle. The word holds every
 configuration register as it is after that edge (a write taken at the same
 edge is included) and is marked as a reload. Writes that come after the reload
 launch wait for its acknowledge like any other.
@@ -551,7 +556,7 @@ command word holds ``mode[1:0]`` (0 idle, 1 frequency acquisition, 2 phase
 acquisition, 3 tracking), ``lms_enable`` and ``sync_enable``. The sequencer
 launches a command when the one it wants differs from the last one launched,
 or the core has been reset or a 1 written to RESTART since, and the crossing
-is idle, and the fabric does not see the core in reset. The command after a
+is idle, the fabric does not see the core in reset, and ``hresetn`` is high. The command after a
 core reset therefore follows the reload. A change of state while a command is
 in flight waits, and only the latest command is sent. CMD_BUSY is set from a
 launch until the acknowledge returns.
@@ -560,7 +565,8 @@ Snapshot
 --------
 
 A write to SNAPSHOT while SNAP_BUSY is 0 and the fabric does not see the core
-in reset sets SNAP_BUSY and sends a request toggle to the core. The core then
+in reset sets SNAP_BUSY and sends a request toggle to the core, unless its data
+phase ends at A0 of a fabric reset, where the write is dropped. The core then
 copies its counters and measured values into a held word and sends it back
 over a crossing of the request-acknowledge kind. The fabric loads FRAMES,
 SYNC_MISSES, NCO_INTEGRATOR and GAIN_RUN together, one cycle after its
@@ -777,6 +783,9 @@ A0                            every fabric register takes its reset value:
                               ``hreadyout`` 1, ``hrdata`` 0, ``irq`` 0, registers as
                               in the register table, sequencer IDLE; a waiting
                               write is dropped
+A0                            no request toggle flips and no held word loads, so a
+                              configuration word, reload, snapshot request or
+                              command due at A0 is not launched
 A0 to B0                      no transfer is taken; request toggles and held words
                               keep their values
 C(A0) + 2                     the core's commands are idle (mode 0, LMS and sync

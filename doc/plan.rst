@@ -310,6 +310,38 @@ The pair stays equal only because both accumulators reset to the same value.
 The update truncates toward zero to avoid the drift that a floored shift gives
 with sign-error LMS.
 
+The taps leak toward their reset values. A counter takes every strobe with
+``lms_enable`` set, and on every 32nd one each accumulator moves one step (one
+LSB, 1/64 of a coefficient step) toward its reset value, or stays there, and
+the update of that strobe is dropped. Without the leak nothing holds the taps
+where the d=1 data carry little energy, above about a quarter of the bit rate.
+There the sign-error update with the survivor labels pushes them steadily
+apart, in a pattern that is symmetric about the centre and alternates in sign
+beside it, so that the centre of gravity stays put while the gain at half the
+bit rate grows, and the noise it amplifies then makes the detector err. In the
+reference model at the top ASAP7 rate (+0.2% frequency error, asymmetry 0.01,
+DC 1 LSB) the taps at frame 500 are -46 -22 201 -227 95 261 95 -222 194 -20
+-47, the first bit error comes at frame 313, and 2,132 bits are wrong in 700
+frames, against none with LMS disabled (run leak-1).
+
+The step rate of the leak is chosen against that drift. Over the runs of
+release 1.2 the outer taps moved about 0.014 accumulator steps a strobe, and a
+leak of one step every 32 strobes (0.031 a strobe) holds them bounded with
+about twice that margin. One step every 64 strobes still left 6 wrong bits in
+one of four corners of the specified channel in 700 frames, and one every 16
+pulled the taps nearly back to reset (the taps three places from the centre
+at 25 against 56). With one
+every 32 the taps settle within about 3 coefficient steps between frames 500 and
+700 at all four corners (frequency error +-0.3%, asymmetry +-0.05, DC +-3 LSB)
+and at 15 taps, with no wrong bit. The leak takes 3% of the updates and biases
+the adapted taps toward reset. On the fourteen committed cases it moves the
+detector margin by -4 to +2 LSB from lock to the first step and by up to -6 LSB
+after it, and costs none of them a bit (run leak-1). The loop gains are derived at the reset taps, which acquisition
+uses and which the leak does not move, so they stay as they are. A counter
+register of five bits and, in each tap, a compare with the reset value and a
+one-step adder are the whole cost. The reference model applies the leak in the
+same strobe as the RTL.
+
 The label unit takes the slicer output of each strobe into a holding register
 when the slicer register is valid, one cycle before the survivor update of the
 same strobe, and shifts it into a line of nine entries at that update, so that
@@ -718,6 +750,16 @@ NCO phase and wrap, fraction product            2       17
 fraction, in the register at the interpolator   1       18
 =============================================== ======= ============
 
+The count runs through the newest tap, which takes a sample into the sum in
+the strobe that carries it. Where that tap is zero, a sample moves the fraction
+only once it reaches the first tap that is not. At the reset taps, which the
+acquisition modes use, that is the centre tap, and the unit test reads 25
+cycles at 11 taps and 27 at 15 (Design review, F-3). The requirements cap the
+loop at 18 cycles from the sample input port to the interpolator phase that
+the sample moves, so this is a miss of the design, listed as such in the
+README. Meeting it would need the phase detector to read the raw sample while
+the taps are at reset, with the acquisition gains derived again.
+
 The latency is counted along the strobe that carries a sample. It runs from the
 edge at which the port register takes the sample to the edge at which the
 fraction register takes a value that depends on it, less the cycles in which
@@ -939,8 +981,17 @@ for at least one fabric cycle and two core cycles when it is captured.
 
 Every crossing path carries ``set_max_delay -ignore_clock_latency`` of the
 shorter period (941 ps / 5.714 ns) and ``set_false_path -hold``, and is listed
-as a crossing in the sign-off configuration. These are the only timing
-exceptions.
+as a crossing in the sign-off configuration. The core reset port has the same
+pair on its path to the two asynchronous-clear flops of the reset synchronizer
+(Resets). These are the only timing exceptions.
+
+Nothing is launched toward the core at a fabric edge at which ``hresetn`` is
+low. At the first edge of a fabric reset the registers that form the launches
+still hold their values from before it, while the requesters keep their
+toggles and held words through a fabric reset alone, so every launch term (a
+configuration write, a reload, a snapshot request and a command) is qualified
+with ``hresetn`` itself. A launch due at that edge is dropped, and the first
+transfer after the reset is served as on an idle crossing.
 
 Resets
 ======
@@ -1286,7 +1337,11 @@ The shift mode holds only ``test_mode`` by case analysis. ``scan_en`` is an
 input of both clocks with half the shift period on either side, because it must
 settle within a shift period before and after each capture, so its own tree to
 every scan flop and clock gate is timed and hold-repaired, and the functional
-paths are timed at the shift clock as well.
+paths are timed at the shift clock as well. ``rst_core_n``, which drives the
+synchronous resets and the clock gates' enables in this mode, is an input of
+``clk_core`` with the budget of the scan ports and is timed in setup and hold
+on those paths. Only its removal at the two asynchronous-clear flops is not
+checked, as in the functional mode.
 
 Sizes and margins
 =================
@@ -1808,9 +1863,9 @@ Sign-off of ``prml_sg13g2_eco2`` in run signoff-10, at the workload of the locke
 internal 51.65, switching 18.20 and leakage 0.008 mW; by sign-off's own grouping, clock network 27.99,
 sequential 28.06 and combinational 13.80 mW. Its ``power/instances.tsv``, read by cell:
 
-============================================= ========= ==========
+============================================= ========== ==========
 cells                                          instances  mW
-============================================= ========= ==========
+============================================= ========== ==========
 ``sg13g2_sdfrbpq_1`` (every register)          3,574     28.04
 ``sg13g2_buf_16`` of the clock trees           950       27.13
 - leaves ``clkbuf_leaf_*_clk_core_regs``       256       8.56
@@ -1822,7 +1877,7 @@ cells                                          instances  mW
 ``sg13g2_buf_1`` fanout repair (``place*``)    2,979     1.99
 hold delay cells ``sg13g2_dlygate4sd*``        369       0.32
 clock gates ``sg13g2_slgcp_1``                 30        0.26
-============================================= ========= ==========
+============================================= ========== ==========
 
 By group and tree level, ``scripts/power_breakdown.tcl`` and ``scripts/power_breakdown.py`` trace the clock
 network from each clock port: a buffer or inverter is a level below its driver, a clock gate starts its gated
@@ -2179,6 +2234,13 @@ global placement session only) the printed figure became the block's own (-27.8 
 ended 5 ps worse after the ECO stage than without the cut (runs 1200-2a and 1200-2b, +12 against +17 ps), so
 the grade does not cut them. It times global placement in functional mode (``place_functional_timing``, as the
 IHP low-power level does). The constraints and sign-off are unchanged, since the ports reach nothing.
+
+On the IHP low-power level the printed figure is about fourteen times the block's own worst slack, against
+twenty times on the grade, and there the weights decide the stage from the DC remover's Booth digits into the
+AGC, which has the least slack of the block. Release 1.3's first layout of that level placed this stage at
+-0.83 ns before repair and -0.36 ns after it, and missed setup by 0.51 ns after routing (run lp13-1). With the
+unloaded ports cut, placement repair reached -0.002 ns on the same RTL and the tree stage -0.021 ns (run
+lp13-2), so the low-power level cuts them (``place_unloaded_inputs_false``) and the ASAP7 levels do not.
 
 Slack by stage and margins
 --------------------------

@@ -21,14 +21,26 @@ buffer_ports
 # scan_en and test_mode are not weighted as the block's paths.
 # The worst slack that the timing-driven iterations print (-11 ns on IHP, -1375 ps on ASAP7) belongs to the
 # input ports that drive nothing (htrans[0], hwdata[31:24], and the scan inputs until the chains are stitched).
-# With no path behind them their slack is minus their input delay. Cutting them from the placement's timing lets
-# the weights follow the block's own worst nets, but gave no better slack on the 1.2 GHz grade (run 1200-2b).
+# With no path behind them their slack is minus their input delay, and the iterations scale every net's weight
+# against it. A variant may cut them from the placement's timing, so that the weights follow the block's own
+# worst nets. That gave no better slack on the 1.2 GHz grade (run 1200-2b), where the block's worst is a
+# twentieth of the printed figure; on IHP it is about a fourteenth.
 set place_functional_timing 0
+set place_unloaded_inputs_false 0
 if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
   source flow/$::env(KIT)_$::env(VARIANT).tcl
 }
 if {$place_functional_timing} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+if {$place_unloaded_inputs_false} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      set_false_path -from [get_ports [$bterm getName]]
+    }
+  }
 }
 global_placement -timing_driven -density $place_density
 if {$place_functional_timing} {

@@ -3,8 +3,11 @@
 # (plan, Power).
 
 # GLOBAL PLACEMENT
-# Timing-driven placement times the functional mode (flow/4_1_global.tcl).
+# Timing-driven placement times the functional mode (flow/4_1_global.tcl). The unloaded input ports are cut from
+# its timing, because their -11 ns held every net weight near 1 while the block's worst path, from the DC
+# remover's Booth digits into the AGC, placed at -0.83 ns and missed by 0.51 ns after routing (run lp13-1).
 set place_functional_timing 1
+set place_unloaded_inputs_false 1
 
 # CLOCK TREE
 # Every setting not named here is the kit's (flow/sg13g2.tcl, flow/5_cts.tcl). The kit builds every level of
