@@ -21,6 +21,16 @@ step() {
   [ $result -eq 0 ] || tail -15 "$out/$name.log"
 }
 
+# PATCHED SOURCES
+# Release 1.3 is the RTL and bench of 1.0 with the patches of ECO 1 to ECO 3, in the copy that make patches. It is
+# made ahead of the flows, which would otherwise patch the same copy side by side.
+ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|' | sort -V)
+source_steps=""
+for eco in $ecos; do
+  step sources_$eco make eco-sources ECO=$eco
+  source_steps="$source_steps sources_$eco"
+done
+
 # FLOW, BENCHES AND UNIT TESTS SIDE BY SIDE
 # The three current levels through placement. Setup repair is left out here: these checks judge constraints,
 # legality and supplies, not slack.
@@ -38,15 +48,6 @@ step() {
   step formal_equivalence tests/formal/run_equivalence.sh
   step model_selftest python3 model/test_model.py
 ) &
-
-# PATCHED SOURCES
-# Release 1.3 is the RTL and bench of 1.0 with the patches of ECO 1 to ECO 3, in the copy that make patches.
-ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|' | sort -V)
-source_steps=""
-for eco in $ecos; do
-  step sources_$eco make eco-sources ECO=$eco
-  source_steps="$source_steps sources_$eco"
-done
 
 # RELEASE 1.3
 # Coverage and mutants run on the IHP level, whose bench passes every run; the levels share the RTL.
