@@ -46,16 +46,15 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 # As after the tree: setup with scan_en held at 0, hold with it free.
-# A buffer that the setup repair removes hands its loads to its driver, which can then break a fanout limit with
-# no design repair left in this stage. On IHP (a limit of 8) one such net reached the ECO stage in run lp13-2, and
-# the ECO's fanout buffer cost the reset tree 0.31 ns of setup, so a kit with that limit keeps its buffers here.
-set setup_repair_options {}
-if {[info exists route_keep_buffers] && $route_keep_buffers} {
-  lappend setup_repair_options -skip_buffer_removal
-}
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_repair_options
+repair_timing -setup -setup_margin 0 -repair_tns 100
 remove_rebuffer_chains
+# The setup repair can leave a driver above a fanout limit. On IHP (a limit of 8) it left 15 and 9 loads on two
+# buffers of the reset tree in run lp13-3, and the ECO stage's fanout buffers there cost 0.25 ns of setup after
+# its reroute. The design repair therefore runs again here, ahead of detailed placement and routing.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

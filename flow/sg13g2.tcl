@@ -67,8 +67,6 @@ set useful_skew {
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set port_buffer {sg13g2_buf_2 A X}
-# The setup repair on global routes removes no buffer, since the library limits fanout to 8 (flow/6_route.tcl).
-set route_keep_buffers 1
 
 # ECO
 # Margins over sign-off in ns, the library's unit (plan, Margins).
