@@ -55,8 +55,15 @@ remove_rebuffer_chains
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+# A variant may keep a setup margin on the paths that hold repair lengthens (route_hold_setup_margin): on the
+# 1.2 GHz grade a hold buffer put here on the m_axis_tready trunk, ahead of both the stream registers that needed
+# it and the tdata registers, left those 3.6 ps short of setup at sign-off (run a1200-13).
+set hold_repair_options {}
+if {[info exists route_hold_setup_margin]} {
+  lappend hold_repair_options -setup_margin $route_hold_setup_margin
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -9,3 +9,7 @@ set place_functional_timing 1
 # CLOCK TREE
 # The kit's tree. Hold is repaired in functional mode first and then on the shift paths (flow/5_cts.tcl).
 set tree_scan_hold 1
+
+# ROUTING
+# Hold repair on global routes keeps the ECO stage's setup margin on the paths it lengthens (flow/6_route.tcl).
+set route_hold_setup_margin 10
