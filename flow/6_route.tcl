@@ -49,9 +49,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 remove_rebuffer_chains
-# The setup repair can leave a driver above a fanout limit. On IHP (a limit of 8) it left 15 and 9 loads on two
-# buffers of the reset tree in run lp13-3, and the ECO stage's fanout buffers there cost 0.25 ns of setup after
-# its reroute. The design repair therefore runs again here, ahead of detailed placement and routing.
+# The setup repair can leave a driver above a fanout limit, so the design repair runs again ahead of detailed
+# placement and routing. In run lp13-3 two drivers of the reset tree reached the ECO stage above IHP's limit of 8
+# (15 and 9 loads), and the ECO stage's fanout buffers there cost 0.25 ns of setup after its reroute.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
@@ -84,6 +84,15 @@ write_figures 6_global_route
 # ANTENNAS ON GLOBAL ROUTES
 if {$antenna_diode ne ""} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  # A diode counts as a load, so it can put its net above the fanout limit. In run lp13-4 a reset tree net held
+  # 8 loads and a diode, and the ECO stage's buffer for it cost 0.31 ns after its reroute. The design repair
+  # runs once more here, where detailed placement can still make room and the router routes every new net.
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  detailed_placement
+  global_route -end_incremental
   check_placement
 }
 
