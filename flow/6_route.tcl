@@ -87,6 +87,8 @@ if {$antenna_diode ne ""} {
   # A diode counts as a load, so it can put its net above the fanout limit. In run lp13-4 a reset tree net held
   # 8 loads and a diode, and the ECO stage's buffer for it cost 0.31 ns after its reroute. The design repair
   # runs once more here, where detailed placement can still make room and the router routes every new net.
+  # The estimate on global routes is no longer valid once the antenna repair has rerouted nets.
+  estimate_parasitics -placement
   global_route -start_incremental
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 20
