@@ -152,3 +152,12 @@ gpl-probe-1,both,4_1_global,327f4d3,,,,,,,,"global placement's -11 ns / -1375 ps
 1200-2a,asap7,signoff,fa6827a,0.0170,0,0.0108,0,0,4164,28988,"six M9 pairs at 19.88 um and two-pass tree hold: ECO +17 ps, sign-off 28 passed (record not yet written), IR 2.13%, 16.99 mW; taken as the grade's layout (runs/asap7-1200-2.rst)"
 1200-2b,asap7,6_eco,fa6827a,0.012,0,0.012,0,0,4174,29051,"as 1200-2a with the unloaded input ports cut from global placement's timing: printed worst slack -27.8/+6.1 ps, ECO +12 ps against +17 ps; not taken (runs/asap7-1200-2.rst)"
 signoff-14,both,signoff,9609e62,,,,,,,,"release run of 1.2.2: SIGNOFF_ARGS=--record make signoff in a fresh clone of 9609e62 from an empty build folder, eight levels, 2 h 9 min: all eight SIGNOFF PASS, every own check passed, runs/signoff.csv rows of the seven released levels unchanged, prml_asap7_1200 equal to run 1200-2a (runs/signoff-14.rst)"
+leak-1,model,study,145b914,,,,,,,,"tap leak for 1.3 in the reference model: no leak 2,132 wrong bits in 700 frames (first frame 313), one step every 256/128/64/32/16 strobes 374/12/0/0/0 at seed 5; every 64: 6 wrong bits at one of four corners; every 32 taken (runs/leak-1.rst)"
+long-read-1,both,unit,145b914,,,,,,,,"5.3 million bits at +0.3%/0.05/DC 3 through the whole channel against the written frames: release 1.2 27,340 wrong bits in 1,925 of 2,723 frames, release 1.3 none; drift test fails 3 of 4 runs on 1.3 (runs/long-read-1.rst)"
+lp13-0,sg13g2,6_eco,145b914,0.145,0,0.070,,0,,,"first 1.3 IHP layout, RTL before the kept toggle nets: four-state reset simulation of the netlist failed (hreadyout and sts_timing_lock unknown), RTL mended (runs/release-13-layouts.rst)"
+lp13-1,sg13g2,6_eco,d11c1a7,-0.511,-2.971,0.051,,0,584438,39925,"placement weights held near 1 by the unloaded inputs' -11 ns: DC remover to AGC placed at -0.36 ns, -0.511 after routing, beyond the ECO's reach"
+lp13-2,sg13g2,6_eco,b88ca84,-0.350,,0.049,,0,,,"unloaded inputs cut in placement (placed -0.002, tree -0.021, ECO before -0.042); ECO fanout buffer on the reset tree cost 0.31 ns"
+lp13-3,sg13g2,6_eco,d37b3ce,-0.245,,0.052,,0,,,"no buffer removal on global routes: ECO before +0.004, two fanout misses left (one a diode), ECO buffers cost 0.25 ns; setting dropped"
+lp13-4,sg13g2,6_route,43a8428,-0.042,,0.050,,0,,,"design repair after setup repair and chain removal: a no-op; the fanout miss is an antenna diode on an 8-load reset tree net; stopped at the ECO stage"
+a1062-13,asap7,signoff,d11c1a7,0.0259,0,0.0119,0,0,4235,29585,"1.3 at 941 ps: tree +11, global route +2, ECO +26 ps no change; sign-off 27 passed before the record row, IR 2.88%, 14.91 mW"
+a1200-13,asap7,signoff,d11c1a7,-0.0036,-0.0049,0.0129,0,0,4283,30155,"1.3 at 833 ps: ECO -6 to +5 ps; sign-off setup -3.6 ps on m_axis_tready to tdata through a hold buffer put on the trunk on global routes; route_hold_setup_margin next"
