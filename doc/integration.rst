@@ -45,6 +45,34 @@ flip-flops                       3,575                3,575
 power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
+Release 1.3
+===========
+
+Release 1.3 mends the equalizer's tap drift with LMS enabled and the launches at the first edge of a fabric
+reset, and times ``rst_core_n`` in hold in the ASAP7 shift mode (release note 1.3). REVISION reads
+32'h0000_0103. Each current level is a new layout of the 1.3 RTL, and an integration takes its views from
+``build/LEVEL/views/``: ``asap7_1062`` at 941 ps, ``asap7_1200`` at 833 ps and ``sg13g2_lp`` at 5.714 ns. The
+outline, ports, pins and pin order come from the same floorplan scripts as 1.2, and sign-off's ``frozen``
+check holds the 1.2 GHz level to the 1.0625 GHz level's. The 1.3 databases were not compared with 1.2's,
+which ``make signoff`` no longer builds. The clock latencies and the scan order are new, so a top must be
+timed with the new Liberty views and take the chains from the new netlist. The 1.2 GHz level keeps the six M9
+strap pairs of 1.2.2.
+
+===================================== ================= ================= ===================
+figure (sign-off of 1.3)               ASAP7 941 ps      ASAP7 833 ps      IHP 5.714 ns
+===================================== ================= ================= ===================
+sign-off                               SIGNOFF PASS      FAIL (setup)      FAIL (setup)
+setup / hold slack                     +25.9/+11.9 ps    -3.6/+12.9 ps     -0.344/+0.050 ns
+power at the workload, typical         14.91 mW          17.01 mW          54.41 mW
+clock network                          3.50 mW           3.94 mW           12.19 mW
+static IR drop, worst rail             2.88%             2.38%             0.112%
+``clk_core`` insertion, slow corner    240-273 ps        240-284 ps        1.793-2.339 ns
+``clk_core`` skew, slow corner         33 ps             43 ps             0.546 ns
+===================================== ================= ================= ===================
+
+Only the 1.0625 GHz level of 1.3 is signed off. Until the two others are, a 1.2 GHz integration keeps 1.2.2 and
+an IHP integration keeps 1.2.1 (both built at commit 876a1a4), which lack the 1.3 mends.
+
 Release 1.2.2 (ASAP7, 1.2 GHz)
 ==============================
 

@@ -6,7 +6,7 @@ release 1.2 (design review N-1) leaves both alone. The long-read test (``tests/u
 the whole channel in Verilator on the drift bench, dumps every stream beat, and compares every decoded bit of
 every frame after lock with the frames written (``tests/unit/long_read_check.py``). The channel is the drift
 test's model channel moved into the specified range: ASAP7 top rate, frequency error +0.3%, asymmetry 0.05,
-DC 3 LSB, noise 1.5 LSB, seed 31, 5,300,000 bits (5,911,248 samples). The reference model (``exp.py`` of run
+DC 3 LSB, noise 1.5 LSB, seed 31, 5,300,000 bits; on release 1.2 the first wrong bit is bit 528,563 of frame 273 (5,911,248 samples). The reference model (``exp.py`` of run
 leak-1) gave 2,846 wrong bits in 700 frames at this corner without the leak, first in frame 220, and none
 with it. RTL of commit 145b914.
 
@@ -17,7 +17,7 @@ frames sent and matched                 2,723                 2,723
 bits compared                           5,260,836             5,260,836
 frames with a wrong bit                 1,925                 0
 wrong bits                              27,340                0
-first wrong bit                         frame 273, bit 528,563
+first wrong bit                         frame 273             none
 frames with a wrong sync ID             5                     0
 lock drops, LOCK_LOST                   0, 0                  0, 0
 verdict                                 FAIL                  PASS

@@ -161,3 +161,6 @@ lp13-3,sg13g2,6_eco,d37b3ce,-0.245,,0.052,,0,,,"no buffer removal on global rout
 lp13-4,sg13g2,6_route,43a8428,-0.042,,0.050,,0,,,"design repair after setup repair and chain removal: a no-op; the fanout miss is an antenna diode on an 8-load reset tree net; stopped at the ECO stage"
 a1062-13,asap7,signoff,d11c1a7,0.0259,0,0.0119,0,0,4235,29585,"1.3 at 941 ps: tree +11, global route +2, ECO +26 ps no change; sign-off 27 passed before the record row, IR 2.88%, 14.91 mW"
 a1200-13,asap7,signoff,d11c1a7,-0.0036,-0.0049,0.0129,0,0,4283,30155,"1.3 at 833 ps: ECO -6 to +5 ps; sign-off setup -3.6 ps on m_axis_tready to tdata through a hold buffer put on the trunk on global routes; route_hold_setup_margin next"
+lp13-5,sg13g2,signoff,5475eae,-0.344,-5.928,0.050,0,0,581710,39592,"design repair after the antenna repair on global routes splits the diode-loaded reset tree net: the split costs the same 0.3 ns, ECO beyond its reach; sign-off of 1.3: 27 passed, setup failed, 54.41 mW; taken as the level's layout, listed pending"
+a1200-13b,asap7,signoff,5475eae,-0.0036,-0.0049,0.0129,0,0,4283,30155,"hold repair on global routes with a 10 ps setup margin: same layout as a1200-13; sign-off 27 passed, setup -3.6 ps and placed utilization 61.4% listed pending"
+signoff-15,both,signoff,5475eae,,,,,,,,"sign-off of release 1.3 in the working checkout: SIGNOFF_ARGS=--record scripts/signoff.sh sg13g2, then asap7, on up-to-date flows; prml_asap7_1062 SIGNOFF PASS (27), prml_asap7_1200 FAIL (setup -3.6 ps), prml_sg13g2_lp FAIL (setup -0.344 ns); own checks pass except the 1.2 GHz level's placed utilization (runs/release-13-layouts.rst)"
