@@ -69,8 +69,9 @@ The figures come from the sign-off of release 1.3 in this checkout at commit d55
 one after the other on the build folder of the flows above, whose stages were up to date), with the own checks
 on every final database. It was not run from a fresh clone with an empty build folder in this change. The
 layouts are runs a1062-13, a1200-13b and lp13-5 (`runs/release-13-layouts.rst`); stages rebuilt after later
-flow changes that left a level's commands unchanged came out byte-equal. The unit figures come from the
-landing test at the same commit.
+flow changes that left a level's commands unchanged came out byte-equal. The last dry run of `.ci/run`, on a clean
+clone of a9f740a with an empty HOME, passed (CI PASS in 13 min 36 s); later commits change the recorded
+sign-off rows, `signoff/pending` and documents only.
 
 | level | release | sign-off (`--record`) |
 |---|---|---|
