@@ -1,4 +1,6 @@
 set checkpoint $::env(BUILD)/4_1_global.odb
+# A variant level may swap flavours on the failing paths ahead of sizing and buffering (place_vt_first, below).
+set place_vt_first 0
 source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -25,6 +27,11 @@ detailed_placement
 set start [clock seconds]
 estimate_parasitics -placement
 set setup_repair [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
+# With place_vt_first, a flavour swap pass runs first, which adds no area, and sizing and buffering then take only
+# what it left.
+if {$setup_repair && $place_vt_first && [llength $fast_vt_cells]} {
+  repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -sequence vt_swap
+}
 if {$setup_repair && [llength $fast_vt_cells]} {
   set_dont_use [get_lib_cells $fast_vt_cells]
 }

@@ -31,6 +31,9 @@ set setup_reach [expr {-0.05 * [get_property [get_clocks clk_core] period] * $sc
 # A variant level may also size the clock leaves of the failing paths (flow/KIT_VARIANT.tcl, eco_leaf_cells;
 # flow/backend.tcl, size_setup_paths).
 set eco_leaf_cells {}
+# A variant level may also move loads ahead of shared hold buffers on the failing paths (flow/backend.tcl,
+# bypass_hold_buffers).
+set eco_hold_bypass 0
 if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
   source flow/$::env(KIT)_$::env(VARIANT).tcl
 }
@@ -95,6 +98,9 @@ if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
   set_case_analysis 0 [get_ports test_mode]
   if {$repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
+    if {$eco_hold_bypass} {
+      puts "ECO: [bypass_hold_buffers $setup_margin] loads moved ahead of hold buffers"
+    }
     # Footprint-equivalent swaps only, timed on the extracted parasitics, so that no routed net is cut
     # (flow/backend.tcl, size_setup_paths).
     size_setup_paths $setup_margin $hold_margin 4 $eco_leaf_cells

@@ -13,3 +13,10 @@ set tree_scan_hold 1
 # ROUTING
 # Hold repair on global routes keeps the ECO stage's setup margin on the paths it lengthens (flow/6_route.tcl).
 set route_hold_setup_margin 10
+
+# ECO ON THE EXTRACTION
+# Loads on a failing path move ahead of a hold buffer that they share with other loads, and the hold repair then
+# delays only the branches that need it (flow/backend.tcl, bypass_hold_buffers). In run a1200-13 a hold buffer
+# (HB4xp67, 93 ps) on the m_axis_tready trunk, placed there for u_stream_out.slot[2].above_reg, cost the
+# m_axis_tdata registers setup (-3.6 ps at sign-off).
+set eco_hold_bypass 1

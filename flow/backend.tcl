@@ -211,6 +211,48 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
   return $changes
 }
 
+# A hold buffer that the repair put on a net with several loads delays every load behind it, while only the paths
+# of some needed the delay. On each path still under the setup margin, the load that follows such a buffer moves to
+# the buffer's input net, and the hold repair that follows in the ECO stage puts the delay back on the branches
+# whose hold then needs it; it places no buffer where setup would fail. A move is made only where the buffer keeps
+# another load. It is not undone in the session: an undone move on the extracted parasitics crashed the timer in
+# a trial (runs/a1200-eco-1.rst), so the worst setup and hold before and after are logged, and the timing after the
+# reroute and sign-off judge the result. The moved pin has no extracted wire until the reroute, which reads its
+# stub as zero.
+proc bypass_hold_buffers {setup_margin} {
+  set moves 0
+  set done [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+    set hold_cell ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$hold_cell eq ""} {
+        if {$cell ne "" && [string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+          set hold_cell $cell
+        }
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $done $name]} break
+      set output_net [get_nets -of_objects [get_pins -of_objects $hold_cell -filter "direction == output"]]
+      set input_net [get_nets -of_objects [get_pins -of_objects $hold_cell -filter "direction == input"]]
+      if {[llength [get_pins -of_objects $output_net -filter "direction == input"]] < 2} break
+      set before [list [worst_slack -max] [worst_slack -min]]
+      disconnect_pin $output_net $pin
+      connect_pin $input_net $pin
+      dict set done $name 1
+      incr moves
+      puts [format "BYPASS %s moved ahead of %s (%s): worst setup %.4f -> %.4f, worst hold %.4f -> %.4f" $name \
+              [get_full_name $hold_cell] [get_property $hold_cell ref_name] [lindex $before 0] [worst_slack -max] \
+              [lindex $before 1] [worst_slack -min]]
+      break
+    }
+  }
+  return $moves
+}
+
 # The leaf buffer that drives a register's clock pin: one of the given cells, whose net reaches register clock
 # pins only. Else an empty string.
 proc register_leaf {register clock_pins leaf_cells} {
