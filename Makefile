@@ -89,7 +89,7 @@ $(BUILD)/4_1_global.odb: $(BUILD)/4_1_global.stamp
 
 # REPAIR AND DETAILED PLACEMENT
 $(BUILD)/4_place.stamp: $(BUILD)/4_1_global.odb FORCE
-	$(call stamp,$< flow/4_place.tcl $(KIT_FILES),THREADS=$(THREADS) SETUP_REPAIR=$(SETUP_REPAIR))
+	$(call stamp,$< flow/4_place.tcl flow/fanout_tree.tcl $(KIT_FILES),THREADS=$(THREADS) SETUP_REPAIR=$(SETUP_REPAIR))
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	$(OPENROAD) -log $(BUILD)/4_place.log flow/4_place.tcl

@@ -1,6 +1,7 @@
 set checkpoint $::env(BUILD)/4_1_global.odb
 # A variant level may swap flavours on the failing paths ahead of sizing and buffering (place_vt_first, below).
 set place_vt_first 0
+set place_fanout_trees {}
 source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -16,6 +17,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# FANOUT TREES
+# A variant level may build the trees below a register's output again for timing (flow/fanout_tree.tcl):
+# {register min_loads fanout leaf_cell trunk_cell buffer_pattern gate_pattern}.
+if {[llength $place_fanout_trees]} {
+  source flow/fanout_tree.tcl
+  build_fanout_trees {*}$place_fanout_trees
+}
 
 # DETAILED PLACEMENT
 detailed_placement

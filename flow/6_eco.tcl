@@ -19,6 +19,12 @@ switch $::env(KIT) {
   }
 }
 
+# A variant that kept one pin of room under the fanout limit for antenna diodes (flow_max_fanout, flow/open.tcl)
+# repairs to the limit itself here, since the diodes are in.
+if {[info exists flow_max_fanout]} {
+  set_max_fanout [expr {$flow_max_fanout + 1}] [current_design]
+}
+
 # MARGINS OVER SIGN-OFF
 # The stage repairs to the kit's margins (plan, Margins), so that a small shift between this extraction and
 # sign-off's cannot reopen a slack. Setup is repaired only where the miss is within an ECO's reach, a twentieth of

@@ -88,6 +88,11 @@ if {$antenna_diode ne ""} {
   # 8 loads and a diode, and the ECO stage's buffer for it cost 0.31 ns after its reroute. The design repair
   # runs once more here, where detailed placement can still make room and the router routes every new net.
   # The estimate on global routes is no longer valid once the antenna repair has rerouted nets.
+  # A variant that kept one pin of room under the fanout limit for the diodes (flow_max_fanout, flow/open.tcl)
+  # repairs to the limit itself from here on.
+  if {[info exists flow_max_fanout]} {
+    set_max_fanout [expr {$flow_max_fanout + 1}] [current_design]
+  }
   estimate_parasitics -placement
   global_route -start_incremental
   unset_case_analysis [get_ports test_mode]

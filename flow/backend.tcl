@@ -212,42 +212,57 @@ proc size_setup_paths {setup_margin hold_margin rounds {leaf_cells {}}} {
 }
 
 # A hold buffer that the repair put on a net with several loads delays every load behind it, while only the paths
-# of some needed the delay. On each path still under the setup margin, the load that follows such a buffer moves to
+# of some needed the delay. On a path still under the setup margin, the load that follows such a buffer moves to
 # the buffer's input net, and the hold repair that follows in the ECO stage puts the delay back on the branches
 # whose hold then needs it; it places no buffer where setup would fail. A move is made only where the buffer keeps
-# another load. It is not undone in the session: an undone move on the extracted parasitics crashed the timer in
-# a trial (runs/a1200-eco-1.rst), so the worst setup and hold before and after are logged, and the timing after the
-# reroute and sign-off judge the result. The moved pin has no extracted wire until the reroute, which reads its
-# stub as zero.
-proc bypass_hold_buffers {setup_margin} {
+# another load, and undone when the worst setup slack does not improve. The paths are found again after each
+# move, since an edit leaves the ones found before it invalid (the timer crashed on them in run a1200-14). The
+# moved pin has no extracted wire until the reroute, which reads its stub as zero.
+proc bypass_hold_buffers {setup_margin {limit 20}} {
   set moves 0
-  set done [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-                      -slack_max $setup_margin -sort_by_slack] {
-    set hold_cell ""
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$hold_cell eq ""} {
-        if {$cell ne "" && [string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
-          set hold_cell $cell
+  set tried [dict create]
+  while {$moves < $limit} {
+    set candidate {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                        -slack_max $setup_margin -sort_by_slack] {
+      set hold_cell ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {$hold_cell eq ""} {
+          set cell [get_cells -quiet -of_objects $pin]
+          if {$cell ne "" && [string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+            set hold_cell $cell
+          }
+          continue
         }
-        continue
+        if {![dict exists $tried [get_full_name $pin]]
+            && [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] >= 2} {
+          set candidate [list $pin $hold_cell]
+        }
+        break
       }
-      set name [get_full_name $pin]
-      if {[dict exists $done $name]} break
-      set output_net [get_nets -of_objects [get_pins -of_objects $hold_cell -filter "direction == output"]]
-      set input_net [get_nets -of_objects [get_pins -of_objects $hold_cell -filter "direction == input"]]
-      if {[llength [get_pins -of_objects $output_net -filter "direction == input"]] < 2} break
-      set before [list [worst_slack -max] [worst_slack -min]]
-      disconnect_pin $output_net $pin
-      connect_pin $input_net $pin
-      dict set done $name 1
+      if {[llength $candidate]} break
+    }
+    if {![llength $candidate]} break
+    lassign $candidate pin hold_cell
+    set name [get_full_name $pin]
+    dict set tried $name 1
+    set output_net [get_nets -of_objects [get_pins -of_objects $hold_cell -filter "direction == output"]]
+    set input_net [get_nets -of_objects [get_pins -of_objects $hold_cell -filter "direction == input"]]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    disconnect_pin $output_net $pin
+    connect_pin $input_net $pin
+    set trial_setup [worst_slack -max]
+    set keep [expr {$trial_setup > $setup + 1e-4}]
+    puts [format "BYPASS %s ahead of %s (%s): worst setup %.4f -> %.4f, worst hold %.4f -> %.4f, %s" $name \
+            [get_full_name $hold_cell] [get_property $hold_cell ref_name] $setup $trial_setup $hold \
+            [worst_slack -min] [expr {$keep ? "kept" : "undone"}]]
+    if {$keep} {
       incr moves
-      puts [format "BYPASS %s moved ahead of %s (%s): worst setup %.4f -> %.4f, worst hold %.4f -> %.4f" $name \
-              [get_full_name $hold_cell] [get_property $hold_cell ref_name] [lindex $before 0] [worst_slack -max] \
-              [lindex $before 1] [worst_slack -min]]
-      break
+    } else {
+      disconnect_pin $input_net $pin
+      connect_pin $output_net $pin
     }
   }
   return $moves

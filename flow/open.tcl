@@ -33,6 +33,11 @@ if {[info exists ::env(FUNC_SDC)]} {
   set func_sdc constraints/$::env(KIT)_func.sdc
 }
 read_sdc $func_sdc
+# A variant may hold the flow's repairs to a fanout below the library's limit (flow_max_fanout), so that an antenna
+# diode added to a net after them cannot take it over the limit. Sign-off and the hand-off views keep the library's.
+if {[info exists flow_max_fanout]} {
+  set_max_fanout $flow_max_fanout [current_design]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 foreach {layer resistance} $extra_layer_rc {
