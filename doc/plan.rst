@@ -2279,3 +2279,29 @@ time.
 The specification sets no power limit for the grade; sign-off reports the power at the workload, expected
 near 17.7 mW, and the clock network near 4.0 mW.
 
+
+Layouts of release 1.3
+======================
+
+Hold buffers shared with a failing path (1.2 GHz grade)
+-------------------------------------------------------
+
+The hold repair puts a buffer at the net where it mends the most endpoints, which can be a trunk that also feeds
+paths with little setup to spare. In run a1200-13 it put a 93 ps buffer on the ``m_axis_tready`` trunk for one
+stream register's hold, and the tdata registers behind the same trunk missed setup by 3.6 ps at sign-off. The
+ECO stage of the grade therefore moves, on each path still under the setup margin, the load that follows such
+a shared hold buffer to the buffer's input (``bypass_hold_buffers``, ``flow/backend.tcl``; ``eco_hold_bypass``
+in ``flow/asap7_1200.tcl``), keeps the move only if the worst setup slack improves, and then repairs hold with
+the setup margin held, so that the delay returns on the branch that needs it and not on the trunk. The moved pin
+reads as a zero-length stub until the reroute, so the stage's extraction after the reroute and sign-off are the
+check (runs a1200-14 to a1200-16, ``runs/release-13-closure.rst``).
+
+Fanout room for antenna diodes (IHP low-power level)
+----------------------------------------------------
+
+An antenna diode counts as a load. On IHP, where the library limits fanout to 8, design repair fills buffer
+trees to 8 loads, and a diode added on global routes then takes a net over the limit; the repair that splits it
+comes after timing repair and cost the reset paths 0.3 ns in run lp13-5. The low-power level therefore repairs
+data nets to 7 (``flow_max_fanout`` in ``flow/sg13g2_lp.tcl``, set by ``flow/open.tcl``) and to the library's 8
+from the antenna repair on, and its clock tree is built to 8 as before: built to 7 as well, it had 53 more tree
+buffers and 1 mW more clock power (run lp13-6). Sign-off and the hand-off views keep the library's limit.

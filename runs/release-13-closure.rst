@@ -1,0 +1,88 @@
+Closing the layouts of release 1.3 (runs a1200-14 to a1200-16, lp13-6 to lp13-9)
+==================================================================================
+
+The sign-off of release 1.3 (run signoff-15) left two levels open: the 1.2 GHz grade missed setup by 3.6 ps
+on ``m_axis_tready`` to the tdata registers, and the IHP low-power level by 0.344 ns on reset paths into the
+equalizer. These runs change the flow, not the RTL. Every run used THREADS=4 (8 for IHP detailed routing).
+
+1.2 GHz grade: a hold buffer shared with a failing path
+--------------------------------------------------------
+
+In run a1200-13 the hold repair on global routes put ``hold2862`` (HB4xp67, 93 ps at the slow corner) on the
+``m_axis_tready`` trunk behind its port buffer. It feeds ``_35133_`` (AND2) and one other load, and behind
+``_35133_`` the paths split: one branch reaches ``u_stream_out.slot[2].above_reg``, whose hold needs the delay
+(+36.7 ps at the fast corner with it), the other the ``m_axis_tdata`` registers, whose setup it costs.
+
+A trial on run a1200-13's routed database with the ECO stage's extraction (scratch session, not a flow run)
+moved ``_35133_/B`` from the hold buffer's output to its input: worst setup -5.8 -> +18.1 ps, worst hold
++12.9 -> +1.8 ps (``u_stream_out.slot[2].above_reg``). ``repair_timing -hold -hold_margin 5`` then added one
+buffer on that register's branch and left setup at +18.1 ps and hold at +12.9 ps. The ECO stage got this step
+(``bypass_hold_buffers``, ``flow/backend.tcl``), set for the grade only (``eco_hold_bypass``).
+
+========== ====================================================== ==============================================
+run        change                                                 result
+========== ====================================================== ==============================================
+a1200-14   the bypass in the ECO stage                            the move was made (-5.8 -> +18.1 ps), then
+                                                                  the stage crashed (signal 11 in
+                                                                  ``PathExpanded::expand``): the loop read paths
+                                                                  found before the edit
+a1200-14b  the same, and a flavour swap pass ahead of sizing in   placed 4,057.6 um2, 61.3% (61.4% before): the
+           placement (``place_vt_first``, scratch clone)          swap pass mended all 23 failing endpoints with
+                                                                  80 swaps and no buffer, but the grade's extra
+                                                                  area comes from the timing-driven global
+                                                                  placement; the ECO stage crashed as in a1200-14
+a1200-15   paths found again after each move                      the move was kept, but the hold repair that
+                                                                  follows put an 80 ps hold buffer (``hold3211``)
+                                                                  back on the same trunk: +6.5 ps on the
+                                                                  extraction after the reroute; stopped before
+                                                                  sign-off
+a1200-16   the ECO stage's hold repair keeps the setup margin     see below
+           after a bypass
+========== ====================================================== ==============================================
+
+The flavour swap pass was not kept: 0.1 point of utilization does not reach the plan's window, and the
+grade's own utilization row stays in ``signoff/pending`` with both attempts.
+
+IHP low-power level: fanout room for antenna diodes
+----------------------------------------------------
+
+In run lp13-5 the reset tree from ``u_reset_sync.settle_stage[1]`` reached the equalizer through up to twelve
+buffers, mostly ``buf_1``, built by design repair against the library's fanout limit of 8. The antenna repair on
+global routes put a diode on a tree net that already had 8 loads, and the design repair after it split that net,
+which cost 0.3 ns; the path also launches on the late ungated tree (2.225 ns) and captures on the equalizer's
+gated branch (1.746 ns).
+
+Two changes were tried, each in a scratch clone from the placed database on, before the flow took one:
+
+- ``flow_max_fanout 7``: the flow's repairs keep one pin of room under the limit, so that a diode cannot take a
+  net over it; the antenna repair's own design repair and the ECO stage repair to 8.
+- ``place_fanout_trees``: the two reset trees below the synchronizer (1,429 and 733 loads) are taken out after
+  placement's design repair and built again from the leaves up, 7 pins a buffer (``buf_4`` leaves, ``buf_8``
+  above), 3 levels each (``flow/fanout_tree.tcl``). In a scratch session on lp13-5's global placement the rebuilt
+  trees left more reset endpoints under 0.6 ns of slack after placement's setup repair (301 against 144), since
+  loads with long logic behind them no longer sat near the root, but fewer under 1.5 ns (714 against 1,356).
+
+========== ========================================= ========= ========= ========= ========= ==========================
+run        change                                    tree      global    ECO       ECO       result
+                                                               route     before    after
+========== ========================================= ========= ========= ========= ========= ==========================
+lp13-6     fanout room                               -0.035    -0.424    +0.006    +0.034    sign-off setup +0.034 ns,
+                                                                                             but clock network
+                                                                                             13.17 mW (goal 13.0):
+                                                                                             the tree's leaves were
+                                                                                             split at 7 too (885 tree
+                                                                                             buffers, 70 delay
+                                                                                             buffers, against 832 and
+                                                                                             43)
+lp13-7     fanout room and rebuilt reset trees       -0.035    -0.378    -0.050    +0.041    own clock report skew
+                                                                                             0.602 ns, FAIL (limit
+                                                                                             0.6); not signed off
+lp13-8     fanout room, tree at the library's limit  -0.015                                  see below
+lp13-9     lp13-8 and rebuilt reset trees            -0.003                                  see below
+========== ========================================= ========= ========= ========= ========= ==========================
+
+Run lp13-6's sign-off (``scripts/signoff.sh sg13g2`` in its clone): 25 passed; failed slack (only because the
+pending row of the level's setup had nothing left to cover), goals (clock network 13.17 mW) and record. Total
+power 55.69 mW against the goal of 56.0; ``scripts/power_breakdown.py`` on both final databases with the same
+workload gave tree buffers 11.76 mW (892) against 11.06 (837) and tree delay buffers 1.13 mW (70) against 0.82
+(43), repair buffers 3.26 mW (4,874) against 2.87 (3,976).
