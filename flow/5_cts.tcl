@@ -75,12 +75,6 @@ $branch_net setSpecial
 puts "ACS branch: [llength $acs_pins] clock pins of $count cluster instances at $centre"
 
 # CLOCK TREE
-# The tree keeps the library's fanout limit. The room that a variant keeps under it for antenna diodes on data nets
-# (flow_max_fanout, flow/open.tcl) split leaves of 8 sinks as well, which added 53 tree buffers, 27 delay buffers
-# and 1 mW of clock network power in run lp13-6. It is set again for the data repairs below.
-if {[info exists flow_max_fanout]} {
-  set_max_fanout [expr {$flow_max_fanout + 1}] [current_design]
-}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets \
   {*}$tree_args
@@ -350,9 +344,6 @@ if {$::env(KIT) eq "sg13g2"} {
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_sdc $func_sdc
-if {[info exists flow_max_fanout]} {
-  set_max_fanout $flow_max_fanout [current_design]
-}
 # Shift paths get hold repair only while scan_en is free. The shift mode checks them in its own SDC.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -30,3 +30,12 @@ set tree_gate_balance {sg13g2_slgcp_1 CLK sg13g2_buf_1 0.12 0.05 6}
 # at -0.036 ns (-0.022 ns at sign-off), on two endpoints of the AGC that the DC remover's Booth digit registers
 # feed; the launching digit registers had 2.2 to 2.6 ns of slack on their inputs (runs/lp-eco-1.rst).
 set eco_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# FANOUT ROOM FOR ANTENNA DIODES
+# The flow's repairs, the clock tree included, keep one pin of room under the library's fanout limit of 8
+# (flow/open.tcl), so that a diode from the antenna repair on global routes cannot take a net over it; from that
+# repair on, the flow repairs to 8. In run lp13-5 a diode on a reset tree net of 8 loads, and the split after it,
+# cost the reset paths into the equalizer 0.3 ns (sign-off -0.344 ns); with the room, sign-off setup was
+# +0.034 ns (run lp13-6). Built to 8, the tree had 53 fewer buffers and 1 mW less clock power, but the DC
+# remover's Booth digits into the AGC then missed setup by 0.038 ns after the ECO stage (run lp13-8).
+set flow_max_fanout 7
