@@ -2299,13 +2299,15 @@ check (runs a1200-14 to a1200-16, ``runs/release-13-closure.rst``).
 Fanout room for antenna diodes (IHP low-power level)
 ----------------------------------------------------
 
-An antenna diode counts as a load. On IHP, where the library limits fanout to 8, design repair fills buffer
-trees to 8 loads, and a diode added on global routes then takes a net over the limit; the repair that splits it
-comes after timing repair and cost the reset paths 0.3 ns in run lp13-5. The low-power level therefore repairs
-to 7 (``flow_max_fanout`` in ``flow/sg13g2_lp.tcl``, set by ``flow/open.tcl``), its clock tree included, and to
-the library's 8 from the antenna repair on. Sign-off and the hand-off views keep the library's limit. With the
-room, sign-off setup was +0.034 ns (run lp13-6), but the tree's leaves of 7 sinks brought 53 more tree buffers
-and 27 more delay buffers than in run lp13-5, and the clock network took 13.17 mW against the level's goal of
-13.0 mW. Built to 8 with the data nets at 7 (run lp13-8), the tree came back to 1 mW less, and the DC remover's
-Booth digits into the AGC missed setup by 0.038 ns after the ECO stage. The level keeps the tree at 7: it meets
-timing and misses the clock network goal by 0.17 mW, with the total of 55.7 mW under its goal of 56.0 mW.
+An antenna diode counts as a load. On IHP, where the library limits fanout to 8, design repair fills buffer trees
+to 8 loads, and a diode added on global routes then takes a net over the limit; the repair that splits it comes
+after timing repair and cost the reset paths 0.3 ns in run lp13-5. The low-power level therefore repairs to 7
+(``flow_max_fanout`` in ``flow/sg13g2_lp.tcl``, set by ``flow/open.tcl``), its clock tree included, and to the
+library's 8 from the antenna repair on. Sign-off and the hand-off views keep the library's limit. With the room,
+sign-off setup was +0.034 ns (run lp13-6), but the tree's leaves of 7 sinks brought 53 more tree buffers and 27
+more delay buffers than in run lp13-5, and the clock network took 13.17 mW against the level's goal of 13.0 mW.
+Built to 8 with the data nets at 7 (run lp13-8), the tree had 54 fewer buffers and about 0.9 mW less clock network
+power (12.34 against 13.26 mW, both read by ``scripts/power_breakdown.tcl`` on estimated wires with one workload),
+and the DC remover's Booth digits into the AGC missed setup by 0.038 ns after the ECO stage. The level keeps the
+tree at 7: it meets timing and misses the clock network goal by 0.17 mW, with the total of 55.7 mW under its goal
+of 56.0 mW.

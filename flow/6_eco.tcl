@@ -11,11 +11,13 @@ switch $::env(KIT) {
   asap7 {
     set antenna_diode {}
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    set hold_delay_cell HB4xp67_ASAP7_75t_L
   }
   sg13g2 {
     source flow/sg13g2_rc.tcl
     set antenna_diode sg13g2_antennanp
     unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+    set hold_delay_cell sg13g2_dlygate4sd3_1
   }
 }
 
@@ -104,8 +106,10 @@ if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
   set_case_analysis 0 [get_ports test_mode]
   if {$repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
-    if {$eco_hold_bypass} {
-      puts "ECO: [bypass_hold_buffers $setup_margin] loads moved ahead of hold buffers"
+    if {$eco_hold_bypass && [bypass_hold_buffers $setup_margin]} {
+      unset_case_analysis [get_ports scan_en]
+      puts "ECO: [hold_at_endpoints $hold_margin $hold_delay_cell] delay cells at endpoints after the bypass"
+      set_case_analysis 0 [get_ports scan_en]
     }
     # Footprint-equivalent swaps only, timed on the extracted parasitics, so that no routed net is cut
     # (flow/backend.tcl, size_setup_paths).

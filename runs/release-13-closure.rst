@@ -77,8 +77,15 @@ lp13-6     fanout room                               -0.035    -0.424    +0.006 
 lp13-7     fanout room and rebuilt reset trees       -0.035    -0.378    -0.050    +0.041    own clock report skew
                                                                                              0.602 ns, FAIL (limit
                                                                                              0.6); not signed off
-lp13-8     fanout room, tree at the library's limit  -0.015                                  see below
-lp13-9     lp13-8 and rebuilt reset trees            -0.003                                  see below
+lp13-8     fanout room, tree at the library's limit  -0.015    -0.463    -0.057    -0.038    setup missed on the DC
+                                                                                             remover's Booth digits
+                                                                                             into the AGC (capture
+                                                                                             register on a buf_8 tree
+                                                                                             net, no leaf to size);
+                                                                                             skew 0.537 ns; not
+                                                                                             signed off
+lp13-9     lp13-8 and rebuilt reset trees            -0.003    -0.440    -0.116    -0.071    setup missed; not signed
+                                                                                             off
 ========== ========================================= ========= ========= ========= ========= ==========================
 
 Run lp13-6's sign-off (``scripts/signoff.sh sg13g2`` in its clone): 25 passed; failed slack (only because the
