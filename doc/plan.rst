@@ -2291,10 +2291,11 @@ paths with little setup to spare. In run a1200-13 it put a 93 ps buffer on the `
 stream register's hold, and the tdata registers behind the same trunk missed setup by 3.6 ps at sign-off. The
 ECO stage of the grade therefore moves, on each path still under the setup margin, the load that follows such
 a shared hold buffer to the buffer's input (``bypass_hold_buffers``, ``flow/backend.tcl``; ``eco_hold_bypass``
-in ``flow/asap7_1200.tcl``), keeps the move only if the worst setup slack improves, and then repairs hold with
-the setup margin held, so that the delay returns on the branch that needs it and not on the trunk. The moved pin
+in ``flow/asap7_1200.tcl``), keeps the move only if the worst setup slack improves, and then puts a delay cell in
+front of each endpoint whose hold falls under the margin, so that the delay returns on the branch that needs it.
+The tool's hold repair, with or without a setup margin, put it back on the trunk (runs a1200-15 and a1200-16). The moved pin
 reads as a zero-length stub until the reroute, so the stage's extraction after the reroute and sign-off are the
-check (runs a1200-14 to a1200-16, ``runs/release-13-closure.rst``).
+check (runs a1200-14 to a1200-17, ``runs/release-13-closure.rst``).
 
 Fanout room for antenna diodes (IHP low-power level)
 ----------------------------------------------------

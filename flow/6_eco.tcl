@@ -116,9 +116,9 @@ if {$slew || $cap || $hold < $hold_margin * $scale || $repair_setup} {
     size_setup_paths $setup_margin $hold_margin 4 $eco_leaf_cells
     unset_case_analysis [get_ports scan_en]
   }
-  # After a bypass the hold repair keeps the setup margin, or it can put the delay back where it was: in run
-  # a1200-15 it placed an 80 ps hold buffer on the same m_axis_tready trunk, and the tdata registers kept 6.5 ps
-  # on the extraction instead of 88 ps.
+  # After a bypass the hold repair keeps the setup margin as well. That alone did not keep the delay off the
+  # trunk (runs a1200-15 and a1200-16: an 80 ps hold buffer back on the m_axis_tready trunk, +6 ps on the
+  # extraction), hence the delay cells at the endpoints above.
   set hold_options {}
   if {$eco_hold_bypass} {
     lappend hold_options -setup_margin $setup_margin
