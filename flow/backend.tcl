@@ -268,30 +268,6 @@ proc bypass_hold_buffers {setup_margin {limit 20}} {
   return $moves
 }
 
-# After a bypass, each endpoint whose hold then falls under the margin gets a delay cell in front of its own pin,
-# so that the delay cannot land on a shared trunk again: the tool's hold repair put an 80 ps buffer back on the
-# m_axis_tready trunk in runs a1200-15 and a1200-16, with and without a setup margin. Returns the cells added.
-proc hold_at_endpoints {hold_margin delay_cell} {
-  set added 0
-  set lib_cell [lindex [get_lib_cells */$delay_cell] 0]
-  if {$lib_cell eq ""} {
-    error "hold at endpoints: no cell $delay_cell"
-  }
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-                      -slack_max $hold_margin -sort_by_slack] {
-    lappend pins [get_full_name [get_property $path_end endpoint]]
-  }
-  foreach name [lsort -unique [expr {[info exists pins] ? $pins : {}}]] {
-    set before [worst_slack -min]
-    insert_buffer -buffer_cell $lib_cell -load_pins [get_pins $name] -buffer_name eco_hold_$added \
-      -net_name eco_hold_net_$added
-    puts [format "HOLD AT ENDPOINT %s: %s added, worst hold %.4f -> %.4f" $name $delay_cell $before \
-            [worst_slack -min]]
-    incr added
-  }
-  return $added
-}
-
 # The leaf buffer that drives a register's clock pin: one of the given cells, whose net reaches register clock
 # pins only. Else an empty string.
 proc register_leaf {register clock_pins leaf_cells} {
