@@ -61,17 +61,18 @@ strap pairs of 1.2.2.
 ===================================== ================= ================= ===================
 figure (sign-off of 1.3)               ASAP7 941 ps      ASAP7 833 ps      IHP 5.714 ns
 ===================================== ================= ================= ===================
-sign-off                               SIGNOFF PASS      FAIL (setup)      FAIL (setup)
-setup / hold slack                     +25.9/+11.9 ps    -3.6/+12.9 ps     -0.344/+0.050 ns
-power at the workload, typical         14.91 mW          17.01 mW          54.41 mW
-clock network                          3.50 mW           3.94 mW           12.19 mW
-static IR drop, worst rail             2.88%             2.38%             0.112%
-``clk_core`` insertion, slow corner    240-273 ps        240-284 ps        1.793-2.339 ns
-``clk_core`` skew, slow corner         33 ps             43 ps             0.546 ns
+sign-off                               SIGNOFF PASS      SIGNOFF PASS      SIGNOFF OPEN
+setup / hold slack                     +25.9/+11.9 ps    +17.5 / +12.9 ps  +0.034/+0.033 ns
+power at the workload, typical         14.91 mW          17.01 mW          55.69 mW
+clock network                          3.50 mW           3.94 mW           13.17 mW
+static IR drop, worst rail             2.88%             2.38%             0.102%
+``clk_core`` insertion, slow corner    240-273 ps        240-284 ps        1.849-2.437 ns
+``clk_core`` skew, slow corner         33 ps             43 ps             0.587 ns
 ===================================== ================= ================= ===================
 
-Only the 1.0625 GHz level of 1.3 is signed off. Until the two others are, a 1.2 GHz integration keeps 1.2.2 and
-an IHP integration keeps 1.2.1 (both built at commit 876a1a4), which lack the 1.3 mends.
+The 1.0625 GHz and 1.2 GHz levels of 1.3 are signed off and replace 1.2 and 1.2.2 for new ASAP7 integrations. The IHP level is not signed off (SIGNOFF OPEN on its clock network goal), so an IHP integration keeps
+1.2.1 (built at commit 876a1a4), which lacks the 1.3 mends; the 1.3 IHP views meet timing and may be used for
+trial integration.
 
 Release 1.2.2 (ASAP7, 1.2 GHz)
 ==============================

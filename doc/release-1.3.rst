@@ -41,22 +41,26 @@ Layout
 Every level is laid out again by the whole flow from the 1.3 RTL. The flows differ from those of 1.2 in three
 ways: the ASAP7 shift constraints time ``rst_core_n`` in hold; on the IHP level, global placement no longer
 times the unloaded input ports and the design repair runs again after the antenna repair on global routes;
-and on the 1.2 GHz level, hold repair on global routes keeps a setup margin of 10 ps.
+and on the 1.2 GHz level, hold repair on global routes keeps a setup margin of 10 ps and the ECO stage
+moves the tdata branch ahead of a shared hold buffer and puts the delay at the endpoint that needs it. On
+the IHP level the flow repairs to a fanout of 7.
 
 ===================================== ================ ================ ====================
 figure (sign-off of 1.3)              ASAP7 941 ps     ASAP7 833 ps     IHP 5.714 ns
 ===================================== ================ ================ ====================
-setup / hold slack                    +25.9 / +11.9 ps -3.6 / +12.9 ps  -0.344 / +0.050 ns
-power at the workload, typical        14.91 mW         17.01 mW         54.41 mW
-clock network                         3.50 mW          3.94 mW          12.19 mW
-static IR drop, worst rail            2.88%            2.38%            0.112%
-``clk_core`` insertion, slow corner   240-273 ps       240-284 ps       1.793-2.339 ns
-sign-off                              SIGNOFF PASS     FAIL (setup)     FAIL (setup)
+setup / hold slack                    +25.9 / +11.9 ps +17.5 / +12.9 ps +0.034 / +0.033 ns
+power at the workload, typical        14.91 mW         17.01 mW         55.69 mW
+clock network                         3.50 mW          3.94 mW          13.17 mW (goal 13.0)
+static IR drop, worst rail            2.88%            2.38%            0.102%
+``clk_core`` insertion, slow corner   240-273 ps       240-284 ps       1.849-2.437 ns
+sign-off                              SIGNOFF PASS     SIGNOFF PASS     SIGNOFF OPEN
 ===================================== ================ ================ ====================
 
-The IHP level misses setup by 0.344 ns on the reset paths into the equalizer, where an antenna diode put a
-reset tree net over the library's fanout limit and the buffer that splits it adds a stage (runs lp13-1 to
-lp13-5). It is not signed off, and 1.2.1 stays the signed-off IHP layout until it is mended. The 1.2 GHz level misses setup by 3.6 ps on the m_axis_tready paths into the tdata registers (run a1200-13b) and is not signed off either, so 1.2.2 stays the signed-off 1.2 GHz layout. The 1.0625 GHz level signs off (SIGNOFF PASS).
+The IHP level meets setup and misses only its clock network goal, 13.17 mW against 13.0 mW, which stands in
+``signoff/pending`` (SIGNOFF OPEN): the flow repairs it to a fanout of 7, the clock tree included, so that antenna
+diodes cannot take a net over the library's limit (runs lp13-6 to lp13-9). It is not signed off, and 1.2.1 stays
+the signed-off IHP layout. The 1.2 GHz level signs off (SIGNOFF PASS, setup +17.5 ps) and replaces 1.2.2 for new 1.2 GHz integrations. The 1.0625 GHz level signs off (SIGNOFF PASS). Figures from runs signoff-16 and
+a1200-17 (``runs/release-13-closure.rst``).
 
 Contents
 ========

@@ -36,8 +36,11 @@ a1200-15   paths found again after each move                      the move was k
                                                                   back on the same trunk: +6.5 ps on the
                                                                   extraction after the reroute; stopped before
                                                                   sign-off
-a1200-16   the ECO stage's hold repair keeps the setup margin     see below
-           after a bypass
+a1200-16   the ECO stage's hold repair keeps the setup margin     the hold buffer came back on the trunk all the
+           after a bypass (in run signoff-16)                     same (``hold3211``, 80 ps): +6 ps after the
+                                                                  reroute; sign-off setup +0.1 ps, SIGNOFF PASS
+a1200-17   a delay cell in front of each endpoint whose hold      see below
+           falls under the margin after the bypass
 ========== ====================================================== ==============================================
 
 The flavour swap pass was not kept: 0.1 point of utilization does not reach the plan's window, and the
@@ -93,3 +96,31 @@ pending row of the level's setup had nothing left to cover), goals (clock networ
 power 55.69 mW against the goal of 56.0; ``scripts/power_breakdown.py`` on both final databases with the same
 workload gave tree buffers 11.76 mW (892) against 11.06 (837) and tree delay buffers 1.13 mW (70) against 0.82
 (43), repair buffers 3.26 mW (4,874) against 2.87 (3,976).
+
+Release run signoff-16 and run a1200-17
+---------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` in a fresh clone of 3b3eb9d with an empty build folder, 07:15 to 08:51
+(1 h 36 min, three levels side by side): all own checks passed except the 1.2 GHz grade's utilization (61.4%
+placed, pending row). ``lock`` and ``record`` do not apply outside the project folder::
+
+    prml_asap7_1062: SIGNOFF PASS prml_asap7_1062: 26 passed
+    prml_asap7_1200: SIGNOFF PASS prml_asap7_1200: 27 passed
+    prml_sg13g2_lp: SIGNOFF OPEN prml_sg13g2_lp (not signed off): 26 passed; open: goals
+
+The 1.0625 GHz level came out as in signoff-15 (its ``runs/signoff.csv`` rows unchanged). The 1.2 GHz level
+(a1200-16) passed setup by 0.1 ps, on ``m_axis_tready`` to ``m_axis_tdata[27]`` through the hold buffer that the
+ECO stage's hold repair had put back on the trunk. The IHP level equals run lp13-6: setup +0.034 ns, hold
++0.033 ns, 55.69 mW, clock network 13.17 mW against the goal of 13.0 mW (pending row), IR drop 0.102%, skew
+0.587 ns, ACS +559.2 ps, placed utilization 61.7%, 40,608 placed cells.
+
+Run a1200-17 takes the ECO stage of a393705, which after the bypass puts one HB4xp67 in front of
+``u_stream_out.slot[2].above_reg/D`` (``hold_at_endpoints``, ``flow/6_eco.tcl``). In a fresh clone of a393705 the
+stages up to detailed routing of both ASAP7 levels were copied from signoff-16's clone, their stamps being equal;
+``make`` redid the ECO stage onward (ECO extraction -6 -> +18 ps after the reroute; the 1.0625 GHz level's ECO
+stage again changed nothing), and ``SIGNOFF_ARGS=--record scripts/signoff.sh asap7`` signed both off: prml_asap7_1062 SIGNOFF PASS (26 passed), prml_asap7_1200
+SIGNOFF PASS (27 passed), 09:23 to 09:39. The grade's figures: setup +17.5 ps (from +0.1 ps in a1200-16), hold
++12.9 ps, 17.01 mW (clock network 3.94 mW), IR drop 2.38%, skew 43 ps, ACS +52.6 ps, SLVT 0.6%, 30,156 placed
+cells; own checks pass except placed utilization (61.4%, pending row). The 1.0625 GHz level's figures equal
+signoff-16's.
+

@@ -164,3 +164,13 @@ a1200-13,asap7,signoff,d11c1a7,-0.0036,-0.0049,0.0129,0,0,4283,30155,"1.3 at 833
 lp13-5,sg13g2,signoff,5475eae,-0.344,-5.928,0.050,0,0,581710,39592,"design repair after the antenna repair on global routes splits the diode-loaded reset tree net: the split costs the same 0.3 ns, ECO beyond its reach; sign-off of 1.3: 27 passed, setup failed, 54.41 mW; taken as the level's layout, listed pending"
 a1200-13b,asap7,signoff,5475eae,-0.0036,-0.0049,0.0129,0,0,4283,30155,"hold repair on global routes with a 10 ps setup margin: same layout as a1200-13; sign-off 27 passed, setup -3.6 ps and placed utilization 61.4% listed pending"
 signoff-15,both,signoff,5475eae,,,,,,,,"sign-off of release 1.3 in the working checkout: SIGNOFF_ARGS=--record scripts/signoff.sh sg13g2, then asap7, on up-to-date flows; prml_asap7_1062 SIGNOFF PASS (27), prml_asap7_1200 FAIL (setup -3.6 ps), prml_sg13g2_lp FAIL (setup -0.344 ns); own checks pass except the 1.2 GHz level's placed utilization (runs/release-13-layouts.rst)"
+a1200-14,asap7,6_eco,05bec14,,,,,,,,"hold-buffer bypass in the ECO stage: _35133_/B moved ahead of hold2862 (-5.8 to +18.1 ps on the extraction), then the stage crashed reading paths found before the edit (signal 11)"
+a1200-14b,asap7,6_eco,05bec14,,,,,,4058,28581,"scratch clone: flavour swap pass ahead of placement sizing (80 swaps mended 23 endpoints, no buffer); placed 61.3% against 61.4%, not kept; ECO stage crashed as a1200-14"
+a1200-15,asap7,6_eco,06152eb,0.006,,0.013,,,,,"bypass kept; the hold repair put an 80 ps buffer back on the m_axis_tready trunk: +6.5 ps after the reroute; stopped before sign-off"
+lp13-6,sg13g2,signoff,06152eb,0.034,0,,0,0,590536,40589,"scratch clone: repairs to fanout 7 (room for antenna diodes): ECO +0.006 to +0.034 ns; sign-off 25 passed, setup met, clock network 13.17 mW against the goal of 13.0 (tree also built to 7: 892 tree and 70 delay buffers)"
+lp13-7,sg13g2,6_eco,06152eb,0.041,,0.033,0,0,593089,40530,"scratch clone: lp13-6 and reset trees rebuilt after placement repair (flow/fanout_tree.tcl): ECO -0.050 to +0.041 ns, own clock report skew 0.602 ns FAIL; not signed off"
+lp13-8,sg13g2,6_eco,8bcad3e,-0.038,,0.047,0,0,,,"scratch clone: data nets at fanout 7, tree at the library's 8: ECO -0.057 to -0.038 ns on the DC remover Booth digits into the AGC; clock network about 0.9 mW below lp13-6 on estimated wires; not signed off"
+lp13-9,sg13g2,6_eco,8bcad3e,-0.071,,0.053,0,0,,,"scratch clone: lp13-8 and rebuilt reset trees: ECO -0.116 to -0.071 ns; not signed off"
+a1200-16,asap7,signoff,3b3eb9d,0.0001,0,0.0129,0,0,4283,30156,"in signoff-16: bypass kept, the hold repair with a 10 ps setup margin put the 80 ps buffer back on the m_axis_tready trunk; ECO +6 ps, sign-off +0.1 ps, SIGNOFF PASS 27"
+signoff-16,both,signoff,3b3eb9d,,,,,,,,"SIGNOFF_ARGS=--record make signoff in a fresh clone, empty build folder, 07:15-08:51: prml_asap7_1062 SIGNOFF PASS 26, prml_asap7_1200 SIGNOFF PASS 27, prml_sg13g2_lp SIGNOFF OPEN 26 (clock network 13.17 mW, pending); own checks pass except the 1.2 GHz utilization (61.4%)"
+a1200-17,asap7,signoff,a393705,0.0175,0,0.0129,0,0,4283,30156,"fresh clone of a393705, stages to detailed route from signoff-16 (equal stamps): delay cell at u_stream_out.slot[2].above_reg/D after the bypass, ECO -6 to +18 ps; SIGNOFF_ARGS=--record scripts/signoff.sh asap7: both ASAP7 levels SIGNOFF PASS (26, 27), setup +17.5 ps"

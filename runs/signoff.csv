@@ -28,7 +28,7 @@ prml_asap7_1062,synth_cells,30097
 prml_asap7_1062,timed_endpoints,18148
 prml_asap7_1062,wire_length_um,103433
 prml_asap7_1200,bench_channel_bits_per_kcycle,894
-prml_asap7_1200,cell_area_um2,4282.92
+prml_asap7_1200,cell_area_um2,4282.63
 prml_asap7_1200,core_area_um2,6614.22
 prml_asap7_1200,die_area_um2,6992.71
 prml_asap7_1200,excepted_endpoints,11343
@@ -37,10 +37,10 @@ prml_asap7_1200,hold_slack_ns,0.012914
 prml_asap7_1200,max_delays_ns,10.833
 prml_asap7_1200,period_ns,0.833
 prml_asap7_1200,power_mw,17.0082
-prml_asap7_1200,setup_slack_ns,-0.003593
+prml_asap7_1200,setup_slack_ns,0.017512
 prml_asap7_1200,synth_cells,30097
 prml_asap7_1200,timed_endpoints,18148
-prml_asap7_1200,wire_length_um,104192
+prml_asap7_1200,wire_length_um,104204
 prml_asap7_eco1,bench_channel_bits_per_kcycle,894
 prml_asap7_eco1,cell_area_um2,4119.05
 prml_asap7_eco1,core_area_um2,6614.22
@@ -112,16 +112,16 @@ prml_sg13g2_eco2,synth_cells,32895
 prml_sg13g2_eco2,timed_endpoints,18123
 prml_sg13g2_eco2,wire_length_um,1.20061e+06
 prml_sg13g2_lp,bench_channel_bits_per_kcycle,914
-prml_sg13g2_lp,cell_area_um2,581706
+prml_sg13g2_lp,cell_area_um2,590640
 prml_sg13g2_lp,core_area_um2,910433
 prml_sg13g2_lp,die_area_um2,925888
 prml_sg13g2_lp,excepted_endpoints,8232
 prml_sg13g2_lp,exceptions,13
-prml_sg13g2_lp,hold_slack_ns,0.050019
+prml_sg13g2_lp,hold_slack_ns,0.033151
 prml_sg13g2_lp,max_delays_ns,45.714
 prml_sg13g2_lp,period_ns,5.714
-prml_sg13g2_lp,power_mw,54.4062
-prml_sg13g2_lp,setup_slack_ns,-0.344377
+prml_sg13g2_lp,power_mw,55.688
+prml_sg13g2_lp,setup_slack_ns,0.034367
 prml_sg13g2_lp,synth_cells,34184
 prml_sg13g2_lp,timed_endpoints,18148
-prml_sg13g2_lp,wire_length_um,1.25874e+06
+prml_sg13g2_lp,wire_length_um,1.27395e+06
