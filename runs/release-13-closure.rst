@@ -124,3 +124,6 @@ SIGNOFF PASS (27 passed), 09:23 to 09:39. The grade's figures: setup +17.5 ps (f
 cells; own checks pass except placed utilization (61.4%, pending row). The 1.0625 GHz level's figures equal
 signoff-16's.
 
+
+The layout picture of the IHP level, ``runs/sg13g2-lp.png``, is drawn from signoff-16's final database by
+``make variant-picture KIT=sg13g2 VARIANT=lp`` in that run's clone (placed cells by unit).
