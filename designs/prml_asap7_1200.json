@@ -1,33 +1,33 @@
 {
  "top": "prml_channel",
  "files": [
-  "build/eco3/rtl/prml_acq_seq.sv",
-  "build/eco3/rtl/prml_acs.sv",
-  "build/eco3/rtl/prml_adc_in.sv",
-  "build/eco3/rtl/prml_agc.sv",
-  "build/eco3/rtl/prml_ahb_regs.sv",
-  "build/eco3/rtl/prml_bmu.sv",
-  "build/eco3/rtl/prml_channel.sv",
-  "build/eco3/rtl/prml_clock_gate.sv",
-  "build/eco3/rtl/prml_control.sv",
-  "build/eco3/rtl/prml_core_control.sv",
-  "build/eco3/rtl/prml_dc_remove.sv",
-  "build/eco3/rtl/prml_eq.sv",
-  "build/eco3/rtl/prml_eq_tap.sv",
-  "build/eco3/rtl/prml_frame_sync.sv",
-  "build/eco3/rtl/prml_freq_det.sv",
-  "build/eco3/rtl/prml_interp.sv",
-  "build/eco3/rtl/prml_lms_label.sv",
-  "build/eco3/rtl/prml_loop_filter.sv",
-  "build/eco3/rtl/prml_nco.sv",
-  "build/eco3/rtl/prml_phase_det.sv",
-  "build/eco3/rtl/prml_reset_sync.sv",
-  "build/eco3/rtl/prml_slicer.sv",
-  "build/eco3/rtl/prml_stream_out.sv",
-  "build/eco3/rtl/prml_survivor.sv",
-  "build/eco3/rtl/prml_sync_bit.sv",
-  "build/eco3/rtl/prml_sync_bus.sv",
-  "build/eco3/rtl/prml_sync_pulse.sv"
+  "build/eco4/rtl/prml_acq_seq.sv",
+  "build/eco4/rtl/prml_acs.sv",
+  "build/eco4/rtl/prml_adc_in.sv",
+  "build/eco4/rtl/prml_agc.sv",
+  "build/eco4/rtl/prml_ahb_regs.sv",
+  "build/eco4/rtl/prml_bmu.sv",
+  "build/eco4/rtl/prml_channel.sv",
+  "build/eco4/rtl/prml_clock_gate.sv",
+  "build/eco4/rtl/prml_control.sv",
+  "build/eco4/rtl/prml_core_control.sv",
+  "build/eco4/rtl/prml_dc_remove.sv",
+  "build/eco4/rtl/prml_eq.sv",
+  "build/eco4/rtl/prml_eq_tap.sv",
+  "build/eco4/rtl/prml_frame_sync.sv",
+  "build/eco4/rtl/prml_freq_det.sv",
+  "build/eco4/rtl/prml_interp.sv",
+  "build/eco4/rtl/prml_lms_label.sv",
+  "build/eco4/rtl/prml_loop_filter.sv",
+  "build/eco4/rtl/prml_nco.sv",
+  "build/eco4/rtl/prml_phase_det.sv",
+  "build/eco4/rtl/prml_reset_sync.sv",
+  "build/eco4/rtl/prml_slicer.sv",
+  "build/eco4/rtl/prml_stream_out.sv",
+  "build/eco4/rtl/prml_survivor.sv",
+  "build/eco4/rtl/prml_sync_bit.sv",
+  "build/eco4/rtl/prml_sync_bus.sv",
+  "build/eco4/rtl/prml_sync_pulse.sv"
  ],
  "inc": [],
  "clocks": [
@@ -57,7 +57,7 @@
  "bench": {
   "top": "prml_channel_tb",
   "files": [
-   "build/eco3/tb/prml_channel_tb.sv"
+   "build/eco4/tb/prml_channel_tb.sv"
   ],
   "inc": [],
   "data": [
