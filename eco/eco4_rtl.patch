@@ -35,7 +35,15 @@ REVISION 32'h0000_0104. Applied after eco3_rtl.patch.
    localparam logic [9:0] ADDRESS_ID             = 10'd0;
 --- a/rtl/prml_channel.sv
 +++ b/rtl/prml_channel.sv
-@@ -125,6 +125,7 @@
+@@ -81,6 +81,7 @@
+   logic        frame_lock;
+   logic        timing_lock;
+   logic        fd_settled;
++  logic        run_update;
+   logic        sync_hit;
+   logic        sync_lost;
+   logic        overflow;
+@@ -125,6 +126,7 @@
      .frame_lock           (frame_lock),
      .timing_lock          (timing_lock),
      .fd_settled           (fd_settled),
@@ -43,6 +51,14 @@ REVISION 32'h0000_0104. Applied after eco3_rtl.patch.
      .sync_hit             (sync_hit),
      .sync_lost            (sync_lost),
      .overflow             (overflow),
+@@ -159,7 +161,6 @@
+   logic signed [11:0]      phase_error;
+   logic                    phase_valid;
+   logic signed [11:0]      run_error;
+-  logic                    run_update;
+   logic        [10:0]      longest_run;
+   logic signed [23:0]      loop_proportional;
+   logic signed [23:0]      loop_integrator;
 --- a/rtl/prml_control.sv
 +++ b/rtl/prml_control.sv
 @@ -42,6 +42,7 @@

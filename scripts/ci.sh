@@ -22,7 +22,7 @@ step() {
 }
 
 # PATCHED SOURCES
-# Release 1.3 is the RTL and bench of 1.0 with the patches of ECO 1 to ECO 3, in the copy that make patches. It is
+# Release 1.4 is the RTL and bench of 1.0 with the patches of ECO 1 to ECO 4, in the copy that make patches. It is
 # made ahead of the flows, which would otherwise patch the same copy side by side.
 ecos=$(ls eco/*_rtl.patch 2>/dev/null | sed 's|eco/\(.*\)_rtl.patch|\1|' | sort -V)
 source_steps=""
@@ -49,14 +49,17 @@ done
   step model_selftest python3 model/test_model.py
 ) &
 
-# RELEASE 1.3
-# Coverage and mutants run on the IHP level, whose bench passes every run; the levels share the RTL.
+# RELEASES 1.3 AND 1.4
+# Coverage and mutants run on the IHP level, whose bench passes every run; the levels share the RTL. ECO 4 leaves
+# the units of the timing loop as 1.3 has them, so the timing loop test of 1.3 is that of 1.4.
 (
   step unit_timing_loop_eco3 tests/unit/run_timing_loop.sh 1.3
-  step unit_fabric_reset_launch tests/unit/run_fabric_reset_launch.sh build/eco3/rtl
+  step unit_fabric_reset_launch tests/unit/run_fabric_reset_launch.sh build/eco4/rtl
   step unit_fabric_reset_launch_on_1_2 tests/unit/run_fabric_reset_launch.sh build/eco2/rtl expect_fail
-  step unit_long_read tests/unit/run_long_read.sh build/eco3/rtl
+  step unit_long_read tests/unit/run_long_read.sh build/eco4/rtl
   step unit_long_read_on_1_2 tests/unit/run_long_read.sh build/eco2/rtl expect_fail
+  step unit_acquisition tests/unit/run_acquisition.sh build/eco4/rtl
+  step unit_acquisition_on_1_3 tests/unit/run_acquisition.sh build/eco3/rtl expect_fail
 ) &
 step function_prml_asap7_1062 signoff run signoff/prml_asap7_1062.toml --only lock,design,bench --out $out/signoff_prml_asap7_1062
 step function_prml_sg13g2_lp signoff run signoff/prml_sg13g2_lp.toml --only lock,design,bench,coverage,mutants --out $out/signoff_prml_sg13g2_lp
@@ -84,7 +87,7 @@ failed=""
 for name in unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start_core \
     unit_control_bad_agc_start_fabric unit_survivors formal_equivalence model_selftest $source_steps \
     unit_timing_loop_eco3 unit_fabric_reset_launch unit_fabric_reset_launch_on_1_2 unit_long_read \
-    unit_long_read_on_1_2 \
+    unit_long_read_on_1_2 unit_acquisition unit_acquisition_on_1_3 \
     function_prml_asap7_1062 function_prml_sg13g2_lp function_prml_asap7_1200 power_breakdown_selftest \
     constraints_selftest floorplan_selftest checks_selftest; do
   [ "$(cat $out/$name.rc 2>/dev/null)" = 0 ] || failed="$failed $name"

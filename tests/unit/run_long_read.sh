@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/../.."
-rtl=${1:-build/eco3/rtl}
+rtl=${1:-build/eco4/rtl}
 expect=${2:-}
 out=build/unit_long_read
 start=$(date +%s)
