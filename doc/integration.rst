@@ -45,6 +45,41 @@ flip-flops                       3,575                3,575
 power at the workload, typical   14.9 mW              69.7 mW
 ================================ ==================== =====================
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with ECO 4 (plan, ECO 4): tracking with the frame sync running and without frame
+lock ends after eight windows of the frequency detector (14 to 16 frames of strobes), and the sequencer returns to
+FREQ_ACQ by itself (interface specification, Sequencer, tracking limit). REVISION reads 32'h0000_0104. Nothing
+else changes for software: the register map, the reset values and the other sequencer rules are those of 1.3.
+Each current level is a new layout of the 1.4 RTL by the same flow, with its views in ``build/LEVEL/views/``.
+Ports, pins, outline and constraints are those of 1.3; the clock latencies and the scan order are new, so a top
+takes the new Liberty views and the chains from the new netlist.
+
+At the reset settings of 1.3 and earlier, about one acquisition in 2,400 at 15 equalizer taps hands over beyond
+the phase loop's lock-in (0.8% at 15 taps, 1.2% at 11) and stays in a false lock in TRACK (plan, ECO 4). In 1.4
+it returns to FREQ_ACQ and locks in the next attempt. One attempt from a core reset to frame lock takes 13.3
+frames of 1,932 channel bits at the median and 45.8 at the latest (run acq-2); the plan takes 50 frames for one
+attempt, and 117 frames for the latest lock after a core reset, with one return.
+
+SEQ_TIMEOUT counts units of 1,024 fabric cycles. Release 1.4 needs none at its reset settings. Releases 1.0 to
+1.3 need one, and a system that programs one on 1.4 keeps it above one attempt of 50 frames at the channel
+rate in use, so that it never ends a good attempt:
+
+    TIMEOUT >= 50 x 1932 x f_fabric / (1024 x channel rate)
+
+=========== ============ ================ ================= ================
+kit         fabric clock top rate         1.2 GHz grade     66 Mbit/s
+=========== ============ ================ ================= ================
+ASAP7       400 MHz      40 (950 Mbit/s)  36 (1,073 Mbit/s) 572
+IHP SG13G2  50 MHz       30 (160 Mbit/s)                    72
+=========== ============ ================ ================= ================
+
+On 1.0 to 1.3 such a time-out returns a false lock 50 frames after the entry into FREQ_ACQ at the latest, and
+the next attempt locks within 50 frames more.
+
+FIGURES14
+
 Release 1.3
 ===========
 
@@ -161,26 +196,10 @@ Release 1.2 replaces 1.1 for new integrations.
 
 A driver reads ID and then REVISION at start-up. REVISION tells 1.2 and later
 ECO releases from 1.0 and 1.1, but it cannot tell 1.0 from 1.1, and no other
-register can either. A driver that reads 0 therefore programs a time-out,
-which 1.0 needs at its reset settings (Open items), by this rule.
-SEQ_TIMEOUT counts units of 1,024 fabric cycles, and the time-out must exceed
-the latest lock in the model, 44.7 frames of 1,932 channel bits (runs fd-3 and
-fd-4), at the channel rate in use:
-
-    TIMEOUT >= 44.7 x 1932 x f_fabric / (1024 x channel rate)
-
-=========== ============ ================ ================
-kit         fabric clock top rate         66 Mbit/s
-=========== ============ ================ ================
-ASAP7       400 MHz      36 (950 Mbit/s)  512
-IHP SG13G2  50 MHz       27 (160 Mbit/s)  64
-=========== ============ ================ ================
-
-At the top rates these values cover every model lock of both releases (the
-latest 1.0 lock without a time-out came at 35.9 frames in run fd-3, the latest
-1.1 lock at 44.7 frames in run fd-4). At 66 Mbit/s only 1.1 was run (fd-4, 64
-acquisitions a kit). A driver that reads 32'h0000_0102 may keep the reset
-value 0.
+register can either. Releases 1.0 to 1.3 need a time-out at their reset
+settings, programmed by the rule under `Release 1.4`_, which takes one attempt
+as 50 frames from the RTL's latest lock of 45.8 frames (run acq-2; the model's
+latest was 44.7 frames in run fd-4, and 1.0's 35.9 frames in run fd-3).
 
 The block's figures in release 1.2 are those of 1.1 within a few tenths of a
 picosecond on ASAP7 and a few picoseconds on IHP (release run signoff-10,
@@ -218,11 +237,10 @@ used 1.0 sees these differences:
 - FD_SETTLED rises one window (3,864 strobes) later at the earliest, and in
   the reference model a lock from +-3% comes 1.7 to 1.9 frames later at the
   median (run fd-3). No acquisition of 1,024 in the model hands over beyond
-  1.0% or fails to lock, so release 1.1 does not rely on a time-out at its
-  reset settings. Where one is programmed, it should exceed the latest model lock,
-  44.7 frames at the top rate (runs fd-3 and fd-4), by the rule under
-  `Release 1.2`_ (36 or more on ASAP7 at 950 Mbit/s and 27 or more on IHP at
-  160 Mbit/s).
+  1.0% or fails to lock, but on the RTL about one in 2,400 at 15 taps ends in
+  a false lock (plan, ECO 4), so release 1.1 needs a time-out at its reset
+  settings, by the rule under `Release 1.4`_ (40 or more on ASAP7 at 950
+  Mbit/s and 30 or more on IHP at 160 Mbit/s).
 - NCO_INTEGRATOR after frequency acquisition differs by the new target (2 LSB
   of ``run_error`` a window, 0.2% of the rate at the top rates).
 - The ID register reads the same in both releases, and so does every other
@@ -720,11 +738,13 @@ Open items
 ============================================== ====== ============================================== ==============
 item                                           kit    figure                                         run
 ============================================== ====== ============================================== ==============
-frequency hand-over (design review R-5 and     1.0    about 1.2% of acquisitions from +-3% hand      fd-2, fd-3
-F-2)                                                  over beyond 1.25% and 2 of 502 on IHP never
-                                                      lock while SEQ_TIMEOUT is 0, so a system on
-                                                      1.0 should program a time-out. Fixed in 1.1
-                                                      (none of 2,048 in the model, fd-3 and fd-4)
+frequency hand-over (design review R-5 and     1.0 to about 1.2% of acquisitions from +-3% hand      fd-2, fd-3,
+F-2)                                           1.3    over beyond 1.25% and 2 of 502 on IHP never    acq-2
+                                                      lock while SEQ_TIMEOUT is 0 (1.0, model). On
+                                                      the RTL of 1.1 to 1.3 about one acquisition
+                                                      in 2,400 at 15 taps stays in a false lock.
+                                                      A system on 1.0 to 1.3 programs a time-out.
+                                                      Fixed in 1.4 by the tracking limit
 latency through the centre tap (design review  RTL    about 25 cycles at the reset taps, against 18  labels-1
 F-3)                                                  through the newest tap, which is what the
                                                       plan counts

@@ -303,7 +303,7 @@ address name           access       reset value
 0x038   SYNC_MISSES    RO, snapshot 32'h0000_0000
 0x03C   NCO_INTEGRATOR RO, snapshot 32'h0000_0000
 0x040   GAIN_RUN       RO, snapshot 32'h0000_0000
-0x044   REVISION       RO           32'h0000_0102
+0x044   REVISION       RO           32'h0000_0104
 ======= ============== ============ =============
 
 The four configuration registers and SEQ_PHASE_TIME reset to the reference
@@ -361,7 +361,7 @@ SYNC_MISSES     31:16   LOCK_LOST         0         times lock was lost at the t
 NCO_INTEGRATOR  23:0    INTEGRATOR        0         loop filter integrator, two's complement
 GAIN_RUN        11:0    GAIN              0         AGC gain, U4.8
 GAIN_RUN        26:16   LONGEST           0         longest run of the last window, 1/64 bit
-REVISION        7:0     MINOR             2         minor release number, constant
+REVISION        7:0     MINOR             4         minor release number, constant
 REVISION        15:8    MAJOR             1         major release number, constant
 =============== ======= ================= ========= =================================================
 
@@ -373,8 +373,8 @@ Revision
 ~~~~~~~~
 
 REVISION (0x044, word address 17) holds the release as MAJOR in bits 15:8 and
-MINOR in bits 7:0: 32'h0000_0103 in release 1.3 and 32'h0000_0102 in release
-1.2. Bits 31:16 read 0. It is a
+MINOR in bits 7:0: 32'h0000_0104 in release 1.4, 32'h0000_0103 in release 1.3
+and 32'h0000_0102 in release 1.2. Bits 31:16 read 0. It is a
 constant of the fabric domain's read multiplexer, like ID, and holds no state:
 a read returns the same value in the data phase of every read transfer at
 that address, with no wait state, including the first transfer after
@@ -395,11 +395,18 @@ ID             REVISION       meaning for software
                               apart (see below). The driver programs
                               SEQ_TIMEOUT by the rule of the integration notes
                               (Release 1.2), which covers both.
-32'h5052_4D4C  32'h0000_0102  release 1.2, as this note describes. No
-                              SEQ_TIMEOUT is needed at the reset settings.
+32'h5052_4D4C  32'h0000_0102  release 1.2 or 1.3, which keep the register map
+               or 0000_0103   of this note. At their reset settings an
+                              acquisition can end in a false lock in TRACK
+                              (plan, ECO 4), so the driver programs
+                              SEQ_TIMEOUT by the rule of the integration notes.
+32'h5052_4D4C  32'h0000_0104  release 1.4, as this note describes. The
+                              tracking limit (Sequencer) returns an
+                              acquisition without frame lock to FREQ_ACQ, so
+                              no SEQ_TIMEOUT is needed at the reset settings.
 32'h5052_4D4C  32'h0000_01xx, a later ECO release of this register map, which
-               xx above 02    keeps every register and field of 1.2. The
-                              driver treats it as 1.2.
+               xx above 04    keeps every register and field of 1.4. The
+                              driver treats it as 1.4.
 32'h5052_4D4C  any other      a register map that this note does not describe
 other          any            not this block
 ============== ============== ===================================================
@@ -604,7 +611,9 @@ FREQ_ACQ    1     FD_SETTLED = 1 in the third or a later   1       0       0
                   been delivered, to PHASE_ACQ
 PHASE_ACQ   2     PHASE_TIME x 64 cycles after entry       2       0       0
                   (one cycle for 0), to TRACK
-TRACK       3     FRAME_LOCK = 1, to LOCKED                3       LMS_EN  STREAM_EN
+TRACK       3     FRAME_LOCK = 1, to LOCKED; with          3       LMS_EN  STREAM_EN
+                  STREAM_EN = 1, the tracking limit
+                  (below), to FREQ_ACQ
 LOCKED      4     FRAME_LOCK = 0, to FREQ_ACQ              3       LMS_EN  STREAM_EN
 =========== ===== ======================================== ======= ======= =========
 
@@ -664,8 +673,28 @@ These rules come before the table, in this order:
    command, so the core stays in mode 1 and keeps its settled results and its
    integrator.
 
+Tracking limit (release 1.4). While the core is in mode 3 with the frame
+sync running (STREAM_EN = 1) and without frame lock, it counts the window ends
+of the frequency detector (3,864 strobes, two frames of strobes each). The
+count clears at frame lock, in every other mode, while the frame sync is
+stopped and on a core reset. At the eighth window end the core raises its
+tracking limit flag, which passes one core register and a two-flop
+synchronizer; the sequencer in TRACK then goes to FREQ_ACQ, restarts its
+timer as rule 4 says and sends the FREQ_ACQ command. The first counted window
+end comes 1 to 3,864 strobes after the core takes mode 3, so the limit falls
+14 to 16 frames of strobes after it. An acquisition whose phase acquisition
+starts beyond the phase loop's lock-in can end in a false lock several
+percent off frequency, which no sync reaches; the limit returns it to
+frequency acquisition, so no acquisition stays in TRACK without frame lock,
+and none needs SEQ_TIMEOUT. Every acquisition at the reset settings of the
+ASAP7 and IHP clocks of the plan reached frame lock within 3.0 frames of
+tracking, so the limit does not end a good acquisition (plan, ECO 4). In
+LOCKED the count stays clear. FRAME_LOCK and the flag cross on separate
+synchronizers, so a frame lock that comes in the very cycle of the eighth
+window end can lose to the flag; the acquisition then starts again.
+
 With STREAM_EN = 0 the frame sync stays off, so the sequencer waits in TRACK
-(until the timeout, if one is set). A change of CTRL takes effect on the
+(until the timeout, if one is set), and the tracking limit does not count. A change of CTRL takes effect on the
 sequencer at the edge after the write, and on the core when the resulting
 command arrives.
 

@@ -867,8 +867,8 @@ none at 2%. That limit corresponds to a lock-in of ``K_d / 1024`` with ``K_d``
 of 13 to 15. At 66 Mbit/s all seeds lock up to 3% on ASAP7 and up to 2% on
 IHP. The margin between the hand-over and the lock-in is therefore thin at
 the top rates, and one model acquisition handed over at +1.14%. A hand-over
-beyond it shows as a slow or failed lock, which the frame-lock timeout returns
-to frequency acquisition. All 15 acquisitions of the model, from +3% and -3%
+beyond it shows as a slow or failed lock, which the tracking limit of release
+1.4 returns to frequency acquisition (ECO 4). All 15 acquisitions of the model, from +3% and -3%
 at the top rates of both kits and from +3% at 66 Mbit/s on IHP, locked in 10
 to 16 frames.
 
@@ -894,16 +894,25 @@ resolution of one run                    1/576, 0.17%             derived
 detector slope                           5.76 LSB per 1%          derived
 detector slope                           about 5 LSB per 1%       model
 detector reading at zero error           578, +2 LSB, both tops   model, fd-3
-hand-over error                          1.04% at most            derived
+hand-over error, quantization alone      1.04% at most            derived
+hand-over error, with the reading noise  no bound; 0.32% rms      derived, ECO 4
 hand-over error                          -0.90% to +0.91%         model, fd-3, 1,024
                                                                   acquisitions
+hand-over error on the RTL               0.32% rms, 1.2% to 1.4%  RTL, acq-2, 2,400
+                                         of acquisitions beyond   acquisitions at 11
+                                         0.8%, worst 1.24%        and at 15 taps
 lock-in of the phase loop, KP_ACQ = 3    ``K_d`` / 1024           derived
 locks from (all seeds)                   1.25% ASAP7 top,         model
                                          3% ASAP7 66, 2% IHP 66
+lock-in on the RTL, ASAP7 top            1.4% at 7 taps, 1.2% at  RTL, acq-2
+                                         11, 0.8% at 15
 acquisition end to end from +-3%         median 13.4 to 13.7      model, fd-3, 1,024
                                          frames, latest 41.1      acquisitions
-acquisition end to end on the RTL        no run record yet        fd_plus, fd_minus,
-                                                                  lowrate, workload
+acquisition end to end on the RTL,       median 13.3 frames,      RTL, acq-2, 2,400
+one attempt                              latest 45.8              acquisitions a tap
+                                                                  count
+latest lock after a core reset, 1.4      117 frames (50 + 17 +    derived, ECO 4
+                                         50), 66.8 in the runs
 ======================================== ======================== ====================
 
 Loop settings by rate
@@ -2333,3 +2342,104 @@ therefore delays ``dc_sample`` and the AGC's two Booth digit registers by one ``
 two instead of one (``useful_skew`` in ``flow/sg13g2_lp.tcl``), which moves the margin down the pipeline: the ECO
 stage then read +0.012 ns before its sizing and +0.036 ns after it (run lp13-11), and the own clock report
 2.069 to 2.638 ns and 0.569 ns of skew against the caps of 2.7 and 0.6 ns.
+
+ECO 4: tracking limit (release 1.4)
+===================================
+
+At the reset settings (``SEQ_TIMEOUT`` = 0) an acquisition of release 1.3 can end in a false lock in TRACK,
+several percent off frequency, where no sync is found and nothing returns the sequencer to FREQ_ACQ. The
+acquisition bench (``tests/unit/acquisition_tb.sv``: the read channel of the model figures sample by sample,
+a core reset after each lock and two to three more frames, a static error within +-3% drawn for each
+acquisition) saw it once in 2,400 acquisitions at 15 taps on the 1.3 RTL, with LONGEST far below the band and
+no frame lock for the 120 frames of the run (run acq-2). Two figures of the derivation above do not hold on the
+RTL.
+
+Hand-over. The bound of 1.04% counts the quantization of one run. A window's reading ``r`` also carries the
+noise ``n`` of its longest run, and with the last step of gain ``G`` the NCO is left at
+
+::
+
+    e = ((1 - G) r - n) / 5.76        (percent, r and n in LSB of run_error)
+
+The band bounds ``r`` to 5 LSB, not ``n``, so the rule gives no bound without one on the noise. On the RTL the
+error at hand-over is 0.32% rms at 11 and at 15 taps, 33 and 28 of 2,400 acquisitions hand over beyond 0.8%, 4
+and 6 beyond 1.0%, and the worst at 1.24% and 1.17% (run acq-2). A trial that gave the window which completes
+``FD_SETTLED`` no step, so that the NCO hands over at the frequency its last window measured, left the spread as
+it was (0.323% and 0.324% rms over 1,800 acquisitions each at 15 taps, worst 1.09% and 1.30%; run acq-1): the
+spread is the noise of the last reading, not its step, and the trial was not taken. A longer average of the
+readings would narrow it and lengthen every acquisition.
+
+Lock-in. The bench stepped the read signal's rate when the core entered phase acquisition, so that the phase
+loop starts from a known error, and counted the first attempts that found no frame lock (240 acquisitions a
+band on the ASAP7 1.0625 GHz clocks, run acq-2):
+
+============== ========== ========== ========== ==========
+start error    7 taps     11 taps    15 taps    15 taps, 1.3
+============== ========== ========== ========== ==========
+0.4 to 0.6%    0          0          0          0
+0.6 to 0.8%    0          0          0          0
+0.8 to 1.0%    0          0          1          1
+1.0 to 1.2%    0          0          15         17
+1.2 to 1.4%    2          22         70         70
+1.4 to 1.6%    12         67         143        130
+1.6 to 2.0%    125        191        216        221
+============== ========== ========== ========== ==========
+
+The lock-in at the reset settings is therefore about 1.4% at 7 taps, 1.2% at 11 taps and 0.8% at 15 taps
+against the model's 1.25%: the equalizer's delay is part of the phase loop, and 15 taps add two cycles to it (25 and 27 cycles through
+the centre tap, timing loop unit test). The first attempts that
+fail settle in a false lock, which the tracking gains then hold; on 1.3 they stay in TRACK, on 1.4 they return.
+With hand-over errors that reach past the lock-in at 15 taps, no setting of the hand-over band alone removes the
+false lock, so release 1.4 ends it.
+
+Change
+------
+
+While the core is in mode 3 with the frame sync running and without frame lock, ``prml_core_control`` counts
+the frequency detector's window ends (``run_update``, 3,864 strobes each). At the eighth it raises
+``track_expired_status``, which crosses to the fabric as a seventh bit of the status synchronizer, and the
+sequencer in TRACK goes to FREQ_ACQ, restarts its timer and sends the FREQ_ACQ command, which clears the
+count (interface specification, Sequencer). The count clears at frame lock, in every other mode, with the frame
+sync stopped (STREAM_EN 0, where no frame lock is due) and on a core reset. The limit counts strobes, so it is
+the same in frames at every rate and fabric clock, which a count of fabric cycles (SEQ_TIMEOUT) is not; that is
+why ECO 1 kept the reset value of SEQ_TIMEOUT at 0, and it stays 0.
+
+The first counted window end comes 1 to 3,864 strobes after the core takes mode 3, so the limit falls 14 to 16
+frames of strobes after it (15.6 frames of channel bits at most in the runs, where a false lock runs a few
+percent off). Every good acquisition reached frame lock within 3.0 frames of tracking: 2,400 acquisitions each at 7,
+11 and 15 taps from +-3% on the ASAP7 941 and 833 ps and IHP clocks, and 240 each at 11 and 15 taps with LMS
+enabled (runs acq-1 and acq-2). Eight windows leave a factor of 4.7 over that, and hold a
+false lock for 14 to 16 frames.
+
+The logic is a four-bit counter, its comparator, one status flop and one synchronizer of two flops, and one more
+transition of the sequencer; REVISION reads 32'h0000_0104. The timing loop and the datapath are unchanged, and
+the throughput with them.
+
+Latest lock and time-out
+------------------------
+
+One attempt from a core reset to frame lock took 13.3 frames at the median and 45.8 at the latest (2,400
+acquisitions at 15 taps; 45.3 at 11 taps; run acq-2), which is above the model's 44.7. The plan takes 50 frames
+for one attempt, about two windows above the latest seen. An attempt that fails enters TRACK within those 50
+frames and returns at most 17 frames of channel bits later, and the next attempt starts from the frequency
+detector as the first did, so the latest lock after a core reset is 50 + 17 + 50 = 117 frames. In the runs with
+the stepped rate, where up to 90% of first attempts failed, the latest lock came at 66.8 frames. Two failed
+attempts in a row would take 67 frames more; at the reset settings a failed attempt comes about once in 2,400,
+and none came twice.
+
+No SEQ_TIMEOUT is needed at the reset settings of 1.4. A system that programs one keeps it above one attempt,
+50 frames, by the rule of the integration notes (Release 1.4), so that it never ends a good attempt; the
+sequencer's timer restarts at each return.
+
+Tests
+-----
+
+``tests/unit/run_acquisition.sh`` runs the acquisition bench at 15 taps on the three clock sets: 300
+acquisitions whose phase acquisition starts 1.2% to 1.6% off, and 2,400 from +-3%, each of which must reach
+frame lock within 117 frames of its core reset (the verdict reads ``sts_frame_lock``). CI runs it on the 1.4 RTL,
+where it passes, and on the 1.3 RTL, where the stepped part must fail. ``tests/probes/acquisition_sweep.sh``
+measures the figures of this section. The channel bench, coverage and the mutant draw run unchanged on the 1.4
+RTL; the bench reads REVISION 32'h0000_0104 (``eco/eco4_test.patch``).
+
+Not run: the acquisition bench at the 66 Mbit/s settings or other rates, and with the channel impairments
+beyond noise (DC, asymmetry, gain steps); the lock-in was measured on the ASAP7 1.0625 GHz clocks only.

@@ -1,5 +1,5 @@
-# RELEASE 1.3 ON IHP SG13G2, LOW-POWER IMPLEMENTATION
-# The RTL of release 1.3 (the patches of ECO 1 to ECO 3 on the RTL of 1.0), built by the whole flow with the tree
+# RELEASE 1.4 ON IHP SG13G2, LOW-POWER IMPLEMENTATION
+# The RTL of release 1.4 (the patches of ECO 1 to ECO 4 on the RTL of 1.0), built by the whole flow with the tree
 # settings of flow/sg13g2_lp.tcl (plan, Power). Same limits, constraints and power sources as release 1.2.
 include = ["signoff/prml_sg13g2.limits.toml", "signoff/prml_sg13g2.power.toml", "signoff/prml_sg13g2.common.toml"]
 design = "designs/prml_sg13g2_lp.json"
