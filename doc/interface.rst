@@ -10,7 +10,9 @@ notes, Clocks). This note gives what a testbench sees at the ports and
 registers, and the outcome wherever two requests meet on one register or
 crossing.
 
-The note describes release 1.3. Release 1.2 differs from it in the REVISION
+The note describes release 1.4. Release 1.3 differs from it in the REVISION
+value and in having no tracking limit (Sequencer), so that an acquisition in
+a false lock stays in TRACK. Release 1.2 differs from 1.3 in the REVISION
 value, in its equalizer, whose taps do not leak (plan, Equalizer and slicer),
 and in launching a word, a snapshot request or a command that is due at the
 first edge of a fabric reset (`Fabric reset alone`_). Release 1.1 differs from
@@ -689,9 +691,13 @@ frequency acquisition, so no acquisition stays in TRACK without frame lock,
 and none needs SEQ_TIMEOUT. Every acquisition at the reset settings of the
 ASAP7 and IHP clocks of the plan reached frame lock within 3.0 frames of
 tracking, so the limit does not end a good acquisition (plan, ECO 4). In
-LOCKED the count stays clear. FRAME_LOCK and the flag cross on separate
-synchronizers, so a frame lock that comes in the very cycle of the eighth
-window end can lose to the flag; the acquisition then starts again.
+LOCKED the count stays clear. A frame lock in the cycle of the eighth window
+end clears the count before the flag rises. FRAME_LOCK and the flag cross on
+separate synchronizers, so a frame lock that comes one core cycle or more after
+the eighth window end can lose to the flag, and the acquisition then starts
+again. Likewise, a write of STREAM_EN = 0 in TRACK stops the count only when
+the resulting command reaches the core, so a flag raised in between still
+ends TRACK once.
 
 With STREAM_EN = 0 the frame sync stays off, so the sequencer waits in TRACK
 (until the timeout, if one is set), and the tracking limit does not count. A change of CTRL takes effect on the

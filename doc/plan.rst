@@ -2436,7 +2436,8 @@ Tests
 
 ``tests/unit/run_acquisition.sh`` runs the acquisition bench at 15 taps on the three clock sets: 300
 acquisitions whose phase acquisition starts 1.2% to 1.6% off, and 2,400 from +-3%, each of which must reach
-frame lock within 117 frames of its core reset (the verdict reads ``sts_frame_lock``). CI runs it on the 1.4 RTL,
+frame lock within 117 frames of its core reset (the verdict reads ``sts_frame_lock``), and no return may
+come after less than 13 frames of tracking (the bench reads the core's mode). CI runs it on the 1.4 RTL,
 where it passes, and on the 1.3 RTL, where the stepped part must fail. ``tests/probes/acquisition_sweep.sh``
 measures the figures of this section. The channel bench, coverage and the mutant draw run unchanged on the 1.4
 RTL; the bench reads REVISION 32'h0000_0104 (``eco/eco4_test.patch``).

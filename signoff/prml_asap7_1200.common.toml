@@ -49,7 +49,7 @@ reason = "the reset state of one domain, read by the other through a two-flop sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sts_frame_lock_reg", "sts_timing_lock_reg", "u_control.fd_settled_status_reg", "u_control.reload_request_reg", "u_control.u_command_crossing.acknowledge_reg", "u_control.u_command_crossing.request_reg", "u_control.u_config_crossing.acknowledge_reg", "u_control.u_config_crossing.request_reg", "u_control.u_overflow_crossing.source_toggle_reg", "u_control.u_snapshot_crossing.acknowledge_reg", "u_control.u_snapshot_crossing.request_reg", "u_control.u_snapshot_request_crossing.source_toggle_reg", "u_control.u_sync_lost_crossing.source_toggle_reg"]
+from = ["sts_frame_lock_reg", "sts_timing_lock_reg", "u_control.fd_settled_status_reg", "u_control.track_expired_status_reg", "u_control.reload_request_reg", "u_control.u_command_crossing.acknowledge_reg", "u_control.u_command_crossing.request_reg", "u_control.u_config_crossing.acknowledge_reg", "u_control.u_config_crossing.request_reg", "u_control.u_overflow_crossing.source_toggle_reg", "u_control.u_snapshot_crossing.acknowledge_reg", "u_control.u_snapshot_crossing.request_reg", "u_control.u_snapshot_request_crossing.source_toggle_reg", "u_control.u_sync_lost_crossing.source_toggle_reg"]
 reason = "status levels, and the request, acknowledge and event toggles of the handshakes, each through a two-flop synchronizer (interface specification, Configuration crossing)"
 
 [[crossing]]

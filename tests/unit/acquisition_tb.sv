@@ -13,7 +13,8 @@
 // step plus the hand-over residual), drawn between the two bounds with either sign.
 //
 // Every acquisition must reach frame lock within +lock_limit frames of 1,932 channel bits after the core
-// reset ends. The bench reads the core's mode, NCO integrator and configuration only to measure and to time
+// reset ends, and no return to frequency acquisition may come after less than +early_limit frames of tracking
+// without frame lock, since the tracking limit must not end a good acquisition. The bench reads the core's mode, NCO integrator and configuration only to measure and to time
 // the step; the verdict reads the sts_frame_lock port.
 module acquisition_tb #(
     parameter int TAPS = 11
@@ -172,6 +173,8 @@ module acquisition_tb #(
     int     handovers = 0;
     int     returns = 0;
     int     returns_now = 0;
+    int     early_returns = 0;
+    real    early_limit = 13.0;
     real    track_entry_bits = 0.0;
     real    track_unlocked = 0.0;
     real    worst_track_unlocked = 0.0;
@@ -213,6 +216,7 @@ module acquisition_tb #(
             end
             if (mode_now == 2'd3 && mode_last != 2'd3) begin
                 track_entry_bits = channel_position();
+                track_unlocked = 0.0;
             end
             if (mode_now == 2'd3 && !sts_frame_lock) begin
                 track_unlocked = (channel_position() - track_entry_bits) / FRAME_BITS;
@@ -223,6 +227,11 @@ module acquisition_tb #(
             if (mode_last[1] && mode_now == 2'd1) begin
                 returns++;
                 returns_now++;
+                if (mode_last != 2'd3 || track_unlocked < early_limit) begin
+                    early_returns++;
+                    $display("ERROR return to frequency acquisition from mode %0d after %.2f frames of tracking",
+                             mode_last, (mode_last == 2'd3) ? track_unlocked : 0.0);
+                end
             end
         end
         mode_last = rst_core_n ? mode_now : 2'd0;
@@ -258,6 +267,7 @@ module acquisition_tb #(
         void'($value$plusargs("ctrl=%h", ctrl));
         void'($value$plusargs("error_span=%f", error_span));
         void'($value$plusargs("lock_limit=%f", lock_limit));
+        void'($value$plusargs("early_limit=%f", early_limit));
         void'($value$plusargs("start_low=%f", start_low));
         void'($value$plusargs("start_high=%f", start_high));
         stress = start_high > 0.0;
@@ -350,7 +360,8 @@ module acquisition_tb #(
         $display("FIGURE handovers_beyond_1_percent %0d", handovers_beyond_1);
         $display("FIGURE returns_to_frequency_acquisition %0d", returns);
         $display("FIGURE track_unlocked_longest_frames %.2f", worst_track_unlocked);
-        if (failures == 0 && locked == acquisitions) begin
+        $display("FIGURE early_returns %0d", early_returns);
+        if (failures == 0 && locked == acquisitions && early_returns == 0) begin
             $display("PASS acquisition_tb");
         end else begin
             $display("FAIL acquisition_tb");

@@ -8,8 +8,9 @@
 # - stepped: 300 acquisitions whose read signal's rate is stepped at the entry into phase acquisition, so that
 #   phase acquisition starts 1.2% to 1.6% off, beyond the phase loop's lock-in at 15 taps;
 # - natural: 2,400 acquisitions from static errors within +-3%, one after each core reset.
-# Every acquisition must reach frame lock within LOCK_LIMIT frames of its core reset, the latest lock of the
-# interface specification (Sequencer). With expect_fail the stepped part must fail on acquisitions without frame
+# Every acquisition must reach frame lock within LOCK_LIMIT frames of its core reset, the latest lock after a
+# core reset with one return (plan, ECO 4), and no return may come after less than 13 frames of tracking.
+# With expect_fail the stepped part must fail on acquisitions without frame
 # lock, as it does on the 1.3 RTL.
 set -u
 cd "$(dirname "$0")/../.."
@@ -17,7 +18,7 @@ rtl=${1:-build/eco4/rtl}
 expect=${2:-}
 out=build/unit_acquisition
 taps=15
-LOCK_LIMIT=116
+LOCK_LIMIT=117
 start=$(date +%s)
 
 if [ "$#" -gt 2 ] || { [ -n "$expect" ] && [ "$expect" != expect_fail ]; }; then
@@ -90,7 +91,7 @@ part() {
   fi
   cat $logs | awk -v name="$name" '
     $1 == "FIGURE" && ($2 == "acquisitions" || $2 == "locked" || $2 == "failed" || $2 == "returns_to_frequency_acquisition" ||
-                       $2 == "handovers_beyond_1_percent") { sum[$2] += $3 }
+                       $2 == "handovers_beyond_1_percent" || $2 == "early_returns") { sum[$2] += $3 }
     $1 == "FIGURE" && ($2 == "lock_latest_frames" || $2 == "track_unlocked_longest_frames") { if ($3 > worst[$2]) worst[$2] = $3 }
     $1 == "FIGURE" && $2 == "handover_worst_percent" { a = ($3 < 0) ? -$3 : $3; if (a > worst[$2]) worst[$2] = a }
     END {
@@ -98,9 +99,10 @@ part() {
       printf "FIGURE %s_returns %d\nFIGURE %s_handovers_beyond_1_percent %d\n", name, sum["returns_to_frequency_acquisition"], name, sum["handovers_beyond_1_percent"]
       printf "FIGURE %s_handover_worst_percent %.3f\nFIGURE %s_lock_latest_frames %.2f\n", name, worst["handover_worst_percent"], name, worst["lock_latest_frames"]
       printf "FIGURE %s_track_unlocked_longest_frames %.2f\n", name, worst["track_unlocked_longest_frames"]
+      printf "FIGURE %s_early_returns %d\n", name, sum["early_returns"]
     }'
   if grep -q "^FAIL acquisition_tb" $logs; then
-    grep -h "<-" $logs | head -5 | sed 's/^/     /'
+    grep -h "<-\|^ERROR" $logs | head -5 | sed 's/^/     /'
     return 1
   fi
   return 0
@@ -123,5 +125,5 @@ if [ $stepped = 0 ] && [ $natural = 0 ]; then
   echo "PASS acquisition"
   exit 0
 fi
-echo "FAIL acquisition: an acquisition without frame lock within $LOCK_LIMIT frames of its core reset"
+echo "FAIL acquisition: an acquisition without frame lock within $LOCK_LIMIT frames of its core reset, or an early return"
 exit 1
