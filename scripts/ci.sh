@@ -58,6 +58,7 @@ done
   step unit_fabric_reset_launch_on_1_2 tests/unit/run_fabric_reset_launch.sh build/eco2/rtl expect_fail
   step unit_long_read tests/unit/run_long_read.sh build/eco4/rtl
   step unit_long_read_on_1_2 tests/unit/run_long_read.sh build/eco2/rtl expect_fail
+  step unit_tracking_limit tests/unit/run_tracking_limit.sh build/eco4/rtl
   step unit_acquisition tests/unit/run_acquisition.sh build/eco4/rtl
   step unit_acquisition_on_1_3 tests/unit/run_acquisition.sh build/eco3/rtl expect_fail
 ) &
@@ -87,7 +88,7 @@ failed=""
 for name in unit_timing_loop unit_fd_reading unit_detector unit_control unit_control_bad_agc_start_core \
     unit_control_bad_agc_start_fabric unit_survivors formal_equivalence model_selftest $source_steps \
     unit_timing_loop_eco3 unit_fabric_reset_launch unit_fabric_reset_launch_on_1_2 unit_long_read \
-    unit_long_read_on_1_2 unit_acquisition unit_acquisition_on_1_3 \
+    unit_long_read_on_1_2 unit_tracking_limit unit_acquisition unit_acquisition_on_1_3 \
     function_prml_asap7_1062 function_prml_sg13g2_lp function_prml_asap7_1200 power_breakdown_selftest \
     constraints_selftest floorplan_selftest checks_selftest; do
   [ "$(cat $out/$name.rc 2>/dev/null)" = 0 ] || failed="$failed $name"
