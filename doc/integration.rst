@@ -78,7 +78,22 @@ IHP SG13G2  50 MHz       30 (160 Mbit/s)                    72
 On 1.0 to 1.3 such a time-out returns a false lock 50 frames after the entry into FREQ_ACQ at the latest, and
 the next attempt locks within 50 frames more.
 
-FIGURES14
+===================================== ================ ================ ====================
+figure (sign-off of 1.4)              ASAP7 941 ps     ASAP7 833 ps     IHP 5.714 ns
+===================================== ================ ================ ====================
+setup / hold slack                    +14.5 / +11.3 ps +17.3 / +10.0 ps +0.085 / +0.031 ns
+power at the workload, typical        14.97 mW         17.00 mW         52.78 mW
+clock network                         3.53 mW          3.97 mW          10.77 mW (goal 13.0)
+static IR drop, worst rail            2.94%            2.16%            0.090%
+``clk_core`` insertion, slow corner   243-278 ps       247-278 ps       2.113-2.673 ns
+``clk_core`` skew, slow corner        35 ps            31 ps            0.560 ns
+cells after routing                   29,796           30,153           40,215
+sign-off                              SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+===================================== ================ ================ ====================
+
+The three levels of 1.4 are signed off and replace 1.3 for new integrations (figures from run signoff-18). The IHP
+level's core clock reaches its registers within 2.113 to 2.673 ns at the slow corner (1.3: 2.069 to 2.638 ns), so a
+top takes the latencies from the new Liberty views.
 
 Release 1.3
 ===========

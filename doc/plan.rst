@@ -2444,3 +2444,13 @@ RTL; the bench reads REVISION 32'h0000_0104 (``eco/eco4_test.patch``).
 
 Not run: the acquisition bench at the 66 Mbit/s settings or other rates, and with the channel impairments
 beyond noise (DC, asymmetry, gain steps); the lock-in was measured on the ASAP7 1.0625 GHz clocks only.
+
+Layouts of release 1.4
+----------------------
+
+Each level is built again by the whole flow from the 1.4 RTL with the settings of 1.3, since the tracking limit
+sits in the fabric strip and the core control, which the floorplan and the scan stitch of every level touch. The
+RTL synthesizes to 30,262 cells on ASAP7 (1.3: 30,097) and 33,950 on IHP (1.3: 34,184), and all three levels
+close without a change of flow (run signoff-18, ``runs/release-14.rst``): setup +14.5, +17.3 ps and +0.085 ns,
+hold +11.3, +10.0 ps and +0.031 ns. The 1.2 GHz level places at 61.3%, which stays above the plan's window with
+the three attempts of 1.3 (``signoff/pending``).

@@ -40,7 +40,27 @@ rule used before, is below it).
 Layout
 ======
 
-FIGURES14
+Every level is laid out again by the whole flow from the 1.4 RTL with the flow settings of 1.3. The logic adds
+a four-bit counter, one status flop and a synchronizer of two flops; each level holds 3,586 flops in its eight scan
+chains.
+
+===================================== ================ ================ ====================
+figure (sign-off of 1.4)              ASAP7 941 ps     ASAP7 833 ps     IHP 5.714 ns
+===================================== ================ ================ ====================
+setup / hold slack                    +14.5 / +11.3 ps +17.3 / +10.0 ps +0.085 / +0.031 ns
+power at the workload, typical        14.97 mW         17.00 mW         52.78 mW
+clock network                         3.53 mW          3.97 mW          10.77 mW (goal 13.0)
+static IR drop, worst rail            2.94%            2.16%            0.090%
+``clk_core`` insertion, slow corner   243-278 ps       247-278 ps       2.113-2.673 ns
+``clk_core`` skew, slow corner        35 ps            31 ps            0.560 ns
+cells after routing                   29,796           30,153           40,215
+sign-off                              SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+===================================== ================ ================ ====================
+
+All three levels sign off (SIGNOFF PASS). The 1.0625 GHz level's setup slack is 11 ps below 1.3's and its worst
+static drop 2.94% against 3%; the IHP level's insertion delay stands 27 ps under its cap of 2.7 ns; the 1.2 GHz
+level's placed utilization, 61.3%, stays above the plan's window (README, Open). Figures from run signoff-18
+(``runs/release-14.rst``).
 
 Contents
 ========

@@ -14,33 +14,33 @@ prml_asap7,synth_cells,28939
 prml_asap7,timed_endpoints,18118
 prml_asap7,wire_length_um,99207.5
 prml_asap7_1062,bench_channel_bits_per_kcycle,894
-prml_asap7_1062,cell_area_um2,4234.59
+prml_asap7_1062,cell_area_um2,4258.23
 prml_asap7_1062,core_area_um2,6614.22
 prml_asap7_1062,die_area_um2,6992.71
-prml_asap7_1062,excepted_endpoints,11343
+prml_asap7_1062,excepted_endpoints,11366
 prml_asap7_1062,exceptions,15
-prml_asap7_1062,hold_slack_ns,0.011908
+prml_asap7_1062,hold_slack_ns,0.011324
 prml_asap7_1062,max_delays_ns,10.941
 prml_asap7_1062,period_ns,0.941
-prml_asap7_1062,power_mw,14.9138
-prml_asap7_1062,setup_slack_ns,0.025918
-prml_asap7_1062,synth_cells,30097
-prml_asap7_1062,timed_endpoints,18148
-prml_asap7_1062,wire_length_um,103433
+prml_asap7_1062,power_mw,14.9657
+prml_asap7_1062,setup_slack_ns,0.01454
+prml_asap7_1062,synth_cells,30262
+prml_asap7_1062,timed_endpoints,18183
+prml_asap7_1062,wire_length_um,101988
 prml_asap7_1200,bench_channel_bits_per_kcycle,894
-prml_asap7_1200,cell_area_um2,4282.63
+prml_asap7_1200,cell_area_um2,4285.76
 prml_asap7_1200,core_area_um2,6614.22
 prml_asap7_1200,die_area_um2,6992.71
-prml_asap7_1200,excepted_endpoints,11343
+prml_asap7_1200,excepted_endpoints,11366
 prml_asap7_1200,exceptions,15
-prml_asap7_1200,hold_slack_ns,0.012914
+prml_asap7_1200,hold_slack_ns,0.010038
 prml_asap7_1200,max_delays_ns,10.833
 prml_asap7_1200,period_ns,0.833
-prml_asap7_1200,power_mw,17.0082
-prml_asap7_1200,setup_slack_ns,0.017512
-prml_asap7_1200,synth_cells,30097
-prml_asap7_1200,timed_endpoints,18148
-prml_asap7_1200,wire_length_um,104204
+prml_asap7_1200,power_mw,16.9991
+prml_asap7_1200,setup_slack_ns,0.017314
+prml_asap7_1200,synth_cells,30262
+prml_asap7_1200,timed_endpoints,18183
+prml_asap7_1200,wire_length_um,102800
 prml_asap7_eco1,bench_channel_bits_per_kcycle,894
 prml_asap7_eco1,cell_area_um2,4119.05
 prml_asap7_eco1,core_area_um2,6614.22
@@ -112,16 +112,16 @@ prml_sg13g2_eco2,synth_cells,32895
 prml_sg13g2_eco2,timed_endpoints,18123
 prml_sg13g2_eco2,wire_length_um,1.20061e+06
 prml_sg13g2_lp,bench_channel_bits_per_kcycle,914
-prml_sg13g2_lp,cell_area_um2,587156
+prml_sg13g2_lp,cell_area_um2,583707
 prml_sg13g2_lp,core_area_um2,910433
 prml_sg13g2_lp,die_area_um2,925888
-prml_sg13g2_lp,excepted_endpoints,8232
+prml_sg13g2_lp,excepted_endpoints,8252
 prml_sg13g2_lp,exceptions,13
-prml_sg13g2_lp,hold_slack_ns,0.034514
+prml_sg13g2_lp,hold_slack_ns,0.030519
 prml_sg13g2_lp,max_delays_ns,45.714
 prml_sg13g2_lp,period_ns,5.714
-prml_sg13g2_lp,power_mw,53.284
-prml_sg13g2_lp,setup_slack_ns,0.035609
-prml_sg13g2_lp,synth_cells,34184
-prml_sg13g2_lp,timed_endpoints,18148
-prml_sg13g2_lp,wire_length_um,1.27346e+06
+prml_sg13g2_lp,power_mw,52.7848
+prml_sg13g2_lp,setup_slack_ns,0.084549
+prml_sg13g2_lp,synth_cells,33950
+prml_sg13g2_lp,timed_endpoints,18184
+prml_sg13g2_lp,wire_length_um,1.25341e+06
