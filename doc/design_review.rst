@@ -1039,3 +1039,87 @@ are mended in release 1.3.
      - serious, open
      - Listed as a miss with its figures (README, Open). The way to meet it is F-3's candidate fix, not taken.
      - timing loop test (both figures)
+
+Faults found in release 1.3
+===========================
+
+The case below was found in release 1.3 after its sign-off, by repeated acquisitions of the RTL at the reset
+settings. It is mended in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A-1
+     - At the reset settings, 15 taps, the frequency detector hands over beyond the phase loop's lock-in (0.8%
+       at 15 taps, not the plan's 1.25%), the loop settles in a false lock several percent off frequency, and
+       with SEQ_TIMEOUT 0 the sequencer stays in TRACK without frame lock (about one acquisition in 2,400 from
+       +-3%; 208 of 480 started 1.2% to 1.6% off). The plan's hand-over bound of 1.04% leaves out the noise of
+       the last window's reading.
+     - serious
+     - Fixed: the tracking limit returns TRACK to FREQ_ACQ after eight windows without frame lock (plan, ECO 4).
+     - the acquisition test (2,700 acquisitions at 15 taps; release 1.3 fails it); the tracking limit unit test
+
+Tenth review
+============
+
+The tracking limit of ECO 4 (patch, plan section ECO 4, interface specification Sequencer, integration notes
+Release 1.4 and the acquisition test) was given to a fresh review with no part in the change, before sign-off.
+It worked the cases in a unit bench of its own around ``prml_control`` with a modelled frequency detector, and
+with mutants of the limit on the acquisition bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - The crossing from ``u_control.track_expired_status_reg`` to the status synchronizer was in no scheme of
+       sign-off's crossings lists, so the crossings check would fail at every level.
+     - serious
+     - Fixed: listed with the other two-flop synchronizer sources in the three common configurations.
+     - sign-off crossings (run signoff-18)
+   * - P-2
+     - STREAM_EN written to 0 in TRACK with the count at seven: the eighth window end comes before the command
+       reaches the core, and the sequencer leaves TRACK although STREAM_EN is already 0.
+     - minor
+     - Not changed in the RTL; the interface specification states it. It costs one more attempt.
+     - review bench only
+   * - P-3
+     - The specification said a frame lock in the cycle of the eighth window end can lose to the flag. That
+       lock clears the count first; a lock one core cycle or more later can lose.
+     - documentation
+     - Fixed in the interface specification.
+     - tracking limit unit test (lock in the cycle of the eighth end)
+   * - P-4
+     - The acquisition test's limit (116 frames) differed from the documents' 117, and its comment cited the
+       interface specification for a figure that only the plan gives.
+     - documentation
+     - Fixed: 117 frames, citing the plan.
+     - the acquisition test
+   * - P-5, P-6
+     - The interface specification still said it described release 1.3, and two documents held a placeholder
+       for the layout figures.
+     - documentation
+     - Fixed.
+     -
+   * - P-7
+     - The acquisition test judged only the lock time: a limit of two windows (2 to 4 frames) ended 17 good
+       acquisitions on the 941 ps clocks and still passed there.
+     - minor
+     - Fixed: the bench fails on a return after less than 13 frames of tracking; a unit test covers the
+       STREAM_EN condition and the frame lock priority.
+     - the acquisition test (a limit of two windows fails); the tracking limit unit test (limits of seven
+       windows and a count with the frame sync stopped fail)
+
+It did not run the crossings or equivalence checks, model metastability (the one-cycle race of P-3 is argued,
+not simulated), or run the 66 Mbit/s settings, channel impairments or stopped strobes.

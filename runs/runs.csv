@@ -186,3 +186,5 @@ util-1200-1,asap7,4_place,a393705,,,,,,,,"probe on a1200-17's placed database: r
 signoff-17,both,signoff,744fcf5,,,,,,,,"one fresh clone, empty build folder: SIGNOFF_ARGS=--record scripts/signoff.sh asap7 at 2b3d78f (14:55-16:42) and scripts/signoff.sh sg13g2 at 744fcf5 (16:06-17:33): prml_asap7_1062 SIGNOFF PASS 26, prml_asap7_1200 SIGNOFF PASS 27, prml_sg13g2_lp SIGNOFF PASS 27 (setup +0.036 ns, 53.28 mW, clock network 10.79 mW); DEFs equal to a1200-17 and lp13-11; own checks pass except the 1.2 GHz utilization (61.4%)"
 acq-1,both,rtl,33d8e57,,,,,,,,"acquisition bench, 15 taps, ASAP7 941/2500 ps clocks: 1.3 from +-3% 1,800 locked; 1.3 stepped to 1.2-1.6% at phase acquisition 272 of 480 locked; candidate A (tracking limit + no NCO step at the settling window) 480 of 480 with 217 returns, hand-over 0.324% rms against 0.323% on 1.3: the settling-window change not taken"
 acq-2,both,rtl,33d8e57,,,,,,,,"acquisition sweep (tests/probes/acquisition_sweep.sh) on the ECO 4 RTL at 7, 11 and 15 taps and 1.3 at 15: lock-in about 1.4/1.2/0.8%; from +-3% 2,400 each, hand-over 0.31-0.32% rms, latest one-attempt lock 45.8 frames, one 1.3 false lock of 2,400 at 15 taps, returned and locked in 1.4"
+r14-1,both,signoff,43f91ed,,,,,,,,"1.4 layouts in the project folder (flows at 7a141c4, no flow change) and SIGNOFF_ARGS=--record scripts/signoff.sh: prml_asap7_1062 SIGNOFF PASS 27 (+14.5/+11.3 ps, 14.97 mW, IR 2.94%), prml_asap7_1200 SIGNOFF PASS 28 (+17.3/+10.0 ps; own utilization 61.3% fails, pending), prml_sg13g2_lp SIGNOFF PASS 28 (+0.085/+0.031 ns, 52.78 mW, clock network 10.77 mW)"
+ci-dry-18,both,ci,300a002,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside the release run: CI PASS in 21 min 58 s; acquisition test 1.4 PASS (300 stepped with 135 returns, latest 60.0 frames; 2,400 natural, latest 45.7), on 1.3 142 of 300 stepped without frame lock as expected"
