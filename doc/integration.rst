@@ -56,8 +56,9 @@ Each current level is a new layout of the 1.4 RTL by the same flow, with its vie
 Ports, pins, outline and constraints are those of 1.3; the clock latencies and the scan order are new, so a top
 takes the new Liberty views and the chains from the new netlist.
 
-At the reset settings of 1.3 and earlier, about one acquisition in 2,400 at 15 equalizer taps hands over beyond
-the phase loop's lock-in (0.8% at 15 taps, 1.2% at 11) and stays in a false lock in TRACK (plan, ECO 4). In 1.4
+At the reset settings of 1.3 and earlier, about one acquisition in 80 hands over beyond the phase loop's lock-in
+(0.8% at 15 equalizer taps, 1.2% at 11), and about one in 2,400 at 15 taps then stays in a false lock in TRACK
+(plan, ECO 4). In 1.4
 it returns to FREQ_ACQ and locks in the next attempt. One attempt from a core reset to frame lock takes 13.3
 frames of 1,932 channel bits at the median and 45.8 at the latest (run acq-2); the plan takes 50 frames for one
 attempt, and 117 frames for the latest lock after a core reset, with one return.

@@ -51,4 +51,18 @@ corner, sign-off's report). Why the new placement lengthens that trunk was not s
 signoff-18: release run
 -----------------------
 
-SIGNOFF18
+``SIGNOFF_ARGS=--record make signoff`` in one fresh clone of 43f91ed (``/var/cache/tamarind-rel4``, outside the
+repository) with an empty build folder, beside r14-1's sign-off and the CI dry run: flows 21:53 to 23:19 (4,903 to
+5,120 s), own checks, then the three whole sign-off runs to 23:47.
+
+=================== =============================================== =========================================
+level               sign-off                                        own checks
+=================== =============================================== =========================================
+prml_asap7_1062     SIGNOFF PASS, 26 passed (lock, record n/a)      pass
+prml_asap7_1200     SIGNOFF PASS, 27 passed (lock, record n/a)      utilization 61.3% fails (pending row)
+prml_sg13g2_lp      SIGNOFF PASS, 27 passed (lock, record n/a)      pass
+=================== =============================================== =========================================
+
+The three final DEFs are byte for byte those of r14-1, and the clone's recorded ``runs/signoff.csv`` equals the one
+that r14-1 recorded in the project folder, so every figure above holds for signoff-18. ``make signoff`` ended with
+``SIGNOFF MAKE FAIL: utilization_asap7_1200``, the listed miss. ``signoff run --release`` was not run.

@@ -18,7 +18,7 @@ The current release is 1.4 (`doc/release-1.4.rst`). An acquisition at the reset 
 starts beyond the phase loop's lock-in can settle in a false lock, where no sync is found; in 1.3 it stayed in
 TRACK, and in 1.4 the sequencer returns to frequency acquisition after 14 to 16 frames of tracking without frame
 lock (plan, ECO 4). Its RTL is that of 1.0 with the patches of ECO 1 to ECO 4 (`eco/`), and it is laid out once
-at each of the three current levels by the whole flow, with the settings of 1.3. {{VERDICT_SENTENCE}}
+at each of the three current levels by the whole flow, with the settings of 1.3. All three levels are signed off (SIGNOFF PASS):
 
 | level | kit, clock | settings |
 |---|---|---|
@@ -61,19 +61,26 @@ ps) and then IHP.
 | bench (12 runs), RTL and both netlists | pass | pass | pass | pass |
 | coverage, lines and branches | 90% | 98.3%, 94.2% | 98.2%, 94.2% | 98.2%, 94.2% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26, 15 | 26, 15 | 26, 15 |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | **SIGNOFF PASS** (27 passed) | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (28 passed) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | **SIGNOFF PASS** (26 passed; 27 with `lock` in r14-1) | **SIGNOFF PASS** (27 passed; 28 in r14-1) | **SIGNOFF PASS** (27 passed; 28 in r14-1) |
 
 The port budgets are set as external delays in the functional constraints and are timed with the core
 clock (plan, Ports and budgets). The planned cell counts are the requirement's estimates, and the plan
 (Sizes and margins) corrects them to 27,000 placed cells on ASAP7 and 36,400 on IHP at 11 taps.
 
-{{RUN_PARAGRAPH}}
+The figures come from run signoff-18 (`runs/release-14.rst`): `SIGNOFF_ARGS=--record make signoff` in one fresh
+clone of 43f91ed with an empty build folder (21:53 to 23:47), which built the three levels, ran the own checks
+and a whole `signoff run` of each; `lock` and `record` do not apply outside the project folder. Its three layouts
+are byte for byte those of run r14-1 in the project folder, whose sign-off (27, 28 and 28 passed, `lock`
+included) recorded `runs/signoff.csv`, and the clone recorded the same file. Later commits add the tracking limit
+unit test to CI and change documents, run records and the reason text of the 1.2 GHz utilization row in
+`signoff/pending`. The last dry run of `.ci/run`, on a clean clone of 300a002 with an empty HOME, passed (CI PASS
+in 21 min 58 s, beside the release run); later commits are documents and run records.
 
 | level | release | sign-off (`--record`) |
 |---|---|---|
-| `prml_asap7_1062` | 1.4, ASAP7 at 1.0625 GHz | **SIGNOFF PASS** ({{N62}} passed; run {{RUN}}) |
-| `prml_asap7_1200` | 1.4, ASAP7 at 1.2 GHz | **SIGNOFF PASS** ({{N12}} passed; run {{RUN}}); own utilization check fails (61.3% placed), row in `signoff/pending` |
-| `prml_sg13g2_lp` | 1.4, IHP SG13G2 | **SIGNOFF PASS** ({{NLP}} passed; run {{RUN}}) |
+| `prml_asap7_1062` | 1.4, ASAP7 at 1.0625 GHz | **SIGNOFF PASS** (26 passed; run signoff-18) |
+| `prml_asap7_1200` | 1.4, ASAP7 at 1.2 GHz | **SIGNOFF PASS** (27 passed; run signoff-18); own utilization check fails (61.3% placed), row in `signoff/pending` |
+| `prml_sg13g2_lp` | 1.4, IHP SG13G2 | **SIGNOFF PASS** (27 passed; run signoff-18) |
 
 ## Tools
 
@@ -123,10 +130,10 @@ test on the 1.3 RTL. `make signoff`
 - The channel bench does not reach the tracking limit's return, so sign-off's coverage leaves its line in `prml_acq_seq` (line 114 of the patched RTL) uncovered (98.2% of lines, 94.2% of branches); the tracking limit unit test and the acquisition test cover it.
 - The tracking limit can end an attempt whose frame lock comes a core cycle or more after the eighth window end, and a write of STREAM_EN = 0 can lose to a flag already raised; either costs one more attempt (interface specification, Sequencer).
 - The timing loop misses its cap of 18 cycles at the reset taps, where a port sample reaches the fraction through the centre tap: 25 cycles at 11 taps and 27 at 15 (unit test of 1.3; design review F-3 and N-4; row in `signoff/pending`). Through the newest tap it takes 18. The candidate fix, the phase detector reading the raw sample while the taps are at reset, is not taken.
-- The drift test fails on the 1.3 RTL in three of its four runs (run long-read-1): with the common pair and a +0.1 LSB detector offset, 2 of 52 rows have a centre of gravity of up to -0.256 taps against its limit of 0.25, steady from 700,000 bits on, and the free pair no longer loses lock, so the test's bad input no longer fails it. The test is not in CI and is left as it is.
+- The drift test fails on the 1.3 RTL in three of its four runs (run long-read-1): with the common pair and a +0.1 LSB detector offset, 2 of 52 rows have a centre of gravity of up to -0.256 taps against its limit of 0.25, steady from 700,000 bits on, and the free pair no longer loses lock, so the test's bad input no longer fails it. The test is not in CI and is left as it is; it was not run on the 1.4 RTL, whose datapath is that of 1.3.
 - The tap leak's interval (32) was chosen from model runs at four corners of the specified channel and 700 frames (run leak-1) and from one RTL corner over 5.3 million bits; a timing-hit or S-curve study with the leaked taps was not run.
 - The 1.4 levels were not compared with 1.3's databases for pins and outline; they come from the same floorplan scripts, and sign-off's `frozen` check holds the 1.2 GHz level to the 1.0625 GHz level's.
-- The 1.0625 GHz level's setup slack fell from +25.9 ps in 1.3 to +14.5 ps in 1.4, and its worst static drop is 2.94% against the 3% limit.
+- The 1.0625 GHz level's setup slack fell from +25.9 ps in 1.3 to +14.5 ps in 1.4, on paths from the `m_axis_tready` port into the stream FIFO (`runs/release-14.rst`), and its worst static drop is 2.94% against the 3% limit.
 - Clock gating of the 570 core registers that hold their value in over 99% of clocked cycles (about 3.4 mW) is left for a later RTL change.
 - The ECO stage's router reroutes untouched nets far from the new cells, most of them clock nets (run eco-route-probe-1); the cause is not proved or fixed.
 - The IHP level's skew, 0.560 ns, and insertion delay, 2.673 ns, are within 40 and 27 ps of their caps (0.6 and 2.7 ns), since its tree of `buf_4` delays the register tree behind a chain of four delay buffers to meet the latest gated tree (plan, Root buffer of the clock tree).
