@@ -189,3 +189,4 @@ acq-2,both,rtl,33d8e57,,,,,,,,"acquisition sweep (tests/probes/acquisition_sweep
 r14-1,both,signoff,43f91ed,,,,,,,,"1.4 layouts in the project folder (flows at 7a141c4, no flow change) and SIGNOFF_ARGS=--record scripts/signoff.sh: prml_asap7_1062 SIGNOFF PASS 27 (+14.5/+11.3 ps, 14.97 mW, IR 2.94%), prml_asap7_1200 SIGNOFF PASS 28 (+17.3/+10.0 ps; own utilization 61.3% fails, pending), prml_sg13g2_lp SIGNOFF PASS 28 (+0.085/+0.031 ns, 52.78 mW, clock network 10.77 mW)"
 ci-dry-18,both,ci,300a002,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside the release run: CI PASS in 21 min 58 s; acquisition test 1.4 PASS (300 stepped with 135 returns, latest 60.0 frames; 2,400 natural, latest 45.7), on 1.3 142 of 300 stepped without frame lock as expected"
 signoff-18,both,signoff,43f91ed,,,,,,,,"release run: SIGNOFF_ARGS=--record make signoff in one fresh clone, empty build folder (21:53-23:47): prml_asap7_1062 SIGNOFF PASS 26, prml_asap7_1200 SIGNOFF PASS 27, prml_sg13g2_lp SIGNOFF PASS 27; DEFs and recorded signoff.csv equal to r14-1; own checks pass except the 1.2 GHz utilization (61.3%)"
+ci-dry-19,both,ci,b249af4,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, machine otherwise idle: CI PASS in 15 min 49 s"

@@ -73,8 +73,9 @@ and a whole `signoff run` of each; `lock` and `record` do not apply outside the 
 are byte for byte those of run r14-1 in the project folder, whose sign-off (27, 28 and 28 passed, `lock`
 included) recorded `runs/signoff.csv`, and the clone recorded the same file. Later commits add the tracking limit
 unit test to CI and change documents, run records and the reason text of the 1.2 GHz utilization row in
-`signoff/pending`. The last dry run of `.ci/run`, on a clean clone of 300a002 with an empty HOME, passed (CI PASS
-in 21 min 58 s, beside the release run); later commits are documents and run records.
+`signoff/pending`. The last dry run of `.ci/run`, on a clean clone of b249af4 with an empty HOME and nothing else running, passed
+(CI PASS in 15 min 49 s; 21 min 58 s on 300a002 beside the release run); later commits are this sentence and the
+table of runs.
 
 | level | release | sign-off (`--record`) |
 |---|---|---|
